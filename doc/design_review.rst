@@ -1,0 +1,138 @@
+Design review
+=============
+
+The plan was reviewed twice against the requirements by working concrete cases through it. The first review
+(R1 to R11) came before any design work. The second (S1 to S5) came later and was read against the design as it
+stood. Each row gives the failing case, its severity, the fix or the reason for none, and the bench run or flow run
+that covers it. Bench runs are named as in ``design.json`` (``+test=NAME``).
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - Two accepted pulses of one cell on one 64-bit port put slot 1 at ``t0 + 353``, and a latency figure taken on
+       slot 0 hides it.
+     - high
+     - Two event lanes, both at ``t0 + 352``. The bench times every word at its own strobe.
+     - ``pileup`` (both candidates accepted in many cells, latency per word)
+   * - R2
+     - Two equal pulses 8 samples apart in one cell: each window holds the other pulse, every fit is biased and
+       every residual flag is set.
+     - high
+     - The previous cell's rebuilt pulses are subtracted from both windows and slot 0's from slot 1's before the
+       fit. Each residual is taken against every known pulse. Pulses of the next cell stay out, as the
+       specification states.
+     - ``pileup`` (two pulses in one cell and across a cell edge, bit-exact against the model)
+   * - R3
+     - A swap request reaching the core at cycle 57 finds parameter words already read from the old bank, and
+       conv6 of the last old cell is requantized with the new shift.
+     - high
+     - The request is sampled at period cycle 51. Each layer switches when the first new cell reaches it, the
+       parameters follow their layer, the transition flag marks the mixed cells, and AHB-Lite stays off both banks
+       until the swap ends.
+     - ``swap`` (requests at several period positions, networks A and B, bit-exact)
+   * - R4
+     - All 256 read pins of a bank lie in 12.3 um of its edge, so lanes at the ends of the array are 40 to 90 um
+       from their bytes.
+     - medium
+     - Banks oriented R180 and MY with their pin windows meeting at mid-height, a strip for read registers and the
+       bank mux, and a second weight register in the middle of the array.
+     - placed timing of the weight path and the congestion map, in ``runs/``
+   * - R5
+     - A fabric reset clears the crossing's held address and data while the core still uses them, so the core writes
+       0 to address 0, or an old acknowledge ends the next transfer.
+     - high
+     - Payload registers without reset, copied by the core when it takes the request. After a reset the hclk side
+       raises no request until acknowledge and core busy read low.
+     - ``fabric_reset``, ``core_reset`` (each reset during a held transfer, access in the first cycle after it)
+   * - R6
+     - A synchronized ``hresetn`` keeps the slave in reset two edges after release, so it answers OKAY and takes
+       nothing.
+     - high
+     - ``hresetn`` is the hclk domain's own synchronous reset. Only its copy to ``clk`` is synchronized.
+     - ``fabric_reset`` (transfer in the first cycle after ``hresetn`` rises)
+   * - R7
+     - A 2 ns ``rst_n`` pulse falls between hclk edges, the core repeats the held write into the wrong bank and the
+       master gets OKAY.
+     - medium
+     - Internal core reset stretched to 16 cycles. The slave drops its request when it sees the core reset, and the
+       core acts only on a request that it first saw low. ERROR during a core reset means the transfer may or may
+       not have happened.
+     - ``short_reset`` (one-cycle ``rst_n`` pulse mid-transfer)
+   * - R8
+     - Software loads bank 1, swaps and sets ``RUN``, and cells still resting on bank 0 leave with unknown
+       confidences.
+     - medium
+     - The picker opens 512 cycles after ``RUN`` is set, and software sets ``RUN`` once the status shows the loaded
+       network.
+     - ``run_after_swap``, and the four-state reset simulation of the netlist
+   * - R9
+     - The planned area figures disagree, and a column of three small macros is 105.6 um tall.
+     - high
+     - Area derived at 0.13 um2 per cell plus 20% growth. History banks side by side facing the fitter, the template
+       store on one of them, 63.6 um tall.
+     - first synthesis count and placed utilization in ``runs/``
+   * - R10
+     - A throughput figure counted over the whole workload includes pipeline fill and reads 483 MSa/s.
+     - medium
+     - The figure is taken in steady state between the first and last event words.
+     - ``workload`` (``FIGURE throughput_msps``)
+   * - R11
+     - The locked cell limit of 100,000 lets a netlist of 150,000 cells pass the size check.
+     - medium
+     - None. The limit is a ceiling at twice the estimate, and the synthesized count is recorded against 50,000.
+     - first synthesis record in ``runs/``
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - ``rst_n`` has no timing budget, so 16 instances released by one edge can end their internal resets one cycle
+       apart. One channel takes the first sample and its neighbour misses it, and their stamps differ by one sample.
+     - high
+     - The specification now requires ``s_valid`` to stay low for 24 cycles after ``rst_n`` rises and to start in
+       the same cycle on every channel. Sample 0 is the first valid, so every channel counts from the same cycle.
+     - ``core_reset`` (sample stream restarted 24 cycles or more after ``rst_n`` rises, stamps from sample 0)
+   * - S2
+     - With the ADC still off, software loads the shadow bank and swaps. No period runs, the swap never ends, and
+       the next weight access waits for ever.
+     - high
+     - Before the timeline has started, a swap is taken at once for every layer, so nothing waits.
+     - ``early_swap`` (load and swap with no samples)
+   * - S3
+     - Cells ``n-3`` to ``n-1`` read activations of the new network through the look-ahead but carry no transition
+       flag.
+     - high
+     - The transition flag covers cells ``n-3`` to ``n+2``.
+     - ``swap`` (networks A and B, flags checked bit-exactly)
+   * - S4
+     - After a fabric reset the cleared synchronizers read acknowledge and busy low, a new read's request rises, and
+       the core's late acknowledge of an old weight write ends it with stale data.
+     - high
+     - After ``hresetn`` rises the slave waits at least four hclk edges before it raises a request, and only then
+       tests the synchronized acknowledge and busy levels.
+     - ``fabric_reset`` (reset during a held transfer, register read in the first cycle after it)
+   * - S5
+     - A second swap request one period after the first makes layers that share a parameter word load the wrong
+       fields, and reopens a bank that conv6 still reads.
+     - high
+     - A request that arrives during a swap stays pending and is sampled only after the swap has ended.
+     - ``early_swap`` (second request one period after a swap under traffic)

@@ -1,0 +1,277 @@
+Gigha-PUR interface
+===================
+
+This note gives what is seen at the ports and registers of ``gigha_pur``, fully enough to verify from. The
+arithmetic behind the event words is in ``doc/plan.rst``.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - port
+     - dir
+     - width
+     - clock
+     - description
+   * - west
+     - ``s_valid``
+     - in
+     - 1
+     - clk
+     - sample strobe, every second cycle, 380 ps input delay
+   * - west
+     - ``s_data``
+     - in
+     - 12
+     - clk
+     - unsigned ADC code, 380 ps input delay
+   * - east
+     - ``ev_valid``
+     - out
+     - 2
+     - clk
+     - one strobe per lane, registered, no back-pressure, 500 ps output delay
+   * - east
+     - ``ev_data``
+     - out
+     - 128
+     - clk
+     - lane ``j`` in bits ``64j+63`` to ``64j``, registered, zero while its strobe is low
+   * - north
+     - ``hclk``
+     - in
+     - 1
+     -
+     - fabric clock, 400 MHz
+   * - north
+     - ``hresetn``
+     - in
+     - 1
+     - hclk
+     - fabric reset, active low, released on an hclk edge
+   * - north
+     - ``ahb_hsel``, ``ahb_haddr[11:0]``, ``ahb_htrans[1:0]``, ``ahb_hwrite``, ``ahb_hsize[2:0]``,
+       ``ahb_hwdata[31:0]``, ``ahb_hready``
+     - in
+     -
+     - hclk
+     - AHB-Lite slave inputs, 1.1 ns input delay
+   * - north
+     - ``ahb_hreadyout``, ``ahb_hresp``, ``ahb_hrdata[31:0]``
+     - out
+     -
+     - hclk
+     - AHB-Lite slave outputs, registered, 1.1 ns output delay
+   * - south
+     - ``clk``
+     - in
+     - 1
+     -
+     - core clock, 1.0 GHz
+   * - south
+     - ``rst_n``
+     - in
+     - 1
+     -
+     - core reset, active low, asynchronous to both clocks
+   * - south
+     - ``scan_en``
+     - in
+     - 1
+     -
+     - scan shift enable, 0 in functional mode
+   * - south
+     - ``scan_in``, ``scan_out``
+     - in, out
+     - 16
+     - clk, hclk
+     - chains 0 to 14 on ``clk``, chain 15 on ``hclk``
+
+Sample input
+------------
+
+``s_valid`` and ``s_data`` are registered every cycle. The first ``s_valid`` after the core reset ends gets sample
+count 0 and fixes the slot phase. The readout controller must hold ``s_valid`` low for at least 24 cycles after
+``rst_n`` rises, and starts the streams of all channels in the same cycle. A slot without ``s_valid`` repeats the
+previous code, and a ``s_valid`` off the slot phase is ignored. Both set ``STATUS.SAMPLE_GAP``.
+
+Event output
+------------
+
+Each accepted candidate of cell ``c`` leaves on lane ``j`` (its candidate number) with ``ev_valid[j]`` high for one
+cycle. The strobe is launched by the 352nd clock edge after the edge that captured sample ``32c`` into the input
+register. Both lanes of a cell leave in the same cycle. A lane's ``ev_data`` bits are zero in every cycle in which
+its strobe is low. The event word format is in ``doc/plan.rst`` (Event word).
+
+AHB-Lite slave
+--------------
+
+The slave takes 32-bit single transfers. ``HBURST``, ``HPROT`` and ``HMASTLOCK`` are not ports, because the slave
+would not read them. A transfer is seen when ``ahb_hsel``, ``ahb_hready`` and ``ahb_htrans[1]`` are high (NONSEQ or
+SEQ) at an hclk edge. The slave inserts wait states with ``ahb_hreadyout`` low until the core side has answered.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - target
+     - access
+   * - 0x000 to 0x7FF
+     - shadow weight bank, word ``addr[10:5]``, slice ``addr[4:2]``
+     - read, write
+   * - 0x800 to 0xBFF
+     - template store, word ``addr[9:3]``, slice ``addr[2]``
+     - read, write
+   * - 0xC00 to 0xC23
+     - registers below
+     - as listed
+   * - 0xC24 to 0xFFF
+     - none
+     - ERROR
+
+A transfer gets the two-cycle ERROR response when its address is unmapped, ``ahb_hsize`` is not 2 (word), or
+``ahb_haddr[1:0]`` is not zero. Such a transfer has no effect.
+
+Weight and template words are written by slices. Slices 0 to 6 of a weight word and slice 0 of a template word are
+held in staging registers in the core, and the write of the last slice (7 for weights, 1 for templates) commits the
+whole word with the staged slices. Each slice write replaces its staging slice, so slices may come in any order and
+a word may be rewritten without writing every slice again. A read returns the selected slice of the word as stored in
+the memory, not the staging register.
+
+Registers
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - bits
+     - access
+     - reset
+     - description
+   * - 0xC00
+     - ``CTRL``
+     - 0 ``RUN``, 1 ``SWAP``
+     - RW, ``SWAP`` write 1
+     - 0
+     - ``RUN`` opens the peak picker after 512 cycles. Writing 1 to ``SWAP`` requests a bank swap, and ``SWAP`` reads
+       as ``STATUS.SWAP_BUSY``.
+   * - 0xC04
+     - ``STATUS``
+     - 0 ``ACTIVE_BANK``, 1 ``SWAP_BUSY``, 2 ``STARTED``, 3 ``PICKER_OPEN``, 4 ``SAMPLE_GAP``
+     - RO, bit 4 write 1 to clear
+     - 0
+     - active network's bank (conv6's), swap pending or in progress, timeline started, picker open, sticky gap
+   * - 0xC08
+     - ``NEW_NET_CELL``
+     - 31 to 0
+     - RO
+     - 0
+     - first cell of the newest network, low 32 bits
+   * - 0xC0C
+     - ``BL_THRESH``
+     - 11 to 0
+     - RW
+     - 16
+     - baseline acceptance threshold, ADC codes
+   * - 0xC10
+     - ``GAIN``
+     - 7 to 0
+     - RW
+     - 0x10
+     - restorer gain, 4 fractional bits
+   * - 0xC14
+     - ``CONF_THRESH``
+     - 7 to 0
+     - RW
+     - 0
+     - confidence threshold, signed
+   * - 0xC18
+     - ``SEP_MIN``
+     - 9 to 0
+     - RW
+     - 32
+     - same-cell separation, 1/32 sample
+   * - 0xC1C
+     - ``SHIFTS``
+     - 4 to 0 ``FIT_SHIFT``, 12 to 8 ``REBUILD_SHIFT``
+     - RW
+     - 14, 14
+     - fit and rebuild shifts
+   * - 0xC20
+     - ``RES_THRESH``
+     - 15 to 0
+     - RW
+     - 0xFFFF
+     - residual threshold, 1/8 ADC code
+
+Unused register bits read as zero, and writes to them are ignored. Registers take a new value in the core cycle in
+which the core takes the transfer. A threshold or shift written while samples run acts from the next cell that
+reaches the unit that reads it.
+
+Transfer timing
+---------------
+
+Each accepted transfer is held in the hclk domain and crosses to the core by a four-phase request and acknowledge
+through two-flop synchronizers. The core copies the held payload in the cycle in which it takes the request, and acts
+only on a request that it has first seen low. ``ahb_hreadyout`` stays low until the acknowledge returns, and read data
+comes back in a held register that the acknowledge qualifies. A register access takes about 6 hclk cycles.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - weight commit or read while ``STATUS.SWAP_BUSY`` is high
+     - waits with ``ahb_hreadyout`` low until the swap has ended, then completes on the new shadow bank. Before the
+       timeline has started a swap ends in the cycle after the request, so nothing waits.
+   * - weight slice 0 to 6 write during a swap
+     - completes at once into the staging register
+   * - ``CTRL.SWAP`` written while a swap is pending
+     - no effect, one swap follows
+   * - ``CTRL.SWAP`` written while a swap is in progress
+     - becomes pending and is sampled at the first period cycle 51 after the swap has ended
+   * - template write during fits
+     - the fitter's reads go first, and the write takes a free cycle within 16. A fit whose reads straddle the write
+       may see the old or new taps of the phase being written. Other phases are unaffected.
+   * - history write and fitter read of one bank
+     - the read goes first, and the write waits for a free cycle of its bank, which comes within 8 cycles
+   * - ``CTRL.RUN`` cleared and set again
+     - the picker closes at once and opens 512 cycles after ``RUN`` is set again
+
+Resets
+------
+
+Neither port accepts a transfer while the logic behind it is in reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - event
+     - outcome
+   * - ``rst_n`` low (core reset alone)
+     - The channel's timeline, registers, counters, staging registers and active-bank pointer return to their reset
+       values. SRAM contents stay. ``ev_valid`` is low from the first cycle of the internal reset. The slave answers
+       every transfer with ERROR from the hclk cycle in which it sees the synchronized core reset until one full
+       handshake is possible again, and a transfer waiting at that moment ends with ERROR. ERROR then means that the
+       transfer may or may not have taken effect.
+   * - ``hresetn`` low (fabric reset alone)
+     - The channel runs on, and events keep their timing. A transfer in flight is either done whole on the core side
+       or not at all. Slice staging and registers are kept. After ``hresetn`` rises the slave holds
+       ``ahb_hreadyout`` low on any accepted transfer for at least four hclk edges, and raises no request until then
+       and until the synchronized acknowledge and core busy levels both read low, so that a late acknowledge of a
+       transfer from before the reset is never taken as the answer to a new one.
+   * - first transfer after either reset
+     - accepted in the first hclk cycle after ``hresetn`` rises and answered normally after the wait above. After a
+       core reset alone the slave answers ERROR until the handshake is possible again, within about 30 core cycles
+       after the internal reset ends.
+   * - ``rst_n`` rises
+     - ``s_valid`` must stay low for 24 cycles, see Sample input. After a core reset the active bank is bank 0 and
+       ``RUN`` is 0, so software swaps again if bank 1 holds its network, and sets ``RUN``.

@@ -1,0 +1,502 @@
+Gigha-PUR channel specification
+===============================
+
+Gigha-PUR is the pile-up recovery pulse processor for one channel of a 16-channel radiation-detector readout SoC.
+It takes one ADC channel at 500 MSa/s, finds every pulse with a small convolutional network, fits each pulse's
+amplitude against a stored template, checks the fit by its residual and sends one 64-bit event word per pulse,
+exactly 352 core cycles after the first sample of the pulse's cell. The block is hardened flat in ASAP7 as
+``gigha_pur`` and closed at 1.0 GHz at SS (0.63 V, 100 C), with hold met at FF. The chip carries 16 instances.
+
+This document is the specification that the reference model (``model/``), the RTL and the testbench are written
+from. The ports and registers, with what is seen at them, are in ``doc/interface.rst``.
+
+Data flow
+---------
+
+The sample path runs west to east.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - module
+     - job
+   * - sample input
+     - ``pur_sample_in``
+     - input register, sample-slot phase, 40-bit sample count, cell index and cell phase
+   * - baseline restorer
+     - ``pur_baseline``
+     - moving average of pulse-free samples, subtraction, gain, rounding, INT8 saturation
+   * - first layer
+     - ``pur_conv_front``
+     - conv1 on the restored stream as samples arrive
+   * - history writer
+     - ``pur_history``
+     - packs four baseline-subtracted samples per word into the even and odd history banks, serves fitter reads
+   * - convolution engine
+     - ``pur_conv_engine``
+     - period sequencer, weight bank pair, 32 ``pur_mac_lane``, activation buffers, reduction, requantization
+   * - peak picker
+     - ``pur_peak_picker``
+     - confidence threshold, same-cell separation, 45-bit stamp
+   * - amplitude fitter
+     - ``pur_fitter``
+     - window correlation with the template at the stamp's phase after known pulses are subtracted
+   * - residual validator
+     - ``pur_validator``
+     - rebuilds the fitted pulses and flags a residual over threshold
+   * - event output
+     - ``pur_event_out``
+     - fixed delay to 352 cycles, two output lanes
+   * - AHB-Lite slave
+     - ``pur_ahb_slave``
+     - hclk side: transfer decode, wait states, responses
+   * - crossing bridge
+     - ``pur_cdc_bridge``
+     - four-phase request and acknowledge between hclk and clk with held payload
+   * - registers
+     - ``pur_regs``
+     - control, status, thresholds, staging of weight and template words
+   * - wrappers
+     - ``pur_sram_64x256``, ``pur_sram_256x64``, ``pur_sram_128x64``, ``pur_clock_gate``, ``pur_sync``, ``pur_reset_sync``
+     - kit macros, clock gate, two-flop synchronizer, reset synchronizer
+
+Sample timeline
+---------------
+
+The ADC delivers one 12-bit unsigned code every second core cycle on ``s_valid`` and ``s_data``. Both are registered
+in the input register every cycle. The cycle in which a sample is in the input register is its *slot*.
+
+- The first ``s_valid`` seen after the internal core reset ends starts the timeline. It sets the slot phase (slots
+  are every second cycle from then on), and its sample gets sample count 0.
+- The sample count is 40 bits and counts slots. Cell ``c`` holds samples ``32c`` to ``32c+31``. The cycle in which
+  sample ``32c`` is in the input register is the cell's ``t0``, so ``t0(c) = t0(0) + 64c``. The cell phase is the
+  cycle number within a cell (0 at ``t0``, 0 to 63).
+- A slot without ``s_valid`` repeats the previous sample's code. A ``s_valid`` in a cycle that is not a slot is
+  ignored. Both set the sticky ``STATUS.SAMPLE_GAP`` bit. Either way the timeline, and so the latency, never moves.
+- ``rst_n`` enters each instance through a synchronizer, and the internal reset is stretched to at least 16 cycles,
+  so the internal reset of 16 channels released by one ``rst_n`` edge can end up to one cycle apart. To keep the
+  stamps of all channels aligned, ``s_valid`` must stay low for at least 24 cycles after ``rst_n`` rises, and the
+  readout controller then starts every channel's sample stream in the same cycle. All channels then count sample 0
+  from that same cycle. A ``s_valid`` in the first 24 cycles after ``rst_n`` rises is outside this contract.
+
+Baseline restorer
+-----------------
+
+The restorer follows the Results section of "Continuously Sampled Digital Pulse Processing for Inveon Small Animal
+PET Scanner": the baseline is a moving average of the last eight samples that lay below the average plus a threshold.
+
+For each slot with sample code ``x`` (12 bits unsigned):
+
+- ``S`` is the sum of the last eight accepted codes (15 bits), zero at reset.
+- ``d = 8x - S``, a 16-bit signed value in units of 1/8 ADC code. This is the baseline-subtracted sample that the
+  history stores.
+- The restored sample is ``r = sat8((d * GAIN + 64) >>> 7)``, where ``GAIN`` is the 8-bit unsigned register value
+  (4 fractional bits), ``>>>`` is an arithmetic shift and ``sat8`` clamps to -128..127.
+- The sample is accepted into the average if it is one of the first eight slots of the timeline, or if
+  ``d < 8 * BL_THRESH``. An accepted code enters the eight-entry window and the oldest leaves it, which updates
+  ``S`` for the next slot. ``d`` and ``r`` of a slot always use ``S`` from before that slot.
+
+Network
+-------
+
+The network is the PILONet architecture of "CNN-based arrival time determination in piled-up particle counter
+signals" (section Baseline Architecture: PILONET, Table 1), with 32-sample cells and two candidates per cell
+(``m = 2``). Table 1 with ``m = 2`` needs 2,144 weights, which do not fit one 64x256 bank (2,048 bytes) together
+with the biases and shifts, and need more than the 64 cycles that 32 lanes have per cell. We therefore narrow conv5
+from 16 to 8 filters. conv6 then reads 8 channels, and the network has 1,920 weights.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - kernel, stride
+     - in, out
+     - weights
+     - bank words
+     - lane groups G
+     - cell computed in period k
+   * - conv1
+     - 4, 4
+     - 1, 8
+     - 32
+     - 1 (parameter word)
+     - front end
+     - k+1, while it fills
+   * - conv2
+     - 8, 8
+     - 8, 8
+     - 512
+     - 16
+     - 4
+     - k
+   * - conv3
+     - 3, 1
+     - 8, 16
+     - 384
+     - 12
+     - 2
+     - k-1
+   * - conv4
+     - 3, 1
+     - 16, 16
+     - 768
+     - 24
+     - 2
+     - k-2
+   * - conv5
+     - 1, 1
+     - 16, 8
+     - 128
+     - 4
+     - 4
+     - k-2
+   * - conv6
+     - 3, 1
+     - 8, 4
+     - 96
+     - 3
+     - 8
+     - k-3
+
+Layer arithmetic
+~~~~~~~~~~~~~~~~
+
+Weights and activations are INT8, accumulators 32 bits (two's complement, wrapping), biases 16 bits signed and
+shifts 5 bits unsigned.
+
+- conv1 on the restored samples ``r`` of cell ``k``: ``acc[f][p] = bias1[f] + sum over t of w1[f][t] * r[4p+t]``,
+  for filter ``f`` 0 to 7 and position ``p`` 0 to 7.
+- conv2: ``acc[f] = bias2[f] + sum over c, p of w2[f][c][p] * y1[c][p]``.
+- conv3, conv4 and conv6 have kernel 3 across cells: the output of cell ``k`` reads its input layer at cells
+  ``k-1``, ``k`` and ``k+1`` (taps 0, 1 and 2). conv5 is 1x1.
+- Requantization of an accumulator ``a`` with shift ``s``: ``v = (a + (s > 0 ? 2^(s-1) : 0)) >>> s``, which rounds
+  half up. Outputs of conv1 to conv5 are then clamped to 0..127 (ReLU with INT8 saturation).
+- conv6 gives four channels per cell: confidence 0, offset 0, confidence 1, offset 1. The confidences are clamped
+  to -128..127, the offsets to 0..1023 (10 bits unsigned, in 1/32 sample from the cell's first sample).
+- Activations of cells before cell 0 read as zero at every layer.
+
+Bank word layout
+~~~~~~~~~~~~~~~~
+
+A bank word is 256 bits, byte ``b`` in bits ``8b+7`` to ``8b``. The sequencer reads word ``c`` in cycle ``c`` of
+every 64-cycle period, so the word addresses follow the period schedule.
+
+.. list-table::
+   :header-rows: 1
+
+   * - words
+     - content
+   * - 0 to 15
+     - conv2 weights
+   * - 16 to 27
+     - conv3 weights
+   * - 28 to 51
+     - conv4 weights
+   * - 52
+     - conv1 weights, ``w1[f][t]`` in byte ``4f + t``
+   * - 53
+     - biases 0 to 15
+   * - 54
+     - biases 16 to 31
+   * - 55 to 58
+     - conv5 weights
+   * - 59, 60
+     - conv6 weights, words 0 and 1
+   * - 61
+     - biases 32 to 47
+   * - 62
+     - biases 48 to 59 in bits 191 to 0, shifts in bits 221 to 192, bits 255 to 222 zero
+   * - 63
+     - conv6 weights, word 2
+
+Bias ``j`` lies in bits ``16(j mod 16) + 15`` to ``16(j mod 16)`` of its word. Biases 0 to 7 belong to conv1,
+8 to 15 to conv2, 16 to 31 to conv3, 32 to 47 to conv4, 48 to 55 to conv5 and 56 to 59 to conv6, each in filter
+order. The shift of layer ``L`` (1 to 6) lies in bits ``192 + 5(L-1) + 4`` to ``192 + 5(L-1)`` of word 62.
+
+A MAC word feeds the 32 lanes, one byte each. For a layer with ``G`` groups of ``F = 32/G`` lanes, byte ``b`` of its
+word ``i`` (counted from the layer's first word) belongs to group ``g = b / F`` and output filter ``f = b mod F``,
+and multiplies input ``q = G*i + g`` of that filter. Inputs are numbered as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - input ``q``
+   * - conv2
+     - ``q = 8p + c``, channel ``c`` of conv1 at position ``p``
+   * - conv3
+     - ``q = 8t + c``, channel ``c`` of conv2 at tap ``t``
+   * - conv4
+     - ``q = 16t + c``, channel ``c`` of conv3 at tap ``t``
+   * - conv5
+     - ``q = c``, channel ``c`` of conv4
+   * - conv6
+     - ``q = 8t + c``, channel ``c`` of conv5 at tap ``t``; words 0, 1 and 2 are bank words 59, 60 and 63
+
+Period schedule
+~~~~~~~~~~~~~~~
+
+Period ``k`` starts 70 cycles after ``t0(k)``: 64 cycles of cell fill and 6 for the restorer and conv1 of the last
+position. In period ``k`` the engine computes the layers in this order.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycles
+     - work
+   * - 0 to 15
+     - conv2 of cell k
+   * - 16 to 27
+     - conv3 of cell k-1, reading conv2 of cell k last
+   * - 28 to 51
+     - conv4 of cell k-2, reading conv3 of cell k-1 last
+   * - 52 to 54
+     - parameter words 52, 53, 54
+   * - 55 to 58
+     - conv5 of cell k-2
+   * - 59, 60
+     - conv6 of cell k-3, taps 0 and 1 (conv5 of cells k-4 and k-3)
+   * - 61, 62
+     - parameter words 61, 62
+   * - 63
+     - conv6 of cell k-3, tap 2 (conv5 of cell k-2)
+
+The binding turnaround is four cycles, from conv4's last weight read in cycle 51 to conv5's first in cycle 55. The
+lane pipeline is one multiply stage, one accumulate stage and one reduce-and-requantize stage, with a bypass from
+requantization into the broadcast registers. The 256-bit read data is registered beside the banks and once more in
+the middle of the lane array.
+
+Weight bank swap
+~~~~~~~~~~~~~~~~
+
+Two banks hold two networks. One is active, the other is the shadow that AHB-Lite loads.
+
+- ``CTRL.SWAP`` sets a pending request. The engine samples a pending request in cycle 51 of a period, unless a swap
+  is still in progress. If it is sampled in period ``s-2``, the first cell of the new network is ``n = s``: conv1
+  changes from cell ``n``'s first sample, conv2 in period ``s``, conv3 in ``s+1``, conv4 and conv5 in ``s+2``, and
+  conv6 with its requantization in ``s+3``. Every layer of cell ``c`` therefore uses the old network for ``c < n``
+  and the new one for ``c >= n``.
+- Parameters follow their layer: the bias and shift that requantize a layer's result come from the same network as
+  its weights.
+- The swap is in progress from the sampling cycle until the end of period ``s+3``, when conv6 has changed and every
+  parameter word has been read from the new bank. ``STATUS.SWAP_BUSY`` is high while a request is pending or in
+  progress. A request written during that time stays pending and is sampled at the first cycle 51 after it, so a
+  second swap never overlaps the first. A request written while one is pending changes nothing.
+- Cells ``n-3`` to ``n+2`` carry the transition flag in their event words, because their receptive field holds
+  activations of both networks: cells ``n`` to ``n+2`` read older cells' activations, and cells ``n-3`` to ``n-1``
+  read activations of cells from ``n`` on through the look-ahead.
+- ``NEW_NET_CELL`` records ``n`` (low 32 bits), and ``STATUS.ACTIVE_BANK`` changes when conv6 changes.
+- Before the timeline has started, no layer reads a bank. A request is then taken at once: every layer moves to
+  the other bank in the cycle after the request, ``STATUS.SWAP_BUSY`` falls, no cell is flagged and ``NEW_NET_CELL``
+  reads 0. This lets software load and swap before the ADC starts, without waiting for a period.
+
+Event gating
+~~~~~~~~~~~~
+
+The picker accepts a candidate only while ``CTRL.RUN`` has been set for at least 512 consecutive core cycles (eight
+periods) at the cell's decision cycle ``t0 + 332``. Clearing ``RUN`` closes the picker at once. Software sets
+``RUN`` after ``STATUS.ACTIVE_BANK`` shows the loaded network, so that no event rests on a bank that was never
+loaded.
+
+Peak picker
+-----------
+
+For cell ``c`` with confidences ``conf0``, ``conf1`` and offsets ``off0``, ``off1``:
+
+- Candidate ``j`` is accepted when the picker is open and ``conf_j > CONF_THRESH`` (signed compare).
+- If both are accepted and ``|off0 - off1| < SEP_MIN``, the candidate with the lower confidence is dropped, and
+  candidate 1 on a tie. This is the same-cell separation rule.
+- The stamp of candidate ``j`` is ``32 * (32c) + off_j`` modulo 2^45: the 40-bit sample count of the pulse's
+  integer sample and a 5-bit phase (``off_j`` mod 32) in 1/32 sample.
+
+Candidate ``j`` always leaves on event lane ``j``.
+
+Amplitude fit
+-------------
+
+The fit follows the model-based approach of "Real Time Pulse Pile-up Recovery in a High Throughput Digital Pulse
+Processor" (sections Pulse Pile-up Recovery and Validation): each pulse is fitted against a stored template after
+the pulses already known are subtracted, and the rebuilt signal is compared with the samples.
+
+The template store holds 32 phases of 16 taps ``h[phase][i]``, 16-bit signed. Word ``4*phase + k`` holds taps
+``4k`` to ``4k+3``, tap ``4k+m`` in bits ``16m+15`` to ``16m``.
+
+For candidate ``j`` of cell ``c``:
+
+- The window starts at sample ``s0_j = 32c + (off_j >> 5)`` and holds the history samples ``x[i] = d(s0_j + i)``,
+  ``i`` 0 to 15. The phase is ``off_j mod 32``.
+- A known pulse ``p`` with window start ``s0_p`` and rebuilt taps ``rb_p[i]`` contributes ``rb_p[m - s0_p]`` to
+  sample ``m`` when ``0 <= m - s0_p <= 15``, and nothing otherwise.
+- The fitted window is ``xf[i] = sat16(x[i] - sum of the contributions to sample s0_j + i)``. For candidate 0 the sum
+  covers the accepted pulses of cell ``c-1``. For candidate 1 it also covers candidate 0 if that was accepted.
+- ``corr = sum over i of xf[i] * h[phase][i]``, exact.
+- ``A = sat16((corr + (FIT_SHIFT > 0 ? 2^(FIT_SHIFT-1) : 0)) >>> FIT_SHIFT)``. The event's amplitude saturation bit
+  is set when the clamp acted.
+- The rebuilt pulse is ``rb[i] = sat16((A * h[phase][i] + (REBUILD_SHIFT > 0 ? 2^(REBUILD_SHIFT-1) : 0)) >>>
+  REBUILD_SHIFT)``.
+
+``sat16`` clamps to -32768..32767. Pulses of cell ``c+1`` are fitted 64 cycles later than the budget allows, so they
+are left out of both the fit and the residual of cell ``c``. Their pile-up shows in the residual and raises the flag.
+
+Residual check
+--------------
+
+For each accepted candidate ``j`` of cell ``c``, the residual is taken over its own window against every known
+pulse: the accepted pulses of cell ``c-1`` and the accepted candidates of cell ``c`` itself.
+
+- ``e[i] = x[i] - sum of the contributions of those pulses to sample s0_j + i``, exact.
+- ``res = sum over i of |e[i]|``, exact.
+- The residual flag is set when ``res > RES_THRESH`` (unsigned compare).
+
+Event word
+----------
+
+Both lanes' words leave together with their strobes in cycle ``t0 + 352`` of their cell, whatever the other cells
+hold. A lane's data is zero while its strobe is low.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 44 to 0
+     - stamp: sample count (bits 44 to 5) and phase (bits 4 to 0)
+   * - 60 to 45
+     - amplitude ``A``, signed
+   * - 61
+     - amplitude saturated
+   * - 62
+     - transition flag (cell ``n-3`` to ``n+2`` of a bank swap)
+   * - 63
+     - residual flag
+
+Latency is counted in clock edges: the edge that launches the strobe high is the 352nd after the edge that captured
+the cell's first sample into the input register.
+
+Latency budget
+--------------
+
+Counted from ``t0``. Slot 1 is the later path, because its template words follow slot 0's through the one port of
+the template store and it is fitted after slot 0's rebuilt pulse is subtracted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - cycles
+     - end
+   * - cell fill, 32 samples
+     - 64
+     - 64
+   * - restorer and conv1 of the last position
+     - 6
+     - 70
+   * - three cells of look-ahead
+     - 192
+     - 262
+   * - network period, last weight read at 325
+     - 64
+     - 326
+   * - conv6 drain, reduction and requantization
+     - 6
+     - 332
+   * - slot 0 template and history reads
+     - 4
+     - 336
+   * - slot 0 fit
+     - 2
+     - 338
+   * - slot 0 rebuilt pulse subtracted from slot 1's window
+     - 2
+     - 340
+   * - slot 1 fit, its template words read in 336 to 339
+     - 3
+     - 343
+   * - residuals of both windows, flags
+     - 4
+     - 347
+   * - event words and output registers
+     - 2
+     - 349
+   * - fixed delay, held as margin
+     - 3
+     - 352
+
+Template reads start from the network's offsets, ahead of the picker's decision, so the schedule is the same for
+every cell. Any stage added in the array or the fitter comes out of the 3-cycle margin.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - macro
+     - size
+     - written by
+     - read by
+     - conflict rule
+   * - ``u_wbank0``, ``u_wbank1``
+     - ``fakeram7_64x256``
+     - 64 x 256
+     - AHB-Lite, shadow bank only
+     - sequencer, one word a cycle
+     - AHB-Lite never reaches a bank that a layer still reads. A weight commit or read during a swap waits until the
+       swap has ended.
+   * - ``u_hist_even``, ``u_hist_odd``
+     - ``fakeram_256x64``
+     - 256 x 64
+     - history writer, one word per 8 cycles, alternating
+     - fitter and validator
+     - a write waits for a cycle with no read of its bank
+   * - ``u_template``
+     - ``fakeram7_128x64``
+     - 128 x 64
+     - AHB-Lite
+     - fitter, 4 words per candidate
+     - the fitter goes first, AHB-Lite takes a free cycle within 16. A fit in flight may see the old or new taps of
+       the phase being written.
+
+History sample ``m`` lies in word ``w = m >> 2`` (modulo 512) at lane ``m mod 4`` (bits ``16(m mod 4) + 15`` to
+``16(m mod 4)``). Even words are in ``u_hist_even`` and odd words in ``u_hist_odd``, at address ``(w >> 1) mod 256``.
+The history holds the last 2,048 samples, 64 cells, far more than the fitter's reach of two cells.
+
+The 256-bit banks and the template store have no write mask, so ``pur_regs`` stages 32-bit slices and commits a
+word on the write of its last slice (slice 7 for a weight word, slice 1 for a template word).
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - domain
+   * - ``clk``
+     - 1.000 ns
+     - the whole channel and the core side of the crossing
+   * - ``hclk``
+     - 2.500 ns
+     - AHB-Lite slave and the fabric side of the crossing, asynchronous to ``clk``
+
+- ``hresetn`` is the hclk domain's synchronous reset, used directly, because AMBA releases it on an hclk edge and
+  the first transfer after it must be seen.
+- ``rst_n`` passes through ``pur_reset_sync``, which stretches the internal core reset to at least 16 cycles. Only
+  a copy of each reset crosses to the other domain, through a synchronizer.
+- Every register has a synchronous reset where it needs one, because no ASAP7 scan flop has an asynchronous reset.
+  The crossing's held address, data and read-data registers have no reset.
+- Modes are ``func`` and ``shift`` (scan shift, both clocks at 10 ns, ``scan_en`` = 1). There are 16 scan chains,
+  0 to 14 on ``clk`` and 15 on ``hclk``. SRAM chip and write enables are forced off while ``scan_en`` is high.
+- Clock gates sit on the activation buffers, parameter registers, fitter, validator, history writer and register
+  file.
+
+Sizing
+------
+
+The lane count is the sizing parameter. The weight word is 8 bits per lane and the bank is 256 bits wide, and a
+cell period of 2048 / lanes cycles is whole only at 32 lanes, so 32 is the only value in the accepted range of 24 to
+48 that keeps the specified macros and a whole-cycle schedule. At 32 lanes the sample rate is
+32 x 1 GHz / 64 = 500 MSa/s and the latency four cells plus 96 cycles, 352.
