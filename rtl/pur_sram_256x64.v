@@ -1,0 +1,25 @@
+// Wrapper of the 256x64 single-port SRAM macro.
+module pur_sram_256x64 (
+  input         clk,
+  input         scan_en,
+  input         ce,
+  input         we,
+  input  [7:0]  addr,
+  input  [63:0] wdata,
+  output [63:0] rdata
+);
+
+  // Chip and write enables are held off during scan shift.
+  wire macro_ce = ce & ~scan_en;
+  wire macro_we = we & ~scan_en;
+
+  fakeram_256x64 u_macro (
+    .clk     (clk),
+    .ce_in   (macro_ce),
+    .we_in   (macro_we),
+    .addr_in (addr),
+    .wd_in   (wdata),
+    .rd_out  (rdata)
+  );
+
+endmodule
