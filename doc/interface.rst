@@ -210,8 +210,9 @@ Registers
      - residual threshold, 1/8 ADC code
 
 Unused register bits read as zero, and writes to them are ignored. Registers take a new value in the core cycle in
-which the core takes the transfer. A threshold or shift written while samples run acts from the next cell that
-reaches the unit that reads it.
+which the core takes the transfer. The restorer captures ``GAIN`` and ``BL_THRESH`` at each cell's first sample,
+and the picker, fitter and validator capture ``RUN``'s state and their registers at the cell's decision cycle
+``t0 + 332``. A value written while samples run therefore acts from the next cell that reaches the unit.
 
 Transfer timing
 ---------------

@@ -93,9 +93,11 @@ For each slot with sample code ``x`` (12 bits unsigned):
   history stores.
 - The restored sample is ``r = sat8((d * GAIN + 64) >>> 7)``, where ``GAIN`` is the 8-bit unsigned register value
   (4 fractional bits), ``>>>`` is an arithmetic shift and ``sat8`` clamps to -128..127.
-- The sample is accepted into the average if it is one of the first eight slots of the timeline, or if
-  ``d < 8 * BL_THRESH``. An accepted code enters the eight-entry window and the oldest leaves it, which updates
-  ``S`` for the next slot. ``d`` and ``r`` of a slot always use ``S`` from before that slot.
+- The sample is accepted into the average if it is one of the first eight slots of the timeline (repeated codes
+  count), or if ``d < 8 * BL_THRESH``. An accepted code enters the eight-entry window and the oldest accepted code
+  leaves it, which updates ``S`` for the next slot. The window holds zeros after reset. ``d`` and ``r`` of a slot
+  always use ``S`` from before that slot.
+- ``GAIN`` and ``BL_THRESH`` are captured at the slot of each cell's first sample and hold for that cell.
 
 Network
 -------
@@ -287,12 +289,21 @@ Two banks hold two networks. One is active, the other is the shadow that AHB-Lit
   activations of both networks: cells ``n`` to ``n+2`` read older cells' activations, and cells ``n-3`` to ``n-1``
   read activations of cells from ``n`` on through the look-ahead.
 - ``NEW_NET_CELL`` records ``n`` (low 32 bits), and ``STATUS.ACTIVE_BANK`` changes when conv6 changes.
-- Before the timeline has started, no layer reads a bank. A request is then taken at once: every layer moves to
-  the other bank in the cycle after the request, ``STATUS.SWAP_BUSY`` falls, no cell is flagged and ``NEW_NET_CELL``
-  reads 0. This lets software load and swap before the ADC starts, without waiting for a period.
+- A request that reaches the engine in cycle 51 itself is sampled one period later.
+- Before the timeline has started, no layer computes. A request is then taken at once: every layer moves to the
+  other bank in the cycle after the request, ``STATUS.SWAP_BUSY`` falls, no cell is flagged and ``NEW_NET_CELL``
+  keeps its value (0 after reset). This lets software load and swap before the ADC starts, without waiting for a
+  period. The engine then reads the conv1 parameters (words 52, 53 and 62) of the new bank, so the first ``s_valid``
+  must come at least 8 cycles after such a request reaches the core. The same read follows the core reset.
+- During a swap, conv1's shift for cell ``n`` lies in word 62, which the period reads only after ``t0(n)``. The
+  engine therefore also reads word 62 of the new bank in cycle 54 of the sampling period, when that bank is idle.
 
 Event gating
 ~~~~~~~~~~~~
+
+The picker, the fitter and the validator capture ``RUN``'s state and their registers (``CONF_THRESH``,
+``SEP_MIN``, ``FIT_SHIFT``, ``REBUILD_SHIFT``, ``RES_THRESH``) at the cell's decision cycle ``t0 + 332`` and hold
+them for that cell.
 
 The picker accepts a candidate only while ``CTRL.RUN`` has been set for at least 512 consecutive core cycles (eight
 periods) at the cell's decision cycle ``t0 + 332``. Clearing ``RUN`` closes the picker at once. Software sets
@@ -330,11 +341,15 @@ For candidate ``j`` of cell ``c``:
   sample ``m`` when ``0 <= m - s0_p <= 15``, and nothing otherwise.
 - The fitted window is ``xf[i] = sat16(x[i] - sum of the contributions to sample s0_j + i)``. For candidate 0 the sum
   covers the accepted pulses of cell ``c-1``. For candidate 1 it also covers candidate 0 if that was accepted.
+  Accepted means emitted as an event: a candidate dropped by the threshold, the separation rule or a closed picker
+  is never subtracted.
 - ``corr = sum over i of xf[i] * h[phase][i]``, exact.
 - ``A = sat16((corr + (FIT_SHIFT > 0 ? 2^(FIT_SHIFT-1) : 0)) >>> FIT_SHIFT)``. The event's amplitude saturation bit
   is set when the clamp acted.
 - The rebuilt pulse is ``rb[i] = sat16((A * h[phase][i] + (REBUILD_SHIFT > 0 ? 2^(REBUILD_SHIFT-1) : 0)) >>>
   REBUILD_SHIFT)``.
+- The amplitude saturation bit reports the clamp on ``A`` alone. Clamps on the fitted window and the rebuilt pulse
+  are not reported.
 
 ``sat16`` clamps to -32768..32767. Pulses of cell ``c+1`` are fitted 64 cycles later than the budget allows, so they
 are left out of both the fit and the residual of cell ``c``. Their pile-up shows in the residual and raises the flag.
@@ -347,7 +362,7 @@ pulse: the accepted pulses of cell ``c-1`` and the accepted candidates of cell `
 
 - ``e[i] = x[i] - sum of the contributions of those pulses to sample s0_j + i``, exact.
 - ``res = sum over i of |e[i]|``, exact.
-- The residual flag is set when ``res > RES_THRESH`` (unsigned compare).
+- The residual flag is set when ``res > RES_THRESH``, compared at the full width of ``res`` (up to 22 bits).
 
 Event word
 ----------
@@ -401,30 +416,35 @@ the template store and it is fitted after slot 0's rebuilt pulse is subtracted.
    * - conv6 drain, reduction and requantization
      - 6
      - 332
-   * - slot 0 template and history reads
-     - 4
-     - 336
-   * - slot 0 fit
-     - 2
-     - 338
-   * - slot 0 rebuilt pulse subtracted from slot 1's window
-     - 2
+   * - slot 0 template and history reads, window 0 aligned and the previous cell's tail subtracted
+     - 5
+     - 337
+   * - slot 0 fit: multiply, carry-save tree, add, shift and clamp
+     - 3
      - 340
+   * - slot 0 rebuilt pulse aligned to slot 1's window and subtracted
+     - 2
+     - 342
    * - slot 1 fit, its template words read in 336 to 339
      - 3
-     - 343
-   * - residuals of both windows, flags
-     - 4
-     - 347
-   * - event words and output registers
+     - 345
+   * - slot 1 rebuilt pulse, residual differences of both windows
      - 2
-     - 349
-   * - fixed delay, held as margin
+     - 347
+   * - residual sums and flags
      - 3
+     - 350
+   * - spare
+     - 1
+     - 351
+   * - event words into the output registers
+     - 1
      - 352
 
 Template reads start from the network's offsets, ahead of the picker's decision, so the schedule is the same for
-every cell. Any stage added in the array or the fitter comes out of the 3-cycle margin.
+every cell. Each fit has its multiply, its sum tree and its shift in stages of their own at 1.0 GHz, which takes
+two of the three spare cycles of the first budget, so one spare cycle is left. Any further stage in the array or
+the fitter must be found inside these steps.
 
 Memories
 --------
