@@ -19,6 +19,8 @@ EFFECT_EARLY = 3
 EFFECT_LATE = 25
 TEMPLATE_LATE = EFFECT_LATE + 16
 RUN_GUARD = 6
+CAPTURE_GUARD = 6
+RESTORER_REGS = ("GAIN", "BL_THRESH")
 QUIET_AFTER_RESET = 24
 
 WRITE, READ, POLL, IDLE = 1, 2, 3, 4
@@ -70,6 +72,7 @@ class Segment:
         self.first_line = None
         self.t0 = None
         self.regs = None
+        self.writes = []            # (lo, hi, name, value) once samples run
         self.runs = []              # (lo, hi, value)
         self.swaps = []             # first new cell n, or None when taken before the start
         self.banks = []             # (first cell, Network or None)
@@ -142,7 +145,8 @@ class Case:
         elif name in self.regs:
             segment = self.segment
             same = self.regs[name] == value & REG_MASK[name]
-            assert same or segment.t0 is None or hi + EFFECT_LATE < segment.t0 - 20, name
+            if not same and segment.t0 is not None and hi + EFFECT_LATE >= segment.t0 - 20:
+                segment.writes.append((lo + EFFECT_EARLY, hi + EFFECT_LATE, name, value & REG_MASK[name]))
             self.regs[name] = value & REG_MASK[name]
         return lo, hi
 
@@ -280,10 +284,10 @@ class Case:
 
     # SAMPLES AND RESETS
 
-    def start_samples(self, first_line, codes):
+    def start_samples(self, first_line, codes, under_ops=False):
         segment = self.segment
-        assert first_line >= segment.release + QUIET_AFTER_RESET + 2
-        assert self.hi + EFFECT_LATE < first_line - 20, (self.name, self.hi, first_line)
+        assert first_line >= segment.release + QUIET_AFTER_RESET
+        assert under_ops or self.hi + EFFECT_LATE < first_line - 20, (self.name, self.hi, first_line)
         segment.first_line = first_line
         segment.t0 = first_line + 1
         segment.regs = dict(self.regs)
@@ -320,6 +324,14 @@ class Case:
 
     def period_cycle(self, period, position):
         return self.t0(period) + 70 + position
+
+    def between_captures(self, earliest):
+        # A write started here takes effect clear of every cell's first slot (phase 0) and decision cycle
+        # (phase 12), and a RUN write opens the picker clear of the decision cycles.
+        at = earliest
+        while not 16 <= (at - self.segment.t0) % gp.CELL_CYCLES <= 32:
+            at += 1
+        return at
 
     # RESULTS
 
@@ -380,6 +392,23 @@ class Case:
                         state = False
             return state
 
+        # The restorer takes GAIN and BL_THRESH at a cell's first slot, the back end its registers at the
+        # decision cycle.
+        regs_cache = {}
+
+        def regs_of_cell(c):
+            if c not in regs_cache:
+                regs = dict(segment.regs)
+                for lo, hi, name, value in segment.writes:
+                    capture = t0 + gp.CELL_CYCLES * c + (0 if name in RESTORER_REGS else gp.DECISION)
+                    if c < cells:
+                        assert not (lo - CAPTURE_GUARD <= capture <= hi + CAPTURE_GUARD), \
+                            "%s: cell %d captures %s while it changes" % (self.name, c, name)
+                    if hi < capture:
+                        regs[name] = value
+                regs_cache[c] = model_regs(regs)
+            return regs_cache[c]
+
         ambiguous = {}
         h_cache = {}
 
@@ -415,7 +444,7 @@ class Case:
                               {layer: np.zeros(gp.FILTERS[layer]) for layer in gp.FILTERS},
                               {layer: 0 for layer in gp.FILTERS})
         events, layers = gp.run_channel(
-            codes, cells, model_regs(segment.regs),
+            codes, cells, regs_of_cell,
             lambda c: network_of_cell(c) or zero_net,
             templates_of_cell, lambda c: run_open[c], lambda c: c in transitions)
 
@@ -548,6 +577,15 @@ def run_pileup():
     pulses += [p for p in burst if p[0] < 32 * 90]
     codes = mn.adc_codes(rng, slots, sorted(pulses), 350, 1.5)
     case.start_samples(first, codes)
+
+    # Registers changed under traffic
+    changes = ((30, "SHIFTS", 15 << 8 | 13), (45, "CONF_THRESH", 6), (46, "SEP_MIN", 48),
+               (60, "RES_THRESH", 900), (75, "GAIN", 0x14), (76, "BL_THRESH", 24),
+               (95, "SHIFTS", 12 << 8 | 12), (110, "SEP_MIN", 8), (111, "CONF_THRESH", 0xFE),
+               (120, "RES_THRESH", 3000), (121, "GAIN", 0x0C), (122, "BL_THRESH", 10))
+    for cell, name, value in changes:
+        case.write_reg(name, value, at=case.between_captures(case.t0(cell)), flags=F_ON_TIME)
+    case.read_reg("SHIFTS", 12 << 8 | 12)
     case.finish(total)
     return case
 
@@ -734,6 +772,11 @@ def run_core_reset():
     case = Case("core_reset", 6)
     bank_a = bank_words("a")
     case.setup(bank_a, templates_words(), regs={"CONF_THRESH": 4, "RES_THRESH": 1500})
+
+    # Bank 0 takes over after the reset, with a conv1 shift of 12
+    coarse = mn.coarse_front(gp.Network.from_bank(bank_a)).to_bank()
+    case.load_bank(coarse)
+    case.read_weight(62, 6)
     first = case.hi + 200
     codes = stream(case.rng, 40000, rate=0.5)
     t0 = case.start_samples(first, codes)
@@ -747,28 +790,36 @@ def run_core_reset():
     case.core_reset(reset_at, length)
     case.read_reg("CONF_THRESH", 0, at=reset_at + 150, flags=F_ERROR | F_ON_TIME)
 
-    # First transfers after the internal reset
-    case.op(POLL, REG["BL_THRESH"], mask=0xFFF, expect=16, at=reset_at + length, flags=F_FREE)
-    case.hi += 60
-    case.read_reg("CONF_THRESH", 0, at=reset_at + length + 100)
-    case.read_reg("CTRL", 0)
-    case.read_reg("STATUS", 0x0, mask=0x17)
-
-    # Second segment on the kept bank
-    case.swap()
-    case.poll_reg("STATUS", 0x1, 0x3)
-    case.write_reg("RES_THRESH", 1500)
-    case.write_reg("CTRL", 1)
-    first = case.hi + 200
+    # Samples again after the shortest quiet time, on bank 0 without a swap
+    release = reset_at + length
     codes = stream(case.rng, 20000, rate=0.5)
-    case.start_samples(first, codes)
-    case.finish(until_cell(case, 40))
+    case.start_samples(release + QUIET_AFTER_RESET, codes, under_ops=True)
+
+    # First transfers after the internal reset
+    case.op(POLL, REG["BL_THRESH"], mask=0xFFF, expect=16, at=release, flags=F_FREE)
+    case.hi += 60
+    case.read_reg("CONF_THRESH", 0, at=release + 100)
+    case.read_reg("CTRL", 0)
+    case.read_reg("STATUS", 0x4, mask=0x1F)
+    case.write_reg("CTRL", 1, at=case.between_captures(case.hi + 10), flags=F_ON_TIME)
+    case.write_reg("RES_THRESH", 1500, at=case.between_captures(case.hi + 10), flags=F_ON_TIME)
+
+    # Back to the network kept in bank 1
+    k = 0
+    while case.period_cycle(k, 52) < case.hi + 100 or k < 14:
+        k += 1
+    case.swap(at=case.period_cycle(k, 52), flags=F_ON_TIME)
+    first_new = case.segment.swaps[-1]
+    case.read_reg("NEW_NET_CELL", first_new, at=case.segment.swap_end + 60, flags=F_ON_TIME)
+    case.read_reg("STATUS", 0x0D, mask=0x1F)
+    case.finish(until_cell(case, first_new + 12))
     return case
 
 
 def run_fabric_reset():
     case = Case("fabric_reset", 7)
     case.setup(bank_words("a"), templates_words(), regs={"CONF_THRESH": 3, "RES_THRESH": 1500})
+    case.load_bank(bank_words("b"))
     first = case.hi + 200
     codes = stream(case.rng, 20000, rate=0.5)
     case.start_samples(first, codes)
@@ -796,7 +847,36 @@ def run_fabric_reset():
     case.idle_until(reset_at - 50)
     case.fabric_reset(reset_at, 4)
     case.read_reg("RES_THRESH", 1500, at=reset_at + 10, flags=F_ON_TIME)
-    case.finish(until_cell(case, 75))
+
+    # Commit held by a swap when the fabric reset comes
+    held = 0x5EED0007_5EED0006_5EED0005_5EED0004_5EED0003_5EED0002_5EED0001_5EED0000
+    case.write_weight(20, held, pieces=range(7))
+    k = 0
+    while case.period_cycle(k, 52) < case.hi + 100:
+        k += 1
+    case.swap(at=case.period_cycle(k, 52), flags=F_ON_TIME)
+    segment = case.segment
+    sampled = segment.sample_cycle(segment.sampled[-1])
+    swap_end = segment.swap_end
+    commit_at = max(case.hi + 10, sampled + 60)
+    case.op(WRITE, weight_address(20, 7), piece_of(held, 7), at=commit_at, flags=F_FREE | F_ON_TIME)
+    case.commit_weight(20, piece_of(held, 7))
+    reset_at = commit_at + 60
+    length = 16
+    assert reset_at + 3 * length + 100 < swap_end, "the commit must still wait after the reset"
+    case.fabric_reset(reset_at, length)
+
+    # The bench drops the waiting op, and the read goes out in the first cycle after the reset. It waits
+    # until the core has finished the commit.
+    case.lo = case.hi = reset_at
+    case.op(READ, REG["RES_THRESH"], mask=0xFFFF, expect=1500, at=reset_at + 10, flags=F_ON_TIME,
+            wait_until=swap_end)
+    case.write_weight(20, 0x0BADBEEF, pieces=(0,))
+    for piece in (0, 3, 7):
+        case.read_weight(20, piece)
+    case.read_reg("NEW_NET_CELL", segment.swaps[-1])
+    case.read_reg("STATUS", 0x0C, mask=0x1F)
+    case.finish(until_cell(case, segment.swaps[-1] + 25))
     return case
 
 

@@ -180,18 +180,28 @@ def sample_input(lines, first_cycle, end_cycle):
 
 # BASELINE RESTORER
 
+def per_cell(value):
+    return value if callable(value) else (lambda c: value)
+
+
 def restorer(codes, bl_thresh, gain):
+    """bl_thresh and gain are values, or functions of the cell whose first slot captures them."""
+    bl_thresh_of = per_cell(bl_thresh)
+    gain_of = per_cell(gain)
     window = [0] * 8
     oldest = 0
     total = 0
     d_out = []
     r_out = []
     for m, x in enumerate(codes):
+        if m % CELL_SAMPLES == 0:
+            threshold = bl_thresh_of(m // CELL_SAMPLES)
+            factor = gain_of(m // CELL_SAMPLES)
         d = 8 * x - total
-        r = clamp((d * gain + 64) >> 7, -128, 127)
+        r = clamp((d * factor + 64) >> 7, -128, 127)
         d_out.append(d)
         r_out.append(r)
-        if m < 8 or d < 8 * bl_thresh:
+        if m < 8 or d < 8 * threshold:
             total += x - window[oldest]
             window[oldest] = x
             oldest = (oldest + 1) % 8
@@ -296,10 +306,12 @@ def event_word(cell, offset, amplitude, saturated, transition, residual_flag):
 # CHANNEL
 
 def run_channel(codes, cells, regs, network_of_cell, templates_of_cell, picker_open, transition):
-    """Every layer of cell c uses network_of_cell(c), and its fits see templates_of_cell(c)."""
+    """Every layer of cell c uses network_of_cell(c), and its fits see templates_of_cell(c). regs is one
+    register set, or a function of the cell giving the set that the cell captures."""
+    regs_of = per_cell(regs)
     needed = CELL_SAMPLES * (cells + 4) + TAPS
     assert len(codes) >= needed, (len(codes), needed)
-    d, r = restorer(codes[:needed], regs["BL_THRESH"], regs["GAIN"])
+    d, r = restorer(codes[:needed], lambda c: regs_of(c)["BL_THRESH"], lambda c: regs_of(c)["GAIN"])
 
     span = cells + 3
     nets = [network_of_cell(c) for c in range(span)]
@@ -317,6 +329,7 @@ def run_channel(codes, cells, regs, network_of_cell, templates_of_cell, picker_o
     previous = []
     for c in range(cells):
         open_now = picker_open(c)
+        regs = regs_of(c)
         accepted = peak_picker(y6[c], open_now, regs["CONF_THRESH"], regs["SEP_MIN"])
         h = templates_of_cell(c)
         offsets = (y6[c][1], y6[c][3])

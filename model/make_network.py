@@ -342,6 +342,21 @@ def permuted(net, rng):
     return gp.Network(w, b, dict(net.s))
 
 
+# NETWORK WITH A COARSE FIRST LAYER
+
+def coarse_front(net, extra=4):
+    # conv1 keeps its accumulators and drops `extra` more bits, and conv2 makes up for them with a shorter
+    # shift and scaled biases, so the network still finds pulses with very coarse conv1 activations.
+    assert net.s[2] >= extra
+    w = {k: v.copy() for k, v in net.w.items()}
+    b = {k: v.copy() for k, v in net.b.items()}
+    s = dict(net.s)
+    s[1] += extra
+    s[2] -= extra
+    b[2] = np.array([int(round(value / 2 ** extra)) for value in net.b[2]], dtype=np.int64)
+    return gp.Network(w, b, s)
+
+
 # FILES
 
 def write_hex(path, words, digits):

@@ -71,6 +71,20 @@ def test_restorer_gain_saturates():
     assert r[9] == 0
 
 
+def test_restorer_takes_registers_at_cell_start():
+    rng = np.random.default_rng(9)
+    codes = list(rng.integers(100, 160, size=96))
+    gain = lambda c: 0x10 if c == 0 else 0x30
+    threshold = lambda c: 16 if c < 2 else 4
+    d, r = gp.restorer(codes, threshold, gain)
+    d_old, r_old = gp.restorer(codes, 16, 0x10)
+    d_new, r_new = gp.restorer(codes, 16, 0x30)
+    assert r[:32] == r_old[:32]
+    assert r[32:64] == r_new[32:64]
+    assert d[:64] == d_old[:64]
+    assert d != d_old
+
+
 # PEAK PICKER
 
 def test_separation_tie_drops_candidate_one():
@@ -142,6 +156,16 @@ def test_bank_layout():
     assert (words[62] >> 217) & 31 == 9
     again = gp.Network.from_bank(words)
     assert again.w[2][3][13] == -5 and again.b[6][2] == -2 and again.s[6] == 9
+
+
+def test_coarse_front_keeps_conv1_accumulators():
+    net = mn.load_network("a")
+    coarse = mn.coarse_front(net)
+    assert coarse.s[1] == net.s[1] + 4 and coarse.s[2] == net.s[2] - 4
+    assert (coarse.w[1] == net.w[1]).all() and (coarse.b[1] == net.b[1]).all()
+    words = coarse.to_bank()
+    assert (words[62] >> 192) & 31 == coarse.s[1]
+    assert gp.Network.from_bank(words).s == coarse.s
 
 
 def test_event_word():
