@@ -1,0 +1,18 @@
+# Command lines of the team's synthesis, layout, simulation and equivalence tools. The Makefile calls these
+# variables and names no tool itself.
+
+SYNTH_TOOL := gatesyn
+LAYOUT_TOOL := laypnr
+EQUIV_TOOL := eqcheck
+EQUIV_JOB_TEMPLATE := $(TOOLS_DIR)/eqcheck_job.yaml.in
+
+# synthesis: tools/synth.tcl reads its settings from the environment
+RUN_SYNTHESIS = $(SYNTH_TOOL) $(TOOLS_DIR)/synth.tcl
+
+# layout: one session per stage script, ending with the script
+RUN_LAYOUT = $(LAYOUT_TOOL) -threads $(THREADS) -no_splash -exit
+
+# equivalence: flat reference of the RTL without the scan outputs, then the job in its real folder
+RUN_REFERENCE = $(SYNTH_TOOL) ref --top $(TOP) $(addprefix --lib ,$(LIB_FILES) $(MACRO_LIB_FILES)) \
+    --remove-port scan_out --findings $(EQ_DIR)/ref/findings.txt -o $(EQ_DIR)/ref/ref.v $(RTL_FILES)
+RUN_EQUIVALENCE = cd $(EQ_REAL_DIR) && $(EQUIV_TOOL) --config job.yaml
