@@ -1,0 +1,174 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DEFAULT_GOAL := place
+
+TOP := gigha_pur
+THREADS ?= 4
+BUILD := build/flow
+TOOLS_DIR := tools
+FLOW_DIR := flow
+
+# RTL
+# The file list is design.json's; RTL_FILES on the command line stands in until it exists.
+ifneq ($(wildcard design.json),)
+RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+endif
+
+# KIT
+PLATFORM := $(FLOW_HOME)/platforms/asap7
+LIB_DIR := $(PLATFORM)/lib/NLDM
+VT_FLAVOURS := LVT SLVT
+LIB_FILES := $(foreach vt,$(VT_FLAVOURS),\
+    $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
+    $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+    $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+    $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+    $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
+MACROS := fakeram7_64x256 fakeram_256x64 fakeram7_128x64
+MACRO_LIB_FILES := $(foreach m,$(MACROS),$(LIB_DIR)/$(m).lib)
+SC_LEFS := $(PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+MACRO_LEFS := $(foreach m,$(MACROS),$(PLATFORM)/lef/$(m).lef)
+TECH_LEF := $(PLATFORM)/lef/asap7_tech_1x_201209.lef
+# Flops without a scan twin, falling-edge and asynchronous flops, latches and the kit's barred sizes
+DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*
+
+# FLOORPLAN SETTINGS
+CORE_UTILIZATION := 0.54
+# Cell area added after synthesis and scan, as a factor: placement repair took 5% on the first full pass,
+# and the clock tree and hold buffers are expected to take about 7% more.
+CELL_GROWTH := 1.12
+MACRO_HALO := 2.0
+PLACE_DENSITY := 0.62
+# Core width and height in um once the outline is frozen; empty while it follows the netlist.
+CORE_SIZE :=
+
+SDC_FUNC := constraints/gigha_pur_func.sdc
+SDC_SHIFT := constraints/gigha_pur_shift.sdc
+
+export TOP THREADS LIB_FILES MACRO_LIB_FILES SC_LEFS MACRO_LEFS TECH_LEF DONT_USE_CELLS
+export CORE_UTILIZATION CELL_GROWTH MACRO_HALO CORE_SIZE PLACE_DENSITY
+BUILD_DIR := $(BUILD)
+export FLOW_DIR BUILD_DIR
+
+include $(TOOLS_DIR)/tools.mk
+
+# CONTENT STAMPS
+# A stage's stamp holds the md5 of its inputs and settings, and is rewritten only when that changes, so
+# a stage is redone when an input's content changes, never for a newer date alone.
+define stamp
+$(BUILD)/$(1).md5: FORCE | $(4)
+	@if [ -L build ] && [ ! -e build ]; then mkdir -p "$$$$(readlink build)"; fi
+	@mkdir -p $(BUILD)/logs $(BUILD)/reports
+	@{ for file in $(2); do if [ -f $$$$file ]; then md5sum < $$$$file; else echo "missing $$$$file"; fi; done; \
+	   echo '$(3)'; } | md5sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+SETTINGS := $(TOP) $(LIB_FILES) $(MACRO_LIB_FILES) $(DONT_USE_CELLS)
+LAYOUT_SETTINGS := $(SETTINGS) $(CORE_UTILIZATION) $(CELL_GROWTH) $(MACRO_HALO) $(CORE_SIZE) $(PLACE_DENSITY)
+COMMON := $(FLOW_DIR)/common.tcl $(SDC_FUNC) $(TOOLS_DIR)/tools.mk
+
+$(eval $(call stamp,synth,$(RTL_FILES) $(SDC_FUNC) $(TOOLS_DIR)/synth.tcl $(TOOLS_DIR)/tools.mk,$(SETTINGS)))
+$(eval $(call stamp,2_floorplan,$(BUILD)/synth.v $(FLOW_DIR)/floorplan.tcl $(FLOW_DIR)/macros.tcl $(COMMON),$(LAYOUT_SETTINGS),$(BUILD)/synth.v))
+$(eval $(call stamp,3_pdn,$(BUILD)/2_floorplan.odb $(FLOW_DIR)/pdn.tcl $(COMMON),$(LAYOUT_SETTINGS),$(BUILD)/2_floorplan.odb))
+$(eval $(call stamp,4_pins,$(BUILD)/3_pdn.odb $(FLOW_DIR)/pins.tcl $(COMMON),$(LAYOUT_SETTINGS),$(BUILD)/3_pdn.odb))
+$(eval $(call stamp,5_scan_swap,$(BUILD)/4_pins.odb $(FLOW_DIR)/scan_swap.tcl $(COMMON),$(LAYOUT_SETTINGS),$(BUILD)/4_pins.odb))
+$(eval $(call stamp,6_global_place,$(BUILD)/5_scan_swap.odb $(FLOW_DIR)/global_place.tcl $(COMMON),$(LAYOUT_SETTINGS),$(BUILD)/5_scan_swap.odb))
+$(eval $(call stamp,7_scan_stitch,$(BUILD)/6_global_place.odb $(FLOW_DIR)/scan_stitch.tcl $(COMMON),$(LAYOUT_SETTINGS),$(BUILD)/6_global_place.odb))
+$(eval $(call stamp,8_place,$(BUILD)/7_scan_stitch.odb $(FLOW_DIR)/place.tcl $(COMMON),$(LAYOUT_SETTINGS),$(BUILD)/7_scan_stitch.odb))
+
+# SYNTHESIS
+synth: $(BUILD)/synth.v
+
+$(BUILD)/synth.v: $(BUILD)/synth.md5
+	@test -n "$(RTL_FILES)" || { echo "no RTL files: design.json is missing and RTL_FILES is empty"; exit 1; }
+	rm -rf $(BUILD)/synth_stages && mkdir -p $(BUILD)/synth_stages
+	SECONDS=0; RTL_FILES="$(RTL_FILES)" SDC_FILE=$(SDC_FUNC) STAGES_DIR=$(BUILD)/synth_stages \
+	REPORT_DIR=$(BUILD)/reports NETLIST=$@.tmp $(RUN_SYNTHESIS) 2>&1 | tee $(BUILD)/logs/synth.log; \
+	status=$$?; echo "synth took $$SECONDS s" | tee -a $(BUILD)/logs/synth.log; exit $$status
+	mv $@.tmp $@
+
+# LAYOUT STAGES
+# Each stage starts from the checkpoint of the one before and writes its own .odb and .def.
+define layout_stage
+$(BUILD)/$(1).odb: $(BUILD)/$(1).md5
+	SECONDS=0; NETLIST=$(BUILD)/synth.v SDC_FILE=$(SDC_FUNC) \
+	$(RUN_LAYOUT) $(FLOW_DIR)/$(2).tcl 2>&1 | tee $(BUILD)/logs/$(1).log; \
+	status=$$$$?; echo "$(1) took $$$$SECONDS s" | tee -a $(BUILD)/logs/$(1).log; exit $$$$status
+endef
+
+$(eval $(call layout_stage,2_floorplan,floorplan,$(BUILD)/synth.v))
+$(eval $(call layout_stage,3_pdn,pdn,$(BUILD)/2_floorplan.odb))
+$(eval $(call layout_stage,4_pins,pins,$(BUILD)/3_pdn.odb))
+$(eval $(call layout_stage,5_scan_swap,scan_swap,$(BUILD)/4_pins.odb))
+$(eval $(call layout_stage,6_global_place,global_place,$(BUILD)/5_scan_swap.odb))
+$(eval $(call layout_stage,7_scan_stitch,scan_stitch,$(BUILD)/6_global_place.odb))
+$(eval $(call layout_stage,8_place,place,$(BUILD)/7_scan_stitch.odb))
+
+floorplan: $(BUILD)/4_pins.odb
+global-place: $(BUILD)/6_global_place.odb
+place: $(BUILD)/8_place.odb
+
+# CHECKS
+check-floorplan: $(BUILD)/8_place.odb
+	python3 scripts/check_floorplan.py --def $(BUILD)/8_place.def --flow $(FLOW_DIR) \
+	    --utilization $(CORE_UTILIZATION)
+
+# The check must reject a layout that breaks the floorplan rules.
+check-floorplan-fails:
+	@mkdir -p $(BUILD)/reports
+	@if python3 scripts/check_floorplan.py --def tests/cases/bad_floorplan.def --flow $(FLOW_DIR) \
+	    --utilization $(CORE_UTILIZATION) > $(BUILD)/reports/bad_floorplan.txt; then \
+	    echo "the floorplan check passed a bad floorplan"; exit 1; fi
+	grep "^FAIL: pin s_data\[0\] is not on the west edge" $(BUILD)/reports/bad_floorplan.txt
+	grep "^floorplan check failed" $(BUILD)/reports/bad_floorplan.txt
+
+early: $(BUILD)/8_place.odb
+	signoff run signoff/$(TOP).toml --early $(BUILD)/8_place.def
+
+# EQUIVALENCE
+# The checker refuses paths through links and inputs in its own folder, so it runs in the build folder's
+# real path with its inputs one level below.
+EQ_DIR := $(BUILD)/equivalence
+EQ_REAL_DIR = $(realpath $(BUILD))/equivalence
+
+equivalence: $(BUILD)/8_place.odb
+	rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/ref $(EQ_DIR)/net
+	$(RUN_REFERENCE)
+	python3 scripts/drop_port.py scan_out $(BUILD)/8_place.v $(EQ_DIR)/net/net.v
+	cp -r $(BUILD)/synth_stages $(EQ_DIR)/stages
+	sed -e 's|@TOP@|$(TOP)|g' -e 's|@THREADS@|$(THREADS)|g' \
+	    -e "s|@LIBS@|$$(printf "'%s', " $(LIB_FILES) $(MACRO_LIB_FILES) | sed 's/, $$//')|" \
+	    $(EQUIV_JOB_TEMPLATE) > $(EQ_DIR)/job.yaml
+	SECONDS=0; $(RUN_EQUIVALENCE) 2>&1 | tee run.log; status=$$?; echo "equivalence took $$SECONDS s"; exit $$status
+
+# MODEL AND BENCH
+test:
+	python3 -m pytest -q tests
+
+bench:
+	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out build/signoff/bench
+
+# The checks that run on every landing, in their order
+ci: test bench place equivalence early check-floorplan check-floorplan-fails
+
+clean:
+	rm -rf $(BUILD)
+
+.PHONY: synth floorplan global-place place check-floorplan check-floorplan-fails early equivalence test bench ci clean FORCE
+
+# A layout session on a script of one's own, with the flow's settings (make tcl SCRIPT=file.tcl)
+tcl:
+	NETLIST=$(BUILD)/synth.v SDC_FILE=$(SDC_FUNC) $(RUN_LAYOUT) $(SCRIPT)
+
+.PHONY: tcl
+
+# PICTURES
+# The open tool draws the layout from the DEF, without a display.
+OPENROAD ?= openroad
+
+pictures: $(BUILD)/8_place.odb
+	PICTURE_DEF=$(BUILD)/8_place.def PICTURE=$(BUILD)/reports/8_place.png QT_QPA_PLATFORM=offscreen \
+	$(OPENROAD) -no_splash -exit $(FLOW_DIR)/picture.tcl > $(BUILD)/logs/picture.log 2>&1
+
+.PHONY: pictures

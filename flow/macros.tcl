@@ -1,0 +1,59 @@
+# MACRO PLACEMENT
+# Every SRAM has all its pins on one edge (left in R0). Positions count from the core's lower left corner.
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set core_x [ord::dbu_to_microns [$core xMin]]
+set core_y [ord::dbu_to_microns [$core yMin]]
+set core_width [ord::dbu_to_microns [$core dx]]
+set core_height [ord::dbu_to_microns [$core dy]]
+set halo $::env(MACRO_HALO)
+
+proc macros_of {master} {
+    set found {}
+    foreach inst [macro_insts] {
+        if {[[$inst getMaster] getName] eq $master} {
+            lappend found $inst
+        }
+    }
+    return [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $found]
+}
+
+proc size_of {inst} {
+    set master [$inst getMaster]
+    list [ord::dbu_to_microns [$master getWidth]] [ord::dbu_to_microns [$master getHeight]]
+}
+
+proc put_macro {inst x y orientation} {
+    place_macro -macro_name [$inst getName] -location [list [expr {$::core_x + $x}] [expr {$::core_y + $y}]] \
+        -orientation $orientation
+    set halo_dbu [ord::microns_to_dbu $::halo]
+    odb::dbBox_create $inst $halo_dbu $halo_dbu $halo_dbu $halo_dbu
+    puts [format "macro %s at %.3f %.3f %s" [$inst getName] $x $y $orientation]
+}
+
+set weight_banks [macros_of fakeram7_64x256]
+set history_banks [macros_of fakeram_256x64]
+set template_store [macros_of fakeram7_128x64]
+if {[llength $weight_banks] != 2 || [llength $history_banks] != 2 || [llength $template_store] != 1} {
+    fail "expected two weight banks, two history banks and one template store"
+}
+
+# Weight banks, stacked against the south and north core edges. Both pin edges face east, and their
+# read windows (the lowest 12.3 um of the pin edge in R0) face each other across mid-height.
+set weight_x 40.0
+lassign [size_of [lindex $weight_banks 0]] bank_width bank_height
+put_macro [lindex $weight_banks 0] $weight_x 0.0 R180
+# The north bank sits one track pitch below the core edge, since placement moves it onto the M4 tracks.
+put_macro [lindex $weight_banks 1] $weight_x [expr {$core_height - $bank_height - 0.096}] MY
+
+# History banks side by side on the south edge of the detection band, pin edges facing each other across
+# the fitter. The east one is flush with the core edge, so no short rows remain beside it.
+set fitter_gap 26.0
+lassign [size_of [lindex $history_banks 0]] history_width history_height
+set history_east_x [expr {$core_width - $history_width}]
+set history_west_x [expr {$history_east_x - $fitter_gap - $history_width}]
+put_macro [lindex $history_banks 0] $history_west_x 0.0 MY
+put_macro [lindex $history_banks 1] $history_east_x 0.0 R0
+
+# Template store on the west history bank, facing the fitter too.
+put_macro [lindex $template_store 0] $history_west_x [expr {$history_height + 2 * $halo}] MY
