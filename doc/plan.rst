@@ -513,8 +513,60 @@ Clocks, resets and modes
 - Clock gates sit on the activation buffers, parameter registers, fitter, validator, history writer and register
   file.
 
+Floorplan
+---------
+
+The outline is a 2:1 rectangle at 54% utilization. The sample path runs west to east and the bus enters from the
+north.
+
+- West band: the sample input register at the middle of the west edge, the restorer, conv1 and the history word
+  packing.
+- Weight banks: ``u_wbank0`` and ``u_wbank1`` stacked about 40 um from the west edge, the south one R180 and the
+  north one MY, so that both pin edges face east and their read windows meet at mid-height. The strip in front of
+  the windows holds the read registers, the bank mux and the hold buffers of the macro inputs.
+- Lane array: the 32 lanes east of the banks, with the weight word registered again in the middle of the array,
+  and the group sums and requantization on its east side.
+- Detection band: the picker, fitter, validator and event output at the east edge. The two history banks stand
+  side by side with their pin edges facing each other across the fitter, and the template store stands on one of
+  them.
+- North band: the AHB-Lite slave, the crossing and the register file under the north pins. Clock, reset and scan
+  pins are on the south edge, the clock at its middle.
+
+Power comes down from an M8 and M9 mesh with the block's supply pins on M9, through M7 and M5 and M6 straps to the
+M1 and M2 rails, and the macro grids join the macros' M4 pins. Signal routing uses M2 to M7.
+
 Sizing
 ------
+
+The first synthesis of the full design (all units, 32 lanes, commit ``3a95857``) gave 66,740 cells and 11,642
+registers, against the estimate of about 50,000 cells. The convolution engine holds about 30,000 of them (32 lanes
+with 32-bit accumulators, the group sums and 16 requantization shifters) and the fitter about 25,000 (16 multipliers
+of 16 by 16 bits and their pipeline). We therefore correct the planned size to about 67,000 cells. No function was
+added or cut to reach either figure. The sign-off ceiling of 100,000 cells still holds with margin.
+
+The core is derived from the synthesized cell area as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - um2
+   * - standard cells after synthesis (LEF sizes)
+     - 9,660
+   * - scan flops in place of plain flops
+     - 849
+   * - growth for repair, clock tree and hold buffers (12%)
+     - 1,261
+   * - macros (two 64x256, two 256x64, one 128x64)
+     - 4,878
+   * - cells and macros
+     - 16,648
+   * - core at 54% utilization
+     - 30,830
+
+A 2:1 core of that area is 248.4 x 124.2 um (30,851 um2), rounded to rows (0.27 um) and sites (0.054 um), and the die adds a
+2.16 um margin on each side, so it is 252.72 x 128.52 um. Placement repair added about 5% of cell area, and the
+clock tree and hold buffers are expected to add about 7% more. The outline is frozen from the first full pass.
 
 The lane count is the sizing parameter. The weight word is 8 bits per lane and the bank is 256 bits wide, and a
 cell period of 2048 / lanes cycles is whole only at 32 lanes, so 32 is the only value in the accepted range of 24 to
