@@ -16,3 +16,7 @@ RUN_LAYOUT = $(LAYOUT_TOOL) -threads $(THREADS) -no_splash -exit
 RUN_REFERENCE = $(SYNTH_TOOL) ref --top $(TOP) $(addprefix --lib ,$(LIB_FILES) $(MACRO_LIB_FILES)) \
     --remove-port scan_out --findings $(EQ_DIR)/ref/findings.txt -o $(EQ_DIR)/ref/ref.v $(RTL_FILES)
 RUN_EQUIVALENCE = cd $(EQ_REAL_DIR) && $(EQUIV_TOOL) --config job.yaml
+
+# simulation: four-state netlist runs with the kit's cell models and timing checks off; the file list and top follow
+SIM_TOOL := poppy
+RUN_NETLIST_SIM = $(SIM_TOOL) sim -nospecify --threads $(THREADS) --seed 1
