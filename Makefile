@@ -150,7 +150,7 @@ bench:
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out build/signoff/bench
 
 # The checks that run on every landing, in their order
-ci: test bench place equivalence early check-floorplan check-floorplan-fails
+ci: test bench place equivalence early check-floorplan check-floorplan-fails scan-sim scan-sim-fails four-state four-state-fails targets-fails
 
 clean:
 	rm -rf $(BUILD)
@@ -172,3 +172,83 @@ pictures: $(BUILD)/8_place.odb
 	$(OPENROAD) -no_splash -exit $(FLOW_DIR)/picture.tcl > $(BUILD)/logs/picture.log 2>&1
 
 .PHONY: pictures
+
+# NETLIST SIMULATION AND TARGETS
+# The newest netlist and layout that the flow has written, unless given on the command line
+newest = $(firstword $(shell ls -t $(1) 2>/dev/null))
+NETLIST_FINAL ?= $(call newest,$(BUILD)/final.v $(BUILD)/[0-9]*_*.v)
+DEF_FINAL ?= $(call newest,$(BUILD)/final.def $(BUILD)/[0-9]*_*.def)
+CLOCK_REPORT ?= $(call newest,$(BUILD)/reports/*_clock.txt)
+STITCH_LOG := $(BUILD)/logs/7_scan_stitch.log
+VERIF_DIR ?= build/verif
+CELL_MODELS := $(wildcard tb/models/*.v)
+
+# Cell models for a netlist and the start of its file list ($(1) folder, $(2) netlist)
+define netlist_files
+	@test -f "$(2)" || { echo "no netlist '$(2)': run the flow first"; exit 1; }
+	@mkdir -p $(1)
+	python3 tests/four_state/kit_cells.py --netlist $(2) --models $(CELL_MODELS) -o $(1)/kit_cells.v
+	printf '%s\n' $(abspath $(1)/kit_cells.v $(CELL_MODELS) $(2)) > $(1)/files.f
+endef
+
+scan-sim:
+	$(call netlist_files,$(VERIF_DIR)/scan,$(NETLIST_FINAL))
+	python3 tests/scan/scan_chains.py $(NETLIST_FINAL) $(if $(wildcard $(STITCH_LOG)),--stitch-log $(STITCH_LOG)) \
+	    --include $(VERIF_DIR)/scan/scan_chains.vh | tee $(VERIF_DIR)/scan/chains.txt
+	printf '%s\n' +incdir+$(abspath $(VERIF_DIR)/scan) $(abspath tests/scan/scan_shift_tb.sv) >> $(VERIF_DIR)/scan/files.f
+	SECONDS=0; $(RUN_NETLIST_SIM) -f $(VERIF_DIR)/scan/files.f --top scan_shift_tb 2>&1 | \
+	tee $(VERIF_DIR)/scan/shift.log; status=$$?; echo "scan shift took $$SECONDS s"; exit $$status
+	grep -qx "SCAN PASS" $(VERIF_DIR)/scan/shift.log
+
+# The shift test must catch a chain that skips one flop, with the chain table of the intact netlist.
+scan-sim-fails:
+	@test -f "$(NETLIST_FINAL)" || { echo "no netlist '$(NETLIST_FINAL)': run the flow first"; exit 1; }
+	@mkdir -p $(VERIF_DIR)/scan_fails
+	python3 tests/scan/scan_chains.py $(NETLIST_FINAL) --include $(VERIF_DIR)/scan_fails/scan_chains.vh > /dev/null
+	python3 tests/scan/scan_chains.py $(NETLIST_FINAL) --bypass 3:400 --output $(VERIF_DIR)/scan_fails/bypassed.v
+	$(call netlist_files,$(VERIF_DIR)/scan_fails,$(VERIF_DIR)/scan_fails/bypassed.v)
+	printf '%s\n' +incdir+$(abspath $(VERIF_DIR)/scan_fails) $(abspath tests/scan/scan_shift_tb.sv) \
+	    >> $(VERIF_DIR)/scan_fails/files.f
+	@if $(RUN_NETLIST_SIM) -f $(VERIF_DIR)/scan_fails/files.f --top scan_shift_tb \
+	    > $(VERIF_DIR)/scan_fails/shift.log 2>&1; \
+	then echo "the scan shift passed a netlist whose chain 3 skips a flop"; exit 1; fi
+	grep -E "^chain 3: [0-9]+ flops, [0-9]+ bits checked, [1-9][0-9]* wrong" $(VERIF_DIR)/scan_fails/shift.log
+	grep -x "15 of 16 chains shift correctly" $(VERIF_DIR)/scan_fails/shift.log
+	@if python3 tests/scan/scan_chains.py $(VERIF_DIR)/scan_fails/bypassed.v > $(VERIF_DIR)/scan_fails/chains.txt; \
+	then echo "the chain trace passed a netlist whose chain 3 skips a flop"; exit 1; fi
+	grep "^FAIL: chain 3" $(VERIF_DIR)/scan_fails/chains.txt
+
+four-state:
+	$(call netlist_files,$(VERIF_DIR)/four_state,$(NETLIST_FINAL))
+	printf '%s\n' $(abspath tests/four_state/four_state_tb.sv) >> $(VERIF_DIR)/four_state/files.f
+	SECONDS=0; $(RUN_NETLIST_SIM) -f $(VERIF_DIR)/four_state/files.f --top four_state_tb 2>&1 | \
+	tee $(VERIF_DIR)/four_state/four_state.log; status=$$?; echo "four-state run took $$SECONDS s"; exit $$status
+	grep -qx "FOUR-STATE PASS" $(VERIF_DIR)/four_state/four_state.log
+
+# The four-state run must catch an event strobe whose register has lost its input.
+four-state-fails:
+	@test -f "$(NETLIST_FINAL)" || { echo "no netlist '$(NETLIST_FINAL)': run the flow first"; exit 1; }
+	@mkdir -p $(VERIF_DIR)/four_state_fails
+	python3 tests/four_state/cut_control.py $(NETLIST_FINAL) --port "ev_valid[0]" \
+	    --output $(VERIF_DIR)/four_state_fails/cut.v
+	$(call netlist_files,$(VERIF_DIR)/four_state_fails,$(VERIF_DIR)/four_state_fails/cut.v)
+	printf '%s\n' $(abspath tests/four_state/four_state_tb.sv) >> $(VERIF_DIR)/four_state_fails/files.f
+	@if $(RUN_NETLIST_SIM) -f $(VERIF_DIR)/four_state_fails/files.f --top four_state_tb \
+	    > $(VERIF_DIR)/four_state_fails/four_state.log 2>&1; \
+	then echo "the four-state run passed a netlist with an undriven ev_valid register"; exit 1; fi
+	grep -E "^ev_valid unknown in [1-9][0-9]* of" $(VERIF_DIR)/four_state_fails/four_state.log
+
+targets:
+	python3 scripts/targets.py --def "$(DEF_FINAL)" --utilization $(CORE_UTILIZATION) \
+	    --clock-report "$(CLOCK_REPORT)"
+
+# The target check must fail on a layout over the SLVT cap and with no clock report.
+targets-fails:
+	@mkdir -p $(VERIF_DIR)
+	@if python3 scripts/targets.py --def tests/cases/slvt_heavy.def --utilization $(CORE_UTILIZATION) \
+	    --clock-report $(VERIF_DIR)/missing_clock.txt > $(VERIF_DIR)/targets_fails.txt; then \
+	    echo "the target check passed a layout over the SLVT cap"; exit 1; fi
+	grep "^FAIL  SLVT share " $(VERIF_DIR)/targets_fails.txt
+	grep "^FAIL  clock insertion and skew  *no clock report" $(VERIF_DIR)/targets_fails.txt
+
+.PHONY: scan-sim scan-sim-fails four-state four-state-fails targets targets-fails
