@@ -1,9 +1,12 @@
 include = "signoff/gigha_pur.limits.toml"
 design = "design.json"
 
+[vars]
+stage = "final"
+
 [files]
 synth = "build/flow/synth.v"
-def = "build/flow/final.def"
+def = "build/flow/$stage.def"
 gds = "build/flow/final.gds"
 
 [[mode]]
@@ -37,3 +40,23 @@ scheme = "reset"
 from = ["rst_n"]
 modes = ["func"]
 reason = "the core reset is asynchronous to both clocks and enters through the reset synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cdc_bridge.request", "u_cdc_bridge.acknowledge", "u_cdc_bridge.busy", "u_reset_sync.rst"]
+reason = "levels of the four-phase handshake and the core reset, each through a two-flop synchronizer of its destination clock"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cdc_bridge.held_write", "u_cdc_bridge.held_addr", "u_cdc_bridge.held_wdata"]
+reason = "payload held in the hclk domain from the request's rise until the acknowledge, copied by the core only when it takes the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cdc_bridge.held_rdata"]
+reason = "read data held in the clk domain while the acknowledge is high, loaded into HRDATA only when the synchronized acknowledge is seen"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "HTRANS[0] tells SEQ from NONSEQ, which a slave of single 32-bit transfers treats alike"
