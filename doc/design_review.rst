@@ -110,7 +110,8 @@ Second review
      - high
      - The specification now requires ``s_valid`` to stay low for 24 cycles after ``rst_n`` rises and to start in
        the same cycle on every channel. Sample 0 is the first valid, so every channel counts from the same cycle.
-     - ``core_reset`` (sample stream restarted 24 cycles or more after ``rst_n`` rises, stamps from sample 0)
+     - ``core_reset`` (sample stream restarted exactly 24 cycles after ``rst_n`` rises, stamps from sample 0), and a
+       bench assertion that its own stimulus keeps ``s_valid`` low for those 24 cycles
    * - S2
      - With the ADC still off, software loads the shadow bank and swaps. No period runs, the swap never ends, and
        the next weight access waits for ever.
@@ -129,7 +130,8 @@ Second review
      - high
      - After ``hresetn`` rises the slave waits at least four hclk edges before it raises a request, and only then
        tests the synchronized acknowledge and busy levels.
-     - ``fabric_reset`` (reset during a held transfer, register read in the first cycle after it)
+     - ``fabric_reset`` (``hresetn`` while a weight commit waits for a swap, register read in the first cycle after
+       it, the commit read back once from the right bank)
    * - S5
      - A second swap request one period after the first makes layers that share a parameter word load the wrong
        fields, and reopens a bank that conv6 still reads.
