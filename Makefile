@@ -109,6 +109,83 @@ floorplan: $(BUILD)/4_pins.odb
 global-place: $(BUILD)/6_global_place.odb
 place: $(BUILD)/8_place.odb
 
+# CLOCK TREE SETTINGS
+# From the tree on, hold is repaired at the fast corner too. The SRAMs have one view, which serves both corners.
+FAST_LIB_FILES := $(foreach vt,$(VT_FLAVOURS),\
+    $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_FF_nldm_211120.lib.gz \
+    $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_FF_nldm_211120.lib.gz \
+    $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_FF_nldm_211120.lib.gz \
+    $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_FF_nldm_220122.lib.gz \
+    $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_FF_nldm_220123.lib)
+# The last placement checkpoint, where the clock tree starts
+PLACED ?= 8_place
+CLOCK_ROOT_BUFFER := BUFx12_ASAP7_75t_L
+CLOCK_BUFFERS := BUFx12_ASAP7_75t_L
+# Skew in ps over each tree, under the sign-off's 30 ps least port skew around the mean
+CLOCK_MAX_SKEW := 30
+HOLD_MARGIN := 10
+
+# ROUTING SETTINGS
+ROUTING_ADJUSTMENT := 0.25
+# Tracks of overflow that global routing may leave: the first full pass left 94 and routed without a violation.
+ROUTE_OVERFLOW_LIMIT := 200
+# Only the detailed router runs on more threads, and the count is fixed so that routes repeat.
+ROUTE_THREADS := 8
+FILL_CELLS := $(foreach vt,L SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
+
+export FAST_LIB_FILES PLACED CLOCK_ROOT_BUFFER CLOCK_BUFFERS CLOCK_MAX_SKEW HOLD_MARGIN
+export ROUTING_ADJUSTMENT ROUTE_OVERFLOW_LIMIT ROUTE_THREADS FILL_CELLS
+
+CTS_SETTINGS := $(LAYOUT_SETTINGS) $(FAST_LIB_FILES) $(CLOCK_ROOT_BUFFER) $(CLOCK_BUFFERS) $(CLOCK_MAX_SKEW) $(HOLD_MARGIN)
+ROUTE_SETTINGS := $(CTS_SETTINGS) $(ROUTING_ADJUSTMENT) $(ROUTE_OVERFLOW_LIMIT) $(ROUTE_THREADS) $(FILL_CELLS)
+TREE_COMMON := $(COMMON) $(FLOW_DIR)/corners.tcl
+
+$(eval $(call stamp,10_cts,$(BUILD)/$(PLACED).odb $(FLOW_DIR)/cts.tcl $(TREE_COMMON),$(CTS_SETTINGS),$(BUILD)/$(PLACED).odb))
+$(eval $(call stamp,11_route,$(BUILD)/10_cts.odb $(FLOW_DIR)/route.tcl $(TREE_COMMON),$(ROUTE_SETTINGS),$(BUILD)/10_cts.odb))
+$(eval $(call layout_stage,10_cts,cts,$(BUILD)/$(PLACED).odb))
+$(eval $(call layout_stage,11_route,route,$(BUILD)/10_cts.odb))
+
+# The route stage also writes the final database, DEF and netlist.
+$(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/final.v: $(BUILD)/11_route.odb
+	@test -f $@ || { echo "$@ is missing: run the route stage again"; exit 1; }
+
+cts: $(BUILD)/10_cts.odb
+route: $(BUILD)/final.def
+
+# GDS
+# The kit has no layout for the SRAMs, so they stay as their LEF abstracts.
+GDS_FILES := $(foreach vt,L SL,$(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+GDS_ALLOW_EMPTY := fakeram.*
+PYTHON_EXE ?= python3
+
+$(eval $(call stamp,gds,$(BUILD)/final.def scripts/def_to_gds.py,$(GDS_FILES) $(GDS_ALLOW_EMPTY) $(SC_LEFS) $(MACRO_LEFS),$(BUILD)/final.def))
+
+$(BUILD)/final.gds: $(BUILD)/gds.md5
+	SECONDS=0; $(PYTHON_EXE) scripts/def_to_gds.py --def $(BUILD)/final.def --tech $(PLATFORM)/KLayout/asap7.lyt \
+	    --tech-lef $(TECH_LEF) --lef $(SC_LEFS) $(MACRO_LEFS) --gds $(GDS_FILES) --allow-empty '$(GDS_ALLOW_EMPTY)' \
+	    --out $(BUILD)/final.tmp.gds 2>&1 | tee $(BUILD)/logs/gds.log; \
+	status=$$?; echo "gds took $$SECONDS s" | tee -a $(BUILD)/logs/gds.log; exit $$status
+	mv $(BUILD)/final.tmp.gds $@
+
+gds: $(BUILD)/final.gds $(BUILD)/reports/final.png
+
+# LAYOUT PICTURES
+$(BUILD)/reports/final.png: $(BUILD)/final.def $(FLOW_DIR)/route_picture.tcl
+	PICTURE_DEF=$< PICTURE=$@ PICTURE_NETS=signal QT_QPA_PLATFORM=offscreen \
+	$(OPENROAD) -no_splash -exit $(FLOW_DIR)/route_picture.tcl > $(BUILD)/logs/final_picture.log 2>&1
+
+$(BUILD)/reports/10_cts.png: $(BUILD)/10_cts.odb $(FLOW_DIR)/route_picture.tcl
+	PICTURE_DEF=$(BUILD)/10_cts.def PICTURE=$@ PICTURE_NETS=clock QT_QPA_PLATFORM=offscreen \
+	$(OPENROAD) -no_splash -exit $(FLOW_DIR)/route_picture.tcl > $(BUILD)/logs/10_cts_picture.log 2>&1
+
+$(BUILD)/reports/11_route_clock.png: $(BUILD)/final.def $(FLOW_DIR)/route_picture.tcl
+	PICTURE_DEF=$< PICTURE=$@ PICTURE_NETS=clock QT_QPA_PLATFORM=offscreen \
+	$(OPENROAD) -no_splash -exit $(FLOW_DIR)/route_picture.tcl > $(BUILD)/logs/11_route_picture.log 2>&1
+
+route-pictures: $(BUILD)/reports/10_cts.png $(BUILD)/reports/11_route_clock.png $(BUILD)/reports/final.png
+
+.PHONY: cts route gds route-pictures
+
 # CHECKS
 check-floorplan: $(BUILD)/8_place.odb
 	python3 scripts/check_floorplan.py --def $(BUILD)/8_place.def --flow $(FLOW_DIR) \

@@ -1,0 +1,229 @@
+source $::env(FLOW_DIR)/corners.tcl
+load_checkpoint $::env(PLACED)
+read_constraints $::env(SDC_FILE)
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_dont_use $::env(DONT_USE_CELLS)
+check_macros
+check_constrained
+
+# The tree is routed on M5 and above, so it is estimated as M5 rather than with the platform's blended clock wire.
+set_wire_rc -clock -layer M5
+
+# SRAM CLOCK PINS
+# The tree builder would give the SRAMs a tree of their own, which reaches them well before the registers.
+# Their clock pins leave the clock net for the build and are hung on the register tree afterwards.
+set block [ord::get_db_block]
+set sram_clock_pins {}
+foreach inst [macro_insts] {
+    set pin [$inst findITerm clk]
+    if {[[$pin getNet] getName] ne "clk"} {
+        fail "[$inst getName]/clk is not on clk"
+    }
+    lappend sram_clock_pins $pin
+    $pin disconnect
+}
+
+# CLOCK TREES
+# The tree builder puts its root at the middle of the sinks and leaves the port to drive the trunk. A root
+# buffer just inside the clk port, at the middle of the south edge, drives the trunk instead. It must not
+# be touched, or the builder sizes it, copies it and moves it to the middle.
+set port_box [[$block findBTerm clk] getBBox]
+set root_x [ord::dbu_to_microns [expr {([$port_box xMin] + [$port_box xMax]) / 2}]]
+set root_y [expr {[ord::dbu_to_microns [[$block getCoreArea] yMin]] + 0.5}]
+set root [insert_buffer -buffer_cell $::env(CLOCK_ROOT_BUFFER) -net [get_nets clk] -location [list $root_x $root_y] \
+    -buffer_name clkbuf_root -net_name clknet_root]
+set_dont_touch $root
+clock_tree_synthesis -root_buf $::env(CLOCK_ROOT_BUFFER) -buf_list $::env(CLOCK_BUFFERS) \
+    -max_skew $::env(CLOCK_MAX_SKEW)
+
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return ""
+}
+
+# A net is on the ungated tree when buffers alone lead up from it to a clock port.
+proc ungated {net} {
+    while {![llength [$net getBTerms]]} {
+        set driver [driver_of $net]
+        if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+            return 0
+        }
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
+    return 1
+}
+
+proc pin_center {iterm} {
+    set box [$iterm getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# Each SRAM gets a leaf buffer of its own, fed from the net above the leaf of its nearest ungated register,
+# so it sits at the same depth of the tree as the registers around it.
+set register_pins {}
+foreach pin [all_registers -clock [get_clocks clk] -clock_pins] {
+    set iterm [$block findITerm [get_full_name $pin]]
+    if {$iterm ne "NULL" && [ungated [$iterm getNet]]} {
+        lappend register_pins $iterm
+    }
+}
+foreach pin $sram_clock_pins {
+    lassign [pin_center $pin] x y
+    set nearest ""
+    foreach iterm $register_pins {
+        lassign [pin_center $iterm] register_x register_y
+        set distance [expr {abs($register_x - $x) + abs($register_y - $y)}]
+        if {$nearest eq "" || $distance < $nearest_distance} {
+            set nearest $iterm
+            set nearest_distance $distance
+        }
+    }
+    set leaf [[driver_of [$nearest getNet]] getInst]
+    set branch [[$leaf findITerm A] getNet]
+    $pin connect $branch
+    set name [[$pin getInst] getName]
+    lassign [pin_center $nearest] register_x register_y
+    set location [list [ord::dbu_to_microns $register_x] [ord::dbu_to_microns $register_y]]
+    insert_buffer -buffer_cell [[$leaf getMaster] getName] -load_pins [get_pins $name/clk] -location $location \
+        -buffer_name clkbuf_sram -net_name clknet_sram
+    puts "$name/clk on a leaf buffer under [$branch getName], beside [[$nearest getInst] getName]"
+}
+
+# Small clocks may be left without a tree, which sign-off rejects.
+foreach port {clk hclk} {
+    set net [[$block findBTerm $port] getNet]
+    if {[llength [$net getITerms]] != 1} {
+        fail "$port drives [llength [$net getITerms]] pins with no tree between"
+    }
+}
+detailed_placement
+
+# PORT BUDGETS ON THE BUILT TREE
+set ::clock_tree_built 1
+read_constraints $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+
+# SETUP REPAIR
+repair_design
+repair_timing -setup -repair_tns 100
+detailed_placement
+
+# HOLD REPAIR
+# Both corners are loaded, so hold is repaired where it is worst. The SRAM inputs' 50 ps hold time comes from
+# their Liberty view.
+estimate_parasitics -placement
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+detailed_placement
+check_placement
+
+# CHECKS
+global_connect
+check_supplies
+check_constrained_on_tree
+
+# Registers at the ports must stay within the sign-off's port skew of their clock's mean arrival, which is
+# 5% of the period, and never under 30 ps.
+proc is_register {inst} {
+    expr {[$inst findITerm CLK] ne "NULL"}
+}
+
+proc port_registers {port} {
+    set bterm [[ord::get_db_block] findBTerm $port]
+    set seen [dict create]
+    set found {}
+    set nets [list [$bterm getNet]]
+    set inward [expr {[$bterm getIoType] eq "INPUT"}]
+    while {[llength $nets]} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal] == $inward} continue
+            set inst [$iterm getInst]
+            if {[dict exists $seen $inst] || [[$inst getMaster] isBlock]} continue
+            dict set seen $inst 1
+            if {[is_register $inst]} {
+                lappend found $inst
+                continue
+            }
+            foreach other [$inst getITerms] {
+                if {[$other isOutputSignal] != $inward || [$other getNet] eq "NULL"} continue
+                if {[$other getSigType] in {POWER GROUND}} continue
+                lappend nets [$other getNet]
+            }
+        }
+    }
+    return $found
+}
+
+proc clock_arrival {pin corner} {
+    with_output_to_variable text {report_arrival -scene $corner -digits 3 $pin}
+    if {![regexp {\(\S+ \^\) r ([-\d.]+):([-\d.]+)} $text -> early late]} {
+        fail "no rising clock arrival at [get_full_name $pin]"
+    }
+    expr {($early + $late) / 2.0}
+}
+
+set reports $build_dir/reports
+set report [open $reports/10_cts_port_skew.txt w]
+set port_groups {clk {s_valid s_data* ev_valid* ev_data*} hclk {ahb_* hresetn}}
+dict for {clock patterns} $port_groups {
+    set period [get_property [get_clocks $clock] period]
+    set allowed [expr {max(0.05 * $period, 30.0)}]
+    set registers {}
+    foreach port [get_ports $patterns] {
+        lappend registers {*}[port_registers [get_full_name $port]]
+    }
+    set registers [lsort -unique $registers]
+    foreach corner {slow fast} {
+        set mean [mean_clock_arrival $clock $corner]
+        set worst 0.0
+        set worst_name ""
+        foreach inst $registers {
+            set offset [expr {abs([clock_arrival [get_pins [$inst getName]/CLK] $corner] - $mean)}]
+            if {$offset > $worst} {
+                set worst $offset
+                set worst_name [$inst getName]
+            }
+        }
+        puts $report [format "%s %s: %d port registers, mean %.1f ps, worst %.1f ps off (%s), allowed %.1f ps" \
+            $clock $corner [llength $registers] $mean $worst $worst_name $allowed]
+        if {$worst > $allowed} {
+            close $report
+            fail "port register $worst_name is [format %.1f $worst] ps off the mean arrival of $clock at $corner"
+        }
+    }
+}
+foreach pin $sram_clock_pins {
+    set name [[$pin getInst] getName]
+    foreach corner {slow fast} {
+        puts $report [format "%s/clk %s: %.1f ps, clk mean %.1f ps" $name $corner \
+            [clock_arrival [get_pins $name/clk] $corner] [mean_clock_arrival clk $corner]]
+    }
+}
+close $report
+
+# REPORTS
+estimate_parasitics -placement
+report_clock_skew > $reports/10_cts_skew.txt
+report_clock_latency -scenes slow > $reports/10_cts_clock.txt
+report_clock_latency -scenes fast >> $reports/10_cts_clock.txt
+report_worst_slack -max > $reports/10_cts_slack.txt
+report_tns >> $reports/10_cts_slack.txt
+report_worst_slack -min >> $reports/10_cts_slack.txt
+report_tns -min >> $reports/10_cts_slack.txt
+foreach corner {slow fast} {
+    report_checks -path_delay min_max -scenes $corner -format slack_only >> $reports/10_cts_slack.txt
+}
+report_design_area >> $reports/10_cts_slack.txt
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $reports/10_cts_paths.txt
+report_checks -path_delay min -group_path_count 5 -format full_clock_expanded >> $reports/10_cts_paths.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/10_cts_limits.txt
+report_cell_usage > $reports/10_cts_cells.txt
+
+save_checkpoint 10_cts

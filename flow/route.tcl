@@ -1,0 +1,104 @@
+source $::env(FLOW_DIR)/corners.tcl
+load_checkpoint 10_cts
+set ::clock_tree_built 1
+read_constraints $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+set_dont_use $::env(DONT_USE_CELLS)
+check_constrained_on_tree
+
+set reports $build_dir/reports
+
+proc report_stage {name} {
+    set file $::reports/$name.txt
+    report_worst_slack -max > $file
+    report_tns >> $file
+    report_worst_slack -min >> $file
+    report_tns -min >> $file
+    foreach corner {slow fast} {
+        report_checks -path_delay min_max -scenes $corner -format slack_only >> $file
+    }
+    report_design_area >> $file
+}
+
+# The router may end with some overflow and leave it to the detailed router. More than the limit stops the
+# stage, because such a die does not converge in detailed routing.
+proc checked_global_route {args} {
+    utl::redirectStringBegin
+    global_route {*}$args
+    set log [utl::redirectStringEnd]
+    puts -nonewline $log
+    if {![regexp -line {^Total\s+\d+\s+\d+\s+[\d.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)} $log -> overflow]} {
+        fail "no congestion report from global routing"
+    }
+    puts "global route overflow: $overflow tracks"
+    if {$overflow > $::env(ROUTE_OVERFLOW_LIMIT)} {
+        fail "global routing left $overflow tracks of overflow, over the limit of $::env(ROUTE_OVERFLOW_LIMIT)"
+    }
+}
+
+# GLOBAL ROUTE
+# Signals stay on M2 to M7 and the tree on M4 to M7. M8 and M9 carry only the supply mesh.
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2-M7 $::env(ROUTING_ADJUSTMENT)
+checked_global_route -congestion_report_file $reports/11_route_congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_stage 11_route_global
+
+# REPAIR ON GLOBAL ROUTES
+global_route -start_incremental
+repair_design
+repair_timing -setup -repair_tns 100
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+detailed_placement
+check_placement
+checked_global_route -end_incremental -congestion_report_file $reports/11_route_congestion_repaired.rpt -verbose
+estimate_parasitics -global_routing
+report_stage 11_route_repaired
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $reports/11_route_global_paths.txt
+report_checks -path_delay min -group_path_count 5 -format full_clock_expanded >> $reports/11_route_global_paths.txt
+
+# ANTENNAS
+# The kit's technology LEF states no antenna rules, so none is expected here. ASAP7 has no diode cell, so
+# what is found is bridged on a higher layer.
+set antenna_violations [check_antennas -report_file $reports/11_route_antenna_global.txt]
+if {$antenna_violations > 0} {
+    repair_antennas -jumper_only
+}
+
+# DETAILED ROUTE
+set_thread_count $::env(ROUTE_THREADS)
+detailed_route -output_drc $reports/11_route_drc.rpt -droute_end_iter 64 -verbose 1
+set_thread_count $::env(THREADS)
+set antenna_violations [check_antennas -report_file $reports/11_route_antenna.txt]
+if {$antenna_violations > 0} {
+    fail "$antenna_violations antenna violations after detailed routing"
+}
+
+# FILLERS
+# Plain fillers only: decap cells put in after routing can break spacing to the wires.
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+check_supplies
+
+# The router's patches are lost at extraction, so the layout is written first.
+save_checkpoint 11_route
+write_db $build_dir/final.odb
+write_def $build_dir/final.def
+write_verilog -remove_cells $::env(FILL_CELLS) $build_dir/final.v
+
+# TIMING ON EXTRACTED WIRES
+# The kit has one set of extraction rules, so both corners read the same file.
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build_dir/11_route.spef
+foreach corner {slow fast} {
+    read_spef -corner $corner $build_dir/11_route.spef
+}
+report_stage 11_route_extracted
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $reports/11_route_paths.txt
+report_checks -path_delay min -group_path_count 5 -format full_clock_expanded >> $reports/11_route_paths.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/11_route_limits.txt
+report_clock_skew > $reports/11_route_skew.txt
+report_clock_latency -scenes slow > $reports/11_route_clock.txt
+report_clock_latency -scenes fast >> $reports/11_route_clock.txt
+report_cell_usage > $reports/11_route_cells.txt
