@@ -40,7 +40,7 @@ CELL_GROWTH := 1.12
 MACRO_HALO := 2.0
 PLACE_DENSITY := 0.62
 # Core width and height in um once the outline is frozen; empty while it follows the netlist.
-CORE_SIZE :=
+CORE_SIZE := 248.4 124.2
 
 SDC_FUNC := constraints/gigha_pur_func.sdc
 SDC_SHIFT := constraints/gigha_pur_shift.sdc
@@ -76,6 +76,7 @@ $(eval $(call stamp,5_scan_swap,$(BUILD)/4_pins.odb $(FLOW_DIR)/scan_swap.tcl $(
 $(eval $(call stamp,6_global_place,$(BUILD)/5_scan_swap.odb $(FLOW_DIR)/global_place.tcl $(COMMON),$(LAYOUT_SETTINGS),$(BUILD)/5_scan_swap.odb))
 $(eval $(call stamp,7_scan_stitch,$(BUILD)/6_global_place.odb $(FLOW_DIR)/scan_stitch.tcl $(COMMON),$(LAYOUT_SETTINGS),$(BUILD)/6_global_place.odb))
 $(eval $(call stamp,8_place,$(BUILD)/7_scan_stitch.odb $(FLOW_DIR)/place.tcl $(COMMON),$(LAYOUT_SETTINGS),$(BUILD)/7_scan_stitch.odb))
+$(eval $(call stamp,9_clone,$(BUILD)/8_place.odb $(FLOW_DIR)/clone.tcl $(COMMON),$(LAYOUT_SETTINGS),$(BUILD)/8_place.odb))
 
 # SYNTHESIS
 synth: $(BUILD)/synth.v
@@ -104,10 +105,12 @@ $(eval $(call layout_stage,5_scan_swap,scan_swap,$(BUILD)/4_pins.odb))
 $(eval $(call layout_stage,6_global_place,global_place,$(BUILD)/5_scan_swap.odb))
 $(eval $(call layout_stage,7_scan_stitch,scan_stitch,$(BUILD)/6_global_place.odb))
 $(eval $(call layout_stage,8_place,place,$(BUILD)/7_scan_stitch.odb))
+$(eval $(call layout_stage,9_clone,clone,$(BUILD)/8_place.odb))
 
 floorplan: $(BUILD)/4_pins.odb
 global-place: $(BUILD)/6_global_place.odb
 place: $(BUILD)/8_place.odb
+clone: $(BUILD)/9_clone.odb
 
 # CLOCK TREE SETTINGS
 # From the tree on, hold is repaired at the fast corner too. The SRAMs have one view, which serves both corners.
@@ -118,7 +121,7 @@ FAST_LIB_FILES := $(foreach vt,$(VT_FLAVOURS),\
     $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_FF_nldm_220122.lib.gz \
     $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_FF_nldm_220123.lib)
 # The last placement checkpoint, where the clock tree starts
-PLACED ?= 8_place
+PLACED ?= 9_clone
 CLOCK_ROOT_BUFFER := BUFx12_ASAP7_75t_L
 CLOCK_BUFFERS := BUFx12_ASAP7_75t_L
 # Skew in ps over each tree, under the sign-off's 30 ps least port skew around the mean
@@ -186,6 +189,17 @@ route-pictures: $(BUILD)/reports/10_cts.png $(BUILD)/reports/11_route_clock.png 
 
 .PHONY: cts route gds route-pictures
 
+# SIGN-OFF
+# The whole sign-off run on the routed layout, then the project's own checks of the final netlist and layout.
+# Every part runs even when an earlier one fails, and the target fails if any did.
+signoff: gds
+	status=0; \
+	signoff run signoff/$(TOP).toml $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) scan-sim four-state targets || status=1; \
+	exit $$status
+
+.PHONY: signoff
+
 # CHECKS
 check-floorplan: $(BUILD)/8_place.odb
 	python3 scripts/check_floorplan.py --def $(BUILD)/8_place.def --flow $(FLOW_DIR) \
@@ -232,7 +246,7 @@ ci: test bench place equivalence early check-floorplan check-floorplan-fails sca
 clean:
 	rm -rf $(BUILD)
 
-.PHONY: synth floorplan global-place place check-floorplan check-floorplan-fails early equivalence test bench ci clean FORCE
+.PHONY: synth floorplan global-place place clone check-floorplan check-floorplan-fails early equivalence test bench ci clean FORCE
 
 # A layout session on a script of one's own, with the flow's settings (make tcl SCRIPT=file.tcl)
 tcl:
@@ -256,7 +270,8 @@ newest = $(firstword $(shell ls -t $(1) 2>/dev/null))
 NETLIST_FINAL ?= $(call newest,$(BUILD)/final.v $(BUILD)/[0-9]*_*.v)
 DEF_FINAL ?= $(call newest,$(BUILD)/final.def $(BUILD)/[0-9]*_*.def)
 CLOCK_REPORT ?= $(call newest,$(BUILD)/reports/*_clock.txt)
-STITCH_LOG := $(BUILD)/logs/7_scan_stitch.log
+# The cloning stage lengthens the chains that take clones, so its chain report supersedes the stitching log.
+STITCH_LOG := $(firstword $(wildcard $(BUILD)/reports/9_clone_chains.txt) $(BUILD)/logs/7_scan_stitch.log)
 VERIF_DIR ?= build/verif
 CELL_MODELS := $(wildcard tb/models/*.v)
 

@@ -572,3 +572,11 @@ The lane count is the sizing parameter. The weight word is 8 bits per lane and t
 cell period of 2048 / lanes cycles is whole only at 32 lanes, so 32 is the only value in the accepted range of 24 to
 48 that keeps the specified macros and a whole-cycle schedule. At 32 lanes the sample rate is
 32 x 1 GHz / 64 = 500 MSa/s and the latency four cells plus 96 cycles, 352.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``9349551``, the RTL of every unit as first integrated, which the first full pass
+took to a routed GDS and a whole sign-off run. No report, review or failing test since has asked for an RTL
+change. A later change to ``rtl/`` needs such a reason, named in its commit message, and the outline of the first
+full pass (die 252.72 x 128.52 um, core 248.4 x 124.2 um) holds from here on.
