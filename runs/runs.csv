@@ -7,3 +7,10 @@ first_route,fb0e9fc,global_route,14.0,0,-2.1,94,,16423,80217,53.2,global route e
 first_route,fb0e9fc,global_route_repaired,14.0,0,10.0,86,,16538,81476,53.6,after setup and hold repair on global routes
 first_route,fb0e9fc,route,20.3,0,9.9,,0,16538,81476,53.6,extracted wires at both corners; fill not counted
 first_route,fb0e9fc,signoff,27.0,0,9.0,,,,,,sign-off slack and clocks on the final DEF
+final,fd84cf9,place,25.4,0,,,,15840,70656,51.3,frozen outline; same placement as the first pass
+final,fd84cf9,clone,31.3,0,,,,15825,,51.3,nine registers given 17 copies; ideal clocks
+final,fd84cf9,cts,21.1,0,9.9,,,,,,propagated clocks and placement parasitics; hold at SS and FF
+final,fd84cf9,global_route,16.0,0,-6.4,86,,,,,global route estimates before repair; overflow in tracks
+final,fd84cf9,global_route_repaired,17.0,0,10.0,80,,,,,after setup and hold repair on global routes
+final,fd84cf9,route,23.0,0,7.1,,0,16529,81434,53.6,extracted wires at both corners; fill not counted
+final,fd84cf9,signoff,31.9,0,7.7,,0,16422,77751,53.6,whole sign-off run: SIGNOFF PASS; area is cells and macros as placed

@@ -7,45 +7,61 @@ pulses are subtracted, flags fits whose residual is too large, and sends one 64-
 352 core cycles after the first sample of its cell. A 32-bit AHB-Lite port on its own 400 MHz clock loads weights,
 templates and thresholds. The block is hardened flat in ASAP7 at 1.0 GHz (SS, 0.63 V, 100 C) with five SRAM macros.
 
-![placed layout](runs/placed.png)
+![routed layout](runs/routed.png)
 
-The picture is the placed design of commit `3a95857` (weight banks west, history banks and template store east,
-power grid drawn over the cells).
+The picture is the routed layout of commit `fd84cf9` (signal wiring; weight banks west, history banks and template
+store east, events leave on the east edge).
 
 ## Targets and results
 
-Figures come from the runs named in the last column. The design is not signed off.
+The block is signed off: the whole `signoff run signoff/gigha_pur.toml` on the routed layout of commit `fd84cf9`
+ended in SIGNOFF PASS, and the project's own scan, four-state and target checks passed on the same build
+(`runs/signoff.rst`). Figures come from that run unless the last column says otherwise.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 1.0 GHz at SS | +25.4 ps setup slack, ideal clocks, placement parasitics | `runs/first_placement.rst`, commit `3a95857` |
-| latency | 352 cycles on every event | 352 min, 352 max over 12 bench runs | `signoff --only bench`, commit `3a95857` |
-| throughput | 500 MSa/s or more | 500 MSa/s in steady state | workload bench run, commit `3a95857` |
-| cells | about 50,000 planned | 66,740 after synthesis, 70,656 placed | `runs/first_placement.rst` |
-| utilization | 54% | 51.3% at placement (clock tree and hold buffers to come) | `runs/first_placement.rst` |
-| SLVT share | at most 28% of cells | 10.3% at placement | `runs/first_placement.rst` |
-| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 | `signoff --only mutants`, commit `3a95857` |
-| coverage | 90% of lines and branches | passed | `signoff --only coverage`, commit `3a95857` |
-| hold at FF, clock tree, routing, IR drop, DRC, LVS | met | not yet run | |
+| core clock | 1.0 GHz at SS, 30 ps setup uncertainty, 5% OCV | setup slack +31.9 ps at SS (+303 ps TT, +351 ps FF) | sign-off, `fd84cf9` |
+| hold | met at FF, 8 ps uncertainty | +7.7 ps at FF | sign-off, `fd84cf9` |
+| fabric clock | 400 MHz | met in func and shift | sign-off, `fd84cf9` |
+| latency | 352 cycles on every event | 352 min, 352 max over 12 bench runs, RTL and netlists | sign-off bench and gatesim |
+| throughput | 500 MSa/s or more | 500 MSa/s in steady state | workload bench run |
+| port budgets | 380 ps in, 500 ps out, 1.1 ns AHB-Lite | met, port registers 13.4 ps from the mean clock | sign-off, `fd84cf9` |
+| IR drop | 2% per rail | 0.73% (5.1 mV), static, SRAM power as specified | sign-off, `fd84cf9` |
+| SLVT share | at most 28% of cells | 10.2% | `make targets`, `fd84cf9` |
+| utilization, outline | 54%, 2:1 | 53.6%, core 248.4 x 124.2 um, die 252.72 x 128.52 um | sign-off, `fd84cf9` |
+| cells | about 50,000 planned, 100,000 ceiling | 66,735 after synthesis, 77,751 placed (planned size corrected to 67,000) | sign-off, `fd84cf9` |
+| routing | M2 to M7 signal, M8 and M9 power | 0 router violations, 0 DRC violations | sign-off, `fd84cf9` |
+| modes | functional and scan shift, full scan, clock gating | 16 chains, 11,659 flops, shift simulated through every chain, 35 clock gates | `make scan-sim`, sign-off |
+| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 | sign-off, `fd84cf9` |
+| coverage | 90% of lines and branches | 99.8% of lines, 99.1% of branches | sign-off, `fd84cf9` |
+| power | (recorded) | 37.9 mW in the workload at TT, 25.9 mW of it in the SRAMs | sign-off, `fd84cf9` |
+
+Figures that touch the SRAM macros (their timing, power and the IR drop) are estimates, because the kit's views of
+the macros are typical only.
 
 ## What is closed and what is open
 
 Closed:
 
-- Specification (`doc/plan.rst`), interface (`doc/interface.rst`) and the review table (`doc/design_review.rst`).
+- Specification (`doc/plan.rst`), interface (`doc/interface.rst`), the review table (`doc/design_review.rst`) and
+  the verification note (`doc/verification.rst`).
 - Bit-exact reference model (`model/`) with its own tests, the network and template generator, and twelve bench
   cases in `tests/cases/`.
-- RTL of every unit at full size (`rtl/`), the top-level testbench (`tb/`), all bench runs passing, mutants and
-  coverage passing.
-- Constraints for the func and shift modes, and the flow through placement with scan stitched, equivalent to the
-  RTL, and passing the early sign-off and the floorplan check.
+- RTL of every unit at full size (`rtl/`), frozen at commit `9349551`, and the top-level testbench (`tb/`).
+- Constraints for the func and shift modes, and the flow from synthesis to GDS: floorplan, power grid, pins, scan,
+  placement, high-fanout register cloning, clock tree, hold repair, routing and fill (`runs/`).
+- The whole sign-off with SIGNOFF PASS, and the project's own scan, four-state and target checks.
 
 Open:
 
-- Clock tree, hold repair at FF, routing, GDS, the whole sign-off run and the project's own post-layout scripts.
-- High-fanout register cloning from placed timing.
+- The equivalence tool proves the placed netlist before cloning equal to the RTL, but ends inconclusive on the
+  cloned netlist. Equivalence of the routed layout rests on the sign-off's `equiv` and `rtl` checks
+  (`runs/clone.rst`).
 - Four mutant survivors: a sample-count bit that only a run of more than 65,536 samples reaches, and three that we
   argued equivalent at the ports by reading the RTL (`doc/verification.rst` lists them with their reasons).
+- The four-state run leaves `RUN` off, so it shows `ev_valid` known only with the peak picker closed, and it
+  reports `scan_out` (unknown after reset in functional mode) without judging it.
+- The hand-off views (LEF and Liberty of the block at SS and FF) are not written yet.
 
 ## Using the repository
 
@@ -60,10 +76,15 @@ The test command, which CI runs through `.ci/run`:
 It runs the model's tests, `signoff run signoff/gigha_pur.toml --only lock,design,bench,coverage,mutants`, the flow
 through placement (which fails on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an
 unconnected supply), the equivalence check of the placed netlist against the RTL, `signoff --early` on the placed DEF,
-and the floorplan and scan check, which is also shown to reject a bad floorplan.
+the floorplan and scan check, the scan shift simulation and the four-state run of the placed netlist, and the
+target check's own failure case. Each of the project's checks is also run on a bad input and must reject it. CI
+takes about 8 minutes on the 15-core machine.
 
-Other targets: `make synth`, `make place`, `make equivalence`, `make early`, `make pictures`, `make clean`. Every
-stage writes its checkpoint to `build/flow/` and is redone only when its inputs' content changes.
+`make signoff` rebuilds every stage to the GDS and runs the whole sign-off and the project's own checks (about 25
+minutes, up to 36 GB). Other targets: `make synth`, `make place`, `make clone`, `make cts`, `make route`,
+`make gds`, `make equivalence`, `make early`, `make scan-sim`, `make four-state`, `make targets`, `make pictures`,
+`make clean`. Every stage writes its checkpoint to `build/flow/` and is redone only when its inputs' content
+changes.
 
 ## Layout of the repository
 
