@@ -172,6 +172,55 @@ $(BUILD)/final.gds: $(BUILD)/gds.md5
 
 gds: $(BUILD)/final.gds $(BUILD)/reports/final.png
 
+# HAND-OFF VIEWS
+# The chip team's views of the block, from the final checkpoint. The layout, netlist, parasitics and func SDC are
+# copied, and the abstract and each corner's timing model are written in a session of their own.
+HANDOFF := build/handoff
+HANDOFF_FILES := $(addprefix $(HANDOFF)/$(TOP),.gds .lef _ss.lib _ff.lib .v .spef .sdc)
+
+# The timing models read the func SDC without its input driving cells, because the model would count the
+# clock port's driver into every arc.
+VIEW_SDC := $(BUILD)/view.sdc
+
+$(VIEW_SDC): $(SDC_FUNC)
+	@mkdir -p $(@D)
+	sed '/^set_driving_cell /d' $< > $@.tmp
+	! grep -n set_driving_cell $@.tmp
+	mv $@.tmp $@
+
+$(eval $(call stamp,handoff_lef,$(BUILD)/final.odb $(FLOW_DIR)/handoff_lef.tcl $(COMMON),$(LAYOUT_SETTINGS),$(BUILD)/final.odb))
+$(foreach corner,ss ff,$(eval $(call stamp,handoff_$(corner),$(BUILD)/final.odb $(BUILD)/11_route.spef \
+    $(FLOW_DIR)/handoff_lib.tcl $(COMMON),$(SETTINGS) $(FAST_LIB_FILES) $(corner),$(BUILD)/final.odb)))
+
+# View file, stamp, script, settings of the session
+define handoff_view
+$(HANDOFF)/$(1): $(BUILD)/$(2).md5
+	@mkdir -p $(HANDOFF)
+	SECONDS=0; $(4) VIEW_FILE=$$@.tmp $(RUN_LAYOUT) $(FLOW_DIR)/$(3).tcl 2>&1 | tee $(BUILD)/logs/$(2).log; \
+	status=$$$$?; echo "$(2) took $$$$SECONDS s" | tee -a $(BUILD)/logs/$(2).log; exit $$$$status
+	mv $$@.tmp $$@
+endef
+
+$(eval $(call handoff_view,$(TOP).lef,handoff_lef,handoff_lef))
+$(foreach corner,ss ff,$(eval $(call handoff_view,$(TOP)_$(corner).lib,handoff_$(corner),handoff_lib,\
+    VIEW_CORNER=$(corner) VIEW_SDC=$(VIEW_SDC))))
+$(HANDOFF)/$(TOP)_ss.lib $(HANDOFF)/$(TOP)_ff.lib: $(VIEW_SDC)
+
+$(BUILD)/11_route.spef: $(BUILD)/11_route.odb
+	@test -f $@ || { echo "$@ is missing: run the route stage again"; exit 1; }
+
+$(HANDOFF)/$(TOP).gds: $(BUILD)/final.gds
+$(HANDOFF)/$(TOP).v: $(BUILD)/final.v
+$(HANDOFF)/$(TOP).spef: $(BUILD)/11_route.spef
+$(HANDOFF)/$(TOP).sdc: $(SDC_FUNC)
+$(HANDOFF)/$(TOP).gds $(HANDOFF)/$(TOP).v $(HANDOFF)/$(TOP).spef $(HANDOFF)/$(TOP).sdc:
+	@mkdir -p $(@D)
+	cp $< $@
+
+handoff: $(HANDOFF_FILES)
+
+.PHONY: handoff
+
 # LAYOUT PICTURES
 $(BUILD)/reports/final.png: $(BUILD)/final.def $(FLOW_DIR)/route_picture.tcl
 	PICTURE_DEF=$< PICTURE=$@ PICTURE_NETS=signal QT_QPA_PLATFORM=offscreen \

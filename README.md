@@ -51,6 +51,8 @@ Closed:
 - Constraints for the func and shift modes, and the flow from synthesis to GDS: floorplan, power grid, pins, scan,
   placement, high-fanout register cloning, clock tree, hold repair, routing and fill (`runs/`).
 - The whole sign-off with SIGNOFF PASS, and the project's own scan, four-state and target checks.
+- Hand-off views (`make handoff`): GDS, abstract LEF, Liberty models at SS and FF, netlist, SPEF and SDC, with the
+  integration notes in `doc/integration.rst`.
 
 Open:
 
@@ -61,7 +63,10 @@ Open:
   argued equivalent at the ports by reading the RTL (`doc/verification.rst` lists them with their reasons).
 - The four-state run leaves `RUN` off, so it shows `ev_valid` known only with the peak picker closed, and it
   reports `scan_out` (unknown after reset in functional mode) without judging it.
-- The hand-off views (LEF and Liberty of the block at SS and FF) are not written yet.
+- The layout tool's own sessions gave the same slack with and without the SDC's 5% derates, so the flow's slack
+  figures before sign-off may read optimistic. The sign-off applies the derates, and its figures above include them.
+- The hand-off timing models leave out the path exceptions with `-to` or `-through` (the crossing and `scan_out`
+  bounds), so those arcs come out tighter than the SDC's bounds (`doc/integration.rst`).
 
 ## Using the repository
 
@@ -82,7 +87,7 @@ takes about 8 minutes on the 15-core machine.
 
 `make signoff` rebuilds every stage to the GDS and runs the whole sign-off and the project's own checks (about 25
 minutes, up to 36 GB). Other targets: `make synth`, `make place`, `make clone`, `make cts`, `make route`,
-`make gds`, `make equivalence`, `make early`, `make scan-sim`, `make four-state`, `make targets`, `make pictures`,
+`make gds`, `make handoff`, `make equivalence`, `make early`, `make scan-sim`, `make four-state`, `make targets`, `make pictures`,
 `make clean`. Every stage writes its checkpoint to `build/flow/` and is redone only when its inputs' content
 changes.
 
