@@ -129,9 +129,10 @@ CLOCK_MAX_SKEW := 30
 HOLD_MARGIN := 10
 
 # ROUTING SETTINGS
-ROUTING_ADJUSTMENT := 0.25
-# Tracks of overflow that global routing may leave: the first full pass left 94 and routed without a violation.
-ROUTE_OVERFLOW_LIMIT := 200
+# Capacity that global routing holds back for the detailed router, by layer. M2 and M3 carry the cells' pin access.
+# Over the SRAMs, M1 to M4 are obstructed and M6 is the only horizontal layer, so M6 and M7 keep more of their tracks.
+ROUTING_ADJUSTMENT := M2 0.35 M3 0.30 M4 0.25 M5 0.15 M6 0.10 M7 0.10
+ROUTE_OVERFLOW_LIMIT := 0
 # Only the detailed router runs on more threads, and the count is fixed so that routes repeat.
 ROUTE_THREADS := 8
 FILL_CELLS := $(foreach vt,L SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
@@ -393,3 +394,12 @@ targets-fails:
 	grep "^FAIL  clock insertion and skew  *no clock report" $(VERIF_DIR)/targets_fails.txt
 
 .PHONY: scan-sim scan-sim-fails four-state four-state-fails targets targets-fails
+
+# CONGESTION MAP
+# The overflowed gcells of the last route stage's first global route, over the die and the macros
+congestion-map:
+	@test -f $(BUILD)/reports/11_route_congestion.rpt || { echo "global routing left no overflow, so there is no map"; exit 1; }
+	$(PYTHON_EXE) scripts/congestion_map.py --def $(BUILD)/2_floorplan.def --lef $(MACRO_LEFS) \
+	    --congestion $(BUILD)/reports/11_route_congestion.rpt --out $(BUILD)/reports/congestion.png
+
+.PHONY: congestion-map

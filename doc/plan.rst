@@ -519,11 +519,13 @@ Floorplan
 The outline is a 2:1 rectangle at 54% utilization. The sample path runs west to east and the bus enters from the
 north.
 
-- West band: the sample input register at the middle of the west edge, the restorer, conv1 and the history word
-  packing.
-- Weight banks: ``u_wbank0`` and ``u_wbank1`` stacked about 40 um from the west edge, the south one R180 and the
-  north one MY, so that both pin edges face east and their read windows meet at mid-height. The strip in front of
-  the windows holds the read registers, the bank mux and the hold buffers of the macro inputs.
+- Weight banks: ``u_wbank0`` and ``u_wbank1`` flush with the west core edge, stacked against the south and north
+  edges, the south one R180 and the north one MY, so that both pin edges face east and their read windows meet at
+  mid-height. The strip in front of the windows holds the read registers, the bank mux and the hold buffers of the
+  macro inputs.
+- Sample entry: the sample bus enters at the middle of the west edge, in the 26 um channel between the banks. A soft
+  placement blockage keeps the channel free of logic, so it carries the bus and the read windows' wires. The sample
+  input register, the restorer, conv1 and the history word packing stand at its east mouth.
 - Lane array: the 32 lanes east of the banks, with the weight word registered again in the middle of the array,
   and the group sums and requantization on its east side.
 - Detection band: the picker, fitter, validator and event output at the east edge. The two history banks stand
@@ -531,6 +533,10 @@ north.
   them.
 - North band: the AHB-Lite slave, the crossing and the register file under the north pins. Clock, reset and scan
   pins are on the south edge, the clock at its middle.
+
+With the banks 40 um from the west edge, as first planned, the placer spread lanes into the band west of them, and
+the weight word and activations crossed the banks on M6, which is the only horizontal layer above their
+obstructions. Global routing then overflowed along their pin edges (``runs/congestion.rst``).
 
 Power comes down from an M8 and M9 mesh with the block's supply pins on M9, through M7 and M5 and M6 straps to the
 M1 and M2 rails, and the macro grids join the macros' M4 pins. Signal routing uses M2 to M7.

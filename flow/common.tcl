@@ -62,6 +62,13 @@ proc check_constrained {{scan_stitched 1}} {
     }
 }
 
+# ROUTING CAPACITY
+proc set_routing_adjustments {} {
+    foreach {layer adjustment} $::env(ROUTING_ADJUSTMENT) {
+        set_global_routing_layer_adjustment $layer $adjustment
+    }
+}
+
 # SUPPLIES
 proc check_supplies {} {
     set open 0

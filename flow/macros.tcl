@@ -38,13 +38,24 @@ if {[llength $weight_banks] != 2 || [llength $history_banks] != 2 || [llength $t
     fail "expected two weight banks, two history banks and one template store"
 }
 
-# Weight banks, stacked against the south and north core edges. Both pin edges face east, and their
-# read windows (the lowest 12.3 um of the pin edge in R0) face each other across mid-height.
-set weight_x 40.0
+# Weight banks, stacked against the south and north core edges and flush with the west one. Both pin edges
+# face east, and their read windows (the lowest 12.3 um of the pin edge in R0) face each other across mid-height.
+# With a band of rows west of them, the placer spread lanes there, and the weight word and activations then
+# crossed the banks on M6, the only horizontal layer above their obstructions.
+set weight_x 0.0
 lassign [size_of [lindex $weight_banks 0]] bank_width bank_height
 put_macro [lindex $weight_banks 0] $weight_x 0.0 R180
 # The north bank sits one track pitch below the core edge, since placement moves it onto the M4 tracks.
 put_macro [lindex $weight_banks 1] $weight_x [expr {$core_height - $bank_height - 0.096}] MY
+
+# The space between the banks is kept from global placement, because logic packed there crowded its mouth, where
+# the read windows' wires leave. Repair and legalization may still put buffers into it.
+set channel_bottom [expr {$core_y + $bank_height + $halo}]
+set channel_top [expr {$core_y + $core_height - $bank_height - 0.096 - $halo}]
+set channel [odb::dbBlockage_create $block [ord::microns_to_dbu [expr {$core_x + $weight_x}]] \
+    [ord::microns_to_dbu $channel_bottom] [ord::microns_to_dbu [expr {$core_x + $weight_x + $bank_width}]] \
+    [ord::microns_to_dbu $channel_top]]
+$channel setSoft
 
 # History banks side by side on the south edge of the detection band, pin edges facing each other across
 # the fitter. The east one is flush with the core edge, so no short rows remain beside it.

@@ -20,8 +20,7 @@ proc report_stage {name} {
     report_design_area >> $file
 }
 
-# The router may end with some overflow and leave it to the detailed router. More than the limit stops the
-# stage, because such a die does not converge in detailed routing.
+# Detailed routing starts only from a global route within the overflow limit.
 proc checked_global_route {args} {
     utl::redirectStringBegin
     global_route {*}$args
@@ -39,7 +38,9 @@ proc checked_global_route {args} {
 # GLOBAL ROUTE
 # Signals stay on M2 to M7 and the tree on M4 to M7. M8 and M9 carry only the supply mesh.
 set_routing_layers -signal M2-M7 -clock M4-M7
-set_global_routing_layer_adjustment M2-M7 $::env(ROUTING_ADJUSTMENT)
+set_routing_adjustments
+# The router writes no report when nothing overflows, so a report from an earlier run must not remain.
+file delete $reports/11_route_congestion.rpt $reports/11_route_congestion_repaired.rpt
 checked_global_route -congestion_report_file $reports/11_route_congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_stage 11_route_global
