@@ -60,3 +60,15 @@ reason = "read data held in the clk domain while the acknowledge is high, loaded
 what = "unread_input"
 names = ["ahb_htrans[0]"]
 reason = "HTRANS[0] tells SEQ from NONSEQ, which a slave of single 32-bit transfers treats alike"
+
+[[rebuilt]]
+committed = "views/gigha_pur.lef"
+built = "build/handoff/gigha_pur.lef"
+
+[[rebuilt]]
+committed = "views/gigha_pur_ss.lib"
+built = "build/handoff/gigha_pur_ss.lib"
+
+[[rebuilt]]
+committed = "views/gigha_pur_ff.lib"
+built = "build/handoff/gigha_pur_ff.lib"
