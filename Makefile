@@ -526,6 +526,14 @@ targets-fails:
 
 .PHONY: scan-sim scan-sim-fails four-state four-state-fails targets targets-fails
 
+# DERATES IN THE LAYOUT TOOL
+# One setup path, one hold path and an SRAM read of the routed layout, with and without the SDC's derates
+derate-probe: $(BUILD)/final.odb
+	NETLIST=$(BUILD)/synth.v SDC_FILE=$(SDC_FUNC) $(RUN_LAYOUT) $(FLOW_DIR)/derate_probe.tcl > $(BUILD)/logs/derate_probe.log 2>&1
+	cat $(BUILD)/reports/derate_probe.txt
+
+.PHONY: derate-probe
+
 # CONGESTION MAP
 # The overflowed gcells of the last route stage's first global route, over the die and the macros
 congestion-map:

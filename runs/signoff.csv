@@ -14,4 +14,4 @@ gigha_pur,power_mw,37.9146
 gigha_pur,setup_slack_ns,0.031855
 gigha_pur,synth_cells,66735
 gigha_pur,timed_endpoints,48546
-gigha_pur,wire_length_um,567394
+gigha_pur,wire_length_um,545440
