@@ -119,7 +119,7 @@ def convert(text, arrivals, corner, source):
         if re.fullmatch(r"source \S*/sdc\.tcl", stripped):
             lines.append("# The port delays count from the clock pins. Each is the budget from the mean clock arrival at the")
             lines.append("# block's registers, with that arrival added to inputs and taken off outputs. The arrivals come")
-            lines.append(f"# from the routed layout with extracted parasitics, and this file holds those at {CORNER_NAMES[corner]} (ps):")
+            lines.append(f"# from the routed layout with extracted parasitics (ps), and the delays below use those at {CORNER_NAMES[corner]}:")
             for clock in sorted({clock for clock, _ in arrivals}):
                 figures = ", ".join(f"{arrivals[(clock, other)]:.1f} at {CORNER_NAMES[other]}"
                                     for other in ("slow", "fast") if (clock, other) in arrivals)
