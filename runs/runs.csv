@@ -14,3 +14,10 @@ final,fd84cf9,global_route,16.0,0,-6.4,86,,,,,global route estimates before repa
 final,fd84cf9,global_route_repaired,17.0,0,10.0,80,,,,,after setup and hold repair on global routes
 final,fd84cf9,route,23.0,0,7.1,,0,16529,81434,53.6,extracted wires at both corners; fill not counted
 final,fd84cf9,signoff,31.9,0,7.7,,0,16422,77751,53.6,whole sign-off run: SIGNOFF PASS; area is cells and macros as placed
+closure,59e388d,place,33.9,0,,,,15836,70738,51.3,banks flush with the west edge and a soft blockage between them; ideal clocks
+closure,59e388d,clone,25.8,0,,,,15774,,51.1,seven registers given 15 copies; ideal clocks
+closure,59e388d,cts,17.5,0,10.0,,,16305,,52.8,propagated clocks and placement parasitics; hold at SS and FF
+closure,59e388d,global_route,13.1,0,4.5,0,,16305,,52.8,global route estimates before repair; per-layer capacity reserve
+closure,59e388d,global_route_repaired,13.1,0,10.0,0,,16416,,53.2,after setup and hold repair on global routes
+closure,59e388d,route,18.5,0,7.9,,0,16416,,53.2,extracted wires at both corners; fill not counted
+closure,59e388d,signoff,24.7,0,7.0,,0,16325,76698,53.2,whole sign-off run: every check passed but record (wire length 3.9% shorter)
