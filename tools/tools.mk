@@ -16,6 +16,11 @@ RUN_LAYOUT = $(LAYOUT_TOOL) -threads $(THREADS) -no_splash -exit
 RUN_REFERENCE = $(SYNTH_TOOL) ref --top $(TOP) $(addprefix --lib ,$(LIB_FILES) $(MACRO_LIB_FILES)) \
     --remove-port scan_out --findings $(EQ_DIR)/ref/findings.txt -o $(EQ_DIR)/ref/ref.v $(RTL_FILES)
 RUN_EQUIVALENCE = cd $(EQ_REAL_DIR) && $(EQUIV_TOOL) --config job.yaml
+# the job file from the template (to standard output), and the verdict lines of a finished run in folder $(1)
+WRITE_EQUIV_JOB = sed -e 's|@TOP@|$(TOP)|g' -e 's|@THREADS@|$(THREADS)|g' \
+    -e "s|@LIBS@|$$(printf "'%s', " $(LIB_FILES) $(MACRO_LIB_FILES) | sed 's/, $$//')|" $(EQUIV_JOB_TEMPLATE)
+EQUIV_PASSED = grep -H 'Verdict: EQUIVALENT (exit 0)' $(1)/eqcheck.log
+EQUIV_DIFFERS = grep -H 'Verdict: NOT-EQUIVALENT (exit 1)' $(1)/eqcheck.log
 
 # simulation: four-state netlist runs with the kit's cell models and timing checks off; the file list and top follow
 SIM_TOOL := poppy
