@@ -376,7 +376,7 @@ route-pictures: $(BUILD)/reports/10_cts.png $(BUILD)/reports/11_route_clock.png 
 signoff: gds handoff
 	status=0; \
 	signoff run signoff/$(TOP).toml $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) scan-sim four-state targets check-views check-views-fails || status=1; \
+	$(MAKE) scan-sim four-state targets check-views check-views-fails equivalence-clone equivalence-clone-fails || status=1; \
 	exit $$status
 
 .PHONY: signoff
@@ -414,6 +414,44 @@ equivalence: $(BUILD)/8_place.odb
 	    $(EQUIV_JOB_TEMPLATE) > $(EQ_DIR)/job.yaml
 	SECONDS=0; $(RUN_EQUIVALENCE) 2>&1 | tee run.log; status=$$?; echo "equivalence took $$SECONDS s"; exit $$status
 
+# The cloned netlist. Each copy that the stage's register report names must take its original's clock, data and
+# scan enable (through buffers); it is then folded onto its original, and the folded netlist, which has the
+# registers of the RTL again, is proved equal to the RTL by the job above. With copies that power up like their
+# originals, or from the first clock edge on, the cloned netlist is then equal to the RTL too (runs/clone.rst).
+# Only a verdict line of a complete proof passes. It reads the netlist files alone, so no stage is redone.
+CLONED_NETLIST ?= $(BUILD)/9_clone.v
+CLONE_REGISTERS ?= $(BUILD)/reports/9_clone_registers.txt
+EQ_CLONE_DIR ?= $(BUILD)/equivalence_clone
+
+equivalence-clone: EQ_DIR = $(EQ_CLONE_DIR)
+equivalence-clone: EQ_REAL_DIR = $(realpath $(dir $(EQ_CLONE_DIR)))/$(notdir $(EQ_CLONE_DIR))
+equivalence-clone: $(CLONED_NETLIST) $(CLONE_REGISTERS) $(BUILD)/synth_stages
+	rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/ref $(EQ_DIR)/net
+	python3 scripts/fold_copies.py fold $(CLONE_REGISTERS) $(CLONED_NETLIST) $(EQ_DIR)/net/folded.v
+	python3 scripts/drop_port.py scan_out $(EQ_DIR)/net/folded.v $(EQ_DIR)/net/net.v
+	$(RUN_REFERENCE)
+	cp -r $(BUILD)/synth_stages $(EQ_DIR)/stages
+	$(WRITE_EQUIV_JOB) > $(EQ_DIR)/job.yaml
+	SECONDS=0; $(RUN_EQUIVALENCE) 2>&1 | tee run.log; status=$$?; \
+	echo "equivalence-clone took $$SECONDS s"; exit $$status
+	$(call EQUIV_PASSED,$(EQ_REAL_DIR))
+
+# The same check must reject a copy whose data input is tied to another register's data net (the folding step
+# refuses it) and a copy whose first load is moved to another register's output (the proof finds the difference).
+EQ_CLONE_FAILS := $(BUILD)/equivalence_clone_fails
+
+equivalence-clone-fails: $(CLONED_NETLIST) $(CLONE_REGISTERS)
+	rm -rf $(EQ_CLONE_FAILS) && mkdir -p $(EQ_CLONE_FAILS)
+	python3 scripts/fold_copies.py break-data $(CLONE_REGISTERS) $(CLONED_NETLIST) $(EQ_CLONE_FAILS)/data.v
+	python3 scripts/fold_copies.py break-load $(CLONE_REGISTERS) $(CLONED_NETLIST) $(EQ_CLONE_FAILS)/load.v
+	@for broken in data load; do \
+	    if $(MAKE) --no-print-directory equivalence-clone CLONED_NETLIST=$(EQ_CLONE_FAILS)/$$broken.v \
+	        EQ_CLONE_DIR=$(EQ_CLONE_FAILS)/$$broken > $(EQ_CLONE_FAILS)/$$broken.log 2>&1; then \
+	        echo "the check passed the cloned netlist with a broken copy ($$broken)"; exit 1; fi; \
+	done
+	grep -H "^fold_copies: copy .* takes D from" $(EQ_CLONE_FAILS)/data.log
+	$(call EQUIV_DIFFERS,$(EQ_CLONE_FAILS)/load)
+
 # MODEL AND BENCH
 test:
 	python3 -m pytest -q tests
@@ -422,12 +460,13 @@ bench:
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out build/signoff/bench
 
 # The checks that run on every landing, in their order
-ci: test bench place equivalence early check-floorplan check-floorplan-fails scan-sim scan-sim-fails four-state four-state-fails targets-fails
+ci: test bench place equivalence clone equivalence-clone early check-floorplan check-floorplan-fails scan-sim scan-sim-fails four-state four-state-fails targets-fails
 
 clean:
 	rm -rf $(BUILD)
 
-.PHONY: synth floorplan global-place place clone check-floorplan check-floorplan-fails early equivalence test bench ci clean FORCE
+.PHONY: synth floorplan global-place place clone check-floorplan check-floorplan-fails early equivalence \
+    equivalence-clone equivalence-clone-fails test bench ci clean FORCE
 
 # A layout session on a script of one's own, with the flow's settings (make tcl SCRIPT=file.tcl)
 tcl:

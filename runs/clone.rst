@@ -119,4 +119,112 @@ The equivalence tool proves the placed netlist before cloning equal to the RTL (
 run in CI). On the netlist of the first cloned pass it ended INCONCLUSIVE after its search budget: it paired none of
 the copies with their originals and left 3,102 compare points unproved. The cloned layout's equivalence therefore rests on the sign-off's
 ``equiv`` check (final netlist against synthesis, which handles cloned registers) and its ``rtl`` check (against
-the RTL), both on the routed layout. No proof by the equivalence tool of the cloned netlist exists yet.
+the RTL), both on the routed layout. No proof by the equivalence tool of the cloned netlist existed then; the next
+section gives one.
+
+Equivalence after cloning
+-------------------------
+
+``make equivalence-clone`` proves the cloned netlist ``build/flow/9_clone.v`` equal to the RTL: it checks that every
+copy takes its original's clock, data and scan enable, folds each copy onto its original, and proves the folded
+netlist with the job of ``make equivalence``. ``make equivalence-clone-fails`` breaks one copy in two ways and
+passes only if the check reports each. The runs below are on the pass with 17 copies of 9 registers (stamp
+``9_clone.md5`` ``8dbdbb62``, netlist sha256 ``ed162db423f2``; ``8_place.v`` ``740fa8555087``), on copies of the
+build's files, 4 threads for the equivalence checker:
+
+.. list-table::
+   :header-rows: 1
+
+   * - command
+     - result
+     - time
+   * - ``make equivalence-clone``
+     - 17 copies of 9 registers checked and folded; EQUIVALENT (exit 0)
+     - 27 s (24 s in the checker)
+   * - ``make equivalence-clone-fails``
+     - copy ``u_engine.acc_first$_DFF_P__clone1`` with ``D`` tied to ``_044571_``: refused by the folding
+       (``takes D from _044571_, its original ... from _048855_``); its first load (``load_slew7478/A``) moved to
+       ``_000003_``: NOT-EQUIVALENT (exit 1), first difference at ``u_history.u_hist_even.u_macro.addr_in[1]``
+     - 86 s (82 s in the second check)
+
+What is proved, and what is assumed. The checker proves the folded netlist equal to the RTL under the assumptions of
+``make equivalence``: ``scan_en`` held at 0, the scan outputs left out, glitches on clocks and resets not looked for,
+the tap cells dropped and the SRAMs compared at their pins; each power-up of the folded netlist acts as one of the
+RTL. The folding step (``scripts/fold_copies.py``) adds that each copy is a scan flop on the same ``CLK``, ``D`` and
+``SE`` nets as its original, traced through buffers; its ``SI`` pin, on the scan path, is not compared. With the
+scan enable off, a copy therefore loads its original's value at every clock edge, and the cloned netlist acts as
+the folded one from the first edge on, or from any power-up in which each copy holds its original's value. Before
+the first edge a copy may hold another value: that is what the random runs of the first cloned pass saw in
+cycle 0. That step rests on the script and on the kit's Liberty files, in which every ``SDFH`` size has the same
+next-state function, not on the checker.
+
+The copies are read from ``build/flow/reports/9_clone_registers.txt`` (a copy of ``X`` is ``X_cloneN``), so a new
+pass with other copies needs no change; a copy that the report names and the netlist lacks, or the reverse, fails
+the target.
+
+Three attempts came first, each without a proof.
+
+**1. The cloned netlist against the placed netlist before cloning.** The equivalence checker's help lists no key
+that pairs registers. Its hints (``.lec`` files) have ``map``, ``inv`` and ``start`` lines over storage cells, but
+every way of naming a register in them was refused (``map B:u_engine.acc_first$_DFF_P__clone1 = ...`` and forms with
+escapes, quotes, brackets and ``$``: ``the character '.'``, ``B is not defined``), and the pages that describe them
+are not installed. Asked what stays open (``open`` on the RTL job, 4 min), it lists the 17 copies as storage cells
+"with no partner, in no map or inv line". Jobs with ``8_place.v`` as golden and ``9_clone.v`` as candidate, both
+without ``scan_out``, the kit's libraries, both clocks, ``control_rule: off``, ``constants: {scan_en: 0}``, tap
+cells ignored, ``budget_wall_s`` 900 to 1200:
+
+- ``mode: settled``: INCONCLUSIVE (exit 2) in 62 s; the copies are "registers without partner (merged)", "no
+  relation between the registers was found".
+- ``mode: settled``, ``settle_ticks: 1``, ``search: moved``: INCONCLUSIVE in 9 s; "22941 registers have no
+  partner".
+- ``mode: reset``, ``reset: {rst_n: 0, hresetn: 0}``, ``reset_cycles: 2``, ``unset_registers: coupled``:
+  INCONCLUSIVE after 11 min (the search's share ran out at 670 s); 2,849 points rest on the copies.
+- ``mode: replace`` with the same reset and ``unset_registers: chosen_after_reset``: the same, 11 min.
+
+**2. The cloned netlist against the RTL with options the first run lacked.** The job of ``make equivalence``
+(reference without ``scan_out``, the synthesis stages as hints, ``budget_wall_s: 1200``), three runs side by side:
+
+- ``mode: settled`` (registers may be merged or copied): INCONCLUSIVE after 15 min; 1,176 points rest on registers
+  without partner, the data of ``u_sample_in.valid_q``, ``data_q`` and 11 more are not decided, and the synthesis
+  stages did not serve (``ladder: budget-exhausted: 47604 compare points are not decided``).
+- ``mode: replace``, ``reset: {rst_n: 0, hresetn: 0}``, ``reset_cycles: 2``: INCONCLUSIVE after 18 min (search
+  share used up at 1,097 s); the copies have no reset, and it proposes ``unset_registers: chosen_after_reset``.
+- ``mode: reset`` with the same reset and ``unset_registers: coupled``: INCONCLUSIVE after 18 min.
+
+Of the first run, in mode ``replace`` without a reset, the checker said that without a reset the candidate may
+start in a state that the RTL lacks: a copy can power up unlike its original.
+
+**3. Yosys 0.69 and ABC (``yosys-abc``), cloned against placed netlist.** Cell functions from the kit's Liberty
+files, the SRAMs as boxes whose pins become ports (``expose -evert``), the clock gates from
+``tb/models/ICGx1_ASAP7_75t_L.v``, tap cells deleted, ``scan_out`` removed as above, ``scan_en`` tied to 0 before
+flattening, every register starting at 0 (``setundef -init -zero``), so copies start like their originals::
+
+    read_liberty -lib <the three SRAM .lib>
+    read_liberty -ignore_miss_func <the ten LVT and SLVT SS .lib of the flow>
+    read_verilog -overwrite -sv tb/models/ICGx1_ASAP7_75t_L.v
+    read_verilog gold.v; rename gigha_pur gold; read_verilog gate.v; rename gigha_pur gate
+    delete gold/t:TAPCELL* gate/t:TAPCELL*; hierarchy -check; proc
+    delete -port gold/scan_en gate/scan_en; cd gold; connect -set scan_en 1'b0; cd gate; connect -set scan_en 1'b0; cd
+    flatten -noscopeinfo gold gate; expose -evert gold/t:fakeram* gate/t:fakeram*; opt_clean -purge gold gate
+    miter -equiv -flatten gold gate miter; hierarchy -top miter
+    clk2fflogic    # or: formalff -declockgate; opt_clean; formalff -clk2ff
+    setundef -init -zero; dffunmap; techmap; aigmap; opt_clean -purge; write_aiger -zinit seq.aig
+
+- Exact clocks (``clk2fflogic``, both clocks free inputs): 70,323 latches, 948,272 AND nodes, 2.5 min to write.
+  ``dprove``: no difference in 9 frames (65 s), no answer in 20 min. ``&scorr``: 30,181 latches left (75 s); with
+  ``-F 2`` 30,702 (2 min), ``-F 4`` 34,871 (4 min); the output stays open.
+- One global clock (``formalff -declockgate`` turns each clock gate into its flops' enable, ``-clk2ff`` lets both
+  clocks tick together): 23,301 latches, 757,782 AND nodes. ``bmc3``: no difference in 19 frames (15 min).
+  ``&scorr -C 5000``: 15,883 latches left (3 min); it proved only 6,211 of the 11,642 register pairs, and the 5,431
+  others are mostly arithmetic (MAC accumulators 1,024, fitter products 528, group sums 512, MAC products 480),
+  where its SAT calls ran out. ``-C 100000`` and ``dsec`` on one file per design had no answer in 25 min.
+
+Two false results on the way, both from the set-up: ``dsec`` given the miter alone compares it with the file it was
+read from, itself, and says "Networks are equivalent" in 62 s; and ``connect -set scan_en`` after ``flatten``
+leaves the scan enables of the flops undriven, so the chains shift and the lengthened chains of the cloned netlist
+give a difference in frame 7 (``u_regs.wt_wdata[201]`` into ``u_engine.u_wbank0.u_macro.wd_in[201]``).
+
+The best of the three is the BMC: no difference within 19 cycles of one clock, which bounds but does not prove. What
+limits them is the same in each: the copies' extra registers leave the checker with no register pairing it can
+find or be given, and ABC's induction cannot close the arithmetic without one. Folding the copies gives the pairing
+back, and the checker then proves the netlist as fast as the placed one.
