@@ -532,23 +532,31 @@ scan-sim-fails:
 
 four-state:
 	$(call netlist_files,$(VERIF_DIR)/four_state,$(NETLIST_FINAL))
-	printf '%s\n' $(abspath tests/four_state/four_state_tb.sv) >> $(VERIF_DIR)/four_state/files.f
+	python3 tests/scan/scan_chains.py $(NETLIST_FINAL) $(if $(wildcard $(STITCH_LOG)),--stitch-log $(STITCH_LOG)) \
+	    --include $(VERIF_DIR)/four_state/scan_chains.vh > $(VERIF_DIR)/four_state/chains.txt
+	printf '%s\n' +incdir+$(abspath $(VERIF_DIR)/four_state) $(abspath tests/four_state/four_state_tb.sv) \
+	    >> $(VERIF_DIR)/four_state/files.f
 	SECONDS=0; $(RUN_NETLIST_SIM) -f $(VERIF_DIR)/four_state/files.f --top four_state_tb 2>&1 | \
 	tee $(VERIF_DIR)/four_state/four_state.log; status=$$?; echo "four-state run took $$SECONDS s"; exit $$status
 	grep -qx "FOUR-STATE PASS" $(VERIF_DIR)/four_state/four_state.log
 
-# The four-state run must catch an event strobe whose register has lost its input.
+# The four-state run must catch an event strobe and an event data bit whose registers have lost their inputs.
 four-state-fails:
 	@test -f "$(NETLIST_FINAL)" || { echo "no netlist '$(NETLIST_FINAL)': run the flow first"; exit 1; }
 	@mkdir -p $(VERIF_DIR)/four_state_fails
-	python3 tests/four_state/cut_control.py $(NETLIST_FINAL) --port "ev_valid[0]" \
+	python3 tests/four_state/cut_control.py $(NETLIST_FINAL) --port "ev_valid[0]" --port "ev_data[100]" \
 	    --output $(VERIF_DIR)/four_state_fails/cut.v
+	python3 tests/scan/scan_chains.py $(NETLIST_FINAL) $(if $(wildcard $(STITCH_LOG)),--stitch-log $(STITCH_LOG)) \
+	    --include $(VERIF_DIR)/four_state_fails/scan_chains.vh > /dev/null
 	$(call netlist_files,$(VERIF_DIR)/four_state_fails,$(VERIF_DIR)/four_state_fails/cut.v)
-	printf '%s\n' $(abspath tests/four_state/four_state_tb.sv) >> $(VERIF_DIR)/four_state_fails/files.f
+	printf '%s\n' +incdir+$(abspath $(VERIF_DIR)/four_state_fails) $(abspath tests/four_state/four_state_tb.sv) \
+	    >> $(VERIF_DIR)/four_state_fails/files.f
 	@if $(RUN_NETLIST_SIM) -f $(VERIF_DIR)/four_state_fails/files.f --top four_state_tb \
 	    > $(VERIF_DIR)/four_state_fails/four_state.log 2>&1; \
-	then echo "the four-state run passed a netlist with an undriven ev_valid register"; exit 1; fi
+	then echo "the four-state run passed a netlist with undriven ev_valid and ev_data registers"; exit 1; fi
 	grep -E "^ev_valid unknown in [1-9][0-9]* of" $(VERIF_DIR)/four_state_fails/four_state.log
+	grep -E "^ev_data unknown in [1-9][0-9]* of" $(VERIF_DIR)/four_state_fails/four_state.log
+	grep -x "FOUR-STATE FAIL" $(VERIF_DIR)/four_state_fails/four_state.log
 
 targets:
 	python3 scripts/targets.py --def "$(DEF_FINAL)" --utilization $(CORE_UTILIZATION) \

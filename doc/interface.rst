@@ -222,6 +222,10 @@ through two-flop synchronizers. The core copies the held payload in the cycle in
 only on a request that it has first seen low. ``ahb_hreadyout`` stays low until the acknowledge returns, and read data
 comes back in a held register that the acknowledge qualifies. A register access takes about 6 hclk cycles.
 
+``ahb_hrdata`` is zero after ``hresetn`` and takes new data only at the hclk edge that ends a read with OKAY. It holds
+its value in every other cycle, through writes and through both cycles of an ERROR response. This includes a read
+that the core has already answered when the synchronized core reset ends it with ERROR.
+
 Where requests meet
 -------------------
 

@@ -4,8 +4,10 @@ Verification
 The top-level testbench ``tb/gigha_pur_tb.sv`` drives the block's ports only. Each run reads its stimulus and the
 expected event words from ``tests/cases/NAME/``, which ``model/gen_cases.py`` writes from the reference model. The
 bench checks every event word and the edge that launches its strobe on both lanes, that a lane's data is zero while
-its strobe is low, every AHB-Lite response and read value, and the protocol of the two-cycle ERROR response. It
-prints the latency of every event word and, in the workload run, the throughput.
+its strobe is low, every AHB-Lite response and read value, and the protocol of the two-cycle ERROR response. In
+every hclk cycle it also checks that ``ahb_hrdata`` is known, is zero after the fabric reset and changes only at the
+edge that ends a read with OKAY ("Gigha-PUR interface", Transfer timing). It prints the latency of every event word
+and, in the workload run, the throughput.
 
 Bench runs
 ----------
@@ -24,14 +26,16 @@ Bench runs
    * - ``template``
      - template writes during fits
    * - ``ahb_errors``
-     - reset values, wrong sizes, unaligned and unmapped addresses, slice staging
+     - reset values, wrong sizes, unaligned and unmapped addresses, slice staging, and 12 register reads cut by a
+       core reset 8 to 10 cycles after they start, at four phases of the two clocks
    * - ``core_reset``
      - ``rst_n`` in mid-traffic and mid-transfer, samples restarted 24 cycles after ``rst_n`` rises, a network with
        a conv1 shift of 12 in bank 0
    * - ``fabric_reset``
      - ``hresetn`` while a weight commit waits for a swap, a register read in the first cycle after it
    * - ``gaps``
-     - missing and off-phase sample valids, the sticky gap bit
+     - missing and off-phase sample valids, the sticky gap bit, then a quiet stretch and pulses on both sides of
+       sample 65,536, 2,089 cells in all, so that stamps carry bit 16 of the sample count
    * - ``extremes``
      - saturation of the restorer, amplitude, confidences and offsets
    * - ``early_swap``
@@ -44,25 +48,155 @@ Bench runs
 Mutants
 -------
 
-The sign-off's mutant draw catches 28 of 30 mutants over all modules and 18 of 20 in control logic (commit
-``3a95857``). The survivors, and why no bench run catches them:
+The sign-off's mutant draw catches 29 of 30 mutants over all modules and 19 of 20 in control logic. We ran
+
+    signoff run signoff/gigha_pur.toml --only lock,design,bench,coverage,mutants
+
+on the working tree based on commit ``09cc057``, and all five checks passed (3 min 7 s). The twelve bench runs took
+3.6 s together in Verilator (the ``gaps`` run 1.0 s) against the 40 s allowed, and coverage stayed at 99.8% of lines
+and 99.1% of branches. A run on the tree based on ``37fce8a`` gave the same counts. The two survivors of the
+earlier draw that a longer or sharper run could reach are now caught.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - before
+     - now
+   * - ``u_sample_in.count_q[16]`` stuck at 0
+     - survived, the longest run had about 20,000 samples
+     - caught by ``gaps``, whose stamps after sample 65,536 carry the bit
+   * - ``!core_reset`` stuck at 1 in the load of ``ahb_hrdata``
+     - survived, argued equivalent at the ports
+     - caught by ``ahb_errors``: ``ahb_hrdata`` takes the cut read's data during the ERROR response
+   * - ``c1_valid`` inverted in a conv1 row write enable of the engine
+     - survived
+     - survives, argued equivalent, not proved
+   * - ``load_taps`` stuck at 1 for ``u_fitter.operand_round_q``
+     - survived
+     - survives. A proof run outside the repository found it equivalent at the fitter and validator outputs, and
+       its scripts are not committed
+
+The ``ahb_hrdata`` mutant shows only when the core's acknowledge of a read and the synchronized core reset reach the
+slave at the same hclk edge. Which reset delay does that depends on the phase of the read against the clocks, so
+the run repeats the cut read at four phases with three delays each. In four of the twelve trials the mutant loads
+the read data during the ERROR, and the bench's ``ahb_hrdata`` check fails.
+
+The two survivors and why no bench run catches them:
 
 .. list-table::
    :header-rows: 1
 
    * - mutant
      - reason it survives
-   * - ``u_sample_in.count_q[16]`` stuck at 0
-     - the bit first changes after 65,536 samples, and the longest run has about 20,000
-   * - ``c1_valid`` inverted in a conv1 row write enable of the engine
-     - ``pur_conv_front`` holds ``c1_data`` and ``c1_position`` between its pulses, so the mutant rewrites a row
-       with the same data, and conv2 reads a row at least 15 cycles after it is written
+   * - ``c1_valid`` inverted in the write enable of conv1 row 13 (odd cell, position 5)
+     - The row is written one cycle late and then rewritten with the same data until position 6 arrives, because
+       ``pur_conv_front`` holds ``c1_data`` and the row tag between its strobes. conv2 reads the row 30 and 31
+       cycles after the strobe (seen in the workload run), long after either write. The row gets different data
+       only when a core reset falls on position 5 of an odd cell, and then only period -1 reads it before cell 1
+       rewrites it. Period -1 stores nothing, because every store waits for its warm-up count. This is argued
+       from the RTL and not proved.
    * - ``load_taps`` stuck at 1 for ``u_fitter.operand_round_q``
-     - the extra loads happen only in fitter steps whose operands are not used, even with the shifts rewritten
-       while samples run
-   * - ``!core_reset`` stuck at 1 in the load of ``ahb_hrdata``
-     - the extra load happens only on a transfer that ends with ERROR, where AHB-Lite leaves HRDATA undefined, and
-       the next OKAY read reloads it before the master samples it
+     - Proved equivalent at the outputs of the fitter and the validator, see below. The extra loads come in fitter
+       steps 2, 3, 5, 6, 10, 11 and 16, and every product that reaches an output (the correlations of steps 5 and
+       10, the rebuilt pulses of steps 8, 9 and 13 to 16) takes a rounding term loaded in the step just before it,
+       which both designs load alike.
 
-The first of these is a weakness of the short runs. The other three were argued equivalent at the ports by reading
-the RTL, not proved.
+The ``load_taps`` mutant reaches only the fitter and the validator, so the proof covers those two units with every
+output compared in every cycle (``amp0``, ``amp1``, ``amp_sat``, the residual flags, and the history and template
+ports). It runs in Yosys on copies of ``pur_fitter.v`` and ``pur_validator.v`` that are changed alike for both
+designs:
+
+- Each clock gate becomes the enable of the registers behind it.
+- The template store's read data is a free input that both designs share.
+- Each lane's 16 by 16 product is a free input that both designs share, so the multipliers drop out. The
+  multiplier operands are compared as outputs, so the substitution holds only because they are proved equal.
+- ``scan_en`` is held at 0, as in the sign-off's draw.
+
+``equiv_make`` pairs 8,738 signal bits of the two designs by name, leaving out only the rounding term, the products
+and the logic between them and their registers. ``equiv_simple -seq 5`` proves every pair from equal pairs in the
+five cycles before, and a bounded check of 8 cycles from equal zero states (SymbiYosys) gives the base case. The
+run took about 16 minutes. As a check of the method, the same bounded check fails at cycle 10 when ``load_taps`` is
+held at 0 instead, which drops the rounding of the rebuilt pulses.
+
+For the ``c1_valid`` mutant no such proof was found. The equivalence checker compared each mutated RTL, synthesized
+with the project's synthesis script, against the flat reference of the unchanged RTL, with both clocks listed,
+``scan_en`` held at 0 and registers free to pair in any way. This job proves the unchanged synthesis equal (52 s) and
+finds the ``ahb_hrdata`` mutant different at ``ahb_hrdata`` (145 s), but it found no relation between the registers
+for the ``c1_valid`` mutant after 946 s. It also ended without an answer on the ``load_taps`` mutant (165 s, and
+1,800 s with both resets named). The difference of the ``c1_valid`` mutant after a reset runs through the whole
+lane array in period -1, so pairing registers cannot prove it, and a proof would need the warm-up count as an
+invariant. The proof scripts of this section were run on copies outside the repository and are not part of it,
+so the ``load_taps`` result cannot be repeated from a checkout and the mutant stays listed as a survivor.
+
+Four-state run
+--------------
+
+``make four-state`` simulates the newest netlist of the flow (the routed ``final.v``, and the cloned placement netlist ``9_clone.v`` in CI)
+with the kit's cell models, timing checks off and every register and memory starting at X. The run repeats the
+setup of the workload bench run through the ports:
+
+- ``rst_n`` is held low for 32 core cycles and ``hresetn`` for 8 hclk cycles.
+- The 128 template words and the network of ``tests/cases/network/bank_a.hex`` are written through AHB-Lite (768
+  slice writes), with a weight read-back, an unmapped read that must end with ERROR and a reset value read.
+- ``CTRL.SWAP`` is written before the first sample, so the swap is taken at once, and ``RES_THRESH`` is set to 1200
+  and ``RUN`` to 1.
+- The samples of the workload run are streamed from its first valid line, and every strobe is compared with the
+  workload run's expected word for its cell and lane, for cells 0 to 40.
+- Then ``scan_en`` rises and each of the 16 chains shifts its own pseudo-random pattern from ``scan_in``, chains 0
+  to 14 on ``clk`` and chain 15 on ``hclk``. The chain lengths and parities come from
+  ``tests/scan/scan_chains.py``, which traces the netlist against the chain report of the flow.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - passes when
+   * - ``ev_valid``, ``ev_data``
+     - known (no X or Z) in every core cycle from the end of reset to the end of the functional part
+   * - ``ahb_hreadyout``, ``ahb_hresp``, ``ahb_hrdata``
+     - known in every hclk cycle over the same span
+   * - transfers
+     - every response and read value as expected, ``ahb_hreadyout`` high within 200 hclk cycles
+   * - events
+     - every strobe matches a word of the workload run, none of cells 0 to 40 is missing, and at least one leaves
+   * - ``scan_out`` in shift mode
+     - on every chain, from as many shifts as the chain has flops on, the pattern comes back known and unchanged
+       for at least 128 shifts
+
+``scan_out`` in functional mode is only reported, because the chains end on data registers without reset. The log
+gives the unknown cycles of each port, the matched events and, for each chain, the bits checked, wrong and unknown.
+
+We ran ``make four-state`` with ``BUILD``, ``VERIF_DIR`` and ``NETLIST_FINAL`` pointing to a copy of the routed
+netlist and chain report of the build of the working tree based on commit ``09cc057``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - routed ``final.v``
+   * - core cycles checked, unknown ``ev_valid``, ``ev_data``
+     - 19,689, 0, 0
+   * - hclk cycles checked, unknown ``ahb_hreadyout``, ``ahb_hresp``, ``ahb_hrdata``
+     - 7,876, 0, 0, 0
+   * - transfers, errors
+     - 776, 0
+   * - events matched, wrong, missed
+     - 14, 0, 0
+   * - chains carrying the pattern
+     - 16 of 16 (129 to 136 bits on chains 0 to 14, 804 on chain 15)
+   * - ``scan_out`` unknown in functional mode (not judged)
+     - 17,118 of 19,689 core cycles
+   * - run time
+     - 20 s in the simulator and 24 s for the target, beside a mutant draw
+
+The routed netlist of the build based on ``37fce8a`` and its placed netlist gave the same counts but for ``scan_out``
+in functional mode, in 2 s of simulation and 4 s for the target on an idle machine.
+
+``make four-state-fails`` cuts the D input of the registers that drive ``ev_valid[0]`` and ``ev_data[100]``
+(``tests/four_state/cut_control.py``) and requires the run to fail with ``ev_valid unknown in N of`` and
+``ev_data unknown in N of`` for a nonzero ``N``, and with ``FOUR-STATE FAIL``. On both netlists it reported 19,689
+of 19,689 cycles for each port.
+
+The run starts from X only and not from random values, has no delays, uses the project's behavioural models of the
+SRAM macros, shifts at the functional clock periods and simulates no scan capture.

@@ -764,6 +764,20 @@ def run_ahb_errors():
     case.read_weight(5, 0)
     case.read_weight(5, 3)
     case.read_weight(5, 7)
+
+    # Reads cut by a core reset as their answer crosses back. At some of these phases of the two clocks the
+    # acknowledge and the synchronized reset reach the slave at the same hclk edge, and the read must end
+    # with ERROR and leave HRDATA as it was.
+    for phase in range(4):
+        for delay in (8, 9, 10):
+            at = case.hi + 100
+            at += (phase - at) % 5     # the clock phases repeat every 5 core cycles
+            case.read_reg("GAIN", case.regs["GAIN"], at=at, flags=F_ON_TIME)
+            start = at + 60
+            case.op(READ, REG["RES_THRESH"], at=start, flags=F_FREE | F_ON_TIME)
+            case.core_reset(start + delay, 4)
+            case.op(POLL, REG["BL_THRESH"], mask=0xFFF, expect=16, at=start + delay + 30, flags=F_FREE)
+            case.hi += 60
     case.finish(case.hi + 200)
     return case
 
@@ -885,7 +899,15 @@ def run_gaps():
     case.setup(bank_words("a"), templates_words(), regs={"RES_THRESH": 1500})
     case.read_reg("STATUS", 0x01, mask=0x17)
     first = case.hi + 200
-    codes = stream(case.rng, 20000, rate=0.5)
+
+    # Pulses, a quiet stretch, then pulses on both sides of the first sample with count bit 16 set
+    rng = case.rng
+    wrap_cell = (1 << 16) // gp.CELL_SAMPLES
+    last_cell = wrap_cell + 40
+    head = stream(rng, gp.CELL_SAMPLES * 80, rate=0.5)
+    quiet = mn.adc_codes(rng, gp.CELL_SAMPLES * (wrap_cell - 8 - 80), [], 400, 1.5)
+    tail = stream(rng, gp.CELL_SAMPLES * (last_cell - wrap_cell + 16), rate=0.6)
+    codes = np.concatenate([head, quiet, tail])
     case.start_samples(first, codes)
     line = lambda m: first + 2 * m
 
@@ -910,7 +932,7 @@ def run_gaps():
     case.write_reg("STATUS", 0x10, at=case.t0(45), flags=F_ON_TIME)
     case.read_reg("STATUS", 0x0D, mask=0x1F, at=case.t0(47), flags=F_ON_TIME)
     case.status_checks = [(case.t0(26), 1), (case.t0(29), 0), (case.t0(44), 1), (case.t0(47), 0)]
-    case.finish(until_cell(case, 70))
+    case.finish(until_cell(case, last_cell))
     return case
 
 

@@ -5,6 +5,7 @@ import numpy as np
 import pytest
 
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "model"))
+import gen_cases
 import gigha_pur_model as gp
 import make_network as mn
 
@@ -187,6 +188,34 @@ def test_layers_match_batch_forward():
     batch = mn.integer_forward(net, r)[0]
     for c in range(10):
         assert tuple(batch[c]) == layers["y6"][c]
+
+
+# BENCH CASES
+
+def test_gaps_case_stamps_count_bit_16():
+    case = gen_cases.run_gaps()
+    wrapped = [word for _, cell, _, word in case.events if cell >= (1 << 16) // gp.CELL_SAMPLES]
+    assert len(wrapped) >= 4
+    assert all(word >> (16 + 5) & 1 for word in wrapped)
+
+
+def test_ahb_errors_case_cuts_reads_with_core_resets():
+    case = gen_cases.run_ahb_errors()
+    reads = [at for at, kind, _, addr, *_ in case.ops
+             if kind == gen_cases.READ and addr == gen_cases.REG["RES_THRESH"]]
+    cuts = [cycle for cycle, kind, _ in case.resets if kind == 1]
+    trials = {(at % 5, cycle - at) for cycle in cuts for at in reads if 8 <= cycle - at <= 10}
+    assert len(trials) == len(cuts) == 12
+
+
+def test_workload_case_has_the_four_state_setup():
+    # The four-state run repeats this setup through the ports and judges the netlist by the case's events.
+    case = gen_cases.run_workload()
+    writes = [(addr, data) for _, kind, _, addr, _, data, _, _ in case.ops
+              if kind == gen_cases.WRITE and addr >= gen_cases.REG["CTRL"]]
+    assert writes == [(gen_cases.REG["CTRL"], 2), (gen_cases.REG["RES_THRESH"], 1200), (gen_cases.REG["CTRL"], 1)]
+    assert case.banks[1] == gen_cases.bank_words("a")
+    assert case.templates == gen_cases.templates_words()
 
 
 # THE CHECKS BITE

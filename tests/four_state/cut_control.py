@@ -12,11 +12,18 @@ CUT_NET = "four_state_cut"
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("netlist")
-    parser.add_argument("--port", default="ev_valid[0]", help="output whose register loses its D input")
+    parser.add_argument("--port", action="append", required=True, help="output whose register loses its D input")
     parser.add_argument("--output", required=True)
     arguments = parser.parse_args()
 
     text = open(arguments.netlist).read()
+    for number, port in enumerate(arguments.port):
+        text = cut(text, port, f"{CUT_NET}_{number}")
+    with open(arguments.output, "w") as output:
+        output.write(text)
+
+
+def cut(text, port, cut_net):
     header_end = text.index(";") + 1
     drivers = {}
     offset = header_end
@@ -31,7 +38,7 @@ def main():
                 drivers[net.strip()] = (match.group(1), match.group(2).strip(), start, offset - 1)
 
     # Walk back from the port through buffers and inverters to the register.
-    net = arguments.port
+    net = port
     while True:
         if net not in drivers:
             sys.exit(f"no cell drives {net}")
@@ -40,16 +47,15 @@ def main():
         if master.startswith("SDFH"):
             break
         if not PASS_THROUGH.match(master):
-            sys.exit(f"{arguments.port} is driven through {name} ({master}), not straight from a register")
+            sys.exit(f"{port} is driven through {name} ({master}), not straight from a register")
         net = dict((pin, value.strip()) for pin, value in CONNECTION.findall(statement))["A"]
 
     # The register's D goes to a net that nothing drives, so it holds X through any reset.
-    changed, count = re.subn(r"\.D\(\s*(\\\S+\s|[^()\s]+)\s*\)", f".D({CUT_NET})", statement, count=1)
+    changed, count = re.subn(r"\.D\(\s*(\\\S+\s|[^()\s]+)\s*\)", f".D({cut_net})", statement, count=1)
     if count != 1:
         sys.exit(f"{name} has no D connection")
-    with open(arguments.output, "w") as output:
-        output.write(text[:header_end] + f"\n wire {CUT_NET};" + text[header_end:start] + changed + text[end:])
-    print(f"{name} ({master}) drives {arguments.port}; its D input is now undriven")
+    print(f"{name} ({master}) drives {port}; its D input is now undriven")
+    return text[:header_end] + f"\n wire {cut_net};" + text[header_end:start] + changed + text[end:]
 
 
 if __name__ == "__main__":
