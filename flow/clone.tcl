@@ -370,7 +370,9 @@ estimate_parasitics -placement
 repair_design
 detailed_placement
 estimate_parasitics -placement
-repair_timing -setup -repair_tns 100
+# The copies' new buffer trees are slower than the trees they replace, and with every path still meeting timing
+# repair would leave them so. Repair therefore works to the worst slack that placement had.
+repair_timing -setup -setup_margin [expr {max(0.0, $before_wns)}] -repair_tns 100
 detailed_placement
 check_placement
 

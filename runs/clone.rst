@@ -97,6 +97,75 @@ the one the plan expected, ``acc_first`` through five repair buffers into a lane
 After cloning, the same endpoint has +32.8 ps. A few registers lose some slack from their own launch, because
 repair rebuilds their smaller trees with smaller buffers, but every one of them stays above the block's worst path.
 
+Repair to the placed slack
+--------------------------
+
+With the weight banks moved flush to the west edge (``runs/congestion.rst``), the same stage cloned seven registers
+into 15 copies, but the placed worst slack fell from +33.9 ps to +25.8 ps, and five of the seven registers launched
+worse paths than before (``u_engine.acc_first`` +56.8 to +33.0 ps, ``u_conv_front.product_first_q`` +95.4 to
++32.5 ps). Repair rebuilt the copies' trees with smaller buffers, and since every path still met timing,
+``repair_timing`` had nothing to repair and left them so. The stage now repairs with a setup margin equal to the
+worst slack that placement had, so that cloning never hands the clock tree a worse placement than it got:
+
+.. list-table::
+   :header-rows: 1
+
+   * - register
+     - loads
+     - copies
+     - slack from, before
+     - after, no margin
+     - after, with margin
+   * - ``u_engine.acc_first``
+     - 1,594
+     - 7
+     - 56.8 ps
+     - 33.0 ps
+     - 62.5 ps
+   * - ``u_fitter.rebuild_shift_q[4]``
+     - 572
+     - 3
+     - 60.8 ps
+     - 66.3 ps
+     - 80.1 ps
+   * - ``u_engine.sum_layer[4]``
+     - 512
+     - 2
+     - 52.9 ps
+     - 49.1 ps
+     - 59.1 ps
+   * - ``u_engine.sum_four``
+     - 504
+     - 2
+     - 50.5 ps
+     - 29.6 ps
+     - 55.3 ps
+   * - ``u_fitter.rebuild_shift_q[1]``
+     - 558
+     - 3
+     - 74.0 ps
+     - 70.1 ps
+     - 95.6 ps
+   * - ``u_fitter.rebuild_shift_q[3]``
+     - 568
+     - 3
+     - 73.6 ps
+     - 70.3 ps
+     - 83.5 ps
+   * - ``u_conv_front.product_first_q``
+     - 297
+     - 2
+     - 95.4 ps
+     - 32.5 ps
+     - 54.3 ps
+
+With the margin the placed worst slack went from +33.9 ps to +51.9 ps, and the layout ended with +23.5 ps of setup
+and +8.6 ps of hold at FF on extracted wires, against +18.5 ps and +7.9 ps without it. Cell area grew 0.6%
+(16,416 to 16,523 um2 routed), and global routing still had no overflow. Only ``product_first_q`` still launches
+worse paths after cloning, 54.3 ps against 95.4 ps, which stays above the block's worst path. On the cloned netlist
+of this layout ``make equivalence-clone`` folded the 15 copies of 7 registers and the checker ended EQUIVALENT in
+23 s, and ``make equivalence-clone-fails`` passed, with both broken copies reported.
+
 What failed on the way
 ----------------------
 

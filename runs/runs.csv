@@ -21,3 +21,10 @@ closure,59e388d,global_route,13.1,0,4.5,0,,16305,,52.8,global route estimates be
 closure,59e388d,global_route_repaired,13.1,0,10.0,0,,16416,,53.2,after setup and hold repair on global routes
 closure,59e388d,route,18.5,0,7.9,,0,16416,,53.2,extracted wires at both corners; fill not counted
 closure,59e388d,signoff,24.7,0,7.0,,0,16325,76698,53.2,whole sign-off run: every check passed but record (wire length 3.9% shorter)
+final,clone margin,place,33.9,0,,,,15836,70738,51.3,same placement as 59e388d
+final,clone margin,clone,51.9,0,,,,15818,,51.3,repair after cloning works to the placed worst slack; seven registers given 15 copies
+final,clone margin,cts,26.2,0,9.9,,,16413,,53.2,propagated clocks and placement parasitics; hold at SS and FF
+final,clone margin,global_route,20.8,0,0.0,0,,16413,,53.2,global route estimates before repair; hold -0.02 ps before repair
+final,clone margin,global_route_repaired,20.8,0,10.0,0,,16523,,53.6,after setup and hold repair on global routes
+final,clone margin,route,23.5,0,8.6,,0,16523,,53.6,extracted wires at both corners; fill not counted
+final,clone margin,signoff,37.3,0,8.5,,0,16432,77981,53.6,whole sign-off run with --record: SIGNOFF PASS
