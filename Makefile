@@ -490,8 +490,9 @@ newest = $(firstword $(shell ls -t $(1) 2>/dev/null))
 NETLIST_FINAL ?= $(call newest,$(BUILD)/final.v $(BUILD)/[0-9]*_*.v)
 DEF_FINAL ?= $(call newest,$(BUILD)/final.def $(BUILD)/[0-9]*_*.def)
 CLOCK_REPORT ?= $(call newest,$(BUILD)/reports/*_clock.txt)
-# The cloning stage lengthens the chains that take clones, so its chain report supersedes the stitching log.
-STITCH_LOG := $(firstword $(wildcard $(BUILD)/reports/9_clone_chains.txt) $(BUILD)/logs/7_scan_stitch.log)
+# The cloning stage lengthens the chains that take clones, so its chain report supersedes the stitching log. It is
+# looked up when a check runs, since CI runs the cloning stage in the same make call.
+STITCH_LOG = $(firstword $(wildcard $(BUILD)/reports/9_clone_chains.txt) $(BUILD)/logs/7_scan_stitch.log)
 VERIF_DIR ?= build/verif
 CELL_MODELS := $(wildcard tb/models/*.v)
 
