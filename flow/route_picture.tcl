@@ -25,6 +25,7 @@ proc draw {} {
     } else {
         gui::set_display_controls "Shape Types/Routing/*" visible false
     }
-    save_image -resolution 0.25 $::env(PICTURE)
+    set resolution [expr {[info exists ::env(PICTURE_RESOLUTION)] ? $::env(PICTURE_RESOLUTION) : 0.25}]
+    save_image -resolution $resolution $::env(PICTURE)
 }
 gui::show draw false

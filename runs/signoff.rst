@@ -1,6 +1,142 @@
 Whole sign-off
 ==============
 
+Clean checkout, commit ``82bb520``
+----------------------------------
+
+``make signoff SIGNOFF_FLAGS="-j 8"`` ran as one command in a fresh clone of commit ``82bb520`` with an empty
+``build/``: synthesis to GDS (about 4 minutes), the hand-off views, the whole ``signoff run
+signoff/gigha_pur.toml -j 8`` in func and shift with ``record`` judged against the committed ``runs/signoff.csv``,
+then the scan shift, four-state, target, view and cloning equivalence checks with their failure cases. It took
+1,592 s (26.5 minutes) and exited 0. The machine's used memory peaked at 26.9 GB, other jobs included. The layout
+equals the one of the ``--record`` run on the same files bit for bit (the DEF's md5 ``7cd80210``). The verdict
+lines::
+
+    N/A   frozen       the configuration freezes nothing
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  rebuilt      3 of 3 items passed, 0 s
+    PASS  size         2 of 2 items passed, 32 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  structure    7 of 7 items passed, 44 s
+    PASS  placement    4 of 4 items passed, 61 s
+    PASS  design       14 of 14 items passed, 72 s
+    PASS  bench        16 of 16 items passed, 84 s
+    PASS  grid         7 of 7 items passed, 85 s
+    PASS  crossings    6 of 6 items passed, 114 s
+    PASS  coverage     3 of 3 items passed, 160 s
+    PASS  parasitics   3 of 3 items passed, 267 s
+    PASS  electrical   13 of 13 items passed, 268 s
+    PASS  slack        36 of 36 items passed, 271 s
+    PASS  corners      11 of 11 items passed, 274 s
+    PASS  lvs          7 of 7 items passed, 304 s
+    PASS  constrained  19 of 19 items passed, 571 s
+    PASS  clocks       16 of 16 items passed, 571 s
+    PASS  exceptions   3 of 3 items passed, 571 s
+    PASS  sdc          21 of 21 items passed, 572 s
+    PASS  equiv        6 of 6 items passed, 598 s
+    PASS  routing      6 of 6 items passed, 717 s
+    PASS  power        4 of 4 items passed, 731 s
+    PASS  macros       15 of 15 items passed, 792 s
+    PASS  gatesim      24 of 24 items passed, 876 s
+    PASS  ir           2 of 2 items passed, 921 s
+    PASS  drc          3 of 3 items passed, 982 s
+    PASS  mutants      2 of 2 items passed, 1041 s
+    PASS  rtl          7 of 7 items passed, 1108 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        5 of 5 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS gigha_pur: 30 passed; not applicable: frozen, antenna, levels, faults
+
+The project's own checks all passed: ``SCAN PASS`` (16 of 16 chains shift correctly), ``FOUR-STATE PASS``, the
+target check (utilization 53.6%, SLVT 8.9% of 77,977 cells), ``make check-views`` (nine timer and layout sessions
+with ``VIEW PASS``), ``make equivalence-clone`` (15 copies of 7 registers folded, EQUIVALENT), and the failure case
+of each of these.
+
+Worst paths
+-----------
+
+From the sign-off's own reports of the final layout (``timing/func/SS/setup.rpt`` and ``timing/func/FF/hold.rpt``),
+the three worst setup paths at SS in each path group and the three worst hold paths at FF:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check, group
+     - slack
+     - from
+     - to
+   * - setup, clk
+     - +37.3 ps
+     - ``u_fitter.operand_b_q[210]``
+     - ``u_fitter.product_q[460]`` D
+   * - setup, clk
+     - +42.7 ps
+     - ``u_fitter.operand_b_q[210]``
+     - ``u_fitter.product_q[461]`` D
+   * - setup, clk
+     - +43.2 ps
+     - ``u_fitter.operand_b_q[2]``
+     - ``u_fitter.product_q[31]`` D
+   * - setup, hclk
+     - +1,037.7 ps
+     - ``ahb_haddr[4]``
+     - ``u_ahb_slave.ahb_hresp`` D
+   * - setup, hclk
+     - +1,069.5 ps
+     - ``ahb_haddr[4]``
+     - ``u_ahb_slave.state[1]`` D
+   * - setup, hclk
+     - +1,104.7 ps
+     - ``ahb_hsel``
+     - ``u_ahb_slave.state[0]`` D
+   * - setup, path delay
+     - +567.5 ps
+     - ``scan_in[2]``
+     - ``u_engine.u_lane[18].u_mac.acc[31]`` SI
+   * - setup, path delay
+     - +581.9 ps
+     - ``scan_in[8]``
+     - ``u_engine.u_lane[17].u_mac.acc[27]`` SI
+   * - setup, path delay
+     - +583.4 ps
+     - ``scan_in[14]``
+     - ``u_history.rd_odd_data[0]`` SI
+   * - hold, clk
+     - +8.5 ps
+     - ``u_engine.group_sum[43]``
+     - ``u_engine.u_lane[21].u_mac.acc[12]`` SI
+   * - hold, clk
+     - +8.5 ps
+     - ``u_engine.conv4_bias[89]``
+     - ``u_engine.conv3_bias[91]`` SI
+   * - hold, clk
+     - +8.8 ps
+     - ``u_engine.act_channel[1]``
+     - ``u_engine.cell_even`` SI
+
+What limits each, and what we would try next:
+
+- The clk setup paths are the fitter's 16 by 16 multiply, from an operand register through the partial-product
+  adders (four to eight FAx1 in series) into the product register, 905 ps of data path. The operand registers sit
+  behind the fitter's clock gate and are clocked at 245 ps, while the ungated product registers are clocked at
+  213 ps, so the capture edge comes 32 ps before the launch edge's insertion. Next we would delay the product
+  registers' leaf (``insert_buffer -load_pins`` after the tree), which their own paths into the fitter's
+  accumulation can afford, or move SLVT cells onto the adder chain, since SLVT stands at 8.9% of a 28% cap.
+- The hclk setup paths run from the AHB-Lite inputs, which arrive 1.1 ns into the 2.5 ns period, through the slave's
+  address decode (about 300 ps). They have a nanosecond to spare and need nothing.
+- The path-delay group holds the scan inputs in the func mode, bounded to 1 ns with clock latency ignored. An input
+  buffer and five hold buffers on each (about 170 ps) are what repair added against their minimum input delay of 0,
+  and the paths keep over 560 ps.
+- The three worst hold paths are scan hops from a register's QN to the next register's SI with no logic between.
+  The capture register is clocked about 19 ps after the launch register, and the hold uncertainty is 8 ps, so the
+  flow's repair to a 10 ps margin ends 8.5 ps over at sign-off. The hclk group's worst are the AHB-Lite write data
+  inputs into the crossing's held registers (+10.2 ps). Next we would order each chain so that neighbours share a
+  leaf buffer, which removes the skew these hops see.
+
+First pass, commit ``fd84cf9``
+------------------------------
+
 ``make signoff`` steps, run by hand on commit ``fd84cf9``: ``make gds`` rebuilt every stage from synthesis with
 the frozen outline and the cloning stage, then ``signoff run signoff/gigha_pur.toml --record`` ran every check on
 the routed layout in 18 minutes, and wrote ``runs/signoff.csv``::
@@ -67,8 +203,8 @@ The project's own checks then passed on the same build: the scan shift through a
 A second run in between, on the first cloned layout, failed ``rtl`` on the clones of the requantization shift
 (``runs/clone.rst``), which the cloning stage now leaves single.
 
-What the run leaves out
------------------------
+What that run left out
+~~~~~~~~~~~~~~~~~~~~~~
 
 - The SRAM macros have typical timing views only, so paths through them, their power and the IR drop are
   estimates. The sign-off derates them by 10%.

@@ -9,32 +9,34 @@ templates and thresholds. The block is hardened flat in ASAP7 at 1.0 GHz (SS, 0.
 
 ![routed layout](runs/routed.png)
 
-The picture is the routed layout of commit `fd84cf9` (signal wiring; weight banks west, history banks and template
-store east, events leave on the east edge).
+The picture is the routed layout of commit `82bb520` (signal wiring; weight banks flush with the west edge with the
+sample bus between them, history banks and template store east, events leave on the east edge).
 
 ## Targets and results
 
-The block is signed off: the whole `signoff run signoff/gigha_pur.toml` on the routed layout of commit `fd84cf9`
-ended in SIGNOFF PASS, and the project's own scan, four-state and target checks passed on the same build
-(`runs/signoff.rst`). Figures come from that run unless the last column says otherwise.
+The block is signed off. `make signoff` from a fresh clone with an empty `build/` rebuilt every stage and ran the
+whole `signoff run signoff/gigha_pur.toml`, which ended in SIGNOFF PASS with the recorded figures held within 2%,
+and the project's own checks, which all passed (`runs/signoff.rst`). Figures come from the sign-off of the layout of
+commit `82bb520` unless the last column says otherwise. Later commits rebuild the same layout bit for bit.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 1.0 GHz at SS, 30 ps setup uncertainty, 5% OCV | setup slack +31.9 ps at SS (+303 ps TT, +351 ps FF) | sign-off, `fd84cf9` |
-| hold | met at FF, 8 ps uncertainty | +7.7 ps at FF | sign-off, `fd84cf9` |
-| fabric clock | 400 MHz | met in func and shift | sign-off, `fd84cf9` |
+| core clock | 1.0 GHz at SS, 30 ps setup uncertainty, 5% OCV | setup slack +37.3 ps at SS (+310 ps TT, +369 ps FF) | sign-off, `82bb520` |
+| hold | met at FF, 8 ps uncertainty | +8.5 ps at FF | sign-off, `82bb520` |
+| fabric clock | 400 MHz | met in func and shift | sign-off, `82bb520` |
 | latency | 352 cycles on every event | 352 min, 352 max over 12 bench runs, RTL and netlists | sign-off bench and gatesim |
 | throughput | 500 MSa/s or more | 500 MSa/s in steady state | workload bench run |
-| port budgets | 380 ps in, 500 ps out, 1.1 ns AHB-Lite | met, port registers 13.4 ps from the mean clock | sign-off, `fd84cf9` |
-| IR drop | 2% per rail | 0.73% (5.1 mV), static, SRAM power as specified | sign-off, `fd84cf9` |
-| SLVT share | at most 28% of cells | 10.2% | `make targets`, `fd84cf9` |
-| utilization, outline | 54%, 2:1 | 53.6%, core 248.4 x 124.2 um, die 252.72 x 128.52 um | sign-off, `fd84cf9` |
-| cells | about 50,000 planned, 100,000 ceiling | 66,735 after synthesis, 77,751 placed (planned size corrected to 67,000) | sign-off, `fd84cf9` |
-| routing | M2 to M7 signal, M8 and M9 power | 0 router violations, 0 DRC violations | sign-off, `fd84cf9` |
-| modes | functional and scan shift, full scan, clock gating | 16 chains, 11,659 flops, shift simulated through every chain, 35 clock gates | `make scan-sim`, sign-off |
-| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 | sign-off, `fd84cf9` |
-| coverage | 90% of lines and branches | 99.8% of lines, 99.1% of branches | sign-off, `fd84cf9` |
-| power | (recorded) | 37.9 mW in the workload at TT, 25.9 mW of it in the SRAMs | sign-off, `fd84cf9` |
+| port budgets | 380 ps in, 500 ps out, 1.1 ns AHB-Lite | met, port registers 6.6 ps from the mean clock | sign-off, `82bb520` |
+| IR drop | 2% per rail | 0.73% (5.1 mV), static, SRAM power as specified | sign-off, `82bb520` |
+| SLVT share | at most 28% of cells | 8.9% | `make targets`, `82bb520` |
+| utilization, outline | 54%, 2:1 | 53.6%, core 248.4 x 124.2 um, die 252.72 x 128.52 um (32,479.6 um2, within the 32,400 to 32,480 um2 goal) | sign-off, `82bb520` |
+| cells | about 50,000 planned, 100,000 ceiling | 66,735 after synthesis, 77,981 placed (planned size corrected to 67,000) | sign-off, `82bb520` |
+| routing | M2 to M7 signal, M8 and M9 power | no global route overflow, 0 router violations, 0 DRC violations | flow and sign-off, `82bb520` |
+| modes | functional and scan shift, full scan, clock gating | 16 chains, 11,657 flops, shift simulated through every chain, 35 clock gates | `make scan-sim`, sign-off |
+| cloning | high-fanout registers cloned from placed timing, equivalence held | 7 registers, 15 copies; the cloned netlist proved equal to the RTL after folding the copies | `make equivalence-clone`, `82bb520` |
+| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | sign-off, `82bb520` |
+| coverage | 90% of lines and branches | 99.8% of lines, 99.1% of branches | sign-off, `82bb520` |
+| power | (recorded) | 37.7 mW in the workload at TT, 26.0 mW of it in the SRAMs | sign-off, `82bb520` |
 
 Figures that touch the SRAM macros (their timing, power and the IR drop) are estimates, because the kit's views of
 the macros are typical only.
@@ -50,59 +52,81 @@ Closed:
 - RTL of every unit at full size (`rtl/`), frozen at commit `9349551`, and the top-level testbench (`tb/`).
 - Constraints for the func and shift modes, and the flow from synthesis to GDS: floorplan, power grid, pins, scan,
   placement, high-fanout register cloning, clock tree, hold repair, routing and fill (`runs/`).
-- The whole sign-off with SIGNOFF PASS, and the project's own scan, four-state and target checks.
-- Hand-off views (`make handoff`): GDS, abstract LEF, Liberty models at SS and FF, netlist, SPEF and SDC, with the
-  integration notes in `doc/integration.rst`.
+- Global routing ends with no overflow before detailed routing, and the flow stops if it does not: the weight banks
+  stand flush with the west edge with the channel between them kept free, and the capacity reserve is set by layer
+  (`runs/congestion.rst`).
+- The layout tool applies the SDC's derates in every stage, so repair works against the sign-off's 5% and the
+  SRAMs' 10% (`make derate-probe`); the flow's extracted slack is given beside the sign-off's
+  (`runs/flow_timing.rst`).
+- The cloned netlist is proved equal to the RTL: each copy is checked to take its original's clock, data and scan
+  enable and is folded onto it, and the equivalence checker proves the result (`make equivalence-clone`, in CI;
+  `runs/clone.rst`).
+- The four-state run configures the block through AHB-Lite, sets `RUN`, streams samples until events leave, finds
+  `ev_valid`, `ev_data`, `ahb_hreadyout`, `ahb_hresp` and `ahb_hrdata` known in every cycle after reset, and judges
+  `scan_out` after a chain load in shift mode. It fails on a netlist with a cut `ev_data` register.
+- Two of the four earlier mutant survivors are caught: a run past 65,536 samples, and reads cut by a core reset
+  against the HRDATA rule that `doc/interface.rst` now states.
+- The whole sign-off with SIGNOFF PASS from a clean checkout, and the project's own scan, four-state, target,
+  view and cloning equivalence checks.
+- Hand-off views (`make handoff`): GDS, abstract LEF, Liberty models at SS and FF, netlist, SPEF, and SDCs for each
+  mode and corner that need no other file. The LEF and both models are committed in `views/` and held to a fresh
+  build by the sign-off. `make check-views` reads each view once in the timer or layout reader. The integration
+  notes are in `doc/integration.rst`.
 
 Open:
 
-- The equivalence tool proves the placed netlist before cloning equal to the RTL, but ends inconclusive on the
-  cloned netlist. Equivalence of the routed layout rests on the sign-off's `equiv` and `rtl` checks
-  (`runs/clone.rst`).
-- Four mutant survivors: a sample-count bit that only a run of more than 65,536 samples reaches, and three that we
-  argued equivalent at the ports by reading the RTL (`doc/verification.rst` lists them with their reasons).
-- The four-state run leaves `RUN` off, so it shows `ev_valid` known only with the peak picker closed, and it
-  reports `scan_out` (unknown after reset in functional mode) without judging it.
-- The layout tool's own sessions gave the same slack with and without the SDC's 5% derates, so the flow's slack
-  figures before sign-off may read optimistic. The sign-off applies the derates, and its figures above include them.
-- The hand-off timing models leave out the path exceptions with `-to` or `-through` (the crossing and `scan_out`
-  bounds), so those arcs come out tighter than the SDC's bounds (`doc/integration.rst`).
+- Two mutant survivors (`doc/verification.rst`): `c1_valid` in a conv1 row write, argued equivalent at the ports
+  from the RTL and not proved, and `load_taps` of the fitter's rounding term, found equivalent at the fitter and
+  validator outputs by a proof whose scripts are not in the repository.
+- The proof of the cloned netlist rests on the folding script's structural check for the step from the cloned to
+  the folded netlist. The equivalence checker alone ends inconclusive on the cloned netlist (`runs/clone.rst`).
+- In shift mode the open timer disables the kit's clock-gate arc with `scan_en` held at 1, so the view check leaves
+  8,602 endpoints behind clock gates unclocked in that mode (`doc/integration.rst`).
+- The hand-off models read the `scan_out` bounds tighter and the `scan_in` and `rst_n` bounds looser than the
+  block's latency-free 1.0 ns bounds (`doc/integration.rst` gives the figures).
+- Estimates: SRAM timing, power and IR rest on typical-only macro views; DRC ran on a sample of the die's windows;
+  LVS traced metal and vias without device extraction (no ASAP7 deck); 1,170 of 35,893 compare points of the RTL
+  check rest on random runs.
+- No limit was found to misstate the specification, and `signoff/pending` is empty.
 
 ## Using the repository
 
 The tools the project needs are the installed sign-off command `signoff`, which is the project's sign-off, the
 team's synthesis, layout, simulation and equivalence tools (`tools/README.rst` names them, with versions), OpenROAD
-for pictures, Verilator, and Python 3 with NumPy and pytest.
+and OpenSTA for pictures and the view checks, KLayout's Python module, Verilator, and Python 3 with NumPy and
+pytest.
 
 The test command, which CI runs through `.ci/run`:
 
     make ci
 
 It runs the model's tests, `signoff run signoff/gigha_pur.toml --only lock,design,bench,coverage,mutants`, the flow
-through placement (which fails on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an
-unconnected supply), the equivalence check of the placed netlist against the RTL, `signoff --early` on the placed DEF,
-the floorplan and scan check, the scan shift simulation and the four-state run of the placed netlist, and the
-target check's own failure case. Each of the project's checks is also run on a bad input and must reject it. CI
-takes about 8 minutes on the 15-core machine.
+through placement and register cloning (which fails on an unconstrained endpoint, a constraint that matches
+nothing, an illegal macro or an unconnected supply), the equivalence checks of the placed and the cloned netlists
+against the RTL, `signoff --early` on the placed DEF, the floorplan and scan check, the scan shift simulation and the
+four-state run of the cloned netlist, and the target check's own failure case. Each of the project's checks is also
+run on a bad input and must reject it.
 
-`make signoff` rebuilds every stage to the GDS and runs the whole sign-off and the project's own checks (about 25
-minutes, up to 36 GB). Other targets: `make synth`, `make place`, `make clone`, `make cts`, `make route`,
-`make gds`, `make handoff`, `make equivalence`, `make early`, `make scan-sim`, `make four-state`, `make targets`, `make pictures`,
-`make clean`. Every stage writes its checkpoint to `build/flow/` and is redone only when its inputs' content
-changes.
+`make signoff` rebuilds every stage to the GDS and the hand-off views, and runs the whole sign-off and the project's
+own checks (`runs/signoff.rst` gives its time and memory). Other targets: `make synth`, `make place`, `make clone`,
+`make cts`, `make route`, `make gds`, `make handoff`, `make views`, `make check-views`, `make equivalence`,
+`make equivalence-clone`, `make early`, `make scan-sim`, `make four-state`, `make targets`, `make derate-probe`,
+`make congestion-map`, `make pictures`, `make clean`. Every stage writes its checkpoint to `build/flow/` and is redone
+only when its inputs' content changes.
 
 ## Layout of the repository
 
 | folder | contents |
 |---|---|
-| `doc/` | specification, interface, review table |
+| `doc/` | specification, interface, review table, verification and integration notes |
 | `rtl/` | one module per file, top `gigha_pur` |
 | `tb/` | top-level testbench and the SRAM and clock-gate simulation models |
 | `model/` | reference model, network generator, case generator |
-| `tests/` | model tests and the bench cases |
+| `tests/` | model tests, the bench cases, and the scan and four-state benches of the netlist |
 | `constraints/` | SDC for the func and shift modes |
-| `flow/` | one layout script per stage |
+| `flow/` | one layout script per stage, and the hand-off and view-check scripts |
 | `tools/` | tool command lines, synthesis script, equivalence job |
-| `scripts/` | floorplan check and netlist helpers |
+| `scripts/` | floorplan, view and target checks, netlist helpers, hand-off SDC writer, congestion map |
+| `views/` | the committed abstract and timing models, generated by `make handoff` |
 | `signoff/` | sign-off configuration and the locked limits |
-| `runs/` | run table, run records and the layout picture |
+| `runs/` | run table, run records and the layout pictures |
