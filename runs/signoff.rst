@@ -1,47 +1,46 @@
 Whole sign-off
 ==============
 
-Clean checkout, commit ``82bb520``
+Clean checkout, commit ``562aadf``
 ----------------------------------
 
-``make signoff SIGNOFF_FLAGS="-j 8"`` ran as one command in a fresh clone of commit ``82bb520`` with an empty
+``make signoff SIGNOFF_FLAGS="-j 8"`` ran as one command in a fresh clone of commit ``562aadf`` with an empty
 ``build/``: synthesis to GDS (about 4 minutes), the hand-off views, the whole ``signoff run
-signoff/gigha_pur.toml -j 8`` in func and shift with ``record`` judged against the committed ``runs/signoff.csv``,
-then the scan shift, four-state, target, view and cloning equivalence checks with their failure cases. It took
-1,592 s (26.5 minutes) and exited 0. The machine's used memory peaked at 26.9 GB, other jobs included. The layout
-equals the one of the ``--record`` run on the same files bit for bit (the DEF's md5 ``7cd80210``). The verdict
-lines::
+signoff/gigha_pur.toml -j 8`` in func and shift with ``record`` judged against the committed ``runs/signoff.csv``
+(not written by this run), then the scan shift, four-state, target, view and cloning equivalence checks with their
+failure cases. It took 1,600 s (26.7 minutes) and exited 0. The machine's used memory peaked at 23.7 GB. The routed
+DEF equals the one of the ``--record`` run bit for bit (md5 ``7cd80210``). The verdict lines::
 
     N/A   frozen       the configuration freezes nothing
     PASS  lock         2 of 2 items passed, 0 s
-    PASS  rebuilt      3 of 3 items passed, 0 s
+    PASS  rebuilt      3 of 3 items passed, 1 s
     PASS  size         2 of 2 items passed, 32 s
     N/A   antenna      the kit has no antenna rules
     PASS  structure    7 of 7 items passed, 44 s
-    PASS  placement    4 of 4 items passed, 61 s
-    PASS  design       14 of 14 items passed, 72 s
-    PASS  bench        16 of 16 items passed, 84 s
-    PASS  grid         7 of 7 items passed, 85 s
-    PASS  crossings    6 of 6 items passed, 114 s
-    PASS  coverage     3 of 3 items passed, 160 s
-    PASS  parasitics   3 of 3 items passed, 267 s
-    PASS  electrical   13 of 13 items passed, 268 s
-    PASS  slack        36 of 36 items passed, 271 s
-    PASS  corners      11 of 11 items passed, 274 s
-    PASS  lvs          7 of 7 items passed, 304 s
-    PASS  constrained  19 of 19 items passed, 571 s
-    PASS  clocks       16 of 16 items passed, 571 s
-    PASS  exceptions   3 of 3 items passed, 571 s
-    PASS  sdc          21 of 21 items passed, 572 s
-    PASS  equiv        6 of 6 items passed, 598 s
-    PASS  routing      6 of 6 items passed, 717 s
-    PASS  power        4 of 4 items passed, 731 s
-    PASS  macros       15 of 15 items passed, 792 s
-    PASS  gatesim      24 of 24 items passed, 876 s
-    PASS  ir           2 of 2 items passed, 921 s
-    PASS  drc          3 of 3 items passed, 982 s
-    PASS  mutants      2 of 2 items passed, 1041 s
-    PASS  rtl          7 of 7 items passed, 1108 s
+    PASS  bench        16 of 16 items passed, 51 s
+    PASS  design       14 of 14 items passed, 58 s
+    PASS  placement    4 of 4 items passed, 64 s
+    PASS  crossings    6 of 6 items passed, 116 s
+    PASS  grid         7 of 7 items passed, 120 s
+    PASS  coverage     3 of 3 items passed, 161 s
+    PASS  lvs          7 of 7 items passed, 308 s
+    PASS  electrical   13 of 13 items passed, 418 s
+    PASS  parasitics   3 of 3 items passed, 420 s
+    PASS  slack        36 of 36 items passed, 422 s
+    PASS  corners      11 of 11 items passed, 423 s
+    PASS  macros       15 of 15 items passed, 457 s
+    PASS  equiv        6 of 6 items passed, 570 s
+    PASS  power        4 of 4 items passed, 629 s
+    PASS  constrained  19 of 19 items passed, 730 s
+    PASS  clocks       16 of 16 items passed, 730 s
+    PASS  sdc          21 of 21 items passed, 730 s
+    PASS  exceptions   3 of 3 items passed, 730 s
+    PASS  routing      6 of 6 items passed, 823 s
+    PASS  gatesim      24 of 24 items passed, 873 s
+    PASS  ir           2 of 2 items passed, 885 s
+    PASS  drc          3 of 3 items passed, 998 s
+    PASS  mutants      2 of 2 items passed, 1037 s
+    PASS  rtl          7 of 7 items passed, 1132 s
     N/A   levels       no macro is a hardened block with a gds and no netlist
     PASS  goals        5 of 5 items passed, 0 s
     N/A   faults       no [[fault]] is listed for this run
@@ -50,8 +49,37 @@ lines::
 
 The project's own checks all passed: ``SCAN PASS`` (16 of 16 chains shift correctly), ``FOUR-STATE PASS``, the
 target check (utilization 53.6%, SLVT 8.9% of 77,977 cells), ``make check-views`` (nine timer and layout sessions
-with ``VIEW PASS``), ``make equivalence-clone`` (15 copies of 7 registers folded, EQUIVALENT), and the failure case
-of each of these.
+with ``VIEW PASS``, LEF, Liberty and GDS pins agreeing), ``make equivalence-clone`` (15 copies of 7 registers folded,
+EQUIVALENT), and the failure case of each of these. The same command on commit ``82bb520``, which builds the same
+layout, had passed in the same way in 1,592 s.
+
+The main figures of this run, which the README's table gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - setup slack, func, SS / TT / FF
+     - +37.3 / +310.4 / +369.5 ps
+   * - hold slack, func, FF / TT / SS
+     - +8.5 / +14.7 / +25.2 ps
+   * - setup slack, shift, SS
+     - +7,197 ps
+   * - clk insertion at SS, skew at registers, port registers from the mean
+     - 228.3 ps, 20.8 ps, 6.6 ps
+   * - static IR drop
+     - 0.73% (5.1 mV)
+   * - power in the workload at TT
+     - 37.7 mW, 26.0 mW of it in the SRAM macros
+   * - router and DRC violations
+     - 0, 0 (50,120 markers in the 14 rules that stock blocks also break)
+   * - utilization, placed cells
+     - 53.6%, 77,981
+   * - die
+     - 252.72 x 128.52 um, 32,479.6 um2 (goal 32,400 to 32,480 um2)
+   * - mutants, coverage
+     - 29 of 30 and 19 of 20; 99.8% of lines, 99.1% of branches
 
 Worst paths
 -----------

@@ -14,10 +14,11 @@ sample bus between them, history banks and template store east, events leave on 
 
 ## Targets and results
 
-The block is signed off. `make signoff` from a fresh clone with an empty `build/` rebuilt every stage and ran the
-whole `signoff run signoff/gigha_pur.toml`, which ended in SIGNOFF PASS with the recorded figures held within 2%,
-and the project's own checks, which all passed (`runs/signoff.rst`). Figures come from the sign-off of the layout of
-commit `82bb520` unless the last column says otherwise. Later commits rebuild the same layout bit for bit.
+The block is signed off. `make signoff` from a fresh clone of commit `562aadf` with an empty `build/` rebuilt every
+stage and ran the whole `signoff run signoff/gigha_pur.toml`, which ended in SIGNOFF PASS with the recorded figures
+held within 2%, and the project's own checks, which all passed (`runs/signoff.rst`). That commit and every later one
+rebuild the layout of commit `82bb520` bit for bit, so the figures carry that commit's name unless the last column
+says otherwise.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -84,7 +85,7 @@ Open:
   8,602 endpoints behind clock gates unclocked in that mode (`doc/integration.rst`).
 - The hand-off models read the `scan_out` bounds tighter and the `scan_in` and `rst_n` bounds looser than the
   block's latency-free 1.0 ns bounds (`doc/integration.rst` gives the figures).
-- Estimates: SRAM timing, power and IR rest on typical-only macro views; DRC ran on a sample of the die's windows;
+- Estimates: SRAM timing, power and IR rest on typical-only macro views; DRC ran on 68 of the die's 338 windows;
   LVS traced metal and vias without device extraction (no ASAP7 deck); 1,170 of 35,893 compare points of the RTL
   check rest on random runs.
 - No limit was found to misstate the specification, and `signoff/pending` is empty.
