@@ -1,6 +1,76 @@
 Whole sign-off
 ==============
 
+Release 1.0, commit ``349073e``
+-------------------------------
+
+``make signoff SIGNOFF_FLAGS=--release`` and then ``make handoff`` ran in a fresh clone of commit ``349073e`` with
+an empty ``build/``. The sign-off applied the release bars, with nothing open, and passed. The whole target took
+1,108 s (18.5 minutes, all cores for the sign-off) and exited 0, ``make handoff`` found every view current and
+exited 0, and the machine's used memory peaked at 26.8 GB. The routed DEF equals the recorded layout's bit for bit
+(md5 ``7cd80210``), and every figure equals the run of ``562aadf`` below. The verdict lines::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   frozen       the configuration freezes nothing
+    PASS  rebuilt      3 of 3 items passed, 0 s
+    PASS  size         2 of 2 items passed, 31 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  structure    7 of 7 items passed, 41 s
+    PASS  bench        16 of 16 items passed, 44 s
+    PASS  placement    4 of 4 items passed, 50 s
+    PASS  design       14 of 14 items passed, 61 s
+    PASS  grid         7 of 7 items passed, 74 s
+    PASS  crossings    6 of 6 items passed, 111 s
+    PASS  coverage     3 of 3 items passed, 127 s
+    PASS  mutants      2 of 2 items passed, 189 s
+    PASS  macros       15 of 15 items passed, 222 s
+    PASS  equiv        6 of 6 items passed, 256 s
+    PASS  parasitics   3 of 3 items passed, 262 s
+    PASS  electrical   13 of 13 items passed, 262 s
+    PASS  slack        36 of 36 items passed, 265 s
+    PASS  corners      11 of 11 items passed, 265 s
+    PASS  lvs          7 of 7 items passed, 314 s
+    PASS  gatesim      24 of 24 items passed, 492 s
+    PASS  power        4 of 4 items passed, 514 s
+    PASS  drc          3 of 3 items passed, 590 s
+    PASS  constrained  19 of 19 items passed, 594 s
+    PASS  clocks       16 of 16 items passed, 594 s
+    PASS  exceptions   3 of 3 items passed, 594 s
+    PASS  sdc          21 of 21 items passed, 594 s
+    PASS  routing      6 of 6 items passed, 614 s
+    PASS  ir           2 of 2 items passed, 652 s
+    PASS  rtl          7 of 7 items passed, 668 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        5 of 5 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS gigha_pur: 30 passed; not applicable: frozen, antenna, levels, faults
+
+The project's own checks passed as in the run below: scan shift, four-state, targets (SLVT 8.9%), the view checks
+and the cloning equivalence, each with its failure case. The hand-off views of this run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - bytes
+   * - ``gigha_pur.gds``
+     - 134,919,964
+   * - ``gigha_pur.lef``
+     - 43,159
+   * - ``gigha_pur_ss.lib``
+     - 712,636
+   * - ``gigha_pur_ff.lib``
+     - 708,761
+   * - ``gigha_pur.v``
+     - 10,036,124
+   * - ``gigha_pur.spef``
+     - 94,668,412
+   * - ``gigha_pur_func_ss.sdc``, ``gigha_pur_func_ff.sdc``
+     - 4,623 each
+   * - ``gigha_pur_shift_ss.sdc``, ``gigha_pur_shift_ff.sdc``
+     - 4,563 each
+
 Clean checkout, commit ``562aadf``
 ----------------------------------
 

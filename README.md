@@ -12,35 +12,57 @@ templates and thresholds. The block is hardened flat in ASAP7 at 1.0 GHz (SS, 0.
 The picture is the routed layout of commit `82bb520` (signal wiring; weight banks flush with the west edge with the
 sample bus between them, history banks and template store east, events leave on the east edge).
 
+## Release 1.0
+
+Release 1.0 is commit `349073e`. `make signoff SIGNOFF_FLAGS=--release` from a fresh clone of that commit with an
+empty `build/` rebuilt every stage, ran the whole `signoff run signoff/gigha_pur.toml --release` to SIGNOFF PASS
+(30 checks passed, nothing open, the recorded figures held within 2%) and the project's own checks, which all
+passed, and `make handoff` wrote the views (`runs/signoff.rst`; contents, figures and known limitations in
+`doc/release.rst`). The block is signed off. The table gives that run's figures. Its layout equals the one first
+built at commit `82bb520` bit for bit, and the clean-checkout `make signoff` of commit `562aadf` gave the same
+figures.
+
 ## Targets and results
 
-The block is signed off. `make signoff` from a fresh clone of commit `562aadf` with an empty `build/` rebuilt every
-stage and ran the whole `signoff run signoff/gigha_pur.toml`, which ended in SIGNOFF PASS with the recorded figures
-held within 2%, and the project's own checks, which all passed (`runs/signoff.rst`). That commit and every later one
-rebuild the layout of commit `82bb520` bit for bit, so the figures carry that commit's name unless the last column
-says otherwise.
-
-| target | specification | measured | run |
+| target | specification | measured (release run, `349073e`) | from |
 |---|---|---|---|
-| core clock | 1.0 GHz at SS, 30 ps setup uncertainty, 5% OCV | setup slack +37.3 ps at SS (+310 ps TT, +369 ps FF) | sign-off, `82bb520` |
-| hold | met at FF, 8 ps uncertainty | +8.5 ps at FF | sign-off, `82bb520` |
-| fabric clock | 400 MHz | met in func and shift | sign-off, `82bb520` |
+| core clock | 1.0 GHz at SS, 30 ps setup uncertainty, 5% OCV | setup slack +37.3 ps at SS (+310 ps TT, +369 ps FF) | sign-off |
+| hold | met at FF, 8 ps uncertainty | +8.5 ps at FF | sign-off |
+| fabric clock | 400 MHz | met in func and shift | sign-off |
 | latency | 352 cycles on every event | 352 min, 352 max over 12 bench runs, RTL and netlists | sign-off bench and gatesim |
 | throughput | 500 MSa/s or more | 500 MSa/s in steady state | workload bench run |
-| port budgets | 380 ps in, 500 ps out, 1.1 ns AHB-Lite | met, port registers 6.6 ps from the mean clock | sign-off, `82bb520` |
-| IR drop | 2% per rail | 0.73% (5.1 mV), static, SRAM power as specified | sign-off, `82bb520` |
-| SLVT share | at most 28% of cells | 8.9% | `make targets`, `82bb520` |
-| utilization, outline | 54%, 2:1 | 53.6%, core 248.4 x 124.2 um, die 252.72 x 128.52 um (32,479.6 um2, within the 32,400 to 32,480 um2 goal) | sign-off, `82bb520` |
-| cells | about 50,000 planned, 100,000 ceiling | 66,735 after synthesis, 77,981 placed (planned size corrected to 67,000) | sign-off, `82bb520` |
-| routing | M2 to M7 signal, M8 and M9 power | no global route overflow, 0 router violations, 0 DRC violations | flow and sign-off, `82bb520` |
+| port budgets | 380 ps in, 500 ps out, 1.1 ns AHB-Lite | met, port registers 6.6 ps from the mean clock | sign-off |
+| IR drop | 2% per rail | 0.73% (5.1 mV), static, SRAM power as specified | sign-off |
+| SLVT share | at most 28% of cells | 8.9% | `make targets` |
+| utilization, outline | 54%, 2:1 | 53.6%, core 248.4 x 124.2 um, die 252.72 x 128.52 um (32,479.6 um2, within the 32,400 to 32,480 um2 goal) | sign-off |
+| cells | about 50,000 planned, 100,000 ceiling | 66,735 after synthesis, 77,981 placed (planned size corrected to 67,000) | sign-off |
+| routing | M2 to M7 signal, M8 and M9 power | no global route overflow, 0 router violations, 0 DRC violations | flow and sign-off |
 | modes | functional and scan shift, full scan, clock gating | 16 chains, 11,657 flops, shift simulated through every chain, 35 clock gates | `make scan-sim`, sign-off |
-| cloning | high-fanout registers cloned from placed timing, equivalence held | 7 registers, 15 copies; the cloned netlist proved equal to the RTL after folding the copies | `make equivalence-clone`, `82bb520` |
-| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | sign-off, `82bb520` |
-| coverage | 90% of lines and branches | 99.8% of lines, 99.1% of branches | sign-off, `82bb520` |
-| power | (recorded) | 37.7 mW in the workload at TT, 26.0 mW of it in the SRAMs | sign-off, `82bb520` |
+| cloning | high-fanout registers cloned from placed timing, equivalence held | 7 registers, 15 copies; the cloned netlist proved equal to the RTL after folding the copies | `make equivalence-clone` |
+| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | sign-off |
+| coverage | 90% of lines and branches | 99.8% of lines, 99.1% of branches | sign-off |
+| power | (recorded) | 37.7 mW in the workload at TT, 26.0 mW of it in the SRAMs | sign-off |
 
 Figures that touch the SRAM macros (their timing, power and the IR drop) are estimates, because the kit's views of
 the macros are typical only.
+
+## Hand-off views
+
+`make handoff` writes these into `build/handoff/` (sizes from the release run). The abstract and both timing models
+are also committed in `views/`.
+
+| file | bytes | contents |
+|---|---|---|
+| `gigha_pur.gds` | 134,919,964 | routed layout with the kit's cell layouts; the SRAMs as their LEF abstracts |
+| `gigha_pur.lef` | 43,159 | abstract: outline, 266 signal pins, VDD and VSS on M9, obstructions on M1 to M9 |
+| `gigha_pur_ss.lib`, `gigha_pur_ff.lib` | 712,636 and 708,761 | timing models at SS and FF |
+| `gigha_pur.v` | 10,036,124 | routed netlist with clock tree and scan chains, without fill and tap cells |
+| `gigha_pur.spef` | 94,668,412 | parasitics of the routed layout |
+| `gigha_pur_func_ss.sdc`, `gigha_pur_func_ff.sdc` | 4,623 each | functional constraints with plain port delays |
+| `gigha_pur_shift_ss.sdc`, `gigha_pur_shift_ff.sdc` | 4,563 each | scan shift constraints with plain port delays |
+
+The integration notes (`doc/integration.rst`) give pins, power, clocks, resets, software, scan and what is
+estimated.
 
 ## What is closed and what is open
 
@@ -68,7 +90,7 @@ Closed:
 - Two of the four earlier mutant survivors are caught: a run past 65,536 samples, and reads cut by a core reset
   against the HRDATA rule that `doc/interface.rst` now states.
 - The whole sign-off with SIGNOFF PASS from a clean checkout, and the project's own scan, four-state, target,
-  view and cloning equivalence checks.
+  view and cloning equivalence checks. Release 1.0 (`349073e`) passed the release bars (`doc/release.rst`).
 - Hand-off views (`make handoff`): GDS, abstract LEF, Liberty models at SS and FF, netlist, SPEF, and SDCs for each
   mode and corner that need no other file. The LEF and both models are committed in `views/` and held to a fresh
   build by the sign-off. `make check-views` reads each view once in the timer or layout reader. The integration
@@ -119,7 +141,7 @@ only when its inputs' content changes.
 
 | folder | contents |
 |---|---|
-| `doc/` | specification, interface, review table, verification and integration notes |
+| `doc/` | specification, interface, review table, verification, integration and release notes |
 | `rtl/` | one module per file, top `gigha_pur` |
 | `tb/` | top-level testbench and the SRAM and clock-gate simulation models |
 | `model/` | reference model, network generator, case generator |
