@@ -92,7 +92,8 @@ overflowed by 6 tracks once repair had added its buffers, because the band west 
 across them.
 
 Run 5 is the flow now (``flow/macros.tcl``, ``ROUTING_ADJUSTMENT`` in the Makefile). The floorplan in
-``doc/plan.rst`` describes it.
+``doc/plan.rst`` describes it. The final layout, which adds the cloning stage's repair margin (``runs/clone.rst``),
+also had no overflow before and after repair, and no router violation.
 
 Before and after
 ----------------
