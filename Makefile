@@ -595,3 +595,39 @@ congestion-map:
 	    --congestion $(BUILD)/reports/11_route_congestion.rpt --out $(BUILD)/reports/congestion.png
 
 .PHONY: congestion-map
+
+# MUTANT PROOF
+# The sign-off's load_taps mutant against the RTL at the outputs of the fitter and validator, in Yosys and
+# SymbiYosys: a bounded check from zero states as the base case, then equiv_simple as the induction step
+# (doc/verification.rst, Mutants). The copies are written from rtl/ at every run. It takes about 10 minutes,
+# so CI leaves it out.
+FORMAL_DIR ?= build/formal
+LOAD_TAPS ?= stuck-at-1
+PROOF_DIR = $(FORMAL_DIR)/$(LOAD_TAPS)
+PROOF_TIME_LIMIT ?= 1200
+YOSYS ?= yosys
+SBY ?= sby
+
+mutant-proof:
+	rm -rf $(PROOF_DIR) && mkdir -p $(PROOF_DIR)
+	python3 tests/formal/make_copies.py --change $(LOAD_TAPS) --out $(PROOF_DIR)
+	cp tests/formal/load_taps_designs.ys tests/formal/load_taps_induction.ys tests/formal/load_taps_base.sby $(PROOF_DIR)
+	cd $(PROOF_DIR) || exit 1; SECONDS=0; timeout $(PROOF_TIME_LIMIT) $(SBY) -f load_taps_base.sby > base.log 2>&1; \
+	status=$$?; echo "base case took $$SECONDS s, exit $$status"; exit $$status
+	grep -E "engine_0: No output asserted in [0-9]+ frames" $(PROOF_DIR)/base.log
+	grep -E "DONE \(PASS, rc=0\)$$" $(PROOF_DIR)/base.log
+	cd $(PROOF_DIR) || exit 1; SECONDS=0; timeout $(PROOF_TIME_LIMIT) $(YOSYS) -q -l induction.log -s load_taps_induction.ys; \
+	status=$$?; echo "induction step took $$SECONDS s, exit $$status"; exit $$status
+	grep -E "^Found [0-9]+ \\\$$equiv cells in equiv:$$" $(PROOF_DIR)/induction.log
+	grep -E "^  Of those cells [0-9]+ are proven and 0 are unproven\.$$" $(PROOF_DIR)/induction.log
+	grep -x "  Equivalence successfully proven!" $(PROOF_DIR)/induction.log
+
+# The proof must find the copy with load_taps held at 0 different, in a step of the bounded check.
+mutant-proof-fails:
+	@mkdir -p $(FORMAL_DIR)
+	@if $(MAKE) --no-print-directory mutant-proof LOAD_TAPS=held-at-0 > $(FORMAL_DIR)/held-at-0.log 2>&1; then \
+	    echo "the mutant proof passed with load_taps held at 0"; exit 1; fi
+	grep -m 3 -E "failed assertion .* at +step [0-9]+$$" $(FORMAL_DIR)/held-at-0/base.log
+	grep -E "DONE \(FAIL, rc=2\)$$" $(FORMAL_DIR)/held-at-0/base.log
+
+.PHONY: mutant-proof mutant-proof-fails

@@ -74,8 +74,7 @@ earlier draw that a longer or sharper run could reach are now caught.
      - survives, argued equivalent, not proved
    * - ``load_taps`` stuck at 1 for ``u_fitter.operand_round_q``
      - survived
-     - survives. A proof run outside the repository found it equivalent at the fitter and validator outputs, and
-       its scripts are not committed
+     - survives the draw, proved equivalent at the fitter and validator outputs by ``make mutant-proof``
 
 The ``ahb_hrdata`` mutant shows only when the core's acknowledge of a read and the synchronized core reset reach the
 slave at the same hclk edge. Which reset delay does that depends on the phase of the read against the clocks, so
@@ -104,20 +103,63 @@ The two survivors and why no bench run catches them:
 
 The ``load_taps`` mutant reaches only the fitter and the validator, so the proof covers those two units with every
 output compared in every cycle (``amp0``, ``amp1``, ``amp_sat``, the residual flags, and the history and template
-ports). It runs in Yosys on copies of ``pur_fitter.v`` and ``pur_validator.v`` that are changed alike for both
-designs:
+ports). ``make mutant-proof`` runs it in Yosys and SymbiYosys. At every run, ``tests/formal/make_copies.py`` writes
+copies of ``pur_fitter.v`` and ``pur_validator.v`` from ``rtl/`` into ``FORMAL_DIR`` (``build/formal`` by default),
+changed alike for both designs:
 
 - Each clock gate becomes the enable of the registers behind it.
-- The template store's read data is a free input that both designs share.
+- The template store's read data is a free input that both designs share. The store's enables, address and write
+  data are compared as outputs, so the shared read data holds only because they are proved equal.
 - Each lane's 16 by 16 product is a free input that both designs share, so the multipliers drop out. The
   multiplier operands are compared as outputs, so the substitution holds only because they are proved equal.
 - ``scan_en`` is held at 0, as in the sign-off's draw.
 
-``equiv_make`` pairs 8,738 signal bits of the two designs by name, leaving out only the rounding term, the products
-and the logic between them and their registers. ``equiv_simple -seq 5`` proves every pair from equal pairs in the
-five cycles before, and a bounded check of 8 cycles from equal zero states (SymbiYosys) gives the base case. The
-run took about 16 minutes. As a check of the method, the same bounded check fails at cycle 10 when ``load_taps`` is
-held at 0 instead, which drops the rounding of the rebuilt pulses.
+The mutated copy differs from the other in one line, the condition on line 343 of ``rtl/pur_fitter.v`` that the
+sign-off's mutant report names, which becomes ``1'b1``. The mutant changes that condition only in the logic of
+``operand_round_q``, so in both copies the always block that loads ``operand_b_q`` and ``operand_round_q`` is first
+split in two, and ``operand_b_q`` keeps ``load_taps``.
+
+The rounding term, the products and the logic from them to the next registers are given private names, so
+``equiv_make`` leaves them out and pairs the other signal bits of the two designs by name. ``equiv_simple -seq 5``
+proves every pair from equal pairs in the five cycles before, which is the induction step. A bounded check of
+11 steps from equal zero states (SymbiYosys with ABC's ``bmc3``) gives the base case. The target passes only if
+SymbiYosys reports ``No output asserted in 11 frames`` and ``DONE (PASS, rc=0)``, Yosys reports
+``Equivalence successfully proven!`` with no unproven cell, and both exit with 0 within ``PROOF_TIME_LIMIT``
+(1,200 s for each step). A time-out, a crash or an unproven pair fails it.
+
+``make mutant-proof-fails`` runs the same target with ``LOAD_TAPS=held-at-0``, which holds the condition at 0
+instead and so drops the rounding of the rebuilt pulses. It passes only if the bounded check fails with a
+counterexample (``DONE (FAIL, rc=2)``). The first differences are in ``remain1_q`` and the multiplier operand A at
+step 10, after candidate 0's pulse is subtracted from window 1 without rounding in step 9. This target stops at
+the failed base case, so the induction step is not run on that copy.
+
+We ran both targets once on the working tree based on commit ``c477896``, with Yosys 0.69+post and SymbiYosys
+0.68, and ``FORMAL_DIR`` pointing to a scratch folder outside ``build/``:
+
+    make mutant-proof FORMAL_DIR=<scratch>
+    make mutant-proof-fails FORMAL_DIR=<scratch>
+
+.. list-table::
+   :header-rows: 1
+
+   * - target and step
+     - result
+     - time
+   * - ``mutant-proof``, base case
+     - ``No output asserted in 11 frames``, ``DONE (PASS, rc=0)``
+     - 112 s
+   * - ``mutant-proof``, induction step
+     - 8,970 pairs, all proven, ``Equivalence successfully proven!``
+     - 397 s
+   * - ``mutant-proof``, whole target
+     - passed
+     - 509 s
+   * - ``mutant-proof-fails``, base case
+     - counterexample at step 10, ``DONE (FAIL, rc=2)``
+     - 19 s, and 19 s for the target
+
+The two targets ran at the same time. The proof holds under the edits listed above and for designs that start
+from equal zero states. It covers neither scan shift nor a start from other register values.
 
 For the ``c1_valid`` mutant no such proof was found. The equivalence checker compared each mutated RTL, synthesized
 with the project's synthesis script, against the flat reference of the unchanged RTL, with both clocks listed,
@@ -126,8 +168,9 @@ finds the ``ahb_hrdata`` mutant different at ``ahb_hrdata`` (145 s), but it foun
 for the ``c1_valid`` mutant after 946 s. It also ended without an answer on the ``load_taps`` mutant (165 s, and
 1,800 s with both resets named). The difference of the ``c1_valid`` mutant after a reset runs through the whole
 lane array in period -1, so pairing registers cannot prove it, and a proof would need the warm-up count as an
-invariant. The proof scripts of this section were run on copies outside the repository and are not part of it,
-so the ``load_taps`` result cannot be repeated from a checkout and the mutant stays listed as a survivor.
+invariant. The sign-off's draw still counts the ``load_taps`` mutant as a survivor. It survives the draw, but
+``make mutant-proof`` proves it equivalent at the fitter and validator outputs under the edits and start states
+given above.
 
 Four-state run
 --------------

@@ -98,9 +98,11 @@ Closed:
 
 Open:
 
-- Two mutant survivors (`doc/verification.rst`): `c1_valid` in a conv1 row write, argued equivalent at the ports
-  from the RTL and not proved, and `load_taps` of the fitter's rounding term, found equivalent at the fitter and
-  validator outputs by a proof whose scripts are not in the repository.
+- Two mutants survive the sign-off's draw (`doc/verification.rst`): `c1_valid` in a conv1 row write, argued
+  equivalent at the ports from the RTL and not proved, and `load_taps` of the fitter's rounding term, which
+  `make mutant-proof` (Yosys and SymbiYosys, after release 1.0) proves equivalent at the fitter and validator
+  outputs from zero start states, on copies of the RTL with the clock gates as enables and the products as shared
+  inputs.
 - The proof of the cloned netlist rests on the folding script's structural check for the step from the cloned to
   the folded netlist. The equivalence checker alone ends inconclusive on the cloned netlist (`runs/clone.rst`).
 - In shift mode the open timer disables the kit's clock-gate arc with `scan_en` held at 1, so the view check leaves
@@ -134,7 +136,7 @@ run on a bad input and must reject it.
 own checks (`runs/signoff.rst` gives its time and memory). Other targets: `make synth`, `make place`, `make clone`,
 `make cts`, `make route`, `make gds`, `make handoff`, `make views`, `make check-views`, `make equivalence`,
 `make equivalence-clone`, `make early`, `make scan-sim`, `make four-state`, `make targets`, `make derate-probe`,
-`make congestion-map`, `make pictures`, `make clean`. Every stage writes its checkpoint to `build/flow/` and is redone
+`make congestion-map`, `make mutant-proof`, `make pictures`, `make clean`. Every stage writes its checkpoint to `build/flow/` and is redone
 only when its inputs' content changes.
 
 ## Layout of the repository
