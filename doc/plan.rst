@@ -586,3 +586,93 @@ The RTL is frozen at commit ``9349551``, the RTL of every unit as first integrat
 took to a routed GDS and a whole sign-off run. No report, review or failing test since has asked for an RTL
 change. A later change to ``rtl/`` needs such a reason, named in its commit message, and the outline of the first
 full pass (die 252.72 x 128.52 um, core 248.4 x 124.2 um) holds from here on.
+
+Power
+-----
+
+Release 1.0 drew 37.7 mW in the workload run at TT (``workload``, 31,965 core cycles). The sign-off's power figures
+and its report per instance split that as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - mW
+   * - specified macro power added by the sign-off (4.0 x 2 + 1.5 x 2 + 0.8)
+     - 11.8
+   * - macro power from the SRAMs' Liberty views (weight banks 5.7, history banks 5.6, template store 2.8)
+     - 14.2
+   * - scan flops (11,657) and clock gates (35)
+     - 6.35
+   * - clock tree buffers
+     - 3.07
+   * - other logic
+     - 2.34
+   * - leakage, included above
+     - 0.83
+
+The SRAM views charge the clock pin on every edge, whether the chip enable is set or not. In the workload the chip
+enables are set in 0.01% of cycles (weight bank 0, the shadow bank), 33% (weight bank 1), 4.4% (template store) and
+5.1% (each history bank). The first 21,341 cycles of the run load the network, the templates and the thresholds
+over AHB-Lite before the first sample arrives, so everything that works only on samples idles for two thirds of
+the window. A free-running flop costs about 1.25 uW and a gated one about 0.1 uW, and about 4,300 flops ran free.
+
+We recover power at the same clock, outline and function, in these steps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 30 30
+
+   * - step
+     - registers or macros
+     - gate enable and why it is safe
+     - expected saving
+   * - macro clocks
+     - the five SRAMs, a kit clock gate in each SRAM wrapper
+     - The macro's own chip enable (``ce`` with ``scan_en`` low). An edge without the enable writes nothing, and
+       the read port is only sampled in the cycle after a read, so holding the last read word instead of an
+       undefined one changes nothing that is used.
+     - 14.2 mW x (1 - duty), about 12.8 mW, and the five macro clock buffers
+   * - lane registers
+     - product and accumulator of the 32 MAC lanes, a gate in each lane
+     - ``started``. Before the first sample no layer is seeded, summed or stored, and the results wait for six
+       periods of warm-up, so the lanes' contents before the start are never used.
+     - 2.09 mW x 0.67, about 1.4 mW. None in steady streaming.
+   * - activation broadcast
+     - ``act_broadcast``, ``act_source``, ``act_row``, ``act_channel``
+     - ``started``, for the same reason
+     - about 0.1 mW
+   * - weight word
+     - ``weight_near`` and ``weight_mid``
+     - A bank read two cycles (one cycle for ``weight_mid``) earlier: the period's reads, the side read of a swap and
+       the parameter refresh before the start. Port reads are taken from the read port directly.
+     - 0.82 mW x 0.67, about 0.55 mW
+   * - conv1 filters
+     - ``product_q``, ``acc_q``, ``value_q`` of the eight filters
+     - The enables the registers already use or whose output is only read behind one: ``r_valid``,
+       ``product_valid_q`` and ``done_q``. A restored sample comes every other cycle.
+     - about 0.35 mW
+   * - conv1 parameters
+     - ``weight_q``, ``bias_q``, ``tail_weight_q`` and their shifts
+     - The existing capture at cell phase 0. Before the start the phase rests at 0, so the gate saves only while
+       streaming.
+     - about 0.18 mW
+   * - read registers
+     - history read words, template read word, baseline window
+     - Their existing load enables (``read_q``, the port read return, an accepted sample)
+     - about 0.35 mW
+
+Each gate's test enable is ``scan_en``, as for the 35 gates of release 1.0, so every gate is open in scan shift and
+every chain shifts on every edge. The SRAMs' chip and write enables stay held off in shift, so their contents are
+kept. A gate's enable is a registered signal or a short function of registers, and is sampled by the gate's latch
+while the clock is low, so it has the same setup window as a register input, measured to the gate's clock pin.
+
+In the tree, a macro's gate takes the place of the leaf buffer that release 1.0 gave each SRAM on the branch above
+its nearest free-running register, so the macro's clock arrives as before, with the gate's delay in place of a
+buffer's. The paths from the read ports into ``weight_near``, the history read words and the template read word are
+reported before and after (``runs/power.rst``).
+
+Then the layout levers are each judged on a run of their own: the clock tree's buffers, the hold buffers (6,629 in
+1.0, most on the SRAM inputs and on scan hops from ``QN`` to ``SI``) and the threshold voltage mix (SLVT 8.9% of a
+28% cap, leakage 0.83 mW). The target is 26.0 mW or less in the same workload run with the same window, with the
+11.8 mW of specified macro power still counted.
