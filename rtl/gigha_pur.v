@@ -74,6 +74,7 @@ module gigha_pur (
   pur_baseline u_baseline (
     .clk       (clk),
     .rst       (rst),
+    .scan_en   (scan_en),
     .slot      (slot),
     .sample    (sample),
     .started   (started),
@@ -97,6 +98,7 @@ module gigha_pur (
   pur_conv_front u_conv_front (
     .clk         (clk),
     .rst         (rst),
+    .scan_en     (scan_en),
     .r_valid     (r_valid),
     .r_data      (r_data),
     .cell_phase  (cell_phase),

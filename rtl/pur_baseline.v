@@ -2,6 +2,7 @@
 module pur_baseline (
   input             clk,
   input             rst,
+  input             scan_en,
   input             slot,
   input      [11:0] sample,
   input             started,
@@ -84,13 +85,20 @@ module pur_baseline (
     end
   end
 
-  always @(posedge clk) begin
-    if (stage1_valid_q && accept) begin
-      for (i = 7; i > 0; i = i - 1) begin
-        window_q[i] <= window_q[i - 1];
-      end
-      window_q[0] <= stage1_code_q;
+  wire window_clk;
+
+  pur_clock_gate u_window_gate (
+    .clk         (clk),
+    .enable      (stage1_valid_q & accept),
+    .test_enable (scan_en),
+    .gated_clk   (window_clk)
+  );
+
+  always @(posedge window_clk) begin
+    for (i = 7; i > 0; i = i - 1) begin
+      window_q[i] <= window_q[i - 1];
     end
+    window_q[0] <= stage1_code_q;
   end
 
   // GAIN

@@ -379,9 +379,44 @@ module pur_conv_engine (
   // Weight word beside the banks, then in the middle of the lane array
   reg [255:0] weight_near;
   reg [255:0] weight_mid;
+  reg         fetch_read;
+  reg         return_read;
+  reg         near_read;
 
   always @(posedge clk) begin
+    if (rst) begin
+      fetch_read <= 1'b0;
+      return_read <= 1'b0;
+      near_read <= 1'b0;
+    end else begin
+      fetch_read <= read_main | side_read;
+      return_read <= fetch_read;
+      near_read <= return_read;
+    end
+  end
+
+  wire near_clk;
+  wire mid_clk;
+
+  pur_clock_gate u_near_gate (
+    .clk         (clk),
+    .enable      (return_read),
+    .test_enable (scan_en),
+    .gated_clk   (near_clk)
+  );
+
+  pur_clock_gate u_mid_gate (
+    .clk         (clk),
+    .enable      (near_read),
+    .test_enable (scan_en),
+    .gated_clk   (mid_clk)
+  );
+
+  always @(posedge near_clk) begin
     weight_near <= return_bank ? bank1_rdata : bank0_rdata;
+  end
+
+  always @(posedge mid_clk) begin
     weight_mid <= weight_near;
   end
 
@@ -698,6 +733,8 @@ module pur_conv_engine (
     for (lane = 0; lane < 32; lane = lane + 1) begin : u_lane
       pur_mac_lane u_mac (
         .clk        (clk),
+        .scan_en    (scan_en),
+        .enable     (started),
         .weight     (weight_mid[8*lane+7:8*lane]),
         .activation (act_broadcast[7*(lane/4)+6:7*(lane/4)]),
         .acc_first  (acc_first),
@@ -948,7 +985,17 @@ module pur_conv_engine (
   reg [3:0]  act_row;
   reg [31:0] act_channel;
 
-  always @(posedge clk) begin
+  // Nothing is broadcast before the first sample.
+  wire act_clk;
+
+  pur_clock_gate u_act_gate (
+    .clk         (clk),
+    .enable      (started),
+    .test_enable (scan_en),
+    .gated_clk   (act_clk)
+  );
+
+  always @(posedge act_clk) begin
     act_source <= source_next;
     act_row <= row_next;
     act_channel <= channel_next;
@@ -980,7 +1027,7 @@ module pur_conv_engine (
     end
   endgenerate
 
-  always @(posedge clk) begin
+  always @(posedge act_clk) begin
     act_broadcast <= broadcast_next;
   end
 

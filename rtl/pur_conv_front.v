@@ -2,6 +2,7 @@
 module pur_conv_front (
   input              clk,
   input              rst,
+  input              scan_en,
   input              r_valid,
   input      [7:0]   r_data,
   input      [5:0]   cell_phase,
@@ -29,22 +30,26 @@ module pur_conv_front (
   reg [16:0]  round_q;        // rounding term of shift_q
 
   wire capture = (cell_phase == 6'd0);
+  wire capture_clk;
 
-  always @(posedge clk) begin
-    if (capture) begin
-      weight_q <= c1_weight;
-      bias_q <= c1_bias;
-      shift_q <= c1_shift;
-      tail_shift_q <= shift_q;
-    end
+  pur_clock_gate u_capture_gate (
+    .clk         (clk),
+    .enable      (capture),
+    .test_enable (scan_en),
+    .gated_clk   (capture_clk)
+  );
+
+  always @(posedge capture_clk) begin
+    weight_q <= c1_weight;
+    bias_q <= c1_bias;
+    shift_q <= c1_shift;
+    tail_shift_q <= shift_q;
   end
 
   generate
     for (f = 0; f < 8; f = f + 1) begin : g_tail
-      always @(posedge clk) begin
-        if (capture) begin
-          tail_weight_q[8*f+7:8*f] <= weight_q[32*f+31:32*f+24];
-        end
+      always @(posedge capture_clk) begin
+        tail_weight_q[8*f+7:8*f] <= weight_q[32*f+31:32*f+24];
       end
     end
   endgenerate
@@ -136,6 +141,32 @@ module pur_conv_front (
     end
   end
 
+  // FILTER CLOCK GATES
+  wire sample_clk;
+  wire accumulate_clk;
+  wire clamp_clk;
+
+  pur_clock_gate u_sample_gate (
+    .clk         (clk),
+    .enable      (r_valid),
+    .test_enable (scan_en),
+    .gated_clk   (sample_clk)
+  );
+
+  pur_clock_gate u_accumulate_gate (
+    .clk         (clk),
+    .enable      (product_valid_q),
+    .test_enable (scan_en),
+    .gated_clk   (accumulate_clk)
+  );
+
+  pur_clock_gate u_clamp_gate (
+    .clk         (clk),
+    .enable      (done_q),
+    .test_enable (scan_en),
+    .gated_clk   (clamp_clk)
+  );
+
   // FILTERS
   generate
     for (f = 0; f < 8; f = f + 1) begin : g_filter
@@ -150,26 +181,22 @@ module pur_conv_front (
       wire signed [18:0] product = {{3{product_q[15]}}, product_q};
       wire signed [18:0] scaled = acc_q >>> requant_shift;
 
-      always @(posedge clk) begin
+      always @(posedge sample_clk) begin
         product_q <= $signed(weight) * $signed(r_data);
       end
 
-      always @(posedge clk) begin
-        if (product_valid_q) begin
-          acc_q <= base + round + product;
-        end
+      always @(posedge accumulate_clk) begin
+        acc_q <= base + round + product;
       end
 
       // Clamp to 0..127
-      always @(posedge clk) begin
-        if (done_q) begin
-          if (scaled < 0) begin
-            value_q <= 7'd0;
-          end else if (scaled > 19'sd127) begin
-            value_q <= 7'd127;
-          end else begin
-            value_q <= scaled[6:0];
-          end
+      always @(posedge clamp_clk) begin
+        if (scaled < 0) begin
+          value_q <= 7'd0;
+        end else if (scaled > 19'sd127) begin
+          value_q <= 7'd127;
+        end else begin
+          value_q <= scaled[6:0];
         end
       end
 

@@ -203,10 +203,17 @@ module pur_fitter (
     end
   end
 
-  always @(posedge clk) begin
-    if (port_wait_q && port_read_q) begin
-      tp_rdata <= template_data;
-    end
+  wire port_read_clk;
+
+  pur_clock_gate u_port_read_gate (
+    .clk         (clk),
+    .enable      (port_wait_q & port_read_q),
+    .test_enable (scan_en),
+    .gated_clk   (port_read_clk)
+  );
+
+  always @(posedge port_read_clk) begin
+    tp_rdata <= template_data;
   end
 
   pur_sram_128x64 u_template (

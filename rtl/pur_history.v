@@ -107,11 +107,18 @@ module pur_history (
     end
   end
 
-  always @(posedge clk) begin
-    if (read_q) begin
-      rd_even_data <= even_rdata;
-      rd_odd_data <= odd_rdata;
-    end
+  wire read_clk;
+
+  pur_clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (read_q),
+    .test_enable (scan_en),
+    .gated_clk   (read_clk)
+  );
+
+  always @(posedge read_clk) begin
+    rd_even_data <= even_rdata;
+    rd_odd_data <= odd_rdata;
   end
 
 endmodule

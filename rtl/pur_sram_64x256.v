@@ -13,8 +13,18 @@ module pur_sram_64x256 (
   wire macro_ce = ce & ~scan_en;
   wire macro_we = we & ~scan_en;
 
+  // The macro's view charges every clock edge, so the clock stops in cycles without an access.
+  wire macro_clk;
+
+  pur_clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      (macro_ce),
+    .test_enable (scan_en),
+    .gated_clk   (macro_clk)
+  );
+
   fakeram7_64x256 u_macro (
-    .clk     (clk),
+    .clk     (macro_clk),
     .ce_in   (macro_ce),
     .we_in   (macro_we),
     .addr_in (addr),
