@@ -25,3 +25,5 @@ EQUIV_DIFFERS = grep -H 'Verdict: NOT-EQUIVALENT (exit 1)' $(1)/eqcheck.log
 # simulation: four-state netlist runs with the kit's cell models and timing checks off; the file list and top follow
 SIM_TOOL := poppy
 RUN_NETLIST_SIM = $(SIM_TOOL) sim -nospecify --threads $(THREADS) --seed 1
+# RTL runs at the bench's time scale, followed by the file list, top and plusargs
+RUN_RTL_SIM = $(SIM_TOOL) sim --timescale 1ns/1ps --threads $(THREADS) --seed 1
