@@ -465,7 +465,7 @@ bench:
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out build/signoff/bench
 
 # The checks that run on every landing, in their order
-ci: test bench place equivalence clone equivalence-clone early check-floorplan check-floorplan-fails scan-sim scan-sim-fails four-state four-state-fails targets-fails
+ci: test bench gating-sim gating-sim-fails place equivalence clone equivalence-clone early check-floorplan check-floorplan-fails scan-sim scan-sim-fails four-state four-state-fails targets-fails
 
 clean:
 	rm -rf $(BUILD)
@@ -535,6 +535,91 @@ scan-sim-fails:
 	@if python3 tests/scan/scan_chains.py $(VERIF_DIR)/scan_fails/bypassed.v > $(VERIF_DIR)/scan_fails/chains.txt; \
 	then echo "the chain trace passed a netlist whose chain 3 skips a flop"; exit 1; fi
 	grep "^FAIL: chain 3" $(VERIF_DIR)/scan_fails/chains.txt
+
+# CLOCK GATING
+# Every bench run of design.json on the RTL, with checks bound into each clock gate and SRAM wrapper, and scan shift
+# in a run of its own. The gate and chip-enable duties of the workload run go to duty.txt. Each bench run is repeated
+# with +gating_poison, which shows X on an SRAM's read data after a cycle without an access, as the ungated macro
+# did, where the stopped clock would leave the last word.
+GATING_DIR ?= $(VERIF_DIR)/gating
+GATING_FAILS ?= $(VERIF_DIR)/gating_fails
+GATING_CHECKS := tests/gating/gating_checks.sv
+GATING_FILES = $(RTL_FILES) $(CELL_MODELS) $(GATING_CHECKS)
+# Runs are named as the sign-off names them, with the words of their plusargs joined by commas.
+GATING_RUNS = $(shell python3 -c 'import json; print(" ".join(",".join(word.lstrip("+") for word in run.split()) \
+    for run in json.load(open("design.json"))["bench"]["plusargs"]))')
+comma := ,
+GATING_POISONED = $(addsuffix $(comma)gating_poison,$(GATING_RUNS))
+GATING_WORKLOAD = $(firstword $(foreach run,$(GATING_RUNS),$(if $(findstring workload,$(run)),$(run))))
+GATING_PERIOD = $(shell python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
+# The files of a run with one RTL file replaced by a copy ($(1) copy, $(2) RTL file)
+gating_files = $(patsubst $(2),$(1),$(RTL_FILES)) $(CELL_MODELS) $(GATING_CHECKS)
+
+gating-sim:
+	rm -rf $(GATING_DIR) && mkdir -p $(GATING_DIR)
+	SECONDS=0; for run in $(GATING_RUNS) $(GATING_POISONED); do \
+	    $(RUN_RTL_SIM) $(GATING_FILES) tb/gigha_pur_tb.sv --top gigha_pur_tb \
+	        +$${run//,/ +} +period_ns=$(GATING_PERIOD) > $(GATING_DIR)/$$run.log 2>&1; \
+	    echo "simulator exit $$?" >> $(GATING_DIR)/$$run.log; \
+	done; \
+	$(RUN_RTL_SIM) $(GATING_FILES) tests/gating/gating_scan_tb.sv --top gating_scan_tb > $(GATING_DIR)/scan.log 2>&1; \
+	echo "simulator exit $$?" >> $(GATING_DIR)/scan.log; echo "gating runs took $$SECONDS s"
+	python3 tests/gating/gating_report.py $(foreach run,$(GATING_RUNS),$(GATING_DIR)/$(run).log) \
+	    --poisoned $(foreach run,$(GATING_POISONED),$(GATING_DIR)/$(run).log) \
+	    --scan $(GATING_DIR)/scan.log --workload $(GATING_DIR)/$(GATING_WORKLOAD).log --table $(GATING_DIR)/duty.txt
+
+# The checks must catch weight banks whose gates take the chip enable a cycle late, a template store whose gate
+# never closes, history banks whose macro clock comes after the flops have taken the edge, and MAC lanes whose
+# gates ignore the test enable. The poisoned read must catch conv1's shift taken from the new weight bank a cycle
+# after the side read. The plain run of that copy passes, because the stopped bank still holds the word.
+gating-sim-fails:
+	rm -rf $(GATING_FAILS)
+	mkdir -p $(addprefix $(GATING_FAILS)/,late_enable open late_clock no_test_enable late_read)
+	python3 tests/gating/break_gate.py late-enable rtl/pur_sram_64x256.v --instance u_clock_gate \
+	    --output $(GATING_FAILS)/late_enable/pur_sram_64x256.v
+	python3 tests/gating/break_gate.py open rtl/pur_sram_128x64.v --instance u_clock_gate \
+	    --output $(GATING_FAILS)/open/pur_sram_128x64.v
+	python3 tests/gating/break_gate.py late-clock rtl/pur_sram_256x64.v --instance u_macro \
+	    --output $(GATING_FAILS)/late_clock/pur_sram_256x64.v
+	python3 tests/gating/break_gate.py no-test-enable rtl/pur_mac_lane.v --instance u_lane_gate \
+	    --output $(GATING_FAILS)/no_test_enable/pur_mac_lane.v
+	@if $(RUN_RTL_SIM) $(call gating_files,$(GATING_FAILS)/late_enable/pur_sram_64x256.v,rtl/pur_sram_64x256.v) \
+	    tb/gigha_pur_tb.sv --top gigha_pur_tb +test=workload +period_ns=$(GATING_PERIOD) \
+	    > $(GATING_FAILS)/late_enable.log 2>&1; \
+	then echo "the gating check passed weight banks whose gates take the chip enable a cycle late"; exit 1; fi
+	grep -m 1 -E "^GATING FAIL .*\.u_wbank[01]\.u_gating_macro: chip enable at edge [0-9]+ without a macro clock edge$$" \
+	    $(GATING_FAILS)/late_enable.log
+	@if $(RUN_RTL_SIM) $(call gating_files,$(GATING_FAILS)/open/pur_sram_128x64.v,rtl/pur_sram_128x64.v) \
+	    tb/gigha_pur_tb.sv --top gigha_pur_tb +test=workload +period_ns=$(GATING_PERIOD) \
+	    > $(GATING_FAILS)/open.log 2>&1; \
+	then echo "the gating check passed a template store whose gate never closes"; exit 1; fi
+	grep -m 1 -E "^GATING FAIL .*\.u_template\.u_gating_macro: macro clock edge at edge [0-9]+ without chip enable \(ce 0\)" \
+	    $(GATING_FAILS)/open.log
+	@if $(RUN_RTL_SIM) $(call gating_files,$(GATING_FAILS)/late_clock/pur_sram_256x64.v,rtl/pur_sram_256x64.v) \
+	    tb/gigha_pur_tb.sv --top gigha_pur_tb +test=workload +period_ns=$(GATING_PERIOD) \
+	    > $(GATING_FAILS)/late_clock.log 2>&1; \
+	then echo "the gating check passed history banks whose macro clock comes late"; exit 1; fi
+	grep -m 1 -E "^GATING FAIL .*\.u_hist_(even|odd)\.u_gating_macro: macro took .* at edge [0-9]+, the core edge had" \
+	    $(GATING_FAILS)/late_clock.log
+	@if $(RUN_RTL_SIM) $(call gating_files,$(GATING_FAILS)/no_test_enable/pur_mac_lane.v,rtl/pur_mac_lane.v) \
+	    tests/gating/gating_scan_tb.sv --top gating_scan_tb > $(GATING_FAILS)/no_test_enable.log 2>&1; \
+	then echo "the gating check passed MAC lanes whose gates ignore the test enable"; exit 1; fi
+	grep -m 1 -E "^GATING FAIL .*\.u_mac\.u_lane_gate\.u_gating_gate: closed in scan shift at edge [0-9]+" \
+	    $(GATING_FAILS)/no_test_enable.log
+	python3 tests/gating/break_gate.py late-condition rtl/pur_conv_engine.v --condition return_side \
+	    --output $(GATING_FAILS)/late_read/pur_conv_engine.v
+	$(RUN_RTL_SIM) $(call gating_files,$(GATING_FAILS)/late_read/pur_conv_engine.v,rtl/pur_conv_engine.v) \
+	    tb/gigha_pur_tb.sv --top gigha_pur_tb +test=swap +period_ns=$(GATING_PERIOD) \
+	    > $(GATING_FAILS)/late_read.log 2>&1 \
+	    || { echo "the plain run failed the late shift read, so the copy no longer shows what it misses"; exit 1; }
+	grep -x "BENCH PASS" $(GATING_FAILS)/late_read.log
+	@if $(RUN_RTL_SIM) $(call gating_files,$(GATING_FAILS)/late_read/pur_conv_engine.v,rtl/pur_conv_engine.v) \
+	    tb/gigha_pur_tb.sv --top gigha_pur_tb +test=swap +period_ns=$(GATING_PERIOD) +gating_poison \
+	    > $(GATING_FAILS)/late_read_poisoned.log 2>&1; \
+	then echo "the poisoned read passed conv1's shift taken from the weight bank a cycle late"; exit 1; fi
+	grep -m 1 -E "^BENCH FAIL" $(GATING_FAILS)/late_read_poisoned.log
+
+.PHONY: gating-sim gating-sim-fails
 
 four-state:
 	$(call netlist_files,$(VERIF_DIR)/four_state,$(NETLIST_FINAL))
