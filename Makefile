@@ -322,8 +322,9 @@ check-views: $(HANDOFF_FILES) $(VIEW_CHECKS)/wrapper.v
 	done; \
 	echo "check-views took $$SECONDS s"; exit $$status
 
-# The check must reject an abstract that lost a pin, a timing model with an arc from a pin it lacks and an SDC
-# that lost a port's delay.
+# The check must reject an abstract that lost a pin, a timing model with an arc from a pin it lacks, an SDC
+# that lost a port's delay and a shift SDC that holds scan_en at the port, which leaves the registers behind the
+# clock gates unclocked.
 VIEW_FAILS := $(BUILD)/view_fails
 
 check-views-fails: $(HANDOFF_FILES) $(VIEW_CHECKS)/wrapper.v
@@ -349,6 +350,13 @@ check-views-fails: $(HANDOFF_FILES) $(VIEW_CHECKS)/wrapper.v
 	then echo "the timer check passed an SDC without the delay of s_valid"; exit 1; fi
 	grep -x "VIEW FAIL: timing setup of $(VIEW_FAILS)/$(TOP)_func_ss.sdc is not clean" $(VIEW_FAILS)/model_sdc.log
 	grep -A3 "^Warning: There is 1 input port missing set_input_delay" $(VIEW_FAILS)/model_sdc.log | grep -x "  *s_valid"
+	sed 's/^set_case_analysis 1 \[get_pins .*/set_case_analysis 1 [get_ports scan_en]/' $(HANDOFF)/$(TOP)_shift_ss.sdc \
+	    > $(VIEW_FAILS)/$(TOP)_shift_ss.sdc
+	grep -qx 'set_case_analysis 1 \[get_ports scan_en\]' $(VIEW_FAILS)/$(TOP)_shift_ss.sdc
+	@if ($(call view_session,netlist,ss,$(VIEW_FAILS)/$(TOP)_shift_ss.sdc,$(VIEW_FAILS)/netlist_shift.log,,$(HANDOFF))); \
+	then echo "the timer check passed a shift SDC that holds scan_en at the port"; exit 1; fi
+	grep -E "^[1-9][0-9]* of [0-9]+ register clock pins see no clock at their active edge:$$" $(VIEW_FAILS)/netlist_shift.log
+	grep -x "VIEW FAIL: timing setup of $(VIEW_FAILS)/$(TOP)_shift_ss.sdc is not clean" $(VIEW_FAILS)/netlist_shift.log
 
 .PHONY: handoff views check-views check-views-fails
 

@@ -42,95 +42,75 @@ if {$::env(VIEW_CHECK) eq "model"} {
 read_sdc $::env(VIEW_SDC)
 
 # CONSTRAINTS
-# With the enable or test pin of one of the kit's clock gates held at 1, this timer disables the gate's clock
-# arc for the constant (report_disabled_edges shows it), so the registers behind the gate get no clock. In the
-# shift mode scan_en holds every gate so. Endpoints that lie on such registers, or that only such registers reach,
-# are counted apart, and every other line of the setup check fails it.
-proc driver_pin {pin} {
-    foreach candidate [get_pins -of_objects [get_nets -of_objects $pin]] {
-        if {[get_property $candidate direction] eq "output"} {
-            return $candidate
-        }
-    }
-    return ""
-}
-
-proc upstream {pin} {
-    set source [driver_pin $pin]
-    while {$source ne ""} {
-        set cell [get_cells -of_objects $source]
-        if {![get_property $cell is_buffer] && ![get_property $cell is_inverter]} break
-        set source [driver_pin [lindex [get_pins -of_objects $cell -filter "direction == input"] 0]]
-    }
-    return $source
-}
-
-proc held_open {clock_pin} {
-    set gate [upstream $clock_pin]
-    if {$gate eq "" || ![get_property [get_cells -of_objects $gate] is_clock_gate]} {
-        return 0
-    }
-    foreach pin [get_pins -of_objects [get_cells -of_objects $gate] -filter "direction == input"] {
-        if {[sta::pin_sim_logic_value $pin] eq "1"} {
-            return 1
-        }
-    }
-    return 0
-}
-
-# An endpoint on such a register, or one that only such registers reach
-proc behind_held_gate {name} {
-    if {[llength [get_ports -quiet $name]]} {
-        set endpoint [get_ports $name]
-    } else {
-        set endpoint [get_pins $name]
-        foreach clock_pin [get_pins -of_objects [get_cells -of_objects $endpoint] -filter "is_register_clock == 1"] {
-            if {[held_open $clock_pin]} {
-                return 1
-            }
-        }
-    }
-    set starts [get_fanin -to $endpoint -startpoints_only -flat]
-    if {![llength $starts]} {
-        return 0
-    }
-    foreach start $starts {
-        if {[catch {get_property $start is_register_clock} clocked] || !$clocked || ![held_open $start]} {
-            return 0
-        }
-    }
-    return 1
-}
-
+# Every line of the setup check fails it, in every mode.
 with_output_to_variable setup {
     check_setup -verbose -no_input_delay -no_output_delay -unconstrained_endpoints -multiple_clock -no_clock \
         -loops -generated_clocks
 }
-set problems {}
-set section ""
-set held 0
-foreach line [split $setup "\n"] {
+set problems [lmap line [split $setup "\n"] {
     if {[string trim $line] eq ""} continue
-    if {[regexp {^Warning: There (is|are) \d+ unconstrained endpoints?} $line]} {
-        set section endpoints
-        continue
+    set line
+}]
+
+# CLOCKED REGISTERS
+# The setup check passes a register whose clock pin sees its clock, but never the edge that triggers it, and lists
+# only the endpoints that such a register launches. One of the kit's clock gates with ENA or SE held at 1 does that
+# to every register behind it. So each register clock pin, SRAM clock pins too, must see a clock at the edge of its
+# clock-to-output arc.
+proc active_edges {pin} {
+    set edges {}
+    foreach arcs [[[$pin instance] liberty_cell] timing_arc_sets] {
+        if {[$arcs role] ni {"Reg Clk to Q" "Latch En to Q"}} continue
+        if {[[$arcs from] name] ne [get_property $pin lib_pin_name]} continue
+        foreach arc [$arcs timing_arcs] {
+            lappend edges [$arc from_edge_name]
+        }
     }
-    if {![string match " *" $line]} {
-        set section ""
-    } elseif {$section eq "endpoints" && [behind_held_gate [string trim $line]]} {
-        incr held
-        continue
-    }
-    lappend problems $line
+    return [lsort -unique $edges]
 }
-if {$held} {
-    puts "$held endpoints lie behind clock gates held open by case analysis, which this timer leaves unclocked"
+
+proc clock_edge_arrives {pin edge} {
+    set paths [[lindex [$pin vertices] 0] path_iterator $edge max]
+    set found 0
+    while {!$found && [$paths has_next]} {
+        set found [string match "*(clock *" [[$paths next] tag]]
+    }
+    $paths finish
+    return $found
+}
+
+sta::find_timing
+set registers [all_registers -clock_pins]
+set unclocked {}
+foreach pin $registers {
+    set edges [active_edges $pin]
+    if {![llength $edges]} {
+        lappend problems "[get_full_name $pin]: no clock-to-output arc"
+        continue
+    }
+    set clocked 0
+    foreach edge $edges {
+        if {[clock_edge_arrives $pin $edge]} {
+            set clocked 1
+        }
+    }
+    if {!$clocked} {
+        lappend unclocked [get_full_name $pin]
+    }
+}
+if {[llength $unclocked]} {
+    set count "[llength $unclocked] of [llength $registers]"
+    lappend problems "$count register clock pins see no clock at their active edge:"
+    foreach name [lrange [lsort $unclocked] 0 19] {
+        lappend problems "  $name"
+    }
 }
 if {[llength $problems]} {
     puts [join $problems "\n"]
     puts "VIEW FAIL: timing setup of $::env(VIEW_SDC) is not clean"
     exit 1
 }
+puts "[llength $registers] register clock pins, each clocked at its active edge"
 
 # PORT TIMING
 # Worst path of every port, with the SDC's derates and then without them, so the model can be compared with

@@ -2,6 +2,7 @@
 import argparse
 import os
 import re
+import subprocess
 import sys
 
 # TARGETS
@@ -25,7 +26,7 @@ class Results:
 
     def print(self):
         for target, measured, bound, passed in self.lines:
-            print(f"{'PASS' if passed else 'FAIL'}  {target:<26} {measured:<26} {bound}".rstrip())
+            print(f"{'PASS' if passed else 'FAIL'}  {target:<34} {measured:<32} {bound}".rstrip())
         failed = sum(1 for line in self.lines if not line[3])
         print(f"targets: {len(self.lines) - failed} met, {failed} missed")
         return failed
@@ -116,11 +117,71 @@ def check_slvt(components, classes, results):
 
 
 # CLOCK TREE
-# Reads report_clock_latency in ps. A report of ideal clocks has zero latency and fails, because it shows
-# that no tree was built.
-def check_clocks(path, results):
+# Insertion and skew as the sign-off defines clock_latency_ns and clock_skew_ns: at SS in the functional mode, each
+# register's arrival of the edge that triggers it, midway between early and late with the SDC's derates, SRAM clock
+# pins and clock gates left out. Insertion is the mean over the clock's registers, skew the latest minus the
+# earliest. The sign-off extracts its own parasitics, so the figures agree with it as far as the extractions do.
+def measure_arrivals(netlist, spef, sdc, out_path):
+    """{clock: [ps]} of the register clock pins, from flow/clock_arrivals.tcl in the open timer."""
+    for name, path in (("netlist", netlist), ("parasitics", spef), ("SDC", sdc)):
+        if not path or not os.path.exists(path):
+            raise ValueError(f"no {name}")
+    for variable in ("LIB_FILES", "MACRO_LIB_FILES", "TOP"):
+        if not os.environ.get(variable):
+            raise ValueError(f"{variable} is not set (run it from make)")
+    script = os.path.join(os.environ.get("FLOW_DIR", "flow"), "clock_arrivals.tcl")
+    log_path = os.path.splitext(out_path)[0] + ".log"
+    environment = dict(os.environ, CLOCK_NETLIST=netlist, CLOCK_SPEF=spef, CLOCK_SDC=sdc, CLOCK_ARRIVALS=out_path)
+    os.makedirs(os.path.dirname(out_path) or ".", exist_ok=True)
+    if os.path.exists(out_path):
+        os.remove(out_path)
+    with open(log_path, "w") as log:
+        status = subprocess.call([os.environ.get("STA", "sta"), "-no_init", "-no_splash", "-exit", script],
+                                 env=environment, stdout=log, stderr=subprocess.STDOUT)
+    if status != 0 or not os.path.exists(out_path):
+        raise ValueError(f"the timer stopped (exit {status}), see {log_path}")
+    arrivals, unclocked, ended = {}, [], False
+    for line in open(out_path):
+        words = line.split()
+        if words and words[0] == "end":
+            ended = True
+        elif len(words) == 2 and words[0] == "none":
+            unclocked.append(words[1])
+        elif len(words) == 3:
+            arrivals.setdefault(words[0], []).append(float(words[2]))
+    if not ended:
+        raise ValueError(f"{out_path} is cut short, see {log_path}")
+    if unclocked:
+        raise ValueError(f"{len(unclocked)} registers get no clock at their active edge, e.g. {unclocked[0]}")
+    return arrivals
+
+
+def check_register_arrivals(arguments, results):
+    try:
+        arrivals = measure_arrivals(arguments.netlist, arguments.spef, arguments.sdc, arguments.arrivals)
+    except (OSError, ValueError) as error:
+        results.missing("register clock arrivals", str(error))
+        return
+    for name in CLOCKS:
+        times = arrivals.get(name)
+        if not times:
+            results.missing(f"{name} register arrivals", f"no register of {name} in {arguments.arrivals}")
+            continue
+        mean = sum(times) / len(times)
+        if mean <= 0.0:
+            results.missing(f"{name} register arrivals", "ideal clock, no tree")
+            continue
+        results.add(f"{name} insertion (mean arrival)", f"{mean:.1f} ps, {len(times)} registers", "reported", True)
+        results.add(f"{name} skew (latest - earliest)", f"{max(times) - min(times):.1f} ps, {min(times):.1f} to "
+                    f"{max(times):.1f}", "reported", True)
+
+
+# The flow's clock report after routing, read from report_clock_latency in ps. It takes the early and late
+# arrivals with the derates and counts the SRAM clock pins too, so it reads wider than the register figures. A
+# report of ideal clocks has zero latency and fails, because it shows that no tree was built.
+def check_clock_report(path, results):
     if not path or not os.path.exists(path):
-        results.missing("clock insertion and skew", "no clock report")
+        results.missing("flow clock report", "no clock report")
         return
     figures = {}
     clock = None
@@ -140,14 +201,14 @@ def check_clocks(path, results):
     for name in CLOCKS:
         entry = figures.get(name)
         if not entry or entry["skew"] is None:
-            results.missing(f"{name} insertion and skew", f"not in {path}")
+            results.missing(f"{name} flow clock report", f"not in {path}")
             continue
         if entry["insertion"] <= 0.0:
-            results.missing(f"{name} insertion and skew", "ideal clock, no tree")
+            results.missing(f"{name} flow clock report", "ideal clock, no tree")
             continue
         # The specification bounds neither figure, so they are reported for the record.
-        results.add(f"{name} insertion delay", f"{entry['insertion']:.1f} ps", "reported", True)
-        results.add(f"{name} skew at registers", f"{entry['skew']:.1f} ps", "reported", True)
+        results.add(f"{name} latest late arrival", f"{entry['insertion']:.1f} ps", "reported, flow report", True)
+        results.add(f"{name} latest late - earliest early", f"{entry['skew']:.1f} ps", "reported, flow report", True)
 
 
 def main():
@@ -155,6 +216,10 @@ def main():
     parser.add_argument("--def", dest="layout", required=True)
     parser.add_argument("--utilization", type=float, required=True)
     parser.add_argument("--clock-report", default="")
+    parser.add_argument("--netlist", default="", help="final netlist for the register clock arrivals")
+    parser.add_argument("--spef", default="", help="its parasitics")
+    parser.add_argument("--sdc", default="", help="the functional SDC")
+    parser.add_argument("--arrivals", default="clock_arrivals.txt", help="the timer's arrival at each register")
     arguments = parser.parse_args()
 
     results = Results()
@@ -169,7 +234,8 @@ def main():
         check_utilization(rows, components, sizes, classes, target, results)
         check_slvt(components, classes, results)
         print(f"layout {arguments.layout}")
-    check_clocks(arguments.clock_report, results)
+    check_register_arrivals(arguments, results)
+    check_clock_report(arguments.clock_report, results)
     sys.exit(1 if results.print() else 0)
 
 
