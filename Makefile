@@ -38,7 +38,8 @@ CORE_UTILIZATION := 0.54
 # and the clock tree and hold buffers are expected to take about 7% more.
 CELL_GROWTH := 1.12
 MACRO_HALO := 2.0
-PLACE_DENSITY := 0.62
+TEMPLATE_PIN_HALO := 4.0
+PLACE_DENSITY := 0.66
 # Core width and height in um once the outline is frozen; empty while it follows the netlist.
 CORE_SIZE := 248.4 124.2
 
@@ -46,7 +47,7 @@ SDC_FUNC := constraints/gigha_pur_func.sdc
 SDC_SHIFT := constraints/gigha_pur_shift.sdc
 
 export TOP THREADS LIB_FILES MACRO_LIB_FILES SC_LEFS MACRO_LEFS TECH_LEF DONT_USE_CELLS
-export CORE_UTILIZATION CELL_GROWTH MACRO_HALO CORE_SIZE PLACE_DENSITY
+export CORE_UTILIZATION CELL_GROWTH MACRO_HALO TEMPLATE_PIN_HALO CORE_SIZE PLACE_DENSITY
 BUILD_DIR := $(BUILD)
 export FLOW_DIR BUILD_DIR
 
@@ -65,7 +66,7 @@ $(BUILD)/$(1).md5: FORCE | $(4)
 endef
 
 SETTINGS := $(TOP) $(LIB_FILES) $(MACRO_LIB_FILES) $(DONT_USE_CELLS)
-LAYOUT_SETTINGS := $(SETTINGS) $(CORE_UTILIZATION) $(CELL_GROWTH) $(MACRO_HALO) $(CORE_SIZE) $(PLACE_DENSITY)
+LAYOUT_SETTINGS := $(SETTINGS) $(CORE_UTILIZATION) $(CELL_GROWTH) $(MACRO_HALO) $(TEMPLATE_PIN_HALO) $(CORE_SIZE) $(PLACE_DENSITY)
 COMMON := $(FLOW_DIR)/common.tcl $(SDC_FUNC) $(TOOLS_DIR)/tools.mk
 
 $(eval $(call stamp,synth,$(RTL_FILES) $(SDC_FUNC) $(TOOLS_DIR)/synth.tcl $(TOOLS_DIR)/tools.mk,$(SETTINGS)))
@@ -124,6 +125,7 @@ FAST_LIB_FILES := $(foreach vt,$(VT_FLAVOURS),\
 PLACED ?= 9_clone
 CLOCK_ROOT_BUFFER := BUFx12_ASAP7_75t_L
 CLOCK_BUFFERS := BUFx12_ASAP7_75t_L
+SRAM_CLOCK_GATE := ICGx8DC_ASAP7_75t_L
 # Skew in ps over each tree, under the sign-off's 30 ps least port skew around the mean
 CLOCK_MAX_SKEW := 30
 HOLD_MARGIN := 10
@@ -137,10 +139,10 @@ ROUTE_OVERFLOW_LIMIT := 0
 ROUTE_THREADS := 8
 FILL_CELLS := $(foreach vt,L SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
 
-export FAST_LIB_FILES PLACED CLOCK_ROOT_BUFFER CLOCK_BUFFERS CLOCK_MAX_SKEW HOLD_MARGIN
+export FAST_LIB_FILES PLACED CLOCK_ROOT_BUFFER CLOCK_BUFFERS SRAM_CLOCK_GATE CLOCK_MAX_SKEW HOLD_MARGIN
 export ROUTING_ADJUSTMENT ROUTE_OVERFLOW_LIMIT ROUTE_THREADS FILL_CELLS
 
-CTS_SETTINGS := $(LAYOUT_SETTINGS) $(FAST_LIB_FILES) $(CLOCK_ROOT_BUFFER) $(CLOCK_BUFFERS) $(CLOCK_MAX_SKEW) $(HOLD_MARGIN)
+CTS_SETTINGS := $(LAYOUT_SETTINGS) $(FAST_LIB_FILES) $(CLOCK_ROOT_BUFFER) $(CLOCK_BUFFERS) $(SRAM_CLOCK_GATE) $(CLOCK_MAX_SKEW) $(HOLD_MARGIN)
 ROUTE_SETTINGS := $(CTS_SETTINGS) $(ROUTING_ADJUSTMENT) $(ROUTE_OVERFLOW_LIMIT) $(ROUTE_THREADS) $(FILL_CELLS)
 TREE_COMMON := $(COMMON) $(FLOW_DIR)/corners.tcl
 
@@ -657,18 +659,29 @@ four-state-fails:
 	grep -E "^ev_data unknown in [1-9][0-9]* of" $(VERIF_DIR)/four_state_fails/four_state.log
 	grep -x "FOUR-STATE FAIL" $(VERIF_DIR)/four_state_fails/four_state.log
 
-targets:
-	python3 scripts/targets.py --def "$(DEF_FINAL)" --utilization $(CORE_UTILIZATION) \
-	    --clock-report "$(CLOCK_REPORT)"
+# The register clock arrivals are timed on the final netlist with the sign-off's own SS extraction, so that they
+# are the figures the sign-off reports (mean register arrival and its spread). make signoff runs this after the
+# sign-off. CLOCK_SPEF=$(BUILD)/11_route.spef times them on the route stage's extraction instead.
+CLOCK_SPEF ?= build/signoff/$(TOP)/parasitics/SS.spef
 
-# The target check must fail on a layout over the SLVT cap and with no clock report.
+targets:
+	@mkdir -p $(VERIF_DIR)
+	STA=$(STA) python3 scripts/targets.py --def "$(DEF_FINAL)" --utilization $(CORE_UTILIZATION) \
+	    --clock-report "$(CLOCK_REPORT)" --netlist "$(NETLIST_FINAL)" --spef "$(CLOCK_SPEF)" --sdc $(SDC_FUNC) \
+	    --arrivals $(VERIF_DIR)/clock_arrivals.txt
+
+# The target check must fail on a layout over the SLVT cap, on registers that no clock tree reaches and with no
+# clock report.
 targets-fails:
 	@mkdir -p $(VERIF_DIR)
-	@if python3 scripts/targets.py --def tests/cases/slvt_heavy.def --utilization $(CORE_UTILIZATION) \
-	    --clock-report $(VERIF_DIR)/missing_clock.txt > $(VERIF_DIR)/targets_fails.txt; then \
+	@if STA=$(STA) python3 scripts/targets.py --def tests/cases/slvt_heavy.def --utilization $(CORE_UTILIZATION) \
+	    --clock-report $(VERIF_DIR)/missing_clock.txt --netlist tests/cases/ideal_clock.v \
+	    --spef tests/cases/ideal_clock.spef --sdc tests/cases/ideal_clock.sdc \
+	    --arrivals $(VERIF_DIR)/ideal_clock_arrivals.txt > $(VERIF_DIR)/targets_fails.txt; then \
 	    echo "the target check passed a layout over the SLVT cap"; exit 1; fi
 	grep "^FAIL  SLVT share " $(VERIF_DIR)/targets_fails.txt
-	grep "^FAIL  clock insertion and skew  *no clock report" $(VERIF_DIR)/targets_fails.txt
+	grep "^FAIL  clk register arrivals  *ideal clock, no tree" $(VERIF_DIR)/targets_fails.txt
+	grep "^FAIL  flow clock report  *no clock report" $(VERIF_DIR)/targets_fails.txt
 
 .PHONY: scan-sim scan-sim-fails four-state four-state-fails targets targets-fails
 

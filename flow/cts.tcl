@@ -9,18 +9,28 @@ check_constrained
 # The tree is routed on M5 and above, so it is estimated as M5 rather than with the platform's blended clock wire.
 set_wire_rc -clock -layer M5
 
-# SRAM CLOCK PINS
-# The tree builder would give the SRAMs a tree of their own, which reaches them well before the registers.
-# Their clock pins leave the clock net for the build and are hung on the register tree afterwards.
+# SRAM CLOCK GATES
+# Each SRAM's clock comes through a clock gate of its own. The tree builder would put those gates on a tree of
+# their own, which reaches them well before the registers, so their clock pins leave the clock net for the build
+# and are hung on the register tree afterwards.
 set block [ord::get_db_block]
-set sram_clock_pins {}
+set sram_gate_pins {}
 foreach inst [macro_insts] {
-    set pin [$inst findITerm clk]
-    if {[[$pin getNet] getName] ne "clk"} {
-        fail "[$inst getName]/clk is not on clk"
+    set gated_net [[$inst findITerm clk] getNet]
+    set gate_pin ""
+    foreach iterm [$gated_net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set gate_pin [[$iterm getInst] findITerm CLK]
+        }
     }
-    lappend sram_clock_pins $pin
-    $pin disconnect
+    if {$gate_pin eq "" || ![string match ICG* [[[$gate_pin getInst] getMaster] getName]]} {
+        fail "[$inst getName]/clk is not driven by a clock gate"
+    }
+    if {[[$gate_pin getNet] getName] ne "clk"} {
+        fail "[[$gate_pin getInst] getName]/CLK is not on clk"
+    }
+    lappend sram_gate_pins $gate_pin
+    $gate_pin disconnect
 }
 
 # CLOCK TREES
@@ -62,8 +72,10 @@ proc pin_center {iterm} {
     list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
-# Each SRAM gets a leaf buffer of its own, fed from the net above the leaf of its nearest ungated register,
-# so it sits at the same depth of the tree as the registers around it.
+# Each SRAM's gate takes the place of a leaf buffer. It is fed from the net above the leaf of its nearest ungated
+# register, so the SRAM is clocked at the same depth of the tree as the registers around it. The gate stays where
+# placement put it, beside its enable logic and the SRAM's clock pin, and gets the drive of the leaf buffer it
+# replaces, since the builder sizes no cell that it does not see.
 set register_pins {}
 foreach pin [all_registers -clock [get_clocks clk] -clock_pins] {
     set iterm [$block findITerm [get_full_name $pin]]
@@ -71,8 +83,15 @@ foreach pin [all_registers -clock [get_clocks clk] -clock_pins] {
         lappend register_pins $iterm
     }
 }
-foreach pin $sram_clock_pins {
-    lassign [pin_center $pin] x y
+foreach pin $sram_gate_pins {
+    set gate [$pin getInst]
+    set macro_pin ""
+    foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+        if {[[[$iterm getInst] getMaster] isBlock]} {
+            set macro_pin $iterm
+        }
+    }
+    lassign [pin_center $macro_pin] x y
     set nearest ""
     foreach iterm $register_pins {
         lassign [pin_center $iterm] register_x register_y
@@ -85,12 +104,8 @@ foreach pin $sram_clock_pins {
     set leaf [[driver_of [$nearest getNet]] getInst]
     set branch [[$leaf findITerm A] getNet]
     $pin connect $branch
-    set name [[$pin getInst] getName]
-    lassign [pin_center $nearest] register_x register_y
-    set location [list [ord::dbu_to_microns $register_x] [ord::dbu_to_microns $register_y]]
-    insert_buffer -buffer_cell [[$leaf getMaster] getName] -load_pins [get_pins $name/clk] -location $location \
-        -buffer_name clkbuf_sram -net_name clknet_sram
-    puts "$name/clk on a leaf buffer under [$branch getName], beside [[$nearest getInst] getName]"
+    $gate swapMaster [[ord::get_db] findMaster $::env(SRAM_CLOCK_GATE)]
+    puts "[$gate getName] for [[$macro_pin getInst] getName] under [$branch getName], beside [[$nearest getInst] getName]"
 }
 
 # Small clocks may be left without a tree, which sign-off rejects.
@@ -199,8 +214,8 @@ dict for {clock patterns} $port_groups {
         }
     }
 }
-foreach pin $sram_clock_pins {
-    set name [[$pin getInst] getName]
+foreach inst [macro_insts] {
+    set name [$inst getName]
     foreach corner {slow fast} {
         puts $report [format "%s/clk %s: %.1f ps, clk mean %.1f ps" $name $corner \
             [clock_arrival [get_pins $name/clk] $corner] [mean_clock_arrival clk $corner]]

@@ -23,11 +23,12 @@ proc size_of {inst} {
     list [ord::dbu_to_microns [$master getWidth]] [ord::dbu_to_microns [$master getHeight]]
 }
 
-proc put_macro {inst x y orientation} {
+proc put_macro {inst x y orientation {east_halo ""}} {
     place_macro -macro_name [$inst getName] -location [list [expr {$::core_x + $x}] [expr {$::core_y + $y}]] \
         -orientation $orientation
     set halo_dbu [ord::microns_to_dbu $::halo]
-    odb::dbBox_create $inst $halo_dbu $halo_dbu $halo_dbu $halo_dbu
+    set east_dbu [expr {$east_halo eq "" ? $halo_dbu : [ord::microns_to_dbu $east_halo]}]
+    odb::dbBox_create $inst $halo_dbu $halo_dbu $east_dbu $halo_dbu
     puts [format "macro %s at %.3f %.3f %s" [$inst getName] $x $y $orientation]
 }
 
@@ -66,5 +67,6 @@ set history_west_x [expr {$history_east_x - $fitter_gap - $history_width}]
 put_macro [lindex $history_banks 0] $history_west_x 0.0 MY
 put_macro [lindex $history_banks 1] $history_east_x 0.0 R0
 
-# Template store on the west history bank, facing the fitter too.
-put_macro [lindex $template_store 0] $history_west_x [expr {$history_height + 2 * $halo}] MY
+# Template store on the west history bank, facing the fitter too. Its pin edge is the densest, 140 pins on
+# 21.6 um, and the mouth in front of it was the tightest spot of global routing, so its halo there is wider.
+put_macro [lindex $template_store 0] $history_west_x [expr {$history_height + 2 * $halo}] MY $::env(TEMPLATE_PIN_HALO)
