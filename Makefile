@@ -659,6 +659,23 @@ four-state-fails:
 	grep -E "^ev_data unknown in [1-9][0-9]* of" $(VERIF_DIR)/four_state_fails/four_state.log
 	grep -x "FOUR-STATE FAIL" $(VERIF_DIR)/four_state_fails/four_state.log
 
+# SRAM paths: the worst read, input setup and input hold path of each SRAM and its clock arrival, at SS and FF, on
+# the final netlist with the sign-off's extraction of each corner.
+PATH_PARASITICS ?= build/signoff/$(TOP)/parasitics
+
+macro-paths:
+	@mkdir -p $(VERIF_DIR)
+	@for corner in SS FF; do test -f $(PATH_PARASITICS)/$$corner.spef || { echo "no $(PATH_PARASITICS)/$$corner.spef"; exit 1; }; done
+	PATH_LIBS="$(LIB_FILES)" PATH_CORNER=SS PATH_NETLIST=$(NETLIST_FINAL) PATH_SDC=$(SDC_FUNC) \
+	    PATH_SPEF=$(PATH_PARASITICS)/SS.spef PATH_REPORT=$(VERIF_DIR)/macro_paths_ss.txt \
+	    $(STA) -no_splash -exit $(FLOW_DIR)/macro_paths.tcl > $(VERIF_DIR)/macro_paths_ss.log 2>&1
+	PATH_LIBS="$(FAST_LIB_FILES)" PATH_CORNER=FF PATH_NETLIST=$(NETLIST_FINAL) PATH_SDC=$(SDC_FUNC) \
+	    PATH_SPEF=$(PATH_PARASITICS)/FF.spef PATH_REPORT=$(VERIF_DIR)/macro_paths_ff.txt \
+	    $(STA) -no_splash -exit $(FLOW_DIR)/macro_paths.tcl > $(VERIF_DIR)/macro_paths_ff.log 2>&1
+	cat $(VERIF_DIR)/macro_paths_ss.txt $(VERIF_DIR)/macro_paths_ff.txt
+
+.PHONY: macro-paths
+
 # The register clock arrivals are timed on the final netlist with the sign-off's own SS extraction, so that they
 # are the figures the sign-off reports (mean register arrival and its spread). make signoff runs this after the
 # sign-off. CLOCK_SPEF=$(BUILD)/11_route.spef times them on the route stage's extraction instead.
@@ -690,6 +707,18 @@ targets-fails:
 derate-probe: $(BUILD)/final.odb
 	NETLIST=$(BUILD)/synth.v SDC_FILE=$(SDC_FUNC) $(RUN_LAYOUT) $(FLOW_DIR)/derate_probe.tcl > $(BUILD)/logs/derate_probe.log 2>&1
 	cat $(BUILD)/reports/derate_probe.txt
+
+# THRESHOLD PROBE
+# The final layout with its SLVT cells taken to LVT wherever the route stage's slack allows, written beside it as
+# vt_probe.def, to judge the threshold lever on a sign-off run of its own (runs/power.rst).
+VT_PROBE_MARGIN ?= 10
+
+vt-probe: $(BUILD)/final.odb
+	NETLIST=$(BUILD)/synth.v SDC_FILE=$(SDC_FUNC) VT_PROBE_DEF=$(BUILD)/vt_probe.def VT_PROBE_MARGIN=$(VT_PROBE_MARGIN) \
+	    $(RUN_LAYOUT) $(FLOW_DIR)/vt_probe.tcl > $(BUILD)/logs/vt_probe.log 2>&1
+	cat $(BUILD)/reports/vt_probe.txt
+
+.PHONY: vt-probe
 
 .PHONY: derate-probe
 
