@@ -138,3 +138,64 @@ Second review
      - high
      - A request that arrives during a swap stays pending and is sampled only after the swap has ended.
      - ``early_swap`` (second request one period after a swap under traffic)
+
+Power review
+------------
+
+The power section of ``doc/plan.rst`` was reviewed once, before its layout was built, by a reader new to the design.
+The reader worked cases through the RTL with the gates in place and the SRAM models, timed the routed layout of
+release 1.0 with its parasitics, and ran the bench on copies of the RTL. Each row gives the failing case, the fix as
+built and the test or run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 26 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - P1
+     - The SRAM gates are instantiated as ``ICGx1``, and the tree stage takes them off the clock net for the build,
+       so nothing sizes them. At the 27.5 fF of a macro clock pin and its wire, ``ICGx1`` gives 325 ps of slew at SS
+       and clocks the macro about 117 ps late. A first layout built so placed 9,754 hold buffers and clocked the
+       macros 102 to 119 ps after the registers' mean at SS.
+     - high
+     - The tree stage gives each SRAM gate the drive of the leaf buffer it replaces (``SRAM_CLOCK_GATE``,
+       ``ICGx8DC_ASAP7_75t_L``: 35 ps and 45 ps of slew at SS). The macros are then clocked within 9 ps of the mean.
+     - The tree stage's report of each SRAM's clock arrival against the mean (``10_cts_port_skew.txt``), the
+       sign-off's ``clocks``, ``electrical`` and hold ``slack``, and the hold buffer count in ``runs/power.rst``.
+   * - P2
+     - Had ``sum_q`` gone behind the baseline window's gate, its synchronous clear would need the gate open during
+       reset, which an accepted sample opens only on some phases. A core reset one cycle later than the bench's
+       ``core_reset`` then left the old sum in the window and failed with 46 mismatches.
+     - high
+     - Only ``window_q`` (no reset) is gated. A gate in front of registers with a synchronous reset has the reset
+       in its enable, as ``u_conv2_gate``, ``u_conv3_gate`` and ``u_conv5_gate`` do.
+     - ``core_reset``, and the reader's run of the phase-shifted reset on the gated RTL, which passed (not committed
+       as a case, since the bench is locked).
+   * - P3
+     - Had ``round_q`` joined the conv1 capture gate, it would hold the previous cell's rounding term, and the first
+       cell of a new network would requantize with the old shift. ``run_after_swap`` fails so. The swap cases carry
+       the same conv1 shifts in both networks, so no run can see a shift taken from the wrong bank.
+     - low
+     - ``round_q`` stays on the free clock.
+     - ``run_after_swap``. The same shifts in both swap networks remain a weakness of the locked cases.
+   * - P4
+     - A gated SRAM holds its last read word instead of showing an unknown word after an idle edge, so a register
+       that sampled a read port one cycle late would take a stale word, which the bench no longer sees.
+     - low
+     - None for the function: every read register is loaded in the cycle after its macro's read. The gating test
+       restores the check by forcing each SRAM's read data unknown after every edge without an access.
+     - ``make gating-sim`` (every bench run with the read data poisoned after idle edges) and
+       ``make gating-sim-fails`` (a read register that loads one cycle late).
+
+The reader found the remaining cases safe. No macro access is lost, because each gate latches the macro's own chip
+enable while the clock is low and passes the edge at which the macro samples it, also for the first read after a
+swap, the side read of word 62 and the parameter refresh before the start. The ``started`` enables are safe, since
+before the first sample no layer is seeded, summed or stored and the results wait for six periods of warm-up. Every
+gate is open in scan shift, and the SRAMs' chip and write enables stay low there, so the chains shift and the SRAM
+contents stay. The port registers stay within the port skew, since the gated groups sit within a few ps of the mean
+arrival. The reader also found the enables' setup shorter than the plan stated, because a gate is clocked ahead of
+the registers; the enable paths kept over 350 ps in release 1.0.
