@@ -530,7 +530,7 @@ north.
   and the group sums and requantization on its east side.
 - Detection band: the picker, fitter, validator and event output at the east edge. The two history banks stand
   side by side with their pin edges facing each other across the fitter, and the template store stands on one of
-  them.
+  them. Its pin edge is the densest of the five (140 pins on 21.6 um), so its halo there is 4 um instead of 2 um.
 - North band: the AHB-Lite slave, the crossing and the register file under the north pins. Clock, reset and scan
   pins are on the south edge, the clock at its middle.
 
@@ -667,9 +667,13 @@ every chain shifts on every edge. The SRAMs' chip and write enables stay held of
 kept. A gate's enable is a registered signal or a short function of registers, and is sampled by the gate's latch
 while the clock is low, so it has the same setup window as a register input, measured to the gate's clock pin.
 
+A gate in front of registers with a synchronous reset must have the reset in its enable, as ``u_conv2_gate`` has,
+so registers with a reset (``sum_q`` of the baseline) and registers whose value follows another register every cycle
+(``round_q`` of conv1) stay on the free clock.
+
 In the tree, a macro's gate takes the place of the leaf buffer that release 1.0 gave each SRAM on the branch above
-its nearest free-running register, so the macro's clock arrives as before, with the gate's delay in place of a
-buffer's. The paths from the read ports into ``weight_near``, the history read words and the template read word are
+its nearest free-running register, and gets that buffer's drive (``ICGx8DC``), so the macro's clock arrives as
+before, with the gate's delay in place of a buffer's. The paths from the read ports into ``weight_near``, the history read words and the template read word are
 reported before and after (``runs/power.rst``).
 
 Then the layout levers are each judged on a run of their own: the clock tree's buffers, the hold buffers (6,629 in
