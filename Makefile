@@ -547,10 +547,10 @@ scan-sim-fails:
 	grep "^FAIL: chain 3" $(VERIF_DIR)/scan_fails/chains.txt
 
 # CLOCK GATING
-# Every bench run of design.json on the RTL, with checks bound into each clock gate and SRAM wrapper, and scan shift
-# in a run of its own. The gate and chip-enable duties of the workload run go to duty.txt. Each bench run is repeated
-# with +gating_poison, which shows X on an SRAM's read data after a cycle without an access, as the ungated macro
-# did, where the stopped clock would leave the last word.
+# Every bench run of design.json on the RTL, with checks bound into each clock gate, SRAM wrapper and gated register
+# of SRAM read data, and scan shift in a run of its own. The gate and chip-enable duties of the workload run go to
+# duty.txt. Each bench run is repeated with +gating_poison, which shows X on an SRAM's read data after a cycle without
+# an access, as the ungated macro did, where the stopped clock would leave the last word.
 GATING_DIR ?= $(VERIF_DIR)/gating
 GATING_FAILS ?= $(VERIF_DIR)/gating_fails
 GATING_CHECKS := tests/gating/gating_checks.sv
@@ -581,10 +581,12 @@ gating-sim:
 # The checks must catch weight banks whose gates take the chip enable a cycle late, a template store whose gate
 # never closes, history banks whose macro clock comes after the flops have taken the edge, and MAC lanes whose
 # gates ignore the test enable. The poisoned read must catch conv1's shift taken from the new weight bank a cycle
-# after the side read. The plain run of that copy passes, because the stopped bank still holds the word.
+# after the side read. The plain run of that copy passes, because the stopped bank still holds the word. The read
+# register checks must catch weight_near clocked after reset without a bank read, which leaves the outputs alone and
+# so passes the bench without the checks, and weight_mid clocked a cycle late.
 gating-sim-fails:
 	rm -rf $(GATING_FAILS)
-	mkdir -p $(addprefix $(GATING_FAILS)/,late_enable open late_clock no_test_enable late_read)
+	mkdir -p $(addprefix $(GATING_FAILS)/,late_enable open late_clock no_test_enable late_read reset_read late_mid)
 	python3 tests/gating/break_gate.py late-enable rtl/pur_sram_64x256.v --instance u_clock_gate \
 	    --output $(GATING_FAILS)/late_enable/pur_sram_64x256.v
 	python3 tests/gating/break_gate.py open rtl/pur_sram_128x64.v --instance u_clock_gate \
@@ -628,6 +630,27 @@ gating-sim-fails:
 	    > $(GATING_FAILS)/late_read_poisoned.log 2>&1; \
 	then echo "the poisoned read passed conv1's shift taken from the weight bank a cycle late"; exit 1; fi
 	grep -m 1 -E "^BENCH FAIL" $(GATING_FAILS)/late_read_poisoned.log
+	python3 tests/gating/break_gate.py reset-value rtl/pur_conv_engine.v --register fetch_read --value "1'b1" \
+	    --output $(GATING_FAILS)/reset_read/pur_conv_engine.v
+	$(RUN_RTL_SIM) $(patsubst rtl/pur_conv_engine.v,$(GATING_FAILS)/reset_read/pur_conv_engine.v,$(RTL_FILES)) \
+	    $(CELL_MODELS) tb/gigha_pur_tb.sv --top gigha_pur_tb +test=workload +period_ns=$(GATING_PERIOD) \
+	    > $(GATING_FAILS)/reset_read_bench.log 2>&1 \
+	    || { echo "the bench alone failed the copy whose read flag is set in reset"; exit 1; }
+	grep -x "BENCH PASS" $(GATING_FAILS)/reset_read_bench.log
+	@if $(RUN_RTL_SIM) $(call gating_files,$(GATING_FAILS)/reset_read/pur_conv_engine.v,rtl/pur_conv_engine.v) \
+	    tb/gigha_pur_tb.sv --top gigha_pur_tb +test=workload +period_ns=$(GATING_PERIOD) \
+	    > $(GATING_FAILS)/reset_read.log 2>&1; \
+	then echo "the gating check passed weight_near clocked after reset without a bank read"; exit 1; fi
+	grep -m 1 -E "^GATING FAIL .*\.u_engine\.u_gating_near: passed edge [0-9]+ without a weight bank read at edge [0-9]+$$" \
+	    $(GATING_FAILS)/reset_read.log
+	python3 tests/gating/break_gate.py late-enable rtl/pur_conv_engine.v --instance u_mid_gate \
+	    --output $(GATING_FAILS)/late_mid/pur_conv_engine.v
+	@if $(RUN_RTL_SIM) $(call gating_files,$(GATING_FAILS)/late_mid/pur_conv_engine.v,rtl/pur_conv_engine.v) \
+	    tb/gigha_pur_tb.sv --top gigha_pur_tb +test=workload +period_ns=$(GATING_PERIOD) \
+	    > $(GATING_FAILS)/late_mid.log 2>&1; \
+	then echo "the gating check passed weight_mid clocked a cycle late"; exit 1; fi
+	grep -m 1 -E "^GATING FAIL .*\.u_engine\.u_gating_mid: passed edge [0-9]+ without a u_near_gate edge at edge [0-9]+$$" \
+	    $(GATING_FAILS)/late_mid.log
 
 .PHONY: gating-sim gating-sim-fails
 

@@ -9,6 +9,7 @@ CHANGES = {
     "late-clock": "the macro clock passes a non-blocking assignment, so the macro samples after the flops update",
     "no-test-enable": "the gate's test enable is tied low",
     "late-condition": "the condition is taken one clock late, so its register samples a cycle after the data",
+    "reset-value": "the register's reset value is replaced",
 }
 
 
@@ -18,16 +19,22 @@ def main():
     parser.add_argument("source")
     parser.add_argument("--instance", help="clock gate, or macro for late-clock")
     parser.add_argument("--condition", help="signal tested by exactly one if, for late-condition")
+    parser.add_argument("--register", help="register with exactly one reset assignment, for reset-value")
+    parser.add_argument("--value", help="new reset value, for reset-value")
     parser.add_argument("--output", required=True)
     arguments = parser.parse_args()
-    option = "condition" if arguments.change == "late-condition" else "instance"
-    target = getattr(arguments, option)
-    if not target:
-        parser.error(f"{arguments.change} needs --{option}")
+    options = {"late-condition": ["condition"], "reset-value": ["register", "value"]}.get(arguments.change,
+                                                                                          ["instance"])
+    for option in options:
+        if not getattr(arguments, option):
+            parser.error(f"{arguments.change} needs --{option}")
+    target = getattr(arguments, options[0])
 
     text = open(arguments.source).read()
     if arguments.change == "late-condition":
         text = late_condition(text, arguments.condition)
+    elif arguments.change == "reset-value":
+        text = reset_value(text, arguments.register, arguments.value)
     elif arguments.change == "late-enable":
         text = late_enable(text, arguments.instance)
     elif arguments.change == "open":
@@ -91,6 +98,20 @@ def late_condition(text, condition):
     line_start = text.rfind("\n", 0, block) + 1
     return (text[:line_start] + f"  reg {late};\n\n  always @(posedge clk) {late} <= {condition};\n\n"
             + text[line_start:])
+
+
+# The assignment must sit in the branch of an if on rst, before its else.
+def reset_value(text, register, value):
+    assignment = re.compile(r"(\b" + re.escape(register) + r"\s*<=\s*)([^;]+);")
+    matches = []
+    for branch in re.finditer(r"\bif\s*\(\s*rst\s*\)\s*begin\b(.*?)\bend\b", text, re.S):
+        matches += [match for match in assignment.finditer(text, branch.start(1), branch.end(1))]
+    if len(matches) != 1:
+        sys.exit(f"break_gate: {len(matches)} reset assignments of {register}, expected exactly one")
+    match = matches[0]
+    if match.group(2).strip() == value:
+        sys.exit(f"break_gate: {register} already resets to {value}")
+    return text[:match.start()] + match.group(1) + value + ";" + text[match.end():]
 
 
 if __name__ == "__main__":

@@ -204,6 +204,82 @@ module gating_macro_check #(
 
 endmodule
 
+// A gate in front of a register that loads a word read one edge earlier. Every edge that the gate passes outside
+// scan shift must follow an edge with a read (an SRAM chip enable, sampled at the core edge) or an edge passed by
+// the gate of the register it copies. The first edge after a shift is not judged, because the read flags may then
+// mark an access that the scan enable held off at the macro.
+module gating_read_check #(
+  parameter string SOURCE = "read"
+) (
+  input clk,
+  input scan_shift,
+  input gated_clk,
+  input access,               // SRAM access at this core edge
+  input source_clk            // upstream gated clock
+);
+
+  string path;
+  bit started;
+  bit in_shift;
+  bit was_shift;
+  bit accessed;
+  bit sourced;                // read or upstream edge at the previous core edge
+  int rises;
+  int source_rises;
+  int reports;
+  longint edge_index;
+  longint edges;
+  longint judged_edges;
+  longint open_edges;
+
+  initial path = $sformatf("%m");
+
+  function automatic void report(input string what);
+    if (reports < gating_pkg::REPORT_LIMIT)
+      gating_pkg::fail(path, what);
+    reports++;
+  endfunction
+
+  always @(posedge clk) begin
+    started = 1;
+    edge_index = edges;
+    in_shift = $sampled(scan_shift) === 1'b1;
+    accessed = $sampled(access) === 1'b1;
+  end
+
+  always @(posedge gated_clk)
+    if (gated_clk === 1'b1)
+      rises++;
+
+  always @(posedge source_clk)
+    if (source_clk === 1'b1)
+      source_rises++;
+
+  always @(negedge clk) begin
+    if (started) begin
+      if (!in_shift && !was_shift) begin
+        judged_edges++;
+        if (rises > 0) begin
+          open_edges++;
+          if (edge_index == 0)
+            report($sformatf("passed edge 0, before any %s", SOURCE));
+          else if (!sourced)
+            report($sformatf("passed edge %0d without a %s at edge %0d", edge_index, SOURCE, edge_index - 1));
+        end
+      end
+      was_shift = in_shift;
+      sourced = accessed || source_rises > 0;
+      edges++;
+    end
+    rises = 0;
+    source_rises = 0;
+  end
+
+  final
+    $display("GATING READ %s edges %0d judged %0d open %0d", path, edges, judged_edges, open_edges);
+
+endmodule
+
 // BINDS
 // The design is the instance dut under every top that runs these checks, so dut.scan_en is found upwards.
 bind pur_clock_gate gating_gate_check u_gating_gate (
@@ -240,4 +316,47 @@ bind pur_sram_128x64 gating_macro_check #(.ADDR_BITS(7), .DATA_BITS(64)) u_gatin
   .we_in      (u_macro.we_in),
   .addr_in    (u_macro.addr_in),
   .wd_in      (u_macro.wd_in)
+);
+
+// READ REGISTERS
+// weight_near loads the bank read of the edge before, weight_mid copies weight_near an edge later
+bind pur_conv_engine gating_read_check #(.SOURCE("weight bank read")) u_gating_near (
+  .clk        (clk),
+  .scan_shift (dut.scan_en),
+  .gated_clk  (near_clk),
+  .access     (u_wbank0.u_macro.ce_in | u_wbank1.u_macro.ce_in),
+  .source_clk (1'b0)
+);
+
+bind pur_conv_engine gating_read_check #(.SOURCE("u_near_gate edge")) u_gating_mid (
+  .clk        (clk),
+  .scan_shift (dut.scan_en),
+  .gated_clk  (mid_clk),
+  .access     (1'b0),
+  .source_clk (near_clk)
+);
+
+bind pur_conv_engine gating_read_check #(.SOURCE("weight bank read")) u_gating_port (
+  .clk        (clk),
+  .scan_shift (dut.scan_en),
+  .gated_clk  (port_clk),
+  .access     (u_wbank0.u_macro.ce_in | u_wbank1.u_macro.ce_in),
+  .source_clk (1'b0)
+);
+
+// Both history banks are read together.
+bind pur_history gating_read_check #(.SOURCE("history read")) u_gating_read (
+  .clk        (clk),
+  .scan_shift (dut.scan_en),
+  .gated_clk  (read_clk),
+  .access     (u_hist_even.u_macro.ce_in & u_hist_odd.u_macro.ce_in),
+  .source_clk (1'b0)
+);
+
+bind pur_fitter gating_read_check #(.SOURCE("template read")) u_gating_port_read (
+  .clk        (clk),
+  .scan_shift (dut.scan_en),
+  .gated_clk  (port_read_clk),
+  .access     (u_template.u_macro.ce_in),
+  .source_clk (1'b0)
 );

@@ -14,6 +14,7 @@ RELEASE_DUTY = {
 
 GATE = re.compile(r"^GATING GATE (\S+) edges (\d+) open (\d+) shift (\d+)$")
 MACRO = re.compile(r"^GATING MACRO (\S+) edges (\d+) enabled (\d+) clocked (\d+) unknown (\d+) poisoned (\d+)$")
+READ = re.compile(r"^GATING READ (\S+) edges (\d+) judged (\d+) open (\d+)$")
 SCAN = re.compile(r"^GATING SCAN shift edges (\d+)$")
 EXIT = re.compile(r"^simulator exit (\d+)$")
 
@@ -29,10 +30,12 @@ def main():
 
     logs = {path: read_log(path) for path in arguments.runs + arguments.poisoned + [arguments.scan]}
     reference = logs[arguments.scan]["gates"].keys() or logs[arguments.runs[0]]["gates"].keys()
+    read_reference = logs[arguments.scan]["reads"].keys() or logs[arguments.runs[0]]["reads"].keys()
     failed = 0
     for path, log in logs.items():
         poisoned = path in arguments.poisoned
-        problems = judge(log, path == arguments.scan, set(reference)) + judge_poison(log, poisoned)
+        problems = (judge(log, path == arguments.scan, set(reference), set(read_reference))
+                    + judge_poison(log, poisoned))
         name = run_name(path)
         if problems:
             failed += 1
@@ -40,8 +43,23 @@ def main():
         else:
             poison = sum(macro[4] for macro in log["macros"].values())
             print(f"PASS  {name}: {len(log['gates'])} clock gates, {len(log['macros'])} SRAMs, "
+                  f"{len(log['reads'])} read registers, "
                   f"{max(edges for edges, _, _ in log['gates'].values())} core edges"
                   + (f", read data poisoned in {poison} SRAM cycles" if poisoned else ""))
+
+    # A read check whose gate never passed a judged edge has tested nothing.
+    bench = [logs[path] for path in arguments.runs + arguments.poisoned]
+    opens = {name: sum(log["reads"].get(name, (0, 0, 0))[2] for log in bench) for name in sorted(read_reference)}
+    idle = [name for name, count in opens.items() if count == 0]
+    summary = ", ".join(f"{name} {count}" for name, count in opens.items())
+    if not opens:
+        failed += 1
+        print("FAIL  read registers: no check reported")
+    elif idle:
+        failed += 1
+        print(f"FAIL  read registers: {', '.join(idle)} never loaded in the bench runs")
+    else:
+        print(f"PASS  read registers, judged loads in the bench runs: {summary}")
 
     if arguments.workload not in logs:
         sys.exit(f"the workload log {arguments.workload} is not among the runs")
@@ -56,7 +74,7 @@ def main():
         print("no duty table: the workload run reported no clock gate or SRAM")
         failed += 1
 
-    print(f"gating: {len(logs) - failed} passed, {failed} failed")
+    print(f"gating: {len(logs) + 1 - failed} passed, {failed} failed")
     sys.exit(1 if failed else 0)
 
 
@@ -71,8 +89,8 @@ def instance(path):
 
 
 def read_log(path):
-    log = {"gates": {}, "macros": {}, "failures": [], "bench_pass": False, "bench_fail": False, "exit": None,
-           "scan_edges": None}
+    log = {"gates": {}, "macros": {}, "reads": {}, "failures": [], "bench_pass": False, "bench_fail": False,
+           "exit": None, "scan_edges": None}
     try:
         lines = open(path).read().splitlines()
     except OSError as error:
@@ -89,6 +107,8 @@ def read_log(path):
             log["gates"][instance(match.group(1))] = tuple(int(value) for value in match.group(2, 3, 4))
         elif match := MACRO.match(line):
             log["macros"][instance(match.group(1))] = tuple(int(value) for value in match.group(2, 3, 4, 5, 6))
+        elif match := READ.match(line):
+            log["reads"][match.group(1).split(".dut.", 1)[-1]] = tuple(int(value) for value in match.group(2, 3, 4))
         elif match := SCAN.match(line):
             log["scan_edges"] = int(match.group(1))
         elif match := EXIT.match(line):
@@ -96,7 +116,7 @@ def read_log(path):
     return log
 
 
-def judge(log, scan, reference):
+def judge(log, scan, reference, read_reference):
     problems = []
     if log["exit"] != 0:
         problems.append(f"simulator exit {log['exit']}")
@@ -120,6 +140,13 @@ def judge(log, scan, reference):
             problems.append(f"{name} saw no clock edge")
         if not scan and clocked != enabled:
             problems.append(f"{name} was clocked in {clocked} cycles and enabled in {enabled}")
+    if not log["reads"]:
+        problems.append("no read register check reported")
+    if set(log["reads"]) != read_reference:
+        problems.append(f"{len(set(log['reads']) ^ read_reference)} read register checks differ from the other runs")
+    for name, (edges, judged, _) in log["reads"].items():
+        if edges == 0 or judged == 0:
+            problems.append(f"{name} judged {judged} of {edges} edges")
     if scan and not log["scan_edges"]:
         problems.append("no shift edges")
     return problems
