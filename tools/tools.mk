@@ -21,6 +21,8 @@ WRITE_EQUIV_JOB = sed -e 's|@TOP@|$(TOP)|g' -e 's|@THREADS@|$(THREADS)|g' \
     -e "s|@LIBS@|$$(printf "'%s', " $(LIB_FILES) $(MACRO_LIB_FILES) | sed 's/, $$//')|" $(EQUIV_JOB_TEMPLATE)
 EQUIV_PASSED = grep -H 'Verdict: EQUIVALENT (exit 0)' $(1)/eqcheck.log
 EQUIV_DIFFERS = grep -H 'Verdict: NOT-EQUIVALENT (exit 1)' $(1)/eqcheck.log
+# a run that did not pass: a difference found, or no answer
+EQUIV_REJECTED = grep -H -E 'Verdict: (NOT-EQUIVALENT \(exit 1\)|INCONCLUSIVE \(exit 2\))' $(1)/eqcheck.log
 
 # simulation: four-state netlist runs with the kit's cell models and timing checks off; the file list and top follow
 SIM_TOOL := poppy
