@@ -10,7 +10,7 @@ VALIDATOR = RTL / "pur_validator.v"
 STORE = RTL / "pur_sram_128x64.v"
 
 # The sign-off's mutant: the condition on this line, in the logic of operand_round_q only
-MUTANT_LINE = 343
+MUTANT_LINE = 350
 MUTANT_TEXT = "    end else if (load_taps) begin"
 CONDITIONS = {"stuck-at-1": "1'b1", "held-at-0": "1'b0"}
 
