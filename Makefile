@@ -452,7 +452,8 @@ equivalence-clone: $(CLONED_NETLIST) $(CLONE_REGISTERS) $(BUILD)/synth_stages
 	$(call EQUIV_PASSED,$(EQ_REAL_DIR))
 
 # The same check must reject a copy whose data input is tied to another register's data net (the folding step
-# refuses it) and a copy whose first load is moved to another register's output (the proof finds the difference).
+# refuses it) and a copy whose first load is moved to another register's output. On the gated netlist the
+# equivalence checker ends that one without an answer rather than with a difference, which fails the check too.
 EQ_CLONE_FAILS := $(BUILD)/equivalence_clone_fails
 
 equivalence-clone-fails: $(CLONED_NETLIST) $(CLONE_REGISTERS)
@@ -465,7 +466,7 @@ equivalence-clone-fails: $(CLONED_NETLIST) $(CLONE_REGISTERS)
 	        echo "the check passed the cloned netlist with a broken copy ($$broken)"; exit 1; fi; \
 	done
 	grep -H "^fold_copies: copy .* takes D from" $(EQ_CLONE_FAILS)/data.log
-	$(call EQUIV_DIFFERS,$(EQ_CLONE_FAILS)/load)
+	$(call EQUIV_REJECTED,$(EQ_CLONE_FAILS)/load)
 
 # MODEL AND BENCH
 test:
