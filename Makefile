@@ -39,17 +39,20 @@ CORE_UTILIZATION := 0.54
 CELL_GROWTH := 1.12
 MACRO_HALO := 2.0
 TEMPLATE_PIN_HALO := 4.0
-PLACE_DENSITY := 0.66
+WEIGHT_PIN_HALO := 4.0
+PLACE_DENSITY := 0.62
 # Core width and height in um once the outline is frozen; empty while it follows the netlist.
 CORE_SIZE := 248.4 124.2
 
 SDC_FUNC := constraints/gigha_pur_func.sdc
 SDC_SHIFT := constraints/gigha_pur_shift.sdc
+# Pin positions of release 1.0, written by scripts/pin_positions.py from that release's abstract
+PIN_FILE := constraints/gigha_pur_pins.tcl
 
 export TOP THREADS LIB_FILES MACRO_LIB_FILES SC_LEFS MACRO_LEFS TECH_LEF DONT_USE_CELLS
-export CORE_UTILIZATION CELL_GROWTH MACRO_HALO TEMPLATE_PIN_HALO CORE_SIZE PLACE_DENSITY
+export CORE_UTILIZATION CELL_GROWTH MACRO_HALO TEMPLATE_PIN_HALO WEIGHT_PIN_HALO CORE_SIZE PLACE_DENSITY
 BUILD_DIR := $(BUILD)
-export FLOW_DIR BUILD_DIR
+export FLOW_DIR BUILD_DIR PIN_FILE
 
 include $(TOOLS_DIR)/tools.mk
 
@@ -66,13 +69,13 @@ $(BUILD)/$(1).md5: FORCE | $(4)
 endef
 
 SETTINGS := $(TOP) $(LIB_FILES) $(MACRO_LIB_FILES) $(DONT_USE_CELLS)
-LAYOUT_SETTINGS := $(SETTINGS) $(CORE_UTILIZATION) $(CELL_GROWTH) $(MACRO_HALO) $(TEMPLATE_PIN_HALO) $(CORE_SIZE) $(PLACE_DENSITY)
+LAYOUT_SETTINGS := $(SETTINGS) $(CORE_UTILIZATION) $(CELL_GROWTH) $(MACRO_HALO) $(TEMPLATE_PIN_HALO) $(WEIGHT_PIN_HALO) $(CORE_SIZE) $(PLACE_DENSITY)
 COMMON := $(FLOW_DIR)/common.tcl $(SDC_FUNC) $(TOOLS_DIR)/tools.mk
 
 $(eval $(call stamp,synth,$(RTL_FILES) $(SDC_FUNC) $(TOOLS_DIR)/synth.tcl $(TOOLS_DIR)/tools.mk,$(SETTINGS)))
 $(eval $(call stamp,2_floorplan,$(BUILD)/synth.v $(FLOW_DIR)/floorplan.tcl $(FLOW_DIR)/macros.tcl $(COMMON),$(LAYOUT_SETTINGS),$(BUILD)/synth.v))
 $(eval $(call stamp,3_pdn,$(BUILD)/2_floorplan.odb $(FLOW_DIR)/pdn.tcl $(COMMON),$(LAYOUT_SETTINGS),$(BUILD)/2_floorplan.odb))
-$(eval $(call stamp,4_pins,$(BUILD)/3_pdn.odb $(FLOW_DIR)/pins.tcl $(COMMON),$(LAYOUT_SETTINGS),$(BUILD)/3_pdn.odb))
+$(eval $(call stamp,4_pins,$(BUILD)/3_pdn.odb $(FLOW_DIR)/pins.tcl $(PIN_FILE) $(COMMON),$(LAYOUT_SETTINGS),$(BUILD)/3_pdn.odb))
 $(eval $(call stamp,5_scan_swap,$(BUILD)/4_pins.odb $(FLOW_DIR)/scan_swap.tcl $(COMMON),$(LAYOUT_SETTINGS),$(BUILD)/4_pins.odb))
 $(eval $(call stamp,6_global_place,$(BUILD)/5_scan_swap.odb $(FLOW_DIR)/global_place.tcl $(COMMON),$(LAYOUT_SETTINGS),$(BUILD)/5_scan_swap.odb))
 $(eval $(call stamp,7_scan_stitch,$(BUILD)/6_global_place.odb $(FLOW_DIR)/scan_stitch.tcl $(COMMON),$(LAYOUT_SETTINGS),$(BUILD)/6_global_place.odb))

@@ -45,9 +45,11 @@ if {[llength $weight_banks] != 2 || [llength $history_banks] != 2 || [llength $t
 # crossed the banks on M6, the only horizontal layer above their obstructions.
 set weight_x 0.0
 lassign [size_of [lindex $weight_banks 0]] bank_width bank_height
-put_macro [lindex $weight_banks 0] $weight_x 0.0 R180
+# Their pin edges carry 520 pins on 46.8 um, and the wires of the read windows turn round the banks' inner corners,
+# so the halo on that edge is WEIGHT_PIN_HALO.
+put_macro [lindex $weight_banks 0] $weight_x 0.0 R180 $::env(WEIGHT_PIN_HALO)
 # The north bank sits one track pitch below the core edge, since placement moves it onto the M4 tracks.
-put_macro [lindex $weight_banks 1] $weight_x [expr {$core_height - $bank_height - 0.096}] MY
+put_macro [lindex $weight_banks 1] $weight_x [expr {$core_height - $bank_height - 0.096}] MY $::env(WEIGHT_PIN_HALO)
 
 # The space between the banks is kept from global placement, because logic packed there crowded its mouth, where
 # the read windows' wires leave. Repair and legalization may still put buffers into it.
