@@ -522,7 +522,7 @@ north.
 - Weight banks: ``u_wbank0`` and ``u_wbank1`` flush with the west core edge, stacked against the south and north
   edges, the south one R180 and the north one MY, so that both pin edges face east and their read windows meet at
   mid-height. The strip in front of the windows holds the read registers, the bank mux and the hold buffers of the
-  macro inputs.
+  macro inputs. Their pin edges carry 520 pins on 46.8 um, so their halo there is 4 um instead of 2 um.
 - Sample entry: the sample bus enters at the middle of the west edge, in the 26 um channel between the banks. A soft
   placement blockage keeps the channel free of logic, so it carries the bus and the read windows' wires. The sample
   input register, the restorer, conv1 and the history word packing stand at its east mouth.
@@ -532,7 +532,8 @@ north.
   side by side with their pin edges facing each other across the fitter, and the template store stands on one of
   them. Its pin edge is the densest of the five (140 pins on 21.6 um), so its halo there is 4 um instead of 2 um.
 - North band: the AHB-Lite slave, the crossing and the register file under the north pins. Clock, reset and scan
-  pins are on the south edge, the clock at its middle.
+  pins are on the south edge, the clock at its middle. From release 1.1 on, every pin stays where release 1.0 put
+  it (``constraints/gigha_pur_pins.tcl``), so that the abstract does not change between releases.
 
 With the banks 40 um from the west edge, as first planned, the placer spread lanes into the band west of them, and
 the weight word and activations crossed the banks on M6, which is the only horizontal layer above their

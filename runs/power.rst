@@ -5,7 +5,7 @@ Release 1.0 drew 37.7 mW in the workload run at TT. Most of it bought nothing: t
 their clock pins on every edge while the chip enables are set in 0.01 to 33% of cycles, and about 4,300 flops were
 clocked in every cycle although the first 21,341 of the run's 31,965 cycles only configure the block. Release 1.1
 gates the SRAM clocks by their chip enables and the idle register groups by their load enables
-(``doc/plan.rst``, Power), and draws 22.2 mW in the same run, with the same window and the specified macro power
+(``doc/plan.rst``, Power), and draws 22.3 mW in the same run, with the same window and the specified macro power
 still counted. The target was 26.0 mW or less.
 
 Every figure below is the sign-off's own (``signoff run --only power,slack`` with its own ``--out``, or the whole
@@ -63,10 +63,24 @@ Steps
      - +32.8
      - +7.4
      - 7,431
+   * - 3: release 1.0's pins kept, weight bank halo, density 0.62 (``5cf84b4``), whole sign-off
+     - 22.27
+     - 11.80
+     - 2.00
+     - 3.86
+     - 2.58
+     - 2.02
+     - 0.84
+     - +37.9
+     - +7.6
+     - 6,563
 
 Power figures are in mW and slacks in ps. Run 1 is commit ``ce5b97b`` built with ``SRAM_CLOCK_GATE=ICGx1_ASAP7_75t_L
 TEMPLATE_PIN_HALO=2.0``, which gives the same routed DEF as the first layout of the gated RTL (md5 ``db033375``).
-Run 2 is the layout of release 1.1 (DEF md5 ``eb9c7f65``).
+Run 2 is commit ``ce5b97b`` (DEF md5 ``eb9c7f65``). Its pin placer had moved most of the AHB-Lite and event pins,
+so run 3 puts every pin back where release 1.0 has it and widens the weight banks' pin halo to route (Routing,
+below). Run 3 is the layout of release 1.1 (DEF md5 ``67950c6d``), and its figures come from the whole sign-off
+that wrote ``runs/signoff.csv``.
 
 The SRAM clock gates took 12.2 mW of the SRAM views' 14.2 mW. The register gates took 2.5 mW of sequential power,
 and with the stopped subtrees 0.5 mW of clock tree power. Other logic fell by 0.3 mW, since the gated registers'
@@ -106,13 +120,14 @@ equal those of release 1.0 within 0.1%, since the function did not change.
      - 2.83 mW
      - 0.26 mW
 
-What a gated SRAM still draws is its leakage (0.13 mW each) and the edges it is enabled for.
+The SRAM view figures are those of run 3 (run 2 differs by under 0.01 mW). What a gated SRAM still draws is its
+leakage (0.13 mW each) and the edges it is enabled for.
 
 Units
 -----
 
-Registers and their named cells, by unit. Synthesis names most logic cells flat, so their power stands under "other
-logic and repair" rather than in a unit.
+Registers and their named cells, by unit, in release 1.0 and run 3. Synthesis names most logic cells flat, so their
+power stands under "other logic and repair" rather than in a unit.
 
 .. list-table::
    :header-rows: 1
@@ -123,11 +138,11 @@ logic and repair" rather than in a unit.
      - gated in 1.1
    * - ``u_engine``
      - 3.65
-     - 2.03
+     - 2.02
      - MAC lanes, activation broadcast, weight word
    * - clock tree and clock gates
      - 3.07
-     - 2.53
+     - 2.58
      - 47 new gates
    * - other logic and repair
      - 2.25
@@ -155,14 +170,14 @@ logic and repair" rather than in a unit.
      -
    * - hold buffers
      - 0.09
-     - 0.11
+     - 0.12
      -
    * - other units
      - 0.47
      - 0.47
      -
 
-Of the flops, 1,325 still run free and draw 1.6 mW. The largest groups are ``ev_data`` (128 flops, 0.16 mW), which is
+In run 2, 1,325 flops still ran free and drew 1.6 mW. The largest groups are ``ev_data`` (128 flops, 0.16 mW), which is
 cleared in every cycle without an event, and small state and port registers of under 0.05 mW each.
 
 SRAM paths
@@ -171,7 +186,7 @@ SRAM paths
 The gates take the place of the SRAMs' leaf buffers, so the macros are clocked as before. ``make macro-paths`` times
 the worst path out of each read port into the register that takes the read word, and the worst setup and hold into
 each SRAM, on the final netlist with the sign-off's extraction of each corner (release 1.0 from its own build,
-1.1 from run 2).
+release 1.1 from run 3).
 
 .. list-table::
    :header-rows: 1
@@ -184,42 +199,45 @@ each SRAM, on the final netlist with the sign-off's extraction of each corner (r
      - clock arrival at SS, 1.0 / 1.1
    * - weight bank 0
      - ``weight_near``
-     - +592.5 / +639.8 ps
-     - +509.5 / +564.6 ps
-     - +28.6 / +13.9 ps
-     - 242.2 / 234.9 ps
+     - +592.5 / +605.4 ps
+     - +509.5 / +531.1 ps
+     - +28.6 / +17.5 ps
+     - 242.2 / 251.5 ps
    * - weight bank 1
      - ``weight_near``
-     - +603.5 / +625.5 ps
-     - +613.2 / +570.3 ps
-     - +14.8 / +18.2 ps
-     - 242.3 / 229.7 ps
+     - +603.5 / +612.2 ps
+     - +613.2 / +550.7 ps
+     - +14.8 / +14.1 ps
+     - 242.3 / 245.5 ps
    * - template store
      - ``operand_b_q``
-     - +457.6 / +464.0 ps
-     - +315.1 / +446.2 ps
-     - +21.1 / +22.6 ps
-     - 234.3 / 238.5 ps
+     - +457.6 / +479.4 ps
+     - +315.1 / +512.7 ps
+     - +21.1 / +15.9 ps
+     - 234.3 / 246.6 ps
    * - history bank even
      - ``rd_even_data``
-     - +636.1 / +700.6 ps
-     - +477.5 / +423.3 ps
-     - +12.5 / +17.4 ps
-     - 232.3 / 229.2 ps
+     - +636.1 / +712.7 ps
+     - +477.5 / +430.3 ps
+     - +12.5 / +14.8 ps
+     - 232.3 / 243.1 ps
    * - history bank odd
      - ``rd_odd_data``
-     - +633.6 / +687.9 ps
-     - +461.5 / +428.4 ps
-     - +14.5 / +17.2 ps
-     - 232.9 / 237.5 ps
+     - +633.6 / +715.8 ps
+     - +461.5 / +461.0 ps
+     - +14.5 / +9.5 ps
+     - 232.9 / 238.9 ps
 
-The register mean at SS is 228.3 ps in 1.0 and 235.5 ps in 1.1. Left as ``ICGx1``, the gates clocked the SRAMs 102
-to 119 ps after the mean at SS in the tree stage's report, and the layout needed 2,300 more hold buffers (run 1).
+The register mean at SS is 228.3 ps in 1.0 and 250.9 ps in 1.1, so the SRAMs are clocked 12 ps before to 1 ps after
+it, as in 1.0 (6 to 14 ps after). Left as ``ICGx1``, the gates clocked the SRAMs 102 to 119 ps after the mean at SS
+in the tree stage's report, and the layout needed 2,300 more hold buffers (run 1). Hold into the SRAMs stays the
+tightest group at FF, as in 1.0, and every read word keeps over 450 ps of setup slack.
 
 Layout levers
 -------------
 
-Each lever was built on run 2 and judged on its own sign-off power and slack run.
+Each lever was built on run 2, before the pins were put back, and judged on its own sign-off power and slack run
+against run 2's 22.21 mW.
 
 .. list-table::
    :header-rows: 1
@@ -257,56 +275,92 @@ Routing
 -------
 
 The gated netlist routes with less margin than release 1.0's. Global routing stops its overflow rounds once every
-overfull gcell edge has free tracks beyond the adjusted capacity, and the flow allows no overflow at all. The edges
-left over were single tracks, mostly in front of the template store's pin edge, which was the tightest spot in
-release 1.0 too. The runs, each from synthesis with ``BUILD`` and the settings on the command line:
+overfull gcell edge has free tracks beyond the adjusted capacity, and the flow allows no overflow at all. With the
+pins placed by the flow, the edges left over were mostly in front of the template store's pin edge, which was the
+tightest spot in release 1.0 too. With release 1.0's pins they were at the inner corner of the north weight bank's
+read window, where its wires turn south. The runs, each from synthesis with ``BUILD`` and the settings on the command
+line:
 
 .. list-table::
    :header-rows: 1
 
-   * - SRAM gates
+   * - pins
+     - SRAM gates
      - template pin halo
+     - weight bank pin halo
      - placement density
      - overflow, first route / after repair
-   * - ``ICGx1``
+   * - placed by the flow
+     - ``ICGx1``
+     - 2 um
      - 2 um
      - 0.58, 0.60, 0.62, 0.64
      - 8 / -, 2 / -, 1 / - (5 with each gate moved beside a register), 4 / -
-   * - ``ICGx1``
+   * - placed by the flow
+     - ``ICGx1``
+     - 2 um
      - 2 um
      - 0.66
      - 0 / 0 (run 1)
-   * - ``ICGx8DC``
+   * - placed by the flow
+     - ``ICGx8DC``
      - 2 um
-     - 0.60, 0.62, 0.64, 0.66
-     - 6 / -, 1 / -, 1 / -, 0 / 1
-   * - ``ICGx8DC``
      - 2 um
-     - 0.68
-     - 0 / 0
-   * - ``ICGx8DC``
+     - 0.60, 0.62, 0.64, 0.66, 0.68
+     - 6 / -, 1 / -, 1 / -, 0 / 1, 0 / 0
+   * - placed by the flow
+     - ``ICGx8DC``
      - 4 um
+     - 2 um
      - 0.62, 0.64
      - 3 / -, 2 / -
-   * - ``ICGx8DC``
+   * - placed by the flow
+     - ``ICGx8DC``
      - 6 um
+     - 2 um
      - 0.66
      - 2 / -
-   * - ``ICGx8DC``
+   * - placed by the flow
+     - ``ICGx8DC``
      - 4 um
+     - 2 um
      - 0.66
-     - 0 / 0 (run 2, release 1.1)
+     - 0 / 0 (run 2)
+   * - release 1.0's
+     - ``ICGx8DC``
+     - 2 um
+     - 2 um
+     - 0.62, 0.66, 0.68
+     - 2 / -, 4 / -, 2 / -
+   * - release 1.0's
+     - ``ICGx8DC``
+     - 4 um
+     - 2 um
+     - 0.60, 0.64, 0.66, 0.68, 0.70
+     - 2 / -, 4 / -, 10 / -, 4 / -, 5 / -
+   * - release 1.0's
+     - ``ICGx8DC``
+     - 4 um
+     - 4 um
+     - 0.64, 0.66, 0.68
+     - 11 / -, 3 / -, 1 / -
+   * - release 1.0's
+     - ``ICGx8DC``
+     - 4 um
+     - 4 um
+     - 0.62
+     - 0 / 0 (run 3, release 1.1)
 
 There is no trend in the density. Setting the global router's round limit explicitly, which turns its early end off,
-left the same 1 and 2 tracks. Run 2's detailed route ended with no violation. A later change that moves cells may
-therefore need another look at this spot, and the flow stops at global routing if it overflows.
+left the same 1 and 2 tracks. Run 3's detailed route ended with no violation. A later change that moves cells may
+therefore need another look at these two spots, and the flow stops at global routing if it overflows.
 
 Reproducing
 -----------
 
-``make signoff`` builds run 2 and signs it off. The breakdown is ``python3 scripts/power_breakdown.py
+``make signoff`` builds run 3 and signs it off. The breakdown is ``python3 scripts/power_breakdown.py
 build/signoff/gigha_pur``, the duties come from ``make gating-sim`` and the SRAM paths from ``make macro-paths`` after
-a sign-off. Run 1 and the levers are the same targets with the settings above on make's command line, in a build
-folder of their own (``BUILD=...``), and ``signoff run signoff/gigha_pur.toml --only power,slack --out ...`` in a
+a sign-off. Runs 1 and 2 and the levers are the same targets with the settings above on make's command line, in a build
+folder of their own (``BUILD=...``; run 2 is commit ``ce5b97b``), and ``signoff run signoff/gigha_pur.toml --only power,slack --out ...`` in a
 checkout whose ``build/`` holds that layout. The threshold lever's layout is ``build/flow/vt_probe.def``, judged
 with ``-D stage=vt_probe``.
