@@ -48,14 +48,23 @@ Bench runs
 Mutants
 -------
 
-The sign-off's mutant draw catches 29 of 30 mutants over all modules and 19 of 20 in control logic. We ran
+On the RTL of release 1.1, with the clock gates for power, the sign-off's mutant draw catches 28 of 30 mutants over
+all modules and 19 of 20 in control logic (the whole sign-off of ``ce5b97b``'s layout, ``runs/power.rst``). The draw
+depends on the RTL, so it differs from release 1.0's, where 29 of 30 and 19 of 20 were caught. Its three survivors
+are ``c1_valid`` and ``load_taps``, as in release 1.0, and the reset value of ``fetch_read`` stuck at 1. That new
+mutant opens the clock gates of ``weight_near`` and ``weight_mid`` in and after reset without a bank read, which
+changes no port, so no bench run can see it. ``make gating-sim`` catches it: it judges every edge that those gates
+pass against a weight-bank read at the edge before (Clock gating, below). The sign-off's draw runs the bench alone,
+so it still counts the mutant as a survivor.
+
+For release 1.0 we ran
 
     signoff run signoff/gigha_pur.toml --only lock,design,bench,coverage,mutants
 
 on the working tree based on commit ``09cc057``, and all five checks passed (3 min 7 s). The twelve bench runs took
 3.6 s together in Verilator (the ``gaps`` run 1.0 s) against the 40 s allowed, and coverage stayed at 99.8% of lines
 and 99.1% of branches. A run on the tree based on ``37fce8a`` gave the same counts. The two survivors of the
-earlier draw that a longer or sharper run could reach are now caught.
+earlier draw that a longer or sharper run could reach were caught then.
 
 .. list-table::
    :header-rows: 1
@@ -81,7 +90,7 @@ slave at the same hclk edge. Which reset delay does that depends on the phase of
 the run repeats the cut read at four phases with three delays each. In four of the twelve trials the mutant loads
 the read data during the ERROR, and the bench's ``ahb_hrdata`` check fails.
 
-The two survivors and why no bench run catches them:
+The survivors and why no bench run catches them:
 
 .. list-table::
    :header-rows: 1
@@ -95,6 +104,11 @@ The two survivors and why no bench run catches them:
        only when a core reset falls on position 5 of an odd cell, and then only period -1 reads it before cell 1
        rewrites it. Period -1 stores nothing, because every store waits for its warm-up count. This is argued
        from the RTL and not proved.
+   * - ``fetch_read`` reset value stuck at 1 (release 1.1)
+     - The flag only enables the clock gates of ``weight_near`` and ``weight_mid``. Opened in reset, they load the
+       read port of a bank that was not read, and the parameter refresh after reset overwrites every register
+       that takes ``weight_near`` before it is used. ``make gating-sim`` fails on it, and its ``-fails`` target shows
+       that the bench alone passes it.
    * - ``load_taps`` stuck at 1 for ``u_fitter.operand_round_q``
      - Proved equivalent at the outputs of the fitter and the validator, see below. The extra loads come in fitter
        steps 2, 3, 5, 6, 10, 11 and 16, and every product that reaches an output (the correlations of steps 5 and
@@ -114,8 +128,8 @@ changed alike for both designs:
   multiplier operands are compared as outputs, so the substitution holds only because they are proved equal.
 - ``scan_en`` is held at 0, as in the sign-off's draw.
 
-The mutated copy differs from the other in one line, the condition on line 343 of ``rtl/pur_fitter.v`` that the
-sign-off's mutant report names, which becomes ``1'b1``. The mutant changes that condition only in the logic of
+The mutated copy differs from the other in one line, the condition on line 350 of ``rtl/pur_fitter.v`` (line 343
+before release 1.1) that the sign-off's mutant report names, which becomes ``1'b1``. The mutant changes that condition only in the logic of
 ``operand_round_q``, so in both copies the always block that loads ``operand_b_q`` and ``operand_round_q`` is first
 split in two, and ``operand_b_q`` keeps ``load_taps``.
 
@@ -133,8 +147,9 @@ counterexample (``DONE (FAIL, rc=2)``). The first differences are in ``remain1_q
 step 10, after candidate 0's pulse is subtracted from window 1 without rounding in step 9. This target stops at
 the failed base case, so the induction step is not run on that copy.
 
-We ran both targets once on the working tree based on commit ``c477896``, with Yosys 0.69+post and SymbiYosys
-0.68, and ``FORMAL_DIR`` pointing to a scratch folder outside ``build/``:
+We ran both targets on the working tree based on commit ``c477896`` (release 1.0's RTL) and again on the tree
+based on ``954c693`` (release 1.1's RTL, with the clock gates for power), with Yosys 0.69+post and SymbiYosys 0.68,
+and ``FORMAL_DIR`` pointing to a scratch folder outside ``build/``:
 
     make mutant-proof FORMAL_DIR=<scratch>
     make mutant-proof-fails FORMAL_DIR=<scratch>
@@ -143,20 +158,20 @@ We ran both targets once on the working tree based on commit ``c477896``, with Y
    :header-rows: 1
 
    * - target and step
-     - result
-     - time
+     - release 1.0's RTL
+     - release 1.1's RTL
    * - ``mutant-proof``, base case
-     - ``No output asserted in 11 frames``, ``DONE (PASS, rc=0)``
-     - 112 s
+     - ``No output asserted in 11 frames``, ``DONE (PASS, rc=0)``, 112 s
+     - the same, 129 s
    * - ``mutant-proof``, induction step
-     - 8,970 pairs, all proven, ``Equivalence successfully proven!``
-     - 397 s
+     - 8,970 pairs, all proven, ``Equivalence successfully proven!``, 397 s
+     - 8,971 pairs, all proven, 551 s
    * - ``mutant-proof``, whole target
-     - passed
-     - 509 s
+     - passed, 509 s
+     - passed, 680 s, beside other runs
    * - ``mutant-proof-fails``, base case
-     - counterexample at step 10, ``DONE (FAIL, rc=2)``
-     - 19 s, and 19 s for the target
+     - counterexample at step 10, ``DONE (FAIL, rc=2)``, 19 s
+     - the same
 
 The two targets ran at the same time. The proof holds under the edits listed above and for designs that start
 from equal zero states. It covers neither scan shift nor a start from other register values.
@@ -171,6 +186,46 @@ lane array in period -1, so pairing registers cannot prove it, and a proof would
 invariant. The sign-off's draw still counts the ``load_taps`` mutant as a survivor. It survives the draw, but
 ``make mutant-proof`` proves it equivalent at the fitter and validator outputs under the edits and start states
 given above.
+
+Clock gating
+------------
+
+Release 1.1 clocks the SRAMs through gates enabled by their chip enables and gates the idle register groups
+(``doc/plan.rst``, Power). ``make gating-sim`` (``tests/gating/``) runs every bench run of ``design.json`` on the RTL,
+unchanged, with checks bound into every clock gate, every SRAM wrapper and the gated read registers, and one scan
+shift run of its own, since the bench never raises ``scan_en``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - fails when
+   * - SRAM access
+     - a cycle with the macro's chip enable set has no macro clock edge, or the macro takes other enables, address or
+       data than the ungated macro would have
+   * - SRAM gate closed
+     - the macro clock has an edge without its chip enable while ``scan_en`` is low
+   * - scan shift
+     - any of the 82 gates misses an edge while ``scan_en`` is high, or an SRAM's chip or write enable is high then
+   * - read registers
+     - ``weight_near``'s gate passes an edge without a weight-bank read at the edge before, ``weight_mid``'s without
+       an edge of ``weight_near``'s, or the port and history read gates without a read of their SRAM
+   * - poisoned read data
+     - any bench run fails when each SRAM's read data is forced unknown after every edge without an access, as the
+       ungated macro showed it, so that a register loading a read word a cycle late still fails the bench
+
+The run also writes the duty of every gate and chip enable in the workload run (``duty.txt``), which
+``runs/power.rst`` quotes. ``make gating-sim-fails`` shows each check failing on a copy of the RTL written by
+``tests/gating/break_gate.py``: a weight-bank gate enabled a cycle late, a template store gate that never closes, a
+history macro clocked after the flops, a lane gate without its test enable, conv1's shift taken from a bank a cycle
+late (the plain bench passes it, the poisoned run fails), ``fetch_read`` reset to 1 (the sign-off's surviving mutant,
+which the plain bench passes) and ``weight_mid``'s gate enabled a cycle late.
+
+On the working tree based on commit ``954c693``, ``make gating-sim gating-sim-fails`` passed in 28 s: 12 plain and
+12 poisoned bench runs and the scan run passed with 82 gates and 5 SRAMs each, and the read-register checks judged
+479,016 loads of ``weight_near``, 478,988 of ``weight_mid``, 44,052 of the history read words, 62 of the weight port
+read and 26 of the template port read. The port reads are few, so those two checks are thinly exercised. Both
+targets run in ``make ci``.
 
 Four-state run
 --------------
