@@ -49,7 +49,7 @@ Mutants
 -------
 
 On the RTL of release 1.1, with the clock gates for power, the sign-off's mutant draw catches 28 of 30 mutants over
-all modules and 19 of 20 in control logic (the whole sign-off of ``ce5b97b``'s layout, ``runs/power.rst``). The draw
+all modules and 19 of 20 in control logic (the whole sign-offs of the layouts of ``ce5b97b`` and ``5cf84b4``). The draw
 depends on the RTL, so it differs from release 1.0's, where 29 of 30 and 19 of 20 were caught. Its three survivors
 are ``c1_valid`` and ``load_taps``, as in release 1.0, and the reset value of ``fetch_read`` stuck at 1. That new
 mutant opens the clock gates of ``weight_near`` and ``weight_mid`` in and after reset without a bank read, which

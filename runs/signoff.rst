@@ -1,6 +1,134 @@
 Whole sign-off
 ==============
 
+Release 1.1 candidate, layout of commit ``5cf84b4``
+---------------------------------------------------
+
+``make signoff SIGNOFF_FLAGS="-j 8 --record"`` ran on the layout first built at commit ``5cf84b4`` (routed DEF md5
+``67950c6d``), with the abstract and timing models of that layout copied into ``views/`` first. The whole sign-off
+ended in SIGNOFF PASS, wrote its figures to ``runs/signoff.csv`` (so ``record`` was not judged), and the project's
+scan shift, four-state, target, view and cloning equivalence checks passed with their failure cases. The machine's
+used memory peaked at 27.7 GB, with a CI rehearsal running beside it. The verdict lines::
+
+    N/A   frozen       the configuration freezes nothing
+    PASS  rebuilt      3 of 3 items passed, 0 s
+    PASS  lock         3 of 3 items passed, 1 s
+    PASS  size         2 of 2 items passed, 32 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  structure    7 of 7 items passed, 42 s
+    PASS  bench        16 of 16 items passed, 60 s
+    PASS  placement    4 of 4 items passed, 63 s
+    PASS  design       14 of 14 items passed, 64 s
+    PASS  grid         7 of 7 items passed, 100 s
+    PASS  crossings    6 of 6 items passed, 130 s
+    PASS  coverage     3 of 3 items passed, 154 s
+    PASS  lvs          7 of 7 items passed, 286 s
+    PASS  parasitics   3 of 3 items passed, 456 s
+    PASS  electrical   13 of 13 items passed, 456 s
+    PASS  slack        33 of 33 items passed, 457 s
+    PASS  corners      11 of 11 items passed, 457 s
+    PASS  equiv        6 of 6 items passed, 504 s
+    PASS  power        4 of 4 items passed, 594 s
+    PASS  macros       15 of 15 items passed, 680 s
+    PASS  routing      6 of 6 items passed, 681 s
+    PASS  rtl          7 of 7 items passed, 681 s
+    PASS  clocks       16 of 16 items passed, 733 s
+    PASS  constrained  19 of 19 items passed, 733 s
+    PASS  exceptions   3 of 3 items passed, 733 s
+    PASS  sdc          21 of 21 items passed, 733 s
+    PASS  ir           2 of 2 items passed, 844 s
+    PASS  gatesim      24 of 24 items passed, 902 s
+    PASS  drc          3 of 3 items passed, 984 s
+    PASS  mutants      2 of 2 items passed, 1043 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        5 of 5 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       16 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS gigha_pur: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+The figures against release 1.0:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.1 candidate
+     - release 1.0
+   * - power in the workload at TT
+     - 22.27 mW
+     - 37.71 mW
+   * - setup at SS, hold at FF (func)
+     - +37.9 ps, +7.6 ps
+     - +37.3 ps, +8.5 ps
+   * - setup at SS (shift)
+     - +7.19 ns
+     - +7.20 ns
+   * - clk insertion (mean register arrival) at SS, skew (latest minus earliest register arrival), port registers
+       from the mean
+     - 250.9 ps, 30.2 ps, 15.9 ps
+     - 228.3 ps, 20.8 ps, 6.6 ps
+   * - clock pin slew at TT
+     - 24.8 ps
+     - 24.3 ps
+   * - static IR drop
+     - 0.69% (4.9 mV)
+     - 0.73% (5.1 mV)
+   * - cells after synthesis, placed
+     - 66,085, 76,173
+     - 66,735, 77,981
+   * - mutants, coverage
+     - 28 of 30, 19 of 20; 99.8%, 99.1%
+     - 29 of 30, 19 of 20; 99.8%, 99.1%
+
+The clock insertion grew by 22.6 ps with the 47 new gates, whose subtrees hang one gate deeper, and the port
+registers moved with it: the worst stands 15.9 ps from the mean, under the 50 ps allowed. The hand-off SDCs and
+models carry the new arrivals.
+
+Release 1.0 rebuilt from its own checkout
+-----------------------------------------
+
+After the lock gained the testbench and its cases, ``make signoff SIGNOFF_FLAGS="-j 8"`` ran in a fresh clone of
+release 1.0's commit ``349073e`` with an empty ``build/``, during the work on release 1.1. It rebuilt every stage to
+the same routed DEF (md5 ``7cd80210``), the whole sign-off ended in SIGNOFF PASS with 30 checks passed and
+``record`` judged against release 1.0's own ``runs/signoff.csv``, and the project's own checks passed. The target
+took 1,749 s and exited 0, with other runs on the machine. The verdict lines::
+
+    N/A   frozen       the configuration freezes nothing
+    PASS  rebuilt      3 of 3 items passed, 0 s
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  size         2 of 2 items passed, 31 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  structure    7 of 7 items passed, 38 s
+    PASS  design       14 of 14 items passed, 47 s
+    PASS  placement    4 of 4 items passed, 48 s
+    PASS  bench        16 of 16 items passed, 65 s
+    PASS  grid         7 of 7 items passed, 71 s
+    PASS  crossings    6 of 6 items passed, 104 s
+    PASS  coverage     3 of 3 items passed, 130 s
+    PASS  lvs          7 of 7 items passed, 295 s
+    PASS  electrical   13 of 13 items passed, 398 s
+    PASS  parasitics   3 of 3 items passed, 403 s
+    PASS  corners      11 of 11 items passed, 404 s
+    PASS  slack        36 of 36 items passed, 405 s
+    PASS  equiv        6 of 6 items passed, 675 s
+    PASS  macros       15 of 15 items passed, 768 s
+    PASS  exceptions   3 of 3 items passed, 865 s
+    PASS  constrained  19 of 19 items passed, 865 s
+    PASS  clocks       16 of 16 items passed, 866 s
+    PASS  sdc          21 of 21 items passed, 866 s
+    PASS  routing      6 of 6 items passed, 966 s
+    PASS  power        4 of 4 items passed, 987 s
+    PASS  gatesim      24 of 24 items passed, 1080 s
+    PASS  ir           2 of 2 items passed, 1176 s
+    PASS  drc          3 of 3 items passed, 1227 s
+    PASS  mutants      2 of 2 items passed, 1285 s
+    PASS  rtl          7 of 7 items passed, 1290 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        5 of 5 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS gigha_pur: 30 passed; not applicable: frozen, antenna, levels, faults
+
 Release 1.0, commit ``349073e``
 -------------------------------
 
@@ -136,7 +264,8 @@ The main figures of this run, which the README's table gives:
      - +8.5 / +14.7 / +25.2 ps
    * - setup slack, shift, SS
      - +7,197 ps
-   * - clk insertion at SS, skew at registers, port registers from the mean
+   * - clk insertion (mean register arrival) at SS, skew (latest minus earliest register arrival), port registers
+       from the mean
      - 228.3 ps, 20.8 ps, 6.6 ps
    * - static IR drop
      - 0.73% (5.1 mV)
@@ -270,7 +399,7 @@ The project's own checks then passed on the same build: the scan shift through a
    * - setup slack, shift, SS
      - +7,218 ps
      - +7,223 ps
-   * - clk insertion at SS, skew at registers
+   * - clk insertion (mean register arrival) at SS, skew (latest minus earliest register arrival)
      - 260 ps, 19 ps
      - 249 ps, 29 ps
    * - port register skew from the mean
