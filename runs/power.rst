@@ -86,6 +86,43 @@ The SRAM clock gates took 12.2 mW of the SRAM views' 14.2 mW. The register gates
 and with the stopped subtrees 0.5 mW of clock tree power. Other logic fell by 0.3 mW, since the gated registers'
 outputs no longer toggle while idle. Leakage is unchanged: 0.64 mW of it is the SRAMs'.
 
+Every part, macro and unit of each run, as ``scripts/power_breakdown.py`` prints it from the four sign-off runs
+(cells count every placed instance but fill and tap cells, with the five SRAMs)::
+
+    mW                                 1.0        run1        run2        run3
+    power_mw                        37.712      22.501      22.210      22.269
+    specified_macro_mw              11.800      11.800      11.800      11.800
+    liberty_macro_mw                14.159       1.999       1.999       2.004
+    sequential_power_mw              6.346       3.866       3.868       3.860
+    clock_power_mw                   3.067       2.787       2.532       2.580
+    combinational_power_mw           2.340       2.050       2.011       2.025
+    leakage_power_mw                 0.828       0.843       0.836       0.836
+    macro: weight bank 0             2.814       0.129       0.129       0.129
+    macro: weight bank 1             2.878       1.074       1.075       1.079
+    macro: history bank even         2.817       0.268       0.268       0.268
+    macro: history bank odd          2.818       0.268       0.268       0.268
+    macro: template store            2.832       0.260       0.260       0.260
+    unit: u_engine                   3.652       2.024       2.032       2.021
+    unit: clock tree and gates       3.067       2.787       2.532       2.580
+    unit: other logic and repair     2.254       1.899       1.895       1.902
+    unit: u_conv_front               1.065       0.535       0.531       0.534
+    unit: u_fitter                   0.461       0.384       0.381       0.382
+    unit: u_baseline                 0.326       0.227       0.226       0.228
+    unit: u_history                  0.207       0.062       0.062       0.062
+    unit: u_event_out                0.170       0.170       0.170       0.170
+    unit: hold buffers               0.085       0.148       0.114       0.120
+    unit: u_cdc_bridge               0.124       0.124       0.124       0.124
+    unit: u_regs                     0.096       0.095       0.095       0.095
+    unit: u_sample_in                0.094       0.095       0.094       0.095
+    unit: u_picker                   0.074       0.074       0.074       0.074
+    unit: u_validator                0.044       0.044       0.044       0.044
+    unit: u_ahb_slave                0.026       0.026       0.026       0.026
+    unit: u_reset_sync               0.010       0.010       0.010       0.010
+    cells                           77,986      79,437      77,026      76,178
+    scan flops                      11,657      11,665      11,664      11,662
+    clock gates                         35          82          82          82
+    hold buffers                     6,860       9,754       7,431       6,563
+
 Macros and chip enables
 -----------------------
 

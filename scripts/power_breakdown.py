@@ -70,7 +70,7 @@ def read_run(folder):
                 unit["clock tree and gates"] += watts
             else:
                 top = re.split(r"[.\\/]", name, maxsplit=1)[0]
-                unit[top if top in UNITS else "top level and repair"] += watts
+                unit[top if top in UNITS else "other logic and repair"] += watts
             if cell.startswith("SDFH"):
                 counts["scan flops"] += 1
             if cell.startswith("ICG"):
