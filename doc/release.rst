@@ -1,10 +1,11 @@
 Release 1.1
 ===========
 
-Release 1.1 of ``gigha_pur`` is a candidate whose layout was first built at commit ``5cf84b4``. It recovers power on release 1.0's block at the same clock,
-outline, pins and function: 22.3 mW in the workload run at TT against 37.7 mW, with the 11.8 mW of specified SRAM power
-still counted and the same bench, cases and power window. The whole sign-off of that layout ended in SIGNOFF PASS
-(``runs/signoff.rst``, Release 1.1 candidate). The release run is still to be recorded.
+Release 1.1 of ``gigha_pur`` is commit ``0d957e3``. It recovers power on release 1.0's block at the same clock,
+outline, pins and function: 22.3 mW in the workload run at TT against 37.7 mW, with the 11.8 mW of specified SRAM
+power still counted and the same bench, cases and power window. ``make signoff SIGNOFF_FLAGS=--release`` from a
+fresh clone of that commit with an empty ``build/`` rebuilt every stage and ended in SIGNOFF PASS, and ``make
+handoff`` wrote the views (``runs/signoff.rst``, Release 1.1).
 
 Changes
 -------
@@ -49,8 +50,8 @@ new test is ``make gating-sim``.
 Figures
 -------
 
-All figures come from the whole sign-off of the layout first built at commit ``5cf84b4`` (routed DEF md5
-``67950c6d``), the run that wrote ``runs/signoff.csv``.
+All figures come from the release run on commit ``0d957e3``, whose layout equals the one first built at commit
+``5cf84b4`` bit for bit (routed DEF md5 ``67950c6d``) and whose figures equal that layout's ``--record`` run.
 
 .. list-table::
    :header-rows: 1

@@ -1,6 +1,53 @@
 Whole sign-off
 ==============
 
+Release 1.1, commit ``0d957e3``
+-------------------------------
+
+``make signoff SIGNOFF_FLAGS=--release`` and then ``make handoff`` ran in a fresh clone of commit ``0d957e3`` with
+an empty ``build/``. The sign-off applied the release bars, with nothing open, and passed with 30 checks, ``record``
+judged against the committed ``runs/signoff.csv``. The project's scan shift, four-state, target, view and cloning
+equivalence checks passed with their failure cases. The whole target took 1,756 s (29.3 minutes) and exited 0,
+``make handoff`` found every view current and exited 0 in 5 s, and the machine's used memory peaked at 27.0 GB. The
+routed DEF equals the candidate's bit for bit (md5 ``67950c6d``), so every figure equals the candidate run below. The
+verdict lines::
+
+    N/A   frozen       the configuration freezes nothing
+    PASS  rebuilt      3 of 3 items passed, 0 s
+    PASS  lock         3 of 3 items passed, 1 s
+    PASS  size         2 of 2 items passed, 30 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  structure    7 of 7 items passed, 43 s
+    PASS  bench        16 of 16 items passed, 47 s
+    PASS  placement    4 of 4 items passed, 48 s
+    PASS  design       14 of 14 items passed, 56 s
+    PASS  grid         7 of 7 items passed, 72 s
+    PASS  coverage     3 of 3 items passed, 90 s
+    PASS  crossings    6 of 6 items passed, 109 s
+    PASS  mutants      2 of 2 items passed, 207 s
+    PASS  macros       15 of 15 items passed, 220 s
+    PASS  equiv        6 of 6 items passed, 237 s
+    PASS  lvs          7 of 7 items passed, 303 s
+    PASS  electrical   13 of 13 items passed, 320 s
+    PASS  parasitics   3 of 3 items passed, 322 s
+    PASS  slack        33 of 33 items passed, 324 s
+    PASS  corners      11 of 11 items passed, 324 s
+    PASS  gatesim      24 of 24 items passed, 543 s
+    PASS  routing      6 of 6 items passed, 568 s
+    PASS  power        4 of 4 items passed, 585 s
+    PASS  drc          3 of 3 items passed, 599 s
+    PASS  rtl          7 of 7 items passed, 642 s
+    PASS  exceptions   3 of 3 items passed, 656 s
+    PASS  clocks       16 of 16 items passed, 656 s
+    PASS  constrained  19 of 19 items passed, 656 s
+    PASS  sdc          21 of 21 items passed, 656 s
+    PASS  ir           2 of 2 items passed, 721 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        5 of 5 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS gigha_pur: 30 passed; not applicable: frozen, antenna, levels, faults
+
 Release 1.1 candidate, layout of commit ``5cf84b4``
 ---------------------------------------------------
 

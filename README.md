@@ -17,21 +17,23 @@ edge).
 
 | release | commit | what it is |
 |---|---|---|
-| 1.1 | candidate, layout first built at `5cf84b4` | release 1.0 with the SRAM clocks and idle registers gated: 22.3 mW in the workload at TT |
+| 1.1 | `0d957e3` | release 1.0 with the SRAM clocks and idle registers gated: 22.3 mW in the workload at TT |
 | 1.0 | `349073e` | the first signed-off block: 37.7 mW in the workload at TT |
 
-Release 1.1 is a candidate. The whole sign-off of its layout, first built at commit `5cf84b4`, ended in SIGNOFF
-PASS with every project check passing (`runs/signoff.rst`, Release 1.1 candidate), and its changes, figures and known
-limitations are in `doc/release.rst`. Its release run, `make signoff SIGNOFF_FLAGS=--release` and `make handoff`
-from a fresh clone, is still to be recorded. The clock, the outline, the pins, the function and every target but
-power are those of release 1.0.
+Release 1.1 is commit `0d957e3`. `make signoff SIGNOFF_FLAGS=--release` from a fresh clone of that commit with an
+empty `build/` rebuilt every stage, ran the whole `signoff run signoff/gigha_pur.toml --release` to SIGNOFF PASS
+(30 checks passed, nothing open, the recorded figures held within 2%) and the project's own checks, which all
+passed, and `make handoff` wrote the views (`runs/signoff.rst`; changes, figures and known limitations in
+`doc/release.rst`). The block is signed off. Its layout equals the one first built at commit `5cf84b4` bit for bit.
+The clock, the outline, the pins, the function and every target but power are those of release 1.0. Later commits
+change only the run records, the notes and a label of the power report script, not the build.
 
 Release 1.0 is commit `349073e`. Its clean checkout still builds and signs off (`runs/signoff.rst`, Release 1.0
 rebuilt).
 
 ## Targets and results
 
-| target | specification | release 1.1 (sign-off of `5cf84b4`'s layout) | release 1.0 (`349073e`) | from |
+| target | specification | release 1.1 (release run, `0d957e3`) | release 1.0 (`349073e`) | from |
 |---|---|---|---|---|
 | power | 26.0 mW or less in the workload at TT, 11.8 mW of specified SRAM power counted | 22.3 mW, 13.8 mW of it in the SRAMs | 37.7 mW, 26.0 mW in the SRAMs | sign-off |
 | core clock | 1.0 GHz at SS, 30 ps setup uncertainty, 5% OCV | setup slack +37.9 ps at SS (+310 ps TT, +363 ps FF) | +37.3 ps | sign-off |
@@ -107,8 +109,8 @@ Closed:
   by the sign-off. `make check-views` reads each view in the timer or layout reader and requires every register
   clocked in both modes. The hand-off shift SDCs hold `scan_en` at the scan flops, so the open timer clocks every
   register behind the clock gates (`doc/integration.rst`, Scan).
-- The whole sign-off with SIGNOFF PASS and the project's own checks on release 1.1's layout, and from a clean
-  checkout of release 1.0's commit.
+- The whole sign-off with SIGNOFF PASS and the project's own checks from a clean checkout, for release 1.1 with the
+  release bars and for release 1.0's own commit.
 
 Open:
 
