@@ -163,7 +163,8 @@ built and the test or run that covers it.
        macros 102 to 119 ps after the registers' mean at SS.
      - high
      - The tree stage gives each SRAM gate the drive of the leaf buffer it replaces (``SRAM_CLOCK_GATE``,
-       ``ICGx8DC_ASAP7_75t_L``: 35 ps and 45 ps of slew at SS). The macros are then clocked within 9 ps of the mean.
+       ``ICGx8DC_ASAP7_75t_L``: 35 ps and 45 ps of slew at SS). The macros are then clocked within 11 ps of the mean in
+       the tree stage of release 1.1.
      - The tree stage's report of each SRAM's clock arrival against the mean (``10_cts_port_skew.txt``), the
        sign-off's ``clocks``, ``electrical`` and hold ``slack``, and the hold buffer count in ``runs/power.rst``.
    * - P2

@@ -131,7 +131,9 @@ Known limitations
   the wrong bank (review finding P3).
 - DRC ran on a sample of the die's windows, LVS traced metal and vias without device extraction, 1,169 of 11,673
   registers of the sign-off's RTL check rest on random runs, and the cloned netlist's proof rests on the folding
-  script's structural check, all as in release 1.0.
+  script's structural check, all as in release 1.0. On the gated netlist the equivalence checker ends a clone copy
+  whose load is moved to another register without an answer instead of a counterexample, which still fails the
+  check.
 - The timing models read the ``scan_out`` bounds tighter and the ``scan_in`` and ``rst_n`` bounds looser than the
   block's latency-free bounds (``doc/integration.rst``).
 

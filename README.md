@@ -124,7 +124,9 @@ Open:
 - Global routing of the gated netlist has little margin, at the north weight bank's read window and in front of the
   template store's pin edge: nearby densities and halos left 1 to 11 tracks of overflow (`runs/power.rst`, Routing).
 - The proof of the cloned netlist rests on the folding script's structural check for the step from the cloned to
-  the folded netlist. The equivalence checker alone ends inconclusive on the cloned netlist (`runs/clone.rst`).
+  the folded netlist. The equivalence checker alone ends inconclusive on the cloned netlist (`runs/clone.rst`). On
+  the gated netlist it also ends without an answer, rather than with a counterexample, on a copy whose load is moved
+  to another register, which fails the check as a difference would (`make equivalence-clone-fails`).
 - The hand-off models read the `scan_out` bounds tighter and the `scan_in` and `rst_n` bounds looser than the
   block's latency-free 1.0 ns bounds (`doc/integration.rst` gives the figures).
 - Estimates: SRAM timing, power and IR rest on typical-only macro views; DRC ran on a sample of the die's windows;
