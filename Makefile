@@ -479,7 +479,7 @@ bench:
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out build/signoff/bench
 
 # The checks that run on every landing, in their order
-ci: test bench gating-sim gating-sim-fails place equivalence clone equivalence-clone early check-floorplan check-floorplan-fails scan-sim scan-sim-fails four-state four-state-fails targets-fails
+ci: test bench gating-sim gating-sim-fails swap-shift-sim swap-shift-sim-fails place equivalence clone equivalence-clone early check-floorplan check-floorplan-fails scan-sim scan-sim-fails four-state four-state-fails targets-fails
 
 clean:
 	rm -rf $(BUILD)
@@ -793,3 +793,32 @@ mutant-proof-fails:
 	grep -E "DONE \(FAIL, rc=2\)$$" $(FORMAL_DIR)/held-at-0/base.log
 
 .PHONY: mutant-proof mutant-proof-fails
+
+# SWAP SHIFT CASE
+# The bench on tests/cases/swap_shift (tests/swap_shift/gen_case.py), whose two networks differ in every layer's
+# shift, with a swap each way under traffic and pulses around each new network's first cell.
+SWAP_SHIFT_DIR ?= $(VERIF_DIR)/swap_shift
+SWAP_SHIFT_FAILS ?= $(VERIF_DIR)/swap_shift_fails
+SWAP_SHIFT_PERIOD = $(shell python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
+
+swap-shift-sim:
+	rm -rf $(SWAP_SHIFT_DIR) && mkdir -p $(SWAP_SHIFT_DIR)
+	$(RUN_RTL_SIM) $(RTL_FILES) $(CELL_MODELS) tb/gigha_pur_tb.sv --top gigha_pur_tb +test=swap_shift \
+	    +period_ns=$(SWAP_SHIFT_PERIOD) > $(SWAP_SHIFT_DIR)/swap_shift.log 2>&1 \
+	    || { tail -n 20 $(SWAP_SHIFT_DIR)/swap_shift.log; exit 1; }
+	grep -x "BENCH PASS" $(SWAP_SHIFT_DIR)/swap_shift.log
+
+# The case must fail a copy of the engine in which c1_shift never loads from the side read of word 62, so that
+# the first cell of each new network takes the old bank's conv1 shift.
+swap-shift-sim-fails:
+	rm -rf $(SWAP_SHIFT_FAILS) && mkdir -p $(SWAP_SHIFT_FAILS)
+	python3 tests/swap_shift/break_shift.py rtl/pur_conv_engine.v --output $(SWAP_SHIFT_FAILS)/pur_conv_engine.v
+	@if cmp -s rtl/pur_conv_engine.v $(SWAP_SHIFT_FAILS)/pur_conv_engine.v; then \
+	    echo "the copy of the engine equals rtl/pur_conv_engine.v"; exit 1; fi
+	@if $(RUN_RTL_SIM) $(patsubst rtl/pur_conv_engine.v,$(SWAP_SHIFT_FAILS)/pur_conv_engine.v,$(RTL_FILES)) \
+	    $(CELL_MODELS) tb/gigha_pur_tb.sv --top gigha_pur_tb +test=swap_shift +period_ns=$(SWAP_SHIFT_PERIOD) \
+	    > $(SWAP_SHIFT_FAILS)/swap_shift.log 2>&1; \
+	then echo "the swap_shift run passed conv1's shift taken from the old bank"; exit 1; fi
+	grep -E "^BENCH FAIL [0-9]+ mismatches" $(SWAP_SHIFT_FAILS)/swap_shift.log
+
+.PHONY: swap-shift-sim swap-shift-sim-fails

@@ -179,10 +179,12 @@ built and the test or run that covers it.
    * - P3
      - Had ``round_q`` joined the conv1 capture gate, it would hold the previous cell's rounding term, and the first
        cell of a new network would requantize with the old shift. ``run_after_swap`` fails so. The swap cases carry
-       the same conv1 shifts in both networks, so no run can see a shift taken from the wrong bank.
+       the same shifts in both networks, and only ``core_reset`` swaps under traffic to another conv1 shift.
      - low
      - ``round_q`` stays on the free clock.
-     - ``run_after_swap``. The same shifts in both swap networks remain a weakness of the locked cases.
+     - ``run_after_swap``, and the ``swap_shift`` case, whose networks differ in every shift, with
+       ``make swap-shift-sim`` and ``make swap-shift-sim-fails`` (a copy whose first new cell takes the old bank's
+       conv1 shift fails it).
    * - P4
      - A gated SRAM holds its last read word instead of showing an unknown word after an idle edge, so a register
        that sampled a read port one cycle late would take a stale word, which the bench no longer sees.

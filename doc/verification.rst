@@ -45,6 +45,78 @@ Bench runs
    * - ``run_after_swap``
      - ``RUN`` set right after a swap under traffic
 
+Swap shift run
+--------------
+
+Networks A and B of the locked swap runs share every shift, so in those runs a shift loaded from the wrong bank
+changes no event word. The case ``tests/cases/swap_shift`` adds a swap whose networks differ in every shift. It is
+not a run of ``design.json``. ``tests/swap_shift/gen_case.py`` writes it from the reference model, and the locked
+bench reads it with ``+test=swap_shift``.
+
+The second network is B with conv1 one bit coarser, made up for by conv2, and with conv3 to conv6 at half their
+weights and biases and one bit less of shift. On the model's calibration set it finds 98% of the pulses against
+93% for A, with 0.12 spurious events a cell against 0.02.
+
+.. list-table::
+   :header-rows: 1
+
+   * - network
+     - conv1
+     - conv2
+     - conv3
+     - conv4
+     - conv5
+     - conv6
+   * - A
+     - 8
+     - 6
+     - 7
+     - 7
+     - 6
+     - 3
+   * - rescaled B
+     - 9
+     - 5
+     - 6
+     - 6
+     - 5
+     - 2
+
+Both banks are loaded before the first sample. Under traffic, the engine then swaps to rescaled B from cell 13 and
+back to A from cell 24, and six pulses are placed in cells ``n-2`` to ``n+3`` around each first new cell ``n``
+(37,853 cycles, 18 events). The generator also runs the model with the old bank's conv1 shift on cell ``n`` and
+stops unless event words change. Four words change around each of the two swaps.
+
+``make swap-shift-sim`` runs the bench on the RTL and requires ``BENCH PASS``. ``make swap-shift-sim-fails`` has
+``tests/swap_shift/break_shift.py`` write a copy of ``rtl/pur_conv_engine.v`` in which ``c1_shift`` no longer loads
+from the side read of word 62 in cycle 54, so the first cell of each new network takes the conv1 shift that word
+62 of the old bank left there. The target requires the copy to differ from the RTL and the run to end with a count
+of mismatches. On the working tree based on commit ``5b14fb1`` (release 1.1's RTL):
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - RTL
+     - copy without the side read's load
+   * - ``swap_shift``
+     - pass
+     - fails, 8 mismatches in cells 11 to 27, exactly the model's words with the old shift on cells 13 and 24
+   * - ``swap``
+     - pass
+     - pass
+   * - ``core_reset``
+     - pass
+     - fails, 6 mismatches in cells 15 to 19 around its swap from a conv1 shift of 12 to 8
+   * - ``run_after_swap``
+     - pass
+     - fails on an unknown ``ev_valid``, because the old bank was never loaded
+
+The other nine locked runs pass the copy. We also tried three copies in which the conv3 shift, the conv4 and conv5
+shifts, or the conv6 shift load from every read of word 62, not only from a read of the layer's own bank. The
+``swap_shift`` run fails each of them, and all twelve locked runs pass them. The run takes under a second in the
+simulator.
+
 Mutants
 -------
 
