@@ -822,3 +822,22 @@ swap-shift-sim-fails:
 	grep -E "^BENCH FAIL [0-9]+ mismatches" $(SWAP_SHIFT_FAILS)/swap_shift.log
 
 .PHONY: swap-shift-sim swap-shift-sim-fails
+
+# POWER WINDOWS
+# Chip-enable duty of each SRAM in the power window of each sign-off configuration, on the RTL
+POWER_WINDOWS := $(sort $(wildcard signoff/windows/*.toml))
+DUTY_DIR ?= $(VERIF_DIR)/duty
+
+duty-windows:
+	rm -rf $(DUTY_DIR) && mkdir -p $(DUTY_DIR)
+	for config in $(POWER_WINDOWS); do \
+	    name=$$(basename $$config .toml); \
+	    plusargs=$$(python3 tests/power/duty_table.py plusargs $$config) || exit 1; \
+	    $(RUN_RTL_SIM) $(RTL_FILES) $(CELL_MODELS) tests/power/duty_probe.sv tb/gigha_pur_tb.sv --top gigha_pur_tb \
+	        $$plusargs +period_ns=$(GATING_PERIOD) > $(DUTY_DIR)/$$name.log 2>&1 \
+	        || { tail -n 20 $(DUTY_DIR)/$$name.log; exit 1; }; \
+	done
+	python3 tests/power/duty_table.py table $(foreach config,$(POWER_WINDOWS),\
+	    $(basename $(notdir $(config)))=$(DUTY_DIR)/$(basename $(notdir $(config))).log) | tee $(DUTY_DIR)/duty.txt
+
+.PHONY: duty-windows

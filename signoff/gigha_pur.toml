@@ -1,0 +1,1 @@
+include = "signoff/gigha_pur.base.toml"

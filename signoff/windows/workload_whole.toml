@@ -1,0 +1,5 @@
+# The whole workload run, the window of releases 1.0 and 1.1.
+include = "signoff/gigha_pur.base.toml"
+
+[power]
+workload = "test=workload"
