@@ -681,3 +681,103 @@ Then the layout levers are each judged on a run of their own: the clock tree's b
 1.0, most on the SRAM inputs and on scan hops from ``QN`` to ``SI``) and the threshold voltage mix (SLVT 8.9% of a
 28% cap, leakage 0.83 mW). The target is 26.0 mW or less in the same workload run with the same window, with the
 11.8 mW of specified macro power still counted.
+
+Power at the operating point
+----------------------------
+
+From release 1.2 the signed-off power figure is the workload run's streaming window: from the clock edge that
+captures the first sample (edge 21,341, at 21,384.2 ns, since the bench's clock runs at 1.002 ns) to the end of the
+run, 10,624 core cycles. The first 21,341 cycles only configure the block, and a chip budgets its 16 instances at the
+power they draw while they stream. ``signoff/gigha_pur.toml`` sets that window, and ``signoff/windows/`` holds the
+others (the pileup run's streaming window, the configuration phase and the whole run). The target is 26.0 mW or
+less in the streaming window at TT, with the 11.8 mW of specified macro power counted, and no more than release
+1.1's 22.3 mW over the whole run.
+
+Release 1.1 draws 33.8 mW while streaming, 33.7 mW in the pileup run and 16.4 mW while configuring. Its report per
+instance in the streaming window splits that as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - mW
+   * - specified macro power
+     - 11.80
+   * - SRAM views: weight bank 1 (chip enable in 99.98% of cycles) 2.97, history banks 0.55 each (15.3%),
+       template store 0.49 (12.1%), weight bank 0 0.13
+     - 4.68
+   * - MAC lanes: 1,024 accumulator and 480 product flops, clocked in every cycle
+     - 2.56
+   * - weight word: ``weight_near`` and ``weight_mid``, 512 flops, a new word in every cycle
+     - 1.28
+   * - other flops, of which about 700 are clocked in every cycle but load a few times a period
+     - 3.55
+   * - clock tree buffers (1.28 mW on the free tree, 2.24 mW below the gates) and 82 gates (0.58 mW)
+     - 4.18
+   * - other logic, repair and hold buffers
+     - 5.73
+
+The weight bank is read in every cycle of the period, and every word feeds all 32 lanes, so the bank, the weight word
+and most lane activity are the network's own work. What is not used falls in three places:
+
+- 42% of the lane group activations are zero: ReLU zeros of the network and the five parameter cycles of a period,
+  which broadcast zero. A zero activation makes a zero product, yet the product and accumulator registers are
+  clocked.
+- About 700 flops with a load enable (event words, the picker's decision, the engine's results, the crossing's
+  payload and read data) are clocked in every cycle.
+- The fitter reads six history word pairs and eight template words for every cell, whatever the picker decides,
+  and runs its window, multiplier and tree registers for 17 cycles. In the workload 104 of the 166 streaming cells
+  have no accepted candidate.
+
+We recover power in these steps, each judged on a sign-off power run of its own in the streaming window.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 24 38 22
+
+   * - step
+     - unit and registers
+     - change and why it is safe
+     - expected saving
+   * - zero activations
+     - ``pur_conv_engine``, ``pur_mac_lane``: the 32 lanes in eight groups of four, which share an activation
+     - Each group gets a product gate, open when its registered activation is not zero, and an accumulator gate,
+       open for a seed or when the product register holds a live product (``product_live``, one flop a group).
+       A zero product would add nothing, so the accumulator holds instead. When a seed meets a zero activation the
+       seed is taken alone. The accumulators take the same values in every cycle as before, and the stale product
+       register is never added. The per-lane gates of release 1.1 go.
+     - 42% of the lane flops' 2.56 mW and of their subtrees, about 1.4 mW
+   * - idle registers
+     - ``ev_data``; the picker's decision registers; ``res_*`` and ``new_net_cell`` of the engine; the crossing's
+       payload and read data; the response data of the register file
+     - A gate on each group's existing load enable. ``ev_data`` is zero whenever ``ev_valid`` is low, so it is
+       clocked only to take an event, to clear it and in reset.
+     - about 0.5 mW
+   * - cells without a candidate
+     - ``pur_fitter``, ``pur_history``
+     - ``fit_live`` is high in the decision cycle and afterwards while a candidate of the cell is accepted. From
+       step 1 the fitter's history and template reads reach the macros only while it is high, and its window,
+       multiplier, tree and amplitude registers are gated by it. A cell without an accepted candidate rebuilds zero
+       pulses, so its tail is zero: ``tail_valid_q`` is cleared instead of writing zeros. The read cycles stay
+       reserved, so bus accesses to the template store and history writes keep their timing, and the history and
+       template read registers load only after a real read. Amplitudes and residuals of rejected candidates no
+       longer change, and the event words mask them.
+     - about 1 mW in the workload, less in the pileup run
+   * - leaf clusters
+     - clock tree
+     - Larger sink clusters at the leaves (``CLOCK_CLUSTER_SIZE``, ``CLOCK_CLUSTER_DIAMETER``), so fewer leaf
+       buffers switch, within the 60 ps clock slew limit at TT
+     - judged on its run
+
+Other candidates were read off the same report and not taken, with the reason in ``runs/power.rst``: gating the
+weight word per lane group by the next cycle's activation (its enable would come off the requantization bypass, the
+longest path into the broadcast), skipping the parameter words' re-reads (0.3 mW, and a change to how parameters
+follow a swap), the hold buffers (0.3 to 0.5 mW in all) and the threshold voltage mix (leakage 0.8 mW in all).
+
+Every new gate has ``scan_en`` as its test enable, so every chain shifts on every edge in scan shift. Registers with
+a synchronous reset keep the reset in their gate's enable (``ev_data``, ``new_net_cell``). The lane gates' enables
+are ``started`` and functions of one register each (the group's 7-bit activation, ``product_live``, ``acc_first``),
+and the fitter's is ``res_valid`` or the picker's registered ``accept``, so each has the setup window of a register
+input at the gate's clock pin. The gated registers get their own subtrees, whose hold against their sources the
+tree and hold repair cover like any other. The function does not change: the locked bench, the model and the whole
+sign-off pass unchanged, and every latency stays 352 cycles.

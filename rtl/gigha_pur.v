@@ -113,6 +113,7 @@ module gigha_pur (
 
   // SAMPLE HISTORY
   wire        rd_en;
+  wire        rd_live;
   wire [7:0]  rd_even_addr;
   wire [7:0]  rd_odd_addr;
   wire [63:0] rd_even_data;
@@ -125,6 +126,7 @@ module gigha_pur (
     .d_valid      (d_valid),
     .d_data       (d_data),
     .rd_en        (rd_en),
+    .rd_live      (rd_live),
     .rd_even_addr (rd_even_addr),
     .rd_odd_addr  (rd_odd_addr),
     .rd_even_data (rd_even_data),
@@ -194,6 +196,7 @@ module gigha_pur (
 
   pur_peak_picker u_picker (
     .clk            (clk),
+    .scan_en        (scan_en),
     .rst            (rst),
     .res_valid      (res_valid),
     .res_cell       (res_cell),
@@ -238,6 +241,7 @@ module gigha_pur (
     .fit_shift       (fit_shift),
     .rebuild_shift   (rebuild_shift),
     .rd_en           (rd_en),
+    .rd_live         (rd_live),
     .rd_even_addr    (rd_even_addr),
     .rd_odd_addr     (rd_odd_addr),
     .rd_even_data    (rd_even_data),
@@ -273,6 +277,7 @@ module gigha_pur (
   // EVENT OUTPUT
   pur_event_out u_event_out (
     .clk           (clk),
+    .scan_en       (scan_en),
     .rst           (rst),
     .res_valid     (res_valid),
     .accept        (accept),
@@ -341,6 +346,7 @@ module gigha_pur (
     .core_reset (core_reset),
     .clk        (clk),
     .rst        (rst),
+    .scan_en    (scan_en),
     .req_valid  (req_valid),
     .req_write  (req_write),
     .req_addr   (req_addr),

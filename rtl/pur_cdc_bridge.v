@@ -15,6 +15,7 @@ module pur_cdc_bridge (
   // CORE SIDE
   input             clk,
   input             rst,
+  input             scan_en,
   output reg        req_valid,
   output reg        req_write,
   output reg [11:2] req_addr,
@@ -123,19 +124,33 @@ module pur_cdc_bridge (
   end
 
   // PAYLOAD COPY
-  always @(posedge clk) begin
-    if (take) begin
-      req_write <= held_write;
-      req_addr <= held_addr;
-      req_wdata <= held_wdata;
-    end
+  wire payload_clk;
+
+  pur_clock_gate u_payload_gate (
+    .clk         (clk),
+    .enable      (take),
+    .test_enable (scan_en),
+    .gated_clk   (payload_clk)
+  );
+
+  always @(posedge payload_clk) begin
+    req_write <= held_write;
+    req_addr <= held_addr;
+    req_wdata <= held_wdata;
   end
 
   // READ DATA
-  always @(posedge clk) begin
-    if (rsp_valid) begin
-      held_rdata <= rsp_rdata;
-    end
+  wire read_data_clk;
+
+  pur_clock_gate u_read_data_gate (
+    .clk         (clk),
+    .enable      (rsp_valid),
+    .test_enable (scan_en),
+    .gated_clk   (read_data_clk)
+  );
+
+  always @(posedge read_data_clk) begin
+    held_rdata <= rsp_rdata;
   end
 
 endmodule

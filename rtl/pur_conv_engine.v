@@ -151,10 +151,19 @@ module pur_conv_engine (
     end
   end
 
-  always @(posedge clk) begin
+  wire new_net_clk;
+
+  pur_clock_gate u_new_net_gate (
+    .clk         (clk),
+    .enable      (rst || swap_take),
+    .test_enable (scan_en),
+    .gated_clk   (new_net_clk)
+  );
+
+  always @(posedge new_net_clk) begin
     if (rst) begin
       new_net_cell <= 32'd0;
-    end else if (swap_take) begin
+    end else begin
       new_net_cell <= cell_ahead;
     end
   end
@@ -726,21 +735,50 @@ module pur_conv_engine (
 
   // LANE ARRAY
   reg  [55:0]   act_broadcast;    // one activation for every four lanes
+  wire          act_clk;
   wire [1023:0] lane_acc;
   wire [1023:0] lane_seed_all = {512'd0, lane_seed};
 
+  // Four lanes share an activation. A group whose activation is zero would multiply to zero, so its product
+  // registers keep their clock off and its accumulators add nothing. In parameter cycles every activation
+  // is zero.
   generate
-    for (lane = 0; lane < 32; lane = lane + 1) begin : u_lane
-      pur_mac_lane u_mac (
-        .clk        (clk),
-        .scan_en    (scan_en),
-        .enable     (started),
-        .weight     (weight_mid[8*lane+7:8*lane]),
-        .activation (act_broadcast[7*(lane/4)+6:7*(lane/4)]),
-        .acc_first  (acc_first),
-        .seed       (lane_seed_all[32*lane+31:32*lane]),
-        .acc        (lane_acc[32*lane+31:32*lane])
+    for (g = 0; g < 8; g = g + 1) begin : g_lane_group
+      wire activation_live = |act_broadcast[7*g+6:7*g];
+      reg  product_live;
+      wire product_clk;
+      wire acc_clk;
+
+      always @(posedge act_clk) begin
+        product_live <= activation_live;
+      end
+
+      pur_clock_gate u_product_gate (
+        .clk         (clk),
+        .enable      (started && activation_live),
+        .test_enable (scan_en),
+        .gated_clk   (product_clk)
       );
+
+      pur_clock_gate u_acc_gate (
+        .clk         (clk),
+        .enable      (started && (acc_first || product_live)),
+        .test_enable (scan_en),
+        .gated_clk   (acc_clk)
+      );
+
+      for (lane = 4 * g; lane < 4 * g + 4; lane = lane + 1) begin : u_lane
+        pur_mac_lane u_mac (
+          .product_clk  (product_clk),
+          .acc_clk      (acc_clk),
+          .product_live (product_live),
+          .weight       (weight_mid[8*lane+7:8*lane]),
+          .activation   (act_broadcast[7*g+6:7*g]),
+          .acc_first    (acc_first),
+          .seed         (lane_seed_all[32*lane+31:32*lane]),
+          .acc          (lane_acc[32*lane+31:32*lane])
+        );
+      end
     end
   endgenerate
 
@@ -986,8 +1024,6 @@ module pur_conv_engine (
   reg [31:0] act_channel;
 
   // Nothing is broadcast before the first sample.
-  wire act_clk;
-
   pur_clock_gate u_act_gate (
     .clk         (clk),
     .enable      (started),
@@ -1043,15 +1079,22 @@ module pur_conv_engine (
     end
   end
 
-  always @(posedge clk) begin
-    if (result_take) begin
-      res_cell <= cell_behind;
-      res_conf0 <= result_conf0;
-      res_off0 <= result_off0;
-      res_conf1 <= result_conf1;
-      res_off1 <= result_off1;
-      res_transition <= conv6_transition;
-    end
+  wire result_clk;
+
+  pur_clock_gate u_result_gate (
+    .clk         (clk),
+    .enable      (result_take),
+    .test_enable (scan_en),
+    .gated_clk   (result_clk)
+  );
+
+  always @(posedge result_clk) begin
+    res_cell <= cell_behind;
+    res_conf0 <= result_conf0;
+    res_off0 <= result_off0;
+    res_conf1 <= result_conf1;
+    res_off1 <= result_off1;
+    res_transition <= conv6_transition;
   end
 
 endmodule

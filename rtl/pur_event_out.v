@@ -1,6 +1,7 @@
 // Event output: both lanes' words leave together 352 cycles after the cell's first sample.
 module pur_event_out (
   input              clk,
+  input              scan_en,
   input              rst,
   input              res_valid,
   input      [1:0]   accept,
@@ -41,9 +42,25 @@ module pur_event_out (
   always @(posedge clk) begin
     if (rst) begin
       ev_valid <= 2'b00;
-      ev_data <= 128'd0;
     end else begin
       ev_valid <= strobe;
+    end
+  end
+
+  // The words are zero while ev_valid is low, so they are clocked only to take an event and to clear it.
+  wire data_clk;
+
+  pur_clock_gate u_data_gate (
+    .clk         (clk),
+    .enable      (rst || (|strobe) || (|ev_valid)),
+    .test_enable (scan_en),
+    .gated_clk   (data_clk)
+  );
+
+  always @(posedge data_clk) begin
+    if (rst) begin
+      ev_data <= 128'd0;
+    end else begin
       ev_data <= {word1 & {64{strobe[1]}}, word0 & {64{strobe[0]}}};
     end
   end

@@ -11,6 +11,7 @@ module pur_fitter (
   input      [4:0]   fit_shift,
   input      [4:0]   rebuild_shift,
   output             rd_en,
+  output             rd_live,
   output     [7:0]   rd_even_addr,
   output     [7:0]   rd_odd_addr,
   input      [63:0]  rd_even_data,
@@ -122,6 +123,13 @@ module pur_fitter (
 
   wire [4:0] start1 = off1_q[9:5];
 
+  // CELLS WITHOUT AN ACCEPTED CANDIDATE
+  // The picker decides in step 1, after the first reads have left. A cell whose candidates are both rejected
+  // rebuilds nothing, so from step 1 on its reads go to no macro, its window, multiplier and tree registers
+  // keep their clocks off, and its tail is zero. The read cycles stay reserved, so that bus accesses and
+  // history writes keep their timing.
+  wire fit_live = res_valid | (|accept);
+
   // HISTORY READS
   // Three word pairs cover a 16-sample window at any alignment, window 0 in steps 0 to 2 and window 1 in
   // steps 3 to 5. The first read leaves in the decision cycle, straight from the network's offset.
@@ -149,6 +157,7 @@ module pur_fitter (
   end
 
   assign rd_en = res_valid | read_more_q;
+  assign rd_live = fit_live;
   assign rd_even_addr = res_valid ? first_pair : read_pair_q;
   assign rd_odd_addr = rd_even_addr;
 
@@ -219,7 +228,7 @@ module pur_fitter (
   pur_sram_128x64 u_template (
     .clk     (clk),
     .scan_en (scan_en),
-    .ce      (fit_read | port_go),
+    .ce      ((fit_read & fit_live) | port_go),
     .we      (port_go & tp_write),
     .addr    (fit_read ? fit_addr : tp_addr),
     .wdata   (tp_wdata),
@@ -233,21 +242,21 @@ module pur_fitter (
 
   pur_clock_gate u_window_gate (
     .clk         (clk),
-    .enable      ((|step_q[10:1]) | step_q[16] | step_q[17]),
+    .enable      (fit_live & ((|step_q[10:1]) | step_q[16] | step_q[17])),
     .test_enable (scan_en),
     .gated_clk   (window_clk)
   );
 
   pur_clock_gate u_multiply_gate (
     .clk         (clk),
-    .enable      (|step_q[16:2]),
+    .enable      (fit_live & (|step_q[16:2])),
     .test_enable (scan_en),
     .gated_clk   (multiply_clk)
   );
 
   pur_clock_gate u_tree_gate (
     .clk         (clk),
-    .enable      (step_q[6] | step_q[11]),
+    .enable      (fit_live & (step_q[6] | step_q[11])),
     .test_enable (scan_en),
     .gated_clk   (tree_clk)
   );
@@ -281,7 +290,7 @@ module pur_fitter (
     if (rst) begin
       tail_valid_q <= 1'b0;
     end else if (step_q[17]) begin
-      tail_valid_q <= 1'b1;
+      tail_valid_q <= fit_live;
     end
   end
 
@@ -510,7 +519,16 @@ module pur_fitter (
 
   assign amp_next = fit_over ? (corr[35] ? 16'h8000 : 16'h7FFF) : corr_shifted;
 
-  always @(posedge clk) begin
+  wire amp_clk;
+
+  pur_clock_gate u_amp_gate (
+    .clk         (clk),
+    .enable      (fit_live & (step_q[7] | step_q[12])),
+    .test_enable (scan_en),
+    .gated_clk   (amp_clk)
+  );
+
+  always @(posedge amp_clk) begin
     if (step_q[7]) begin
       amp0 <= amp_next;
       amp_sat[0] <= fit_over;

@@ -6,6 +6,7 @@ module pur_history (
   input             d_valid,
   input      [15:0] d_data,
   input             rd_en,
+  input             rd_live,     // the fitter still needs the words of this read
   input      [7:0]  rd_even_addr,
   input      [7:0]  rd_odd_addr,
   output reg [63:0] rd_even_data,
@@ -79,7 +80,7 @@ module pur_history (
   pur_sram_256x64 u_hist_even (
     .clk     (clk),
     .scan_en (scan_en),
-    .ce      (rd_en | write_even),
+    .ce      ((rd_en & rd_live) | write_even),
     .we      (write_even),
     .addr    (rd_en ? rd_even_addr : word_addr_q),
     .wdata   (word_q),
@@ -89,7 +90,7 @@ module pur_history (
   pur_sram_256x64 u_hist_odd (
     .clk     (clk),
     .scan_en (scan_en),
-    .ce      (rd_en | write_odd),
+    .ce      ((rd_en & rd_live) | write_odd),
     .we      (write_odd),
     .addr    (rd_en ? rd_odd_addr : word_addr_q),
     .wdata   (word_q),
@@ -103,7 +104,7 @@ module pur_history (
     if (rst) begin
       read_q <= 1'b0;
     end else begin
-      read_q <= rd_en;
+      read_q <= rd_en & rd_live;
     end
   end
 

@@ -1,6 +1,7 @@
 // Peak picker: confidence threshold, same-cell separation and stamps of the two candidates.
 module pur_peak_picker (
   input         clk,
+  input         scan_en,
   input         rst,
   input         res_valid,
   input  [34:0] res_cell,
@@ -46,15 +47,22 @@ module pur_peak_picker (
     end
   end
 
-  always @(posedge clk) begin
-    if (res_valid) begin
-      close_q <= close;
-      prefer_one_q <= prefer_one;
-      cell_q <= res_cell;
-      off0_q <= res_off0;
-      off1_q <= res_off1;
-      transition_q <= res_transition;
-    end
+  wire decision_clk;
+
+  pur_clock_gate u_decision_gate (
+    .clk         (clk),
+    .enable      (res_valid),
+    .test_enable (scan_en),
+    .gated_clk   (decision_clk)
+  );
+
+  always @(posedge decision_clk) begin
+    close_q <= close;
+    prefer_one_q <= prefer_one;
+    cell_q <= res_cell;
+    off0_q <= res_off0;
+    off1_q <= res_off1;
+    transition_q <= res_transition;
   end
 
   // SEPARATION RULE

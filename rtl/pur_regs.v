@@ -233,7 +233,16 @@ module pur_regs (
     end
   end
 
-  always @(posedge clk) begin
+  wire rsp_data_clk;
+
+  pur_clock_gate u_rsp_data_gate (
+    .clk         (clk),
+    .enable      (req_valid || wt_ack || tp_ack),
+    .test_enable (scan_en),
+    .gated_clk   (rsp_data_clk)
+  );
+
+  always @(posedge rsp_data_clk) begin
     if (req_valid) begin
       rsp_rdata <= register_value;
     end else if (wt_ack) begin
