@@ -131,6 +131,10 @@ CLOCK_BUFFERS := BUFx12_ASAP7_75t_L
 SRAM_CLOCK_GATE := ICGx8DC_ASAP7_75t_L
 # Skew in ps over each tree, under the sign-off's 30 ps least port skew around the mean
 CLOCK_MAX_SKEW := 30
+# Sinks and span in um of a leaf cluster, and the slew in ps that leaves aim at; empty leaves the tree builder's own
+CLOCK_CLUSTER_SIZE :=
+CLOCK_CLUSTER_DIAMETER :=
+CLOCK_LEAF_SLEW :=
 HOLD_MARGIN := 10
 
 # ROUTING SETTINGS
@@ -143,9 +147,10 @@ ROUTE_THREADS := 8
 FILL_CELLS := $(foreach vt,L SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
 
 export FAST_LIB_FILES PLACED CLOCK_ROOT_BUFFER CLOCK_BUFFERS SRAM_CLOCK_GATE CLOCK_MAX_SKEW HOLD_MARGIN
+export CLOCK_CLUSTER_SIZE CLOCK_CLUSTER_DIAMETER CLOCK_LEAF_SLEW
 export ROUTING_ADJUSTMENT ROUTE_OVERFLOW_LIMIT ROUTE_THREADS FILL_CELLS
 
-CTS_SETTINGS := $(LAYOUT_SETTINGS) $(FAST_LIB_FILES) $(CLOCK_ROOT_BUFFER) $(CLOCK_BUFFERS) $(SRAM_CLOCK_GATE) $(CLOCK_MAX_SKEW) $(HOLD_MARGIN)
+CTS_SETTINGS := $(LAYOUT_SETTINGS) $(FAST_LIB_FILES) $(CLOCK_ROOT_BUFFER) $(CLOCK_BUFFERS) $(SRAM_CLOCK_GATE) $(CLOCK_MAX_SKEW) $(CLOCK_CLUSTER_SIZE) $(CLOCK_CLUSTER_DIAMETER) $(CLOCK_LEAF_SLEW) $(HOLD_MARGIN)
 ROUTE_SETTINGS := $(CTS_SETTINGS) $(ROUTING_ADJUSTMENT) $(ROUTE_OVERFLOW_LIMIT) $(ROUTE_THREADS) $(FILL_CELLS)
 TREE_COMMON := $(COMMON) $(FLOW_DIR)/corners.tcl
 
@@ -584,7 +589,7 @@ gating-sim:
 
 # The checks must catch weight banks whose gates take the chip enable a cycle late, a template store whose gate
 # never closes, history banks whose macro clock comes after the flops have taken the edge, and MAC lanes whose
-# gates ignore the test enable. The poisoned read must catch conv1's shift taken from the new weight bank a cycle
+# product gates ignore the test enable. The poisoned read must catch conv1's shift taken from the new weight bank a cycle
 # after the side read. The plain run of that copy passes, because the stopped bank still holds the word. The read
 # register checks must catch weight_near clocked after reset without a bank read, which leaves the outputs alone and
 # so passes the bench without the checks, and weight_mid clocked a cycle late.
@@ -597,8 +602,8 @@ gating-sim-fails:
 	    --output $(GATING_FAILS)/open/pur_sram_128x64.v
 	python3 tests/gating/break_gate.py late-clock rtl/pur_sram_256x64.v --instance u_macro \
 	    --output $(GATING_FAILS)/late_clock/pur_sram_256x64.v
-	python3 tests/gating/break_gate.py no-test-enable rtl/pur_mac_lane.v --instance u_lane_gate \
-	    --output $(GATING_FAILS)/no_test_enable/pur_mac_lane.v
+	python3 tests/gating/break_gate.py no-test-enable rtl/pur_conv_engine.v --instance u_product_gate \
+	    --output $(GATING_FAILS)/no_test_enable/pur_conv_engine.v
 	@if $(RUN_RTL_SIM) $(call gating_files,$(GATING_FAILS)/late_enable/pur_sram_64x256.v,rtl/pur_sram_64x256.v) \
 	    tb/gigha_pur_tb.sv --top gigha_pur_tb +test=workload +period_ns=$(GATING_PERIOD) \
 	    > $(GATING_FAILS)/late_enable.log 2>&1; \
@@ -617,10 +622,10 @@ gating-sim-fails:
 	then echo "the gating check passed history banks whose macro clock comes late"; exit 1; fi
 	grep -m 1 -E "^GATING FAIL .*\.u_hist_(even|odd)\.u_gating_macro: macro took .* at edge [0-9]+, the core edge had" \
 	    $(GATING_FAILS)/late_clock.log
-	@if $(RUN_RTL_SIM) $(call gating_files,$(GATING_FAILS)/no_test_enable/pur_mac_lane.v,rtl/pur_mac_lane.v) \
+	@if $(RUN_RTL_SIM) $(call gating_files,$(GATING_FAILS)/no_test_enable/pur_conv_engine.v,rtl/pur_conv_engine.v) \
 	    tests/gating/gating_scan_tb.sv --top gating_scan_tb > $(GATING_FAILS)/no_test_enable.log 2>&1; \
 	then echo "the gating check passed MAC lanes whose gates ignore the test enable"; exit 1; fi
-	grep -m 1 -E "^GATING FAIL .*\.u_mac\.u_lane_gate\.u_gating_gate: closed in scan shift at edge [0-9]+" \
+	grep -m 1 -E "^GATING FAIL .*\.g_lane_group\[[0-7]\]\.u_product_gate\.u_gating_gate: closed in scan shift at edge [0-9]+" \
 	    $(GATING_FAILS)/no_test_enable.log
 	python3 tests/gating/break_gate.py late-condition rtl/pur_conv_engine.v --condition return_side \
 	    --output $(GATING_FAILS)/late_read/pur_conv_engine.v
