@@ -132,9 +132,9 @@ SRAM_CLOCK_GATE := ICGx8DC_ASAP7_75t_L
 # Skew in ps over each tree, under the sign-off's 30 ps least port skew around the mean
 CLOCK_MAX_SKEW := 30
 # Sinks and span in um of a leaf cluster, and the slew in ps that leaves aim at; empty leaves the tree builder's own
-CLOCK_CLUSTER_SIZE :=
-CLOCK_CLUSTER_DIAMETER :=
-CLOCK_LEAF_SLEW :=
+CLOCK_CLUSTER_SIZE := 48
+CLOCK_CLUSTER_DIAMETER := 80
+CLOCK_LEAF_SLEW := 50
 HOLD_MARGIN := 10
 
 # ROUTING SETTINGS

@@ -43,8 +43,18 @@ set root_y [expr {[ord::dbu_to_microns [[$block getCoreArea] yMin]] + 0.5}]
 set root [insert_buffer -buffer_cell $::env(CLOCK_ROOT_BUFFER) -net [get_nets clk] -location [list $root_x $root_y] \
     -buffer_name clkbuf_root -net_name clknet_root]
 set_dont_touch $root
+# Leaf clusters as large as the clock slew allows, since every leaf buffer switches in each cycle that its
+# gate is open.
+set cluster_args {}
+if {$::env(CLOCK_CLUSTER_SIZE) ne ""} {
+    lappend cluster_args -sink_clustering_size $::env(CLOCK_CLUSTER_SIZE) \
+        -sink_clustering_max_diameter $::env(CLOCK_CLUSTER_DIAMETER)
+}
+if {$::env(CLOCK_LEAF_SLEW) ne ""} {
+    lappend cluster_args -max_slew $::env(CLOCK_LEAF_SLEW)
+}
 clock_tree_synthesis -root_buf $::env(CLOCK_ROOT_BUFFER) -buf_list $::env(CLOCK_BUFFERS) \
-    -max_skew $::env(CLOCK_MAX_SKEW)
+    -max_skew $::env(CLOCK_MAX_SKEW) {*}$cluster_args
 
 proc driver_of {net} {
     foreach iterm [$net getITerms] {
