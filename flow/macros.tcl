@@ -23,12 +23,14 @@ proc size_of {inst} {
     list [ord::dbu_to_microns [$master getWidth]] [ord::dbu_to_microns [$master getHeight]]
 }
 
-proc put_macro {inst x y orientation {east_halo ""}} {
+# The halo box is in the master's frame and turns with the instance, so a pin halo goes on the master's left
+# side, which is the pin edge in every orientation.
+proc put_macro {inst x y orientation {pin_halo ""}} {
     place_macro -macro_name [$inst getName] -location [list [expr {$::core_x + $x}] [expr {$::core_y + $y}]] \
         -orientation $orientation
     set halo_dbu [ord::microns_to_dbu $::halo]
-    set east_dbu [expr {$east_halo eq "" ? $halo_dbu : [ord::microns_to_dbu $east_halo]}]
-    odb::dbBox_create $inst $halo_dbu $halo_dbu $east_dbu $halo_dbu
+    set pin_dbu [expr {$pin_halo eq "" ? $halo_dbu : [ord::microns_to_dbu $pin_halo]}]
+    odb::dbBox_create $inst $pin_dbu $halo_dbu $halo_dbu $halo_dbu
     puts [format "macro %s at %.3f %.3f %s" [$inst getName] $x $y $orientation]
 }
 
