@@ -202,3 +202,97 @@ gate is open in scan shift, and the SRAMs' chip and write enables stay low there
 contents stay. The port registers stay within the port skew, since the gated groups sit within a few ps of the mean
 arrival. The reader also found the enables' setup shorter than the plan stated, because a gate is clocked ahead of
 the registers; the enable paths kept over 350 ps in release 1.0.
+
+Streaming power review
+----------------------
+
+The section "Power at the operating point" of the channel specification and its RTL (lane groups, gates on idle
+load enables and ``fit_live``) were reviewed by a reader new to the design before the layout was signed off. The
+reader ran release 1.1's RTL and the gated RTL side by side on every case, comparing every output in every cycle,
+ran the bench from random and all-ones start states on the RTL and on a synthesized netlist, wrote two cases with the
+model, and ran copies of the RTL with single enables broken. No output of the gated RTL differed from release 1.1's
+in any cycle of the 15 cases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 26 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - Q1
+     - The sign-off's surviving ``load_taps`` mutant now lies on line 359 of the fitter, and ``make mutant-proof``
+       stops at once because its copy script looks for it on line 350. With the line moved by hand, the bounded
+       base case fails at step 7, because the harness drives ``res_valid`` and ``accept`` freely and ``fit_live``
+       now stops the multiplier's clock part-way through a fit. With ``res_valid`` once in 64 cycles and never
+       during a fit, and ``accept`` held as the picker holds it, the base case passes (117 s) and fails the
+       ``held-at-0`` copy at step 10, but the induction step leaves 608 of 8,986 points unproven, all of them
+       residual registers of the validator. An unbounded run then finds a 22-cycle trace: a core reset at fit
+       step 6 leaves the mutant's product register different, and the next cell, which has no accepted
+       candidate, never reloads it, so that cell's residuals differ. The event words mask them, so the ports stay
+       equal, but the fitter's and validator's outputs are no longer a compare point that can prove the mutant.
+     - medium
+     - The harness finds the mutant by its text, drives ``res_valid`` and ``accept`` as the engine and picker do,
+       compares ``rd_live`` too, and compares the event words (with the event output and its strobes) in place of
+       the residual flags and registers. Until that proof runs, the verification notes give the mutant as a
+       survivor argued harmless, not proved.
+     - Not yet done. ``make mutant-proof`` fails as committed (it looks for the mutant on line 350), so the
+       survivor is argued harmless at the ports, not proved
+   * - Q2
+     - No case accepts candidate 1 alone. The networks give candidate 0 the higher confidence in all but 3 cells of
+       the bench cases, none of which takes candidate 1 alone, so lane 1 leaves only beside lane 0 in all 13 cases. A
+       fitter whose ``fit_live`` takes ``accept[0]`` alone drops every cell where only candidate 1 is accepted, and
+       it passes all 12 bench runs and the side-by-side compare.
+     - medium
+     - None in the RTL, whose ``fit_live`` takes either candidate. A case whose bank has conv6's two candidates
+       swapped (50 cells with candidate 1 alone, and core resets at fit steps 1, 9 and 11) passes on the gated RTL
+       and on release 1.1, and fails that copy with 72 mismatches. The bench already has its twelve runs, so the
+       case runs as ``swap_shift`` does.
+     - Not yet in the repository: the ``lane_one`` case and its failing copy were run in the review only
+   * - Q3
+     - The RTL runs never need the reset in a gate's enable. From unknown states the simulator passes an edge
+       through a gate whose enable is unknown, and the sign-off's bench starts every register at zero. Copies
+       without ``rst`` in the enable of ``ev_data`` or of ``new_net_cell`` pass all 12 runs. From random starts
+       ``workload`` then shows lane 0 data with its strobe low at edge 40, and ``early_swap`` reads a random
+       ``NEW_NET_CELL``, but only the sign-off's netlist runs start so.
+     - low
+     - Proposed and not yet done: ``make gating-sim`` to run every case on the RTL from three random start states
+       and from all ones. In the review the gated RTL passed all 15 cases so, and the synthesized netlist the 5
+       that were tried.
+     - the sign-off's ``gatesim`` (netlists from random and all-ones starts), which passes
+   * - Q4
+     - A lost power enable changes no port. Copies with ``fit_live`` held high, with the template store's chip
+       enable or the amplitude gate without it, or with the product gates open on ``started`` alone pass all 12
+       runs and the compare. Only ``read_q`` without ``rd_live`` is caught, by the history read check of
+       ``make gating-sim``.
+     - low
+     - Proposed and not yet done: ``make gating-sim`` to bound the workload's chip enable duties of the template
+       store (2.13%) and history banks (3.46%) and the lane and fitter gate duties at this RTL's figures plus a
+       margin.
+     - the sign-off's power in the streaming window and ``make duty-windows`` show a lost enable as power only
+   * - Q5
+     - The plan says that the accumulators take the same values in every cycle as before. That holds from each
+       layer's first seed after the start. Before it, a stale ``product_live`` and product register add other
+       junk than release 1.1 did, which warm-up discards. The fitter's enable comes off three picker registers
+       through the separation rule, not off a registered ``accept``. In the streaming part of ``workload`` the
+       product gates are open in 58% of cycles and the accumulator gates in 62.5%, so the lanes save about 39% of
+       their flops' power, not 42%.
+     - low
+     - To be corrected in the plan; not yet done.
+     - the side-by-side compare (ports equal in all 15 cases), and the duty table of ``make gating-sim``
+
+The reader found the remaining cases safe. A seed that meets a zero activation is taken alone, and a copy that adds
+the stale product fails ``workload``, as do copies whose accumulator gate ignores ``product_live`` or stays open on
+``started``. Parameter cycles broadcast zero, so the lanes hold through them, and the swap cases, the side read and
+``swap_shift`` compare equal. A skipped cell leaves ``tail_valid_q`` low, so the next cell subtracts no tail, which is
+what the zero tail of a cell without accepted pulses gave before. A copy that keeps ``tail_valid_q`` high fails
+``workload`` and ``pileup``. Core resets at fit steps 1, 9 and 11, which also fall in the conv2 and conv3
+accumulations, compare equal, and so do cells that are skipped and live by turns under pile-up (a second case with
+``CONF_THRESH`` changed every three cells). Bus accesses to the template store and history writes keep their timing,
+because the port and the write still wait on ``fit_read`` and ``rd_en``. All 74 gates are open in every edge of scan
+shift. The gated RTL and its synthesized netlist pass from unknown, random and all-ones start states. In release 1.1's
+layout the gated register groups sit within 16 ps of the mean clock arrival at SS, inside the sign-off's 30 ps for
+port registers, so ``ev_data`` behind its gate is not expected to leave the port skew. The tree stage's port skew
+report shows it for each layout.

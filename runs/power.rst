@@ -1,12 +1,321 @@
 Power recovery
 ==============
 
-Release 1.0 drew 37.7 mW in the workload run at TT. Most of it bought nothing: the SRAMs' Liberty views charge
-their clock pins on every edge while the chip enables are set in 0.01 to 33% of cycles, and about 4,300 flops were
-clocked in every cycle although the first 21,341 of the run's 31,965 cycles only configure the block. Release 1.1
-gates the SRAM clocks by their chip enables and the idle register groups by their load enables
-(``doc/plan.rst``, Power), and draws 22.3 mW in the same run, with the same window and the specified macro power
-still counted. The target was 26.0 mW or less.
+From release 1.2 the sign-off's power figure is the workload run's streaming window, from the edge that captures
+the first sample to the end of the run (``doc/plan.rst``, Power at the operating point). Release 1.1 was signed off
+at 22.3 mW over the whole workload run, two thirds of which only configures the block. While the channel streams it
+draws 33.8 mW. Release 1.2 recovers 3.5 mW of that in the RTL and the clock tree, and draws 30.3 mW while streaming,
+which misses the 26.0 mW target. The miss stands in ``signoff/pending`` with what limits it (Limits, below).
+
+Every figure is the sign-off's own, from ``signoff run`` with a configuration of ``signoff/windows/`` (or
+``signoff/gigha_pur.toml`` for the streaming window) and ``--only power,ir`` or ``--only power,slack,clocks`` with
+its own ``--out``, split by ``scripts/power_breakdown.py``. The duties come from ``make duty-windows``, on the RTL
+of the commit named. Setup is the worst functional slack at SS, hold the worst at FF.
+
+Windows
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - window
+     - configuration
+     - run and times
+   * - streaming
+     - ``signoff/gigha_pur.toml``, ``signoff/windows/workload_stream.toml``
+     - ``workload``, from 21,384 ns to the end (32,029.4 ns), 10,624 core cycles
+   * - pileup streaming
+     - ``signoff/windows/pileup_stream.toml``
+     - ``pileup``, from 21,384 ns to the end (30,746.9 ns), 9,344 core cycles
+   * - configuration
+     - ``signoff/windows/workload_config.toml``
+     - ``workload``, from 0 to 21,384 ns, 21,341 core cycles
+   * - whole run
+     - ``signoff/windows/workload_whole.toml``
+     - ``workload``, the whole run, 31,965 core cycles
+
+The bench prints ``segment 0: sample 0 captured by edge 21341`` in both runs. Its clock runs at 1.002 ns, not 1.000
+(the first edge comes at 0.501 ns), so edge 21,341 falls at 21,384.2 ns. A probe bound into the input register showed
+``valid_q`` rising at that edge, and ``make duty-windows`` counts 21,341 edges before 21,384 ns and 10,624 after it.
+
+Release 1.1 in each window
+--------------------------
+
+The layout of release 1.1 (``0d957e3``, routed DEF md5 ``67950c6d``), judged with the window configurations of
+commit ``a502809``::
+
+    mW                            workload_whole  workload_config  workload_stream  pileup_stream
+    power_mw                          22.269      16.447      33.775      33.762
+    specified_macro_mw                11.800      11.800      11.800      11.800
+    liberty_macro_mw                   2.004       0.670       4.684       4.679
+    sequential_power_mw                3.860       2.013       7.387       7.322
+    clock_power_mw                     2.580       1.763       4.177       4.164
+    combinational_power_mw             2.025       0.201       5.726       5.797
+    leakage_power_mw                   0.836       0.854       0.823       0.818
+    macro: weight bank 0               0.129       0.129       0.129       0.129
+    macro: weight bank 1               1.079       0.138       2.971       2.971
+    macro: history bank even           0.268       0.129       0.547       0.545
+    macro: history bank odd            0.268       0.129       0.547       0.545
+    macro: template store              0.260       0.145       0.490       0.488
+    unit: other logic and repair       1.902       0.185       5.385       5.471
+    unit: u_engine                     2.021       0.414       5.055       4.999
+    unit: clock tree and gates         2.580       1.763       4.177       4.164
+    unit: u_fitter                     0.382       0.149       0.842       0.870
+    unit: u_conv_front                 0.534       0.614       0.379       0.392
+    unit: hold buffers                 0.120       0.015       0.332       0.316
+    unit: u_baseline                   0.228       0.194       0.305       0.270
+    unit: u_event_out                  0.170       0.169       0.171       0.172
+    unit: u_history                    0.062       0.017       0.147       0.135
+    unit: u_cdc_bridge                 0.124       0.124       0.127       0.124
+    unit: u_sample_in                  0.095       0.092       0.104       0.104
+    unit: u_regs                       0.095       0.102       0.084       0.083
+    unit: u_picker                     0.074       0.075       0.073       0.073
+    unit: u_validator                  0.044       0.029       0.075       0.075
+    unit: u_ahb_slave                  0.026       0.026       0.026       0.025
+    unit: u_reset_sync                 0.010       0.010       0.010       0.010
+
+Chip-enable duty in each window (``make duty-windows`` on the RTL of release 1.1)::
+
+    chip enable duty %         pileup_stream   workload_config   workload_stream    workload_whole
+    core clock edges                   9,344            21,341            10,624            31,965
+    weight bank 0                       0.00              0.01              0.00              0.01
+    weight bank 1                      99.98              0.31             99.98             33.44
+    history bank even                  15.30              0.00             15.34              5.10
+    history bank odd                   15.29              0.00             15.33              5.10
+    template store                     12.07              0.60             12.12              4.43
+
+IR drop of release 1.1 (static, per rail, at the window's power):
+
+.. list-table::
+   :header-rows: 1
+
+   * - window
+     - power
+     - VDD
+     - VSS
+   * - streaming
+     - 33.78 mW
+     - 0.70% (4.92 mV)
+     - 0.72% (5.06 mV)
+   * - pileup streaming
+     - 33.76 mW
+     - 0.70% (4.90 mV)
+     - 0.72% (5.03 mV)
+   * - configuration
+     - 16.45 mW
+     - 0.66% (4.61 mV)
+     - 0.68% (4.75 mV)
+   * - whole run
+     - 22.27 mW
+     - 0.67% (4.71 mV)
+     - 0.69% (4.85 mV)
+
+The worst point of every window is the same free-running clock leaf buffer (``clkbuf_leaf_21``, at 231, 38.6 um). The
+pileup run's denser pulses cost no more than the workload's, because the fitter of release 1.1 reads and computes
+for every cell whatever the picker decides, and the network runs the same schedule whatever the samples are.
+
+Streaming levers
+----------------
+
+Each lever was routed from synthesis with its RTL and settings and judged on its own sign-off run in the streaming
+window (``--only power,slack``, with ``clocks`` from run 4 on). Runs 1 to 5 allowed one or two tracks of global
+route overflow, which the detailed router cleared with no violation, since the routing fix (below) came last.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 8 8 8 8 8 8 14
+
+   * - run
+     - power
+     - SRAM views
+     - sequential
+     - clock tree
+     - other logic
+     - setup
+     - hold
+     - taken
+   * - release 1.1
+     - 33.78
+     - 4.68
+     - 7.39
+     - 4.18
+     - 5.73
+     - +37.9
+     - +7.6
+     -
+   * - 1: zero activations in the lane groups, first form (addend masked by ``product_live``)
+     - 32.67
+     - 4.82
+     - 6.63
+     - 3.11
+     - 6.32
+     - +30.3
+     - +8.1
+     - yes, in the form of run 3
+   * - 2: run 1 with gates on the idle load-enable registers
+     - 32.16
+     - 4.84
+     - 6.13
+     - 3.28
+     - 6.11
+     - +40.1
+     - +8.8
+     - yes
+   * - 3: run 2 with cells without a candidate skipped, and the seed-alone addend (``80aeff5``)
+     - 30.66
+     - 4.35
+     - 5.65
+     - 3.13
+     - 5.74
+     - +21.6
+     - +6.9
+     - yes
+   * - 4a: run 2 with leaf clusters of 32 sinks in 60 um
+     - 32.00
+     - 4.85
+     - 6.13
+     - 3.18
+     - 6.04
+     - +30.8
+     - +7.8
+     - in the form of 4b
+   * - 4b: run 3 with leaf clusters of 48 sinks in 80 um at a 50 ps slew (``b4bfe18``)
+     - 30.21
+     - 4.34
+     - 5.65
+     - 2.71
+     - 5.71
+     - +25.2
+     - +5.5
+     - yes
+   * - 5: run 4b with the routing fix (the layout of release 1.2)
+     - 30.26
+     - 4.37
+     - 5.65
+     - 2.69
+     - 5.75
+     - +27.8
+     - +8.3
+     - yes
+
+Power figures are in mW and slacks in ps. Other logic includes the hold and repair buffers. The runs' every part,
+macro and unit, and their cells::
+
+    mW                                   1.1          a1          a2          a3          a4          a5          a6
+    power_mw                          33.775      32.672      32.161      32.002      30.663      30.205      30.257
+    specified_macro_mw                11.800      11.800      11.800      11.800      11.800      11.800      11.800
+    liberty_macro_mw                   4.684       4.817       4.840       4.851       4.348       4.338       4.369
+    sequential_power_mw                7.387       6.632       6.128       6.129       5.648       5.653       5.652
+    clock_power_mw                     4.177       3.108       3.281       3.181       3.130       2.707       2.691
+    combinational_power_mw             5.726       6.315       6.112       6.042       5.737       5.707       5.746
+    leakage_power_mw                   0.823       0.863       0.826       0.813       0.827       0.820       0.822
+    macro: weight bank 0               0.129       0.129       0.129       0.129       0.129       0.129       0.129
+    macro: weight bank 1               2.971       3.099       3.123       3.135       3.108       3.099       3.128
+    macro: history bank even           0.547       0.546       0.547       0.548       0.413       0.413       0.415
+    macro: history bank odd            0.547       0.547       0.549       0.549       0.414       0.414       0.414
+    macro: template store              0.490       0.496       0.492       0.491       0.284       0.284       0.282
+    unit: other logic and repair       5.385       5.820       5.795       5.726       5.364       5.352       5.307
+    unit: u_engine                     5.055       4.296       4.160       4.162       4.173       4.175       4.172
+    unit: clock tree and gates         4.177       3.108       3.281       3.181       3.130       2.707       2.691
+    unit: u_fitter                     0.842       0.844       0.840       0.840       0.370       0.372       0.373
+    unit: hold buffers                 0.332       0.489       0.313       0.311       0.369       0.353       0.434
+    unit: u_conv_front                 0.379       0.371       0.371       0.370       0.370       0.368       0.369
+    unit: u_baseline                   0.305       0.305       0.303       0.303       0.301       0.301       0.303
+    unit: u_event_out                  0.171       0.171       0.012       0.012       0.012       0.012       0.012
+    unit: u_history                    0.147       0.151       0.148       0.149       0.132       0.132       0.132
+    unit: u_cdc_bridge                 0.127       0.127       0.033       0.033       0.033       0.033       0.033
+    unit: u_sample_in                  0.104       0.106       0.105       0.105       0.104       0.104       0.105
+    unit: u_regs                       0.084       0.084       0.044       0.044       0.044       0.044       0.044
+    unit: u_validator                  0.075       0.075       0.076       0.076       0.074       0.074       0.075
+    unit: u_picker                     0.073       0.073       0.004       0.004       0.004       0.004       0.004
+    unit: u_ahb_slave                  0.026       0.026       0.026       0.026       0.026       0.026       0.026
+    unit: u_reset_sync                 0.010       0.010       0.010       0.010       0.010       0.010       0.010
+    cells                             76,178      78,421      77,740      77,992      78,159      78,755      78,056
+    scan flops                        11,662      11,673      11,669      11,669      11,672      11,672      11,670
+    clock gates                           82          66          73          73          74          74          74
+    hold buffers                       6,563       8,370       7,277       7,816       8,400       9,110       8,517
+
+Run 5 is the layout of the release 1.2 candidate (routed DEF md5 ``a74ae560``, built by commit ``c078c48``), and
+the whole sign-off of that layout gave the same 30.26 mW. Chip-enable duty on the RTL of release 1.2
+(``make duty-windows``)::
+
+    chip enable duty %         pileup_stream   workload_config   workload_stream    workload_whole
+    core clock edges                   9,344            21,341            10,624            31,965
+    weight bank 0                       0.00              0.01              0.00              0.01
+    weight bank 1                      99.98              0.31             99.98             33.44
+    history bank even                  13.59              0.00             10.40              3.46
+    history bank odd                   13.58              0.00             10.39              3.45
+    template store                      9.67              0.60              5.21              2.13
+
+What each lever did:
+
+- Zero activations: 42% of the lane groups' activations are zero in the streaming window. The lane flops fell from
+  2.56 to 1.79 mW and the tree under the lanes shrank with them. In its first form the accumulator's addend was
+  masked by ``product_live``, so the adder's inputs toggled between a product and zero in every run of zeros, and
+  other logic rose by 0.6 mW. Run 3 masks it only when a seed meets a zero activation, so the adder stands still.
+- Idle registers: about 400 flops that load a few times a period stopped their clocks (event words 0.16 mW, the
+  crossing and response data 0.13 mW, the picker's and engine's results 0.16 mW).
+- Cells without a candidate: 104 of 166 streaming cells of the workload have no accepted candidate. The history
+  banks' duty fell from 15.3% to 10.4% and the template store's from 12.1% to 5.2%, and the fitter from 0.84 to
+  0.37 mW.
+- Leaf clusters: 526 leaf buffers instead of about 640, and clock power 2.71 mW instead of 3.13.
+
+Levers read off the report and not taken: the weight word gated per lane group by the next activation (its enable
+would come off the requantization bypass, which keeps 85 ps into ``act_broadcast``, while a gate's enable is due
+about 90 ps before a flop's data), the parameter words' re-reads (5 of 64 reads, 0.3 mW, and a change to how
+parameters follow a swap), the hold buffers (0.3 to 0.4 mW) and the threshold voltage mix (0.8 mW of leakage in all).
+
+Limits
+------
+
+The streaming window misses the 26.0 mW target by 4.3 mW, and the miss stands in ``signoff/pending``. Of the 30.26
+mW, 11.8 mW is the specified SRAM power, 3.13 mW weight bank 1's Liberty view (a read in 99.98% of cycles, one word
+for all 32 lanes in every MAC cycle of the period), 5.65 mW flops (1.79 mW of it the lanes and 1.26 mW the weight
+word, which the network uses), 2.69 mW clock tree and 5.75 mW other logic, most of it the lanes' multipliers and
+adders and the flops' output inverters. A further recovery needs fewer reads or flops per cell, that is a change to
+the engine's schedule, which this release does not make.
+
+The whole-run window of the release 1.2 candidate and its pileup and configuration windows were not measured
+before this record was written; the 22.3 mW goal of the whole-run window is therefore unjudged.
+
+Routing
+-------
+
+The two hot spots of release 1.1 have these causes. At the weight banks' inner corners about 600 vertical wires
+(the read words turning to their muxes and the write word) cross in front of the pin edges, where an M7 strap pair
+stood 1 to 3 um in front of every SRAM pin edge, and the 4 um pin halos had landed on the macros' far sides because
+the halo box turns with the instance. In front of the template store, the store and the even history bank make a
+wall 16.7 um wide whose only horizontal layer is M6, 7 to 8 of 8 tracks used in every row. The fix moves the core
+M7 straps by half a pitch and puts the halos on the pin edges. Global route overflow (first route / after repair)
+on the gated netlist:
+
+.. list-table::
+   :header-rows: 1
+
+   * - flow
+     - 0.60
+     - 0.62
+     - 0.64
+   * - before the fix
+     - 0 / 0
+     - 0 / 1
+     - 1 / 2
+   * - halos on the pin edges only
+     - 5 / 2
+     - 0 / 0
+     - 0 / 0
+   * - halos and M7 straps (release 1.2 candidate)
+     - 0 / 0
+     - 0 / 0
+     - 2 / 2
+
+The corner overflow is gone, but the template store's M6 crossing is not relieved, and other placement seeds at 0.62
+still left 1 or 2 tracks. The margin stays thin, and a change that moves cells needs another look at global routing.
+
+Release 1.1: the whole workload run
+-----------------------------------
+
+The rest of this record is release 1.1's recovery, judged over the whole workload run.
 
 Every figure below is the sign-off's own (``signoff run --only power,slack`` with its own ``--out``, or the whole
 run where said), split by ``scripts/power_breakdown.py``. Setup is the worst functional slack at SS, hold the worst

@@ -2,16 +2,16 @@ name,figure,value
 gigha_pur,bench_latency_max_cycles,352
 gigha_pur,bench_latency_min_cycles,352
 gigha_pur,bench_throughput_msps,500
-gigha_pur,cell_area_um2,11396.3
+gigha_pur,cell_area_um2,11516.6
 gigha_pur,core_area_um2,30851.3
 gigha_pur,die_area_um2,32479.6
 gigha_pur,excepted_endpoints,613
 gigha_pur,exceptions,18
-gigha_pur,hold_slack_ns,0.007568
+gigha_pur,hold_slack_ns,0.008306
 gigha_pur,max_delays_ns,11
 gigha_pur,period_ns,1
-gigha_pur,power_mw,22.2687
-gigha_pur,setup_slack_ns,0.037862
-gigha_pur,synth_cells,66085
-gigha_pur,timed_endpoints,47716
-gigha_pur,wire_length_um,555042
+gigha_pur,power_mw,30.2573
+gigha_pur,setup_slack_ns,0.027786
+gigha_pur,synth_cells,65866
+gigha_pur,timed_endpoints,47732
+gigha_pur,wire_length_um,571647
