@@ -17,8 +17,23 @@ edge).
 
 | release | commit | what it is |
 |---|---|---|
+| 1.2 candidate | `2d953c4` (layout built by `c078c48`) | not released: 30.3 mW in the workload's streaming window at TT, against 26.0 mW (open) |
 | 1.1 | `0d957e3` | release 1.0 with the SRAM clocks and idle registers gated: 22.3 mW in the workload at TT |
 | 1.0 | `349073e` | the first signed-off block: 37.7 mW in the workload at TT |
+
+Release 1.2 is a candidate, not a release. From 1.2 the signed-off power figure is the workload run's streaming
+window, from the edge that captures the first sample (21,384 ns) to the end of the run (`doc/plan.rst`, Power at the
+operating point). Release 1.1 draws 33.8 mW there, against 22.3 mW over its whole run (16.4 mW while configuring,
+33.8 mW in the pileup run's streaming window). Gates on zero activations in the MAC lanes, on idle load-enable
+registers and on the fitter's work for cells without an accepted candidate, and larger clock leaf clusters bring it
+to 30.3 mW (`runs/power.rst`). The whole sign-off of the candidate layout (routed DEF md5 `a74ae560`, run in the
+working tree of `2d953c4` with `--record`) ended SIGNOFF OPEN: 28 checks passed and only `goals` is open, with
+`power_mw` 30.26 mW against the 26.0 mW goal, listed in `signoff/pending`. Setup +27.8 ps at SS, hold +8.3 ps at FF,
+IR drop within 2%, utilization 53.4%, SLVT 9.8%, clk insertion 240.0 ps and skew 25.1 ps, mutants and coverage
+passed with the same three survivors as 1.1, the cloned-netlist equivalence proved, scan shift and four-state runs
+passed. The release run from a fresh clone (`make signoff SIGNOFF_FLAGS=--release`, `make handoff`) was not run for
+1.2, the whole-run, pileup and configuration windows of the candidate were not measured, and `doc/integration.rst`
+and `doc/release.rst` still describe release 1.1.
 
 Release 1.1 is commit `0d957e3`. `make signoff SIGNOFF_FLAGS=--release` from a fresh clone of that commit with an
 empty `build/` rebuilt every stage, ran the whole `signoff run signoff/gigha_pur.toml --release` to SIGNOFF PASS
@@ -112,15 +127,33 @@ Closed:
 - The whole sign-off with SIGNOFF PASS and the project's own checks from a clean checkout, for release 1.1 with the
   release bars and for release 1.0's own commit.
 
-Open:
+Open (release 1.2 candidate):
+
+- Power in the streaming window: 30.3 mW against 26.0 mW after four levers (`signoff/pending`, `runs/power.rst`,
+  Limits): 11.8 mW is specified SRAM power and 3.1 mW weight bank 1's read in every cycle, and most of the rest is the
+  lanes' multiply-accumulate work, the weight word and their clock.
+- The candidate has no release run from a clean checkout; its whole-run (22.3 mW goal), pileup and configuration
+  windows and their IR drop are not measured; the integration and release notes are not updated.
+- Global routing: the weight banks' corner overflow is fixed (pin halos on the pin edges, M7 straps moved), but the
+  template store's M6 crossing remains, and density 0.64 or other placement seeds leave 1 or 2 tracks.
+- Review findings Q1 to Q5 (`doc/design_review.rst`): `make mutant-proof` fails as committed (the `load_taps`
+  survivor is argued, no longer proved); no case accepts candidate 1 alone (a `lane_one` case was run in the review,
+  not committed); random-start RTL runs and duty bounds in `make gating-sim` are proposed, not done; three plan
+  statements need correcting.
+- The worst setup path of the candidate is the fitter's 16 by 16 multiply (+27.8 ps), and the worst hold paths are
+  scan hops from QN to SI (+8.3 ps); `runs/signoff.rst` still gives release 1.0's path table.
+
+Closed in release 1.2 work: the streaming, pileup, configuration and whole-run windows of release 1.1 measured
+(`runs/power.rst`); the `swap_shift` case with different shifts in both networks and its failing engine copy
+(review finding P3, `make swap-shift-sim`, in CI); `make duty-windows`.
+
+Open (release 1.1):
 
 - Three mutants survive the sign-off's draw (`doc/verification.rst`): `c1_valid` in a conv1 row write, argued
   equivalent at the ports from the RTL and not proved; `load_taps` of the fitter's rounding term, which
   `make mutant-proof` proves equivalent at the fitter and validator outputs from zero start states; and the reset
   value of `fetch_read`, which changes no port and which `make gating-sim` catches but the sign-off's draw, running
   the bench alone, cannot.
-- The swap cases carry the same conv1 shifts in both networks, so no bench run sees a shift taken from the wrong bank
-  (review finding P3). The bench is locked, so no case was added.
 - Global routing of the gated netlist has little margin, at the north weight bank's read window and in front of the
   template store's pin edge: nearby densities and halos left 1 to 11 tracks of overflow (`runs/power.rst`, Routing).
 - The proof of the cloned netlist rests on the folding script's structural check for the step from the cloned to
@@ -132,7 +165,7 @@ Open:
 - Estimates: SRAM timing, power and IR rest on typical-only macro views; DRC ran on a sample of the die's windows;
   LVS traced metal and vias without device extraction (no ASAP7 deck); 1,169 of 11,673 registers of the RTL check
   rest on random runs.
-- No limit was found to misstate the specification, and `signoff/pending` is empty.
+- No limit was found to misstate the specification. `signoff/pending` holds the power goal's miss.
 
 ## Using the repository
 
