@@ -744,9 +744,11 @@ We recover power in these steps, each judged on a sign-off power run of its own 
      - Each group gets a product gate, open when its registered activation is not zero, and an accumulator gate,
        open for a seed or when the product register holds a live product (``product_live``, one flop a group).
        A zero product would add nothing, so the accumulator holds instead. When a seed meets a zero activation the
-       seed is taken alone. The accumulators take the same values in every cycle as before, and the stale product
-       register is never added. The per-lane gates of release 1.1 go.
-     - 42% of the lane flops' 2.56 mW and of their subtrees, about 1.4 mW
+       seed is taken alone. From each layer's first seed after the start the accumulators take the same values in
+       every cycle as before, and the stale product register is never added. Before that seed they hold other
+       values than release 1.1's, which the warm-up discards in both. The per-lane gates of release 1.1 go.
+     - In the streaming window the product gates are open in 58% of cycles and the accumulator gates in 62.5%, so
+       about 39% of the lane flops' 2.56 mW and of their subtrees, about 1.3 mW
    * - idle registers
      - ``ev_data``; the picker's decision registers; ``res_*`` and ``new_net_cell`` of the engine; the crossing's
        payload and read data; the response data of the register file
@@ -777,7 +779,7 @@ follow a swap), the hold buffers (0.3 to 0.5 mW in all) and the threshold voltag
 Every new gate has ``scan_en`` as its test enable, so every chain shifts on every edge in scan shift. Registers with
 a synchronous reset keep the reset in their gate's enable (``ev_data``, ``new_net_cell``). The lane gates' enables
 are ``started`` and functions of one register each (the group's 7-bit activation, ``product_live``, ``acc_first``),
-and the fitter's is ``res_valid`` or the picker's registered ``accept``, so each has the setup window of a register
-input at the gate's clock pin. The gated registers get their own subtrees, whose hold against their sources the
+and the fitter's is ``res_valid`` or ``accept``, which the separation rule forms from three picker registers, so
+each has the setup window of a short path from registers to the gate's enable pin. The gated registers get their own subtrees, whose hold against their sources the
 tree and hold repair cover like any other. The function does not change: the locked bench, the model and the whole
 sign-off pass unchanged, and every latency stays 352 cycles.

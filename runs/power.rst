@@ -275,8 +275,78 @@ word, which the network uses), 2.69 mW clock tree and 5.75 mW other logic, most 
 adders and the flops' output inverters. A further recovery needs fewer reads or flops per cell, that is a change to
 the engine's schedule, which this release does not make.
 
-The whole-run window of the release 1.2 candidate and its pileup and configuration windows were not measured
-before this record was written; the 22.3 mW goal of the whole-run window is therefore unjudged.
+Release 1.2 in each window
+--------------------------
+
+The layout of release 1.2 (routed DEF md5 ``a74ae560``), judged with the window configurations of ``signoff/windows/``
+(``--only power,ir``, each with its own ``--out``) and, for the streaming window, by its whole sign-off::
+
+    mW                            workload_whole  workload_config  workload_stream  pileup_stream
+    power_mw                          20.426      15.476      30.257      30.871
+    specified_macro_mw                11.800      11.800      11.800      11.800
+    liberty_macro_mw                   1.899       0.670       4.369       4.673
+    sequential_power_mw                2.919       1.489       5.652       5.772
+    clock_power_mw                     1.778       1.316       2.691       2.695
+    combinational_power_mw             2.030       0.201       5.746       5.931
+    leakage_power_mw                   0.835       0.854       0.822       0.818
+    macro: weight bank 0               0.129       0.129       0.129       0.129
+    macro: weight bank 1               1.132       0.138       3.128       3.128
+    macro: history bank even           0.224       0.129       0.415       0.501
+    macro: history bank odd            0.224       0.129       0.414       0.500
+    macro: template store              0.191       0.145       0.282       0.416
+    unit: other logic and repair       1.873       0.182       5.307       5.511
+    unit: u_engine                     1.628       0.285       4.172       3.994
+    unit: clock tree and gates         1.778       1.316       2.691       2.695
+    unit: u_fitter                     0.197       0.110       0.373       0.686
+    unit: u_conv_front                 0.531       0.613       0.369       0.384
+    unit: hold buffers                 0.156       0.019       0.434       0.414
+    unit: u_baseline                   0.227       0.194       0.303       0.267
+    unit: u_history                    0.057       0.017       0.132       0.132
+    unit: u_sample_in                  0.095       0.092       0.105       0.105
+    unit: u_validator                  0.044       0.029       0.075       0.076
+    unit: u_regs                       0.057       0.064       0.044       0.044
+    unit: u_cdc_bridge                 0.036       0.038       0.033       0.033
+    unit: u_ahb_slave                  0.026       0.026       0.026       0.025
+    unit: u_event_out                  0.011       0.010       0.012       0.016
+    unit: u_reset_sync                 0.010       0.010       0.010       0.010
+    unit: u_picker                     0.003       0.003       0.004       0.004
+    cells                             78,056      78,056      78,056      78,056
+    scan flops                        11,670      11,670      11,670      11,670
+    clock gates                           74          74          74          74
+    hold buffers                       8,517       8,517       8,517       8,517
+
+The whole-run window draws 20.43 mW, under release 1.1's 22.3 mW and its goal in
+``signoff/windows/workload_whole.toml``. The pileup run streams at 30.87 mW, 0.6 mW over the workload, since its
+denser pulses accept more candidates, so the fitter, the history banks and the template store work more often.
+
+IR drop of release 1.2 (static, per rail, at the window's power, worst point at weight bank 1's supply pins):
+
+.. list-table::
+   :header-rows: 1
+
+   * - window
+     - power
+     - VDD
+     - VSS
+   * - streaming (whole sign-off)
+     - 30.26 mW
+     - 0.616% (4.31 mV)
+     - 0.634% (4.44 mV)
+   * - pileup streaming
+     - 30.87 mW
+     - 0.616% (4.31 mV)
+     - 0.633% (4.43 mV)
+   * - configuration
+     - 15.48 mW
+     - 0.356% (2.49 mV)
+     - 0.365% (2.56 mV)
+   * - whole run
+     - 20.43 mW
+     - 0.442% (3.09 mV)
+     - 0.455% (3.18 mV)
+
+The drop is taken with ideal supplies on the block's 12 M9 pin shapes of each rail, so the chip's own grid and
+bumps come on top (``doc/integration.rst``).
 
 Routing
 -------
@@ -309,8 +379,40 @@ on the gated netlist:
      - 0 / 0
      - 2 / 2
 
-The corner overflow is gone, but the template store's M6 crossing is not relieved, and other placement seeds at 0.62
-still left 1 or 2 tracks. The margin stays thin, and a change that moves cells needs another look at global routing.
+The router's congestion maps at a density of 0.64 show the two hot spots before the fix
+(``runs/congestion_1_1_at_064.png``, release 1.1's flow on the gated netlist) and the one left after it, north-west
+of the template store (``runs/congestion_1_2_at_064.png``, the release 1.2 flow). The corner overflow is gone, but
+the template store's M6 crossing is not relieved, and other placement seeds at 0.62 still left 1 or 2 tracks.
+
+To remove the wall, one further layout put the template store on the east history bank (R0, pin edge facing west,
+flush with the core's east edge), so that only the even history bank stands west of the fitter. It routed with
+more overflow, not less, so it was not taken. Global route overflow (first route / after repair), release 1.2
+netlist, routed to the end on 4 threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - flow
+     - 0.60
+     - 0.62
+     - 0.64
+     - 0.66
+     - 0.62, seeds 2 to 6
+   * - release 1.2
+     - 0 / 0
+     - 0 / 0
+     - 2 / 2
+     - 0 / 0
+     - 2/1, 1/1, 0/1, 0/0, 0/0
+   * - template store on the east history bank
+     - 0 / 1
+     - 0 / 0
+     - 0 / 0
+     - 9 / 9
+     - 7/6, 0/0, 4/4, 0/0, 3/2
+
+Detailed routing ended with no violation in all of these layouts, and setup at SS stayed between +12.7 and
++38.4 ps on the flow's extraction. The margin stays thin, and a change that moves cells needs another look at global routing.
 
 Release 1.1: the whole workload run
 -----------------------------------

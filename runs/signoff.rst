@@ -1,6 +1,72 @@
 Whole sign-off
 ==============
 
+Release 1.2 layout: worst paths
+-------------------------------
+
+From the sign-off's own reports of the release 1.2 layout (routed DEF md5 ``a74ae560``), ``timing/func/SS/setup.rpt``
+and ``timing/func/FF/hold.rpt``, the worst paths of each path group. The shift mode's worst hold paths are the same
+five, and its setup paths keep over 7 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check, group
+     - slack
+     - from
+     - to
+   * - setup, clk
+     - +27.8 ps
+     - ``u_fitter.operand_b_q[210]``
+     - ``u_fitter.product_q[458]`` D
+   * - setup, clk
+     - +28.2 ps
+     - ``u_fitter.operand_b_q[177]``
+     - ``u_fitter.product_q[390]`` D
+   * - setup, clk
+     - +28.4 ps
+     - ``u_fitter.operand_b_q[65]``
+     - ``u_fitter.product_q[163]`` D
+   * - setup, hclk
+     - +993.7 ps
+     - ``ahb_haddr[4]``
+     - ``u_ahb_slave.ahb_hresp`` D
+   * - setup, path delay
+     - +543.2 ps
+     - ``scan_in[0]``
+     - ``u_regs.wt_wdata[199]`` SI
+   * - hold, clk
+     - +8.3 ps
+     - ``u_picker.off0_q[4]`` QN
+     - ``u_sample_in.count_q[20]`` SI
+   * - hold, clk
+     - +8.4 ps
+     - ``u_engine.group_sum[139]``
+     - ``u_engine.g_lane_group[7].u_lane[28].u_mac.acc[14]`` SI
+   * - hold, clk
+     - +8.6 ps
+     - ``u_fitter.tail_q[141]``
+     - ``u_fitter.g_lane[15].remain0_q[14]`` SI
+   * - hold, hclk
+     - +9.5 ps
+     - ``ahb_hwdata[23]``
+     - ``u_cdc_bridge.held_wdata[23]`` D
+
+What limits each, and what we would try next:
+
+- The clk setup paths are still the fitter's 16 by 16 multiply, 910 ps from an operand register through the
+  partial-product adders into the product register. Since release 1.2 both registers sit behind the fitter's
+  multiply gate, on two leaf buffers of one subtree, and the OCV derate takes 38 ps between the launch clock
+  (262 ps) and the capture clock (224 ps). The margin fell from +37.9 to +27.8 ps because the gate adds a stage to
+  both clocks, which the 5% derate widens. Next we would put SLVT cells on the adder chain (SLVT stands at 9.8% of
+  a 28% cap), or split the multiply into two stages, which the fitter's 17-cycle schedule can absorb.
+- The hclk and path-delay groups keep over half a nanosecond and need nothing.
+- The worst hold paths are scan hops from a register's QN to the next register's SI with no logic between, here
+  from a register behind the picker's decision gate (142 ps) to one on a free leaf (160 ps). The 18 ps of skew,
+  8 ps of hold uncertainty and 6 ps of hold time leave +8.3 ps after the flow's repair to a 10 ps margin. The
+  crossing's held write data keep +9.5 ps. Next we would order each chain so that neighbours share a leaf buffer,
+  which removes the skew these hops see, and which the new gated subtrees make more frequent.
+
 Release 1.1, commit ``0d957e3``
 -------------------------------
 
