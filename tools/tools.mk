@@ -29,3 +29,7 @@ SIM_TOOL := poppy
 RUN_NETLIST_SIM = $(SIM_TOOL) sim -nospecify --threads $(THREADS) --seed 1
 # RTL runs at the bench's time scale, followed by the file list, top and plusargs
 RUN_RTL_SIM = $(SIM_TOOL) sim --timescale 1ns/1ps --threads $(THREADS) --seed 1
+# simulation from a given start state of the design's registers and memories, for $(1) = ones or randomN (seed N);
+# the bench stays four-state and the results are checked against it
+RTL_SIM_START = $(if $(filter ones,$(1)),--two-state=1,--two-state=random:$(patsubst random%,%,$(1))) \
+    --two-state-module $(TOP)
