@@ -484,7 +484,7 @@ bench:
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out build/signoff/bench
 
 # The checks that run on every landing, in their order
-ci: test bench gating-sim gating-sim-fails swap-shift-sim swap-shift-sim-fails place equivalence clone equivalence-clone early check-floorplan check-floorplan-fails scan-sim scan-sim-fails four-state four-state-fails targets-fails
+ci: test bench gating-sim gating-sim-fails swap-shift-sim swap-shift-sim-fails lane-one-sim lane-one-sim-fails place equivalence clone equivalence-clone early check-floorplan check-floorplan-fails scan-sim scan-sim-fails four-state four-state-fails targets-fails
 
 clean:
 	rm -rf $(BUILD)
@@ -559,7 +559,11 @@ scan-sim-fails:
 # Every bench run of design.json on the RTL, with checks bound into each clock gate, SRAM wrapper and gated register
 # of SRAM read data, and scan shift in a run of its own. The gate and chip-enable duties of the workload run go to
 # duty.txt. Each bench run is repeated with +gating_poison, which shows X on an SRAM's read data after a cycle without
-# an access, as the ungated macro did, where the stopped clock would leave the last word.
+# an access, as the ungated macro did, where the stopped clock would leave the last word. Every bench case, with
+# swap_shift and lane_one, also runs from each start state of GATING_STARTS, so that an output that depends on a
+# register which reset leaves alone fails. These runs leave out the bound checks, which would judge the edges before
+# reset. The report also bounds the workload's chip-enable and gate duties, which a lost power enable raises without
+# changing a port.
 GATING_DIR ?= $(VERIF_DIR)/gating
 GATING_FAILS ?= $(VERIF_DIR)/gating_fails
 GATING_CHECKS := tests/gating/gating_checks.sv
@@ -573,8 +577,13 @@ GATING_WORKLOAD = $(firstword $(foreach run,$(GATING_RUNS),$(if $(findstring wor
 GATING_PERIOD = $(shell python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
 # The files of a run with one RTL file replaced by a copy ($(1) copy, $(2) RTL file)
 gating_files = $(patsubst $(2),$(1),$(RTL_FILES)) $(CELL_MODELS) $(GATING_CHECKS)
+# Start states: three random ones, with fixed seeds so that the runs repeat, and all ones
+GATING_STARTS ?= random1 random2 random3 ones
+GATING_START_RUNS = $(GATING_RUNS) test=swap_shift test=lane_one
+GATING_START_PROBE := tests/gating/start_probe.sv
 
 gating-sim:
+	@test -n "$(call RTL_SIM_START,ones)" || { echo "RTL_SIM_START is not defined in $(TOOLS_DIR)/tools.mk"; exit 1; }
 	rm -rf $(GATING_DIR) && mkdir -p $(GATING_DIR)
 	SECONDS=0; for run in $(GATING_RUNS) $(GATING_POISONED); do \
 	    $(RUN_RTL_SIM) $(GATING_FILES) tb/gigha_pur_tb.sv --top gigha_pur_tb \
@@ -583,8 +592,15 @@ gating-sim:
 	done; \
 	$(RUN_RTL_SIM) $(GATING_FILES) tests/gating/gating_scan_tb.sv --top gating_scan_tb > $(GATING_DIR)/scan.log 2>&1; \
 	echo "simulator exit $$?" >> $(GATING_DIR)/scan.log; echo "gating runs took $$SECONDS s"
+	SECONDS=0; $(foreach start,$(GATING_STARTS),for run in $(GATING_START_RUNS); do \
+	    $(RUN_RTL_SIM) $(call RTL_SIM_START,$(start)) $(RTL_FILES) $(CELL_MODELS) $(GATING_START_PROBE) \
+	        tb/gigha_pur_tb.sv --top gigha_pur_tb +$${run//,/ +} +period_ns=$(GATING_PERIOD) \
+	        > $(GATING_DIR)/$$run.$(start).log 2>&1; \
+	    echo "simulator exit $$?" >> $(GATING_DIR)/$$run.$(start).log; \
+	done;) echo "runs from start states took $$SECONDS s"
 	python3 tests/gating/gating_report.py $(foreach run,$(GATING_RUNS),$(GATING_DIR)/$(run).log) \
 	    --poisoned $(foreach run,$(GATING_POISONED),$(GATING_DIR)/$(run).log) \
+	    $(foreach start,$(GATING_STARTS),--start $(start) $(foreach run,$(GATING_START_RUNS),$(GATING_DIR)/$(run).$(start).log)) \
 	    --scan $(GATING_DIR)/scan.log --workload $(GATING_DIR)/$(GATING_WORKLOAD).log --table $(GATING_DIR)/duty.txt
 
 # The checks must catch weight banks whose gates take the chip enable a cycle late, a template store whose gate
@@ -592,10 +608,13 @@ gating-sim:
 # product gates ignore the test enable. The poisoned read must catch conv1's shift taken from the new weight bank a cycle
 # after the side read. The plain run of that copy passes, because the stopped bank still holds the word. The read
 # register checks must catch weight_near clocked after reset without a bank read, which leaves the outputs alone and
-# so passes the bench without the checks, and weight_mid clocked a cycle late.
+# so passes the bench without the checks, and weight_mid clocked a cycle late. The runs from a random start must
+# catch event data registers whose gate reset no longer opens, which pass every run from X. The duty bounds must
+# catch a fitter whose fit_live is held high, which passes every run.
 gating-sim-fails:
 	rm -rf $(GATING_FAILS)
-	mkdir -p $(addprefix $(GATING_FAILS)/,late_enable open late_clock no_test_enable late_read reset_read late_mid)
+	mkdir -p $(addprefix $(GATING_FAILS)/,late_enable open late_clock no_test_enable late_read reset_read late_mid \
+	    no_reset_data fit_live_high)
 	python3 tests/gating/break_gate.py late-enable rtl/pur_sram_64x256.v --instance u_clock_gate \
 	    --output $(GATING_FAILS)/late_enable/pur_sram_64x256.v
 	python3 tests/gating/break_gate.py open rtl/pur_sram_128x64.v --instance u_clock_gate \
@@ -660,6 +679,26 @@ gating-sim-fails:
 	then echo "the gating check passed weight_mid clocked a cycle late"; exit 1; fi
 	grep -m 1 -E "^GATING FAIL .*\.u_engine\.u_gating_mid: passed edge [0-9]+ without a u_near_gate edge at edge [0-9]+$$" \
 	    $(GATING_FAILS)/late_mid.log
+	python3 tests/gating/break_enable.py no-reset rtl/pur_event_out.v --instance u_data_gate \
+	    --output $(GATING_FAILS)/no_reset_data/pur_event_out.v
+	@if $(MAKE) --no-print-directory gating-sim GATING_DIR=$(GATING_FAILS)/no_reset_data/runs GATING_STARTS=random1 \
+	    RTL_FILES="$(patsubst rtl/pur_event_out.v,$(GATING_FAILS)/no_reset_data/pur_event_out.v,$(RTL_FILES))" \
+	    > $(GATING_FAILS)/no_reset_data.log 2>&1; \
+	then echo "the gating runs passed event data registers that reset leaves alone"; exit 1; fi
+	grep -m 1 -E "^FAIL  test=workload\.random1: .*BENCH FAIL lane 0 data [0-9a-f]+ while its strobe is low" \
+	    $(GATING_FAILS)/no_reset_data.log
+	@if grep -E "^FAIL  test=[a-z_]+(,gating_poison)?: " $(GATING_FAILS)/no_reset_data.log; then \
+	    echo "a run from X failed the event data copy, so it no longer shows what only the start states catch"; exit 1; fi
+	python3 tests/gating/break_enable.py held-high rtl/pur_fitter.v --wire fit_live \
+	    --output $(GATING_FAILS)/fit_live_high/pur_fitter.v
+	@if $(MAKE) --no-print-directory gating-sim GATING_DIR=$(GATING_FAILS)/fit_live_high/runs GATING_STARTS=ones \
+	    RTL_FILES="$(patsubst rtl/pur_fitter.v,$(GATING_FAILS)/fit_live_high/pur_fitter.v,$(RTL_FILES))" \
+	    > $(GATING_FAILS)/fit_live_high.log 2>&1; \
+	then echo "the gating report passed a fitter whose fit_live is held high"; exit 1; fi
+	grep -E "^FAIL  duty u_fitter\.u_template: chip enable [0-9.]+%, over" $(GATING_FAILS)/fit_live_high.log
+	grep -E "^FAIL  duty u_fitter\.u_multiply_gate: gate [0-9.]+%, over" $(GATING_FAILS)/fit_live_high.log
+	@if grep "^FAIL" $(GATING_FAILS)/fit_live_high.log | grep -v "^FAIL  duty "; then \
+	    echo "the fit_live copy failed more than the duty bounds"; exit 1; fi
 
 .PHONY: gating-sim gating-sim-fails
 
@@ -827,6 +866,35 @@ swap-shift-sim-fails:
 	grep -E "^BENCH FAIL [0-9]+ mismatches" $(SWAP_SHIFT_FAILS)/swap_shift.log
 
 .PHONY: swap-shift-sim swap-shift-sim-fails
+
+# LANE ONE CASE
+# The bench on tests/cases/lane_one (tests/lane_one/gen_case.py), whose bank has conv6's two candidates swapped, so
+# that 50 cells accept candidate 1 alone, with core resets at fit steps 1, 9 and 11.
+LANE_ONE_DIR ?= $(VERIF_DIR)/lane_one
+LANE_ONE_FAILS ?= $(VERIF_DIR)/lane_one_fails
+
+lane-one-sim:
+	rm -rf $(LANE_ONE_DIR) && mkdir -p $(LANE_ONE_DIR)
+	$(RUN_RTL_SIM) $(RTL_FILES) $(CELL_MODELS) tb/gigha_pur_tb.sv --top gigha_pur_tb +test=lane_one \
+	    +period_ns=$(GATING_PERIOD) > $(LANE_ONE_DIR)/lane_one.log 2>&1 \
+	    || { tail -n 20 $(LANE_ONE_DIR)/lane_one.log; exit 1; }
+	grep -x "BENCH PASS" $(LANE_ONE_DIR)/lane_one.log
+
+# The case must fail a copy of the fitter whose fit_live takes accept[0] alone, which leaves every cell with
+# candidate 1 alone unfitted. The bench runs of design.json pass that copy.
+lane-one-sim-fails:
+	rm -rf $(LANE_ONE_FAILS) && mkdir -p $(LANE_ONE_FAILS)
+	python3 tests/lane_one/break_fit_live.py rtl/pur_fitter.v --output $(LANE_ONE_FAILS)/pur_fitter.v
+	@if cmp -s rtl/pur_fitter.v $(LANE_ONE_FAILS)/pur_fitter.v; then \
+	    echo "the copy of the fitter equals rtl/pur_fitter.v"; exit 1; fi
+	@if $(RUN_RTL_SIM) $(patsubst rtl/pur_fitter.v,$(LANE_ONE_FAILS)/pur_fitter.v,$(RTL_FILES)) \
+	    $(CELL_MODELS) tb/gigha_pur_tb.sv --top gigha_pur_tb +test=lane_one +period_ns=$(GATING_PERIOD) \
+	    > $(LANE_ONE_FAILS)/lane_one.log 2>&1; \
+	then echo "the lane_one run passed a fitter that drops the cells with candidate 1 alone"; exit 1; fi
+	grep -E "^BENCH FAIL [0-9]+ mismatches, first: event [0-9]+ \(segment [0-9]+ cell [0-9]+ lane 1\)" \
+	    $(LANE_ONE_FAILS)/lane_one.log
+
+.PHONY: lane-one-sim lane-one-sim-fails
 
 # POWER WINDOWS
 # Chip-enable duty of each SRAM in the power window of each sign-off configuration, on the RTL

@@ -12,10 +12,42 @@ RELEASE_DUTY = {
     "u_history.u_hist_odd": 5.1,
 }
 
+# Enable duties of the workload run in percent, as this RTL gives them. A power enable that is lost changes no port,
+# so each duty is bounded at its figure plus DUTY_MARGIN of it.
+DUTY_MARGIN = 0.05
+CHIP_ENABLE_DUTY = {
+    "u_fitter.u_template": 2.13,
+    "u_history.u_hist_even": 3.46,
+    "u_history.u_hist_odd": 3.45,
+}
+GATE_DUTY = {
+    "u_engine.g_lane_group[0].u_product_gate": 22.16,
+    "u_engine.g_lane_group[1].u_product_gate": 21.57,
+    "u_engine.g_lane_group[2].u_product_gate": 18.75,
+    "u_engine.g_lane_group[3].u_product_gate": 17.38,
+    "u_engine.g_lane_group[4].u_product_gate": 18.22,
+    "u_engine.g_lane_group[5].u_product_gate": 18.22,
+    "u_engine.g_lane_group[6].u_product_gate": 19.01,
+    "u_engine.g_lane_group[7].u_product_gate": 19.04,
+    "u_engine.g_lane_group[0].u_acc_gate": 23.02,
+    "u_engine.g_lane_group[1].u_acc_gate": 22.63,
+    "u_engine.g_lane_group[2].u_acc_gate": 20.29,
+    "u_engine.g_lane_group[3].u_acc_gate": 19.38,
+    "u_engine.g_lane_group[4].u_acc_gate": 20.08,
+    "u_engine.g_lane_group[5].u_acc_gate": 20.08,
+    "u_engine.g_lane_group[6].u_acc_gate": 20.36,
+    "u_engine.g_lane_group[7].u_acc_gate": 20.38,
+    "u_fitter.u_window_gate": 2.10,
+    "u_fitter.u_multiply_gate": 2.63,
+    "u_fitter.u_tree_gate": 0.35,
+    "u_fitter.u_amp_gate": 0.35,
+}
+
 GATE = re.compile(r"^GATING GATE (\S+) edges (\d+) open (\d+) shift (\d+)$")
 MACRO = re.compile(r"^GATING MACRO (\S+) edges (\d+) enabled (\d+) clocked (\d+) unknown (\d+) poisoned (\d+)$")
 READ = re.compile(r"^GATING READ (\S+) edges (\d+) judged (\d+) open (\d+)$")
 SCAN = re.compile(r"^GATING SCAN shift edges (\d+)$")
+START = re.compile(r"^GATING START ev_data (\S+)$")
 EXIT = re.compile(r"^simulator exit (\d+)$")
 
 
@@ -23,6 +55,8 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("runs", nargs="+", help="logs of the bench runs")
     parser.add_argument("--poisoned", nargs="*", default=[], help="logs of the bench runs with +gating_poison")
+    parser.add_argument("--start", nargs="+", action="append", default=[], metavar=("STATE", "LOG"),
+                        help="start state (ones or randomN) and the logs of the bench runs from it")
     parser.add_argument("--scan", required=True, help="log of the scan shift run")
     parser.add_argument("--workload", required=True, help="log whose duties are tabled")
     parser.add_argument("--table", required=True)
@@ -61,6 +95,14 @@ def main():
     else:
         print(f"PASS  read registers, judged loads in the bench runs: {summary}")
 
+    # RUNS FROM START STATES
+    starts = []
+    for state, *paths in arguments.start:
+        if not re.fullmatch(r"ones|random\d+", state) or not paths:
+            parser.error(f"--start {state}: needs ones or randomN and at least one log")
+        starts += [(state, path, read_log(path)) for path in paths]
+    failed += judge_starts(starts)
+
     if arguments.workload not in logs:
         sys.exit(f"the workload log {arguments.workload} is not among the runs")
     workload = logs[arguments.workload]
@@ -70,11 +112,13 @@ def main():
             output.write(table)
         print()
         print(table)
+        failed += judge_duties(workload)
     else:
         print("no duty table: the workload run reported no clock gate or SRAM")
         failed += 1
 
-    print(f"gating: {len(logs) + 1 - failed} passed, {failed} failed")
+    checks = len(logs) + len(starts) + 2 + len(CHIP_ENABLE_DUTY) + len(GATE_DUTY)
+    print(f"gating: {checks - failed} passed, {failed} failed")
     sys.exit(1 if failed else 0)
 
 
@@ -89,8 +133,8 @@ def instance(path):
 
 
 def read_log(path):
-    log = {"gates": {}, "macros": {}, "reads": {}, "failures": [], "bench_pass": False, "bench_fail": False,
-           "exit": None, "scan_edges": None}
+    log = {"gates": {}, "macros": {}, "reads": {}, "failures": [], "bench_pass": False, "bench_fail": None,
+           "exit": None, "scan_edges": None, "start": None}
     try:
         lines = open(path).read().splitlines()
     except OSError as error:
@@ -102,7 +146,7 @@ def read_log(path):
         elif line.strip() == "BENCH PASS":
             log["bench_pass"] = True
         elif line.startswith("BENCH FAIL"):
-            log["bench_fail"] = True
+            log["bench_fail"] = log["bench_fail"] or line
         elif match := GATE.match(line):
             log["gates"][instance(match.group(1))] = tuple(int(value) for value in match.group(2, 3, 4))
         elif match := MACRO.match(line):
@@ -111,6 +155,8 @@ def read_log(path):
             log["reads"][match.group(1).split(".dut.", 1)[-1]] = tuple(int(value) for value in match.group(2, 3, 4))
         elif match := SCAN.match(line):
             log["scan_edges"] = int(match.group(1))
+        elif match := START.match(line):
+            log["start"] = match.group(1).lower()
         elif match := EXIT.match(line):
             log["exit"] = int(match.group(1))
     return log
@@ -160,6 +206,65 @@ def judge_poison(log, poisoned):
         if poison != expected:
             problems.append(f"{name} had read data poisoned in {poison} cycles, expected {expected}")
     return problems
+
+
+# Each run from a start state must pass the bench, and must be seen to have started from that state: all ones, or
+# a random word that differs between the seeds of one case.
+def judge_starts(starts):
+    failed = 0
+    if not starts:
+        print("FAIL  start states: no run from a start state")
+        return 1
+    words = {}
+    for state, path, log in starts:
+        name = run_name(path)
+        case = name.rsplit(".", 1)[0]
+        problems = []
+        if log["exit"] != 0:
+            problems.append(f"simulator exit {log['exit']}")
+        if log["failures"]:
+            problems.append(f"{len(log['failures'])} gating failures, first: {log['failures'][0]}")
+        if log["bench_fail"]:
+            problems.append(log["bench_fail"])
+        elif not log["bench_pass"]:
+            problems.append("no BENCH PASS")
+        word = log["start"]
+        if word is None:
+            problems.append("no start state reported")
+        elif state == "ones" and set(word) != {"f"}:
+            problems.append(f"started with ev_data {word}, not all ones")
+        elif state != "ones" and (re.search(r"[^0-9a-f]", word) or set(word) <= {"0"} or set(word) <= {"f"}):
+            problems.append(f"started with ev_data {word}, not a random state")
+        elif state != "ones" and word in words.get(case, {}).values():
+            problems.append(f"started with ev_data {word}, as another seed did")
+        if word is not None and state != "ones":
+            words.setdefault(case, {})[state] = word
+        if problems:
+            failed += 1
+            print(f"FAIL  {name}: " + "; ".join(problems))
+        else:
+            print(f"PASS  {name}: from {state}, ev_data {word}")
+    return failed
+
+
+def judge_duties(log):
+    failed = 0
+    bounded = [(name, "chip enable", log["macros"].get(name), figure) for name, figure in CHIP_ENABLE_DUTY.items()]
+    bounded += [(name, "gate", log["gates"].get(name), figure) for name, figure in GATE_DUTY.items()]
+    for name, kind, counts, figure in bounded:
+        bound = figure * (1.0 + DUTY_MARGIN)
+        if counts is None:
+            failed += 1
+            print(f"FAIL  duty {name}: no {kind} reported")
+            continue
+        edges, enabled = counts[0], counts[1]
+        duty = 100.0 * enabled / edges if edges else 100.0
+        if duty > bound:
+            failed += 1
+            print(f"FAIL  duty {name}: {kind} {duty:.2f}%, over {bound:.2f}% ({figure:g}% and {DUTY_MARGIN:.0%})")
+    if not failed:
+        print(f"PASS  duties: {len(bounded)} chip enables and gates within {DUTY_MARGIN:.0%} over this RTL's figures")
+    return failed
 
 
 def natural(text):
