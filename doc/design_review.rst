@@ -250,7 +250,8 @@ in any cycle of the 15 cases.
        swapped (50 cells with candidate 1 alone, and core resets at fit steps 1, 9 and 11) passes on the gated RTL
        and on release 1.1, and fails that copy with 72 mismatches. The bench already has its twelve runs, so the
        case runs as ``swap_shift`` does.
-     - Not yet in the repository: the ``lane_one`` case and its failing copy were run in the review only
+     - ``make lane-one-sim`` (the ``lane_one`` case, ``tests/lane_one/gen_case.py``) and ``make lane-one-sim-fails``
+       (the ``accept[0]`` copy fails with 72 mismatches), both in ``make ci``
    * - Q3
      - The RTL runs never need the reset in a gate's enable. From unknown states the simulator passes an edge
        through a gate whose enable is unknown, and the sign-off's bench starts every register at zero. Copies
@@ -258,20 +259,21 @@ in any cycle of the 15 cases.
        ``workload`` then shows lane 0 data with its strobe low at edge 40, and ``early_swap`` reads a random
        ``NEW_NET_CELL``, but only the sign-off's netlist runs start so.
      - low
-     - Proposed and not yet done: ``make gating-sim`` to run every case on the RTL from three random start states
-       and from all ones. In the review the gated RTL passed all 15 cases so, and the synthesized netlist the 5
-       that were tried.
-     - the sign-off's ``gatesim`` (netlists from random and all-ones starts), which passes
+     - ``make gating-sim`` runs every bench case, ``swap_shift`` and ``lane_one`` on the RTL from three random
+       start states (fixed seeds) and from all ones, and checks from the event register which start each run took.
+     - ``make gating-sim`` (56 start-state runs pass) and ``make gating-sim-fails`` (the event data gate without
+       ``rst`` fails ``workload`` from ``random1`` and passes every run from X), with the sign-off's ``gatesim``
+       on the netlists
    * - Q4
      - A lost power enable changes no port. Copies with ``fit_live`` held high, with the template store's chip
        enable or the amplitude gate without it, or with the product gates open on ``started`` alone pass all 12
        runs and the compare. Only ``read_q`` without ``rd_live`` is caught, by the history read check of
        ``make gating-sim``.
      - low
-     - Proposed and not yet done: ``make gating-sim`` to bound the workload's chip enable duties of the template
-       store (2.13%) and history banks (3.46%) and the lane and fitter gate duties at this RTL's figures plus a
-       margin.
-     - the sign-off's power in the streaming window and ``make duty-windows`` show a lost enable as power only
+     - The gating report bounds the workload's chip enable duties of the template store (2.13%) and history banks
+       (3.46%) and the lane, fitter and other gate duties at this RTL's figures plus 5%.
+     - ``make gating-sim`` (23 duties within their bounds) and ``make gating-sim-fails`` (``fit_live`` held high
+       fails on the template store's 4.43% and the multiplier gate's 7.56%)
    * - Q5
      - The plan says that the accumulators take the same values in every cycle as before. That holds from each
        layer's first seed after the start. Before it, a stale ``product_live`` and product register add other
@@ -280,7 +282,8 @@ in any cycle of the 15 cases.
        product gates are open in 58% of cycles and the accumulator gates in 62.5%, so the lanes save about 39% of
        their flops' power, not 42%.
      - low
-     - To be corrected in the plan; not yet done.
+     - Corrected in ``doc/plan.rst`` (Power at the operating point): the accumulators match from each layer's
+       first seed, the fitter's enable comes off the picker's registers, and the lanes save about 39%.
      - the side-by-side compare (ports equal in all 15 cases), and the duty table of ``make gating-sim``
 
 The reader found the remaining cases safe. A seed that meets a zero activation is taken alone, and a copy that adds
