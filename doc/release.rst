@@ -1,3 +1,144 @@
+Release 1.2
+===========
+
+Release 1.2 of ``gigha_pur`` is commit ``b3b3fde``. It measures the block's power while the channel streams, which a
+chip team budgets for 16 instances, and recovers part of it at the same clock, outline, pins and function. From
+this release the signed-off power figure is the workload run's streaming window, from the edge that captures the
+first sample (21,384.2 ns) to the end of the run. Release 1.1 drew 33.8 mW there; release 1.2 draws 30.3 mW, which
+misses the 26.0 mW target, so that goal stands open in ``signoff/pending`` with what limits it. The whole-run
+figure falls from 22.3 to 20.4 mW. ``make signoff SIGNOFF_FLAGS=--release`` from a fresh clone of that commit with an
+empty ``build/`` and ``make handoff`` are recorded in ``runs/signoff.rst`` (Release 1.2).
+
+Changes
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - change
+     - reason
+     - saving in the streaming window at TT
+   * - the 32 MAC lanes in eight groups of four with a product gate (open on a non-zero activation) and an
+       accumulator gate (open on a seed or a live product) (``rtl/pur_conv_engine.v``)
+     - 42% of the lane groups' activations are zero while streaming, and a zero product adds nothing
+     - 1.1 mW
+   * - gates on idle load-enable registers: event words, the picker's decision, the engine's results, the
+       crossing's payload and read data, the register file's response data
+     - about 700 flops that load a few times a period were clocked in every cycle
+     - 0.5 mW
+   * - ``fit_live``: cells without an accepted candidate skip the fitter's history and template reads after step 0
+       and stop its window, multiplier, tree and amplitude registers (``rtl/pur_fitter.v``)
+     - 104 of the workload's 166 streaming cells have no accepted candidate
+     - 1.3 mW
+   * - larger clock tree leaf clusters (48 sinks in 80 um at a 50 ps slew)
+     - every leaf buffer below an open gate switches in each cycle
+     - 0.5 mW
+   * - pin halos on the SRAMs' pin edges and the core M7 straps moved by half a pitch
+     - an M7 strap pair stood 1 to 3 um in front of every SRAM pin edge, and the halos had landed on the far sides
+     - none, routing only
+   * - ``signoff/gigha_pur.toml`` judges the streaming window, ``signoff/windows/`` the pileup, configuration and
+       whole-run windows
+     - the whole-run average hides the power while streaming
+     - none
+   * - new tests: ``make swap-shift-sim`` (a swap whose conv1 shifts differ), ``make duty-windows``
+     - review finding P3 and the window duties
+     - none
+
+Every latency stays 352 cycles, and the locked bench, its cases and the model are unchanged. The levers, each
+judged on a sign-off run of its own, and the windows are recorded in ``runs/power.rst``. The plan is in
+``doc/plan.rst`` (Power at the operating point) and its review in ``doc/design_review.rst`` (Q1 to Q5).
+
+Figures
+-------
+
+All figures come from the whole sign-off of the release layout (routed DEF md5 ``a74ae560``) and the window runs
+of ``runs/power.rst``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - target
+     - release 1.2
+     - release 1.1
+   * - power in the workload's streaming window at TT
+     - 26.0 mW or less, 11.8 mW of specified SRAM power counted
+     - 30.26 mW, missed (open)
+     - 33.78 mW
+   * - power in the pileup run's streaming window
+     - reported
+     - 30.87 mW
+     - 33.76 mW
+   * - power over the whole workload run, in configuration
+     - 22.3 mW or less for the whole run
+     - 20.43 mW, 15.48 mW
+     - 22.27 mW, 16.45 mW
+   * - setup slack at SS, func
+     - 1.0 GHz, 30 ps uncertainty, 5% OCV
+     - +27.8 ps (+300 ps at TT, +352 ps at FF)
+     - +37.9 ps
+   * - hold slack at FF, func
+     - met, 8 ps uncertainty
+     - +8.3 ps (+13.6 ps at TT, +21.6 ps at SS)
+     - +7.6 ps
+   * - setup slack at SS, shift
+     - met
+     - +7.17 ns
+     - +7.19 ns
+   * - latency, throughput
+     - 352 cycles on every event, 500 MSa/s
+     - 352 on every event word of the 12 bench runs, 500 MSa/s
+     - the same
+   * - port registers from the mean clock arrival
+     - at most 5% of the period, 30 ps or more
+     - 15.4 ps
+     - 15.9 ps
+   * - ``clk`` insertion and skew at SS, clock slew at TT
+     - reported, 60 ps slew
+     - 240.0 ps, 25.1 ps, 34.0 ps
+     - 250.9 ps, 30.2 ps
+   * - static IR drop, streaming and pileup
+     - 2% per rail
+     - 0.63% (4.4 mV) in both
+     - 0.72% (5.0 mV)
+   * - SLVT share
+     - at most 28% of cells
+     - 9.8%
+     - 10.1%
+   * - utilization, die
+     - 54%, 2:1, die area 32,400 to 32,480 um2
+     - 53.4%, 252.72 x 128.52 um (32,479.6 um2), release 1.0's pins
+     - 53.0%, the same
+   * - cells
+     - about 50,000 planned, corrected to 67,000
+     - 65,866 after synthesis, 78,051 placed, 74 clock gates
+     - 66,085, 76,173, 82
+   * - global route overflow, router and DRC violations
+     - none
+     - 0, 0, 0
+     - 0, 0, 0
+   * - mutants caught, coverage
+     - 85% of 30, 70% of 20; 90% of lines and branches
+     - 28 of 30, 19 of 20; 99.8% of lines, 98.9% of branches
+     - 28 of 30, 19 of 20; 99.8%, 99.1%
+
+Known limitations
+-----------------
+
+- The streaming power misses its 26.0 mW target by 4.3 mW. Of the 30.26 mW, 11.8 mW is the specified SRAM power and
+  3.1 mW weight bank 1's view, read in 99.98% of streaming cycles, and most of the rest is the lanes'
+  multiply-accumulate work, the weight word and their clock. Further recovery needs a change to the engine's
+  schedule (``runs/power.rst``, Limits).
+- Global routing still has little margin beside the template store, where it and the even history bank leave only
+  M6 for horizontal wires. At a density of 0.64, and at some placement seeds at 0.62, 1 or 2 tracks overflow; a
+  template store moved to the east bank did worse (``runs/power.rst``, Routing).
+- Setup at SS fell to +27.8 ps, since the fitter's multiply registers now sit behind its gate, whose extra stage the
+  5% derate widens.
+- The review's findings Q1 to Q5 and what was done about each are in ``doc/design_review.rst``.
+- The power, SRAM timing and IR drop rest on typical-only SRAM views, and DRC, LVS, the register check and the
+  cloned netlist's proof have the same limits as in release 1.1.
+
 Release 1.1
 ===========
 

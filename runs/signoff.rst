@@ -1,6 +1,72 @@
 Whole sign-off
 ==============
 
+Release 1.2, commit ``b3b3fde``
+-------------------------------
+
+``make signoff SIGNOFF_FLAGS=--release`` and then ``make handoff`` ran in a fresh clone of commit ``b3b3fde`` with
+an empty ``build/``. The flow rebuilt every stage, and the routed DEF equals the candidate's bit for bit (md5
+``a74ae560``), so every figure equals the candidate's whole sign-off. The sign-off applied the release bars and ended
+in SIGNOFF FAIL: 28 checks passed, and ``goals`` failed on ``power_mw``, 30.257 mW against the 26.0 mW goal of the
+streaming window, which ``signoff/pending`` lists and the release bars do not accept. ``record`` held every figure of
+the committed ``runs/signoff.csv``. The clone stood outside the project's working folder, so ``lock`` had nothing
+to compare (N/A); ``signoff lock`` in a clone of the same commit beside the lock gave LOCK PASS (0 of 69 locked files
+missing or changed). The project's scan shift, four-state, target, view and cloning equivalence checks passed with
+their failure cases. The target took 1,793 s (29.9 minutes) and exited 2, from the sign-off's verdict alone, and
+``make handoff`` found every view current and exited 0 in 5 s. The verdict lines::
+
+    N/A   frozen       the configuration freezes nothing
+    N/A   lock         there is no ../shared/lock, so nothing was compared
+    PASS  rebuilt      3 of 3 items passed, 0 s
+    PASS  size         2 of 2 items passed, 27 s
+    PASS  structure    7 of 7 items passed, 31 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  bench        16 of 16 items passed, 46 s
+    PASS  placement    4 of 4 items passed, 47 s
+    PASS  design       14 of 14 items passed, 79 s
+    PASS  crossings    6 of 6 items passed, 104 s
+    PASS  coverage     3 of 3 items passed, 152 s
+    PASS  mutants      2 of 2 items passed, 210 s
+    PASS  equiv        6 of 6 items passed, 212 s
+    PASS  grid         7 of 7 items passed, 231 s
+    PASS  lvs          7 of 7 items passed, 296 s
+    PASS  electrical   13 of 13 items passed, 328 s
+    PASS  parasitics   3 of 3 items passed, 329 s
+    PASS  corners      11 of 11 items passed, 330 s
+    PASS  slack        33 of 33 items passed, 331 s
+    PASS  macros       15 of 15 items passed, 514 s
+    PASS  rtl          7 of 7 items passed, 591 s
+    PASS  drc          3 of 3 items passed, 611 s
+    PASS  gatesim      24 of 24 items passed, 615 s
+    PASS  routing      6 of 6 items passed, 617 s
+    PASS  power        4 of 4 items passed, 627 s
+    PASS  clocks       16 of 16 items passed, 632 s
+    PASS  constrained  19 of 19 items passed, 632 s
+    PASS  exceptions   3 of 3 items passed, 632 s
+    PASS  sdc          21 of 21 items passed, 632 s
+    PASS  ir           2 of 2 items passed, 749 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    FAIL  goals        5 of 6 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF FAIL gigha_pur (not signed off): 28 passed; failed: goals; not applicable: lock, frozen, antenna, levels, faults
+
+The same two targets ran again from a fresh clone of ``b3b3fde`` on a newly installed machine with an empty
+``build/``. The routed DEF again had md5 ``a74ae560``, the sign-off gave the same 34 check verdicts (28 passed,
+``goals`` failed on ``power_mw`` 30.257 mW, ``record`` 18 of 18), the project's checks passed, and the target took
+2,214 s. ``make handoff`` exited 0 in 5 s, and its abstract and both timing models equal those in ``views/`` byte for
+byte.
+
+The target check of the same run::
+
+    PASS  core utilization                   53.4%                            54 +- 5%
+    PASS  SLVT share                         9.8% (7670 of 78047)             at most 28%
+    PASS  clk insertion (mean arrival)       240.0 ps, 11569 registers        reported
+    PASS  clk skew (latest - earliest)       25.1 ps, 230.0 to 255.1          reported
+    PASS  hclk insertion (mean arrival)      85.8 ps, 101 registers           reported
+    PASS  hclk skew (latest - earliest)      2.8 ps, 84.7 to 87.5             reported
+    targets: 10 met, 0 missed
+
 Release 1.2 layout: worst paths
 -------------------------------
 
