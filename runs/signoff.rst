@@ -180,6 +180,11 @@ verdict lines::
     PASS  record       18 of 18 items passed, 0 s
     SIGNOFF PASS gigha_pur: 30 passed; not applicable: frozen, antenna, levels, faults
 
+The same target ran again from a fresh clone of ``0d957e3`` on the newly installed machine, after release 1.2's
+second run. The routed DEF again had md5 ``67950c6d``, the sign-off ended in SIGNOFF PASS with the release bars (29
+passed, ``lock`` N/A since the clone stood outside the project's working folder), the project's checks passed
+(targets: 10 met), and the target took 2,258 s and exited 0.
+
 Release 1.1 candidate, layout of commit ``5cf84b4``
 ---------------------------------------------------
 
