@@ -484,7 +484,7 @@ bench:
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out build/signoff/bench
 
 # The checks that run on every landing, in their order
-ci: test bench gating-sim gating-sim-fails swap-shift-sim swap-shift-sim-fails lane-one-sim lane-one-sim-fails place equivalence clone equivalence-clone early check-floorplan check-floorplan-fails scan-sim scan-sim-fails four-state four-state-fails targets-fails
+ci: test bench gating-sim gating-sim-fails swap-shift-sim swap-shift-sim-fails lane-one-sim lane-one-sim-fails environment-sim environment-sim-fails place equivalence clone equivalence-clone early check-floorplan check-floorplan-fails scan-sim scan-sim-fails four-state four-state-fails targets-fails
 
 clean:
 	rm -rf $(BUILD)
@@ -803,10 +803,10 @@ congestion-map:
 .PHONY: congestion-map
 
 # MUTANT PROOF
-# The sign-off's load_taps mutant against the RTL at the outputs of the fitter and validator, in Yosys and
-# SymbiYosys: a bounded check from zero states as the base case, then equiv_simple as the induction step
-# (doc/verification.rst, Mutants). The copies are written from rtl/ at every run. It takes about 10 minutes,
-# so CI leaves it out.
+# The sign-off's load_taps mutant against the RTL at the outputs of the fitter and the event words, in Yosys
+# and SymbiYosys: a bounded check from zero states as the base case, a k-induction proof of the harness's
+# control invariants on each design, then equiv_simple as the induction step (doc/verification.rst, Mutants).
+# The copies are written from rtl/ at every run. It takes about 12 minutes, so CI leaves it out.
 FORMAL_DIR ?= build/formal
 LOAD_TAPS ?= stuck-at-1
 PROOF_DIR = $(FORMAL_DIR)/$(LOAD_TAPS)
@@ -817,11 +817,17 @@ SBY ?= sby
 mutant-proof:
 	rm -rf $(PROOF_DIR) && mkdir -p $(PROOF_DIR)
 	python3 tests/formal/make_copies.py --change $(LOAD_TAPS) --out $(PROOF_DIR)
-	cp tests/formal/load_taps_designs.ys tests/formal/load_taps_induction.ys tests/formal/load_taps_base.sby $(PROOF_DIR)
+	cp tests/formal/load_taps_designs.ys tests/formal/load_taps_induction.ys tests/formal/load_taps_base.sby \
+	    tests/formal/load_taps_control.sby $(PROOF_DIR)
 	cd $(PROOF_DIR) || exit 1; SECONDS=0; timeout $(PROOF_TIME_LIMIT) $(SBY) -f load_taps_base.sby > base.log 2>&1; \
 	status=$$?; echo "base case took $$SECONDS s, exit $$status"; exit $$status
 	grep -E "engine_0: No output asserted in [0-9]+ frames" $(PROOF_DIR)/base.log
 	grep -E "DONE \(PASS, rc=0\)$$" $(PROOF_DIR)/base.log
+	cd $(PROOF_DIR) || exit 1; SECONDS=0; timeout $(PROOF_TIME_LIMIT) $(SBY) -f load_taps_control.sby > control.log 2>&1; \
+	status=$$?; echo "control invariants took $$SECONDS s, exit $$status"; exit $$status
+	test $$(grep -cE "\[load_taps_control_(gold|mutant)\] summary: successful proof by k-induction\.$$" \
+	    $(PROOF_DIR)/control.log) -eq 2
+	test $$(grep -cE "\[load_taps_control_(gold|mutant)\] DONE \(PASS, rc=0\)$$" $(PROOF_DIR)/control.log) -eq 2
 	cd $(PROOF_DIR) || exit 1; SECONDS=0; timeout $(PROOF_TIME_LIMIT) $(YOSYS) -q -l induction.log -s load_taps_induction.ys; \
 	status=$$?; echo "induction step took $$SECONDS s, exit $$status"; exit $$status
 	grep -E "^Found [0-9]+ \\\$$equiv cells in equiv:$$" $(PROOF_DIR)/induction.log
@@ -837,6 +843,51 @@ mutant-proof-fails:
 	grep -E "DONE \(FAIL, rc=2\)$$" $(FORMAL_DIR)/held-at-0/base.log
 
 .PHONY: mutant-proof mutant-proof-fails
+
+# The harness of the mutant proof assumes that results come at least 64 cycles apart and never during a fit, and
+# that accept changes only after a result or a reset. These runs check both in every bench case, swap_shift and
+# lane_one, on the RTL.
+ENVIRONMENT_DIR ?= $(VERIF_DIR)/environment
+ENVIRONMENT_FAILS ?= $(VERIF_DIR)/environment_fails
+ENVIRONMENT_CHECK := tests/formal/environment_check.sv
+ENVIRONMENT_RUNS = $(GATING_RUNS) test=swap_shift test=lane_one
+
+environment-sim:
+	rm -rf $(ENVIRONMENT_DIR) && mkdir -p $(ENVIRONMENT_DIR)
+	status=0; for run in $(ENVIRONMENT_RUNS); do \
+	    $(RUN_RTL_SIM) $(RTL_FILES) $(CELL_MODELS) $(ENVIRONMENT_CHECK) tb/gigha_pur_tb.sv --top gigha_pur_tb \
+	        +$$run +period_ns=$(GATING_PERIOD) > $(ENVIRONMENT_DIR)/$$run.log 2>&1; \
+	    echo "simulator exit $$?" >> $(ENVIRONMENT_DIR)/$$run.log; \
+	    if grep -q "ENVIRONMENT FAIL" $(ENVIRONMENT_DIR)/$$run.log \
+	        || ! grep -qx "BENCH PASS" $(ENVIRONMENT_DIR)/$$run.log \
+	        || ! grep -qx "simulator exit 0" $(ENVIRONMENT_DIR)/$$run.log \
+	        || ! grep -qE "^ENVIRONMENT CHECKED [0-9]+ results$$" $(ENVIRONMENT_DIR)/$$run.log; then \
+	        echo "FAIL  $$run: $$(grep -m 1 -E 'ENVIRONMENT FAIL|BENCH FAIL' $(ENVIRONMENT_DIR)/$$run.log)"; status=1; \
+	    else echo "PASS  $$run: $$(grep -E '^ENVIRONMENT CHECKED' $(ENVIRONMENT_DIR)/$$run.log)"; fi; \
+	done; exit $$status
+
+# The runs must fail an engine that takes a result twice a period and a picker whose decision follows the engine
+# in every cycle.
+environment-sim-fails:
+	rm -rf $(ENVIRONMENT_FAILS) && mkdir -p $(ENVIRONMENT_FAILS)
+	python3 tests/formal/break_environment.py double-result rtl --output $(ENVIRONMENT_FAILS)/double_result/pur_conv_engine.v
+	@if $(MAKE) --no-print-directory environment-sim ENVIRONMENT_DIR=$(ENVIRONMENT_FAILS)/double_result/runs \
+	    ENVIRONMENT_RUNS=test=workload \
+	    RTL_FILES="$(patsubst rtl/pur_conv_engine.v,$(ENVIRONMENT_FAILS)/double_result/pur_conv_engine.v,$(RTL_FILES))" \
+	    > $(ENVIRONMENT_FAILS)/double_result.log 2>&1; \
+	then echo "the environment runs passed an engine that takes a result twice a period"; exit 1; fi
+	grep -m 1 -E "ENVIRONMENT FAIL result 32 cycles after the previous one" \
+	    $(ENVIRONMENT_FAILS)/double_result/runs/test=workload.log
+	python3 tests/formal/break_environment.py free-decision rtl --output $(ENVIRONMENT_FAILS)/free_decision/pur_peak_picker.v
+	@if $(MAKE) --no-print-directory environment-sim ENVIRONMENT_DIR=$(ENVIRONMENT_FAILS)/free_decision/runs \
+	    ENVIRONMENT_RUNS=test=workload \
+	    RTL_FILES="$(patsubst rtl/pur_peak_picker.v,$(ENVIRONMENT_FAILS)/free_decision/pur_peak_picker.v,$(RTL_FILES))" \
+	    > $(ENVIRONMENT_FAILS)/free_decision.log 2>&1; \
+	then echo "the environment runs passed a picker whose decision is not held"; exit 1; fi
+	grep -m 1 -E "ENVIRONMENT FAIL accept changed from [01x]{2} to [01x]{2} without a result" \
+	    $(ENVIRONMENT_FAILS)/free_decision/runs/test=workload.log
+
+.PHONY: environment-sim environment-sim-fails
 
 # SWAP SHIFT CASE
 # The bench on tests/cases/swap_shift (tests/swap_shift/gen_case.py), whose two networks differ in every layer's

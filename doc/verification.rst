@@ -155,7 +155,7 @@ earlier draw that a longer or sharper run could reach were caught then.
      - survives, argued equivalent, not proved
    * - ``load_taps`` stuck at 1 for ``u_fitter.operand_round_q``
      - survived
-     - survives the draw, proved equivalent at the fitter and validator outputs by ``make mutant-proof``
+     - survives the draw, proved equivalent at every output but the event words' residual flags
 
 The ``ahb_hrdata`` mutant shows only when the core's acknowledge of a read and the synchronized core reset reach the
 slave at the same hclk edge. Which reset delay does that depends on the phase of the read against the clocks, so
@@ -182,16 +182,15 @@ The survivors and why no bench run catches them:
        that takes ``weight_near`` before it is used. ``make gating-sim`` fails on it, and its ``-fails`` target shows
        that the bench alone passes it.
    * - ``load_taps`` stuck at 1 for ``u_fitter.operand_round_q``
-     - Proved equivalent at the outputs of the fitter and the validator, see below. The extra loads come in fitter
-       steps 2, 3, 5, 6, 10, 11 and 16, and every product that reaches an output (the correlations of steps 5 and
-       10, the rebuilt pulses of steps 8, 9 and 13 to 16) takes a rounding term loaded in the step just before it,
-       which both designs load alike.
+     - Argued equivalent, and proved at every output but the event words' residual flags, see below. The extra
+       loads come in fitter steps 2, 3, 5, 6, 10, 11 and 16, and every product that reaches an output (the
+       correlations of steps 5 and 10, the rebuilt pulses of steps 8, 9 and 13 to 16) takes a rounding term loaded
+       in the step just before it, which both designs load alike.
 
-The ``load_taps`` mutant reaches only the fitter and the validator, so the proof covers those two units with every
-output compared in every cycle (``amp0``, ``amp1``, ``amp_sat``, the residual flags, and the history and template
-ports). ``make mutant-proof`` runs it in Yosys and SymbiYosys. At every run, ``tests/formal/make_copies.py`` writes
-copies of ``pur_fitter.v`` and ``pur_validator.v`` from ``rtl/`` into ``FORMAL_DIR`` (``build/formal`` by default),
-changed alike for both designs:
+The ``load_taps`` mutant reaches only the fitter, the validator and, through the residual flags, the event output,
+so the proof covers those three units. ``make mutant-proof`` runs it in Yosys and SymbiYosys. At every run,
+``tests/formal/make_copies.py`` writes copies of ``pur_fitter.v``, ``pur_validator.v`` and ``pur_event_out.v`` from
+``rtl/`` into ``FORMAL_DIR`` (``build/formal`` by default), changed alike for both designs:
 
 - Each clock gate becomes the enable of the registers behind it.
 - The template store's read data is a free input that both designs share. The store's enables, address and write
@@ -199,29 +198,52 @@ changed alike for both designs:
 - Each lane's 16 by 16 product is a free input that both designs share, so the multipliers drop out. The
   multiplier operands are compared as outputs, so the substitution holds only because they are proved equal.
 - ``scan_en`` is held at 0, as in the sign-off's draw.
+- The fitter's ``step_q`` and the event output's ``delay_q`` are brought out as ports for the invariants below.
 
-The mutated copy differs from the other in one line, the condition on line 350 of ``rtl/pur_fitter.v`` (line 343
-before release 1.1) that the sign-off's mutant report names, which becomes ``1'b1``. The mutant changes that condition only in the logic of
-``operand_round_q``, so in both copies the always block that loads ``operand_b_q`` and ``operand_round_q`` is first
-split in two, and ``operand_b_q`` keeps ``load_taps``.
+A top around the three units drives ``res_valid`` and ``accept`` as the engine and the picker do. A result is
+given only when a free request input is high, no fit is running and 64 cycles have passed since the last result,
+because the engine takes a result only in cycle 5 of its 64-cycle period. ``accept`` loads a free decision with
+each result and clears in reset, as the picker's registers do. ``make environment-sim`` (in CI) checks these
+assumptions in every bench case, ``swap_shift`` and ``lane_one`` on the RTL: results at least 64 cycles apart, none
+while a fit runs, and ``accept`` changing only in the cycle after a result or a reset. ``make environment-sim-fails``
+shows the check failing on an engine that takes a result twice a period and on a picker whose decision follows the
+engine in every cycle. The ``workload`` bench run alone passes that picker.
 
-The rounding term, the products and the logic from them to the next registers are given private names, so
-``equiv_make`` leaves them out and pairs the other signal bits of the two designs by name. ``equiv_simple -seq 5``
-proves every pair from equal pairs in the five cycles before, which is the induction step. A bounded check of
-11 steps from equal zero states (SymbiYosys with ABC's ``bmc3``) gives the base case. The target passes only if
-SymbiYosys reports ``No output asserted in 11 frames`` and ``DONE (PASS, rc=0)``, Yosys reports
-``Equivalence successfully proven!`` with no unproven cell, and both exit with 0 within ``PROOF_TIME_LIMIT``
-(1,200 s for each step). A time-out, a crash or an unproven pair fails it.
+Every cycle, the proof compares ``amp0``, ``amp1``, ``amp_sat``, ``rd_en``, ``rd_live``, the history and template
+ports, the multiplier operands and the event words (``ev_valid`` and ``ev_data``). The validator's residual flags
+are not compared as such. After a core reset in mid-fit they differ between the designs until the next cell with
+an accepted candidate rewrites them, and the event output takes them only into the word of an accepted candidate.
+
+The mutated copy differs from the other in one line, the condition ``end else if (load_taps) begin`` of
+``rtl/pur_fitter.v`` that the sign-off's mutant report names, which becomes ``1'b1``. The copies find the line by
+its text rather than its number. The mutant changes that condition only in the logic of ``operand_round_q``, so in
+both copies the always block that loads ``operand_b_q`` and ``operand_round_q`` is first split in two, and
+``operand_b_q`` keeps ``load_taps``. The rounding term, the products, the validator's residual
+registers and flags, and the logic from them to the next registers are given private names, so ``equiv_make``
+leaves them out and pairs the other signal bits of the two designs by name.
+
+The proof has three steps:
+
+- Base case. A bounded check of 11 steps from equal zero states (SymbiYosys with ABC's ``bmc3``).
+- Control invariants. The top asserts that ``delay_q`` is at most 19, that bit n of ``step_q`` is set exactly
+  when ``delay_q`` is 20 - n, and that the result wait is ``delay_q`` + 44 while ``delay_q`` is not zero.
+  SymbiYosys proves them on each design by k-induction (``smtbmc``, depth 2) from the zero state.
+- Induction step. ``equiv_simple -set-assumes -seq 5`` proves every pair from equal pairs in the five cycles
+  before, with the proved invariants as assumptions.
+
+The target passes only if the base case reports ``No output asserted in 11 frames`` and ``DONE (PASS, rc=0)``, both
+invariant proofs report ``successful proof by k-induction`` and ``DONE (PASS, rc=0)``, Yosys reports
+``Equivalence successfully proven!`` with no unproven cell, and every step exits with 0 within
+``PROOF_TIME_LIMIT`` (1,200 s for each step). A time-out, a crash or an unproven pair fails it.
 
 ``make mutant-proof-fails`` runs the same target with ``LOAD_TAPS=held-at-0``, which holds the condition at 0
 instead and so drops the rounding of the rebuilt pulses. It passes only if the bounded check fails with a
 counterexample (``DONE (FAIL, rc=2)``). The first differences are in ``remain1_q`` and the multiplier operand A at
 step 10, after candidate 0's pulse is subtracted from window 1 without rounding in step 9. This target stops at
-the failed base case, so the induction step is not run on that copy.
+the failed base case, so the later steps are not run on that copy.
 
-We ran both targets on the working tree based on commit ``c477896`` (release 1.0's RTL) and again on the tree
-based on ``954c693`` (release 1.1's RTL, with the clock gates for power), with Yosys 0.69+post and SymbiYosys 0.68,
-and ``FORMAL_DIR`` pointing to a scratch folder outside ``build/``:
+We ran both targets at the same time on the working tree based on ``e365dd6``, with Yosys 0.69+post and
+SymbiYosys 0.68, and ``FORMAL_DIR`` pointing to a scratch folder outside ``build/``:
 
     make mutant-proof FORMAL_DIR=<scratch>
     make mutant-proof-fails FORMAL_DIR=<scratch>
@@ -230,23 +252,27 @@ and ``FORMAL_DIR`` pointing to a scratch folder outside ``build/``:
    :header-rows: 1
 
    * - target and step
-     - release 1.0's RTL
-     - release 1.1's RTL
+     - result
    * - ``mutant-proof``, base case
-     - ``No output asserted in 11 frames``, ``DONE (PASS, rc=0)``, 112 s
-     - the same, 129 s
+     - ``No output asserted in 11 frames``, ``DONE (PASS, rc=0)``, 246 s
+   * - ``mutant-proof``, control invariants
+     - ``successful proof by k-induction`` on both designs, ``DONE (PASS, rc=0)``, 2 s
    * - ``mutant-proof``, induction step
-     - 8,970 pairs, all proven, ``Equivalence successfully proven!``, 397 s
-     - 8,971 pairs, all proven, 551 s
+     - 8,344 pairs, 8,340 proven and 4 unproven, ``equiv_status -assert`` fails, 465 s
    * - ``mutant-proof``, whole target
-     - passed, 509 s
-     - passed, 680 s, beside other runs
+     - failed at the induction step, 714 s
    * - ``mutant-proof-fails``, base case
-     - counterexample at step 10, ``DONE (FAIL, rc=2)``, 19 s
-     - the same
+     - counterexample at step 10, ``DONE (FAIL, rc=2)``, 40 s for the whole target
 
-The two targets ran at the same time. The proof holds under the edits listed above and for designs that start
-from equal zero states. It covers neither scan shift nor a start from other register values.
+The four unproven pairs are the residual flag bits of the two event words (``ev_data[63]`` and ``ev_data[127]``, at
+the top and in ``u_event_out``). A flag that leaves with an event is written in fit step 16 or 17 from a product
+whose rounding term was loaded in step 12 or 13, so its proof needs about nine cycles and the invariants, which
+tie the event delay to the fit's step. ``equiv_simple`` with ``-seq 10`` and ``-seq 14`` still leaves these pairs
+unproven. Its verbose output shows that it brings none of the assumptions into their cones, and with a reset
+assumed in every cycle, which makes the pairs equal in one step, they stay unproven too. The invariants are
+therefore proved but not used. So ``make mutant-proof`` fails, and the mutant is not proved equivalent at the
+event words. Every other output is proved, under the edits listed above and for designs that start from equal
+zero states. The proof covers neither scan shift nor a start from other register values.
 
 For the ``c1_valid`` mutant no such proof was found. The equivalence checker compared each mutated RTL, synthesized
 with the project's synthesis script, against the flat reference of the unchanged RTL, with both clocks listed,
@@ -255,9 +281,8 @@ finds the ``ahb_hrdata`` mutant different at ``ahb_hrdata`` (145 s), but it foun
 for the ``c1_valid`` mutant after 946 s. It also ended without an answer on the ``load_taps`` mutant (165 s, and
 1,800 s with both resets named). The difference of the ``c1_valid`` mutant after a reset runs through the whole
 lane array in period -1, so pairing registers cannot prove it, and a proof would need the warm-up count as an
-invariant. The sign-off's draw still counts the ``load_taps`` mutant as a survivor. It survives the draw, but
-``make mutant-proof`` proves it equivalent at the fitter and validator outputs under the edits and start states
-given above.
+invariant. The sign-off's draw still counts the ``load_taps`` mutant as a survivor, and ``make mutant-proof`` does
+not prove it equivalent at the event words.
 
 Clock gating
 ------------

@@ -7,10 +7,10 @@ import sys
 RTL = pathlib.Path(__file__).resolve().parents[2] / "rtl"
 FITTER = RTL / "pur_fitter.v"
 VALIDATOR = RTL / "pur_validator.v"
+EVENT_OUT = RTL / "pur_event_out.v"
 STORE = RTL / "pur_sram_128x64.v"
 
-# The sign-off's mutant: the condition on this line, in the logic of operand_round_q only
-MUTANT_LINE = 350
+# The sign-off's mutant: the condition on the one line with this text, in the logic of operand_round_q only
 MUTANT_TEXT = "    end else if (load_taps) begin"
 CONDITIONS = {"stuck-at-1": "1'b1", "held-at-0": "1'b0"}
 
@@ -87,12 +87,14 @@ def store_widths():
 # condition can change for operand_round_q alone.
 def split_round_block(text, condition):
     lines = text.splitlines(keepends=True)
-    if lines[MUTANT_LINE - 1].rstrip("\n") != MUTANT_TEXT:
-        fail(f"line {MUTANT_LINE} of {FITTER.name} is not the mutant's condition")
-    start = MUTANT_LINE - 1
+    found = [number for number, line in enumerate(lines) if line.rstrip("\n") == MUTANT_TEXT]
+    if len(found) != 1:
+        fail(f"{len(found)} lines of {FITTER.name} hold the mutant's condition")
+    mutant = found[0]
+    start = mutant
     while not lines[start].startswith("  always @("):
         start -= 1
-    end = MUTANT_LINE - 1
+    end = mutant
     while lines[end] != "  end\n":
         end += 1
     block = lines[start:end + 1]
@@ -102,7 +104,7 @@ def split_round_block(text, condition):
     operands = [line for line in block if "operand_round_q <=" not in line]
     rounding = [line for line in block if "<=" not in line or "operand_round_q <=" in line]
     if condition:
-        rounding[rounding.index(lines[MUTANT_LINE - 1])] = MUTANT_TEXT.replace("load_taps", condition) + "\n"
+        rounding[rounding.index(lines[mutant])] = MUTANT_TEXT.replace("load_taps", condition) + "\n"
     return "".join(lines[:start] + operands + ["\n"] + rounding + lines[end + 1:])
 
 
@@ -117,10 +119,12 @@ def fitter_copy(name, condition, widths):
                         "multiplier")
 
     ports = ["  input      [63:0]  template_free,\n", "  input      [527:0] product_free,\n",
-             "  output     [255:0] operand_a,\n", "  output     [255:0] operand_b,\n"] + store_ports
+             "  output     [255:0] operand_a,\n", "  output     [255:0] operand_b,\n",
+             "  output     [17:1]  fit_step,\n"] + store_ports
     text = replace_once(text, "module pur_fitter (\n", f"module {name} (\n" + "".join(ports), "module name")
     end = text.rindex("endmodule")
-    return text[:end] + "  assign operand_a = operand_a_q;\n  assign operand_b = operand_b_q;\n\n" + text[end:]
+    return (text[:end] + "  assign operand_a = operand_a_q;\n  assign operand_b = operand_b_q;\n"
+            + "  assign fit_step = step_q;\n\n" + text[end:])
 
 
 def validator_copy():
@@ -129,7 +133,18 @@ def validator_copy():
     return gates_to_enables(text, "validator")
 
 
+def event_out_copy():
+    text = EVENT_OUT.read_text()
+    text = replace_once(text, "module pur_event_out (\n",
+                        "module event_out_copy (\n  output     [4:0]   fire_delay,\n", "module name")
+    end = text.rindex("endmodule")
+    text = text[:end] + "  assign fire_delay = delay_q;\n\n" + text[end:]
+    return gates_to_enables(text, "event output")
+
+
 # TOP OF EACH DESIGN
+# The top drives res_valid and accept as the engine and the picker do, and the event output compares the
+# residual flags only where a word leaves.
 def top(name, fitter, widths):
     store = ("ce", "we", "addr", "wdata")
     store_outputs = ",\n".join(f"  output {widths[port]:<8}store_{port}" for port in store)
@@ -137,11 +152,14 @@ def top(name, fitter, widths):
     return f"""module {name} (
   input          clk,
   input          rst,
-  input          res_valid,
+  input          res_request,
   input  [5:0]   res_cell,
   input  [9:0]   res_off0,
   input  [9:0]   res_off1,
-  input  [1:0]   accept,
+  input  [1:0]   decision,
+  input  [44:0]  stamp0,
+  input  [44:0]  stamp1,
+  input          transition,
   input  [4:0]   fit_shift,
   input  [4:0]   rebuild_shift,
   input  [63:0]  rd_even_data,
@@ -154,6 +172,7 @@ def top(name, fitter, widths):
   input  [527:0] product_free,
   input  [63:0]  template_free,
   output         rd_en,
+  output         rd_live,
   output [7:0]   rd_even_addr,
   output [7:0]   rd_odd_addr,
   output         tp_ack,
@@ -161,7 +180,8 @@ def top(name, fitter, widths):
   output [15:0]  amp0,
   output [15:0]  amp1,
   output [1:0]   amp_sat,
-  output [1:0]   residual_flag,
+  output [1:0]   ev_valid,
+  output [127:0] ev_data,
   output [255:0] operand_a,
   output [255:0] operand_b,
 {store_outputs}
@@ -170,13 +190,57 @@ def top(name, fitter, widths):
   wire         scan_en = 1'b0;
   wire [303:0] residual_diff;
   wire [1:0]   residual_strobe;
+  wire [1:0]   residual_flag;
+  wire [17:1]  fit_step;
+  wire [4:0]   fire_delay;
 
+  // ENGINE AND PICKER
+  // The engine takes a result only in cycle 5 of its 64-cycle period, so results come at least 64 cycles
+  // apart and never while a fit runs. The picker registers its decision with the result and clears it in
+  // reset, so accept changes only then. tests/formal/environment_check.sv checks both in every bench run.
+  reg  [5:0]   result_wait;
+  reg  [1:0]   accept;
+
+  wire         res_valid = res_request & ~(|fit_step) & (result_wait == 6'd0);
+
+  always @(posedge clk) begin
+    if (rst) begin
+      result_wait <= 6'd0;
+      accept <= 2'b00;
+    end else begin
+      if (res_valid) begin
+        result_wait <= 6'd63;
+        accept <= decision;
+      end else if (result_wait != 6'd0) begin
+        result_wait <= result_wait - 6'd1;
+      end
+    end
+  end
+
+  // CONTROL INVARIANTS
+  // The fit's steps, the event delay and the result wait all move on from the same result. The induction
+  // step starts from free states, so it takes these as assumptions, and load_taps_control.sby proves them
+  // on each design from the zero state.
+  always @* begin
+    assert (fire_delay <= 5'd19);
+    assert (fire_delay == 5'd0 || result_wait == {{1'b0, fire_delay}} + 6'd44);
+  end
+
+  genvar step;
+
+  generate
+    for (step = 1; step <= 17; step = step + 1) begin : g_step
+      always @* assert (fit_step[step] == (fire_delay == 20 - step));
+    end
+  endgenerate
+
+  // UNITS
   {fitter} u_fitter (
     .template_free(template_free), .product_free(product_free), .operand_a(operand_a), .operand_b(operand_b),
-    {store_connections},
+    .fit_step(fit_step), {store_connections},
     .clk(clk), .rst(rst), .scan_en(scan_en), .res_valid(res_valid), .res_cell(res_cell), .res_off0(res_off0),
     .res_off1(res_off1), .accept(accept), .fit_shift(fit_shift), .rebuild_shift(rebuild_shift), .rd_en(rd_en),
-    .rd_even_addr(rd_even_addr), .rd_odd_addr(rd_odd_addr), .rd_even_data(rd_even_data),
+    .rd_live(rd_live), .rd_even_addr(rd_even_addr), .rd_odd_addr(rd_odd_addr), .rd_even_data(rd_even_data),
     .rd_odd_data(rd_odd_data), .tp_req(tp_req), .tp_write(tp_write), .tp_addr(tp_addr), .tp_wdata(tp_wdata),
     .tp_ack(tp_ack), .tp_rdata(tp_rdata), .amp0(amp0), .amp1(amp1), .amp_sat(amp_sat),
     .residual_diff(residual_diff), .residual_strobe(residual_strobe)
@@ -185,6 +249,12 @@ def top(name, fitter, widths):
   validator_copy u_validator (
     .clk(clk), .rst(rst), .scan_en(scan_en), .res_valid(res_valid), .res_thresh(res_thresh),
     .residual_diff(residual_diff), .residual_strobe(residual_strobe), .residual_flag(residual_flag)
+  );
+
+  event_out_copy u_event_out (
+    .fire_delay(fire_delay), .clk(clk), .scan_en(scan_en), .rst(rst), .res_valid(res_valid), .accept(accept),
+    .stamp0(stamp0), .stamp1(stamp1), .transition(transition), .amp0(amp0), .amp1(amp1), .amp_sat(amp_sat),
+    .residual_flag(residual_flag), .ev_valid(ev_valid), .ev_data(ev_data)
   );
 
 endmodule
@@ -213,6 +283,7 @@ def main():
     (out / "fitter_gold.v").write_text(gold)
     (out / "fitter_mutant.v").write_text(mutant)
     (out / "validator_copy.v").write_text(validator_copy())
+    (out / "event_out_copy.v").write_text(event_out_copy())
     (out / "top_gold.v").write_text(top("top_gold", "fitter_gold", widths))
     (out / "top_mutant.v").write_text(top("top_mutant", "fitter_mutant", widths))
     print(f"make_copies: load_taps {arguments.change} in the logic of operand_round_q, copies in {out}")
