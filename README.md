@@ -9,83 +9,79 @@ templates and thresholds. The block is hardened flat in ASAP7 at 1.0 GHz (SS, 0.
 
 ![routed layout](runs/routed.png)
 
-The picture is the routed layout of release 1.1, first built at commit `5cf84b4` (signal wiring; weight banks flush
-with the west edge with the sample bus between them, history banks and template store east, events leave on the east
-edge).
+The picture is the routed layout of release 1.2 (signal wiring; weight banks flush with the west edge with the
+sample bus between them, history banks and template store east, events leave on the east edge).
 
 ## Releases
 
 | release | commit | what it is |
 |---|---|---|
-| 1.2 candidate | `2d953c4` (layout built by `c078c48`) | not released: 30.3 mW in the workload's streaming window at TT, against 26.0 mW (open) |
-| 1.1 | `0d957e3` | release 1.0 with the SRAM clocks and idle registers gated: 22.3 mW in the workload at TT |
-| 1.0 | `349073e` | the first signed-off block: 37.7 mW in the workload at TT |
+| 1.2 | `b3b3fde` (layout first built by `c078c48`) | release 1.1 with the MAC lanes, idle registers and the fitter gated for streaming: 30.3 mW in the workload's streaming window at TT, against a 26.0 mW goal that is missed and open; 20.4 mW over the whole run |
+| 1.1 | `0d957e3` | release 1.0 with the SRAM clocks and idle registers gated: 22.3 mW over the whole workload run at TT (33.8 mW in its streaming window) |
+| 1.0 | `349073e` | the first signed-off block: 37.7 mW over the whole workload run at TT |
 
-Release 1.2 is a candidate, not a release. From 1.2 the signed-off power figure is the workload run's streaming
-window, from the edge that captures the first sample (21,384 ns) to the end of the run (`doc/plan.rst`, Power at the
-operating point). Release 1.1 draws 33.8 mW there, against 22.3 mW over its whole run (16.4 mW while configuring,
-33.8 mW in the pileup run's streaming window). Gates on zero activations in the MAC lanes, on idle load-enable
-registers and on the fitter's work for cells without an accepted candidate, and larger clock leaf clusters bring it
-to 30.3 mW (`runs/power.rst`). The whole sign-off of the candidate layout (routed DEF md5 `a74ae560`, run in the
-working tree of `2d953c4` with `--record`) ended SIGNOFF OPEN: 28 checks passed and only `goals` is open, with
-`power_mw` 30.26 mW against the 26.0 mW goal, listed in `signoff/pending`. Setup +27.8 ps at SS, hold +8.3 ps at FF,
-IR drop within 2%, utilization 53.4%, SLVT 9.8%, clk insertion 240.0 ps and skew 25.1 ps, mutants and coverage
-passed with the same three survivors as 1.1, the cloned-netlist equivalence proved, scan shift and four-state runs
-passed. The release run from a fresh clone (`make signoff SIGNOFF_FLAGS=--release`, `make handoff`) was not run for
-1.2, the whole-run, pileup and configuration windows of the candidate were not measured, and `doc/integration.rst`
-and `doc/release.rst` still describe release 1.1.
+Release 1.2 is commit `b3b3fde`. From this release the signed-off power figure is the workload run's streaming
+window, from the edge that captures the first sample (21,384.2 ns) to the end of the run (`doc/plan.rst`, Power at
+the operating point), and the whole run, the pileup run's streaming window and the configuration phase are judged
+beside it (`signoff/windows/`). Release 1.1 draws 33.8 mW in the streaming window. Gates on zero activations in the
+MAC lanes, on idle load-enable registers and on the fitter's work for cells without an accepted candidate, and
+larger clock leaf clusters bring it to 30.3 mW (`runs/power.rst`), which misses the 26.0 mW goal by 4.3 mW. That
+miss is listed in `signoff/pending` with what limits it. `make signoff SIGNOFF_FLAGS=--release` from a fresh clone
+of `b3b3fde` with an empty `build/` rebuilt every stage and ended in SIGNOFF FAIL on that goal alone: 28 checks
+passed, `record` held every committed figure, and the project's own checks all passed. `make handoff` then exited 0
+(`runs/signoff.rst`, Release 1.2; changes, figures and known limitations in `doc/release.rst`). The clock, the
+outline, the pins, the function and every other target are those of release 1.1. The release run was repeated on a
+newly installed machine with the same routed layout (md5 `a74ae560`) and the same verdicts. Later commits add tests
+(the start-state and duty checks of `make gating-sim`, `make lane-one-sim`, `make environment-sim`, the mutant
+proof's harness), a simulator option in `tools/` and notes; they change no RTL, constraint or layout script.
 
-Release 1.1 is commit `0d957e3`. `make signoff SIGNOFF_FLAGS=--release` from a fresh clone of that commit with an
-empty `build/` rebuilt every stage, ran the whole `signoff run signoff/gigha_pur.toml --release` to SIGNOFF PASS
-(30 checks passed, nothing open, the recorded figures held within 2%) and the project's own checks, which all
-passed, and `make handoff` wrote the views (`runs/signoff.rst`; changes, figures and known limitations in
-`doc/release.rst`). The block is signed off. Its layout equals the one first built at commit `5cf84b4` bit for bit.
-The clock, the outline, the pins, the function and every target but power are those of release 1.0. Later commits
-change only the run records, the notes and a label of the power report script, not the build.
-
-Release 1.0 is commit `349073e`. Its clean checkout still builds and signs off (`runs/signoff.rst`, Release 1.0
-rebuilt).
+Release 1.1 is commit `0d957e3`, signed off with SIGNOFF PASS under the release bars with its whole-run power
+figure. A fresh clone of it rebuilt the same layout (md5 `67950c6d`) and passed again on the new machine
+(`runs/signoff.rst`). Release 1.0 is commit `349073e`, whose clean checkout also builds and signs off
+(`runs/signoff.rst`, Release 1.0 rebuilt).
 
 ## Targets and results
 
-| target | specification | release 1.1 (release run, `0d957e3`) | release 1.0 (`349073e`) | from |
-|---|---|---|---|---|
-| power | 26.0 mW or less in the workload at TT, 11.8 mW of specified SRAM power counted | 22.3 mW, 13.8 mW of it in the SRAMs | 37.7 mW, 26.0 mW in the SRAMs | sign-off |
-| core clock | 1.0 GHz at SS, 30 ps setup uncertainty, 5% OCV | setup slack +37.9 ps at SS (+310 ps TT, +363 ps FF) | +37.3 ps | sign-off |
-| hold | met at FF, 8 ps uncertainty | +7.6 ps at FF | +8.5 ps | sign-off |
-| fabric clock | 400 MHz | met in func and shift | met | sign-off |
-| latency | 352 cycles on every event | 352 min, 352 max over 12 bench runs, RTL and netlists | the same | sign-off bench and gatesim |
-| throughput | 500 MSa/s or more | 500 MSa/s in steady state | the same | workload bench run |
-| port budgets | 380 ps in, 500 ps out, 1.1 ns AHB-Lite | met, port registers 15.9 ps from the mean clock | met, 6.6 ps | sign-off |
-| IR drop | 2% per rail | 0.69% (4.9 mV), static, SRAM power as specified | 0.73% | sign-off |
-| SLVT share | at most 28% of cells | 10.1% | 8.9% | `make targets` |
-| utilization, outline | 54%, 2:1, die area 32,400 to 32,480 um2 | 53.0%, core 248.4 x 124.2 um, die 252.72 x 128.52 um (32,479.6 um2), release 1.0's pins | 53.6%, the same die | sign-off |
-| cells | about 50,000 planned, 100,000 ceiling | 66,085 after synthesis, 76,173 placed (planned size corrected to 67,000) | 66,735 and 77,981 | sign-off |
-| routing | M2 to M7 signal, M8 and M9 power | no global route overflow, 0 router violations, 0 DRC violations | the same | flow and sign-off |
-| modes | functional and scan shift, full scan, clock gating | 16 chains, 11,662 flops, shift simulated through every chain, 82 clock gates | 11,657 flops, 35 gates | `make scan-sim`, sign-off |
-| cloning | high-fanout registers cloned from placed timing, equivalence held | the cloned netlist proved equal to the RTL after folding the copies | the same | `make equivalence-clone` |
-| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | 29 of 30, 19 of 20 | sign-off |
-| coverage | 90% of lines and branches | 99.8% of lines, 99.1% of branches | the same | sign-off |
+| target | specification | release 1.2 (release run, `b3b3fde`) | release 1.1 (`0d957e3`) | release 1.0 (`349073e`) | from |
+|---|---|---|---|---|---|
+| power, streaming | 26.0 mW or less in the workload's streaming window at TT, 11.8 mW of specified SRAM power counted (from release 1.2) | 30.26 mW, missed (open); 30.87 mW in the pileup run's streaming window | 33.78 mW; 33.76 mW | not measured | sign-off, `runs/power.rst` |
+| power, whole run | 22.3 mW or less over the whole workload run at TT (release 1.1's figure) | 20.43 mW; 15.48 mW while configuring | 22.27 mW; 16.45 mW | 37.7 mW | sign-off, `runs/power.rst` |
+| core clock | 1.0 GHz at SS, 30 ps setup uncertainty, 5% OCV | setup slack +27.8 ps at SS (+300 ps TT, +352 ps FF) | +37.9 ps | +37.3 ps | sign-off |
+| hold | met at FF, 8 ps uncertainty | +8.3 ps at FF | +7.6 ps | +8.5 ps | sign-off |
+| fabric clock | 400 MHz | met in func and shift | met | met | sign-off |
+| latency | 352 cycles on every event | 352 min, 352 max over 12 bench runs, RTL and netlists | the same | the same | sign-off bench and gatesim |
+| throughput | 500 MSa/s or more | 500 MSa/s in steady state | the same | the same | workload bench run |
+| port budgets | 380 ps in, 500 ps out, 1.1 ns AHB-Lite | met, port registers 15.4 ps from the mean clock | met, 15.9 ps | met, 6.6 ps | sign-off |
+| IR drop | 2% per rail | 0.63% (4.4 mV) in the streaming and pileup windows, static, SRAM power as specified | 0.72% at its streaming power | 0.73% | sign-off, `runs/power.rst` |
+| SLVT share | at most 28% of cells | 9.8% | 10.1% | 8.9% | `make targets` |
+| utilization, outline | 54%, 2:1, die area 32,400 to 32,480 um2 | 53.4%, core 248.4 x 124.2 um, die 252.72 x 128.52 um (32,479.6 um2), release 1.0's pins | 53.0%, the same | 53.6%, the same | sign-off |
+| cells | about 50,000 planned, 100,000 ceiling | 65,866 after synthesis, 78,051 placed (planned size corrected to 67,000) | 66,085 and 76,173 | 66,735 and 77,981 | sign-off |
+| routing | M2 to M7 signal, M8 and M9 power | no global route overflow, 0 router violations, 0 DRC violations | the same | the same | flow and sign-off |
+| modes | functional and scan shift, full scan, clock gating | 16 chains, 11,670 flops, shift simulated through every chain, 74 clock gates | 11,662 flops, 82 gates | 11,657 flops, 35 gates | `make scan-sim`, sign-off |
+| cloning | high-fanout registers cloned from placed timing, equivalence held | the cloned netlist proved equal to the RTL after folding the copies | the same | the same | `make equivalence-clone` |
+| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | 28 of 30, 19 of 20 | 29 of 30, 19 of 20 | sign-off |
+| coverage | 90% of lines and branches | 99.8% of lines, 98.9% of branches | 99.8%, 99.1% | the same | sign-off |
 
 Clock insertion is the mean arrival of the triggering edge over `clk`'s registers at SS, and skew the latest minus
-the earliest of those arrivals, both as the sign-off defines them: 250.9 ps and 30.2 ps in release 1.1, 228.3 ps
-and 20.8 ps in release 1.0. `make targets` measures both the same way (`doc/integration.rst`, Clocks).
+the earliest of those arrivals, both as the sign-off defines them: 240.0 ps and 25.1 ps in release 1.2, 250.9 ps
+and 30.2 ps in release 1.1, 228.3 ps and 20.8 ps in release 1.0. `make targets` measures both the same way
+(`doc/integration.rst`, Clocks).
 
 Figures that touch the SRAM macros (their timing, power and the IR drop) are estimates, because the kit's views of
 the macros are typical only.
 
 ## Hand-off views
 
-`make handoff` writes these into `build/handoff/` (sizes from release 1.1). The abstract and both timing models are
+`make handoff` writes these into `build/handoff/` (sizes from release 1.2). The abstract and both timing models are
 also committed in `views/`.
 
 | file | bytes | contents |
 |---|---|---|
-| `gigha_pur.gds` | 131,955,410 | routed layout with the kit's cell layouts; the SRAMs as their LEF abstracts |
+| `gigha_pur.gds` | 134,738,908 | routed layout with the kit's cell layouts; the SRAMs as their LEF abstracts |
 | `gigha_pur.lef` | 43,159 | abstract: outline, 266 signal pins where release 1.0 has them, VDD and VSS on M9, obstructions on M1 to M9 |
-| `gigha_pur_ss.lib`, `gigha_pur_ff.lib` | 715,196 and 709,408 | timing models at SS and FF |
-| `gigha_pur.v` | 9,761,635 | routed netlist with clock tree and scan chains, without fill and tap cells |
-| `gigha_pur.spef` | 93,891,430 | parasitics of the routed layout |
+| `gigha_pur_ss.lib`, `gigha_pur_ff.lib` | 721,429 and 704,513 | timing models at SS and FF |
+| `gigha_pur.v` | 9,960,825 | routed netlist with clock tree and scan chains, without fill and tap cells |
+| `gigha_pur.spef` | 96,223,335 | parasitics of the routed layout |
 | `gigha_pur_func_ss.sdc`, `gigha_pur_func_ff.sdc` | 4,623 each | functional constraints with plain port delays |
 | `gigha_pur_shift_ss.sdc`, `gigha_pur_shift_ff.sdc` | 5,366 each | scan shift constraints with plain port delays, `scan_en` held at the scan flops |
 
@@ -94,74 +90,73 @@ estimated.
 
 ## What is closed and what is open
 
+The figures below come from the release run of commit `b3b3fde` unless they name another run.
+
 Closed:
 
 - Specification (`doc/plan.rst`), interface (`doc/interface.rst`), the review tables (`doc/design_review.rst`) and
   the verification note (`doc/verification.rst`).
 - Bit-exact reference model (`model/`) with its own tests, the network and template generator, and twelve bench
   cases in `tests/cases/`. The testbench and its cases are those of release 1.0.
-- RTL of every unit at full size (`rtl/`), frozen at commit `9349551` and changed since only for the power report
-  (commit `fe12ddd`).
+- RTL of every unit at full size (`rtl/`), frozen at commit `9349551` and changed since for power only (release 1.1's
+  gates; release 1.2's lane groups, idle-register gates and `fit_live`, commit `80aeff5`), with every latency at 352
+  cycles and the locked bench unchanged.
 - Constraints for the func and shift modes, and the flow from synthesis to GDS: floorplan, power grid, pins, scan,
   placement, high-fanout register cloning, clock tree with the SRAM clock gates on the register tree, hold repair,
   routing and fill (`runs/`).
-- Power: 22.3 mW in the workload at TT against the 26.0 mW target. Each step, the SRAM read paths before and after,
-  and the layout levers judged on runs of their own are in `runs/power.rst`. The plan was reviewed before its layout
-  was built, and each finding has its fix and covering run (`doc/design_review.rst`, Power review).
-- The clock-gating test (`make gating-sim`, in CI) runs every bench run with checks bound into each clock gate and
-  SRAM: no SRAM access lost, SRAM clocks stopped without an access, every gate open in scan shift, read registers
-  clocked only after their SRAM's read, and every run repeated with the SRAMs' read data unknown after idle edges.
-- Global routing ends with no overflow before detailed routing, and the flow stops if it does not
-  (`runs/congestion.rst`, `runs/power.rst`).
+- Power measured in four windows (the workload's streaming window, signed off; the pileup run's streaming window;
+  configuration; the whole run) for release 1.1 and release 1.2, with the per-macro and per-unit parts, the chip
+  enables' duty in each window and the IR drop (`runs/power.rst`). The whole-run figure fell from 22.3 to 20.4 mW.
+  Each streaming lever was judged on a sign-off run of its own (`runs/power.rst`, Streaming levers). The plan
+  (`doc/plan.rst`, Power at the operating point) was reviewed before its layout was signed off, and each finding has
+  its fix and covering test (`doc/design_review.rst`, Streaming power review).
+- The clock-gating test (`make gating-sim`, in CI): every bench run with checks bound into each clock gate and SRAM,
+  every run repeated with the SRAMs' read data unknown after idle edges, every case (with `swap_shift` and
+  `lane_one`) from three random start states and from all ones, and the workload's chip-enable and gate duties held
+  within 5% of this RTL's figures. `make gating-sim-fails` shows each check failing a broken copy.
+- The `swap_shift` case (different conv1 shifts on either side of a swap) and the `lane_one` case (50 cells that
+  accept candidate 1 alone), each failing a broken RTL copy (`make swap-shift-sim-fails`, `make lane-one-sim-fails`).
+- Global routing ends with no overflow before detailed routing, and the flow stops if it does not. The two hot spots
+  of release 1.1 were traced on the congestion map to M7 straps in front of the SRAM pin edges and halos on the far
+  sides; the pin halos and moved straps cleared the weight bank's (`runs/power.rst`, Routing, with the maps).
 - Every pin stays where release 1.0 put it (`constraints/gigha_pur_pins.tcl`), and the abstract's 268 pins equal
   release 1.0's.
-- The layout tool applies the SDC's derates in every stage (`make derate-probe`); the flow's extracted slack is given
-  beside the sign-off's (`runs/flow_timing.rst`).
+- The worst setup and hold paths of the release 1.2 layout, with what limits each (`runs/signoff.rst`).
 - The cloned netlist is proved equal to the RTL after its copies are checked and folded (`make equivalence-clone`,
   in CI; `runs/clone.rst`).
 - The four-state run of the netlist and the scan shift simulation through every chain.
-- Hand-off views (`make handoff`), with the abstract and both models committed in `views/` and held to a fresh build
-  by the sign-off. `make check-views` reads each view in the timer or layout reader and requires every register
-  clocked in both modes. The hand-off shift SDCs hold `scan_en` at the scan flops, so the open timer clocks every
-  register behind the clock gates (`doc/integration.rst`, Scan).
-- The whole sign-off with SIGNOFF PASS and the project's own checks from a clean checkout, for release 1.1 with the
-  release bars and for release 1.0's own commit.
+- Hand-off views (`make handoff`) of release 1.2, with the abstract and both models committed in `views/` and held to
+  a fresh build by the sign-off; `make check-views` passed on them. The integration notes give power per instance
+  and for 16 instances in each window, and the IR drop left to the chip (`doc/integration.rst`).
+- The whole sign-off from a clean checkout: SIGNOFF PASS for release 1.1 with the release bars and for release 1.0's
+  own commit; for release 1.2 every check but the power goal.
 
-Open (release 1.2 candidate):
+Open:
 
-- Power in the streaming window: 30.3 mW against 26.0 mW after four levers (`signoff/pending`, `runs/power.rst`,
-  Limits): 11.8 mW is specified SRAM power and 3.1 mW weight bank 1's read in every cycle, and most of the rest is the
-  lanes' multiply-accumulate work, the weight word and their clock.
-- The candidate has no release run from a clean checkout; its whole-run (22.3 mW goal), pileup and configuration
-  windows and their IR drop are not measured; the integration and release notes are not updated.
-- Global routing: the weight banks' corner overflow is fixed (pin halos on the pin edges, M7 straps moved), but the
-  template store's M6 crossing remains, and density 0.64 or other placement seeds leave 1 or 2 tracks.
-- Review findings Q1 to Q5 (`doc/design_review.rst`): `make mutant-proof` fails as committed (the `load_taps`
-  survivor is argued, no longer proved); no case accepts candidate 1 alone (a `lane_one` case was run in the review,
-  not committed); random-start RTL runs and duty bounds in `make gating-sim` are proposed, not done; three plan
-  statements need correcting.
-- The worst setup path of the candidate is the fitter's 16 by 16 multiply (+27.8 ps), and the worst hold paths are
-  scan hops from QN to SI (+8.3 ps); `runs/signoff.rst` still gives release 1.0's path table.
-
-Closed in release 1.2 work: the streaming, pileup, configuration and whole-run windows of release 1.1 measured
-(`runs/power.rst`); the `swap_shift` case with different shifts in both networks and its failing engine copy
-(review finding P3, `make swap-shift-sim`, in CI); `make duty-windows`.
-
-Open (release 1.1):
-
+- Power in the streaming window: 30.26 mW against the 26.0 mW goal after four levers (`signoff/pending`,
+  `runs/power.rst`, Limits). 11.8 mW is specified SRAM power and 3.1 mW weight bank 1's read in every streaming cycle,
+  and most of the rest is the lanes' multiply-accumulate work, the weight word and their clock. A further recovery
+  needs a change to the engine's schedule. Release 1.2's sign-off ends in SIGNOFF FAIL on this goal alone.
+- Global routing margin beside the template store, where it and the even history bank leave only M6 for horizontal
+  wires: at a density of 0.64, or at some placement seeds at 0.62, 1 or 2 tracks overflow. A template store moved to
+  the east bank did worse.
+- Review finding Q1 (`doc/design_review.rst`): `make mutant-proof` fails. Its harness now drives the fitter as the
+  engine and picker do (`make environment-sim` checks those assumptions in every bench run), the base case passes
+  and 8,340 of 8,344 pairs are proven, but the induction step leaves the event words' residual flags
+  (`ev_data[63]`, `ev_data[127]`) unproven, so the `load_taps` survivor is argued harmless, not proved
+  (`doc/verification.rst`, Mutants). Findings Q2 to Q5 are closed by `make lane-one-sim`, the start-state runs and
+  duty bounds of `make gating-sim`, and the corrected plan.
 - Three mutants survive the sign-off's draw (`doc/verification.rst`): `c1_valid` in a conv1 row write, argued
-  equivalent at the ports from the RTL and not proved; `load_taps` of the fitter's rounding term, which
-  `make mutant-proof` proves equivalent at the fitter and validator outputs from zero start states; and the reset
-  value of `fetch_read`, which changes no port and which `make gating-sim` catches but the sign-off's draw, running
-  the bench alone, cannot.
-- Global routing of the gated netlist has little margin, at the north weight bank's read window and in front of the
-  template store's pin edge: nearby densities and halos left 1 to 11 tracks of overflow (`runs/power.rst`, Routing).
+  equivalent at the ports from the RTL and not proved; `load_taps` of the fitter's rounding term (above); and the
+  reset value of `fetch_read`, which changes no port and which `make gating-sim` catches but the sign-off's draw,
+  running the bench alone, cannot.
 - The proof of the cloned netlist rests on the folding script's structural check for the step from the cloned to
   the folded netlist. The equivalence checker alone ends inconclusive on the cloned netlist (`runs/clone.rst`). On
   the gated netlist it also ends without an answer, rather than with a counterexample, on a copy whose load is moved
   to another register, which fails the check as a difference would (`make equivalence-clone-fails`).
 - The hand-off models read the `scan_out` bounds tighter and the `scan_in` and `rst_n` bounds looser than the
-  block's latency-free 1.0 ns bounds (`doc/integration.rst` gives the figures).
+  block's latency-free 1.0 ns bounds (`doc/integration.rst` gives the figures). Chain lengths and the models' port
+  slacks in the integration notes were measured on release 1.1's layout and not again.
 - Estimates: SRAM timing, power and IR rest on typical-only macro views; DRC ran on a sample of the die's windows;
   LVS traced metal and vias without device extraction (no ASAP7 deck); 1,169 of 11,673 registers of the RTL check
   rest on random runs.
@@ -179,19 +174,19 @@ The test command, which CI runs through `.ci/run`:
     make ci
 
 It runs the model's tests, `signoff run signoff/gigha_pur.toml --only lock,design,bench,coverage,mutants`, the
-clock-gating test of the RTL, the flow through placement and register cloning (which fails on an unconstrained
-endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply), the equivalence checks of the
-placed and the cloned netlists against the RTL, `signoff --early` on the placed DEF, the floorplan and scan check,
-the scan shift simulation and the four-state run of the cloned netlist, and the target check's own failure case.
-Each of the project's checks is also run on a bad input and must reject it.
+clock-gating test of the RTL, the `swap_shift` and `lane_one` cases, the flow through placement and register cloning
+(which fails on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected
+supply), the equivalence checks of the placed and the cloned netlists against the RTL, `signoff --early` on the
+placed DEF, the floorplan and scan check, the scan shift simulation and the four-state run of the cloned netlist,
+and the target check's own failure case. Each of the project's checks is also run on a bad input and must reject it.
 
 `make signoff` rebuilds every stage to the GDS and the hand-off views, and runs the whole sign-off and the project's
 own checks (`runs/signoff.rst` gives its time and memory). Other targets: `make synth`, `make place`, `make clone`,
 `make cts`, `make route`, `make gds`, `make handoff`, `make views`, `make check-views`, `make equivalence`,
 `make equivalence-clone`, `make early`, `make scan-sim`, `make four-state`, `make targets`, `make derate-probe`,
-`make congestion-map`, `make mutant-proof`, `make gating-sim`, `make macro-paths`, `make vt-probe`,
-`make pictures`, `make clean`. Every stage writes its checkpoint to `build/flow/` and is redone only when its
-inputs' content changes.
+`make congestion-map`, `make mutant-proof`, `make gating-sim`, `make swap-shift-sim`, `make lane-one-sim`,
+`make duty-windows`, `make macro-paths`, `make vt-probe`, `make pictures`, `make clean`. Every stage writes its
+checkpoint to `build/flow/` and is redone only when its inputs' content changes.
 
 ## Layout of the repository
 
