@@ -96,8 +96,9 @@ Closed:
 
 - Specification (`doc/plan.rst`), interface (`doc/interface.rst`), the review tables (`doc/design_review.rst`) and
   the verification note (`doc/verification.rst`).
-- Bit-exact reference model (`model/`) with its own tests, the network and template generator, and twelve bench
-  cases in `tests/cases/`. The testbench and its cases are those of release 1.0.
+- Bit-exact reference model (`model/`) with its own tests, the network and template generator, and the bench cases
+  in `tests/cases/`. The testbench and its twelve runs are those of release 1.0; the `swap_shift` and `lane_one`
+  cases run on the same bench in targets of their own.
 - RTL of every unit at full size (`rtl/`), frozen at commit `9349551` and changed since for power only (release 1.1's
   gates; release 1.2's lane groups, idle-register gates and `fit_live`, commit `80aeff5`), with every latency at 352
   cycles and the locked bench unchanged.
