@@ -274,11 +274,6 @@ Release 1.0 rebuilt from its own checkout
 After the lock gained the testbench and its cases, ``make signoff SIGNOFF_FLAGS="-j 8"`` ran in a fresh clone of
 release 1.0's commit ``349073e`` with an empty ``build/``, during the work on release 1.1. It rebuilt every stage to
 the same routed DEF (md5 ``7cd80210``), the whole sign-off ended in SIGNOFF PASS with 30 checks passed and
-
-The same target ran again from a fresh clone of ``349073e`` on the newly installed machine, after release 1.2's
-second run. It rebuilt the same routed DEF (md5 ``7cd80210``), the sign-off ended in SIGNOFF PASS (29 passed,
-``lock`` N/A since the clone stood outside the project's working folder), the project's checks passed (targets: 6
-met), and the target took 1,296 s and exited 0.
 ``record`` judged against release 1.0's own ``runs/signoff.csv``, and the project's own checks passed. The target
 took 1,749 s and exited 0, with other runs on the machine. The verdict lines::
 
@@ -317,6 +312,11 @@ took 1,749 s and exited 0, with other runs on the machine. The verdict lines::
     N/A   faults       no [[fault]] is listed for this run
     PASS  record       18 of 18 items passed, 0 s
     SIGNOFF PASS gigha_pur: 30 passed; not applicable: frozen, antenna, levels, faults
+
+``make signoff`` ran again from a fresh clone of ``349073e`` on the newly installed machine, after release 1.2's
+second run. It rebuilt the same routed DEF (md5 ``7cd80210``), the sign-off ended in SIGNOFF PASS (29 passed,
+``lock`` N/A since the clone stood outside the project's working folder), the project's checks passed (targets: 6
+met), and the target took 1,296 s and exited 0.
 
 Release 1.0, commit ``349073e``
 -------------------------------

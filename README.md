@@ -38,7 +38,7 @@ proof's harness), a simulator option in `tools/` and notes; they change no RTL, 
 Release 1.1 is commit `0d957e3`, signed off with SIGNOFF PASS under the release bars with its whole-run power
 figure. A fresh clone of it rebuilt the same layout (md5 `67950c6d`) and passed again on the new machine
 (`runs/signoff.rst`). Release 1.0 is commit `349073e`, whose clean checkout also builds and signs off
-(`runs/signoff.rst`, Release 1.0 rebuilt).
+(`runs/signoff.rst`, Release 1.0 rebuilt, which also ran again on the new machine with the same layout).
 
 ## Targets and results
 
