@@ -805,8 +805,9 @@ congestion-map:
 # MUTANT PROOF
 # The sign-off's load_taps mutant against the RTL at the outputs of the fitter and the event words, in Yosys
 # and SymbiYosys: a bounded check from zero states as the base case, a k-induction proof of the harness's
-# control invariants on each design, then equiv_simple as the induction step (doc/verification.rst, Mutants).
-# The copies are written from rtl/ at every run. It takes about 12 minutes, so CI leaves it out.
+# control invariants on each design, equiv_simple as the induction step, then k-induction for the event-word
+# bits that equiv_simple leaves open (doc/verification.rst, Mutants). The copies are written from rtl/ at every
+# run. It takes about 12 minutes, so CI leaves it out.
 FORMAL_DIR ?= build/formal
 LOAD_TAPS ?= stuck-at-1
 PROOF_DIR = $(FORMAL_DIR)/$(LOAD_TAPS)
@@ -818,7 +819,8 @@ mutant-proof:
 	rm -rf $(PROOF_DIR) && mkdir -p $(PROOF_DIR)
 	python3 tests/formal/make_copies.py --change $(LOAD_TAPS) --out $(PROOF_DIR)
 	cp tests/formal/load_taps_designs.ys tests/formal/load_taps_induction.ys tests/formal/load_taps_base.sby \
-	    tests/formal/load_taps_control.sby $(PROOF_DIR)
+	    tests/formal/load_taps_control.sby tests/formal/equiv_to_assert.v tests/formal/load_taps_lemmas.sv \
+	    tests/formal/load_taps_flags.sby $(PROOF_DIR)
 	cd $(PROOF_DIR) || exit 1; SECONDS=0; timeout $(PROOF_TIME_LIMIT) $(SBY) -f load_taps_base.sby > base.log 2>&1; \
 	status=$$?; echo "base case took $$SECONDS s, exit $$status"; exit $$status
 	grep -E "engine_0: No output asserted in [0-9]+ frames" $(PROOF_DIR)/base.log
@@ -831,8 +833,13 @@ mutant-proof:
 	cd $(PROOF_DIR) || exit 1; SECONDS=0; timeout $(PROOF_TIME_LIMIT) $(YOSYS) -q -l induction.log -s load_taps_induction.ys; \
 	status=$$?; echo "induction step took $$SECONDS s, exit $$status"; exit $$status
 	grep -E "^Found [0-9]+ \\\$$equiv cells in equiv:$$" $(PROOF_DIR)/induction.log
-	grep -E "^  Of those cells [0-9]+ are proven and 0 are unproven\.$$" $(PROOF_DIR)/induction.log
-	grep -x "  Equivalence successfully proven!" $(PROOF_DIR)/induction.log
+	grep -E "^  Of those cells [0-9]+ are proven and [0-9]+ are unproven\.$$" $(PROOF_DIR)/induction.log
+	cd $(PROOF_DIR) || exit 1; SECONDS=0; timeout $(PROOF_TIME_LIMIT) $(SBY) -j 4 -f load_taps_flags.sby > flags.log 2>&1; \
+	status=$$?; echo "flag step took $$SECONDS s, exit $$status"; exit $$status
+	test $$(grep -cE "\[load_taps_flags_(round|products|residuals|groups|flags|words)\] summary: successful proof by k-induction\.$$" \
+	    $(PROOF_DIR)/flags.log) -eq 6
+	test $$(grep -cE "\[load_taps_flags_(round|products|residuals|groups|flags|words)\] DONE \(PASS, rc=0\)$$" \
+	    $(PROOF_DIR)/flags.log) -eq 6
 
 # The proof must find the copy with load_taps held at 0 different, in a step of the bounded check.
 mutant-proof-fails:

@@ -238,11 +238,11 @@ in any cycle of the 15 cases.
        compares ``rd_live`` too, and compares the event words (with the event output and its strobes) in place of
        the residual flags and registers. Until that proof runs, the verification notes give the mutant as a
        survivor argued harmless, not proved.
-     - Open. The harness now does all of the fix, and ``make environment-sim`` checks its assumptions on
-       ``res_valid`` and ``accept`` in every bench case. ``make mutant-proof`` proves the base case (11 steps) and
-       every pair but the event words' residual flags (``ev_data[63]``, ``ev_data[127]``), which the induction step
-       leaves unproven, so it fails and the survivor stays argued, not proved (``doc/verification.rst``, Mutants).
-       ``make mutant-proof-fails`` finds the ``held-at-0`` copy at step 10
+     - Closed. The harness now does all of the fix, and ``make environment-sim`` checks its assumptions on
+       ``res_valid`` and ``accept`` in every bench case. ``make mutant-proof`` passes. Its induction step proves
+       every pair but the event words' residual flags (``ev_data[63]``, ``ev_data[127]``), and a flag step proves
+       those by k-induction, with lemmas on the rounding terms, products and residual registers of both designs
+       (``doc/verification.rst``, Mutants). ``make mutant-proof-fails`` finds the ``held-at-0`` copy at step 10
    * - Q2
      - No case accepts candidate 1 alone. The networks give candidate 0 the higher confidence in all but 3 cells of
        the bench cases, none of which takes candidate 1 alone, so lane 1 leaves only beside lane 0 in all 13 cases. A

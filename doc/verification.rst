@@ -155,7 +155,7 @@ earlier draw that a longer or sharper run could reach were caught then.
      - survives, argued equivalent, not proved
    * - ``load_taps`` stuck at 1 for ``u_fitter.operand_round_q``
      - survived
-     - survives the draw, proved equivalent at every output but the event words' residual flags
+     - survives the draw, proved equivalent at every compared output by ``make mutant-proof``
 
 The ``ahb_hrdata`` mutant shows only when the core's acknowledge of a read and the synchronized core reset reach the
 slave at the same hclk edge. Which reset delay does that depends on the phase of the read against the clocks, so
@@ -182,10 +182,10 @@ The survivors and why no bench run catches them:
        that takes ``weight_near`` before it is used. ``make gating-sim`` fails on it, and its ``-fails`` target shows
        that the bench alone passes it.
    * - ``load_taps`` stuck at 1 for ``u_fitter.operand_round_q``
-     - Argued equivalent, and proved at every output but the event words' residual flags, see below. The extra
-       loads come in fitter steps 2, 3, 5, 6, 10, 11 and 16, and every product that reaches an output (the
-       correlations of steps 5 and 10, the rebuilt pulses of steps 8, 9 and 13 to 16) takes a rounding term loaded
-       in the step just before it, which both designs load alike.
+     - Proved equivalent at every compared output, see below. The extra loads come in fitter steps 2, 3, 5, 6, 10,
+       11 and 16, and every product that reaches an output (the correlations of steps 5 and 10, the rebuilt pulses
+       of steps 8, 9 and 13 to 16) takes a rounding term loaded in the step just before it, which both designs load
+       alike.
 
 The ``load_taps`` mutant reaches only the fitter, the validator and, through the residual flags, the event output,
 so the proof covers those three units. ``make mutant-proof`` runs it in Yosys and SymbiYosys. At every run,
@@ -220,21 +220,48 @@ its text rather than its number. The mutant changes that condition only in the l
 both copies the always block that loads ``operand_b_q`` and ``operand_round_q`` is first split in two, and
 ``operand_b_q`` keeps ``load_taps``. The rounding term, the products, the validator's residual
 registers and flags, and the logic from them to the next registers are given private names, so ``equiv_make``
-leaves them out and pairs the other signal bits of the two designs by name.
+leaves them out and pairs the other signal bits of the two designs by name. The registers themselves keep public
+names for the flag step below, and the mutated copy's are renamed, so they stay unpaired too.
 
-The proof has three steps:
+The proof has four steps:
 
 - Base case. A bounded check of 11 steps from equal zero states (SymbiYosys with ABC's ``bmc3``).
 - Control invariants. The top asserts that ``delay_q`` is at most 19, that bit n of ``step_q`` is set exactly
   when ``delay_q`` is 20 - n, and that the result wait is ``delay_q`` + 44 while ``delay_q`` is not zero.
   SymbiYosys proves them on each design by k-induction (``smtbmc``, depth 2) from the zero state.
 - Induction step. ``equiv_simple -set-assumes -seq 5`` proves every pair from equal pairs in the five cycles
-  before, with the proved invariants as assumptions.
+  before, with the proved invariants as assumptions. It leaves the four residual-flag bits of the event words
+  (``ev_data[63]`` and ``ev_data[127]``, at the top and in ``u_event_out``) open. The step then joins every proved
+  pair into one signal, turns each open pair into an assertion and writes the design out for the flag step.
+- Flag step. SymbiYosys (``smtbmc`` with Yices, k-induction at depth 3, from zero states) proves the open pairs
+  on that design. Five lemmas on the unpaired registers lead up to them, each proved in a task of its own with
+  the invariants and the lemmas before it as assumptions (``tests/formal/load_taps_lemmas.sv``).
+
+The lemmas hold in a fit with an accepted candidate, where ``fit_live`` keeps the multiplier clocked:
+
+.. list-table::
+   :header-rows: 1
+
+   * - task
+     - asserts, with the earlier tasks' lemmas assumed
+   * - ``round``
+     - the rounding terms agree in fit steps 13 to 17, since both designs load the same term in steps 12 to 15
+   * - ``products``
+     - the products agree in steps 14 to 17
+   * - ``residuals``
+     - the validator's residual registers agree in steps 15 to 17
+   * - ``groups``
+     - the group sums agree in steps 16 and 17
+   * - ``flags``
+     - flag 1 agrees from step 17 and flag 0 once ``delay_q`` is 2, until the words leave at ``delay_q`` 1
+   * - ``words``
+     - the open pairs
 
 The target passes only if the base case reports ``No output asserted in 11 frames`` and ``DONE (PASS, rc=0)``, both
-invariant proofs report ``successful proof by k-induction`` and ``DONE (PASS, rc=0)``, Yosys reports
-``Equivalence successfully proven!`` with no unproven cell, and every step exits with 0 within
-``PROOF_TIME_LIMIT`` (1,200 s for each step). A time-out, a crash or an unproven pair fails it.
+invariant proofs report ``successful proof by k-induction`` and ``DONE (PASS, rc=0)``, Yosys reports how many
+pairs it proved and left open, all six flag tasks report ``successful proof by k-induction`` and
+``DONE (PASS, rc=0)``, and every step exits with 0 within ``PROOF_TIME_LIMIT`` (1,200 s for each step). A
+time-out, a crash, an open pair that is not an event-word bit or an undecided flag task fails it.
 
 ``make mutant-proof-fails`` runs the same target with ``LOAD_TAPS=held-at-0``, which holds the condition at 0
 instead and so drops the rounding of the rebuilt pulses. It passes only if the bounded check fails with a
@@ -242,8 +269,8 @@ counterexample (``DONE (FAIL, rc=2)``). The first differences are in ``remain1_q
 step 10, after candidate 0's pulse is subtracted from window 1 without rounding in step 9. This target stops at
 the failed base case, so the later steps are not run on that copy.
 
-We ran both targets at the same time on the working tree based on ``e365dd6``, with Yosys 0.69+post and
-SymbiYosys 0.68, and ``FORMAL_DIR`` pointing to a scratch folder outside ``build/``:
+We ran both targets, one after the other, on the working tree based on ``31fce4e``, with Yosys 0.69+post,
+SymbiYosys 0.68 and Yices 2.7.0, and ``FORMAL_DIR`` pointing to a scratch folder outside ``build/``:
 
     make mutant-proof FORMAL_DIR=<scratch>
     make mutant-proof-fails FORMAL_DIR=<scratch>
@@ -254,25 +281,41 @@ SymbiYosys 0.68, and ``FORMAL_DIR`` pointing to a scratch folder outside ``build
    * - target and step
      - result
    * - ``mutant-proof``, base case
-     - ``No output asserted in 11 frames``, ``DONE (PASS, rc=0)``, 246 s
+     - ``No output asserted in 11 frames``, ``DONE (PASS, rc=0)``, 207 s
    * - ``mutant-proof``, control invariants
      - ``successful proof by k-induction`` on both designs, ``DONE (PASS, rc=0)``, 2 s
    * - ``mutant-proof``, induction step
-     - 8,344 pairs, 8,340 proven and 4 unproven, ``equiv_status -assert`` fails, 465 s
+     - 8,344 pairs, 8,340 proven and 4 left open (the four flag bits), 408 s
+   * - ``mutant-proof``, flag step
+     - ``successful proof by k-induction`` and ``DONE (PASS, rc=0)`` in all six tasks, four at a time, 16 s
    * - ``mutant-proof``, whole target
-     - failed at the induction step, 714 s
+     - passed, 633 s
    * - ``mutant-proof-fails``, base case
-     - counterexample at step 10, ``DONE (FAIL, rc=2)``, 40 s for the whole target
+     - counterexample at step 10, ``DONE (FAIL, rc=2)``, 25 s for the whole target
 
-The four unproven pairs are the residual flag bits of the two event words (``ev_data[63]`` and ``ev_data[127]``, at
-the top and in ``u_event_out``). A flag that leaves with an event is written in fit step 16 or 17 from a product
-whose rounding term was loaded in step 12 or 13, so its proof needs about nine cycles and the invariants, which
-tie the event delay to the fit's step. ``equiv_simple`` with ``-seq 10`` and ``-seq 14`` still leaves these pairs
-unproven. Its verbose output shows that it brings none of the assumptions into their cones, and with a reset
-assumed in every cycle, which makes the pairs equal in one step, they stay unproven too. The invariants are
-therefore proved but not used. So ``make mutant-proof`` fails, and the mutant is not proved equivalent at the
-event words. Every other output is proved, under the edits listed above and for designs that start from equal
-zero states. The proof covers neither scan shift nor a start from other register values.
+A flag that leaves with an event is written in fit step 16 or 17 from a product whose rounding term was loaded in
+step 12 or 13, so its proof needs about nine cycles and the invariants, which tie the event delay to the fit's
+step. ``equiv_simple`` brings none of the assumptions into the cones of the flag pairs, and with ``-seq 10`` or
+``-seq 14`` it still leaves them open, so the flag step proves them instead.
+
+Joining the proved pairs into one signal is sound only if their proof does not rest on the open pairs.
+``equiv_simple`` proves each pair with every other pair, open or not, taken as equal in the cycles before. The
+open pairs are bits of ``ev_data``, which only the hold muxes of the event registers read, each bit for itself.
+The induction step checks both, and fails if any other pair is left open. The proved pairs therefore hold in
+every state reachable from equal zero states without the open ones. In the flag step each lemma is proved with
+only the lemmas before it assumed, so no task assumes what it asserts.
+
+Without the lemmas the flag pairs were not decided. On the joined design, k-induction of the four pairs alone
+(``smtbmc`` with Yices) was stopped after 8 minutes at depth 12 and after 10 minutes at depth 10, and ABC's ``pdr``
+after 10 minutes. The pairs asserted together with all five lemmas (depth 3 and 5) gave no answer in 2 to 3
+minutes. In each of these the solver has to show that two copies of the rebuild and the validator's adder trees
+give the same result from registers that agree only in some steps, and in tasks of their own each lemma needs
+only one such step. To see that the lemmas are not vacuous, we started the rounding lemma at step 11, where the
+mutant's term differs, and dropped the accepted candidate from the flag lemma. Both tasks then fail their
+induction (``DONE (UNKNOWN, rc=4)``).
+
+The mutant is therefore proved equivalent at every compared output, under the edits listed above and for designs
+that start from equal zero states. The proof covers neither scan shift nor a start from other register values.
 
 For the ``c1_valid`` mutant no such proof was found. The equivalence checker compared each mutated RTL, synthesized
 with the project's synthesis script, against the flat reference of the unchanged RTL, with both clocks listed,
@@ -281,8 +324,8 @@ finds the ``ahb_hrdata`` mutant different at ``ahb_hrdata`` (145 s), but it foun
 for the ``c1_valid`` mutant after 946 s. It also ended without an answer on the ``load_taps`` mutant (165 s, and
 1,800 s with both resets named). The difference of the ``c1_valid`` mutant after a reset runs through the whole
 lane array in period -1, so pairing registers cannot prove it, and a proof would need the warm-up count as an
-invariant. The sign-off's draw still counts the ``load_taps`` mutant as a survivor, and ``make mutant-proof`` does
-not prove it equivalent at the event words.
+invariant. The sign-off's draw runs the bench alone, so it still counts the ``load_taps`` mutant as a survivor,
+which ``make mutant-proof`` proves equivalent.
 
 Clock gating
 ------------

@@ -18,4 +18,15 @@ select -assert-count 6 @gold_residuals @mutant_residuals
 select -set unpaired @gold_seeds @mutant_seeds @gold_residuals @mutant_residuals %u %u %u %a %coe*
 select -assert-none @unpaired w:ev_data %i
 select -list @unpaired w:* %i
-rename -hide @unpaired
+
+# The flag step states its lemmas on the rounding terms, products and residual registers of both designs, so
+# these keep public names. The mutant's are renamed so that equiv_make still leaves them out.
+select -set kept @gold_seeds @mutant_seeds @gold_residuals @mutant_residuals %u %u %u
+rename -hide @unpaired @kept %d
+cd top_mutant
+rename u_fitter.operand_round_q u_fitter.operand_round_q_mutant
+rename u_fitter.product_q u_fitter.product_q_mutant
+rename u_validator.diff_q u_validator.diff_q_mutant
+rename u_validator.group_q u_validator.group_q_mutant
+rename u_validator.residual_flag u_validator.residual_flag_mutant
+cd ..

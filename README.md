@@ -115,6 +115,10 @@ Closed:
   every run repeated with the SRAMs' read data unknown after idle edges, every case (with `swap_shift` and
   `lane_one`) from three random start states and from all ones, and the workload's chip-enable and gate duties held
   within 5% of this RTL's figures. `make gating-sim-fails` shows each check failing a broken copy.
+- The streaming power review's findings Q1 to Q5 (`doc/design_review.rst`). `make mutant-proof` proves the
+  sign-off's surviving `load_taps` mutant equivalent at every compared output of the fitter, validator and event
+  output, from equal zero states without scan shift, with a harness that drives the fitter as the engine and picker
+  do; `make environment-sim` (in CI) checks those assumptions in every bench run (`doc/verification.rst`, Mutants).
 - The `swap_shift` case (different conv1 shifts on either side of a swap) and the `lane_one` case (50 cells that
   accept candidate 1 alone), each failing a broken RTL copy (`make swap-shift-sim-fails`, `make lane-one-sim-fails`).
 - Global routing ends with no overflow before detailed routing, and the flow stops if it does not. The two hot spots
@@ -141,16 +145,10 @@ Open:
 - Global routing margin beside the template store, where it and the even history bank leave only M6 for horizontal
   wires: at a density of 0.64, or at some placement seeds at 0.62, 1 or 2 tracks overflow. A template store moved to
   the east bank did worse.
-- Review finding Q1 (`doc/design_review.rst`): `make mutant-proof` fails. Its harness now drives the fitter as the
-  engine and picker do (`make environment-sim` checks those assumptions in every bench run), the base case passes
-  and 8,340 of 8,344 pairs are proven, but the induction step leaves the event words' residual flags
-  (`ev_data[63]`, `ev_data[127]`) unproven, so the `load_taps` survivor is argued harmless, not proved
-  (`doc/verification.rst`, Mutants). Findings Q2 to Q5 are closed by `make lane-one-sim`, the start-state runs and
-  duty bounds of `make gating-sim`, and the corrected plan.
 - Three mutants survive the sign-off's draw (`doc/verification.rst`): `c1_valid` in a conv1 row write, argued
-  equivalent at the ports from the RTL and not proved; `load_taps` of the fitter's rounding term (above); and the
-  reset value of `fetch_read`, which changes no port and which `make gating-sim` catches but the sign-off's draw,
-  running the bench alone, cannot.
+  equivalent at the ports from the RTL and not proved; `load_taps` of the fitter's rounding term, proved equivalent
+  by `make mutant-proof` (above) but still counted by the draw; and the reset value of `fetch_read`, which changes
+  no port and which `make gating-sim` catches but the sign-off's draw, running the bench alone, cannot.
 - The proof of the cloned netlist rests on the folding script's structural check for the step from the cloned to
   the folded netlist. The equivalence checker alone ends inconclusive on the cloned netlist (`runs/clone.rst`). On
   the gated netlist it also ends without an answer, rather than with a counterexample, on a copy whose load is moved
