@@ -556,14 +556,14 @@ scan-sim-fails:
 	grep "^FAIL: chain 3" $(VERIF_DIR)/scan_fails/chains.txt
 
 # CLOCK GATING
-# Every bench run of design.json on the RTL, with checks bound into each clock gate, SRAM wrapper and gated register
-# of SRAM read data, and scan shift in a run of its own. The gate and chip-enable duties of the workload run go to
-# duty.txt. Each bench run is repeated with +gating_poison, which shows X on an SRAM's read data after a cycle without
-# an access, as the ungated macro did, where the stopped clock would leave the last word. Every bench case, with
-# swap_shift and lane_one, also runs from each start state of GATING_STARTS, so that an output that depends on a
-# register which reset leaves alone fails. These runs leave out the bound checks, which would judge the edges before
-# reset. The report also bounds the workload's chip-enable and gate duties, which a lost power enable raises without
-# changing a port.
+# Every bench run of design.json on the RTL, with checks bound into each clock gate, SRAM wrapper, gated register of
+# SRAM read data and conv1 row, and scan shift in a run of its own. The gate and chip-enable duties of the workload
+# run go to duty.txt. Each bench run is repeated with +gating_poison, which shows X on an SRAM's read data after a
+# cycle without an access, as the ungated macro did, where the stopped clock would leave the last word. Every bench
+# case, with swap_shift and lane_one, also runs from each start state of GATING_STARTS, so that an output that
+# depends on a register which reset leaves alone fails. These runs leave out the bound checks, which would judge the
+# edges before reset. The report also bounds the workload's chip-enable and gate duties, which a lost power enable
+# raises without changing a port.
 GATING_DIR ?= $(VERIF_DIR)/gating
 GATING_FAILS ?= $(VERIF_DIR)/gating_fails
 GATING_CHECKS := tests/gating/gating_checks.sv
@@ -609,12 +609,13 @@ gating-sim:
 # after the side read. The plain run of that copy passes, because the stopped bank still holds the word. The read
 # register checks must catch weight_near clocked after reset without a bank read, which leaves the outputs alone and
 # so passes the bench without the checks, and weight_mid clocked a cycle late. The runs from a random start must
-# catch event data registers whose gate reset no longer opens, which pass every run from X. The duty bounds must
-# catch a fitter whose fit_live is held high, which passes every run.
+# catch event data registers whose gate reset no longer opens, which pass every run from X. The row check must
+# catch conv1 row 13 written a cycle after its strobe (the sign-off's surviving c1_valid mutant), which the bench
+# alone passes. The duty bounds must catch a fitter whose fit_live is held high, which passes every run.
 gating-sim-fails:
 	rm -rf $(GATING_FAILS)
 	mkdir -p $(addprefix $(GATING_FAILS)/,late_enable open late_clock no_test_enable late_read reset_read late_mid \
-	    no_reset_data fit_live_high)
+	    row_strobe no_reset_data fit_live_high)
 	python3 tests/gating/break_gate.py late-enable rtl/pur_sram_64x256.v --instance u_clock_gate \
 	    --output $(GATING_FAILS)/late_enable/pur_sram_64x256.v
 	python3 tests/gating/break_gate.py open rtl/pur_sram_128x64.v --instance u_clock_gate \
@@ -679,6 +680,19 @@ gating-sim-fails:
 	then echo "the gating check passed weight_mid clocked a cycle late"; exit 1; fi
 	grep -m 1 -E "^GATING FAIL .*\.u_engine\.u_gating_mid: passed edge [0-9]+ without a u_near_gate edge at edge [0-9]+$$" \
 	    $(GATING_FAILS)/late_mid.log
+	python3 tests/gating/break_enable.py row-strobe rtl/pur_conv_engine.v --row 13 \
+	    --output $(GATING_FAILS)/row_strobe/pur_conv_engine.v
+	$(RUN_RTL_SIM) $(patsubst rtl/pur_conv_engine.v,$(GATING_FAILS)/row_strobe/pur_conv_engine.v,$(RTL_FILES)) \
+	    $(CELL_MODELS) tb/gigha_pur_tb.sv --top gigha_pur_tb +test=workload +period_ns=$(GATING_PERIOD) \
+	    > $(GATING_FAILS)/row_strobe_bench.log 2>&1 \
+	    || { echo "the bench alone failed the conv1 row copy, so it no longer shows what only the row check catches"; exit 1; }
+	grep -x "BENCH PASS" $(GATING_FAILS)/row_strobe_bench.log
+	@if $(RUN_RTL_SIM) $(call gating_files,$(GATING_FAILS)/row_strobe/pur_conv_engine.v,rtl/pur_conv_engine.v) \
+	    tb/gigha_pur_tb.sv --top gigha_pur_tb +test=workload +period_ns=$(GATING_PERIOD) \
+	    > $(GATING_FAILS)/row_strobe.log 2>&1; \
+	then echo "the row check passed conv1 row 13 written a cycle after its strobe"; exit 1; fi
+	grep -m 1 -E "^GATING FAIL .*\.u_engine\.u_gating_rows: row 13 missed its strobe at edge [0-9]+$$" \
+	    $(GATING_FAILS)/row_strobe.log
 	python3 tests/gating/break_enable.py no-reset rtl/pur_event_out.v --instance u_data_gate \
 	    --output $(GATING_FAILS)/no_reset_data/pur_event_out.v
 	@if $(MAKE) --no-print-directory gating-sim GATING_DIR=$(GATING_FAILS)/no_reset_data/runs GATING_STARTS=random1 \

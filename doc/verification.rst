@@ -152,7 +152,7 @@ earlier draw that a longer or sharper run could reach were caught then.
      - caught by ``ahb_errors``: ``ahb_hrdata`` takes the cut read's data during the ERROR response
    * - ``c1_valid`` inverted in a conv1 row write enable of the engine
      - survived
-     - survives, argued equivalent, not proved
+     - survives the draw, argued equivalent at the ports, caught by the conv1 row check of ``make gating-sim``
    * - ``load_taps`` stuck at 1 for ``u_fitter.operand_round_q``
      - survived
      - survives the draw, proved equivalent at every compared output by ``make mutant-proof``
@@ -175,7 +175,9 @@ The survivors and why no bench run catches them:
        cycles after the strobe (seen in the workload run), long after either write. The row gets different data
        only when a core reset falls on position 5 of an odd cell, and then only period -1 reads it before cell 1
        rewrites it. Period -1 stores nothing, because every store waits for its warm-up count. This is argued
-       from the RTL and not proved.
+       from the RTL and not proved. ``make gating-sim`` fails on it, because its conv1 row check requires every
+       row to load at exactly the edges that sample its strobe, and its ``-fails`` target shows that the bench
+       alone passes it.
    * - ``fetch_read`` reset value stuck at 1 (release 1.1)
      - The flag only enables the clock gates of ``weight_near`` and ``weight_mid``. Opened in reset, they load the
        read port of a bank that was not read, and the parameter refresh after reset overwrites every register
@@ -330,10 +332,12 @@ which ``make mutant-proof`` proves equivalent.
 Clock gating
 ------------
 
-Release 1.1 clocks the SRAMs through gates enabled by their chip enables and gates the idle register groups
-(``doc/plan.rst``, Power). ``make gating-sim`` (``tests/gating/``) runs every bench run of ``design.json`` on the RTL,
-unchanged, with checks bound into every clock gate, every SRAM wrapper and the gated read registers, and one scan
-shift run of its own, since the bench never raises ``scan_en``.
+The SRAMs are clocked through gates enabled by their chip enables, and the idle register groups, the MAC lane
+groups and the fitter's registers behind gates (``doc/plan.rst``, Power and Power at the operating point).
+``make gating-sim`` (``tests/gating/``) runs every bench run of ``design.json`` on the RTL, unchanged, with checks
+bound into every clock gate, every SRAM wrapper, the gated read registers and the conv1 rows, and one scan shift run
+of its own, since the bench never raises ``scan_en``. Every bench case, with ``swap_shift`` and ``lane_one``, also
+runs without the bound checks from three random start states (fixed seeds) and from all ones.
 
 .. list-table::
    :header-rows: 1
@@ -346,26 +350,38 @@ shift run of its own, since the bench never raises ``scan_en``.
    * - SRAM gate closed
      - the macro clock has an edge without its chip enable while ``scan_en`` is low
    * - scan shift
-     - any of the 82 gates misses an edge while ``scan_en`` is high, or an SRAM's chip or write enable is high then
+     - any of the 74 gates misses an edge while ``scan_en`` is high, or an SRAM's chip or write enable is high then
    * - read registers
      - ``weight_near``'s gate passes an edge without a weight-bank read at the edge before, ``weight_mid``'s without
        an edge of ``weight_near``'s, or the port and history read gates without a read of their SRAM
+   * - conv1 rows
+     - a row loads at an edge that does not sample ``c1_valid`` high with the row's tag, or misses such an edge
    * - poisoned read data
      - any bench run fails when each SRAM's read data is forced unknown after every edge without an access, as the
        ungated macro showed it, so that a register loading a read word a cycle late still fails the bench
+   * - start states
+     - a run from a random or all-ones start fails the bench, or did not start from the state it was given (read
+       from the event output register at the first edge)
+   * - duties
+     - a chip enable of the template store or history banks, or a lane or fitter gate, is open in more than 5% over
+       this RTL's duty in the workload run, as a lost power enable would be
 
 The run also writes the duty of every gate and chip enable in the workload run (``duty.txt``), which
 ``runs/power.rst`` quotes. ``make gating-sim-fails`` shows each check failing on a copy of the RTL written by
-``tests/gating/break_gate.py``: a weight-bank gate enabled a cycle late, a template store gate that never closes, a
-history macro clocked after the flops, a lane gate without its test enable, conv1's shift taken from a bank a cycle
-late (the plain bench passes it, the poisoned run fails), ``fetch_read`` reset to 1 (the sign-off's surviving mutant,
-which the plain bench passes) and ``weight_mid``'s gate enabled a cycle late.
+``tests/gating/break_gate.py`` and ``break_enable.py``: a weight-bank gate enabled a cycle late, a template store
+gate that never closes, a history macro clocked after the flops, a lane gate without its test enable, conv1's shift
+taken from a bank a cycle late (the plain bench passes it, the poisoned run fails), ``fetch_read`` reset to 1 (the
+sign-off's surviving mutant, which the plain bench passes), ``weight_mid``'s gate enabled a cycle late, conv1 row 13
+written a cycle after its strobe (the ``c1_valid`` mutant, which the plain bench passes), the event data gate
+without ``rst`` in its enable (fails ``workload`` from ``random1`` only) and ``fit_live`` held high (fails the duty
+bounds only).
 
-On the working tree based on commit ``954c693``, ``make gating-sim gating-sim-fails`` passed in 28 s: 12 plain and
-12 poisoned bench runs and the scan run passed with 82 gates and 5 SRAMs each, and the read-register checks judged
-479,016 loads of ``weight_near``, 478,988 of ``weight_mid``, 44,052 of the history read words, 62 of the weight port
-read and 26 of the template port read. The port reads are few, so those two checks are thinly exercised. Both
-targets run in ``make ci``.
+On the working tree based on commit ``72e592d``, ``make gating-sim`` passed in 35 s (107 checks): 12 plain and 12
+poisoned bench runs and the scan run with 74 gates and 5 SRAMs each, the 56 runs from start states, and the 23 duty
+bounds. The read-register checks judged 479,016 loads of ``weight_near``, 478,988 of ``weight_mid``, 15,092 of the
+history read words, 62 of the weight port read and 26 of the template port read, and each conv1 row loaded 3,718 to
+3,746 times. The port reads are few, so those two checks are thinly exercised. ``make gating-sim-fails`` passed in
+50 s. Both targets run in ``make ci``.
 
 Four-state run
 --------------

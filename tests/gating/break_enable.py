@@ -10,6 +10,7 @@ from break_gate import replace_connection
 CHANGES = {
     "no-reset": "the gate's enable loses its rst term, so reset no longer clocks the registers behind it",
     "held-high": "the wire is tied high, so the enables that take it lose that condition",
+    "row-strobe": "the strobe is inverted in the write enable of one conv1 row, as in the sign-off's c1_valid mutant",
 }
 
 
@@ -19,18 +20,22 @@ def main():
     parser.add_argument("source")
     parser.add_argument("--instance", help="clock gate, for no-reset")
     parser.add_argument("--wire", help="wire with exactly one declaration that assigns it, for held-high")
+    parser.add_argument("--row", type=int, help="conv1 row, for row-strobe")
     parser.add_argument("--output", required=True)
     arguments = parser.parse_args()
-    option = "instance" if arguments.change == "no-reset" else "wire"
+    option = {"no-reset": "instance", "held-high": "wire", "row-strobe": "row"}[arguments.change]
     target = getattr(arguments, option)
-    if not target:
+    if target is None:
         parser.error(f"{arguments.change} needs --{option}")
 
     text = open(arguments.source).read()
     if arguments.change == "no-reset":
         text = no_reset(text, target)
-    else:
+    elif arguments.change == "held-high":
         text = held_high(text, target)
+    else:
+        text = row_strobe(text, target)
+        target = f"conv1 row {target}"
 
     with open(arguments.output, "w") as output:
         output.write(text)
@@ -54,6 +59,14 @@ def held_high(text, wire):
     if match.group(2).strip() == "1'b1":
         sys.exit(f"break_enable: {wire} is already tied high")
     return text[:match.start()] + match.group(1) + "1'b1;" + text[match.end():]
+
+
+def row_strobe(text, row):
+    old = "wire row_write = c1_valid && ({c1_cell_odd, c1_position} == ROW);"
+    if text.count(old) != 1:
+        sys.exit(f"break_enable: {text.count(old)} conv1 row write enables found, expected exactly one")
+    new = f"wire row_write = ((ROW == 4'd{row}) ? !c1_valid : c1_valid) && ({{c1_cell_odd, c1_position}} == ROW);"
+    return text.replace(old, new)
 
 
 if __name__ == "__main__":

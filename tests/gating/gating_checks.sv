@@ -280,6 +280,78 @@ module gating_read_check #(
 
 endmodule
 
+// The sixteen conv1 rows of the engine. Outside scan shift, each row must load at exactly the core edges that
+// sample c1_valid high with the row's tag, since the front holds c1_data only until its next strobe. Edges with an
+// unknown strobe, before reset, are not judged.
+module gating_row_check (
+  input        clk,
+  input        scan_shift,
+  input        valid,
+  input [3:0]  tag,
+  input [15:0] row_clk
+);
+
+  string path;
+  bit started;
+  bit in_shift;
+  bit was_shift;
+  bit known;
+  bit [15:0] strobed;
+  int rises [16];
+  int loads [16];
+  int reports;
+  longint edges;
+  longint judged_edges;
+
+  initial path = $sformatf("%m");
+
+  function automatic void report(input string what);
+    if (reports < gating_pkg::REPORT_LIMIT)
+      gating_pkg::fail(path, what);
+    reports++;
+  endfunction
+
+  always @(posedge clk) begin
+    started = 1;
+    in_shift = $sampled(scan_shift) === 1'b1;
+    known = $sampled(valid) !== 1'bx && $sampled(valid) !== 1'bz;
+    strobed = 16'd0;
+    if ($sampled(valid) === 1'b1 && !$isunknown($sampled(tag)))
+      strobed[$sampled(tag)] = 1'b1;
+  end
+
+  for (genvar row = 0; row < 16; row++) begin : g_row
+    always @(posedge row_clk[row])
+      if (row_clk[row] === 1'b1)
+        rises[row]++;
+  end
+
+  always @(negedge clk) begin
+    if (started) begin
+      if (!in_shift && !was_shift && known) begin
+        judged_edges++;
+        for (int row = 0; row < 16; row++) begin
+          if (rises[row] > 0)
+            loads[row]++;
+          if (rises[row] > 0 && !strobed[row])
+            report($sformatf("row %0d loaded at edge %0d without its strobe", row, edges));
+          else if (rises[row] == 0 && strobed[row])
+            report($sformatf("row %0d missed its strobe at edge %0d", row, edges));
+        end
+      end
+      was_shift = in_shift;
+      edges++;
+    end
+    for (int row = 0; row < 16; row++)
+      rises[row] = 0;
+  end
+
+  final
+    for (int row = 0; row < 16; row++)
+      $display("GATING ROW %s row %0d edges %0d judged %0d loads %0d", path, row, edges, judged_edges, loads[row]);
+
+endmodule
+
 // BINDS
 // The design is the instance dut under every top that runs these checks, so dut.scan_en is found upwards.
 bind pur_clock_gate gating_gate_check u_gating_gate (
@@ -359,4 +431,16 @@ bind pur_fitter gating_read_check #(.SOURCE("template read")) u_gating_port_read
   .gated_clk  (port_read_clk),
   .access     (u_template.u_macro.ce_in),
   .source_clk (1'b0)
+);
+
+// CONV1 ROWS
+bind pur_conv_engine gating_row_check u_gating_rows (
+  .clk        (clk),
+  .scan_shift (dut.scan_en),
+  .valid      (c1_valid),
+  .tag        ({c1_cell_odd, c1_position}),
+  .row_clk    ({g_conv1_row[15].row_clk, g_conv1_row[14].row_clk, g_conv1_row[13].row_clk, g_conv1_row[12].row_clk,
+                 g_conv1_row[11].row_clk, g_conv1_row[10].row_clk, g_conv1_row[9].row_clk, g_conv1_row[8].row_clk,
+                 g_conv1_row[7].row_clk, g_conv1_row[6].row_clk, g_conv1_row[5].row_clk, g_conv1_row[4].row_clk,
+                 g_conv1_row[3].row_clk, g_conv1_row[2].row_clk, g_conv1_row[1].row_clk, g_conv1_row[0].row_clk})
 );

@@ -43,9 +43,12 @@ GATE_DUTY = {
     "u_fitter.u_amp_gate": 0.35,
 }
 
+CONV1_ROWS = 16
+
 GATE = re.compile(r"^GATING GATE (\S+) edges (\d+) open (\d+) shift (\d+)$")
 MACRO = re.compile(r"^GATING MACRO (\S+) edges (\d+) enabled (\d+) clocked (\d+) unknown (\d+) poisoned (\d+)$")
 READ = re.compile(r"^GATING READ (\S+) edges (\d+) judged (\d+) open (\d+)$")
+ROW = re.compile(r"^GATING ROW (\S+) row (\d+) edges (\d+) judged (\d+) loads (\d+)$")
 SCAN = re.compile(r"^GATING SCAN shift edges (\d+)$")
 START = re.compile(r"^GATING START ev_data (\S+)$")
 EXIT = re.compile(r"^simulator exit (\d+)$")
@@ -95,6 +98,15 @@ def main():
     else:
         print(f"PASS  read registers, judged loads in the bench runs: {summary}")
 
+    # Every conv1 row must have loaded in some judged edge of the bench runs.
+    row_loads = {row: sum(log["rows"].get(row, (0, 0, 0))[2] for log in bench) for row in range(CONV1_ROWS)}
+    unloaded = [str(row) for row, count in row_loads.items() if count == 0]
+    if unloaded:
+        failed += 1
+        print(f"FAIL  conv1 rows: row {', '.join(unloaded)} never loaded in the bench runs")
+    else:
+        print(f"PASS  conv1 rows, loads in the bench runs: {min(row_loads.values())} to {max(row_loads.values())}")
+
     # RUNS FROM START STATES
     starts = []
     for state, *paths in arguments.start:
@@ -117,7 +129,7 @@ def main():
         print("no duty table: the workload run reported no clock gate or SRAM")
         failed += 1
 
-    checks = len(logs) + len(starts) + 2 + len(CHIP_ENABLE_DUTY) + len(GATE_DUTY)
+    checks = len(logs) + len(starts) + 3 + len(CHIP_ENABLE_DUTY) + len(GATE_DUTY)
     print(f"gating: {checks - failed} passed, {failed} failed")
     sys.exit(1 if failed else 0)
 
@@ -133,7 +145,7 @@ def instance(path):
 
 
 def read_log(path):
-    log = {"gates": {}, "macros": {}, "reads": {}, "failures": [], "bench_pass": False, "bench_fail": None,
+    log = {"gates": {}, "macros": {}, "reads": {}, "rows": {}, "failures": [], "bench_pass": False, "bench_fail": None,
            "exit": None, "scan_edges": None, "start": None}
     try:
         lines = open(path).read().splitlines()
@@ -153,6 +165,8 @@ def read_log(path):
             log["macros"][instance(match.group(1))] = tuple(int(value) for value in match.group(2, 3, 4, 5, 6))
         elif match := READ.match(line):
             log["reads"][match.group(1).split(".dut.", 1)[-1]] = tuple(int(value) for value in match.group(2, 3, 4))
+        elif match := ROW.match(line):
+            log["rows"][int(match.group(2))] = tuple(int(value) for value in match.group(3, 4, 5))
         elif match := SCAN.match(line):
             log["scan_edges"] = int(match.group(1))
         elif match := START.match(line):
@@ -193,6 +207,8 @@ def judge(log, scan, reference, read_reference):
     for name, (edges, judged, _) in log["reads"].items():
         if edges == 0 or judged == 0:
             problems.append(f"{name} judged {judged} of {edges} edges")
+    if sorted(log["rows"]) != list(range(CONV1_ROWS)):
+        problems.append(f"{len(log['rows'])} of {CONV1_ROWS} conv1 rows reported")
     if scan and not log["scan_edges"]:
         problems.append("no shift edges")
     return problems

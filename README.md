@@ -111,10 +111,10 @@ Closed:
   Each streaming lever was judged on a sign-off run of its own (`runs/power.rst`, Streaming levers). The plan
   (`doc/plan.rst`, Power at the operating point) was reviewed before its layout was signed off, and each finding has
   its fix and covering test (`doc/design_review.rst`, Streaming power review).
-- The clock-gating test (`make gating-sim`, in CI): every bench run with checks bound into each clock gate and SRAM,
-  every run repeated with the SRAMs' read data unknown after idle edges, every case (with `swap_shift` and
-  `lane_one`) from three random start states and from all ones, and the workload's chip-enable and gate duties held
-  within 5% of this RTL's figures. `make gating-sim-fails` shows each check failing a broken copy.
+- The clock-gating test (`make gating-sim`, in CI): every bench run with checks bound into each clock gate, SRAM and
+  conv1 row, every run repeated with the SRAMs' read data unknown after idle edges, every case (with `swap_shift`
+  and `lane_one`) from three random start states and from all ones, and the workload's chip-enable and gate duties
+  held within 5% of this RTL's figures. `make gating-sim-fails` shows each check failing a broken copy.
 - The streaming power review's findings Q1 to Q5 (`doc/design_review.rst`). `make mutant-proof` proves the
   sign-off's surviving `load_taps` mutant equivalent at every compared output of the fitter, validator and event
   output, from equal zero states without scan shift, with a harness that drives the fitter as the engine and picker
@@ -145,10 +145,10 @@ Open:
 - Global routing margin beside the template store, where it and the even history bank leave only M6 for horizontal
   wires: at a density of 0.64, or at some placement seeds at 0.62, 1 or 2 tracks overflow. A template store moved to
   the east bank did worse.
-- Three mutants survive the sign-off's draw (`doc/verification.rst`): `c1_valid` in a conv1 row write, argued
-  equivalent at the ports from the RTL and not proved; `load_taps` of the fitter's rounding term, proved equivalent
-  by `make mutant-proof` (above) but still counted by the draw; and the reset value of `fetch_read`, which changes
-  no port and which `make gating-sim` catches but the sign-off's draw, running the bench alone, cannot.
+- Three mutants survive the sign-off's draw, which runs the bench alone (`doc/verification.rst`): `c1_valid` in a
+  conv1 row write, argued equivalent at the ports and not proved, and the reset value of `fetch_read`, which changes
+  no port; `make gating-sim` catches both by its conv1 row and read register checks. The third, `load_taps` of the
+  fitter's rounding term, is proved equivalent by `make mutant-proof` (above).
 - The proof of the cloned netlist rests on the folding script's structural check for the step from the cloned to
   the folded netlist. The equivalence checker alone ends inconclusive on the cloned netlist (`runs/clone.rst`). On
   the gated netlist it also ends without an answer, rather than with a counterexample, on a copy whose load is moved
