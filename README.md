@@ -154,8 +154,8 @@ Open:
   the gated netlist it also ends without an answer, rather than with a counterexample, on a copy whose load is moved
   to another register, which fails the check as a difference would (`make equivalence-clone-fails`).
 - The hand-off models read the `scan_out` bounds tighter and the `scan_in` and `rst_n` bounds looser than the
-  block's latency-free 1.0 ns bounds (`doc/integration.rst` gives the figures). Chain lengths and the models' port
-  slacks in the integration notes were measured on release 1.1's layout and not again.
+  block's latency-free 1.0 ns bounds (`doc/integration.rst` gives the figures). The hand-off netlist's shift slacks
+  and the disabled-edge count in the integration notes are release 1.1's and were not measured again.
 - Estimates: SRAM timing, power and IR rest on typical-only macro views; DRC ran on a sample of the die's windows;
   LVS traced metal and vias without device extraction (no ASAP7 deck); 1,169 of 11,673 registers of the RTL check
   rest on random runs.
