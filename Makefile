@@ -5,6 +5,7 @@ SHELL := /bin/bash
 TOP := gigha_pur
 THREADS ?= 4
 BUILD := build/flow
+ECO := build/eco
 TOOLS_DIR := tools
 FLOW_DIR := flow
 
@@ -188,6 +189,9 @@ gds: $(BUILD)/final.gds $(BUILD)/reports/final.png
 # abstract, the netlist and each corner's timing model are written in a layout session of their own, and the
 # SDC of each mode and corner from the project's SDC and the clock arrival on the routed layout.
 HANDOFF ?= build/handoff
+# Release 1.3's views come from the ECO's database.
+HANDOFF_SOURCE := $(ECO)
+HANDOFF_SPEF := $(ECO)/final.spef
 VIEW_CORNERS := ss ff
 VIEW_MODES := func shift
 HANDOFF_SDCS := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(HANDOFF)/$(TOP)_$(mode)_$(corner).sdc))
@@ -203,10 +207,10 @@ $(VIEW_SDC): $(SDC_FUNC)
 	! grep -n set_driving_cell $@.tmp
 	mv $@.tmp $@
 
-$(eval $(call stamp,handoff_lef,$(BUILD)/final.odb $(FLOW_DIR)/handoff_lef.tcl $(COMMON),$(LAYOUT_SETTINGS),$(BUILD)/final.odb))
-$(eval $(call stamp,handoff_netlist,$(BUILD)/final.odb $(FLOW_DIR)/handoff_netlist.tcl $(COMMON),$(LAYOUT_SETTINGS),$(BUILD)/final.odb))
-$(foreach corner,ss ff,$(eval $(call stamp,handoff_$(corner),$(BUILD)/final.odb $(BUILD)/11_route.spef \
-    $(FLOW_DIR)/handoff_lib.tcl $(COMMON),$(SETTINGS) $(FAST_LIB_FILES) $(corner),$(BUILD)/final.odb)))
+$(eval $(call stamp,handoff_lef,$(HANDOFF_SOURCE)/final.odb $(FLOW_DIR)/handoff_lef.tcl $(COMMON),$(LAYOUT_SETTINGS),$(HANDOFF_SOURCE)/final.odb))
+$(eval $(call stamp,handoff_netlist,$(HANDOFF_SOURCE)/final.odb $(FLOW_DIR)/handoff_netlist.tcl $(COMMON),$(LAYOUT_SETTINGS),$(HANDOFF_SOURCE)/final.odb))
+$(foreach corner,ss ff,$(eval $(call stamp,handoff_$(corner),$(HANDOFF_SOURCE)/final.odb $(HANDOFF_SPEF) \
+    $(FLOW_DIR)/handoff_lib.tcl $(COMMON),$(SETTINGS) $(FAST_LIB_FILES) $(corner),$(HANDOFF_SOURCE)/final.odb)))
 
 # The layout tool opens its views with a line that names it. That line gives way to one naming the make target,
 # so that the copies kept in views/ equal a fresh build.
@@ -218,7 +222,8 @@ endef
 define handoff_view
 $(HANDOFF)/$(1): $(BUILD)/$(2).md5
 	@mkdir -p $(HANDOFF)
-	SECONDS=0; $(4) VIEW_FILE=$$@.tmp $(RUN_LAYOUT) $(FLOW_DIR)/$(3).tcl 2>&1 | tee $(BUILD)/logs/$(2).log; \
+	SECONDS=0; $(4) BUILD_DIR=$(HANDOFF_SOURCE) VIEW_SPEF=$(HANDOFF_SPEF) VIEW_FILE=$$@.tmp \
+	$(RUN_LAYOUT) $(FLOW_DIR)/$(3).tcl 2>&1 | tee $(BUILD)/logs/$(2).log; \
 	status=$$$$?; echo "$(2) took $$$$SECONDS s" | tee -a $(BUILD)/logs/$(2).log; exit $$$$status
 	$(if $(5),$(call generated_by,$(5),$$@.tmp,$$@) && rm $$@.tmp,mv $$@.tmp $$@)
 endef
@@ -237,12 +242,13 @@ MODE_SDC_shift := $(SDC_SHIFT)
 TIMER_CORNER_ss := slow
 TIMER_CORNER_ff := fast
 
-$(foreach mode,$(VIEW_MODES),$(eval $(call stamp,handoff_$(mode)_arrival,$(BUILD)/final.odb $(BUILD)/11_route.spef \
-    $(FLOW_DIR)/handoff_sdc.tcl $(TREE_COMMON) $(MODE_SDC_$(mode)),$(CTS_SETTINGS),$(BUILD)/final.odb)))
+$(foreach mode,$(VIEW_MODES),$(eval $(call stamp,handoff_$(mode)_arrival,$(HANDOFF_SOURCE)/final.odb $(HANDOFF_SPEF) \
+    $(FLOW_DIR)/handoff_sdc.tcl $(TREE_COMMON) $(MODE_SDC_$(mode)),$(CTS_SETTINGS),$(HANDOFF_SOURCE)/final.odb)))
 
 define handoff_sdc
 $(BUILD)/handoff_$(1)_arrival.txt: $(BUILD)/handoff_$(1)_arrival.md5
-	SECONDS=0; SDC_FILE=$(MODE_SDC_$(1)) VIEW_FILE=$$@.tmp $(RUN_LAYOUT) $(FLOW_DIR)/handoff_sdc.tcl 2>&1 | \
+	SECONDS=0; SDC_FILE=$(MODE_SDC_$(1)) BUILD_DIR=$(HANDOFF_SOURCE) VIEW_SPEF=$(HANDOFF_SPEF) VIEW_FILE=$$@.tmp \
+	$(RUN_LAYOUT) $(FLOW_DIR)/handoff_sdc.tcl 2>&1 | \
 	tee $(BUILD)/logs/handoff_$(1)_arrival.log; status=$$$$?; \
 	echo "handoff_$(1)_arrival took $$$$SECONDS s" | tee -a $(BUILD)/logs/handoff_$(1)_arrival.log; exit $$$$status
 	mv $$@.tmp $$@
@@ -259,8 +265,8 @@ $(foreach mode,$(VIEW_MODES),$(eval $(call handoff_sdc,$(mode))))
 $(BUILD)/11_route.spef: $(BUILD)/11_route.odb
 	@test -f $@ || { echo "$@ is missing: run the route stage again"; exit 1; }
 
-$(HANDOFF)/$(TOP).gds: $(BUILD)/final.gds
-$(HANDOFF)/$(TOP).spef: $(BUILD)/11_route.spef
+$(HANDOFF)/$(TOP).gds: $(HANDOFF_SOURCE)/final.gds
+$(HANDOFF)/$(TOP).spef: $(HANDOFF_SPEF)
 $(HANDOFF)/$(TOP).gds $(HANDOFF)/$(TOP).spef:
 	@mkdir -p $(@D)
 	cp $< $@
@@ -392,14 +398,176 @@ readme-picture: $(BUILD)/final.def $(FLOW_DIR)/route_picture.tcl
 
 .PHONY: cts route gds route-pictures readme-picture
 
+# ECO 1: EVENT COUNT
+# Release 1.3 adds the EVENT_COUNT register by a functional ECO on release 1.2's routed database, which the stages
+# above rebuild from the frozen sources. The patches in eco/ are applied to a copy of the sources, the copy is
+# synthesized, and the stages below put the difference into the routed database, each with its checkpoint.
+ECO_SRC := $(ECO)/src
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_COPIED := rtl tb model tests design.json
+ECO_SOURCE_FILES := $(shell find $(ECO_COPIED) -type f -not -path '*/__pycache__/*' 2>/dev/null | sort)
+# Bin size in um and cell density that the spreading of the new cells keeps to
+ECO_BIN := 5.4
+ECO_DENSITY := 0.70
+export ECO_BIN ECO_DENSITY
+# Routed DEF of release 1.2, which must come out of the stages above unchanged before it is patched
+FROZEN_DEF_MD5 := a74ae560e475ab56a91e0abb73e12cc8
+# The patched generator writes the copy's cases.
+ECO_CASES = cd $(ECO_SRC) && python3 -B model/gen_cases.py
+ECO_RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO)/design.json"))["files"]))')
+
+define eco_stamp
+$(ECO)/$(1).md5: FORCE | $(4)
+	@if [ -L build ] && [ ! -e build ]; then mkdir -p "$$$$(readlink build)"; fi
+	@mkdir -p $(ECO)/logs $(ECO)/reports
+	@{ for file in $(2); do if [ -f $$$$file ]; then md5sum < $$$$file; else echo "missing $$$$file"; fi; done; \
+	   echo '$(3)'; } | md5sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+# SOURCES
+$(eval $(call eco_stamp,source,$(ECO_SOURCE_FILES) $(ECO_PATCHES) scripts/eco_design.py,$(ECO_PATCHES)))
+
+$(ECO)/design.json: $(ECO)/source.md5
+	rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
+	cp -r $(ECO_COPIED) $(ECO_SRC)/
+	find $(ECO_SRC) -name __pycache__ -prune -exec rm -rf {} +
+	for patch in $(ECO_PATCHES); do echo "applying $$patch"; \
+	    patch -p1 -s --no-backup-if-mismatch -d $(ECO_SRC) < $$patch || exit 1; done
+	$(ECO_CASES)
+	python3 scripts/eco_design.py $(ECO_SRC) > $@.tmp
+	mv $@.tmp $@
+
+eco-source: $(ECO)/design.json
+
+# SYNTHESIS OF THE PATCHED COPY
+$(eval $(call eco_stamp,synth,$(ECO)/source.md5 $(SDC_FUNC) $(TOOLS_DIR)/synth.tcl $(TOOLS_DIR)/tools.mk,$(SETTINGS),$(ECO)/design.json))
+
+$(ECO)/synth.v: $(ECO)/synth.md5
+	rm -rf $(ECO)/synth_stages && mkdir -p $(ECO)/synth_stages
+	SECONDS=0; RTL_FILES="$(ECO_RTL_FILES)" SDC_FILE=$(SDC_FUNC) STAGES_DIR=$(ECO)/synth_stages \
+	REPORT_DIR=$(ECO)/reports NETLIST=$@.tmp $(RUN_SYNTHESIS) 2>&1 | tee $(ECO)/logs/synth.log; \
+	status=$$?; echo "synth took $$SECONDS s" | tee -a $(ECO)/logs/synth.log; exit $$status
+	mv $@.tmp $@
+
+# START
+$(ECO)/frozen.txt: $(BUILD)/final.def
+	@mkdir -p $(@D)
+	md5sum $< | tee $@.tmp
+	@if [ "$$(cut -d' ' -f1 $@.tmp)" != "$(FROZEN_DEF_MD5)" ]; then \
+	    echo "$< is not release 1.2's routed DEF ($(FROZEN_DEF_MD5)): the frozen sources or tools have changed"; exit 1; fi
+	mv $@.tmp $@
+
+# FUNCTIONAL PATCH
+# The patched netlist's registers, clock gates and outputs whose functions differ from the routed netlist's are
+# rebuilt from its gates, reusing every routed net that computes the same function, and the routed gates that
+# then drive nothing are swept.
+ECO_PATCH_LIBS := $(LIB_FILES) $(MACRO_LIB_FILES)
+$(eval $(call eco_stamp,patch,$(ECO)/frozen.txt $(BUILD)/final.v $(BUILD)/reports/9_clone_registers.txt $(ECO)/synth.v \
+    scripts/eco_patch.py,$(ECO_PATCH_LIBS),$(ECO)/frozen.txt $(ECO)/synth.v))
+
+$(ECO)/patch.txt: $(ECO)/patch.md5
+	SECONDS=0; python3 scripts/eco_patch.py --old $(BUILD)/final.v --clones $(BUILD)/reports/9_clone_registers.txt \
+	    --new $(ECO)/synth.v --liberty $(ECO_PATCH_LIBS) --patch $@.tmp --report $(ECO)/reports/patch.txt \
+	    2>&1 | tee $(ECO)/logs/patch.log; status=$$?; echo "patch took $$SECONDS s" | tee -a $(ECO)/logs/patch.log; \
+	exit $$status
+	mv $@.tmp $@
+
+# LAYOUT STAGES
+ECO_COMMON := $(TREE_COMMON) $(FLOW_DIR)/eco_common.tcl
+$(eval $(call eco_stamp,1_patch,$(BUILD)/final.odb $(ECO)/patch.txt $(FLOW_DIR)/eco_patch.tcl $(ECO_COMMON),$(ROUTE_SETTINGS),$(ECO)/patch.txt))
+$(eval $(call eco_stamp,2_place,$(ECO)/1_patch.odb $(FLOW_DIR)/eco_place.tcl $(ECO_COMMON),$(ROUTE_SETTINGS) $(ECO_BIN) $(ECO_DENSITY),$(ECO)/1_patch.odb))
+$(eval $(call eco_stamp,3_connect,$(ECO)/2_place.odb $(FLOW_DIR)/eco_connect.tcl $(BUILD)/reports/9_clone_chains.txt \
+    $(ECO_COMMON),$(ROUTE_SETTINGS),$(ECO)/2_place.odb))
+$(eval $(call eco_stamp,4_route,$(ECO)/3_connect.odb $(FLOW_DIR)/eco_route.tcl $(ECO_COMMON),$(ROUTE_SETTINGS),$(ECO)/3_connect.odb))
+$(eval $(call eco_stamp,5_repair,$(ECO)/4_route.odb $(FLOW_DIR)/eco_repair.tcl $(ECO_COMMON),$(ROUTE_SETTINGS),$(ECO)/4_route.odb))
+$(eval $(call eco_stamp,6_fill,$(ECO)/5_repair.odb $(FLOW_DIR)/eco_fill.tcl $(ECO_COMMON),$(ROUTE_SETTINGS),$(ECO)/5_repair.odb))
+
+define eco_stage
+$(ECO)/$(1).odb: $(ECO)/$(1).md5
+	SECONDS=0; BUILD_DIR=$(ECO) ECO_START=$(BUILD)/final.odb ECO_PATCH=$(ECO)/patch.txt \
+	ECO_CHAIN_REPORT=$(BUILD)/reports/9_clone_chains.txt NETLIST=$(ECO)/synth.v SDC_FILE=$(SDC_FUNC) \
+	$(RUN_LAYOUT) $(FLOW_DIR)/eco_$(2).tcl 2>&1 | tee $(ECO)/logs/$(1).log; \
+	status=$$$$?; echo "$(1) took $$$$SECONDS s" | tee -a $(ECO)/logs/$(1).log; exit $$$$status
+endef
+
+$(eval $(call eco_stage,1_patch,patch))
+$(eval $(call eco_stage,2_place,place))
+$(eval $(call eco_stage,3_connect,connect))
+$(eval $(call eco_stage,4_route,route))
+$(eval $(call eco_stage,5_repair,repair))
+$(eval $(call eco_stage,6_fill,fill))
+
+# The fill stage also writes the final database, DEF, netlist and parasitics.
+$(ECO)/final.odb $(ECO)/final.def $(ECO)/final.v $(ECO)/final.spef: $(ECO)/6_fill.odb
+	@test -f $@ || { echo "$@ is missing: run the fill stage again"; exit 1; }
+
+$(eval $(call eco_stamp,gds,$(ECO)/final.def scripts/def_to_gds.py,$(GDS_FILES) $(GDS_ALLOW_EMPTY) $(SC_LEFS) $(MACRO_LEFS),$(ECO)/final.def))
+
+$(ECO)/final.gds: $(ECO)/gds.md5
+	SECONDS=0; $(PYTHON_EXE) scripts/def_to_gds.py --def $(ECO)/final.def --tech $(PLATFORM)/KLayout/asap7.lyt \
+	    --tech-lef $(TECH_LEF) --lef $(SC_LEFS) $(MACRO_LEFS) --gds $(GDS_FILES) --allow-empty '$(GDS_ALLOW_EMPTY)' \
+	    --out $(ECO)/final.tmp.gds 2>&1 | tee $(ECO)/logs/gds.log; \
+	status=$$?; echo "gds took $$SECONDS s" | tee -a $(ECO)/logs/gds.log; exit $$status
+	mv $(ECO)/final.tmp.gds $@
+
+# ECO CHECKS
+# The routed ECO netlist, with its clones folded, is proved equal to the patched RTL.
+eco-equivalence: $(ECO)/final.v $(ECO)/synth.v
+	$(MAKE) --no-print-directory equivalence-clone CLONED_NETLIST=$(ECO)/final.v EQ_CLONE_DIR=$(ECO)/equivalence \
+	    EQ_STAGES=$(ECO)/synth_stages RTL_FILES="$(ECO_RTL_FILES)"
+
+# The ECO configuration's design and patched bench, which CI runs so that the patches keep applying
+eco-bench: $(ECO)/design.json
+	signoff run signoff/$(TOP)_eco1.toml --only design,bench --out build/signoff/eco_bench
+
+# The patched bench must fail a counter that counts two words of one cycle as one, and a slave that still refuses
+# 0xC24. Both copies are written from the patched RTL.
+ECO_FAILS := $(ECO)/fails
+ECO_BENCH = $(sort $(wildcard $(ECO_SRC)/tb/models/*.v)) $(ECO_SRC)/tb/gigha_pur_tb.sv --top gigha_pur_tb
+ECO_DOUBLE = $(subst $(ECO_SRC)/rtl/pur_regs.v,$(ECO_FAILS)/double_strobe/pur_regs.v,$(ECO_RTL_FILES))
+ECO_REFUSED = $(subst $(ECO_SRC)/rtl/pur_ahb_slave.v,$(ECO_FAILS)/refused_event_count/pur_ahb_slave.v,$(ECO_RTL_FILES))
+
+eco-bench-fails: $(ECO)/design.json
+	rm -rf $(ECO_FAILS) && mkdir -p $(ECO_FAILS)
+	python3 tests/eco/break_event_count.py $(ECO_SRC)/rtl $(ECO_FAILS)
+	$(RUN_RTL_SIM) $(ECO_RTL_FILES) $(ECO_BENCH) +test=pileup +period_ns=$(GATING_PERIOD) > $(ECO_FAILS)/pileup.log 2>&1 \
+	    || { tail -n 5 $(ECO_FAILS)/pileup.log; echo "the patched bench failed the patched RTL"; exit 1; }
+	grep -x "BENCH PASS" $(ECO_FAILS)/pileup.log
+	@if $(RUN_RTL_SIM) $(ECO_DOUBLE) $(ECO_BENCH) +test=pileup +period_ns=$(GATING_PERIOD) \
+	    > $(ECO_FAILS)/double_strobe.log 2>&1; then \
+	    echo "the patched bench passed a counter that counts two words of one cycle as one"; exit 1; fi
+	grep -m 1 -E '^BENCH FAIL op [0-9]+ \(kind 2 addr c24 start [0-9]+\) EVENT_COUNT read [0-9a-f]{8}, expected [0-9a-f]{8}' \
+	    $(ECO_FAILS)/double_strobe.log
+	$(RUN_RTL_SIM) $(ECO_RTL_FILES) $(ECO_BENCH) +test=ahb_errors +period_ns=$(GATING_PERIOD) > $(ECO_FAILS)/ahb_errors.log 2>&1 \
+	    || { tail -n 5 $(ECO_FAILS)/ahb_errors.log; echo "the patched bench failed the patched RTL"; exit 1; }
+	grep -x "BENCH PASS" $(ECO_FAILS)/ahb_errors.log
+	@if $(RUN_RTL_SIM) $(ECO_REFUSED) $(ECO_BENCH) +test=ahb_errors +period_ns=$(GATING_PERIOD) \
+	    > $(ECO_FAILS)/refused.log 2>&1; then \
+	    echo "the patched bench passed a slave that still refuses 0xC24"; exit 1; fi
+	grep -m 1 -E '^BENCH FAIL op [0-9]+ \(kind 2 addr c24 start [0-9]+\) got ERROR on EVENT_COUNT' $(ECO_FAILS)/refused.log
+
+eco: $(ECO)/final.gds
+	@cat $(ECO)/frozen.txt
+	@grep -h "^patch:\|^placed\|^clock\|^scan:\|global route overflow\|worst slack" $(ECO)/logs/*_*.log || true
+
+.PHONY: eco eco-source eco-equivalence eco-bench eco-bench-fails
+
 # SIGN-OFF
-# The whole sign-off run on the routed layout, then the project's own checks of the final netlist and layout.
+# The whole sign-off run on the frozen design's routed layout and on the ECO's, each followed by the project's own
+# checks of its final netlist and layout, then the checks of the hand-off views, which come from the ECO.
+ECO_CHECKS := NETLIST_FINAL=$(ECO)/final.v DEF_FINAL=$(ECO)/final.def CLOCK_REPORT=$(ECO)/reports/6_fill_clock.txt \
+    STITCH_LOG=$(ECO)/reports/3_connect_chains.txt VERIF_DIR=build/verif/eco \
+    CLOCK_SPEF=build/signoff/$(TOP)_eco1/parasitics/SS.spef
 # Every part runs even when an earlier one fails, and the target fails if any did. The hand-off views are built
 # first, because the sign-off compares the committed ones with them.
-signoff: gds handoff
+signoff: gds eco handoff
 	status=0; \
 	signoff run signoff/$(TOP).toml $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) scan-sim four-state targets check-views check-views-fails equivalence-clone equivalence-clone-fails || status=1; \
+	$(MAKE) scan-sim four-state targets equivalence-clone equivalence-clone-fails || status=1; \
+	signoff run signoff/$(TOP)_eco1.toml $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) $(ECO_CHECKS) scan-sim four-state targets || status=1; \
+	$(MAKE) check-views check-views-fails eco-equivalence eco-bench-fails || status=1; \
 	exit $$status
 
 .PHONY: signoff
@@ -443,17 +611,18 @@ equivalence: $(BUILD)/8_place.odb
 # originals, or from the first clock edge on, the cloned netlist is then equal to the RTL too (runs/clone.rst).
 # Only a verdict line of a complete proof passes. It reads the netlist files alone, so no stage is redone.
 CLONED_NETLIST ?= $(BUILD)/9_clone.v
+EQ_STAGES ?= $(BUILD)/synth_stages
 CLONE_REGISTERS ?= $(BUILD)/reports/9_clone_registers.txt
 EQ_CLONE_DIR ?= $(BUILD)/equivalence_clone
 
 equivalence-clone: EQ_DIR = $(EQ_CLONE_DIR)
 equivalence-clone: EQ_REAL_DIR = $(realpath $(dir $(EQ_CLONE_DIR)))/$(notdir $(EQ_CLONE_DIR))
-equivalence-clone: $(CLONED_NETLIST) $(CLONE_REGISTERS) $(BUILD)/synth_stages
+equivalence-clone: $(CLONED_NETLIST) $(CLONE_REGISTERS) $(EQ_STAGES)
 	rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/ref $(EQ_DIR)/net
 	python3 scripts/fold_copies.py fold $(CLONE_REGISTERS) $(CLONED_NETLIST) $(EQ_DIR)/net/folded.v
 	python3 scripts/drop_port.py scan_out $(EQ_DIR)/net/folded.v $(EQ_DIR)/net/net.v
 	$(RUN_REFERENCE)
-	cp -r $(BUILD)/synth_stages $(EQ_DIR)/stages
+	cp -r $(EQ_STAGES) $(EQ_DIR)/stages
 	$(WRITE_EQUIV_JOB) > $(EQ_DIR)/job.yaml
 	SECONDS=0; $(RUN_EQUIVALENCE) 2>&1 | tee run.log; status=$$?; \
 	echo "equivalence-clone took $$SECONDS s"; exit $$status
@@ -484,7 +653,7 @@ bench:
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out build/signoff/bench
 
 # The checks that run on every landing, in their order
-ci: test bench gating-sim gating-sim-fails swap-shift-sim swap-shift-sim-fails lane-one-sim lane-one-sim-fails environment-sim environment-sim-fails place equivalence clone equivalence-clone early check-floorplan check-floorplan-fails scan-sim scan-sim-fails four-state four-state-fails targets-fails
+ci: test bench eco-bench eco-bench-fails gating-sim gating-sim-fails swap-shift-sim swap-shift-sim-fails lane-one-sim lane-one-sim-fails environment-sim environment-sim-fails place equivalence clone equivalence-clone early check-floorplan check-floorplan-fails scan-sim scan-sim-fails four-state four-state-fails targets-fails
 
 clean:
 	rm -rf $(BUILD)

@@ -125,10 +125,10 @@ SEQ) at an hclk edge. The slave inserts wait states with ``ahb_hreadyout`` low u
    * - 0x800 to 0xBFF
      - template store, word ``addr[9:3]``, slice ``addr[2]``
      - read, write
-   * - 0xC00 to 0xC23
+   * - 0xC00 to 0xC27
      - registers below
      - as listed
-   * - 0xC24 to 0xFFF
+   * - 0xC28 to 0xFFF
      - none
      - ERROR
 
@@ -208,11 +208,22 @@ Registers
      - RW
      - 0xFFFF
      - residual threshold, 1/8 ADC code
+   * - 0xC24
+     - ``EVENT_COUNT``
+     - 31 to 0
+     - RO
+     - 0
+     - event words sent since the core reset ended, modulo 2^32 (from release 1.3)
 
 Unused register bits read as zero, and writes to them are ignored. Registers take a new value in the core cycle in
 which the core takes the transfer. The restorer captures ``GAIN`` and ``BL_THRESH`` at each cell's first sample,
 and the picker, fitter and validator capture ``RUN``'s state and their registers at the cell's decision cycle
 ``t0 + 332``. A value written while samples run therefore acts from the next cell that reaches the unit.
+
+``EVENT_COUNT`` is new in release 1.3. Release 1.2 has no register at 0xC24 and answers ERROR there, as in the
+whole range from 0xC24 to 0xFFF. The count adds one for each lane whose ``ev_valid`` bit is high in a core cycle,
+so a cell whose two candidates leave together adds two. ``rst_n`` clears it, and a fabric reset alone keeps it. A
+write to it ends OKAY and changes nothing.
 
 Transfer timing
 ---------------
@@ -225,6 +236,23 @@ comes back in a held register that the acknowledge qualifies. A register access 
 ``ahb_hrdata`` is zero after ``hresetn`` and takes new data only at the hclk edge that ends a read with OKAY. It holds
 its value in every other cycle, through writes and through both cycles of an ERROR response. This includes a read
 that the core has already answered when the synchronized core reset ends it with ERROR.
+
+Counting and reading
+~~~~~~~~~~~~~~~~~~~~
+
+A word leaves in core cycle ``n`` when its ``ev_valid`` bit is high in that cycle, and the aggregator takes it at
+the clk edge that ends the cycle. The core takes a read in one core cycle ``T``, the cycle in which a write would
+take effect. A read of ``EVENT_COUNT`` returns the number of words that left in the cycles before ``T`` and after
+the internal core reset ended. A word that leaves in cycle ``T`` or later is counted by the next read.
+
+At the ports, ``T`` begins at the third rising clk edge after the hclk edge ``H`` at which the slave raises its
+request. ``H`` is the first hclk edge after the address phase at which the slave has settled after ``hresetn`` and
+the previous transfer's acknowledge and busy levels both read low in the hclk domain. When the edge that ends the
+address phase comes at least 3 hclk edges after the edge at which ``ahb_hreadyout`` rose for the previous
+transfer, ``H`` is the next hclk edge after it. A clk edge at the same instant as ``H`` is not counted. In silicon a clk edge
+within the setup and hold window of the request synchronizer's first flop may count or not, so ``T`` may then come
+one cycle later. In every case a read counts every word that left before the hclk edge that ends its address
+phase, and none that leaves after the edge at which ``ahb_hreadyout`` rises for it.
 
 Where requests meet
 -------------------
@@ -250,6 +278,9 @@ Where requests meet
      - the read goes first, and the write waits for a free cycle of its bank, which comes within 8 cycles
    * - ``CTRL.RUN`` cleared and set again
      - the picker closes at once and opens 512 cycles after ``RUN`` is set again
+   * - ``EVENT_COUNT`` read while words leave (release 1.3)
+     - the read counts the words that left before the cycle in which the core takes it, see Counting and reading.
+       Two words that leave in one cycle are both counted or both left to the next read.
 
 Resets
 ------
@@ -263,7 +294,8 @@ Neither port accepts a transfer while the logic behind it is in reset.
      - outcome
    * - ``rst_n`` low (core reset alone)
      - The channel's timeline, registers, counters, staging registers and active-bank pointer return to their reset
-       values. SRAM contents stay. ``ev_valid`` is low from the first cycle of the internal reset. The slave answers
+       values. SRAM contents stay. ``ev_valid`` is low from the second cycle of the internal reset. Words that leave in its first
+       cycle are not counted in ``EVENT_COUNT`` (release 1.3), which clears at the end of that cycle. The slave answers
        every transfer with ERROR from the hclk cycle in which it sees the synchronized core reset until one full
        handshake is possible again, and a transfer waiting at that moment ends with ERROR. ERROR then means that the
        transfer may or may not have taken effect.

@@ -783,3 +783,127 @@ and the fitter's is ``res_valid`` or ``accept``, which the separation rule forms
 each has the setup window of a short path from registers to the gate's enable pin. The gated registers get their own subtrees, whose hold against their sources the
 tree and hold repair cover like any other. The function does not change: the locked bench, the model and the whole
 sign-off pass unchanged, and every latency stays 352 cycles.
+
+ECO 1: event counter (release 1.3)
+----------------------------------
+
+Release 1.3 adds ``EVENT_COUNT`` at 0xC24, the number of event words that have left on ``ev_valid[0]`` and
+``ev_valid[1]`` since the core reset ended (``doc/interface.rst``, Registers). The change comes after the layout of
+release 1.2 (commit ``b3b3fde``, routed DEF md5 ``a74ae560``) was frozen, so it is made as a functional ECO on that
+database. The frozen RTL, scripts and cases stay as they are, and make rebuilds the frozen database from them before
+it applies the ECO. The RTL, model, case generator and testbench changes are patches in ``eco/``, which make applies
+to a copy of the sources in ``build/eco/src``.
+
+RTL change
+~~~~~~~~~~
+
+- ``pur_regs`` takes ``ev_valid`` as ``event_strobe`` and holds the 32-bit ``event_count``. It adds the number of
+  strobes that are high in each cycle (0, 1 or 2), wraps at 2^32 and clears while the internal core reset ``rst``
+  is high. Register index 9 reads it into ``rsp_rdata`` like the other registers. A write is taken and ignored.
+- ``pur_ahb_slave`` refuses register indices above 9 instead of above 8, so 0xC24 ends OKAY and the unmapped range
+  becomes 0xC28 to 0xFFF.
+- ``hresetn`` does not reach the counter, so a fabric reset alone keeps it.
+
+The strobes are high in about 56 of the 10,300 streaming cycles of the workload run (62 words) and in about 110 of
+9,000 in the pileup run (185 words), so the counter is idle in more than 98% of cycles. It therefore sits behind a
+clock gate of its own, enabled by ``rst`` or either strobe, with ``scan_en`` as its test enable, like the idle
+registers of release 1.2 (Power). The enable comes from the two strobe flops and the reset register, a short path
+into the gate's enable pin.
+
+Cells and their places
+~~~~~~~~~~~~~~~~~~~~~~
+
+The patched RTL synthesises to 66,245 cells against release 1.2's 65,871, with 32 more registers. The patch itself
+should add about 300 cells:
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - cells
+   * - counter flops (scan flops) and their clock gate
+     - 33
+   * - incrementer by 0, 1 or 2, 32 bits
+     - 70 to 100
+   * - one more leg in each of the 32 read data multiplexers, and the index 9 decode
+     - 40 to 70
+   * - the slave's decode of the new upper bound
+     - up to 10
+   * - hold buffers on the new hops, and buffers on the two strobe nets
+     - 30 to 80
+
+The sign-off goal bounds the added cells at 1,400, twice an outside estimate of about 700, which also counted the
+whole read data cone as copied. The patch reuses every routed net that already computes what the new netlist
+needs, so only the difference is added (Functional patch below).
+
+The counter's 32 outputs feed the read data registers ``u_regs.rsp_rdata``, which stand at x 43 to 51 um and y 86
+to 90 um, east of the north weight bank's pin edge. Its two inputs come from the strobe flops
+``u_event_out.ev_valid``, at x 232 um, y 67 um beside the east edge. The counter therefore goes beside the read
+data registers, and the two strobe nets cross the die (about 190 um) instead of 32 count nets. In the routed
+database cells take 51% of the site area in the window x 30 to 60 um, y 75 to 100 um, so there are free sites for
+the new cells between the start cells. Each new cell starts at the mean position of the pins that it connects to
+and is legalised into the nearest free sites with every start cell locked.
+
+Clock, scan and hold
+~~~~~~~~~~~~~~~~~~~~
+
+- The new gate's clock pin goes on the nearest leaf net of the free ``clk`` tree, so it adds one sink to that leaf
+  and no level to the tree. It drives its 32 flops directly as an ICGx8DC, as ``u_regs.u_rsp_data_gate`` drives
+  the 32 read data registers in release 1.2.
+- The 32 flops join the ``clk`` chain whose link is nearest to them, ahead of the nearest start flop, in an order
+  that walks from the link's first flop. That chain grows from 770 to 777 flops to 802 to 809, and the chain report
+  of the ECO gives every chain's length for the shift test. Shift at 10 ns has ample setup margin.
+- Hold at the new hops: the strobe flops launch on the free tree and the counter captures behind the new gate, one
+  gate delay later, across 190 um of wire. The counter launches behind the new gate into the read data registers
+  behind their own gate, and into its own next state. The scan hops into and out of the counter are short wires
+  between neighbours on different gated branches, which is where the first full pass needed hold buffers. Hold is
+  repaired at SS and FF on these nets only.
+
+Functional patch
+~~~~~~~~~~~~~~~~
+
+No tool computes a functional patch, so ``scripts/eco_patch.py`` derives it from two netlists: the routed netlist of
+release 1.2 and the patched RTL's netlist, which the frozen synthesis script and constraints give. Both are
+simulated on the same random values of their common leaves (register outputs paired by instance name, with cloned
+registers taking their original's value, ports and macro outputs), at several biases so that wide decodes are
+exercised. Every endpoint of the new netlist (register data and clock gate enable pins, macro inputs, output
+ports) whose function differs from the routed one, and every new register and clock gate, has its fan-in cone
+copied from the new netlist. A cone stops at any routed net that computes the same function, which is then reused.
+The routed gates that drive nothing afterwards are swept. The script checks its own result by simulating the
+patched netlist again on other random values, and the equivalence checker and the sign-off's equivalence checks then prove the ECO
+netlist against the patched RTL and its synthesised netlist.
+
+The ECO runs as stages with a checkpoint each, in ``build/eco``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - script
+     - what it does
+   * - 1_patch
+     - ``flow/eco_patch.tcl``
+     - the functional patch on release 1.2's routed database
+   * - 2_place
+     - ``flow/eco_place.tcl``
+     - fill taken out, new cells legalised into free sites with every start cell locked
+   * - 3_connect
+     - ``flow/eco_connect.tcl``
+     - the new clock gate on the tree, the new flops on its output and on a chain, scan enables
+   * - 4_route
+     - ``flow/eco_route.tcl``
+     - wires of touched nets removed, incremental global route (no overflow), repair held to new and changed nets,
+       detailed route
+   * - 5_repair
+     - ``flow/eco_repair.tcl``
+     - timing on extracted wires, and a second repair and route where a new or changed net still misses
+   * - 6_fill
+     - ``flow/eco_fill.tcl``
+     - fill, the final database, netlist and parasitics, then the GDS
+
+Repair may buffer and size only new cells and nets whose pins the patch changed: every other cell and net is marked
+don't-touch for the repair commands. The ECO's sign-off configuration, ``signoff/gigha_pur_eco1.toml``, has the same
+limits as the frozen design, its [frozen] table keeps the start's placement, pins, pin order, outline and clock
+tree, with the new flops, the new gate and the swept cells as exceptions, and its goals bound the added cells
+(1,400), the setup slack (at least 20 ps, so that the change does not become the critical path against release
+1.2's 27.8 ps) and the streaming power (30.40 mW, release 1.2's 30.26 mW and 0.15 mW for the counter).

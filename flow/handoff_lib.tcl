@@ -4,7 +4,7 @@ if {$::env(VIEW_CORNER) eq "ff"} {
 }
 source $::env(FLOW_DIR)/common.tcl
 load_checkpoint final
-read_spef $build_dir/11_route.spef
+read_spef $::env(VIEW_SPEF)
 
 # The port budgets count from the clock arrival on the extracted tree, so the wires are read first.
 set ::clock_tree_built 1

@@ -1,6 +1,6 @@
 source $::env(FLOW_DIR)/corners.tcl
 load_checkpoint final
-read_spef $build_dir/11_route.spef
+read_spef $::env(VIEW_SPEF)
 
 # Mean clock arrival at the registers, which the hand-off SDC adds to its port budgets
 set ::clock_tree_built 1

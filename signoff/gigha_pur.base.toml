@@ -1,4 +1,4 @@
-include = "signoff/gigha_pur.limits.toml"
+include = "signoff/gigha_pur.common.toml"
 design = "design.json"
 
 [vars]
@@ -8,67 +8,3 @@ stage = "final"
 synth = "build/flow/synth.v"
 def = "build/flow/$stage.def"
 gds = "build/flow/final.gds"
-
-[[mode]]
-name = "func"
-sdc = ["constraints/gigha_pur_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/gigha_pur_shift.sdc"]
-
-[[macro]]
-name = "fakeram7_64x256"
-model = ["tb/models/fakeram7_64x256.v"]
-
-[[macro]]
-name = "fakeram_256x64"
-model = ["tb/models/fakeram_256x64.v"]
-
-[[macro]]
-name = "fakeram7_128x64"
-model = ["tb/models/fakeram7_128x64.v"]
-
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan chains are stitched after global placement, so the RTL has the scan ports with scan_out tied low"
-
-[[crossing]]
-scheme = "reset"
-from = ["rst_n"]
-modes = ["func"]
-reason = "the core reset is asynchronous to both clocks and enters through the reset synchronizer"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_cdc_bridge.request", "u_cdc_bridge.acknowledge", "u_cdc_bridge.busy", "u_reset_sync.rst"]
-reason = "levels of the four-phase handshake and the core reset, each through a two-flop synchronizer of its destination clock"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_cdc_bridge.held_write", "u_cdc_bridge.held_addr", "u_cdc_bridge.held_wdata"]
-reason = "payload held in the hclk domain from the request's rise until the acknowledge, copied by the core only when it takes the synchronized request"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_cdc_bridge.held_rdata"]
-reason = "read data held in the clk domain while the acknowledge is high, loaded into HRDATA only when the synchronized acknowledge is seen"
-
-[[allow]]
-what = "unread_input"
-names = ["ahb_htrans[0]"]
-reason = "HTRANS[0] tells SEQ from NONSEQ, which a slave of single 32-bit transfers treats alike"
-
-[[rebuilt]]
-committed = "views/gigha_pur.lef"
-built = "build/handoff/gigha_pur.lef"
-
-[[rebuilt]]
-committed = "views/gigha_pur_ss.lib"
-built = "build/handoff/gigha_pur_ss.lib"
-
-[[rebuilt]]
-committed = "views/gigha_pur_ff.lib"
-built = "build/handoff/gigha_pur_ff.lib"
