@@ -406,9 +406,10 @@ ECO_SRC := $(ECO)/src
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 ECO_COPIED := rtl tb model tests design.json
 ECO_SOURCE_FILES := $(shell find $(ECO_COPIED) -type f -not -path '*/__pycache__/*' 2>/dev/null | sort)
-# Bin size in um and cell density that the spreading of the new cells keeps to
+# Bin size in um and cell density that the spreading of the new cells keeps to. At 0.70 the counter's bins overflowed
+# global routing by 4 tracks, so the new cells keep to the placer's own density.
 ECO_BIN := 5.4
-ECO_DENSITY := 0.70
+ECO_DENSITY := $(PLACE_DENSITY)
 export ECO_BIN ECO_DENSITY
 # Routed DEF of release 1.2, which must come out of the stages above unchanged before it is patched
 FROZEN_DEF_MD5 := a74ae560e475ab56a91e0abb73e12cc8
@@ -441,11 +442,13 @@ $(ECO)/design.json: $(ECO)/source.md5
 eco-source: $(ECO)/design.json
 
 # SYNTHESIS OF THE PATCHED COPY
-$(eval $(call eco_stamp,synth,$(ECO)/source.md5 $(SDC_FUNC) $(TOOLS_DIR)/synth.tcl $(TOOLS_DIR)/tools.mk,$(SETTINGS),$(ECO)/design.json))
+# The functional SDC with a tighter bound on the counter's strobe paths, which cross the die
+SDC_ECO_SYNTH := constraints/gigha_pur_eco1_synth.sdc
+$(eval $(call eco_stamp,synth,$(ECO)/source.md5 $(SDC_FUNC) $(SDC_ECO_SYNTH) $(TOOLS_DIR)/synth.tcl $(TOOLS_DIR)/tools.mk,$(SETTINGS),$(ECO)/design.json))
 
 $(ECO)/synth.v: $(ECO)/synth.md5
 	rm -rf $(ECO)/synth_stages && mkdir -p $(ECO)/synth_stages
-	SECONDS=0; RTL_FILES="$(ECO_RTL_FILES)" SDC_FILE=$(SDC_FUNC) STAGES_DIR=$(ECO)/synth_stages \
+	SECONDS=0; RTL_FILES="$(ECO_RTL_FILES)" SDC_FILE=$(SDC_ECO_SYNTH) STAGES_DIR=$(ECO)/synth_stages \
 	REPORT_DIR=$(ECO)/reports NETLIST=$@.tmp $(RUN_SYNTHESIS) 2>&1 | tee $(ECO)/logs/synth.log; \
 	status=$$?; echo "synth took $$SECONDS s" | tee -a $(ECO)/logs/synth.log; exit $$status
 	mv $@.tmp $@
@@ -547,7 +550,13 @@ eco-bench-fails: $(ECO)/design.json
 	    echo "the patched bench passed a slave that still refuses 0xC24"; exit 1; fi
 	grep -m 1 -E '^BENCH FAIL op [0-9]+ \(kind 2 addr c24 start [0-9]+\) got ERROR on EVENT_COUNT' $(ECO_FAILS)/refused.log
 
-eco: $(ECO)/final.gds
+# The ECO's cells over the start's, framed around the patch's own cells (new flops and clock gate in blue)
+$(ECO)/reports/eco.png: $(ECO)/final.def $(ECO)/patch.txt scripts/eco_picture.py
+	grep "^add_inst" $(ECO)/patch.txt | awk '{print $$2}' > $(ECO)/reports/patch_cells.txt
+	$(PYTHON_EXE) scripts/eco_picture.py --def $(ECO)/final.def --lef $(SC_LEFS) $(MACRO_LEFS) \
+	    --cells $(ECO)/reports/6_fill_new_cells.txt --frame $(ECO)/reports/patch_cells.txt --out $@
+
+eco: $(ECO)/final.gds $(ECO)/reports/eco.png
 	@cat $(ECO)/frozen.txt
 	@grep -h "^patch:\|^placed\|^clock\|^scan:\|global route overflow\|worst slack" $(ECO)/logs/*_*.log || true
 

@@ -23,13 +23,16 @@ proc new_cells {} {
     return $cells
 }
 
-proc touched_nets {} {
+# Nets whose pins the patch and the connect stage changed, or only those that lost a pin
+proc touched_nets {{lost_only 0}} {
     set nets [dict create]
     foreach name [list $::build_dir/touched_nets.txt $::build_dir/touched_nets_connect.txt] {
         set file [open $name]
-        while {[gets $file net_name] >= 0} {
+        while {[gets $file line] >= 0} {
+            lassign $line net_name kind
             set net [[ord::get_db_block] findNet $net_name]
-            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+            if {!$lost_only || $kind eq "lost"} {
                 dict set nets $net 1
             }
         }
@@ -127,4 +130,20 @@ proc checked_global_route {args} {
     if {$overflow > $::env(ROUTE_OVERFLOW_LIMIT)} {
         fail "global routing left $overflow tracks of overflow, over the limit of $::env(ROUTE_OVERFLOW_LIMIT)"
     }
+}
+
+# Nets named in a detailed route's violation report
+proc violation_nets {report} {
+    set nets [dict create]
+    set file [open $report]
+    while {[gets $file line] >= 0} {
+        foreach {- name} [regexp -all -inline {net:(\S+)} $line] {
+            set net [[ord::get_db_block] findNet $name]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+                dict set nets $net 1
+            }
+        }
+    }
+    close $file
+    return [dict keys $nets]
 }

@@ -104,6 +104,12 @@ while {[gets $file line] >= 0} {
 close $file
 
 set touched [dict create]
+proc touch {net lost} {
+    set name [$net getName]
+    if {![dict exists $::touched $name] || $lost} {
+        dict set ::touched $name $lost
+    }
+}
 
 # The synthesised netlist's net names can repeat the start's, so a gated clock net gets a name of its own.
 proc gated_net_name {source} {
@@ -155,19 +161,8 @@ foreach request [lsort -command by_port $requests] {
         }
     }
     $iterm connect $net
-    dict set touched [$net getName] 1
+    touch $net 0
     puts "clock: [$inst getName]/$pin on [$net getName] ([clock_source $net])"
-}
-
-# A new clock gate is sized as the start's gates of the same load: the tree builder gave the 32 read data
-# registers an ICGx8DC without a buffer below it.
-foreach inst [dict keys $new_cells] {
-    if {![string match ICG* [[$inst getMaster] getName]]} continue
-    set sinks [expr {[llength [[[$inst findITerm GCLK] getNet] getITerms]] - 1}]
-    if {$sinks > 8} {
-        $inst swapMaster [[ord::get_db] findMaster ICGx8DC_ASAP7_75t_L]
-    }
-    puts "clock gate [$inst getName]: $sinks sinks, [[$inst getMaster] getName]"
 }
 
 # SCAN ENABLE
@@ -178,7 +173,7 @@ foreach request $requests {
     set inst [$block findInst [db_name $name]]
     set net [nearest_net $inst [string range [[$inst getMaster] getName] 0 3]* SE]
     [$inst findITerm SE] connect $net
-    dict set touched [$net getName] 1
+    touch $net 0
 }
 
 # SCAN CHAIN
@@ -261,10 +256,11 @@ if {[llength $chained]} {
     }
 
     [$successor findITerm SI] disconnect
+    touch $link_net 1
     set feed $link_net
     foreach flop $order {
         [$flop findITerm SI] connect $feed
-        dict set touched [$feed getName] 1
+        touch $feed 0
         set feed [[$flop findITerm QN] getNet]
         if {$feed eq "NULL"} {
             set feed [odb::dbNet_create $block "[$flop getName]_scan"]
@@ -272,7 +268,7 @@ if {[llength $chained]} {
         }
     }
     [$successor findITerm SI] connect $feed
-    dict set touched [$feed getName] 1
+    touch $feed 0
     puts "scan: [llength $order] flops into chain $chain ahead of [$successor getName], flop $position of the chain"
 
     # CHAIN REPORT
@@ -306,7 +302,9 @@ foreach inst [dict keys $new_cells] {
 }
 
 set file [open $build_dir/touched_nets_connect.txt w]
-puts $file [join [lsort [dict keys $touched]] "\n"]
+foreach name [lsort [dict keys $touched]] {
+    puts $file "$name [expr {[dict get $touched $name] ? "lost" : "gained"}]"
+}
 close $file
 
 save_checkpoint 3_connect

@@ -53,8 +53,15 @@ foreach inst [$block getInsts] {
 close $file
 
 # FUNCTIONAL PATCH
-# Each touched net is listed, so that the route stage takes its old wires off.
+# Each touched net is listed with whether it lost a pin. The route stage takes the wires off a net that lost one,
+# and routes the others on from their wires.
 set touched [dict create]
+proc touch {net lost} {
+    set name [$net getName]
+    if {![dict exists $::touched $name] || $lost} {
+        dict set ::touched $name $lost
+    }
+}
 set added 0
 set removed 0
 set requests {}
@@ -80,19 +87,19 @@ while {[gets $patch line] >= 0} {
             set iterm [find_iterm [find_inst $inst_name] $pin]
             set old [$iterm getNet]
             if {$old ne "NULL"} {
-                dict set touched [$old getName] 1
+                touch $old 1
                 $iterm disconnect
             }
             set net [find_net $net_name]
             $iterm connect $net
-            dict set touched [$net getName] 1
+            touch $net 0
         }
         disconnect {
             lassign $words - inst_name pin
             set iterm [find_iterm [find_inst $inst_name] $pin]
             set old [$iterm getNet]
             if {$old ne "NULL"} {
-                dict set touched [$old getName] 1
+                touch $old 1
                 $iterm disconnect
             }
         }
@@ -101,7 +108,7 @@ while {[gets $patch line] >= 0} {
             foreach iterm [$inst getITerms] {
                 set net [$iterm getNet]
                 if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-                    dict set touched [$net getName] 1
+                    touch $net 1
                 }
             }
             odb::dbInst_destroy $inst
@@ -132,7 +139,9 @@ global_connect
 puts "patch: $added cells added, $removed removed, $emptied empty nets removed, [dict size $touched] nets touched, [llength $requests] clock and scan requests"
 
 set file [open $build_dir/touched_nets.txt w]
-puts $file [join [lsort [dict keys $touched]] "\n"]
+foreach name [lsort [dict keys $touched]] {
+    puts $file "$name [expr {[dict get $touched $name] ? "lost" : "gained"}]"
+}
 close $file
 set file [open $build_dir/requests.txt w]
 puts $file [join $requests "\n"]

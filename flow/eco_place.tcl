@@ -28,6 +28,29 @@ if {![llength $new_cells]} {
     fail "the patch added no cell"
 }
 
+# CLOCK GATE SIZE
+# A new clock gate with more than 8 flops gets the start's gate for such a load before it is placed: the tree
+# builder gave the 32 read data registers an ICGx8DC without a buffer below it.
+set sinks [dict create]
+set file [open $build_dir/requests.txt]
+while {[gets $file line] >= 0} {
+    lassign [regexp -all -inline {\S+} $line] kind name pin source
+    if {$kind eq "clock" && $pin eq "CLK" && [$block findBTerm $source] eq "NULL"} {
+        dict incr sinks $source
+    }
+}
+close $file
+set file [open $build_dir/requests.txt]
+while {[gets $file line] >= 0} {
+    lassign [regexp -all -inline {\S+} $line] kind name pin source
+    if {$kind eq "clock" && $pin eq "GCLK" && [dict exists $sinks $source] && [dict get $sinks $source] > 8} {
+        set gate [find_new $name]
+        $gate swapMaster [[ord::get_db] findMaster ICGx8DC_ASAP7_75t_L]
+        puts "clock gate [$gate getName]: [dict get $sinks $source] flops, ICGx8DC_ASAP7_75t_L"
+    }
+}
+close $file
+
 # Fill is taken out where the new cells are legalised and put back after routing.
 remove_fillers
 foreach inst [$block getInsts] {

@@ -15,8 +15,9 @@ from_ns = 21384
 [frozen]
 start = "build/flow/final.def"
 keep = ["placement", "pins", "pin_order", "outline", "clock_tree"]
-except = []
-reason = "the ECO adds the counter's flops and clock gate to the tree, and sweeps the routed gates that only fed the replaced cones"
+# The counter's 32 flops and their clock gate are new sinks and a new cell of the clock tree.
+except = ["u_regs.event_count*", "u_regs.u_count_gate.u_cell"]
+reason = "the ECO adds the event counter's 32 flops and their clock gate to the clock tree; no start cell is removed or moved"
 
 [[goal]]
 figure = "cells_added"
