@@ -14,7 +14,7 @@ RUN_LAYOUT = $(LAYOUT_TOOL) -threads $(THREADS) -no_splash -exit
 
 # equivalence: flat reference of the RTL without the scan outputs, then the job in its real folder
 RUN_REFERENCE = $(SYNTH_TOOL) ref --top $(TOP) $(addprefix --lib ,$(LIB_FILES) $(MACRO_LIB_FILES)) \
-    --remove-port scan_out --findings $(EQ_DIR)/ref/findings.txt -o $(EQ_DIR)/ref/ref.v $(RTL_FILES)
+    --remove-port scan_out --findings $(EQ_DIR)/ref/findings.txt -o $(EQ_DIR)/ref/ref.v $(EQ_RTL_FILES)
 RUN_EQUIVALENCE = cd $(EQ_REAL_DIR) && $(EQUIV_TOOL) --config job.yaml
 # the job file from the template (to standard output), and the verdict lines of a finished run in folder $(1)
 WRITE_EQUIV_JOB = sed -e 's|@TOP@|$(TOP)|g' -e 's|@THREADS@|$(THREADS)|g' \
