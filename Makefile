@@ -518,7 +518,7 @@ $(ECO)/final.gds: $(ECO)/gds.md5
 # The routed ECO netlist, with its clones folded, is proved equal to the patched RTL.
 eco-equivalence: $(ECO)/final.v $(ECO)/synth.v
 	$(MAKE) --no-print-directory equivalence-clone CLONED_NETLIST=$(ECO)/final.v EQ_CLONE_DIR=$(ECO)/equivalence \
-	    EQ_STAGES=$(ECO)/synth_stages RTL_FILES="$(ECO_RTL_FILES)"
+	    EQ_STAGES=$(ECO)/synth_stages EQ_RTL_FILES="$(ECO_RTL_FILES)"
 
 # The ECO configuration's design and patched bench, which CI runs so that the patches keep applying
 eco-bench: $(ECO)/design.json
@@ -621,6 +621,8 @@ equivalence: $(BUILD)/8_place.odb
 # Only a verdict line of a complete proof passes. It reads the netlist files alone, so no stage is redone.
 CLONED_NETLIST ?= $(BUILD)/9_clone.v
 EQ_STAGES ?= $(BUILD)/synth_stages
+# The reference's RTL. A sub-make must change this and not RTL_FILES, which the synthesis stamp reads.
+EQ_RTL_FILES ?= $(RTL_FILES)
 CLONE_REGISTERS ?= $(BUILD)/reports/9_clone_registers.txt
 EQ_CLONE_DIR ?= $(BUILD)/equivalence_clone
 
