@@ -374,7 +374,27 @@ check-views-fails: $(HANDOFF_FILES) $(VIEW_CHECKS)/wrapper.v
 	grep -E "^[1-9][0-9]* of [0-9]+ register clock pins see no clock at their active edge:$$" $(VIEW_FAILS)/netlist_shift.log
 	grep -x "VIEW FAIL: timing setup of $(VIEW_FAILS)/$(TOP)_shift_ss.sdc is not clean" $(VIEW_FAILS)/netlist_shift.log
 
-.PHONY: handoff views check-views check-views-fails
+# SHIFT FIGURES OF THE HAND-OFF
+# Shift timing of the hand-off netlist at each corner, under the hand-off shift SDC (scan_en held at the scan flops'
+# SE pins) and under a copy that holds it at the port, as release 1.0's SDCs did: clock pins without their edge,
+# unconstrained endpoints, clock gate arcs that the constant disables, and the worst slacks (doc/integration.rst, Scan).
+SHIFT_FIGURES := $(VIEW_CHECKS)/shift_figures
+
+shift-figures: $(HANDOFF_FILES)
+	@mkdir -p $(SHIFT_FIGURES)
+	status=0; for corner in $(VIEW_CORNERS); do \
+	    sed 's/^set_case_analysis 1 \[get_pins .*/set_case_analysis 1 [get_ports scan_en]/' $(HANDOFF)/$(TOP)_shift_$$corner.sdc \
+	        > $(SHIFT_FIGURES)/port_$$corner.sdc; \
+	    grep -qx 'set_case_analysis 1 \[get_ports scan_en\]' $(SHIFT_FIGURES)/port_$$corner.sdc || status=1; \
+	    for hold in pins port; do \
+	        sdc=$$([ $$hold = pins ] && echo $(HANDOFF)/$(TOP)_shift_$$corner.sdc || echo $(SHIFT_FIGURES)/port_$$corner.sdc); \
+	        VIEW_CORNER=$$corner VIEW_SDC=$$sdc VIEW_HOLD=$$hold HANDOFF=$(HANDOFF) $(STA) -no_init -no_splash -exit \
+	            $(FLOW_DIR)/shift_figures.tcl > $(SHIFT_FIGURES)/$${corner}_$$hold.log 2>&1 || status=1; \
+	        grep "^SHIFT FIGURES" $(SHIFT_FIGURES)/$${corner}_$$hold.log || status=1; \
+	    done; \
+	done; exit $$status
+
+.PHONY: handoff views check-views check-views-fails shift-figures
 
 # LAYOUT PICTURES
 $(BUILD)/reports/final.png: $(BUILD)/final.def $(FLOW_DIR)/route_picture.tcl

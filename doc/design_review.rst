@@ -3,7 +3,7 @@ Design review
 
 The plan was reviewed twice against the requirements by working concrete cases through it. The first review
 (R1 to R11) came before any design work. The second (S1 to S5) came later and was read against the design as it
-stood. Each row gives the failing case, its severity, the fix or the reason for none, and the bench run or flow run
+stood. The plan of release 1.3's ECO had a review of its own (E1 to E12). Each row gives the failing case, its severity, the fix or the reason for none, and the bench run or flow run
 that covers it. Bench runs are named as in ``design.json`` (``+test=NAME``).
 
 First review
@@ -302,3 +302,107 @@ shift. The gated RTL and its synthesized netlist pass from unknown, random and a
 layout the gated register groups sit within 16 ps of the mean clock arrival at SS, inside the sign-off's 30 ps for
 port registers, so ``ev_data`` behind its gate is not expected to leave the port skew. The tree stage's port skew
 report shows it for each layout.
+
+ECO 1 review (release 1.3)
+--------------------------
+
+The plan's section ECO 1 and the interface's counting rule were read by a reader who had no part in them, against
+the patched RTL, the ECO stages and the sign-off's frozen check. Cases were worked in simulation on the patched copy
+and by running the stages on scratch copies of the routed database. E12 was found while the patched bench was
+written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - The patch names the counter's gated clock by the synthesised net name ``_012394_``, which the routed database
+       already has as the gated clock of ``u_engine.u_conv2_bias_gate``. The connect stage put the 32 flops and a
+       second driver on that net, and the route stage stopped on two drivers.
+     - high
+     - Every clock net that the patch adds gets a name of its own (``eco1_clock*``), and the connect stage fails on
+       a gate output net that already has a driver.
+     - ``make eco`` (3_connect: the gate drives ``eco1_clock_012394_`` alone) and the sign-off's ``frozen``
+       clock tree item
+   * - E2
+     - The patched copy failed the bench: ``ahb_errors`` expects ERROR at 0xC24, and no case read
+       ``EVENT_COUNT``, so a counter that counts a double strobe once passed.
+     - high
+     - The case generator and bench patches: 0xC24 ends OKAY, every count read is checked exactly from the ports,
+       and reads meet double strobes in the cycle before and the cycle of the take.
+     - ``make eco-bench`` and ``make eco-bench-fails`` (both in ``make ci``)
+   * - E3
+     - The [frozen] table had no exceptions, while the ECO adds 32 flops and a gate to the clock tree and the
+       first patch swept 290 routed cells.
+     - high
+     - The new flops and gate are listed. The final patch removes no cell.
+     - the sign-off's ``frozen`` check on ``gigha_pur_eco1``
+   * - E4
+     - Repair moved 8 start cells by 0.05 to 0.38 um (``_081185_`` and others), because start cells were locked
+       only around the legalisation.
+     - high
+     - Start cells stay locked through every repair command, and repair runs only in the repair stage.
+     - the ``frozen`` placement item (no cell moved)
+   * - E5
+     - Global routing in the route stage ended with 2 to 5 tracks of overflow on the touched nets, while the
+       start's own routes in memory already showed 7 to 22.
+     - medium
+     - A net that only gained pins keeps its wires and guides, so the router goes on from them. Only the 35 nets
+       that lost a pin are routed afresh. The control case (the same four nets rerouted unchanged) had none.
+     - ``make eco`` (4_route and 5_repair: 0 tracks)
+   * - E6
+     - The counter landed halfway between the strobe flops and the read logic, and its strobe path missed setup by
+       370 ps before repair on placement wires. With the counter at the register file the routed path still
+       missed by 236 ps: synthesis had built a 25-level incrementer for the whole period.
+     - medium
+     - The ECO's synthesis bounds the strobe-to-counter paths at 450 ps (``constraints/gigha_pur_eco1_synth.sdc``),
+       which gives a 13-level incrementer. New cells start at the median of their pins and keep to the placer's
+       density.
+     - the ``goals`` item ``setup_slack_ns`` (at least 20 ps) and ``slack`` on ``gigha_pur_eco1``
+   * - E7
+     - The first repair ran before the new nets had routes and on nets shared with start scan paths, and put 101
+       hold buffers in, against 30 to 80 planned.
+     - low
+     - Repair runs after detailed routing on extracted wires, held to new cells and touched nets.
+     - the ECO run record (``runs/eco.rst``)
+   * - E8
+     - The repair stage printed slacks in seconds as ps, so its test on them always passed.
+     - low
+     - Converted to ps.
+     - the repair stage's log
+   * - E9
+     - The interface asked for 5 idle hclk edges before a read for the take cycle to follow the address phase
+       directly. The least is 3 edges after ``ahb_hreadyout`` rose, at every clock phase.
+     - low
+     - Corrected in the interface (Counting and reading).
+     - the patched bench, whose count reads follow one idle cycle after an OKAY transfer
+   * - E10
+     - ``ev_valid`` can be high in the first cycle of the internal reset, which the interface denied. Those words
+       leave but are never counted.
+     - low
+     - The interface says so in Resets.
+     - a simulation of the reader's own, not a project case
+   * - E11
+     - The plan's figures were off: the first patch added 389 cells and removed 291, and the streaming window is
+       10,624 cycles, not 10,300.
+     - low
+     - Corrected in the plan with the final patch's figures.
+     - ``runs/eco.rst``
+   * - E12
+     - No run sends more than 185 words, so a fault in counter bits 8 to 31, or in the wrap at 2^32, passes the
+       bench.
+     - low
+     - None in the bench, whose runs must stay under 40 s together. Such a mutant would survive a sign-off draw.
+     - not covered (listed as open in the README)
+
+The reader found the other cases sound. Two strobes in the cycle before the take count, and two in the take cycle or
+the one after do not, at 11 clock phases including a clk edge at the same instant as ``H``. A read in the first hclk
+cycle after ``hresetn`` ends OKAY and keeps the count. After a core reset alone reads end ERROR until the handshake
+is possible again and then count from 0. A fabric reset with a read in flight leaves ``ahb_hrdata`` at 0 and the
+count kept. 0xC25 to 0xC27, 0xC28 to 0xFFC, and sizes other than a word end ERROR, and no address aliases onto index
+9. The lengthened chain shifts in a gate-level run, and the new gate's test enable is on a ``scan_en`` branch.

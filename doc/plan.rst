@@ -804,8 +804,8 @@ RTL change
   becomes 0xC28 to 0xFFF.
 - ``hresetn`` does not reach the counter, so a fabric reset alone keeps it.
 
-The strobes are high in about 56 of the 10,300 streaming cycles of the workload run (62 words) and in about 110 of
-9,000 in the pileup run (185 words), so the counter is idle in more than 98% of cycles. It therefore sits behind a
+The strobes are high in 56 of the 10,624 streaming cycles of the workload run (62 words) and in 109 of about 9,000
+in the pileup run (185 words), so the counter is idle in more than 98% of cycles. It therefore sits behind a
 clock gate of its own, enabled by ``rst`` or either strobe, with ``scan_en`` as its test enable, like the idle
 registers of release 1.2 (Power). The enable comes from the two strobe flops and the reset register, a short path
 into the gate's enable pin.
@@ -813,36 +813,41 @@ into the gate's enable pin.
 Cells and their places
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The patched RTL synthesises to 66,245 cells against release 1.2's 65,871, with 32 more registers. The patch itself
-should add about 300 cells:
+The patched RTL synthesises to about 66,000 cells against release 1.2's 65,871, with 32 more registers. The
+ECO was estimated at about 300 cells, and came to 255, of which the patch gave 244 (``runs/eco.rst``):
 
 .. list-table::
    :header-rows: 1
 
    * - part
-     - cells
+     - estimate
+     - ECO
    * - counter flops (scan flops) and their clock gate
      - 33
-   * - incrementer by 0, 1 or 2, 32 bits
-     - 70 to 100
-   * - one more leg in each of the 32 read data multiplexers, and the index 9 decode
-     - 40 to 70
-   * - the slave's decode of the new upper bound
-     - up to 10
-   * - hold buffers on the new hops, and buffers on the two strobe nets
+     - 33
+   * - incrementer by 0, 1 or 2, the gate's enable, the term added to each of the 32 read data registers' inputs
+       with the index 9 decode, and the slave's decode of the new upper bound
+     - 110 to 180
+     - 211
+   * - hold and repair buffers on the new nets
      - 30 to 80
+     - 11
 
 The sign-off goal bounds the added cells at 1,400, twice an outside estimate of about 700, which also counted the
-whole read data cone as copied. The patch reuses every routed net that already computes what the new netlist
-needs, so only the difference is added (Functional patch below).
+whole read data cone as copied. The patch keeps every routed register input that it changes and adds the new term to
+it, so only the difference is added (Functional patch below). The logic is larger than estimated mostly because the
+incrementer's synthesis is bounded at 450 ps (Clock, scan and hold below).
 
-The counter's 32 outputs feed the read data registers ``u_regs.rsp_rdata``, which stand at x 43 to 51 um and y 86
-to 90 um, east of the north weight bank's pin edge. Its two inputs come from the strobe flops
-``u_event_out.ev_valid``, at x 232 um, y 67 um beside the east edge. The counter therefore goes beside the read
-data registers, and the two strobe nets cross the die (about 190 um) instead of 32 count nets. In the routed
-database cells take 51% of the site area in the window x 30 to 60 um, y 75 to 100 um, so there are free sites for
-the new cells between the start cells. Each new cell starts at the mean position of the pins that it connects to
-and is legalised into the nearest free sites with every start cell locked.
+The counter's 32 outputs feed the read data registers ``u_regs.rsp_rdata`` at x 43 to 51 um and y 86 to 90 um, east
+of the north weight bank's pin edge. Its two inputs come from the strobe flops ``u_event_out.ev_valid`` at x 232 um,
+y 67 um beside the east edge, and its reset and the read decode from the register file's control at x 130 um, y 47
+to 58 um. Each new cell starts at the median of the pins that it connects to, which follows the most connections,
+and is legalised into free sites with every start cell locked. The new cells keep to the placer's density of 0.62
+in bins of 5.4 um, so that they spread over free sites instead of filling one spot. The counter's flops and
+incrementer land at x 121 to 129 um, y 62 to 66 um, beside the register file's control, and the 32 read data gates
+beside the read data registers. The count runs about 80 um west to them, and the two strobes about 110 um west to
+the counter. In the routed database cells take 51% of the site area around the read data registers and 64% around
+the register file's control, so both have free sites.
 
 Clock, scan and hold
 ~~~~~~~~~~~~~~~~~~~~
@@ -851,27 +856,41 @@ Clock, scan and hold
   and no level to the tree. It drives its 32 flops directly as an ICGx8DC, as ``u_regs.u_rsp_data_gate`` drives
   the 32 read data registers in release 1.2.
 - The 32 flops join the ``clk`` chain whose link is nearest to them, ahead of the nearest start flop, in an order
-  that walks from the link's first flop. That chain grows from 770 to 777 flops to 802 to 809, and the chain report
-  of the ECO gives every chain's length for the shift test. Shift at 10 ns has ample setup margin.
+  that walks from the link's first flop. That is chain 8, which grows from 770 to 802 flops. The connect stage's
+  chain report gives every chain's length for the shift test. Shift at 10 ns has ample setup margin.
 - Hold at the new hops: the strobe flops launch on the free tree and the counter captures behind the new gate, one
   gate delay later, across 190 um of wire. The counter launches behind the new gate into the read data registers
   behind their own gate, and into its own next state. The scan hops into and out of the counter are short wires
   between neighbours on different gated branches, which is where the first full pass needed hold buffers. Hold is
   repaired at SS and FF on these nets only.
+- The strobe path runs from the east edge through the incrementer. Synthesised for the whole period, the incrementer
+  was a 25-level chain and the routed path missed setup by 236 ps. The ECO's synthesis therefore reads
+  ``constraints/gigha_pur_eco1_synth.sdc``, the functional SDC with these paths bounded at 450 ps, which gives a
+  13-level incrementer and leaves the rest of the period to the wire. Sign-off times the ECO with the functional SDC
+  alone.
 
 Functional patch
 ~~~~~~~~~~~~~~~~
 
 No tool computes a functional patch, so ``scripts/eco_patch.py`` derives it from two netlists: the routed netlist of
-release 1.2 and the patched RTL's netlist, which the frozen synthesis script and constraints give. Both are
-simulated on the same random values of their common leaves (register outputs paired by instance name, with cloned
-registers taking their original's value, ports and macro outputs), at several biases so that wide decodes are
-exercised. Every endpoint of the new netlist (register data and clock gate enable pins, macro inputs, output
-ports) whose function differs from the routed one, and every new register and clock gate, has its fan-in cone
-copied from the new netlist. A cone stops at any routed net that computes the same function, which is then reused.
-The routed gates that drive nothing afterwards are swept. The script checks its own result by simulating the
-patched netlist again on other random values, and the equivalence checker and the sign-off's equivalence checks then prove the ECO
-netlist against the patched RTL and its synthesised netlist.
+release 1.2 and the patched RTL's netlist. Both are simulated on the same random values of their common leaves
+(register outputs paired by instance name, with cloned registers taking their original's value, ports and macro
+outputs), at several biases so that wide decodes are exercised, and every match is then proved exactly on decision
+diagrams. The decode change of the slave differs in one pattern in 2^21, which random values alone miss.
+
+- Every endpoint of the new netlist (register data and clock gate enable pins, macro inputs, output ports) whose
+  function differs from the routed one is changed. These are the 32 read data registers and the slave's
+  ``ahb_hresp`` and ``state[1]``.
+- A changed endpoint keeps its routed input net where the new function is that net combined with a product of at
+  most three other nets, and the patch adds that term, copied from the new netlist. A read data register takes
+  ``D | (index 9 read & count bit)`` and the slave's two registers take ``D & (...)``. Otherwise the endpoint's
+  fan-in cone is copied from the new netlist, stopping at any routed net that computes the same function.
+- The new registers and clock gate have their cones copied in the same way.
+- Routed gates that drive nothing afterwards are swept. With the rectified endpoints there are none.
+
+The script checks its own result: the patched netlist is simulated again and every changed and added endpoint is
+compared exactly with the new netlist. The equivalence checker and the sign-off's equivalence checks then prove the
+ECO netlist against the patched RTL and its synthesised netlist.
 
 The ECO runs as stages with a checkpoint each, in ``build/eco``:
 
@@ -892,17 +911,19 @@ The ECO runs as stages with a checkpoint each, in ``build/eco``:
      - the new clock gate on the tree, the new flops on its output and on a chain, scan enables
    * - 4_route
      - ``flow/eco_route.tcl``
-     - wires of touched nets removed, incremental global route (no overflow), repair held to new and changed nets,
-       detailed route
+     - wires of nets that lost a pin removed, incremental global route (no overflow), detailed route
    * - 5_repair
      - ``flow/eco_repair.tcl``
-     - timing on extracted wires, and a second repair and route where a new or changed net still misses
+     - timing on extracted wires, setup and hold repair held to new cells and touched nets, incremental global and
+       detailed route of what the repair changed
    * - 6_fill
      - ``flow/eco_fill.tcl``
      - fill, the final database, netlist and parasitics, then the GDS
 
 Repair may buffer and size only new cells and nets whose pins the patch changed: every other cell and net is marked
-don't-touch for the repair commands. The ECO's sign-off configuration, ``signoff/gigha_pur_eco1.toml``, has the same
+don't-touch for the repair commands, and start cells stay locked. A touched net that only gained pins keeps its
+wires and global route, and the routers go on from them. One that lost a pin is routed afresh, since a wire left at
+the old pin would short the net that took it. The ECO's sign-off configuration, ``signoff/gigha_pur_eco1.toml``, has the same
 limits as the frozen design, its [frozen] table keeps the start's placement, pins, pin order, outline and clock
 tree, with the new flops, the new gate and the swept cells as exceptions, and its goals bound the added cells
 (1,400), the setup slack (at least 20 ps, so that the change does not become the critical path against release
