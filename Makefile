@@ -571,10 +571,15 @@ eco-bench-fails: $(ECO)/design.json
 	grep -m 1 -E '^BENCH FAIL op [0-9]+ \(kind 2 addr c24 start [0-9]+\) got ERROR on EVENT_COUNT' $(ECO_FAILS)/refused.log
 
 # The ECO's cells over the start's, framed around the patch's own cells (new flops and clock gate in blue)
+# and a closer one around the counter's flops.
 $(ECO)/reports/eco.png: $(ECO)/final.def $(ECO)/patch.txt scripts/eco_picture.py
 	grep "^add_inst" $(ECO)/patch.txt | awk '{print $$2}' > $(ECO)/reports/patch_cells.txt
+	grep "^add_inst .* SDFH" $(ECO)/patch.txt | awk '{print $$2}' > $(ECO)/reports/patch_flops.txt
 	$(PYTHON_EXE) scripts/eco_picture.py --def $(ECO)/final.def --lef $(SC_LEFS) $(MACRO_LEFS) \
 	    --cells $(ECO)/reports/6_fill_new_cells.txt --frame $(ECO)/reports/patch_cells.txt --out $@
+	$(PYTHON_EXE) scripts/eco_picture.py --def $(ECO)/final.def --lef $(SC_LEFS) $(MACRO_LEFS) \
+	    --cells $(ECO)/reports/6_fill_new_cells.txt --frame $(ECO)/reports/patch_flops.txt --margin 6 \
+	    --out $(ECO)/reports/eco_counter.png
 
 eco: $(ECO)/final.gds $(ECO)/reports/eco.png
 	@cat $(ECO)/frozen.txt

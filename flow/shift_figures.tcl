@@ -58,12 +58,14 @@ regexp {There (?:is|are) (\d+) unconstrained endpoints?} $setup -> unconstrained
 with_output_to_variable disabled {
     report_disabled_edges
 }
-set gates 0
+# A gate whose unconditional CLK to GCLK arc the constant disables passes no rising edge.
+set gates [dict create]
 foreach line [split $disabled "\n"] {
-    if {[regexp {^\S+\s+CLK\s+GCLK\s+constant} $line] || [regexp {\s+CLK\s+GCLK\s+.*constant} $line]} {
-        incr gates
+    if {[regexp {^(\S+)\s+CLK\s+GCLK\s+constant} $line -> gate]} {
+        dict set gates $gate 1
     }
 }
-puts [format "SHIFT FIGURES %s %s: %d of %d register clock pins without their active edge, %d unconstrained endpoints, %d clock gate arcs CLK to GCLK disabled by a constant, worst setup %.1f ps, worst hold %.1f ps" \
+set gates [dict size $gates]
+puts [format "SHIFT FIGURES %s %s: %d of %d register clock pins without their active edge, %d unconstrained endpoints, %d clock gates with their CLK to GCLK arc disabled by a constant, worst setup %.1f ps, worst hold %.1f ps" \
     $corner $::env(VIEW_HOLD) $unclocked [llength $registers] $unconstrained $gates \
     [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::worst_slack_cmd min] * 1e12}]]

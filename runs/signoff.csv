@@ -15,3 +15,19 @@ gigha_pur,setup_slack_ns,0.027786
 gigha_pur,synth_cells,65866
 gigha_pur,timed_endpoints,47732
 gigha_pur,wire_length_um,571647
+gigha_pur_eco1,bench_latency_max_cycles,352
+gigha_pur_eco1,bench_latency_min_cycles,352
+gigha_pur_eco1,bench_throughput_msps,500
+gigha_pur_eco1,cell_area_um2,11549.6
+gigha_pur_eco1,core_area_um2,30851.3
+gigha_pur_eco1,die_area_um2,32479.6
+gigha_pur_eco1,excepted_endpoints,613
+gigha_pur_eco1,exceptions,18
+gigha_pur_eco1,hold_slack_ns,0.008093
+gigha_pur_eco1,max_delays_ns,11
+gigha_pur_eco1,period_ns,1
+gigha_pur_eco1,power_mw,30.2736
+gigha_pur_eco1,setup_slack_ns,0.027795
+gigha_pur_eco1,synth_cells,66041
+gigha_pur_eco1,timed_endpoints,47862
+gigha_pur_eco1,wire_length_um,580142
