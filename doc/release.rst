@@ -1,3 +1,99 @@
+Release 1.3
+===========
+
+Release 1.3 of ``gigha_pur`` adds the read-only register ``EVENT_COUNT`` at 0xC24, the number of event words sent
+on both lanes since the core reset ended, which the chip's readout software needs to measure rates and to check that
+no word is lost between the block and the aggregator. It was asked for after release 1.2's layout was frozen, so it
+is made as a functional ECO on that layout: make rebuilds release 1.2's routed database from the frozen sources,
+checks its DEF against md5 ``a74ae560`` and patches it in six scripted stages (Gigha-PUR channel specification, ECO
+1). The RTL, case generator and testbench changes are patches in ``eco/`` that make applies to a copy in
+``build/eco/src``. The clock, the outline, the pins, the latency and every other target are release 1.2's, and
+release 1.2's streaming power miss stays listed for the frozen design. The ECO has its own sign-off configuration,
+``signoff/gigha_pur_eco1.toml``, with the same limits, a [frozen] table and its own goals. The runs are recorded in
+``runs/eco.rst`` and ``runs/signoff.rst`` (Release 1.3).
+
+Changes
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - change
+     - where
+     - cost
+   * - ``EVENT_COUNT`` at 0xC24: a 32-bit count of the words that leave on ``ev_valid[0]`` and ``ev_valid[1]``,
+       behind a clock gate that opens on a strobe or in reset; 0xC24 ends OKAY, and 0xC28 to 0xFFF stays unmapped
+     - ``eco/01_event_count_rtl.patch`` (``pur_regs``, ``pur_ahb_slave``, ``gigha_pur``)
+     - 255 cells, 0.02 mW in the streaming window
+   * - count reads in the workload, pileup, core reset, fabric reset and bus error cases, each checked exactly from
+       the ports, with reads that meet two strobes in the cycle before and in the cycle of the take
+     - ``eco/02_event_count_cases.patch``, ``eco/03_event_count_bench.patch``; ``make eco-bench``,
+       ``make eco-bench-fails`` (both in ``make ci``)
+     - none
+   * - the functional patch and the ECO stages: patch, placement into free sites with every start cell locked,
+       clock and scan connections, incremental global and detailed route, repair held to new and touched nets, fill
+     - ``scripts/eco_patch.py``, ``flow/eco_*.tcl``, ``make eco``
+     - none
+   * - the ECO's synthesis bounds the counter's strobe paths at 450 ps
+     - ``constraints/gigha_pur_eco1_synth.sdc``
+     - a 13-level incrementer in place of 25 levels
+   * - the hand-off views come from the ECO's database; ``make shift-figures`` measures the hand-off netlist in shift
+     - ``views/``, ``flow/shift_figures.tcl``
+     - none
+
+The interface (Gigha-PUR interface, Registers and Counting and reading) states which words a read counts when a read
+and strobes meet in one cycle. The plan's review is in ``doc/design_review.rst`` (E1 to E12).
+
+Figures
+-------
+
+The figures come from the ECO's sign-off with ``--record`` on commit ``3dc02e8`` (ECO DEF md5 ``d6179b92``), which
+ended in SIGNOFF PASS, and the project's checks of the same build.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.3
+     - release 1.2
+   * - cells added, removed, resized, moved (sign-off ``frozen``)
+     - 255 (goal at most 1,400), 0, 0, 0
+     - not applicable
+   * - setup slack at SS (goal at least 20 ps for the ECO), hold slack at FF
+     - +27.8 ps, +8.1 ps
+     - +27.8 ps, +8.3 ps
+   * - power in the workload's streaming window at TT (goal at most 30.40 mW for the ECO)
+     - 30.27 mW
+     - 30.26 mW (goal 26.0, missed)
+   * - IR drop, port register skew, ``clk`` insertion and skew
+     - 0.63%, 15.8 ps, 240.8 ps and 39.9 ps
+     - 0.63%, 15.4 ps, 240.0 ps and 25.1 ps
+   * - placed cells, utilization, scan flops
+     - 78,306, 53.5%, 11,702 (chain 8 of 802)
+     - 78,051, 53.4%, 11,670
+   * - mutants, coverage (on the patched RTL and bench)
+     - 28 of 30 and 19 of 20; 99.8% of lines and 98.9% of branches
+     - the same
+   * - equivalence of the routed ECO netlist with the patched RTL
+     - EQUIVALENT (``make eco-equivalence``) and the sign-off's ``equiv`` and ``rtl``
+     - not applicable
+
+The scan shift simulation through all 16 chains and the four-state run passed on the ECO's netlist.
+
+Known limitations
+-----------------
+
+- No bench run sends more than 185 words, so counter bits 8 to 31 and the wrap at 2^32 are not exercised. A mutant
+  there would survive a sign-off draw; none was drawn (Design review, E12).
+- The clock skew over ``clk``'s registers grows from 25.1 to 39.9 ps by the new gate's delay at the counter's flops,
+  which are not port registers.
+- The hand-off shift SDC times ``scan_en`` into weight bank 0's write enable, which misses the SRAM's hold by 18.5 ps
+  at SS and 40.1 ps at FF, as on release 1.2's netlist. The chip must change ``scan_en`` well after a clock edge
+  (Gigha-PUR integration, Scan).
+- Release 1.2's limitations stand: the streaming power miss of the frozen design, the routing margin beside the
+  template store, the typical-only SRAM views, the sampled DRC and the LVS without device extraction.
+
 Release 1.2
 ===========
 

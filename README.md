@@ -16,9 +16,23 @@ sample bus between them, history banks and template store east, events leave on 
 
 | release | commit | what it is |
 |---|---|---|
+| 1.3 | see below | release 1.2 with the read-only register `EVENT_COUNT` at 0xC24, added by a functional ECO on release 1.2's routed layout: 255 cells added, none moved or removed, 30.27 mW in the streaming window |
 | 1.2 | `b3b3fde` (layout first built by `c078c48`) | release 1.1 with the MAC lanes, idle registers and the fitter gated for streaming: 30.3 mW in the workload's streaming window at TT, against a 26.0 mW goal that is missed and open; 20.4 mW over the whole run |
 | 1.1 | `0d957e3` | release 1.0 with the SRAM clocks and idle registers gated: 22.3 mW over the whole workload run at TT (33.8 mW in its streaming window) |
 | 1.0 | `349073e` | the first signed-off block: 37.7 mW over the whole workload run at TT |
+
+Release 1.3 is the commit that `runs/signoff.rst` (Release 1.3) names as its release run, and its figures below
+come from the ECO's sign-off of commit `3dc02e8`, whose layout it rebuilds. It adds `EVENT_COUNT`, the count of
+event words sent since the core reset ended (`doc/interface.rst`), which the readout software uses to measure rates
+and to check that no word is lost. The change came after release 1.2's layout was frozen, so make builds it in two
+steps: the stages below rebuild release 1.2's routed database from the frozen RTL and scripts, and `make eco` checks
+that DEF against release 1.2's md5 (`a74ae560`), applies the patches in `eco/` to a copy of the sources in
+`build/eco/src`, synthesises the copy, derives the functional patch (`scripts/eco_patch.py`) and runs six stages on
+the routed database, each with its checkpoint in `build/eco/` (`doc/plan.rst`, ECO 1; `runs/eco.rst`). The ECO has
+its own sign-off configuration, `signoff/gigha_pur_eco1.toml`, with the same limits, a [frozen] table that keeps
+release 1.2's placement, pins, pin order, outline and clock tree, and goals on the added cells, setup slack and
+streaming power. It ended in SIGNOFF PASS. The frozen design keeps its configuration, `signoff/gigha_pur.toml`, and
+its listed power miss. The hand-off views in `views/` are release 1.3's.
 
 Release 1.2 is commit `b3b3fde`. From this release the signed-off power figure is the workload run's streaming
 window, from the edge that captures the first sample (21,384.2 ns) to the end of the run (`doc/plan.rst`, Power at
@@ -42,28 +56,29 @@ figure. A fresh clone of it rebuilt the same layout (md5 `67950c6d`) and passed 
 
 ## Targets and results
 
-| target | specification | release 1.2 (release run, `b3b3fde`) | release 1.1 (`0d957e3`) | release 1.0 (`349073e`) | from |
-|---|---|---|---|---|---|
-| power, streaming | 26.0 mW or less in the workload's streaming window at TT, 11.8 mW of specified SRAM power counted (from release 1.2) | 30.26 mW, missed (open); 30.87 mW in the pileup run's streaming window | 33.78 mW; 33.76 mW | not measured | sign-off, `runs/power.rst` |
-| power, whole run | 22.3 mW or less over the whole workload run at TT (release 1.1's figure) | 20.43 mW; 15.48 mW while configuring | 22.27 mW; 16.45 mW | 37.7 mW | sign-off, `runs/power.rst` |
-| core clock | 1.0 GHz at SS, 30 ps setup uncertainty, 5% OCV | setup slack +27.8 ps at SS (+300 ps TT, +352 ps FF) | +37.9 ps | +37.3 ps | sign-off |
-| hold | met at FF, 8 ps uncertainty | +8.3 ps at FF | +7.6 ps | +8.5 ps | sign-off |
-| fabric clock | 400 MHz | met in func and shift | met | met | sign-off |
-| latency | 352 cycles on every event | 352 min, 352 max over 12 bench runs, RTL and netlists | the same | the same | sign-off bench and gatesim |
-| throughput | 500 MSa/s or more | 500 MSa/s in steady state | the same | the same | workload bench run |
-| port budgets | 380 ps in, 500 ps out, 1.1 ns AHB-Lite | met, port registers 15.4 ps from the mean clock | met, 15.9 ps | met, 6.6 ps | sign-off |
-| IR drop | 2% per rail | 0.63% (4.4 mV) in the streaming and pileup windows, static, SRAM power as specified | 0.72% at its streaming power | 0.73% | sign-off, `runs/power.rst` |
-| SLVT share | at most 28% of cells | 9.8% | 10.1% | 8.9% | `make targets` |
-| utilization, outline | 54%, 2:1, die area 32,400 to 32,480 um2 | 53.4%, core 248.4 x 124.2 um, die 252.72 x 128.52 um (32,479.6 um2), release 1.0's pins | 53.0%, the same | 53.6%, the same | sign-off |
-| cells | about 50,000 planned, 100,000 ceiling | 65,866 after synthesis, 78,051 placed (planned size corrected to 67,000) | 66,085 and 76,173 | 66,735 and 77,981 | sign-off |
-| routing | M2 to M7 signal, M8 and M9 power | no global route overflow, 0 router violations, 0 DRC violations | the same | the same | flow and sign-off |
-| modes | functional and scan shift, full scan, clock gating | 16 chains, 11,670 flops, shift simulated through every chain, 74 clock gates | 11,662 flops, 82 gates | 11,657 flops, 35 gates | `make scan-sim`, sign-off |
-| cloning | high-fanout registers cloned from placed timing, equivalence held | the cloned netlist proved equal to the RTL after folding the copies | the same | the same | `make equivalence-clone` |
-| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | 28 of 30, 19 of 20 | 29 of 30, 19 of 20 | sign-off |
-| coverage | 90% of lines and branches | 99.8% of lines, 98.9% of branches | 99.8%, 99.1% | the same | sign-off |
+| target | specification | release 1.3 (ECO sign-off, `3dc02e8`) | release 1.2 (release run, `b3b3fde`) | release 1.1 (`0d957e3`) | release 1.0 (`349073e`) | from |
+|---|---|---|---|---|---|---|
+| power, streaming | 26.0 mW or less in the workload's streaming window at TT, 11.8 mW of specified SRAM power counted (from release 1.2) | 30.27 mW (the ECO's goal: at most 30.40 mW, met); the frozen design's miss stays open | 30.26 mW, missed (open); 30.87 mW in the pileup run's streaming window | 33.78 mW; 33.76 mW | not measured | sign-off, `runs/power.rst` |
+| power, whole run | 22.3 mW or less over the whole workload run at TT (release 1.1's figure) | not measured again | 20.43 mW; 15.48 mW while configuring | 22.27 mW; 16.45 mW | 37.7 mW | sign-off, `runs/power.rst` |
+| core clock | 1.0 GHz at SS, 30 ps setup uncertainty, 5% OCV | setup slack +27.8 ps at SS (ECO goal at least 20 ps) | setup slack +27.8 ps at SS (+300 ps TT, +352 ps FF) | +37.9 ps | +37.3 ps | sign-off |
+| hold | met at FF, 8 ps uncertainty | +8.1 ps at FF | +8.3 ps at FF | +7.6 ps | +8.5 ps | sign-off |
+| fabric clock | 400 MHz | met in func and shift | met in func and shift | met | met | sign-off |
+| latency | 352 cycles on every event | 352 min, 352 max over the 12 runs of the patched bench, RTL and netlists | 352 min, 352 max over 12 bench runs, RTL and netlists | the same | the same | sign-off bench and gatesim |
+| throughput | 500 MSa/s or more | 500 MSa/s in steady state | 500 MSa/s in steady state | the same | the same | workload bench run |
+| port budgets | 380 ps in, 500 ps out, 1.1 ns AHB-Lite | met, port registers 15.8 ps from the mean clock | met, port registers 15.4 ps from the mean clock | met, 15.9 ps | met, 6.6 ps | sign-off |
+| IR drop | 2% per rail | 0.63% in the streaming window | 0.63% (4.4 mV) in the streaming and pileup windows, static, SRAM power as specified | 0.72% at its streaming power | 0.73% | sign-off, `runs/power.rst` |
+| SLVT share | at most 28% of cells | 9.8% | 9.8% | 10.1% | 8.9% | `make targets` |
+| utilization, outline | 54%, 2:1, die area 32,400 to 32,480 um2 | 53.5%, release 1.2's outline and pins | 53.4%, core 248.4 x 124.2 um, die 252.72 x 128.52 um (32,479.6 um2), release 1.0's pins | 53.0%, the same | 53.6%, the same | sign-off |
+| cells | about 50,000 planned, 100,000 ceiling | 66,041 after synthesis of the patched copy, 78,306 placed, 255 added by the ECO | 65,866 after synthesis, 78,051 placed (planned size corrected to 67,000) | 66,085 and 76,173 | 66,735 and 77,981 | sign-off |
+| routing | M2 to M7 signal, M8 and M9 power | no overflow in the ECO's incremental global routes, 0 router and DRC violations | no global route overflow, 0 router violations, 0 DRC violations | the same | the same | flow and sign-off |
+| modes | functional and scan shift, full scan, clock gating | 16 chains, 11,702 flops (chain 8: 802), shift simulated through every chain, 75 clock gates | 16 chains, 11,670 flops, shift simulated through every chain, 74 clock gates | 11,662 flops, 82 gates | 11,657 flops, 35 gates | `make scan-sim`, sign-off |
+| cloning | high-fanout registers cloned from placed timing, equivalence held | the ECO netlist, its copies folded, proved equal to the patched RTL | the cloned netlist proved equal to the RTL after folding the copies | the same | the same | `make equivalence-clone` |
+| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | 28 of 30, 19 of 20 | 28 of 30, 19 of 20 | 29 of 30, 19 of 20 | sign-off |
+| coverage | 90% of lines and branches | 99.8% of lines, 98.9% of branches | 99.8% of lines, 98.9% of branches | 99.8%, 99.1% | the same | sign-off |
 
 Clock insertion is the mean arrival of the triggering edge over `clk`'s registers at SS, and skew the latest minus
-the earliest of those arrivals, both as the sign-off defines them: 240.0 ps and 25.1 ps in release 1.2, 250.9 ps
+the earliest of those arrivals, both as the sign-off defines them: 240.8 ps and 39.9 ps in release 1.3, whose new
+clock gate delays the counter's flops, 240.0 ps and 25.1 ps in release 1.2, 250.9 ps
 and 30.2 ps in release 1.1, 228.3 ps and 20.8 ps in release 1.0. `make targets` measures both the same way
 (`doc/integration.rst`, Clocks).
 
@@ -90,9 +105,21 @@ estimated.
 
 ## What is closed and what is open
 
-The figures below come from the release run of commit `b3b3fde` unless they name another run.
+The figures below come from the release run of commit `b3b3fde` unless they name another run; those of release
+1.3 come from the ECO's sign-off of commit `3dc02e8`.
 
 Closed:
+
+- Release 1.3's ECO (`doc/release.rst`, Release 1.3): the register and its counting rule in the interface, the ECO's
+  plan (`doc/plan.rst`, ECO 1) and its review with twelve findings, each with its fix and covering run or test
+  (`doc/design_review.rst`, E1 to E12; E12 is open below). `make eco` rebuilds release 1.2's routed DEF with its md5
+  (`a74ae560`) before it patches it. The ECO's sign-off (`signoff/gigha_pur_eco1.toml`) passed every check with its
+  goals met: 255 cells added, none removed, resized or moved, setup +27.8 ps, 30.27 mW. The routed ECO netlist is
+  proved equal to the patched RTL (`make eco-equivalence`), and its chains shift and its four-state run passes.
+  The patched bench checks every count read exactly from the ports, and fails a counter that counts two words of
+  one cycle as one and a slave that still refuses 0xC24 (`make eco-bench`, `make eco-bench-fails`, both in CI).
+- The hand-off netlist's shift figures and the clock gates whose arcs a held `scan_en` disables, measured on release
+  1.3 (`make shift-figures`, `doc/integration.rst`, Scan).
 
 - Specification (`doc/plan.rst`), interface (`doc/interface.rst`), the review tables (`doc/design_review.rst`) and
   the verification note (`doc/verification.rst`).
@@ -154,8 +181,15 @@ Open:
   the gated netlist it also ends without an answer, rather than with a counterexample, on a copy whose load is moved
   to another register, which fails the check as a difference would (`make equivalence-clone-fails`).
 - The hand-off models read the `scan_out` bounds tighter and the `scan_in` and `rst_n` bounds looser than the
-  block's latency-free 1.0 ns bounds (`doc/integration.rst` gives the figures). The hand-off netlist's shift slacks
-  and the disabled-edge count in the integration notes are release 1.1's and were not measured again.
+  block's latency-free 1.0 ns bounds (`doc/integration.rst` gives the figures).
+- The hand-off shift SDC times `scan_en` into weight bank 0's write enable, which misses the SRAM's 50 ps hold by
+  18.5 ps at SS and 40.1 ps at FF on release 1.3's netlist, and by the same on release 1.2's. The sign-off holds
+  `scan_en` constant and does not time it. The integration notes give the chip the timing of `scan_en` that avoids
+  it (`doc/integration.rst`, Scan).
+- No bench run sends more than 185 event words, so the counter's bits 8 to 31 and its wrap at 2^32 are not
+  exercised, and a mutant there would survive a sign-off draw (`doc/design_review.rst`, E12).
+- The ECO's new clock gate widens the clock skew over `clk`'s registers from 25.1 to 39.9 ps at the counter's flops,
+  which are not port registers.
 - Estimates: SRAM timing, power and IR rest on typical-only macro views; DRC ran on a sample of the die's windows;
   LVS traced metal and vias without device extraction (no ASAP7 deck); 1,169 of 11,673 registers of the RTL check
   rest on random runs.
@@ -172,27 +206,33 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It runs the model's tests, `signoff run signoff/gigha_pur.toml --only lock,design,bench,coverage,mutants`, the
+It runs the model's tests, `signoff run signoff/gigha_pur.toml --only lock,design,bench,coverage,mutants`, the ECO's
+patches on a copy with `signoff run signoff/gigha_pur_eco1.toml --only design,bench` and the patched bench's failure
+cases, the
 clock-gating test of the RTL, the `swap_shift` and `lane_one` cases, the flow through placement and register cloning
 (which fails on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected
 supply), the equivalence checks of the placed and the cloned netlists against the RTL, `signoff --early` on the
 placed DEF, the floorplan and scan check, the scan shift simulation and the four-state run of the cloned netlist,
 and the target check's own failure case. Each of the project's checks is also run on a bad input and must reject it.
 
-`make signoff` rebuilds every stage to the GDS and the hand-off views, and runs the whole sign-off and the project's
-own checks (`runs/signoff.rst` gives its time and memory). Other targets: `make synth`, `make place`, `make clone`,
+`make signoff` rebuilds every stage of the frozen design and of the ECO to their GDS and the hand-off views, and runs
+the whole sign-off of both configurations, each followed by the project's own checks of its netlist and layout
+(`runs/signoff.rst` gives its time and memory). Other targets: `make synth`, `make place`, `make clone`,
 `make cts`, `make route`, `make gds`, `make handoff`, `make views`, `make check-views`, `make equivalence`,
 `make equivalence-clone`, `make early`, `make scan-sim`, `make four-state`, `make targets`, `make derate-probe`,
-`make congestion-map`, `make mutant-proof`, `make gating-sim`, `make swap-shift-sim`, `make lane-one-sim`,
+`make congestion-map`, `make mutant-proof`, `make eco`, `make eco-source`, `make eco-bench`, `make eco-bench-fails`,
+`make eco-equivalence`, `make shift-figures`, `make gating-sim`, `make swap-shift-sim`, `make lane-one-sim`,
 `make duty-windows`, `make macro-paths`, `make vt-probe`, `make pictures`, `make clean`. Every stage writes its
-checkpoint to `build/flow/` and is redone only when its inputs' content changes.
+checkpoint to `build/flow/`, and every ECO stage to `build/eco/`, and is redone only when its inputs' content
+changes.
 
 ## Layout of the repository
 
 | folder | contents |
 |---|---|
 | `doc/` | specification, interface, review table, verification, integration and release notes |
-| `rtl/` | one module per file, top `gigha_pur` |
+| `rtl/` | one module per file, top `gigha_pur`, frozen at release 1.2 |
+| `eco/` | release 1.3's RTL, case generator and testbench changes as patches, applied by make to a copy |
 | `tb/` | top-level testbench and the SRAM and clock-gate simulation models |
 | `model/` | reference model, network generator, case generator |
 | `tests/` | model tests, the bench cases, the scan and four-state benches of the netlist, the clock-gating test and the mutant proof |
