@@ -45,6 +45,44 @@ Bench runs
    * - ``run_after_swap``
      - ``RUN`` set right after a swap under traffic
 
+Event counter runs (release 1.3)
+--------------------------------
+
+Release 1.3's patches (``eco/``) change the bench and the case generator in the copy that make writes to
+``build/eco/src``, and keep the twelve runs. The patched bench marks a read of ``EVENT_COUNT`` by its own op flag and
+computes the expected count from the ports alone: it counts the words on ``ev_valid`` in each core cycle, takes the
+hclk edge at which the request is raised from the address phase, and counts up to the third ``clk`` edge after it
+("Gigha-PUR interface", Counting and reading). A count read waits one idle hclk cycle after an OKAY transfer, so that
+the take cycle follows from the ports, and the bench fails a count read whose take cycle it cannot know.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - count reads
+   * - ``workload``
+     - 5, mid-traffic and at the end
+   * - ``pileup``
+     - 7, of which 3 are taken in a cycle after one with two strobes and 3 in a cycle with two strobes; the run fails
+       if either count is zero
+   * - ``core_reset``
+     - 6 and the first access after the reset, which ends ERROR until the handshake is possible again; the count is
+       cleared and counts again
+   * - ``fabric_reset``
+     - 4, the first in the first hclk cycle after ``hresetn`` rises; the count is kept
+   * - ``ahb_errors``
+     - 2, with a write to 0xC24 that ends OKAY and changes nothing, ERROR at 0xC28, at 0xC25 to 0xC27 and for other
+       sizes
+
+``make eco-bench`` runs the ECO configuration's ``design`` and ``bench`` checks on the copy, and ``make
+eco-bench-fails`` shows the patched bench failing two copies of the patched RTL written by
+``tests/eco/break_event_count.py``: a counter that counts two words of one cycle as one (``pileup``: read 3,
+expected 5) and a slave that still refuses 0xC24 (``ahb_errors``). Both run in CI. The ECO's sign-off drew its
+mutants from the patched RTL: 28 of 30 and 19 of 20 were caught, the one drawn in the new logic among them, and the
+three survivors are those of release 1.2. Lines and branches are covered to 99.8% and 98.9%, with every new line
+reached. No run sends more than 185 words, so counter bits 8 to 31 and the wrap are not exercised (Design review,
+E12).
+
 Swap shift run
 --------------
 
