@@ -1,7 +1,7 @@
 Release 1.3
 ===========
 
-Release 1.3 of ``gigha_pur`` adds the read-only register ``EVENT_COUNT`` at 0xC24, the number of event words sent
+Release 1.3 of ``gigha_pur`` is commit ``a761f26``. It adds the read-only register ``EVENT_COUNT`` at 0xC24, the number of event words sent
 on both lanes since the core reset ended, which the chip's readout software needs to measure rates and to check that
 no word is lost between the block and the aggregator. It was asked for after release 1.2's layout was frozen, so it
 is made as a functional ECO on that layout: make rebuilds release 1.2's routed database from the frozen sources,
@@ -9,8 +9,10 @@ checks its DEF against md5 ``a74ae560`` and patches it in six scripted stages (G
 1). The RTL, case generator and testbench changes are patches in ``eco/`` that make applies to a copy in
 ``build/eco/src``. The clock, the outline, the pins, the latency and every other target are release 1.2's, and
 release 1.2's streaming power miss stays listed for the frozen design. The ECO has its own sign-off configuration,
-``signoff/gigha_pur_eco1.toml``, with the same limits, a [frozen] table and its own goals. The runs are recorded in
-``runs/eco.rst`` and ``runs/signoff.rst`` (Release 1.3).
+``signoff/gigha_pur_eco1.toml``, with the same limits, a [frozen] table and its own goals. ``make signoff
+SIGNOFF_FLAGS=--release`` from a fresh clone of ``a761f26`` ended in SIGNOFF PASS for the ECO and, as for release
+1.2, in SIGNOFF FAIL on the listed power goal alone for the frozen design, and ``make handoff`` exited 0. The runs
+are recorded in ``runs/eco.rst`` and ``runs/signoff.rst`` (Release 1.3).
 
 Changes
 -------

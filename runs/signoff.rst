@@ -1,6 +1,82 @@
 Whole sign-off
 ==============
 
+Release 1.3, commit ``a761f26``
+-------------------------------
+
+``make signoff SIGNOFF_FLAGS=--release`` and then ``make handoff`` ran in a fresh clone of commit ``a761f26`` with
+an empty ``build/``. The stages rebuilt release 1.2's routed DEF with its md5 (``a74ae560``), which ``make eco``
+checks before it patches it, and the ECO's DEF equals the one recorded in ``runs/eco.rst`` (md5 ``d6179b92``). The
+target ran the frozen design's sign-off and then the ECO's, each with the release bars:
+
+- ``signoff/gigha_pur_eco1.toml``: SIGNOFF PASS, 30 checks passed. ``frozen`` held the start's placement, pins, pin
+  order, outline and clock tree with the 33 listed exceptions, ``goals`` passed all 8 items (255 cells added, setup
+  +27.8 ps, power 30.274 mW in the streaming window), and ``record`` held 18 of 18 committed figures.
+- ``signoff/gigha_pur.toml`` (the frozen design): SIGNOFF FAIL on ``goals`` alone, 27 checks passed. ``power_mw`` is
+  30.257 mW against the 26.0 mW goal, which ``signoff/pending`` lists and the release bars do not accept, as in
+  release 1.2. ``rebuilt`` has nothing to judge, since the committed views are now the ECO's.
+
+The clone stood outside the project's working folder, so ``lock`` had nothing to compare (N/A); ``signoff lock`` in
+the working copy gave LOCK PASS. The project's checks all passed: scan shift, four-state and targets on both
+netlists, the cloning equivalence and its failure cases, the view checks and their failure cases, the routed ECO
+netlist EQUIVALENT to the patched RTL, and the patched bench's failure cases. The target took 3,035 s (50.6 minutes)
+and exited 2, from the frozen design's verdict alone. ``make handoff`` exited 0, and its abstract and both timing
+models equal those in ``views/`` byte for byte. The ECO's verdict lines::
+
+    N/A   lock         there is no ../shared/lock, so nothing was compared
+    PASS  rebuilt      3 of 3 items passed, 0 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  size         2 of 2 items passed, 47 s
+    PASS  structure    7 of 7 items passed, 61 s
+    PASS  bench        16 of 16 items passed, 68 s
+    PASS  design       14 of 14 items passed, 123 s
+    PASS  placement    4 of 4 items passed, 235 s
+    PASS  grid         7 of 7 items passed, 243 s
+    PASS  coverage     3 of 3 items passed, 247 s
+    PASS  mutants      2 of 2 items passed, 253 s
+    PASS  frozen       6 of 6 items passed, 264 s
+    PASS  crossings    6 of 6 items passed, 278 s
+    PASS  macros       15 of 15 items passed, 279 s
+    PASS  electrical   13 of 13 items passed, 374 s
+    PASS  parasitics   3 of 3 items passed, 374 s
+    PASS  corners      11 of 11 items passed, 377 s
+    PASS  slack        33 of 33 items passed, 377 s
+    PASS  lvs          7 of 7 items passed, 400 s
+    PASS  gatesim      24 of 24 items passed, 559 s
+    PASS  routing      6 of 6 items passed, 560 s
+    PASS  equiv        6 of 6 items passed, 561 s
+    PASS  power        4 of 4 items passed, 632 s
+    PASS  drc          3 of 3 items passed, 643 s
+    PASS  rtl          7 of 7 items passed, 697 s
+    PASS  ir           2 of 2 items passed, 757 s
+    PASS  clocks       16 of 16 items passed, 820 s
+    PASS  constrained  19 of 19 items passed, 820 s
+    PASS  sdc          21 of 21 items passed, 820 s
+    PASS  exceptions   3 of 3 items passed, 820 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        8 of 8 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS gigha_pur_eco1: 30 passed; not applicable: lock, antenna, levels, faults
+
+The frozen design's failing item::
+
+    FAIL  goals        5 of 6 items passed, 0 s
+            fail power_mw: 30.257 (at most 26) [open: 30.3 mW in the workload's streaming window against 26.0 ...]
+    SIGNOFF FAIL gigha_pur (not signed off): 27 passed; failed: goals; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+The target check of the ECO's netlist in the same run::
+
+    PASS  core utilization                   53.5%                            54 +- 5%
+    PASS  SLVT share                         9.8% (7687 of 78302)             at most 28%
+    PASS  clk insertion (mean arrival)       240.8 ps, 11601 registers        reported
+    PASS  clk skew (latest - earliest)       39.9 ps, 230.8 to 270.7          reported
+    PASS  hclk insertion (mean arrival)      85.8 ps, 101 registers           reported
+    PASS  hclk skew (latest - earliest)      2.8 ps, 84.8 to 87.6             reported
+    targets: 10 met, 0 missed
+
+A CI rehearsal, ``.ci/run`` in a fresh clone of ``a761f26`` with an empty ``HOME``, passed in 536 s.
+
 Release 1.2, commit ``b3b3fde``
 -------------------------------
 

@@ -16,13 +16,13 @@ sample bus between them, history banks and template store east, events leave on 
 
 | release | commit | what it is |
 |---|---|---|
-| 1.3 | see below | release 1.2 with the read-only register `EVENT_COUNT` at 0xC24, added by a functional ECO on release 1.2's routed layout: 255 cells added, none moved or removed, 30.27 mW in the streaming window |
+| 1.3 | `a761f26` | release 1.2 with the read-only register `EVENT_COUNT` at 0xC24, added by a functional ECO on release 1.2's routed layout: 255 cells added, none moved or removed, 30.27 mW in the streaming window |
 | 1.2 | `b3b3fde` (layout first built by `c078c48`) | release 1.1 with the MAC lanes, idle registers and the fitter gated for streaming: 30.3 mW in the workload's streaming window at TT, against a 26.0 mW goal that is missed and open; 20.4 mW over the whole run |
 | 1.1 | `0d957e3` | release 1.0 with the SRAM clocks and idle registers gated: 22.3 mW over the whole workload run at TT (33.8 mW in its streaming window) |
 | 1.0 | `349073e` | the first signed-off block: 37.7 mW over the whole workload run at TT |
 
-Release 1.3 is the commit that `runs/signoff.rst` (Release 1.3) names as its release run, and its figures below
-come from the ECO's sign-off of commit `3dc02e8`, whose layout it rebuilds. It adds `EVENT_COUNT`, the count of
+Release 1.3 is commit `a761f26`. Its figures below come from the ECO's sign-off of commit `3dc02e8`, whose layout
+the release run of `a761f26` rebuilt bit for bit (ECO DEF md5 `d6179b92`) with the same figures. It adds `EVENT_COUNT`, the count of
 event words sent since the core reset ended (`doc/interface.rst`), which the readout software uses to measure rates
 and to check that no word is lost. The change came after release 1.2's layout was frozen, so make builds it in two
 steps: the stages below rebuild release 1.2's routed database from the frozen RTL and scripts, and `make eco` checks
@@ -31,8 +31,11 @@ that DEF against release 1.2's md5 (`a74ae560`), applies the patches in `eco/` t
 the routed database, each with its checkpoint in `build/eco/` (`doc/plan.rst`, ECO 1; `runs/eco.rst`). The ECO has
 its own sign-off configuration, `signoff/gigha_pur_eco1.toml`, with the same limits, a [frozen] table that keeps
 release 1.2's placement, pins, pin order, outline and clock tree, and goals on the added cells, setup slack and
-streaming power. It ended in SIGNOFF PASS. The frozen design keeps its configuration, `signoff/gigha_pur.toml`, and
-its listed power miss. The hand-off views in `views/` are release 1.3's.
+streaming power. `make signoff SIGNOFF_FLAGS=--release` from a fresh clone of `a761f26` with an empty `build/`
+rebuilt release 1.2's DEF unchanged, and the ECO's configuration ended in SIGNOFF PASS under the release bars, with
+every project check passing; the frozen design's configuration, `signoff/gigha_pur.toml`, ended as release 1.2's did,
+in SIGNOFF FAIL on its listed power goal alone. `make handoff` exited 0 (`runs/signoff.rst`, Release 1.3). The
+hand-off views in `views/` are release 1.3's. Later commits add notes only.
 
 Release 1.2 is commit `b3b3fde`. From this release the signed-off power figure is the workload run's streaming
 window, from the edge that captures the first sample (21,384.2 ns) to the end of the run (`doc/plan.rst`, Power at
