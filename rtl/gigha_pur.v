@@ -371,6 +371,7 @@ module gigha_pur (
     .new_net_cell  (new_net_cell),
     .started       (started),
     .gap_event     (gap_event),
+    .event_strobe  (ev_valid),
     .run_open      (run_open),
     .swap_req      (swap_req),
     .bl_thresh     (bl_thresh),

@@ -43,7 +43,7 @@ module pur_ahb_slave (
 
   assign refused = ahb_hsize != 3'd2
                 || ahb_haddr[1:0] != 2'd0
-                || (ahb_haddr[11:10] == 2'b11 && ahb_haddr[9:2] > 8'd8)
+                || (ahb_haddr[11:10] == 2'b11 && ahb_haddr[9:2] > 8'd9)
                 || core_reset;
 
   always @(posedge hclk) begin

@@ -18,6 +18,7 @@ module pur_regs (
   input      [31:0]  new_net_cell,
   input              started,
   input              gap_event,
+  input      [1:0]   event_strobe,
 
   // CONTROLS
   output             run_open,
@@ -56,6 +57,7 @@ module pur_regs (
   localparam [3:0] REG_SEP_MIN      = 4'd6;
   localparam [3:0] REG_SHIFTS       = 4'd7;
   localparam [3:0] REG_RES_THRESH   = 4'd8;
+  localparam [3:0] REG_EVENT_COUNT  = 4'd9;
 
   // ADDRESS DECODE
   // Unmapped addresses and bad sizes are refused by the slave and never arrive here.
@@ -167,6 +169,27 @@ module pur_regs (
     end
   end
 
+  // EVENT COUNT
+  // Clocked only in a cycle with a word on either lane, and in reset to clear.
+  reg  [31:0] event_count;
+  wire [1:0]  event_words = {event_strobe[1] & event_strobe[0], event_strobe[1] ^ event_strobe[0]};
+  wire        count_clk;
+
+  pur_clock_gate u_count_gate (
+    .clk         (clk),
+    .enable      (rst || (|event_strobe)),
+    .test_enable (scan_en),
+    .gated_clk   (count_clk)
+  );
+
+  always @(posedge count_clk) begin
+    if (rst) begin
+      event_count <= 32'd0;
+    end else begin
+      event_count <= event_count + {30'd0, event_words};
+    end
+  end
+
   // MEMORY PORTS
   reg [2:0] read_slice;
 
@@ -218,6 +241,7 @@ module pur_regs (
       REG_SEP_MIN: register_value[9:0] = sep_min;
       REG_SHIFTS: register_value[12:0] = {rebuild_shift, 3'd0, fit_shift};
       REG_RES_THRESH: register_value[15:0] = res_thresh;
+      REG_EVENT_COUNT: register_value = event_count;
       default: ;
     endcase
   end
