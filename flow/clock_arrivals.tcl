@@ -51,6 +51,11 @@ set pattern {^\((\S+) ([\^v])\) r (\S+):(\S+) f (\S+):(\S+)}
 set skipped 0
 foreach pin [all_registers -edge_triggered -clock_pins] {
     set instance [$pin instance]
+    # Spare flops have their clock pins tied low.
+    if {[string match spare_* [get_name $instance]]} {
+        incr skipped
+        continue
+    }
     if {[get_name [[$instance liberty_cell] liberty_library]] in $macro_libraries || [drives_clock $instance]} {
         incr skipped
         continue

@@ -41,6 +41,12 @@ proc read_constraints {sdc} {
     source $::platform/setRC.tcl
 }
 
+# Spare flops have their clock pins tied low, so the timer lists them as unclocked.
+proc spare_clock_line {line} {
+    expr {[regexp {^Warning: There (is|are) \d+ unclocked register/latch pins?\.$} $line] ||
+        [regexp {^\s+spare_\S+/CLK$} $line]}
+}
+
 # Before the chains are stitched, open SI pins are the only endpoints that may lack a constraint.
 proc check_constrained {{scan_stitched 1}} {
     utl::redirectStringBegin
@@ -50,6 +56,7 @@ proc check_constrained {{scan_stitched 1}} {
     set problems {}
     foreach line [split $report "\n"] {
         if {[string trim $line] eq "" || [regexp {^Warning: There are \d+ unconstrained endpoints} $line]} continue
+        if {[spare_clock_line $line]} continue
         if {!$scan_stitched && [regexp {^\s+(.*)/SI$} $line -> name]} {
             set inst [$block findInst $name]
             if {$inst ne "NULL" && [[$inst findITerm SI] getNet] eq "NULL"} continue

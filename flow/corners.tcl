@@ -22,6 +22,7 @@ proc check_constrained_on_tree {} {
     set problems {}
     foreach line [split $report "\n"] {
         if {[string trim $line] eq "" || [regexp {^Warning: There (is|are) \d+ unconstrained endpoints?} $line]} continue
+        if {[spare_clock_line $line]} continue
         set bterm [$block findBTerm [string trim $line]]
         if {$bterm ne "NULL" && [$bterm getIoType] eq "INPUT" && [llength [[$bterm getNet] getITerms]] == 0} continue
         lappend problems $line

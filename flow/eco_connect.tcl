@@ -61,7 +61,7 @@ proc nearest_net {inst pattern pin {source ""}} {
     set best ""
     set best_distance 0
     foreach other [$::block getInsts] {
-        if {[dict exists $::new_cells $other]} continue
+        if {[dict exists $::new_cells $other] || [string match spare_* [$other getName]]} continue
         if {![string match $pattern [[$other getMaster] getName]]} continue
         set iterm [$other findITerm $pin]
         if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue

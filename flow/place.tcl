@@ -6,6 +6,9 @@ set_dont_use $::env(DONT_USE_CELLS)
 check_macros
 check_constrained
 
+# SPARE CELLS
+source $::env(FLOW_DIR)/spares.tcl
+
 # PLACEMENT REPAIR
 # Ports get buffers of their own, and repair builds the buffer trees, scan_en's among them.
 estimate_parasitics -placement

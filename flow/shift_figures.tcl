@@ -35,7 +35,13 @@ proc clock_edge_arrives {pin edge} {
 }
 
 sta::find_timing
-set registers [all_registers -clock_pins]
+# Spare flops have their clock pins tied low, and are left out.
+set registers {}
+foreach pin [all_registers -clock_pins] {
+    if {![string match spare_* [get_full_name $pin]]} {
+        lappend registers $pin
+    }
+}
 set unclocked 0
 foreach pin $registers {
     set clocked 0

@@ -268,7 +268,7 @@ def check_chains(layout, directions, check):
                 return None
         return None
 
-    scan_flops = {name for name, master in masters.items() if master.startswith("SDFH")}
+    scan_flops = {name for name, master in masters.items() if master.startswith("SDFH") and not name.startswith("spare_")}
     clocks = {name: clock_of(name) for name in scan_flops}
     def reached(net):
         # Loads behind buffers and inverters, as repair may have put them on a chain net

@@ -152,6 +152,7 @@ def break_copy(kind, report, source, target):
     own = instances[copy][1][pin]
     other = next(pins[pin] for name, (master, pins, _) in sorted(instances.items())
                  if master.startswith("SDFH") and name not in copies and not COPY.match(name)
+                 and not name.startswith("spare_")
                  and plain(pins.get(pin, own)) != plain(own))
     if kind == "data":
         victim = copy

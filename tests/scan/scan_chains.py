@@ -138,7 +138,9 @@ def main():
     netlist = Netlist(open(arguments.netlist).read())
     chains, problems = trace(netlist)
     on_chains = sum(len(flops) for flops, _ in chains)
-    scan_flops = sum(1 for master in netlist.masters.values() if SCAN_FLOP.match(master))
+    # Spare flops stand outside the chains.
+    scan_flops = sum(1 for name, master in netlist.masters.items()
+                     if SCAN_FLOP.match(master) and not name.startswith("spare_"))
 
     if arguments.bypass:
         chain, position = (int(value) for value in arguments.bypass.split(":"))
