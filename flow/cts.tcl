@@ -83,9 +83,19 @@ proc pin_center {iterm} {
 }
 
 # Each SRAM's gate takes the place of a leaf buffer. It is fed from the net above the leaf of its nearest ungated
-# register, so the SRAM is clocked at the same depth of the tree as the registers around it. The gate stays where
-# placement put it, beside its enable logic and the SRAM's clock pin, and gets the drive of the leaf buffer it
-# replaces, since the builder sizes no cell that it does not see.
+# register, or from a net further up by the SRAM's planned offset in tree levels, so that the SRAM is clocked
+# earlier than the registers around it and its inputs meet the SRAM's hold time without buffers. The gate stays
+# where placement put it, beside its enable logic and the SRAM's clock pin, and gets the drive of the leaf buffer
+# it replaces, since the builder sizes no cell that it does not see.
+proc sram_clock_levels {name} {
+    foreach {pattern levels} $::env(SRAM_CLOCK_LEVELS) {
+        if {[string match $pattern $name]} {
+            return $levels
+        }
+    }
+    fail "SRAM_CLOCK_LEVELS names no offset for $name"
+}
+
 set register_pins {}
 foreach pin [all_registers -clock [get_clocks clk] -clock_pins] {
     set iterm [$block findITerm [get_full_name $pin]]
@@ -113,6 +123,28 @@ foreach pin $sram_gate_pins {
     }
     set leaf [[driver_of [$nearest getNet]] getInst]
     set branch [[$leaf findITerm A] getNet]
+    set levels [sram_clock_levels [[$macro_pin getInst] getName]]
+    for {set level 0} {$level < $levels} {incr level} {
+        set parent [driver_of $branch]
+        if {$parent eq "" || ![string match BUF* [[[$parent getInst] getMaster] getName]]} {
+            fail "the tree above [$branch getName] has fewer than $levels levels"
+        }
+        set branch [[[$parent getInst] findITerm A] getNet]
+    }
+    # Above the leaves, the gate hangs from a tap buffer beside the branch's driver, so that the long wire to the
+    # gate loads the tap and not the branch, whose other registers would otherwise be clocked later.
+    if {$levels > 0} {
+        set tap_name "[$gate getName]_tap"
+        set tap [odb::dbInst_create $block [[ord::get_db] findMaster $::env(SRAM_CLOCK_TAP)] $tap_name]
+        [$tap findITerm A] connect $branch
+        set tap_net [odb::dbNet_create $block "${tap_name}_net"]
+        $tap_net setSigType CLOCK
+        [$tap findITerm Y] connect $tap_net
+        $tap setLocation {*}[[[driver_of $branch] getInst] getLocation]
+        $tap setPlacementStatus PLACED
+        set_dont_touch [get_cells $tap_name]
+        set branch $tap_net
+    }
     $pin connect $branch
     $gate swapMaster [[ord::get_db] findMaster $::env(SRAM_CLOCK_GATE)]
     puts "[$gate getName] for [[$macro_pin getInst] getName] under [$branch getName], beside [[$nearest getInst] getName]"
@@ -127,6 +159,12 @@ foreach port {clk hclk} {
 }
 detailed_placement
 
+# SCAN ORDER
+source $::env(FLOW_DIR)/scan_common.tcl
+source $::env(FLOW_DIR)/scan_order.tcl
+scan_order_chains $build_dir/reports/10_cts_chains.txt
+detailed_placement
+
 # PORT BUDGETS ON THE BUILT TREE
 set ::clock_tree_built 1
 read_constraints $::env(SDC_FILE)
@@ -136,12 +174,15 @@ estimate_parasitics -placement
 
 # SETUP REPAIR
 repair_design
-repair_timing -setup -repair_tns 100
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
 detailed_placement
 
 # HOLD REPAIR
 # Both corners are loaded, so hold is repaired where it is worst. The SRAM inputs' 50 ps hold time comes from
-# their Liberty view.
+# their Liberty view. Scan hops that miss get their delay cell first.
+estimate_parasitics -placement
+scan_hop_delays $::env(HOLD_MARGIN) $::env(SCAN_DELAY_CELLS)
+detailed_placement
 estimate_parasitics -placement
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 detailed_placement

@@ -25,12 +25,13 @@ proc size_of {inst} {
 
 # The halo box is in the master's frame and turns with the instance, so a pin halo goes on the master's left
 # side, which is the pin edge in every orientation.
-proc put_macro {inst x y orientation {pin_halo ""}} {
+proc put_macro {inst x y orientation {pin_halo ""} {back_halo ""}} {
     place_macro -macro_name [$inst getName] -location [list [expr {$::core_x + $x}] [expr {$::core_y + $y}]] \
         -orientation $orientation
     set halo_dbu [ord::microns_to_dbu $::halo]
     set pin_dbu [expr {$pin_halo eq "" ? $halo_dbu : [ord::microns_to_dbu $pin_halo]}]
-    odb::dbBox_create $inst $pin_dbu $halo_dbu $halo_dbu $halo_dbu
+    set back_dbu [expr {$back_halo eq "" ? $halo_dbu : [ord::microns_to_dbu $back_halo]}]
+    odb::dbBox_create $inst $pin_dbu $halo_dbu $back_dbu $halo_dbu
     puts [format "macro %s at %.3f %.3f %s" [$inst getName] $x $y $orientation]
 }
 
@@ -68,9 +69,13 @@ set fitter_gap 26.0
 lassign [size_of [lindex $history_banks 0]] history_width history_height
 set history_east_x [expr {$core_width - $history_width}]
 set history_west_x [expr {$history_east_x - $fitter_gap - $history_width}]
-put_macro [lindex $history_banks 0] $history_west_x 0.0 MY
+# The even history bank and the template store stand in a wall 16.7 um wide whose only horizontal layer is M6, and
+# the template store's read words to the register block (u_fitter.tp_rdata) go round its north-west corner. Both
+# macros keep WALL_HALO on the wall's west face, so that wires rising to M6 there have room.
+put_macro [lindex $history_banks 0] $history_west_x 0.0 MY "" $::env(WALL_HALO)
 put_macro [lindex $history_banks 1] $history_east_x 0.0 R0
 
 # Template store on the west history bank, facing the fitter too. Its pin edge is the densest, 140 pins on
 # 21.6 um, and the mouth in front of it was the tightest spot of global routing, so its halo there is wider.
-put_macro [lindex $template_store 0] $history_west_x [expr {$history_height + 2 * $halo}] MY $::env(TEMPLATE_PIN_HALO)
+put_macro [lindex $template_store 0] $history_west_x [expr {$history_height + 2 * $halo}] MY $::env(TEMPLATE_PIN_HALO) \
+    $::env(WALL_HALO)

@@ -48,7 +48,7 @@ report_stage 11_route_global
 # REPAIR ON GLOBAL ROUTES
 global_route -start_incremental
 repair_design
-repair_timing -setup -repair_tns 100
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 detailed_placement
 check_placement

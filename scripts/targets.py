@@ -8,6 +8,8 @@ import sys
 # TARGETS
 UTILIZATION_TOLERANCE = 5.0  # percentage points either side of the floorplan's setting
 SLVT_CAP = 28.0              # percent of standard cells
+HOLD_BUFFER_CAP = 4000       # hold buffers and scan hop delay cells, from release 2.0
+CLK_SKEW_CAP = 30.0          # ps over clk's registers, from release 2.0
 CLOCKS = ("clk", "hclk")
 SLVT = re.compile(r"_ASAP7_75t_SL$")
 KIT_LEFS = ("asap7sc7p5t_28_L_1x_220121a.lef", "asap7sc7p5t_28_SL_1x_220121a.lef", "fakeram7_64x256.lef",
@@ -156,6 +158,16 @@ def measure_arrivals(netlist, spef, sdc, out_path):
     return arrivals
 
 
+def judge_skew(name, times, results):
+    skew = max(times) - min(times)
+    if name == "clk":
+        bound, passed = f"at most {CLK_SKEW_CAP:.0f} ps", skew <= CLK_SKEW_CAP
+    else:
+        bound, passed = "reported", True
+    results.add(f"{name} skew (latest - earliest)", f"{skew:.1f} ps, {min(times):.1f} to {max(times):.1f}", bound,
+                passed)
+
+
 def check_register_arrivals(arguments, results):
     try:
         arrivals = measure_arrivals(arguments.netlist, arguments.spef, arguments.sdc, arguments.arrivals)
@@ -172,8 +184,7 @@ def check_register_arrivals(arguments, results):
             results.missing(f"{name} register arrivals", "ideal clock, no tree")
             continue
         results.add(f"{name} insertion (mean arrival)", f"{mean:.1f} ps, {len(times)} registers", "reported", True)
-        results.add(f"{name} skew (latest - earliest)", f"{max(times) - min(times):.1f} ps, {min(times):.1f} to "
-                    f"{max(times):.1f}", "reported", True)
+        judge_skew(name, times, results)
 
 
 # The flow's clock report after routing, read from report_clock_latency in ps. It takes the early and late
@@ -211,6 +222,23 @@ def check_clock_report(path, results):
         results.add(f"{name} latest late - earliest early", f"{entry['skew']:.1f} ps", "reported, flow report", True)
 
 
+# HOLD BUFFERS
+# Counted by scripts/hold_buffers.py, which reads the same layout.
+def check_hold_buffers(layout, results):
+    platform = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7", "lef")
+    command = [sys.executable, os.path.join(os.path.dirname(os.path.abspath(__file__)), "hold_buffers.py"), layout,
+               "--max", str(HOLD_BUFFER_CAP)]
+    for name in KIT_LEFS:
+        command += ["--lef", os.path.join(platform, name)]
+    run = subprocess.run(command, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
+    count = re.search(r"^HOLD BUFFERS (\d+) \(at most \d+\)$", run.stdout, re.M)
+    if not count:
+        failure = re.search(r"^FAIL: (.*)$", run.stdout, re.M)
+        results.missing("hold buffers", failure.group(1) if failure else f"no count (exit {run.returncode})")
+        return
+    results.add("hold buffers", f"{int(count.group(1))}", f"at most {HOLD_BUFFER_CAP}", run.returncode == 0)
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="layout", required=True)
@@ -233,6 +261,7 @@ def main():
         target = arguments.utilization * 100 if arguments.utilization < 1 else arguments.utilization
         check_utilization(rows, components, sizes, classes, target, results)
         check_slvt(components, classes, results)
+        check_hold_buffers(arguments.layout, results)
         print(f"layout {arguments.layout}")
     check_register_arrivals(arguments, results)
     check_clock_report(arguments.clock_report, results)
