@@ -41,7 +41,11 @@ CELL_GROWTH := 1.12
 MACRO_HALO := 2.0
 TEMPLATE_PIN_HALO := 4.0
 WEIGHT_PIN_HALO := 4.0
+# Halo in um on the west face of the wall that the even history bank and the template store make
+WALL_HALO := 6.0
 PLACE_DENSITY := 0.62
+# Global placement's seed; the routing margin is judged at other seeds too (runs/congestion.rst)
+PLACE_SEED := 1
 # Core width and height in um once the outline is frozen; empty while it follows the netlist.
 CORE_SIZE := 248.4 124.2
 
@@ -51,7 +55,7 @@ SDC_SHIFT := constraints/gigha_pur_shift.sdc
 PIN_FILE := constraints/gigha_pur_pins.tcl
 
 export TOP THREADS LIB_FILES MACRO_LIB_FILES SC_LEFS MACRO_LEFS TECH_LEF DONT_USE_CELLS
-export CORE_UTILIZATION CELL_GROWTH MACRO_HALO TEMPLATE_PIN_HALO WEIGHT_PIN_HALO CORE_SIZE PLACE_DENSITY
+export CORE_UTILIZATION CELL_GROWTH MACRO_HALO TEMPLATE_PIN_HALO WEIGHT_PIN_HALO WALL_HALO CORE_SIZE PLACE_DENSITY PLACE_SEED
 BUILD_DIR := $(BUILD)
 export FLOW_DIR BUILD_DIR PIN_FILE
 
@@ -70,7 +74,7 @@ $(BUILD)/$(1).md5: FORCE | $(4)
 endef
 
 SETTINGS := $(TOP) $(LIB_FILES) $(MACRO_LIB_FILES) $(DONT_USE_CELLS)
-LAYOUT_SETTINGS := $(SETTINGS) $(CORE_UTILIZATION) $(CELL_GROWTH) $(MACRO_HALO) $(TEMPLATE_PIN_HALO) $(WEIGHT_PIN_HALO) $(CORE_SIZE) $(PLACE_DENSITY)
+LAYOUT_SETTINGS := $(SETTINGS) $(CORE_UTILIZATION) $(CELL_GROWTH) $(MACRO_HALO) $(TEMPLATE_PIN_HALO) $(WEIGHT_PIN_HALO) $(WALL_HALO) $(CORE_SIZE) $(PLACE_DENSITY) $(PLACE_SEED)
 COMMON := $(FLOW_DIR)/common.tcl $(SDC_FUNC) $(TOOLS_DIR)/tools.mk
 
 $(eval $(call stamp,synth,$(RTL_FILES) $(SDC_FUNC) $(TOOLS_DIR)/synth.tcl $(TOOLS_DIR)/tools.mk,$(SETTINGS)))
@@ -80,8 +84,8 @@ $(eval $(call stamp,4_pins,$(BUILD)/3_pdn.odb $(FLOW_DIR)/pins.tcl $(PIN_FILE) $
 $(eval $(call stamp,5_scan_swap,$(BUILD)/4_pins.odb $(FLOW_DIR)/scan_swap.tcl $(COMMON),$(LAYOUT_SETTINGS),$(BUILD)/4_pins.odb))
 $(eval $(call stamp,6_global_place,$(BUILD)/5_scan_swap.odb $(FLOW_DIR)/global_place.tcl $(COMMON),$(LAYOUT_SETTINGS),$(BUILD)/5_scan_swap.odb))
 $(eval $(call stamp,7_scan_stitch,$(BUILD)/6_global_place.odb $(FLOW_DIR)/scan_stitch.tcl $(COMMON),$(LAYOUT_SETTINGS),$(BUILD)/6_global_place.odb))
-$(eval $(call stamp,8_place,$(BUILD)/7_scan_stitch.odb $(FLOW_DIR)/place.tcl $(COMMON),$(LAYOUT_SETTINGS),$(BUILD)/7_scan_stitch.odb))
-$(eval $(call stamp,9_clone,$(BUILD)/8_place.odb $(FLOW_DIR)/clone.tcl $(COMMON),$(LAYOUT_SETTINGS),$(BUILD)/8_place.odb))
+$(eval $(call stamp,8_place,$(BUILD)/7_scan_stitch.odb $(FLOW_DIR)/place.tcl $(FLOW_DIR)/spares.tcl $(COMMON),$(LAYOUT_SETTINGS),$(BUILD)/7_scan_stitch.odb))
+$(eval $(call stamp,9_clone,$(BUILD)/8_place.odb $(FLOW_DIR)/clone.tcl $(FLOW_DIR)/scan_common.tcl $(COMMON),$(LAYOUT_SETTINGS),$(BUILD)/8_place.odb))
 
 # SYNTHESIS
 synth: $(BUILD)/synth.v
@@ -130,13 +134,21 @@ PLACED ?= 9_clone
 CLOCK_ROOT_BUFFER := BUFx12_ASAP7_75t_L
 CLOCK_BUFFERS := BUFx12_ASAP7_75t_L
 SRAM_CLOCK_GATE := ICGx8DC_ASAP7_75t_L
-# Skew in ps over each tree, under the sign-off's 30 ps least port skew around the mean
-CLOCK_MAX_SKEW := 30
+# Skew in ps over each tree, on estimated wires, so that the routed skew over clk's registers stays under 30 ps
+CLOCK_MAX_SKEW := 20
 # Sinks and span in um of a leaf cluster, and the slew in ps that leaves aim at; empty leaves the tree builder's own
 CLOCK_CLUSTER_SIZE := 48
 CLOCK_CLUSTER_DIAMETER := 80
 CLOCK_LEAF_SLEW := 50
 HOLD_MARGIN := 10
+# Setup slack in ps that repair on the built tree aims at. The sign-off's goal is +20 ps, and its extraction read
+# about 7 ps above the flow's in release 2.0's first runs.
+SETUP_MARGIN := 15
+# Tree levels by which each SRAM's clock gate hangs above its neighbours' leaves (doc/plan.rst, SRAM clock offsets)
+SRAM_CLOCK_LEVELS := *u_wbank* 3 *u_hist_* 2 *u_template* 2
+SRAM_CLOCK_TAP := BUFx12_ASAP7_75t_L
+# Delay cells for scan hops that miss hold, with their delay in ps at FF, smallest first
+SCAN_DELAY_CELLS := HB1xp67_ASAP7_75t_L 12 HB2xp67_ASAP7_75t_L 20 HB3xp67_ASAP7_75t_L 28 HB4xp67_ASAP7_75t_L 38
 
 # ROUTING SETTINGS
 # Capacity that global routing holds back for the detailed router, by layer. M2 and M3 carry the cells' pin access.
@@ -147,13 +159,13 @@ ROUTE_OVERFLOW_LIMIT := 0
 ROUTE_THREADS := 8
 FILL_CELLS := $(foreach vt,L SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
 
-export FAST_LIB_FILES PLACED CLOCK_ROOT_BUFFER CLOCK_BUFFERS SRAM_CLOCK_GATE CLOCK_MAX_SKEW HOLD_MARGIN
-export CLOCK_CLUSTER_SIZE CLOCK_CLUSTER_DIAMETER CLOCK_LEAF_SLEW
+export FAST_LIB_FILES PLACED CLOCK_ROOT_BUFFER CLOCK_BUFFERS SRAM_CLOCK_GATE CLOCK_MAX_SKEW HOLD_MARGIN SETUP_MARGIN
+export CLOCK_CLUSTER_SIZE CLOCK_CLUSTER_DIAMETER CLOCK_LEAF_SLEW SRAM_CLOCK_LEVELS SRAM_CLOCK_TAP SCAN_DELAY_CELLS
 export ROUTING_ADJUSTMENT ROUTE_OVERFLOW_LIMIT ROUTE_THREADS FILL_CELLS
 
-CTS_SETTINGS := $(LAYOUT_SETTINGS) $(FAST_LIB_FILES) $(CLOCK_ROOT_BUFFER) $(CLOCK_BUFFERS) $(SRAM_CLOCK_GATE) $(CLOCK_MAX_SKEW) $(CLOCK_CLUSTER_SIZE) $(CLOCK_CLUSTER_DIAMETER) $(CLOCK_LEAF_SLEW) $(HOLD_MARGIN)
+CTS_SETTINGS := $(LAYOUT_SETTINGS) $(FAST_LIB_FILES) $(CLOCK_ROOT_BUFFER) $(CLOCK_BUFFERS) $(SRAM_CLOCK_GATE) $(CLOCK_MAX_SKEW) $(CLOCK_CLUSTER_SIZE) $(CLOCK_CLUSTER_DIAMETER) $(CLOCK_LEAF_SLEW) $(HOLD_MARGIN) $(SETUP_MARGIN) $(SRAM_CLOCK_LEVELS) $(SRAM_CLOCK_TAP) $(SCAN_DELAY_CELLS)
 ROUTE_SETTINGS := $(CTS_SETTINGS) $(ROUTING_ADJUSTMENT) $(ROUTE_OVERFLOW_LIMIT) $(ROUTE_THREADS) $(FILL_CELLS)
-TREE_COMMON := $(COMMON) $(FLOW_DIR)/corners.tcl
+TREE_COMMON := $(COMMON) $(FLOW_DIR)/corners.tcl $(FLOW_DIR)/scan_common.tcl $(FLOW_DIR)/scan_order.tcl
 
 $(eval $(call stamp,10_cts,$(BUILD)/$(PLACED).odb $(FLOW_DIR)/cts.tcl $(TREE_COMMON),$(CTS_SETTINGS),$(BUILD)/$(PLACED).odb))
 $(eval $(call stamp,11_route,$(BUILD)/10_cts.odb $(FLOW_DIR)/route.tcl $(TREE_COMMON),$(ROUTE_SETTINGS),$(BUILD)/10_cts.odb))
@@ -189,13 +201,12 @@ gds: $(BUILD)/final.gds $(BUILD)/reports/final.png
 # abstract, the netlist and each corner's timing model are written in a layout session of their own, and the
 # SDC of each mode and corner from the project's SDC and the clock arrival on the routed layout.
 HANDOFF ?= build/handoff
-# Release 1.3's views come from the ECO's database.
-HANDOFF_SOURCE := $(ECO)
-HANDOFF_SPEF := $(ECO)/final.spef
+HANDOFF_SOURCE := $(BUILD)
+HANDOFF_SPEF := $(BUILD)/11_route.spef
 VIEW_CORNERS := ss ff
 VIEW_MODES := func shift
 HANDOFF_SDCS := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(HANDOFF)/$(TOP)_$(mode)_$(corner).sdc))
-HANDOFF_FILES := $(addprefix $(HANDOFF)/$(TOP),.gds .lef _ss.lib _ff.lib .v .spef) $(HANDOFF_SDCS)
+HANDOFF_FILES := $(addprefix $(HANDOFF)/$(TOP),.gds .lef _ss.lib _ff.lib .v .spef _spares.txt) $(HANDOFF_SDCS)
 
 # The timing models read the func SDC without its input driving cells, because the model would count the
 # clock port's driver into every arc.
@@ -271,11 +282,17 @@ $(HANDOFF)/$(TOP).gds $(HANDOFF)/$(TOP).spef:
 	@mkdir -p $(@D)
 	cp $< $@
 
+# The spare cells' list, written by their check from the final DEF
+$(HANDOFF)/$(TOP)_spares.txt: $(HANDOFF_SOURCE)/final.def scripts/check_spares.py
+	@mkdir -p $(@D)
+	python3 scripts/check_spares.py --def $< --lef $(SC_LEFS) --list $@.tmp
+	mv $@.tmp $@
+
 handoff: $(HANDOFF_FILES)
 
 # The abstract and the timing models are also kept in views/, and the sign-off checks them against a fresh
 # build. After a layout change, make views copies the new ones there.
-VIEW_FILES := $(addprefix $(TOP),.lef _ss.lib _ff.lib)
+VIEW_FILES := $(addprefix $(TOP),.lef _ss.lib _ff.lib _spares.txt)
 
 views: $(addprefix $(HANDOFF)/,$(VIEW_FILES))
 	@mkdir -p views
@@ -396,6 +413,21 @@ shift-figures: $(HANDOFF_FILES)
 
 .PHONY: handoff views check-views check-views-fails shift-figures
 
+# PINS OF RELEASE 1.3
+# The extract of release 1.3's routed DEF (die, rows, pins and SRAMs) that the sign-off's [frozen] table starts
+# from, written again from that DEF by make pins-extract RELEASE_1_3_DEF=... The abstract built here must hold the
+# same pins, layers, shapes and die.
+PINS_EXTRACT := signoff/release_1_3_pins.def
+
+pins-extract:
+	@test -n "$(RELEASE_1_3_DEF)" || { echo "give RELEASE_1_3_DEF, the routed DEF of release 1.3 (md5 d6179b92)"; exit 1; }
+	python3 scripts/pins_extract.py extract --def $(RELEASE_1_3_DEF) --out $(PINS_EXTRACT) --macros 'fakeram*'
+
+pins-compare: $(HANDOFF)/$(TOP).lef
+	python3 scripts/pins_extract.py compare --def $(PINS_EXTRACT) --lef $<
+
+.PHONY: pins-extract pins-compare
+
 # LAYOUT PICTURES
 $(BUILD)/reports/final.png: $(BUILD)/final.def $(FLOW_DIR)/route_picture.tcl
 	PICTURE_DEF=$< PICTURE=$@ PICTURE_NETS=signal QT_QPA_PLATFORM=offscreen \
@@ -418,21 +450,21 @@ readme-picture: $(BUILD)/final.def $(FLOW_DIR)/route_picture.tcl
 
 .PHONY: cts route gds route-pictures readme-picture
 
-# ECO 1: EVENT COUNT
-# Release 1.3 adds the EVENT_COUNT register by a functional ECO on release 1.2's routed database, which the stages
-# above rebuild from the frozen sources. The patches in eco/ are applied to a copy of the sources, the copy is
-# synthesized, and the stages below put the difference into the routed database, each with its checkpoint.
+# FUNCTIONAL ECO
+# A later change to the released design is made on release 2.0's routed database, which the stages above rebuild.
+# The patches in eco/ are applied to a copy of the sources, the copy is synthesized, and the stages below put the
+# difference into the routed database, each with its checkpoint (doc/plan.rst, Functional ECOs).
 ECO_SRC := $(ECO)/src
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 ECO_COPIED := rtl tb model tests design.json
 ECO_SOURCE_FILES := $(shell find $(ECO_COPIED) -type f -not -path '*/__pycache__/*' 2>/dev/null | sort)
-# Bin size in um and cell density that the spreading of the new cells keeps to. At 0.70 the counter's bins overflowed
-# global routing by 4 tracks, so the new cells keep to the placer's own density.
+# Bin size in um and cell density that the spreading of the new cells keeps to. At 0.70 release 1.3's counter bins
+# overflowed global routing by 4 tracks, so the new cells keep to the placer's own density.
 ECO_BIN := 5.4
 ECO_DENSITY := $(PLACE_DENSITY)
 export ECO_BIN ECO_DENSITY
-# Routed DEF of release 1.2, which must come out of the stages above unchanged before it is patched
-FROZEN_DEF_MD5 := a74ae560e475ab56a91e0abb73e12cc8
+# Routed DEF of release 2.0, which must come out of the stages above unchanged before it is patched
+FROZEN_DEF_MD5 := RELEASE_2_0_MD5
 # The patched generator writes the copy's cases.
 ECO_CASES = cd $(ECO_SRC) && python3 -B model/gen_cases.py
 ECO_RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO)/design.json"))["files"]))')
@@ -450,6 +482,7 @@ endef
 $(eval $(call eco_stamp,source,$(ECO_SOURCE_FILES) $(ECO_PATCHES) scripts/eco_design.py,$(ECO_PATCHES)))
 
 $(ECO)/design.json: $(ECO)/source.md5
+	@test -n "$(ECO_PATCHES)" || { echo "no patches in eco/: there is no change to make"; exit 1; }
 	rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
 	cp -r $(ECO_COPIED) $(ECO_SRC)/
 	find $(ECO_SRC) -name __pycache__ -prune -exec rm -rf {} +
@@ -462,9 +495,10 @@ $(ECO)/design.json: $(ECO)/source.md5
 eco-source: $(ECO)/design.json
 
 # SYNTHESIS OF THE PATCHED COPY
-# The functional SDC with a tighter bound on the counter's strobe paths, which cross the die
-SDC_ECO_SYNTH := constraints/gigha_pur_eco1_synth.sdc
-$(eval $(call eco_stamp,synth,$(ECO)/source.md5 $(SDC_FUNC) $(SDC_ECO_SYNTH) $(TOOLS_DIR)/synth.tcl $(TOOLS_DIR)/tools.mk,$(SETTINGS),$(ECO)/design.json))
+# A change whose new paths cross the die may need a tighter bound of its own here (release 1.3 bounded its counter's
+# strobe paths at 450 ps).
+SDC_ECO_SYNTH ?= $(SDC_FUNC)
+$(eval $(call eco_stamp,synth,$(ECO)/source.md5 $(sort $(SDC_FUNC) $(SDC_ECO_SYNTH)) $(TOOLS_DIR)/synth.tcl $(TOOLS_DIR)/tools.mk,$(SETTINGS),$(ECO)/design.json))
 
 $(ECO)/synth.v: $(ECO)/synth.md5
 	rm -rf $(ECO)/synth_stages && mkdir -p $(ECO)/synth_stages
@@ -478,7 +512,7 @@ $(ECO)/frozen.txt: $(BUILD)/final.def
 	@mkdir -p $(@D)
 	md5sum $< | tee $@.tmp
 	@if [ "$$(cut -d' ' -f1 $@.tmp)" != "$(FROZEN_DEF_MD5)" ]; then \
-	    echo "$< is not release 1.2's routed DEF ($(FROZEN_DEF_MD5)): the frozen sources or tools have changed"; exit 1; fi
+	    echo "$< is not release 2.0's routed DEF ($(FROZEN_DEF_MD5)): the frozen sources or tools have changed"; exit 1; fi
 	mv $@.tmp $@
 
 # FUNCTIONAL PATCH
@@ -500,7 +534,7 @@ $(ECO)/patch.txt: $(ECO)/patch.md5
 ECO_COMMON := $(TREE_COMMON) $(FLOW_DIR)/eco_common.tcl
 $(eval $(call eco_stamp,1_patch,$(BUILD)/final.odb $(ECO)/patch.txt $(FLOW_DIR)/eco_patch.tcl $(ECO_COMMON),$(ROUTE_SETTINGS),$(ECO)/patch.txt))
 $(eval $(call eco_stamp,2_place,$(ECO)/1_patch.odb $(FLOW_DIR)/eco_place.tcl $(ECO_COMMON),$(ROUTE_SETTINGS) $(ECO_BIN) $(ECO_DENSITY),$(ECO)/1_patch.odb))
-$(eval $(call eco_stamp,3_connect,$(ECO)/2_place.odb $(FLOW_DIR)/eco_connect.tcl $(BUILD)/reports/9_clone_chains.txt \
+$(eval $(call eco_stamp,3_connect,$(ECO)/2_place.odb $(FLOW_DIR)/eco_connect.tcl $(BUILD)/reports/10_cts_chains.txt \
     $(ECO_COMMON),$(ROUTE_SETTINGS),$(ECO)/2_place.odb))
 $(eval $(call eco_stamp,4_route,$(ECO)/3_connect.odb $(FLOW_DIR)/eco_route.tcl $(ECO_COMMON),$(ROUTE_SETTINGS),$(ECO)/3_connect.odb))
 $(eval $(call eco_stamp,5_repair,$(ECO)/4_route.odb $(FLOW_DIR)/eco_repair.tcl $(ECO_COMMON),$(ROUTE_SETTINGS),$(ECO)/4_route.odb))
@@ -509,7 +543,7 @@ $(eval $(call eco_stamp,6_fill,$(ECO)/5_repair.odb $(FLOW_DIR)/eco_fill.tcl $(EC
 define eco_stage
 $(ECO)/$(1).odb: $(ECO)/$(1).md5
 	SECONDS=0; BUILD_DIR=$(ECO) ECO_START=$(BUILD)/final.odb ECO_PATCH=$(ECO)/patch.txt \
-	ECO_CHAIN_REPORT=$(BUILD)/reports/9_clone_chains.txt NETLIST=$(ECO)/synth.v SDC_FILE=$(SDC_FUNC) \
+	ECO_CHAIN_REPORT=$(BUILD)/reports/10_cts_chains.txt NETLIST=$(ECO)/synth.v SDC_FILE=$(SDC_FUNC) \
 	$(RUN_LAYOUT) $(FLOW_DIR)/eco_$(2).tcl 2>&1 | tee $(ECO)/logs/$(1).log; \
 	status=$$$$?; echo "$(1) took $$$$SECONDS s" | tee -a $(ECO)/logs/$(1).log; exit $$$$status
 endef
@@ -540,36 +574,6 @@ eco-equivalence: $(ECO)/final.v $(ECO)/synth.v
 	$(MAKE) --no-print-directory equivalence-clone CLONED_NETLIST=$(ECO)/final.v EQ_CLONE_DIR=$(ECO)/equivalence \
 	    EQ_STAGES=$(ECO)/synth_stages EQ_RTL_FILES="$(ECO_RTL_FILES)"
 
-# The ECO configuration's design and patched bench, which CI runs so that the patches keep applying
-eco-bench: $(ECO)/design.json
-	signoff run signoff/$(TOP)_eco1.toml --only design,bench --out build/signoff/eco_bench
-
-# The patched bench must fail a counter that counts two words of one cycle as one, and a slave that still refuses
-# 0xC24. Both copies are written from the patched RTL.
-ECO_FAILS := $(ECO)/fails
-ECO_BENCH = $(sort $(wildcard $(ECO_SRC)/tb/models/*.v)) $(ECO_SRC)/tb/gigha_pur_tb.sv --top gigha_pur_tb
-ECO_DOUBLE = $(subst $(ECO_SRC)/rtl/pur_regs.v,$(ECO_FAILS)/double_strobe/pur_regs.v,$(ECO_RTL_FILES))
-ECO_REFUSED = $(subst $(ECO_SRC)/rtl/pur_ahb_slave.v,$(ECO_FAILS)/refused_event_count/pur_ahb_slave.v,$(ECO_RTL_FILES))
-
-eco-bench-fails: $(ECO)/design.json
-	rm -rf $(ECO_FAILS) && mkdir -p $(ECO_FAILS)
-	python3 tests/eco/break_event_count.py $(ECO_SRC)/rtl $(ECO_FAILS)
-	$(RUN_RTL_SIM) $(ECO_RTL_FILES) $(ECO_BENCH) +test=pileup +period_ns=$(GATING_PERIOD) > $(ECO_FAILS)/pileup.log 2>&1 \
-	    || { tail -n 5 $(ECO_FAILS)/pileup.log; echo "the patched bench failed the patched RTL"; exit 1; }
-	grep -x "BENCH PASS" $(ECO_FAILS)/pileup.log
-	@if $(RUN_RTL_SIM) $(ECO_DOUBLE) $(ECO_BENCH) +test=pileup +period_ns=$(GATING_PERIOD) \
-	    > $(ECO_FAILS)/double_strobe.log 2>&1; then \
-	    echo "the patched bench passed a counter that counts two words of one cycle as one"; exit 1; fi
-	grep -m 1 -E '^BENCH FAIL op [0-9]+ \(kind 2 addr c24 start [0-9]+\) EVENT_COUNT read [0-9a-f]{8}, expected [0-9a-f]{8}' \
-	    $(ECO_FAILS)/double_strobe.log
-	$(RUN_RTL_SIM) $(ECO_RTL_FILES) $(ECO_BENCH) +test=ahb_errors +period_ns=$(GATING_PERIOD) > $(ECO_FAILS)/ahb_errors.log 2>&1 \
-	    || { tail -n 5 $(ECO_FAILS)/ahb_errors.log; echo "the patched bench failed the patched RTL"; exit 1; }
-	grep -x "BENCH PASS" $(ECO_FAILS)/ahb_errors.log
-	@if $(RUN_RTL_SIM) $(ECO_REFUSED) $(ECO_BENCH) +test=ahb_errors +period_ns=$(GATING_PERIOD) \
-	    > $(ECO_FAILS)/refused.log 2>&1; then \
-	    echo "the patched bench passed a slave that still refuses 0xC24"; exit 1; fi
-	grep -m 1 -E '^BENCH FAIL op [0-9]+ \(kind 2 addr c24 start [0-9]+\) got ERROR on EVENT_COUNT' $(ECO_FAILS)/refused.log
-
 # The ECO's cells over the start's, framed around the patch's own cells (new flops and clock gate in blue)
 # and a closer one around the counter's flops.
 $(ECO)/reports/eco.png: $(ECO)/final.def $(ECO)/patch.txt scripts/eco_picture.py
@@ -585,26 +589,38 @@ eco: $(ECO)/final.gds $(ECO)/reports/eco.png
 	@cat $(ECO)/frozen.txt
 	@grep -h "^patch:\|^placed\|^clock\|^scan:\|global route overflow\|worst slack" $(ECO)/logs/*_*.log || true
 
-.PHONY: eco eco-source eco-equivalence eco-bench eco-bench-fails
+.PHONY: eco eco-source eco-equivalence
 
 # SIGN-OFF
-# The whole sign-off run on the frozen design's routed layout and on the ECO's, each followed by the project's own
-# checks of its final netlist and layout, then the checks of the hand-off views, which come from the ECO.
-ECO_CHECKS := NETLIST_FINAL=$(ECO)/final.v DEF_FINAL=$(ECO)/final.def CLOCK_REPORT=$(ECO)/reports/6_fill_clock.txt \
-    STITCH_LOG=$(ECO)/reports/3_connect_chains.txt VERIF_DIR=build/verif/eco \
-    CLOCK_SPEF=build/signoff/$(TOP)_eco1/parasitics/SS.spef
-# Every part runs even when an earlier one fails, and the target fails if any did. The hand-off views are built
-# first, because the sign-off compares the committed ones with them.
-signoff: gds eco handoff
+# The whole sign-off run on the routed layout, followed by the project's own checks of its netlist and layout. Every
+# part runs even when an earlier one fails, and the target fails if any did. The hand-off views are built first,
+# because the sign-off compares the committed ones with them.
+signoff: gds handoff
 	status=0; \
 	signoff run signoff/$(TOP).toml $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) scan-sim four-state targets equivalence-clone equivalence-clone-fails || status=1; \
-	signoff run signoff/$(TOP)_eco1.toml $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) $(ECO_CHECKS) scan-sim four-state targets || status=1; \
-	$(MAKE) check-views check-views-fails eco-equivalence eco-bench-fails || status=1; \
+	$(MAKE) scan-sim four-state targets check-spares equivalence-clone equivalence-clone-fails || status=1; \
+	$(MAKE) check-views check-views-fails pins-compare || status=1; \
 	exit $$status
 
 .PHONY: signoff
+
+# SPARE CELLS
+# Every spare placed and fixed, its inputs tied, its outputs open, on no chain and no clock net, on the newest layout.
+# The check's failure cases are in tests/test_check_spares.py.
+check-spares:
+	@mkdir -p $(VERIF_DIR)
+	python3 scripts/check_spares.py --def $(DEF_FINAL) --lef $(SC_LEFS) --list $(VERIF_DIR)/spares.txt
+
+# The spares' leakage at TT, in their tied state, against the block's
+spares-power: $(BUILD)/final.v
+	SPARES_NETLIST=$< SDC_FILE=$(SDC_FUNC) $(STA) -no_init -no_splash -exit $(FLOW_DIR)/spares_power.tcl \
+	    | tee $(BUILD)/reports/spares_power.txt | grep "^SPARES LEAKAGE"
+
+# The spares over the routed layout, clusters framed
+$(BUILD)/reports/spares.png: $(BUILD)/final.def scripts/spares_picture.py
+	$(PYTHON_EXE) scripts/spares_picture.py --def $< --lef $(SC_LEFS) $(MACRO_LEFS) --out $@
+
+.PHONY: check-spares spares-power
 
 # CHECKS
 check-floorplan: $(BUILD)/8_place.odb
@@ -689,7 +705,7 @@ bench:
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out build/signoff/bench
 
 # The checks that run on every landing, in their order
-ci: test bench eco-bench eco-bench-fails gating-sim gating-sim-fails swap-shift-sim swap-shift-sim-fails lane-one-sim lane-one-sim-fails environment-sim environment-sim-fails place equivalence clone equivalence-clone early check-floorplan check-floorplan-fails scan-sim scan-sim-fails four-state four-state-fails targets-fails
+ci: test bench event-count-fails counter-proof counter-proof-fails gating-sim gating-sim-fails swap-shift-sim swap-shift-sim-fails lane-one-sim lane-one-sim-fails environment-sim environment-sim-fails place equivalence clone equivalence-clone early check-floorplan check-floorplan-fails check-spares scan-sim scan-sim-fails four-state four-state-fails targets-fails
 
 clean:
 	rm -rf $(BUILD)
@@ -721,7 +737,8 @@ DEF_FINAL ?= $(call newest,$(BUILD)/final.def $(BUILD)/[0-9]*_*.def)
 CLOCK_REPORT ?= $(call newest,$(BUILD)/reports/*_clock.txt)
 # The cloning stage lengthens the chains that take clones, so its chain report supersedes the stitching log. It is
 # looked up when a check runs, since CI runs the cloning stage in the same make call.
-STITCH_LOG = $(firstword $(wildcard $(BUILD)/reports/9_clone_chains.txt) $(BUILD)/logs/7_scan_stitch.log)
+STITCH_LOG = $(firstword $(wildcard $(BUILD)/reports/10_cts_chains.txt $(BUILD)/reports/9_clone_chains.txt) \
+    $(BUILD)/logs/7_scan_stitch.log)
 VERIF_DIR ?= build/verif
 CELL_MODELS := $(wildcard tb/models/*.v)
 
@@ -1069,6 +1086,80 @@ mutant-proof-fails:
 	grep -E "DONE \(FAIL, rc=2\)$$" $(FORMAL_DIR)/held-at-0/base.log
 
 .PHONY: mutant-proof mutant-proof-fails
+
+# The locked bench must fail a counter that counts two words of one cycle as one, and a slave that still refuses
+# 0xC24. Both copies are written from the RTL.
+EVENT_COUNT_FAILS ?= $(VERIF_DIR)/event_count_fails
+EVENT_COUNT_BENCH = $(sort $(wildcard tb/models/*.v)) tb/gigha_pur_tb.sv --top gigha_pur_tb
+EVENT_COUNT_DOUBLE = $(subst rtl/pur_regs.v,$(EVENT_COUNT_FAILS)/double_strobe/pur_regs.v,$(RTL_FILES))
+EVENT_COUNT_REFUSED = $(subst rtl/pur_ahb_slave.v,$(EVENT_COUNT_FAILS)/refused_event_count/pur_ahb_slave.v,$(RTL_FILES))
+
+event-count-fails:
+	rm -rf $(EVENT_COUNT_FAILS) && mkdir -p $(EVENT_COUNT_FAILS)
+	python3 tests/event_count/break_event_count.py rtl $(EVENT_COUNT_FAILS)
+	@if $(RUN_RTL_SIM) $(EVENT_COUNT_DOUBLE) $(EVENT_COUNT_BENCH) +test=pileup +period_ns=$(GATING_PERIOD) \
+	    > $(EVENT_COUNT_FAILS)/double_strobe.log 2>&1; then \
+	    echo "the bench passed a counter that counts two words of one cycle as one"; exit 1; fi
+	grep -m 1 -E '^BENCH FAIL op [0-9]+ \(kind 2 addr c24 start [0-9]+\) EVENT_COUNT read [0-9a-f]{8}, expected [0-9a-f]{8}' \
+	    $(EVENT_COUNT_FAILS)/double_strobe.log
+	@if $(RUN_RTL_SIM) $(EVENT_COUNT_REFUSED) $(EVENT_COUNT_BENCH) +test=ahb_errors +period_ns=$(GATING_PERIOD) \
+	    > $(EVENT_COUNT_FAILS)/refused.log 2>&1; then \
+	    echo "the bench passed a slave that still refuses 0xC24"; exit 1; fi
+	grep -m 1 -E '^BENCH FAIL op [0-9]+ \(kind 2 addr c24 start [0-9]+\) got ERROR on EVENT_COUNT' $(EVENT_COUNT_FAILS)/refused.log
+
+.PHONY: event-count-fails
+
+# EVENT COUNTER PROOF
+# EVENT_COUNT at the register block's ports in SymbiYosys, with the count gate's cell model under multiclock: PDR
+# on the read port alone, k-induction with lemmas on the counter, and covers of the wrap. A structural check of the
+# top then shows that no fabric reset reaches the counter, its gate or the event words except through the register
+# block ("Verification", Event counter proof). It takes about half a minute.
+COUNTER_DIR ?= $(VERIF_DIR)/counter
+COUNTER_FAILS ?= $(VERIF_DIR)/counter_fails
+COUNTER_FILES := tests/formal/event_count.sby tests/formal/event_count_check.sv rtl/pur_clock_gate.v \
+    tb/models/ICGx1_ASAP7_75t_L.v
+
+counter-proof:
+	rm -rf $(COUNTER_DIR) && mkdir -p $(COUNTER_DIR)
+	cp $(COUNTER_FILES) rtl/pur_regs.v $(COUNTER_DIR)
+	cd $(COUNTER_DIR) || exit 1; SECONDS=0; timeout $(PROOF_TIME_LIMIT) $(SBY) -j $(THREADS) -f event_count.sby \
+	    > proof.log 2>&1; status=$$?; echo "counter proof took $$SECONDS s, exit $$status"; exit $$status
+	grep -E "\[event_count_ports\] engine_0: Property proved\.  Time = " $(COUNTER_DIR)/proof.log
+	grep -E "\[event_count_induction\] summary: successful proof by k-induction\.$$" $(COUNTER_DIR)/proof.log
+	test $$(grep -cE "\[event_count_wrap\] summary: +reached cover statement " $(COUNTER_DIR)/proof.log) -eq 3
+	test $$(grep -cE "\[event_count_(ports|induction|wrap)\] DONE \(PASS, rc=0\)$$" $(COUNTER_DIR)/proof.log) -eq 3
+	SECONDS=0; timeout $(PROOF_TIME_LIMIT) $(YOSYS) -q -l $(COUNTER_DIR)/cones.log -s tests/formal/event_count_reset.ys \
+	    > /dev/null 2>&1; status=$$?; echo "cone check took $$SECONDS s, exit $$status"; exit $$status
+	grep -x "COUNTER CONE: clk, rst_n, scan_en and ev_valid, no hresetn" $(COUNTER_DIR)/cones.log
+	grep -x "EVENT OUTPUT CONE: hresetn only through the register block" $(COUNTER_DIR)/cones.log
+
+# Both proofs must fail a counter whose carry stops at bit 8 and one that saturates at 0xFFFFFFFF, each written from
+# rtl/pur_regs.v, with a counterexample from each engine.
+COUNTER_BREAKS := carry-at-8 saturate
+
+counter-proof-fails:
+	rm -rf $(COUNTER_FAILS) && mkdir -p $(COUNTER_FAILS)
+	for change in $(COUNTER_BREAKS); do \
+	    mkdir -p $(COUNTER_FAILS)/$$change && cp $(COUNTER_FILES) $(COUNTER_FAILS)/$$change || exit 1; \
+	    python3 tests/formal/break_counter.py $$change rtl/pur_regs.v --output $(COUNTER_FAILS)/$$change/pur_regs.v \
+	        || exit 1; \
+	    if (cd $(COUNTER_FAILS)/$$change && SECONDS=0 && \
+	        timeout $(PROOF_TIME_LIMIT) $(SBY) -j $(THREADS) -f event_count.sby ports induction > proof.log 2>&1; \
+	        status=$$?; echo "$$change took $$SECONDS s, exit $$status"; exit $$status); then \
+	        echo "the counter proof passed the copy with $$change"; exit 1; fi; \
+	done
+	for change in $(COUNTER_BREAKS); do \
+	    grep -E "\[event_count_ports\] summary: engine_0 \(abc pdr\) returned FAIL$$" $(COUNTER_FAILS)/$$change/proof.log \
+	        && grep -m 2 -E "\[event_count_ports\] summary: +failed assertion .* step [0-9]+$$" \
+	            $(COUNTER_FAILS)/$$change/proof.log \
+	        && grep -E "\[event_count_ports\] DONE \(FAIL, rc=2\)$$" $(COUNTER_FAILS)/$$change/proof.log \
+	        && grep -m 2 -E "\[event_count_induction\] summary: +failed assertion .* step [0-9]+$$" \
+	            $(COUNTER_FAILS)/$$change/proof.log \
+	        && grep -E "\[event_count_induction\] DONE \(FAIL, rc=2\)$$" $(COUNTER_FAILS)/$$change/proof.log \
+	        || exit 1; \
+	done
+
+.PHONY: counter-proof counter-proof-fails
 
 # The harness of the mutant proof assumes that results come at least 64 cycles apart and never during a fit, and
 # that accept changes only after a result or a reset. These runs check both in every bench case, swap_shift and

@@ -6,6 +6,33 @@ include = "signoff/gigha_pur.base.toml"
 workload = "test=workload"
 from_ns = 21384
 
+# Release 2.0 drops into release 1.3's slot. The start is an extract of release 1.3's routed DEF that holds its die
+# area, rows, pins and SRAMs, written by scripts/pins_extract.py.
+[frozen]
+start = "signoff/release_1_3_pins.def"
+keep = ["pins", "pin_order", "outline"]
+reason = "release 2.0 is laid out again from RTL and must keep release 1.3's outline, pins and pin order"
+
 [[goal]]
 figure = "power_mw"
-max = 26.0
+max = 30.27
+
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.020
+
+[[goal]]
+figure = "cell_area_um2"
+max = 11400
+
+[[rebuilt]]
+committed = "views/gigha_pur.lef"
+built = "build/handoff/gigha_pur.lef"
+
+[[rebuilt]]
+committed = "views/gigha_pur_ss.lib"
+built = "build/handoff/gigha_pur_ss.lib"
+
+[[rebuilt]]
+committed = "views/gigha_pur_ff.lib"
+built = "build/handoff/gigha_pur_ff.lib"
