@@ -132,9 +132,12 @@ FAST_LIB_FILES := $(foreach vt,$(VT_FLAVOURS),\
 # The last placement checkpoint, where the clock tree starts
 PLACED ?= 9_clone
 CLOCK_ROOT_BUFFER := BUFx12_ASAP7_75t_L
-CLOCK_BUFFERS := BUFx12_ASAP7_75t_L
+# Sizes for the tree to pick by load. With BUFx12 alone, the 690 small leaves of the balanced tree drew 0.35 mW more
+# in the streaming window than this mix.
+CLOCK_BUFFERS := BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 SRAM_CLOCK_GATE := ICGx8DC_ASAP7_75t_L
-# Skew in ps over each tree, on estimated wires, so that the routed skew over clk's registers stays under 30 ps
+# Skew in ps over each tree. From 25 up the builder left whole branches 20 to 25 ps early, and routed skew came to
+# 38 to 45 ps; at 20 it balances them, with about 690 leaves instead of 520.
 CLOCK_MAX_SKEW := 20
 # Sinks and span in um of a leaf cluster, and the slew in ps that leaves aim at; empty leaves the tree builder's own
 CLOCK_CLUSTER_SIZE := 48
@@ -142,13 +145,14 @@ CLOCK_CLUSTER_DIAMETER := 80
 CLOCK_LEAF_SLEW := 50
 HOLD_MARGIN := 10
 # Setup slack in ps that repair on the built tree aims at. The sign-off's goal is +20 ps, and its extraction read
-# about 7 ps above the flow's in release 2.0's first runs.
-SETUP_MARGIN := 15
+# 7 to 8 ps above the flow's in release 2.0's first runs.
+SETUP_MARGIN := 5
 # Tree levels by which each SRAM's clock gate hangs above its neighbours' leaves (doc/plan.rst, SRAM clock offsets)
 SRAM_CLOCK_LEVELS := *u_wbank* 3 *u_hist_* 2 *u_template* 2
 SRAM_CLOCK_TAP := BUFx12_ASAP7_75t_L
-# Delay cells for scan hops that miss hold, with their delay in ps at FF, smallest first
-SCAN_DELAY_CELLS := HB1xp67_ASAP7_75t_L 12 HB2xp67_ASAP7_75t_L 20 HB3xp67_ASAP7_75t_L 28 HB4xp67_ASAP7_75t_L 38
+# Delay cells for scan hops that miss hold, with their delay in ps at FF with the early derate, smallest first
+# (HB1 to HB3 measured on the first layouts, HB4 taken one step further)
+SCAN_DELAY_CELLS := HB1xp67_ASAP7_75t_L 12 HB2xp67_ASAP7_75t_L 18 HB3xp67_ASAP7_75t_L 24 HB4xp67_ASAP7_75t_L 30
 
 # ROUTING SETTINGS
 # Capacity that global routing holds back for the detailed router, by layer. M2 and M3 carry the cells' pin access.

@@ -47,10 +47,16 @@ with_output_to_variable setup {
     check_setup -verbose -no_input_delay -no_output_delay -unconstrained_endpoints -multiple_clock -no_clock \
         -loops -generated_clocks
 }
-set problems [lmap line [split $setup "\n"] {
+# The spare flops' clock pins are tied low, so the setup check lists them as unclocked. Those lines are dropped
+# when every pin that the count names is such a spare.
+set listed [regexp -all -line {^\s+spare_\S+/CLK$} $setup]
+set problems {}
+foreach line [split $setup "\n"] {
     if {[string trim $line] eq ""} continue
-    set line
-}]
+    if {[regexp {^\s+spare_\S+/CLK$} $line]} continue
+    if {[regexp {^Warning: There (?:is|are) (\d+) unclocked register/latch pins?\.$} $line -> count] && $count == $listed} continue
+    lappend problems $line
+}
 
 # CLOCKED REGISTERS
 # The setup check passes a register whose clock pin sees its clock, but never the edge that triggers it, and lists

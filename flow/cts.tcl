@@ -181,9 +181,12 @@ detailed_placement
 # Both corners are loaded, so hold is repaired where it is worst. The SRAM inputs' 50 ps hold time comes from
 # their Liberty view. Scan hops that miss get their delay cell first.
 estimate_parasitics -placement
-scan_hop_delays $::env(HOLD_MARGIN) $::env(SCAN_DELAY_CELLS)
-detailed_placement
-estimate_parasitics -placement
+# A second pass on the new cells' own wires makes too small a cell larger.
+foreach pass {1 2} {
+    scan_hop_delays $::env(HOLD_MARGIN) $::env(SCAN_DELAY_CELLS)
+    detailed_placement
+    estimate_parasitics -placement
+}
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 detailed_placement
 check_placement

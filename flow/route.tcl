@@ -7,6 +7,8 @@ set_dont_use $::env(DONT_USE_CELLS)
 check_constrained_on_tree
 
 set reports $build_dir/reports
+source $::env(FLOW_DIR)/scan_common.tcl
+source $::env(FLOW_DIR)/scan_order.tcl
 
 proc report_stage {name} {
     set file $::reports/$name.txt
@@ -46,9 +48,11 @@ estimate_parasitics -global_routing
 report_stage 11_route_global
 
 # REPAIR ON GLOBAL ROUTES
+# Scan hops that miss hold on the global routes get their delay cell, or a larger one, before hold repair.
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
+scan_hop_delays $::env(HOLD_MARGIN) $::env(SCAN_DELAY_CELLS)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 detailed_placement
 check_placement

@@ -296,19 +296,30 @@ proc scan_order_chains {report_file} {
 
 # DELAY CELLS ON SCAN HOPS
 # A hop that still misses hold at FF gets one delay cell in front of its SI pin rather than a string of buffers
-# from hold repair: the smallest whose delay at FF, from the list of cells and delays in ps, covers the miss.
+# from hold repair: the smallest whose delay at FF, from the list of cells and delays in ps, covers the miss. A hop
+# that already has its delay cell and still misses, as on global routes, gets a larger one.
 proc scan_hop_delays {margin cells} {
     set block [ord::get_db_block]
+    set next_index [llength [get_cells -quiet scan_delay_*]]
     set added 0
+    set resized 0
     set short 0
     foreach inst [scan_flops] {
-        set name [$inst getName]
-        set pin [get_pins $name/SI]
+        set pin [get_pins [$inst getName]/SI]
         set slack [get_property $pin slack_min]
         if {$slack eq "" || $slack >= $margin} continue
         set driver [scan_driver_of [[$inst findITerm SI] getNet]]
-        if {$driver eq "" || ![string match SDFH* [[[$driver getInst] getMaster] getName]]} continue
+        if {$driver eq ""} continue
+        set source [$driver getInst]
+        set master [[$source getMaster] getName]
         set miss [expr {$margin - $slack}]
+        if {[string match scan_delay_* [$source getName]]} {
+            set index [lsearch -exact $cells $master]
+            if {$index < 0} continue
+            set miss [expr {$miss + [lindex $cells [expr {$index + 1}]]}]
+        } elseif {![string match SDFH* $master]} {
+            continue
+        }
         set chosen ""
         foreach {cell delay} $cells {
             set chosen $cell
@@ -317,9 +328,18 @@ proc scan_hop_delays {margin cells} {
         if {$delay < $miss} {
             incr short
         }
-        insert_buffer -buffer_cell $chosen -load_pins $pin -buffer_name scan_delay_$added -net_name scan_delay_net_$added
-        incr added
+        if {[string match scan_delay_* [$source getName]]} {
+            if {$chosen ne $master} {
+                $source swapMaster [[ord::get_db] findMaster $chosen]
+                incr resized
+            }
+        } else {
+            insert_buffer -buffer_cell $chosen -load_pins $pin -buffer_name scan_delay_$next_index \
+                -net_name scan_delay_net_$next_index
+            incr next_index
+            incr added
+        }
     }
-    puts "scan hops: $added delay cells, $short of them with a miss over the largest cell's delay"
-    return $added
+    puts "scan hops: $added delay cells added, $resized made larger, $short with a miss over the largest cell's delay"
+    return [expr {$added + $resized}]
 }

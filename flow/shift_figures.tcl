@@ -67,7 +67,8 @@ with_output_to_variable disabled {
 # A gate whose unconditional CLK to GCLK arc the constant disables passes no rising edge.
 set gates [dict create]
 foreach line [split $disabled "\n"] {
-    if {[regexp {^(\S+)\s+CLK\s+GCLK\s+constant} $line -> gate]} {
+    # The spare gates' inputs are tied low and are not counted.
+    if {[regexp {^(\S+)\s+CLK\s+GCLK\s+constant} $line -> gate] && ![string match spare_* $gate]} {
         dict set gates $gate 1
     }
 }

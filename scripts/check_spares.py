@@ -171,6 +171,9 @@ def check(layout, directions, ports, tie_fanout):
             elif tie_driver(net) is None:
                 what = " (on a scan chain)" if flop and pin in ("SI", "SE") else ""
                 failures.append(f"{name}: input {pin} is on {net}, which no tie cell drives alone{what}")
+            elif spares.get(tie_driver(net), {}).get("cluster") != spare["cluster"]:
+                failures.append(f"{name}: input {pin} is on {net}, tied by {tie_driver(net)}, which is no tie cell of "
+                                f"cluster {spare['cluster']}")
     return spares, failures
 
 

@@ -120,13 +120,15 @@ def scan_enable_at_registers(first_clock, arrivals, corner):
         raise ValueError(f"no clock arrival for {clock} at the {corner} corner")
     arrival = arrivals[(clock, corner)]
     port = f"[get_ports {SCAN_ENABLE_PORT}]"
-    pins = f'[get_pins -of_objects [all_registers -edge_triggered] -filter "lib_pin_name == {SCAN_ENABLE_PIN}"]'
+    pins = (f'[get_pins -of_objects [all_registers -edge_triggered] '
+            f'-filter "lib_pin_name == {SCAN_ENABLE_PIN} && full_name !~ spare_*"]')
     return [
         "# The hand-off holds it at the scan flops' enable pins, not at the port. The kit's clock gates have an",
         "# unconditional clock arc beside arcs whose 'when' conditions name ENA and SE, and the open timer disables",
         "# that arc, the only one that passes a rising edge, once ENA or SE is a constant 1. Held at the port,",
         f"# {SCAN_ENABLE_PORT} would leave every register behind a gate without a clock. The pins are found by name",
-        "# on the edge-triggered registers, which leaves the gates' own SE pins out.",
+        "# on the edge-triggered registers, which leaves the gates' own SE pins out, and the spare flops, whose SE",
+        "# pins are tied low, are left out too.",
         f"set_case_analysis 1 {pins}",
         f"# The port still reaches the clock gates and some logic, so it is bounded to one {clock} period like the",
         "# functional inputs.",

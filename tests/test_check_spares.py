@@ -30,6 +30,7 @@ def test_good_layout(tmp_path):
     ("functional_input", "FAIL: spare_alpha_1: input B is on next, which no tie cell drives alone"),
     ("output_connected", "FAIL: spare_alpha_2: output Y is on net state with 3 other pins"),
     ("clocked_flop", "FAIL: spare_alpha_0: pin CLK is on clock net clknet_0"),
+    ("foreign_tie", "FAIL: spare_alpha_1: input B is on tie_logic, tied by _0003_, which is no tie cell of cluster alpha"),
 ])
 def test_bad_layout(case, failure):
     result = run(CASES / f"{case}.def")
