@@ -468,7 +468,7 @@ ECO_BIN := 5.4
 ECO_DENSITY := $(PLACE_DENSITY)
 export ECO_BIN ECO_DENSITY
 # Routed DEF of release 2.0, which must come out of the stages above unchanged before it is patched
-FROZEN_DEF_MD5 := RELEASE_2_0_MD5
+FROZEN_DEF_MD5 := f4a09762628627547743b2e9a3416303
 # The patched generator writes the copy's cases.
 ECO_CASES = cd $(ECO_SRC) && python3 -B model/gen_cases.py
 ECO_RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO)/design.json"))["files"]))')

@@ -3,7 +3,8 @@ Design review
 
 The plan was reviewed twice against the requirements by working concrete cases through it. The first review
 (R1 to R11) came before any design work. The second (S1 to S5) came later and was read against the design as it
-stood. The plan of release 1.3's ECO had a review of its own (E1 to E12). Each row gives the failing case, its severity, the fix or the reason for none, and the bench run or flow run
+stood. The plan of release 1.3's ECO had a review of its own (E1 to E12), and so did the plan of release 2.0 (V1 to
+V11). Each row gives the failing case, its severity, the fix or the reason for none, and the bench run or flow run
 that covers it. Bench runs are named as in ``design.json`` (``+test=NAME``).
 
 First review
@@ -397,8 +398,9 @@ written.
      - No run sends more than 185 words, so a fault in counter bits 8 to 31, or in the wrap at 2^32, passes the
        bench.
      - low
-     - None in the bench, whose runs must stay under 40 s together. Such a mutant would survive a sign-off draw.
-     - not covered (listed as open in the README)
+     - None in the bench, whose runs must stay under 40 s together. Release 2.0 proves the count at the register
+       block's ports for every bit and across the wrap.
+     - ``make counter-proof`` and ``make counter-proof-fails`` (a carry stopped at bit 8, a saturating count), in CI
 
 The reader found the other cases sound. Two strobes in the cycle before the take count, and two in the take cycle or
 the one after do not, at 11 clock phases including a clk edge at the same instant as ``H``. A read in the first hclk
@@ -406,3 +408,101 @@ cycle after ``hresetn`` ends OKAY and keeps the count. After a core reset alone 
 is possible again and then count from 0. A fabric reset with a read in flight leaves ``ahb_hrdata`` at 0 and the
 count kept. 0xC25 to 0xC27, 0xC28 to 0xFFC, and sizes other than a word end ERROR, and no address aliases onto index
 9. The lengthened chain shifts in a gate-level run, and the new gate's test enable is on a ``scan_en`` branch.
+
+Release 2.0 review
+------------------
+
+The plan's section Release 2.0 was read by a reader who had no part in it, against the working tree and a routed
+build of its flow, with cases worked on the open timer at SS and FF, on the DEF and by mutated copies of it. The
+listed cases were the early SRAM clocks with their gates closed and opening, a scan hop across leaves after the
+reordering, the shift-to-capture change of ``scan_en`` at the macros, a spare flop near the clock tree, the tie cells'
+fan-out and antennas, ECO 1 made again from the spares, and the pins extract against release 1.3's abstract.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - V1
+     - ``make check-views`` failed on the hand-off netlist: the setup check listed the 40 spare flops' tied clock
+       pins as unclocked, and the shift sessions warned 40 times on their SE pins (V6).
+     - medium
+     - The view check drops a spare's tied clock pin, and the count line only when every pin it names is a spare.
+     - ``make check-views`` and ``make check-views-fails`` in the release run, whose failure cases still catch
+       unclocked registers
+   * - V2
+     - The plan said the chip needs no ``scan_en`` rule beyond the SDCs, but the timing models carry no ``scan_en``
+       arc, because they are written from the functional SDC.
+     - medium
+     - The hand-off shift SDCs meet ``scan_en``'s hold at both corners, and the integration notes give the earliest
+       change of ``scan_en`` that they assume, for a chip that times shift from the models (Scan).
+     - the shift SDC's ``scan_en`` paths on release 2.0 (``doc/integration.rst``, Scan)
+   * - V3
+     - The SRAM offsets follow the tree's shape, not the level count: on two builds the weight banks came out at
+       82 to 123 ps at SS and the history banks and template store at 32 to 41 ps at FF, under the plan's least
+       figure, and one history bank still took 26 hold buffers. The read words lose the offset in hold.
+     - medium
+     - The plan's table gives the offsets measured on release 2.0 and their cost in read-word hold. No window is
+       enforced in the tree stage.
+     - the tree stage's report and ``make macro-paths`` on release 2.0; not covered by a check (listed as open)
+   * - V4
+     - The balanced tree had 720 leaves and 804 buffers against release 1.3's 529 and 557, with more functional
+       hold buffers, and the power goal is release 1.3's own figure.
+     - medium
+     - The tree takes BUFx4 to BUFx12 and sizes by load. Streaming power was measured on each candidate before
+       the choice (30.38 mW with BUFx12 alone, 29.84 mW with the mix).
+     - the sign-off's power goal in the release run
+   * - V5
+     - Setup rested on the sign-off's extraction reading about 7 ps above the flow's: one build had +14.3 ps in the
+       flow against the +20 ps goal.
+     - low
+     - Repair on the tree aims at +5 ps, and the release's setup is measured by the sign-off.
+     - the sign-off's setup goal in the release run
+   * - V6
+     - The hand-off shift SDC held ``scan_en`` at 1 on the spare flops' tied SE pins, and the shift figures counted
+       the 12 spare clock gates as disabled.
+     - low
+     - ``scripts/handoff_sdc.py`` leaves ``spare_*`` out of the SE pins, and the shift figures leave spare gates out.
+     - ``make shift-figures`` on release 2.0: no gate disabled with the SE pins held, 75 with the port held
+   * - V7
+     - ``scripts/check_spares.py`` passed a spare input moved onto a tie net of the logic.
+     - low
+     - A spare input must be tied by a tie cell of its own cluster.
+     - ``tests/test_check_spares.py`` (``foreign_tie``)
+   * - V8
+     - The worked example's "ECO 1 used" column added up to 246, its last row named 17 cells of five types where
+       ECO 1 had 15 of eight, and 17 of ECO 1's cells were SLVT while every spare is LVT.
+     - low
+     - Corrected in the plan.
+     - a count of the release 1.3 patch's cells by master
+   * - V9
+     - The chains hold 773 or 774 flops, not 780, they crossed leaves 677 times, not about 530, 171 of the 350 hops
+       with a delay cell still took hold buffers, and HB3's delay was 3.5 ps under its table value.
+     - low
+     - The delay table takes the measured delays with the early derate, the tree stage makes a second pass and the
+       route stage a pass on global routes that may enlarge a cell, and the plan gives the measured figures.
+     - ``runs/hold.rst`` (Release 2.0) and the chain report of the release run
+   * - V10
+     - The integration notes said that a register's clones join its chain after it, which the reordering ends, and
+       did not mention the spares.
+     - low
+     - The Scan section and a Spare cells section were written for release 2.0.
+     - ``make scan-sim`` traces every chain of the release netlist
+   * - V11
+     - ``make eco`` could not start, because the release DEF's md5 was a placeholder.
+     - low
+     - The md5 is set in the release commit.
+     - not run: no ECO is made in release 2.0
+
+The reader found the other cases sound, on a build of the flow before its last changes: the SRAM gates' enables
+keep at least +128.8 ps of setup at SS and +138.9 ps of hold at FF, the SRAM inputs at least +184.7 ps of setup and
++15.6 ps of hold, and the read words at least +557.4 ps of setup and +53.9 ps of hold. No path runs from a port to
+an SRAM or back, so the offsets do not move the register mean that the hand-off SDCs give. In shift, ``scan_en`` to
+the write enables keeps at least +96 ps of hold at FF (release 1.3: -40.1 ps). Every SI pin meets hold, no chain
+ends on a synchronizer's first stage, the spares' tie nets hold 12 to 16 pins within 3.4 um, and the extract
+compares clean against release 1.3's committed abstract.
+

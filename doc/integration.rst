@@ -7,6 +7,16 @@ from the east edge. It is an AHB-Lite slave with a 4 KB window on the north edge
 reset and scan on the south edge. This note gives what the chip team needs to place, connect, time and test the
 instances. The ports and registers themselves are specified in Gigha-PUR interface.
 
+Release 2.0 is the channel laid out again from RTL for the chip's next tape-out, and drops into release 1.3's slot:
+the outline, the pins and pin order, the abstract, the clocks, the port budgets, the latency, the register map and
+the function are release 1.3's. The committed views in ``views/`` are release 2.0's (the abstract is byte-equal to
+release 1.3's). What changes for the chip: the SRAMs are clocked ahead of the registers and the insertion at the
+registers rises to about 286 ps at SS, which the hand-off SDCs carry (Clocks); the chains are ordered by clock leaf
+and hold 773 or 774 flops (Scan); the earliest change of ``scan_en`` falls from 260 ps to 110 ps after a clock
+edge at SS (Scan); and 432 spare cells are built in (Spare cells). Figures below that name release 2.0 come from its
+layout (routed DEF md5 ``f4a09762``) and its sign-off (``doc/release.rst``, Release 2.0). The rest of this note's
+history of releases 1.0 to 1.3 stands for comparison.
+
 Release 1.3 (commit ``a761f26``) adds the read-only register ``EVENT_COUNT`` at 0xC24 (Software) by a functional
 ECO on release 1.2's routed layout (ECO DEF md5 ``d6179b92``). It adds 255 cells, 32 of them scan flops on chain 8, and moves and removes
 none, so the outline, the pins, the abstract and the supply grid are release 1.2's, and so is every figure below that
@@ -60,6 +70,8 @@ Hand-off files
      - functional-mode constraints with plain port delays, at SS and at FF
    * - ``gigha_pur_shift_ss.sdc``, ``gigha_pur_shift_ff.sdc``
      - scan shift constraints with plain port delays and ``scan_en`` held at the scan flops (Scan), at SS and at FF
+   * - ``gigha_pur_spares.txt``
+     - every spare and tie cell with its master, place, orientation and cluster (Spare cells)
 
 The SDCs need no other file. Each port delay is its budget (Port budgets) with the block's mean clock arrival at
 that corner added for inputs and taken off for outputs. Outputs under the latency-free ``scan_out`` bound keep their
@@ -264,6 +276,16 @@ Clocks
 ``clk`` (1.0 GHz) and ``hclk`` (400 MHz) are asynchronous to each other. Setup uncertainty is 30 ps and hold
 uncertainty 8 ps on both. Every crossing between them is inside the block (the bus bridge and the reset
 synchronizer), so the chip times the two clocks of an instance as asynchronous.
+
+Release 2.0's tree holds 75 clock gates (the counter's among them) and is balanced by the tree builder to a 20 ps
+bound with BUFx4 to BUFx12 sized by load, about 820 leaves. Each SRAM's clock gate hangs two or three levels above
+its neighbours' leaves through a BUFx12 tap, so the SRAMs are clocked ahead of the registers: by 106.7, 85.2, 60.3, 54.5 and
+51.9 ps at SS (weight banks 0 and 1, template store, even and odd history banks) and 66.5, 46.5, 37.6, 33.4 and
+30.7 ps at FF, on the sign-off's extraction (``make macro-paths``). No path runs from a port to an SRAM or back, so the offsets change no port budget. At the
+registers, from release 2.0's sign-off (functional mode, its own extraction), ``clk`` has an insertion of 286.4 ps
+and a skew of 17.9 ps at SS, and the port registers lie within 7.8 ps of the mean (``port_skew_ns``). The clock slew
+at TT is 34.8 ps. The hand-off SDCs take the register mean of each corner as before. The rest of this section gives
+releases 1.2 and 1.1 for comparison.
 
 The clock tree of release 1.2 holds 74 clock gates. Each of the five SRAMs is clocked through a gate enabled by its
 own chip enable, as in release 1.1, and further gates stop the MAC lane groups on zero activations, the activation
@@ -720,13 +742,12 @@ reading), which is 3 to 4 hclk cycles after its address phase on an idle bus.
 Scan
 ----
 
-The block has 16 chains, stitched after global placement. Each register clone joins the chain right after its
-original. Each chain holds registers of one clock only, so the chains need no lockup latches. Both clocks shift at
+The block has 16 chains, stitched after global placement and stitched again by clock leaf on the built tree. Each
+chain holds registers of one clock only, so the chains need no lockup latches. Both clocks shift at
 10 ns (100 MHz) with ``scan_en`` high, which also opens every clock gate and forces the SRAM chip and write enables
 off, so a shift leaves the memories unchanged. The SRAM clock gates new in release 1.1 open as well, so each SRAM is
 clocked on every shift edge with its enables off. ``scan_in`` and ``scan_out`` are budgeted 2.5 ns each against the
-mean arrival of the chain's clock, and the sign-off of release 1.2 met the shift mode at SS with 7.17 ns of setup
-slack.
+mean arrival of the chain's clock.
 
 The sign-off holds ``scan_en`` at 1 on its port in the shift mode. The hand-off shift SDCs hold it at 1 only on the
 scan flops' SE pins, because of how the kit models its clock gates. Each ``ICG*_ASAP7_75t`` cell has three CLK to
@@ -741,21 +762,22 @@ period with clock latency ignored, like the functional inputs:
 
 .. code-block:: tcl
 
-   set_case_analysis 1 [get_pins -of_objects [all_registers -edge_triggered] -filter "lib_pin_name == SE"]
-   set_input_delay -clock clk 239.7 [get_ports scan_en]
+   set_case_analysis 1 [get_pins -of_objects [all_registers -edge_triggered] -filter "lib_pin_name == SE && full_name !~ spare_*"]
+   set_input_delay -clock clk 286.4 [get_ports scan_en]
    set_max_delay 10000 -ignore_clock_latency -from [get_ports scan_en]
 
-The timer does not count the clock gates among the registers, so their SE pins are not selected. The form names
-no instance. It also serves the five SRAM clock gates, whose ENA is the chip enable that ``scan_en`` forces off, and
+The timer does not count the clock gates among the registers, so their SE pins are not selected, and the spare
+flops, whose SE pins are tied low, are left out by name. The form names no instance. It also serves the five SRAM clock gates, whose ENA is the chip enable that ``scan_en`` forces off, and
 the SRAMs then keep their clocks. A gate whose ENA is itself held at 1 would still lose its rising arc. ``make
 check-views`` therefore requires, in both modes, that every register clock pin, SRAM clock pins included, sees a
 clock at the edge that triggers it. ``make check-views-fails`` shows it rejecting a shift SDC that holds ``scan_en``
 on the port again (10,927 of the 11,675 register clock pins of release 1.2 without their edge).
 
-Shift timing of the release 1.3 hand-off netlist with its parasitics in the open timer (``make shift-figures``),
+Shift timing of the release 2.0 hand-off netlist with its parasitics in the open timer (``make shift-figures``),
 under the hand-off shift SDCs of each corner, with ``scan_en`` held on the port (as in release 1.0's hand-off SDCs)
 and on the SE pins. With ``scan_en`` held on the port, ``report_disabled_edges`` lists the unconditional ``CLK GCLK``
-arc of all 75 clock gates as disabled by the constant SE=1.
+arc of all 75 clock gates as disabled by the constant SE=1. The 12 spare clock gates, whose inputs are tied low, are
+not counted, and the 40 spare flops, whose clock pins are tied low, are not among the registers.
 
 .. list-table::
    :header-rows: 1
@@ -765,7 +787,7 @@ arc of all 75 clock gates as disabled by the constant SE=1.
      - SS, SE pins
      - FF, port
      - FF, SE pins
-   * - register clock pins without their active edge, of 11,707
+   * - register clock pins without their active edge, of 11,705
      - 10,959
      - 0
      - 10,959
@@ -776,50 +798,33 @@ arc of all 75 clock gates as disabled by the constant SE=1.
      - 16,311
      - 0
    * - worst setup slack
-     - 7,155.1 ps
-     - 7,155.1 ps
-     - 7,300.0 ps
-     - 7,300.0 ps
+     - 7,298.3 ps
+     - 7,238.9 ps
+     - 7,369.7 ps
+     - 7,350.6 ps
    * - worst hold slack
-     - 32.1 ps
-     - -18.5 ps
-     - 10.5 ps
-     - -40.1 ps
+     - 30.5 ps
+     - 28.3 ps
+     - 12.1 ps
+     - 8.7 ps
 
-With the SE pins held, ``scan_en`` itself is timed, and its path through the write-enable gate of weight bank 0
-(``_091116_``, a NOR2) to the bank's ``we_in`` misses the SRAM's 50 ps hold: ``scan_en`` arrives with the clock's mean
-latency as its input delay (147.7 ps at FF) and reaches ``we_in`` 41.7 ps later. The release 1.2 hand-off netlist
-gives the same -18.7 ps and -40.2 ps. The sign-off holds ``scan_en`` constant in both modes and does not time this
-path. ``scan_en`` changes only between shift and capture, so the chip must change it at least 260 ps (SS) and 190 ps
-(FF) after a ``clk`` edge at the block's ``clk`` pin, or keep ``clk`` stopped while it changes. The next worst hold
-paths are between scan flops, 21.6 ps at SS and 7.7 ps at FF.
+With the SE pins held, ``scan_en`` itself is timed. In release 1.3 its path to weight bank 0's ``we_in`` missed the
+SRAM's 50 ps hold by 18.5 ps at SS and 40.1 ps at FF. Release 2.0 clocks the SRAMs ahead of the registers (Clocks),
+and the hand-off shift SDCs now meet ``scan_en``'s hold at both corners. Its closest endpoints are the history banks'
+``we_in``, with 179.2 ps of hold slack at SS and 83.7 ps at FF, against an input delay of 286.4 ps and 171.7 ps (the
+register mean). A chip that times shift with the hand-off netlist and these SDCs needs no other rule. The timing
+models are written from the functional SDC, where ``scan_en`` is held at 0, and carry no ``scan_en`` arc. A chip
+that times the block from the models alone must therefore change ``scan_en`` at least 110 ps (SS) and 90 ps (FF)
+after a ``clk`` edge at the block's ``clk`` pin, which the SDCs' slack allows, or keep ``clk`` stopped while it
+changes. Release 1.3 needed 260 ps and 190 ps.
 
-The same measurement on the ``5cf84b4`` hand-off netlist (release 1.1) gave, in the same column order, 27.3, 21.1,
-10.1 and 7.6 ps of hold slack and 10,488 clock pins without their edge with ``scan_en`` on the port, for its 82
-gates.
-
-With the SE pins held, the worst hold path of the ``5cf84b4`` netlist ends at SS on a MAC lane accumulator behind
-its lane gate, and at FF on a conv1 filter's output register behind the clamp gate, both gates new in release 1.1.
-Held at the port, both registers lose their clock. The worst setup path is ``scan_out[15]`` in every column. The
-sign-off of ``5cf84b4`` read 7.6 ps of hold slack at SS and at FF, from ``s_data[4]`` into its port register, with
-the filter register above as close at FF. It counts that input's minimum delay from a reference register's early
-clock arrival, about 20 ps below the mean at SS and 11 ps below it at FF, where the hand-off SDCs take the mean
-itself.
-
-On the release 1.2 netlist, ``make check-views-fails`` also found 16,279 unconstrained endpoints at SS with
-``scan_en`` held on the port, and ``make check-views`` found no clock pin without its edge and no unconstrained
-endpoint with the SE pins held, at SS and at FF. The sign-off's shift mode of release 1.2, on its own extraction,
-read 21.6 ps of hold slack at SS and 8.3 ps at FF, both on scan paths between registers (into ``u_fitter.amp0[6]``
-at SS and ``u_sample_in.count_q[20]`` at FF). Its closest inputs are ``s_data[5]`` at SS, with 27.7 ps, and
-``s_data[4]`` at FF, with 11.6 ps, and its worst setup path is ``scan_out[15]`` at both corners.
-
-Chain lengths are from the ECO's chain report on the release 1.3 layout, and polarity from the chain trace of
-``make scan-sim`` on the routed netlist of the same layout. Release 1.3 puts the counter's 32 flops into chain 8,
-ahead of ``u_engine.act_source[2]``, and leaves the other chains as release 1.2 has them. The trace follows each chain from ``scan_in`` to
-``scan_out`` and agrees with the chain report. The shift simulation of ``make scan-sim`` then shifted patterns
-through all 16 chains of that netlist without a wrong bit, and ``make four-state`` found ``scan_out`` carrying the
-pattern on every chain. The pin positions are those of release 1.0, and the lengths differ from release 1.1's in
-seven chains. Pin positions are centres on the south edge.
+Chain lengths are from the tree stage's chain report on the release 2.0 layout (routed DEF md5 ``f4a09762``), and
+polarity from the chain trace of ``make scan-sim`` on the routed netlist of the same layout. The chains are
+stitched after global placement and stitched again on the built tree, ordered by clock leaf (Gigha-PUR channel
+specification, Release 2.0), so a register's clones no longer sit next to it on its chain. The trace follows each
+chain from ``scan_in`` to ``scan_out`` and agrees with the chain report. ``make scan-sim`` shifts patterns through all
+16 chains of that netlist, and ``make four-state`` checks ``scan_out`` on every chain (``runs/signoff.rst``, Release
+2.0). The pin positions are those of release 1.0. Pin positions are centres on the south edge.
 
 .. list-table::
    :header-rows: 1
@@ -831,78 +836,78 @@ seven chains. Pin positions are centres on the south edge.
      - ``scan_in``, ``scan_out`` x
    * - 0
      - ``clk``
-     - 770
-     - true
+     - 773
+     - inverted
      - 9.420, 11.436 um
    * - 1
      - ``clk``
-     - 770
-     - true
+     - 773
+     - inverted
      - 25.980, 27.996 um
    * - 2
      - ``clk``
-     - 770
-     - true
+     - 773
+     - inverted
      - 42.540, 44.556 um
    * - 3
      - ``clk``
-     - 771
-     - inverted
+     - 774
+     - not inverted
      - 59.100, 61.116 um
    * - 4
      - ``clk``
-     - 771
+     - 773
      - inverted
      - 75.660, 77.676 um
    * - 5
      - ``clk``
-     - 777
+     - 773
      - inverted
      - 92.220, 94.236 um
    * - 6
      - ``clk``
-     - 770
-     - true
+     - 773
+     - inverted
      - 108.780, 110.796 um
    * - 7
      - ``clk``
-     - 771
-     - inverted
+     - 774
+     - not inverted
      - 122.364, 124.380 um
    * - 8
      - ``clk``
-     - 802
-     - true
+     - 773
+     - inverted
      - 141.900, 143.916 um
    * - 9
      - ``clk``
-     - 770
-     - true
+     - 773
+     - inverted
      - 158.460, 160.476 um
    * - 10
      - ``clk``
-     - 770
-     - true
+     - 773
+     - inverted
      - 175.020, 177.036 um
    * - 11
      - ``clk``
-     - 771
-     - inverted
+     - 774
+     - not inverted
      - 191.580, 193.596 um
    * - 12
      - ``clk``
-     - 777
+     - 773
      - inverted
      - 208.140, 210.156 um
    * - 13
      - ``clk``
-     - 770
-     - true
+     - 773
+     - inverted
      - 224.700, 226.716 um
    * - 14
      - ``clk``
-     - 771
-     - inverted
+     - 774
+     - not inverted
      - 241.260, 243.276 um
    * - 15
      - ``hclk``
@@ -910,19 +915,40 @@ seven chains. Pin positions are centres on the south edge.
      - inverted
      - 5.148, 7.164 um
 
-The chains hold 11,670 flops. The longest, chains 5 and 12, need 777 shift cycles, 7.77 us at 100 MHz.
+The chains hold 11,700 flops. The longest need 774 shift cycles, 7.74 us at 100 MHz.
 
 - The kit's scan flops have only an inverted output, so each flop shifts the complement of the one before it. A
   chain with an odd number of flops delivers its pattern inverted at ``scan_out``, as in the table.
-- Chains 0 to 14 take the core registers by columns from west to east, and each chain's pins stand under its
-  column. Chain 7's pins are moved 3 um west to clear ``clk``. Chain 15 holds the fabric registers and has its pins
-  at the west end.
+- Chains 0 to 14 take the core registers in leaf order, sorted by the centre of each register's clock leaf from west
+  to east, and walk north through the western leaves and south through the eastern ones, so that most chain ends
+  lie near their pins. Chain 15 holds the fabric registers. The spare flops are on no chain.
 - No chain ends on the first stage of a synchronizer.
 - The sign-off holds ``scan_en`` constant in both modes, so its own transitions are not timed there. The hand-off
   shift SDCs time its paths to the clock gates and the SRAM enables within one shift period. The tester changes it
   with the clocks stopped or slow.
 - Shifting changes every register, including the active-bank pointer, so a scan test is followed by both resets
   and the software bring-up.
+
+Spare cells
+-----------
+
+Release 2.0 holds 432 spare cells in 36 clusters for metal-only fixes. They change nothing at the block's pins,
+timing models or abstract. Every name starts with ``spare_``. A cluster's cells are ``spare_<cluster>_<n>``, its
+tie cells ``spare_<cluster>_tie<n>`` and their nets ``spare_<cluster>_tie<n>_net``. Clusters ``regs1`` to
+``regs4``, ``slave1`` and ``slave2``, ``events1`` and ``events2``, ``validator1`` and ``validator2``, and
+``picker1`` and ``picker2`` stand beside those units, and ``core01`` to ``core24`` are spread over the core by cell
+density (picture ``runs/spares.png``).
+
+Each cluster holds twelve LVT cells of x1 or x2 drive, one or two SDFHx1 and, beside the register block and the
+other units, an ICGx1. Their inputs are tied low through TIELOx1 cells, at most 16 pins to a tie cell, and their
+outputs are open. The spares are fixed, on no scan chain and on no clock net. The hand-off netlist holds them, so
+its timing shows 40 registers with tied clock pins and 12 clock gates with tied inputs. The mix is in Gigha-PUR
+channel specification, Spare cells. At TT they leak about 0.5 uW.
+
+``views/gigha_pur_spares.txt`` lists every spare and tie cell with its master, its lower left corner in um, its DEF
+orientation and its cluster, one a line, under a first line ``# Generated by scripts/check_spares.py``. ``make
+handoff`` writes it from the final DEF with the check that each spare is fixed, tied and open at its outputs, and
+the sign-off holds the committed copy equal to it.
 
 What is estimated
 -----------------

@@ -787,6 +787,10 @@ sign-off pass unchanged, and every latency stays 352 cycles.
 ECO 1: event counter (release 1.3)
 ----------------------------------
 
+Release 2.0 folds this change into the sources (Release 2.0 below). The patches, the ECO's sign-off configuration
+and the build of release 1.2 that it started from are kept in release 1.3's commit ``a761f26``, and the stages
+that applied it are now the flow for later ECOs on release 2.0 (Functional ECOs below).
+
 Release 1.3 adds ``EVENT_COUNT`` at 0xC24, the number of event words that have left on ``ev_valid[0]`` and
 ``ev_valid[1]`` since the core reset ended (``doc/interface.rst``, Registers). The change comes after the layout of
 release 1.2 (commit ``b3b3fde``, routed DEF md5 ``a74ae560``) was frozen, so it is made as a functional ECO on that
@@ -928,3 +932,302 @@ limits as the frozen design, its [frozen] table keeps the start's placement, pin
 tree, with the new flops, the new gate and the swept cells as exceptions, and its goals bound the added cells
 (1,400), the setup slack (at least 20 ps, so that the change does not become the critical path against release
 1.2's 27.8 ps) and the streaming power (30.40 mW, release 1.2's 30.26 mW and 0.15 mW for the counter).
+
+Release 2.0: second revision
+----------------------------
+
+Release 2.0 is the channel laid out again from RTL for the chip's next tape-out. It drops into release 1.3's slot:
+the same outline, pins and pin order, clocks, port budgets, latency, register map and function. Three things
+change. The RTL carries ``EVENT_COUNT``, spare cells are designed in, and the hold buffers are cut at their
+causes, with the routing margin beside the template store and the clock skew that ECO 1 added put right in the
+same layout.
+
+Fold
+~~~~
+
+ECO 1's RTL patch is folded into ``rtl/``, its case-generator patch into ``model/`` with ``tests/cases/`` written
+again by the generator, and its bench patch into ``tb/``. The bench and the thirteen cases then equal those that
+release 1.3's patched sources build. Beyond the fold the RTL is release 1.3's. Counter bits 8 to 31 and the wrap at
+2^32, which no bench run reaches, are proved at the register block's ports (``make counter-proof``,
+``doc/verification.rst``).
+
+Hold buffers and their causes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.3 holds 8,524 hold buffers, 10.9% of its placed cells. Counted by the endpoint each serves
+(``runs/hold.rst``), 6,038 serve scan hops, all of them hops between flops on different clock leaves, 1,886 serve
+SRAM inputs (write data above all, 2 to 6 buffers a pin) and 1,237 functional paths, 384 of whose 538 flop
+endpoints are launched directly from a flop on another leaf. A hop on one leaf needed none. The causes are the
+clock skew between leaves, which the chains cross at every second hop because they were ordered by placement
+columns before the tree existed, and the SRAMs' 50 ps hold time, which their inputs meet only with delay because the
+SRAMs were clocked with the registers. A smaller hold margin is not a fix, because the sign-off needs it (release
+1.1 tried it, ``runs/power.rst``, Layout levers). The fixes follow.
+
+SRAM clock offsets
+~~~~~~~~~~~~~~~~~~
+
+Each SRAM's clock gate hangs higher in the ``clk`` tree than its neighbours' leaves, so the SRAM is clocked earlier
+than the registers by a planned offset. An SRAM input needs 50 ps of hold, plus the 8 ps hold uncertainty and
+the flow's 10 ps margin, against about 20 ps of clock-to-output and wire from a neighbouring flop at FF, so the
+offset must be at least about 50 ps at FF. One tree level is about 60 ps at SS and 35 ps at FF. The offset costs the
+SRAM inputs' setup and gives the read words as much, and both have margin: release 1.1 measured read words at about
++590 ps (template store +479 ps) and inputs at about +510 ps (template store +315 ps in release 1.0) at SS
+(``make macro-paths``). The SRAM gates' enables are timed to the earlier clock too, so their setup loses the offset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - SRAM
+     - gate hung
+     - offset at SS / FF, tree stage of release 2.0
+     - reason
+   * - weight bank 0
+     - three levels above the leaf
+     - 97 / 56 ps
+     - its write data come straight from flops beside the pin edge, and ``scan_en`` reaches its ``we_in`` in shift
+       with 40 ps of hold missing at FF in release 1.3
+   * - weight bank 1
+     - three levels above the leaf
+     - 71 / 31 ps
+     - as weight bank 0
+   * - template store
+     - two levels above the leaf
+     - 62 / 39 ps
+     - its write data come through a register stage of their own, and two levels leave its inputs with few buffers
+   * - history banks
+     - two levels above the leaf
+     - 56 / 34 ps and 54 / 32 ps
+     - as the template store
+
+The offsets follow the shape of the tree above each gate rather than the count of levels, so they differ from bank
+to bank and from one layout to the next (two earlier builds of the flow gave the weight banks 82 to 123 ps at SS).
+The flow enforces no window on them. Below about 35 ps at FF an SRAM's inputs take a few hold buffers again
+(release 2.0: six on the template store's write data). The read words lose the offset in hold, and lose the most
+at SS, because the SRAMs' typical-only views do not slow down there: an earlier build with 123 ps kept +53.9 ps of
+read-word hold at SS.
+
+A gate fed from a net above the leaves would load that net with the long wire to the SRAM and clock every register
+below it later (a first try moved the register mean by 46 ps and raised the skew to 43 ps). The gate therefore
+hangs from a tap buffer (BUFx12) placed beside the net's driver, whose input is the only load it adds. The hand-off
+SDCs take the register mean as before, so the offsets change nothing for the chip. The offsets are measured
+again on release 2.0 by ``make macro-paths`` and the tree stage's report.
+
+- Gates closed and opening: the gate's enable is launched at the register mean and captured at the gate's early
+  clock, so an opening gate has the offset less time, and the gate's own setup check at SS covers it.
+- Shift to capture: in shift every SRAM's chip and write enables are held off by ``scan_en``. The ``scan_en`` path
+  to ``we_in`` that the hand-off shift SDC times gains the offset in hold, so the hand-off shift SDCs meet it at
+  both corners. The timing models are written from the functional SDC and carry no ``scan_en`` arc, so the
+  integration notes still give the earliest change of ``scan_en`` that the SDCs assume (``doc/integration.rst``,
+  Scan).
+
+Scan order
+~~~~~~~~~~
+
+The chains are stitched after global placement as before, and stitched again in the tree stage once the leaves
+exist (``flow/scan_order.tcl``). The flops of each clock are sorted by the centre of their leaf, cut into chains of
+equal length (15 ``clk`` chains of 773 or 774 flops and the ``hclk`` chain of 101), and each chain takes its leaves in
+turn, walking north through the leaves west of its middle and south through the others, so that both ends stay near
+the scan pins on the south edge. Inside a leaf the order is a nearest-neighbour walk from where the chain enters.
+A chain then crosses leaves about once per leaf, 777 hops in release 2.0 against 6,800 in release 1.3. A hop that
+still misses hold at FF gets one delay cell in front of its SI pin (HB1 to HB4, the smallest whose delay at FF with
+the early derate covers the miss) before hold repair, instead of a string of buffers. A second pass on the cells' own
+wires, and a pass in the route stage on global routes, make a cell that falls short larger. The delay cells are
+counted with the hold buffers. Hold repair still adds buffers to hops that the table's delays do not cover
+(``runs/hold.rst``). The chain ends leave the south edge where a chain's last leaves lie elsewhere (in an earlier
+build chain 15 ended 174 um from its pin), which costs nothing at 10 ns. A chain must still not end on a synchronizer's first stage. Shift runs at 10 ns, so the longer hops
+between leaves cost nothing in setup.
+
+Clock skew
+~~~~~~~~~~
+
+The counter's gate is now placed and built with the tree, so its flops sit under leaves of their own like every
+other gated register. The skew over ``clk``'s registers must be at most 30 ps after routing, measured as ``make
+targets`` and the sign-off do. With the builder's skew bound at 25 ps or more, it left whole branches of leaves 20
+to 25 ps ahead of the mean and the gated branches up to 24 ps behind, and the routed skew came to 38 to 45 ps. At
+a bound of 20 ps it balances them, with about 700 leaves of 17 sinks on average instead of 520. With BUFx12 alone
+for the tree, that cost 0.35 mW of streaming power over a tree of the same shape with buffers sized by load, so the
+tree takes BUFx4 to BUFx12 (``CLOCK_BUFFERS``). Two ways of balancing a 25 ps tree by hand, one buffer in front of
+each early leaf and the late gates fed one level up, left 38 and 42 ps of skew and were dropped. The remaining
+functional hold buffers serve flops on different leaves. Insertion at SS rises from 240.8 ps to about 286 ps, which
+the hand-off SDCs carry.
+
+Spare cells
+~~~~~~~~~~~
+
+Release 2.0 carries 432 spare cells, so that a later fix can be made in the metal layers alone. They stand in 36
+clusters of twelve LVT cells of x1 or x2 drive, each cluster in two abutting rows with two or three TIELOx1 cells
+among its cells. The place stage puts them in after global placement and before placement repair
+(``flow/spares.tcl``) and fixes them, and the legalizer moves the other cells around them.
+
+The mix follows ECO 1's added cells and the usual small fixes. The kit has no multiplexer, so an AO22x1 with a spare
+inverter on its select stands in for one. The flops are SDFHx1, the flow's scan flop, so that a fix can put one on
+a chain.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mix
+     - clusters
+     - cells
+   * - register
+     - 4, at the register block
+     - 2 SDFHx1, ICGx1, FAx1, 2 INVx1, NAND2x1, NOR2x1, OR2x2, AO22x1, XOR2x1, OA211x2
+   * - unit
+     - 8, two each at the AHB-Lite slave, event output, validator and picker
+     - SDFHx1, ICGx1, 2 INVx1, BUFx2, NAND2x1, NOR2x1, AOI21x1, OAI21x1, OR2x2, AO22x1, XOR2x1
+   * - logic
+     - 12 over the core
+     - SDFHx1, 2 INVx1, BUFx2, NAND2x1, NOR2x1, AOI21x1, OAI21x1, AO22x1, XOR2x1, OR2x2, OA211x2
+   * - wide
+     - 12 over the core
+     - SDFHx1, 2 INVx1, OR2x2, OA332x1, NAND2x1, AND3x1, OR3x1, OA21x2, AO21x1, OA222x2, AND2x2
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - spares
+     - ECO 1 used
+   * - SDFHx1
+     - 40
+     - 32
+   * - ICGx1
+     - 12
+     - 1
+   * - FAx1
+     - 4
+     - 1
+   * - INVx1
+     - 72
+     - 47
+   * - BUFx2
+     - 20
+     - 0
+   * - NAND2x1
+     - 36
+     - 17
+   * - NOR2x1
+     - 24
+     - 9
+   * - AOI21x1
+     - 20
+     - 1
+   * - OAI21x1
+     - 20
+     - 5
+   * - AO22x1
+     - 24
+     - 0
+   * - XOR2x1
+     - 24
+     - 0
+   * - OR2x2
+     - 36
+     - 39
+   * - OA211x2
+     - 16
+     - 15
+   * - OA332x1
+     - 12
+     - 22
+   * - AND3x1
+     - 12
+     - 11
+   * - OR3x1
+     - 12
+     - 10
+   * - OA21x2
+     - 12
+     - 6
+   * - AO21x1
+     - 12
+     - 5
+   * - OA222x2
+     - 12
+     - 4
+   * - AND2x2
+     - 12
+     - 4
+   * - OR4x1, OR5x1, AOI211x1, MAJx2, OA331x1, OA22x2, AO332x1, AO32x1
+     - 0
+     - 15
+   * - total
+     - 432 (and 84 tie cells)
+     - 244
+
+The 432 cells are 0.6% of the placed cells, at least the 0.5% asked for. With their tie cells they take 58.6 um2.
+
+The 24 core clusters follow the cell density. The placed cells are cut into 24 parts of equal cell area, each cut
+across the wider side of its part, and each part gets a cluster at its area-weighted centre, so dense regions get
+more clusters. The register block, the AHB-Lite slave, the event output, the validator and the picker (instances
+``u_regs.*``, ``u_ahb_slave.*``, ``u_event_out.*``, ``u_validator.*``, ``u_picker.*``) get clusters of their own,
+placed by a few rounds of k-means on the unit's cells, because a unit's cells can lie in separate groups. The
+register block has its weight staging registers beside the banks and its control in the middle of the core. Each
+cluster goes to the nearest free two-row spot on the site grid. Clusters keep 5 um clear of the macro halos, where
+the pin wires turn, and 10 um clear of the channel between the weight banks (at 5 um, a cluster at the channel's
+mouth left one track of global routing overflow beside it). Cluster centres stay 8 um apart. The places of each
+cluster are in ``views/gigha_pur_spares.txt`` and in ``runs/spares.png``.
+
+Every input of a cluster, the flops' CLK, D, SI and SE and the clock gates' CLK, ENA and SE included, is on one of
+the cluster's tie nets, at most 16 pins to a tie cell. Every output is left open. The spare flops are therefore on
+no chain and on no clock net, and the tree builder does not see them. The gates, the tie cells and the tie nets are
+marked don't-touch, so that repair neither buffers nor sizes them. The flops are not marked, because the tree
+builder stops on a flop marked don't-touch. The tie nets are a few microns long, so they carry no antenna risk,
+and the kit's LEF states no antenna rules. ``scripts/check_spares.py`` lists every spare and checks that it is
+fixed, tied, unconnected at its outputs, on no chain and on no clock net (``make check-spares``, in CI on the
+placed layout and in the sign-off target on the routed one).
+
+At TT the spare cells leak about 0.5 uW in their tied state (``make spares-power``), against 774 uW for the
+block, of which 645 uW is in the SRAMs.
+
+Worked example: ECO 1 from the spares
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+ECO 1 added 32 SDFHx1, one clock gate and 211 gates to the register block. Made from the spares in metal only, it
+would need almost every spare flop, and the flops are spread over the whole core.
+
+- Flops: the counter region (x 121 to 129 um, y 62 to 66 um in release 1.3) has picker1, regs3 (two flops and a
+  gate), core06, events1 and slave2 within 16 to 28 um, and core14 and core10 at 32 um. These hold 8 flops within
+  35 um, 12 within 50 um and 21 within 80 um. The 32 flops take 29 of the 36 clusters, up to 103 um away and 62 um
+  on average.
+- Clock: the gate would come from regs3 and drive 32 flops spread over about 180 by 80 um, on a net without a tree.
+  The tree's skew bound could not hold there.
+- Wires: each flop needs its clock, its next state and its output back to the incrementer, about 6 mm of new wire.
+  The 32 count bits then run to the read data terms beside the read data registers (x 43 to 51 um), for which
+  slave1, regs2, core08 and core07 hold about ten suitable gates. Most of the 32 terms would come from clusters 40
+  to 100 um away, roughly 3 mm more.
+- Types: the count of spare gates is enough (392 against 211), the mix is not. OR2x2 falls 3 short and OA332x1 10
+  short, and the pool has none of the OR4, OR5, AOI211, MAJ, OA331, OA22, AO332 and AO32 cells that ECO 1 used 15
+  times. Rebuilding these from two- and three-input gates takes roughly 60 to 80 more spares and uses up OR3x1.
+- Timing: the incrementer needed its 450 ps synthesis bound and a compact placement to close, and 17 of ECO 1's
+  cells were SLVT, while every spare is LVT. Built from gates tens of microns apart, it would not close at 1.0 GHz.
+
+A change of ECO 1's size therefore still needs new cells in the base layers, as release 1.3 did. The spares serve
+fixes of a few gates and one or two flops, which one or two nearby clusters cover.
+
+Template store channel
+~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2 overflowed global routing by 1 to 2 tracks north-west of the template store at a placement density of
+0.64 and at some seeds, where the store and the even history bank leave only M6 for horizontal wires. Release 2.0
+gives the wall's west face a 6 um halo on both macros (``WALL_HALO``), where the wires that cross the wall rise to M6
+and the store's read words to the register block turn round its corner. The margin runs and what they leave open
+are recorded in ``runs/congestion.rst``.
+
+Functional ECOs
+~~~~~~~~~~~~~~~
+
+The ECO stages of release 1.3 stay as the flow for later changes. ``make eco`` now starts from release 2.0's routed
+database, checks that the stages rebuild its DEF unchanged (md5 in the Makefile), and applies the patches in
+``eco/``, of which there are none in release 2.0. No flow step uses the spares yet, so a metal-only fix from them is
+made by hand on the routed database.
+
+Pins and outline
+~~~~~~~~~~~~~~~~
+
+The sign-off's [frozen] table keeps the pins, pin order and outline of release 1.3, read against
+``signoff/release_1_3_pins.def``, an extract of release 1.3's routed DEF (md5 ``d6179b92``) with its die area,
+rows, pins and SRAMs, written by ``scripts/pins_extract.py``. The sign-off reads the start of a [frozen] check as a
+netlist and refuses one without a cell, so the extract keeps the five SRAMs. ``make pins-compare`` also compares
+the release's abstract with the extract pin by pin.
+

@@ -1,3 +1,122 @@
+Release 2.0
+===========
+
+Release 2.0 of ``gigha_pur`` is the second revision of the channel, laid out again from RTL for the chip's next
+tape-out. It drops into release 1.3's slot: the outline, pins and pin order, clocks, port budgets, latency, register
+map and function are release 1.3's, and the abstract is byte-equal to release 1.3's. The RTL is release 1.3's with
+ECO 1 folded into the sources. Spare cells are designed in, and the hold buffers are cut at their causes, with the
+clock skew that ECO 1 added and the routing wall beside the template store put right in the same layout (Gigha-PUR
+channel specification, Release 2.0). Its sign-off configuration is ``signoff/gigha_pur.toml``, with the locked
+limits, the streaming power window, a [frozen] table against release 1.3's pins and three goals. The release run is
+recorded in ``runs/signoff.rst`` (Release 2.0).
+
+Changes
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - change
+     - where
+     - cost
+   * - ECO 1 folded into the sources: ``EVENT_COUNT`` in ``rtl/``, the case generator in ``model/``, the cases in
+       ``tests/cases/`` and the bench in ``tb/``, equal to release 1.3's patched copies
+     - ``rtl/pur_regs.v``, ``rtl/pur_ahb_slave.v``, ``rtl/gigha_pur.v``, ``model/gen_cases.py``, ``tb/``
+     - none beyond release 1.3's
+   * - the event counter proved for every bit and across the wrap, and the bench's failure cases kept
+     - ``tests/formal/event_count*``, ``make counter-proof``, ``make counter-proof-fails``, ``make event-count-fails``
+     - none
+   * - SRAM clock gates hung two or three tree levels up through a tap buffer, so the SRAMs are clocked 52 to 107 ps
+       ahead of the registers at SS
+     - ``flow/cts.tcl`` (``SRAM_CLOCK_LEVELS``, ``SRAM_CLOCK_TAP``)
+     - five always-on tap buffers, about 0.06 mW
+   * - chains stitched again by clock leaf on the built tree, and one delay cell on a hop that still misses hold
+     - ``flow/scan_order.tcl``, ``flow/scan_common.tcl``
+     - 371 delay cells
+   * - the tree balanced to a 20 ps bound with BUFx4 to BUFx12 sized by load, repair on the tree aiming at +5 ps
+     - ``CLOCK_MAX_SKEW``, ``CLOCK_BUFFERS``, ``SETUP_MARGIN``
+     - about 820 leaves instead of 530
+   * - a 6 um halo on the west face of the even history bank and the template store
+     - ``flow/macros.tcl`` (``WALL_HALO``)
+     - none measured
+   * - 432 spare cells in 36 clusters, tied, fixed, outside the chains and the clock tree, with their check and list
+     - ``flow/spares.tcl``, ``scripts/check_spares.py``, ``views/gigha_pur_spares.txt``
+     - 58.6 um2, about 0.5 uW of leakage
+   * - hold buffers counted by endpoint; ``make targets`` bounds them at 4,000 and the ``clk`` skew at 30 ps
+     - ``scripts/hold_buffers.py``, ``scripts/targets.py``
+     - none
+   * - the sign-off's [frozen] table against an extract of release 1.3's routed DEF
+     - ``signoff/release_1_3_pins.def``, ``scripts/pins_extract.py``, ``make pins-compare``
+     - none
+   * - the ECO stages start from release 2.0's routed database; ECO 1's patches, configuration and synthesis bound
+       stay in release 1.3's commit
+     - ``Makefile`` (``FROZEN_DEF_MD5``), ``flow/eco_*.tcl``, ``scripts/eco_patch.py``
+     - none
+
+Figures
+-------
+
+The figures come from the sign-off with ``--record`` of the release layout (routed DEF md5 ``f4a09762``), which
+ended in SIGNOFF PASS with 30 checks passed, and the project's checks of the same build. The release run from a fresh clone rebuilt the
+same layout (``runs/signoff.rst``, Release 2.0).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 2.0
+     - release 1.3
+   * - power in the workload's streaming window at TT (goal at most 30.27 mW)
+     - 29.84 mW
+     - 30.27 mW
+   * - setup slack at SS (goal at least 20 ps), hold slack at FF
+     - +28.1 ps, +8.2 ps
+     - +27.8 ps, +8.1 ps
+   * - cell area (goal at most 11,400 um2), placed cells, utilization
+     - 11,001 um2, 72,058, 51.8%
+     - 11,549.6 um2, 78,306, 53.5%
+   * - hold buffers and delay cells (``make targets``, at most 4,000)
+     - 1,211 (840 buffers, 371 delay cells)
+     - 8,524
+   * - ``clk`` insertion and skew at SS, port register skew
+     - 286.4 ps and 17.9 ps, 7.8 ps
+     - 240.8 ps and 39.9 ps, 15.8 ps
+   * - SRAM clocks ahead of the register mean at SS / FF
+     - 51.9 to 106.7 ps / 30.7 to 66.5 ps
+     - clocked with the registers, within about 12 ps
+   * - ``scan_en`` hold into the SRAMs under the hand-off shift SDC, SS / FF
+     - +179.2 ps / +83.7 ps
+     - -18.5 ps / -40.1 ps
+   * - IR drop, SLVT share
+     - 0.63%, 10.1%
+     - 0.63%, 9.8%
+   * - scan flops and chains
+     - 11,700 on 16 chains (773 or 774 per ``clk`` chain, 101 on ``hclk``)
+     - 11,702 (chain 8 of 802)
+   * - spare cells
+     - 432 in 36 clusters and 84 tie cells, 0.5 uW at TT
+     - none
+   * - pins, pin order, outline against release 1.3 (sign-off ``frozen``)
+     - unchanged
+     - not applicable
+   * - mutants, coverage
+     - 28 of 30 and 19 of 20; 99.8% of lines and 98.9% of branches
+     - the same
+   * - global routing at density 0.64 and seeds 2 to 5
+     - no overflow at 0.64 and seed 5; 9, 1 and 1 tracks at seeds 2, 3 and 4
+     - 1 to 2 tracks at 0.64 and some seeds
+
+Known limitations
+-----------------
+
+- Global routing overflows by 9, 1 and 1 tracks at placement seeds 2, 3 and 4 (``runs/congestion.rst``).
+- The SRAM clock offsets follow the tree's shape, with no window enforced (Design review, V3).
+- The timing models carry no ``scan_en`` arc (``doc/integration.rst``, Scan).
+- Release 1.2's 26.0 mW streaming goal stays missed (29.84 mW).
+- SRAM figures rest on typical-only views, DRC runs on sampled windows, and LVS traces metal and vias without device
+  extraction.
+
 Release 1.3
 ===========
 

@@ -45,15 +45,16 @@ Bench runs
    * - ``run_after_swap``
      - ``RUN`` set right after a swap under traffic
 
-Event counter runs (release 1.3)
---------------------------------
+Event counter runs
+------------------
 
-Release 1.3's patches (``eco/``) change the bench and the case generator in the copy that make writes to
-``build/eco/src``, and keep the twelve runs. The patched bench marks a read of ``EVENT_COUNT`` by its own op flag and
-computes the expected count from the ports alone: it counts the words on ``ev_valid`` in each core cycle, takes the
-hclk edge at which the request is raised from the address phase, and counts up to the third ``clk`` edge after it
-("Gigha-PUR interface", Counting and reading). A count read waits one idle hclk cycle after an OKAY transfer, so that
-the take cycle follows from the ports, and the bench fails a count read whose take cycle it cannot know.
+From release 2.0 the bench and cases of release 1.3's event counter are the sources themselves (``tb/``,
+``tests/cases/``), folded from release 1.3's patches, and ``signoff lock`` holds them to release 1.3's copies. The
+bench marks a read of ``EVENT_COUNT`` by its own op flag and computes the expected count from the ports alone: it
+counts the words on ``ev_valid`` in each core cycle, takes the hclk edge at which the request is raised from the
+address phase, and counts up to the third ``clk`` edge after it ("Gigha-PUR interface", Counting and reading). A
+count read waits one idle hclk cycle after an OKAY transfer, so that the take cycle follows from the ports, and the
+bench fails a count read whose take cycle it cannot know.
 
 .. list-table::
    :header-rows: 1
@@ -74,14 +75,48 @@ the take cycle follows from the ports, and the bench fails a count read whose ta
      - 2, with a write to 0xC24 that ends OKAY and changes nothing, ERROR at 0xC28, at 0xC25 to 0xC27 and for other
        sizes
 
-``make eco-bench`` runs the ECO configuration's ``design`` and ``bench`` checks on the copy, and ``make
-eco-bench-fails`` shows the patched bench failing two copies of the patched RTL written by
-``tests/eco/break_event_count.py``: a counter that counts two words of one cycle as one (``pileup``: read 3,
-expected 5) and a slave that still refuses 0xC24 (``ahb_errors``). Both run in CI. The ECO's sign-off drew its
-mutants from the patched RTL: 28 of 30 and 19 of 20 were caught, the one drawn in the new logic among them, and the
-three survivors are those of release 1.2. Lines and branches are covered to 99.8% and 98.9%, with every new line
-reached. No run sends more than 185 words, so counter bits 8 to 31 and the wrap are not exercised (Design review,
-E12).
+``make event-count-fails`` (in CI) shows the bench failing two copies of the RTL written by
+``tests/event_count/break_event_count.py``: a counter that counts two words of one cycle as one (``pileup``) and a
+slave that still refuses 0xC24 (``ahb_errors``). No run sends more than 185 words, so the bench does not reach
+counter bits 8 to 31 or the wrap. The proof below covers them.
+
+Event counter proof
+-------------------
+
+``make counter-proof`` (in CI) proves ``EVENT_COUNT`` at the ports of ``pur_regs`` with SymbiYosys, unbounded and
+for every count value. The harness ``tests/formal/event_count_check.sv`` reads the register at 0xC24 through
+``rsp_rdata`` and leaves every other input free, with ``scan_en`` held low. The count gate and the read data gate
+are the kit's cell model under multiclock. One global step is half a clk period, and the latch is open while clk
+is low. Yosys' clock gate rewrite is turned off, so that the latch itself stays in the model. Every input may change
+in either half period, which covers any synchronous driver.
+
+.. list-table::
+   :header-rows: 1
+
+   * - property
+     - proved by
+   * - reads in two cycles in a row without ``rst`` differ by the number of ``event_strobe`` bits high in the first,
+       modulo 2^32
+     - PDR on the read port, k-induction
+   * - a read in the cycle after ``rst`` returns 0
+     - PDR on the read port, k-induction
+   * - every read after the first read or a reset returns the expected count, whatever transfers lie between
+     - PDR on the read port, k-induction
+   * - 0xFFFFFFFF + 1 reads 0, 0xFFFFFFFF + 2 reads 1 and 0xFFFFFFFE + 2 reads 0
+     - covers, reached
+
+The k-induction task adds two lemmas that tie the counter register to the expected count. The PDR task needs none.
+``pur_regs`` has no ``hresetn`` port, so the fabric reset is checked on the structure of the top
+(``tests/formal/event_count_reset.ys``). With the event output kept as a box, the cone of the counter and its gate
+reaches only ``clk``, ``rst_n``, ``scan_en`` and ``ev_valid``. With the register block kept as a box, the cone of
+``ev_valid`` holds no ``hresetn``. The fabric reset therefore can neither clear the count nor gate its clock. It
+changes the count only through the words that the register block's transfers let leave.
+
+``make counter-proof-fails`` (in CI) shows both engines failing two copies written by
+``tests/formal/break_counter.py``: a counter whose carry stops at bit 8 (0x1FFFE + 2 reads 0x1FF00) and one that
+saturates at 0xFFFFFFFF. Not proved: the path on to ``ahb_hrdata`` and the cycle in which a read is taken (which the
+bench checks), ``scan_en`` high, the cell's timing and the routed netlist (which ``make equivalence-clone`` ties to
+the RTL). ``make counter-proof`` took 15 s and ``make counter-proof-fails`` 4 s.
 
 Swap shift run
 --------------
@@ -157,6 +192,11 @@ simulator.
 
 Mutants
 -------
+
+On release 2.0's RTL, with the event counter in the sources, the sign-off's draw caught 28 of 30 mutants over all
+modules and 19 of 20 in control logic. The survivors are the three below. One mutant fell in the counter's clock gate
+enable (``|event_strobe`` stuck at 0) and the workload run caught it; none fell in the counter's incrementer or its
+read decode, whose every bit the counter proof covers.
 
 On the RTL of release 1.1, with the clock gates for power, the sign-off's mutant draw catches 28 of 30 mutants over
 all modules and 19 of 20 in control logic (the whole sign-offs of the layouts of ``ce5b97b`` and ``5cf84b4``). The draw

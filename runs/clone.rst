@@ -297,3 +297,84 @@ The best of the three is the BMC: no difference within 19 cycles of one clock, w
 limits them is the same in each: the copies' extra registers leave the checker with no register pairing it can
 find or be given, and ABC's induction cannot close the arithmetic without one. Folding the copies gives the pairing
 back, and the checker then proves the netlist as fast as the placed one.
+
+Release 2.0
+-----------
+
+Release 2.0's layout (routed DEF md5 ``f4a09762``) clones again from its own placed timing, with the same rules.
+The placed worst slack at SS with ideal clocks was +30.9 ps before the stage and +53.2 ps after it, and 8 of the
+83 registers within 100 ps of failing were cloned (``build/flow/reports/9_clone_registers.txt``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - register
+     - loads
+     - copies
+     - slack from, before
+     - after
+     - slack to, before
+     - after
+   * - ``u_conv_front.product_first_q``
+     - 297
+     - 2
+     - 37.3 ps
+     - 54.4 ps
+     - 764.9 ps
+     - 752.5 ps
+   * - ``u_fitter.rebuild_shift_q[2]``
+     - 437
+     - 2
+     - 65.0 ps
+     - 83.0 ps
+     - 596.3 ps
+     - 499.7 ps
+   * - ``u_engine.acc_first``
+     - 1,652
+     - 7
+     - 65.9 ps
+     - 80.6 ps
+     - 709.1 ps
+     - 636.8 ps
+   * - ``u_fitter.rebuild_shift_q[4]``
+     - 567
+     - 3
+     - 66.0 ps
+     - 70.9 ps
+     - 595.5 ps
+     - 508.7 ps
+   * - ``u_fitter.rebuild_shift_q[1]``
+     - 497
+     - 2
+     - 71.5 ps
+     - 83.1 ps
+     - 594.5 ps
+     - 495.2 ps
+   * - ``u_fitter.step_q[6]``
+     - 167
+     - 2
+     - 71.9 ps
+     - 71.2 ps
+     - 567.8 ps
+     - 533.8 ps
+   * - ``u_fitter.rebuild_shift_q[3]``
+     - 526
+     - 3
+     - 67.0 ps
+     - 73.0 ps
+     - 596.6 ps
+     - 509.1 ps
+   * - ``u_fitter.step_q[3]``
+     - 205
+     - 2
+     - 73.9 ps
+     - 86.7 ps
+     - 512.2 ps
+     - 480.4 ps
+
+The copies join the chain after their original in this stage, as before, and the tree stage then stitches every
+chain again by clock leaf (``doc/plan.rst``, Scan order), so in the routed netlist a copy sits wherever its leaf
+puts it. The folding check of ``make equivalence-clone`` pairs copies by their clock, data and scan enable, not by
+their place on a chain, so it is unchanged. ``make equivalence-clone`` proves the cloned netlist of release 2.0
+equal to the RTL, and ``make equivalence-clone-fails`` rejects both broken copies (CI and the release run,
+``runs/signoff.rst``).

@@ -138,3 +138,109 @@ Not checked
 - The router writes no congestion report when nothing overflows, so run 5 has no map. The route stage now
   deletes the reports of an earlier run before it routes.
 - The runs were judged at global routing. Only run 5 went through detailed routing and sign-off.
+
+Release 2.0: the template store's wall
+--------------------------------------
+
+Release 1.2 overflowed by 1 to 2 tracks north-west of the template store at a placement density of 0.64 and at
+some seeds at 0.62 (``runs/power.rst``, Routing). The even history bank and the template store stand one above the
+other as a wall 16.7 um wide and 67.6 um high, over which M6 is the only horizontal layer. The wall's west face is
+where wires rise to M6 to cross it, and the template store's 64 read words to the register block
+(``u_fitter.tp_rdata``, placed at x 56 to 130 um) leave its east pin edge and go round its north-west corner.
+
+On release 2.0's flow with the macros placed as in release 1.2, the first global route had no overflow and the one
+after repair overflowed by one track at that face, beside the top of the even history bank
+(``runs/congestion_2_0_wall.png``)::
+
+    violation type: Horizontal congestion
+        comment: capacity:8 usage:9 congestion:1
+        bbox = (190.3800, 38.7600) - (190.9500, 39.3300) on Layer -
+
+The fix gives the wall's west face a halo of 6 um instead of 2 um on both macros (``WALL_HALO``), so that no cell
+stands where the wires rise. The other floorplans that were tried did worse at one seed or another: a 12 um routing
+gap with a soft blockage between the bank and the store, the store at the north edge, the store facing west, and a
+soft blockage at its north-west corner. The runs below went from the same netlist through the route stage on 4
+threads, with the flow's other settings. Overflow is given in tracks for the first global route and the one after
+repair. The earlier variants ran before the spare cells and the setup margin were in the flow.
+
+.. list-table::
+   :header-rows: 1
+
+   * - floorplan
+     - 0.62, seed 1
+     - 0.64
+     - seed 2
+     - seed 3
+     - seed 4
+     - seed 5
+   * - release 1.2's macros, before spares
+     - 0 / 0
+     - 0 / 0
+     - 0 / 0
+     - 0 / 0
+     - 0 / 0
+     -
+   * - release 1.2's macros, release 2.0's flow
+     - 0 / 1
+     -
+     -
+     -
+     -
+     -
+   * - wall halo 6 um, release 2.0's flow (tree sized by load)
+     - 0 / 0
+     - 0 / 0
+     - 9 (first route)
+     - 1 (first route)
+     - 1 (first route)
+     - 0 / 0
+   * - wall halo 6 um, the tree of BUFx12 alone, setup margin 15 ps
+     - 0 / 0
+     - 0 / 0
+     - 6 (first route)
+     - 0 / 0
+     - 0 / 0
+     - 0 / 0
+   * - 12 um gap, soft blockage, before spares
+     -
+     - 0 / 0
+     - 6
+     - 1
+     -
+     -
+   * - store at the north edge, before spares
+     -
+     - 1
+     - 0 / 0
+     - 0 / 0
+     -
+     -
+   * - soft blockage at the store's corner, before spares
+     -
+     - 0 / 0
+     - 5
+     - 0 / 0
+     -
+     -
+   * - store facing west
+     - 0 / 0
+     -
+     - 15
+     -
+     -
+     -
+
+Release 2.0 meets the margin at its own settings, at a density of 0.64 and at seed 5, and misses it at seeds 2, 3
+and 4, each in its first global route. That stays open. None of the misses of release 2.0's own flow lies beside
+the template store. Seed 2's map (``runs/congestion_2_0_seed2.png``) shows gcells at x 85 to 98 um, y 67 to 72 um,
+on and beside an M7 strap pair, and seeds 3 and 4 left one gcell each, at x 43 um, y 67 um (east of the mouth of
+the channel between the weight banks) and at x 93 um, y 76 um. The nets at x 85 um are mostly the template store's
+read words on their way west to the register block: the 64-bit word ``u_fitter.tp_rdata`` crosses the die from the
+store. A register stage beside the store for those words, or a placement that keeps ``tp_rdata`` beside it, would
+shorten it. Neither was tried, because the first changes the RTL and the second the read word's timing across the
+die. The tree with BUFx12 alone routed seeds 3 and 4 without overflow, so the sizing by load, which the power goal
+needs (Gigha-PUR channel specification, Clock skew), costs part of the margin.
+
+The router writes no congestion report when nothing overflows, so only runs that overflowed have maps. The maps
+committed are release 2.0's flow with release 1.2's halos (``runs/congestion_2_0_wall.png``) and at seed 2
+(``runs/congestion_2_0_seed2.png``).

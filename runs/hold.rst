@@ -190,3 +190,54 @@ delay is 0, with one buffer each. No clock gate enable took a buffer.
 
 Not checked here: the clock arrivals themselves. The skew between leaves is inferred from which hops cross
 leaves, not read from a timing report, and the corner that set each buffer is not known.
+
+Release 2.0
+-----------
+
+Release 2.0 is laid out again from RTL with the fixes of ``doc/plan.rst`` (Release 2.0): the SRAM clock gates hang
+two or three tree levels above their neighbours' leaves through a tap buffer, the chains are stitched again on the
+built tree by clock leaf, a scan hop that still misses gets one delay cell (``scan_delay_<N>``, counted here with the
+hold buffers) before hold repair, and the tree is balanced to a 20 ps bound with buffers sized by load. The census
+was made the same way on the routed DEF of the working tree that became the release commit (md5 ``f4a09762``,
+``make targets`` runs the same count with its bound of 4,000).
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - release 1.3
+     - release 2.0
+   * - SRAM inputs, every buffer once
+     - 1,886
+     - 6 (template store write data)
+   * - scan hops on one clock leaf
+     - 0
+     - 0
+   * - scan hops across leaves
+     - 5,986
+     - 635 (371 delay cells, 264 buffers)
+   * - scan_in to the first flop
+     - 51
+     - 47
+   * - functional flop D
+     - 689
+     - 449
+   * - functional logic inputs and output ports
+     - 551
+     - 82
+   * - every buffer once
+     - 8,524
+     - 1,211
+
+- SRAM inputs: the SRAMs are clocked 60 to 125 ps before the register mean at SS (the tree stage's report), so their
+  write data, addresses and enables meet the SRAM's 50 ps hold from a neighbouring flop. Six template store data
+  pins, whose offset is the smallest, still took one buffer each.
+- Scan hops: the chains cross leaves 777 times in 11,684 hops (6,800 in release 1.3), 2 to 5 um apart in the median.
+  The delay cells are 346 HB1, 23 HB2 and 2 HB3. Hold repair added 264 buffers to hops that a delay cell did not
+  cover, most of them at the fast corner on the extracted wires of the route stage, which the flow's delay table
+  does not see.
+- Functional paths: 294 of the 436 flop endpoints are launched from a flop on another leaf, with the tree's skew at
+  17.9 ps (release 1.3: 39.9 ps).
+
+What was not done: the delay cells are chosen from a table of delays at FF, not from the timer's delay of each cell
+on its own load, and the scan_in ports' 47 buffers stand as hold repair made them.

@@ -2,19 +2,19 @@ name,figure,value
 gigha_pur,bench_latency_max_cycles,352
 gigha_pur,bench_latency_min_cycles,352
 gigha_pur,bench_throughput_msps,500
-gigha_pur,cell_area_um2,11516.6
+gigha_pur,cell_area_um2,11001.4
 gigha_pur,core_area_um2,30851.3
 gigha_pur,die_area_um2,32479.6
 gigha_pur,excepted_endpoints,613
 gigha_pur,exceptions,18
-gigha_pur,hold_slack_ns,0.008306
+gigha_pur,hold_slack_ns,0.008183
 gigha_pur,max_delays_ns,11
 gigha_pur,period_ns,1
-gigha_pur,power_mw,30.2573
-gigha_pur,setup_slack_ns,0.027786
-gigha_pur,synth_cells,65866
-gigha_pur,timed_endpoints,47732
-gigha_pur,wire_length_um,571647
+gigha_pur,power_mw,29.8424
+gigha_pur,setup_slack_ns,0.028075
+gigha_pur,synth_cells,66240
+gigha_pur,timed_endpoints,47854
+gigha_pur,wire_length_um,556434
 gigha_pur_eco1,bench_latency_max_cycles,352
 gigha_pur_eco1,bench_latency_min_cycles,352
 gigha_pur_eco1,bench_throughput_msps,500

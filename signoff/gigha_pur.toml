@@ -36,3 +36,7 @@ built = "build/handoff/gigha_pur_ss.lib"
 [[rebuilt]]
 committed = "views/gigha_pur_ff.lib"
 built = "build/handoff/gigha_pur_ff.lib"
+
+[[rebuilt]]
+committed = "views/gigha_pur_spares.txt"
+built = "build/handoff/gigha_pur_spares.txt"
