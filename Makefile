@@ -599,7 +599,7 @@ eco: $(ECO)/final.gds $(ECO)/reports/eco.png
 # The whole sign-off run on the routed layout, followed by the project's own checks of its netlist and layout. Every
 # part runs even when an earlier one fails, and the target fails if any did. The hand-off views are built first,
 # because the sign-off compares the committed ones with them.
-signoff: gds handoff
+signoff: gds handoff bench-cases
 	status=0; \
 	signoff run signoff/$(TOP).toml $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) scan-sim four-state targets check-spares equivalence-clone equivalence-clone-fails || status=1; \
@@ -702,10 +702,16 @@ equivalence-clone-fails: $(CLONED_NETLIST) $(CLONE_REGISTERS)
 	$(call EQUIV_REJECTED,$(EQ_CLONE_FAILS)/load)
 
 # MODEL AND BENCH
+# The bench of release 1.3, which the lock keeps, reads its cases from the ECO's copy of the sources
+# (build/eco/src/tests/cases), so every bench run first copies tests/cases there.
+bench-cases:
+	@mkdir -p $(ECO_SRC)/tests
+	rm -rf $(ECO_SRC)/tests/cases && cp -r tests/cases $(ECO_SRC)/tests/cases
+
 test:
 	python3 -m pytest -q tests
 
-bench:
+bench: bench-cases
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out build/signoff/bench
 
 # The checks that run on every landing, in their order
@@ -715,7 +721,7 @@ clean:
 	rm -rf $(BUILD)
 
 .PHONY: synth floorplan global-place place clone check-floorplan check-floorplan-fails early equivalence \
-    equivalence-clone equivalence-clone-fails test bench ci clean FORCE
+    equivalence-clone equivalence-clone-fails bench-cases test bench ci clean FORCE
 
 # A layout session on a script of one's own, with the flow's settings (make tcl SCRIPT=file.tcl)
 tcl:
@@ -808,7 +814,7 @@ GATING_STARTS ?= random1 random2 random3 ones
 GATING_START_RUNS = $(GATING_RUNS) test=swap_shift test=lane_one
 GATING_START_PROBE := tests/gating/start_probe.sv
 
-gating-sim:
+gating-sim: bench-cases
 	@test -n "$(call RTL_SIM_START,ones)" || { echo "RTL_SIM_START is not defined in $(TOOLS_DIR)/tools.mk"; exit 1; }
 	rm -rf $(GATING_DIR) && mkdir -p $(GATING_DIR)
 	SECONDS=0; for run in $(GATING_RUNS) $(GATING_POISONED); do \
@@ -838,7 +844,7 @@ gating-sim:
 # catch event data registers whose gate reset no longer opens, which pass every run from X. The row check must
 # catch conv1 row 13 written a cycle after its strobe (the sign-off's surviving c1_valid mutant), which the bench
 # alone passes. The duty bounds must catch a fitter whose fit_live is held high, which passes every run.
-gating-sim-fails:
+gating-sim-fails: bench-cases
 	rm -rf $(GATING_FAILS)
 	mkdir -p $(addprefix $(GATING_FAILS)/,late_enable open late_clock no_test_enable late_read reset_read late_mid \
 	    row_strobe no_reset_data fit_live_high)
@@ -1098,7 +1104,7 @@ EVENT_COUNT_BENCH = $(sort $(wildcard tb/models/*.v)) tb/gigha_pur_tb.sv --top g
 EVENT_COUNT_DOUBLE = $(subst rtl/pur_regs.v,$(EVENT_COUNT_FAILS)/double_strobe/pur_regs.v,$(RTL_FILES))
 EVENT_COUNT_REFUSED = $(subst rtl/pur_ahb_slave.v,$(EVENT_COUNT_FAILS)/refused_event_count/pur_ahb_slave.v,$(RTL_FILES))
 
-event-count-fails:
+event-count-fails: bench-cases
 	rm -rf $(EVENT_COUNT_FAILS) && mkdir -p $(EVENT_COUNT_FAILS)
 	python3 tests/event_count/break_event_count.py rtl $(EVENT_COUNT_FAILS)
 	@if $(RUN_RTL_SIM) $(EVENT_COUNT_DOUBLE) $(EVENT_COUNT_BENCH) +test=pileup +period_ns=$(GATING_PERIOD) \
@@ -1173,7 +1179,7 @@ ENVIRONMENT_FAILS ?= $(VERIF_DIR)/environment_fails
 ENVIRONMENT_CHECK := tests/formal/environment_check.sv
 ENVIRONMENT_RUNS = $(GATING_RUNS) test=swap_shift test=lane_one
 
-environment-sim:
+environment-sim: bench-cases
 	rm -rf $(ENVIRONMENT_DIR) && mkdir -p $(ENVIRONMENT_DIR)
 	status=0; for run in $(ENVIRONMENT_RUNS); do \
 	    $(RUN_RTL_SIM) $(RTL_FILES) $(CELL_MODELS) $(ENVIRONMENT_CHECK) tb/gigha_pur_tb.sv --top gigha_pur_tb \
@@ -1189,7 +1195,7 @@ environment-sim:
 
 # The runs must fail an engine that takes a result twice a period and a picker whose decision follows the engine
 # in every cycle.
-environment-sim-fails:
+environment-sim-fails: bench-cases
 	rm -rf $(ENVIRONMENT_FAILS) && mkdir -p $(ENVIRONMENT_FAILS)
 	python3 tests/formal/break_environment.py double-result rtl --output $(ENVIRONMENT_FAILS)/double_result/pur_conv_engine.v
 	@if $(MAKE) --no-print-directory environment-sim ENVIRONMENT_DIR=$(ENVIRONMENT_FAILS)/double_result/runs \
@@ -1217,7 +1223,7 @@ SWAP_SHIFT_DIR ?= $(VERIF_DIR)/swap_shift
 SWAP_SHIFT_FAILS ?= $(VERIF_DIR)/swap_shift_fails
 SWAP_SHIFT_PERIOD = $(shell python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
 
-swap-shift-sim:
+swap-shift-sim: bench-cases
 	rm -rf $(SWAP_SHIFT_DIR) && mkdir -p $(SWAP_SHIFT_DIR)
 	$(RUN_RTL_SIM) $(RTL_FILES) $(CELL_MODELS) tb/gigha_pur_tb.sv --top gigha_pur_tb +test=swap_shift \
 	    +period_ns=$(SWAP_SHIFT_PERIOD) > $(SWAP_SHIFT_DIR)/swap_shift.log 2>&1 \
@@ -1226,7 +1232,7 @@ swap-shift-sim:
 
 # The case must fail a copy of the engine in which c1_shift never loads from the side read of word 62, so that
 # the first cell of each new network takes the old bank's conv1 shift.
-swap-shift-sim-fails:
+swap-shift-sim-fails: bench-cases
 	rm -rf $(SWAP_SHIFT_FAILS) && mkdir -p $(SWAP_SHIFT_FAILS)
 	python3 tests/swap_shift/break_shift.py rtl/pur_conv_engine.v --output $(SWAP_SHIFT_FAILS)/pur_conv_engine.v
 	@if cmp -s rtl/pur_conv_engine.v $(SWAP_SHIFT_FAILS)/pur_conv_engine.v; then \
@@ -1245,7 +1251,7 @@ swap-shift-sim-fails:
 LANE_ONE_DIR ?= $(VERIF_DIR)/lane_one
 LANE_ONE_FAILS ?= $(VERIF_DIR)/lane_one_fails
 
-lane-one-sim:
+lane-one-sim: bench-cases
 	rm -rf $(LANE_ONE_DIR) && mkdir -p $(LANE_ONE_DIR)
 	$(RUN_RTL_SIM) $(RTL_FILES) $(CELL_MODELS) tb/gigha_pur_tb.sv --top gigha_pur_tb +test=lane_one \
 	    +period_ns=$(GATING_PERIOD) > $(LANE_ONE_DIR)/lane_one.log 2>&1 \
@@ -1254,7 +1260,7 @@ lane-one-sim:
 
 # The case must fail a copy of the fitter whose fit_live takes accept[0] alone, which leaves every cell with
 # candidate 1 alone unfitted. The bench runs of design.json pass that copy.
-lane-one-sim-fails:
+lane-one-sim-fails: bench-cases
 	rm -rf $(LANE_ONE_FAILS) && mkdir -p $(LANE_ONE_FAILS)
 	python3 tests/lane_one/break_fit_live.py rtl/pur_fitter.v --output $(LANE_ONE_FAILS)/pur_fitter.v
 	@if cmp -s rtl/pur_fitter.v $(LANE_ONE_FAILS)/pur_fitter.v; then \
@@ -1273,7 +1279,7 @@ lane-one-sim-fails:
 POWER_WINDOWS := $(sort $(wildcard signoff/windows/*.toml))
 DUTY_DIR ?= $(VERIF_DIR)/duty
 
-duty-windows:
+duty-windows: bench-cases
 	rm -rf $(DUTY_DIR) && mkdir -p $(DUTY_DIR)
 	for config in $(POWER_WINDOWS); do \
 	    name=$$(basename $$config .toml); \

@@ -176,6 +176,9 @@ supply), the equivalence checks of the placed and the cloned netlists against th
 placed DEF, the floorplan and scan check, the spares check on the placed layout, the scan shift simulation and the four-state run of the cloned netlist,
 and the target check's own failure case. Each of the project's checks is also run on a bad input and must reject it.
 
+The bench, which the lock keeps as release 1.3's patched copy, reads its cases from `build/eco/src/tests/cases/`, so
+every target that runs it first copies `tests/cases/` there (`make bench-cases`).
+
 `make signoff` rebuilds every stage to the GDS and the hand-off views, runs the whole sign-off of
 `signoff/gigha_pur.toml`, and then the project's own checks of the netlist and layout: the scan shift simulation, the
 four-state run, the targets, the spares check, the cloned netlist's equivalence and its failure cases, the view
