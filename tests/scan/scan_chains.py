@@ -9,6 +9,7 @@ PASS_THROUGH = re.compile(r"^(BUF|HB|INV|CKINV)")
 INVERTING = re.compile(r"^(INV|CKINV)")
 INSTANCE = re.compile(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\((.*)\)\s*$", re.S)
 CONNECTION = re.compile(r"\.(\w+)\(\s*(\\\S+\s|[^()\s]+)\s*\)")
+ASSIGN = re.compile(r"^\s*assign\s+(\\\S+\s|[^=\s]+)\s*=\s*(\\\S+\s|[^;\s]+)\s*$")
 OUTPUT_PINS = {"Y", "QN", "GCLK", "H", "L", "CON", "SN", "rd_out"}
 
 
@@ -19,9 +20,14 @@ class Netlist:
         self.pins = {}
         self.spans = {}
         self.loads = {}
+        # Ports that the writer joins to a net of another name, as "assign scan_out[0] = net;"
+        self.assigned = {}
         body = text[text.index(";") + 1:]
         offset = text.index(";") + 1
         for statement in body.split(";"):
+            joined = ASSIGN.match(statement)
+            if joined:
+                self.assigned.setdefault(joined.group(2).strip(), []).append(joined.group(1).strip())
             match = INSTANCE.match(statement)
             start = offset
             offset += len(statement) + 1
@@ -41,6 +47,9 @@ class Netlist:
         found = []
         if re.fullmatch(r"scan_out\[\d+\]", net):
             found.append(("port", net, inversions))
+        for port in self.assigned.get(net, []):
+            if re.fullmatch(r"scan_out\[\d+\]", port):
+                found.append(("port", port, inversions))
         for name, pin in self.loads.get(net, []):
             master = self.masters[name]
             if SCAN_FLOP.match(master) and pin == "SI":
