@@ -62,8 +62,9 @@ Hand-off files
    * - ``gigha_pur_ff.lib``
      - timing model at FF (0.77 V, 0 C), library ``gigha_pur_ff``
    * - ``gigha_pur.v``
-     - routed netlist with the clock tree, its 74 clock gates and the 16 stitched scan chains. Fill and tap cells are
-       left out, because they have no timing view.
+     - routed netlist with the clock tree, its 75 clock gates, the 16 stitched scan chains and the spare cells. Fill
+       and tap cells are left out, because they have no timing view. Each ``scan_out`` port is joined to the buffer
+       in front of it by an ``assign`` statement (release 2.0).
    * - ``gigha_pur.spef``
      - parasitics extracted from the routed layout with the kit's extraction rules, which serve both corners
    * - ``gigha_pur_func_ss.sdc``, ``gigha_pur_func_ff.sdc``

@@ -1,7 +1,7 @@
 Release 2.0
 ===========
 
-Release 2.0 of ``gigha_pur`` is the second revision of the channel, laid out again from RTL for the chip's next
+Release 2.0 of ``gigha_pur`` is commit ``0b484c6``, the second revision of the channel, laid out again from RTL for the chip's next
 tape-out. It drops into release 1.3's slot: the outline, pins and pin order, clocks, port budgets, latency, register
 map and function are release 1.3's, and the abstract is byte-equal to release 1.3's. The RTL is release 1.3's with
 ECO 1 folded into the sources. Spare cells are designed in, and the hold buffers are cut at their causes, with the
@@ -58,8 +58,10 @@ Figures
 -------
 
 The figures come from the sign-off with ``--record`` of the release layout (routed DEF md5 ``f4a09762``), which
-ended in SIGNOFF PASS with 30 checks passed, and the project's checks of the same build. The release run from a fresh clone rebuilt the
-same layout (``runs/signoff.rst``, Release 2.0).
+ended in SIGNOFF PASS with 30 checks passed, and the project's checks of the same build. ``make signoff
+SIGNOFF_FLAGS=--release`` from a fresh clone of ``0b484c6`` rebuilt the same layout, ended in SIGNOFF PASS with
+``record`` holding 18 of 18 figures and every project check passing, and ``make handoff`` exited 0 (``runs/signoff.rst``,
+Release 2.0).
 
 .. list-table::
    :header-rows: 1

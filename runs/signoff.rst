@@ -1,6 +1,97 @@
 Whole sign-off
 ==============
 
+Release 2.0, commit ``0b484c6``
+--------------------------------
+
+``make signoff SIGNOFF_FLAGS=--release`` and then ``make handoff`` ran in a fresh clone of commit ``0b484c6`` with
+an empty ``build/``. The stages rebuilt the routed layout with the md5 that ``make eco`` checks (``f4a09762``), and
+the whole sign-off of ``signoff/gigha_pur.toml`` under the release bars ended in SIGNOFF PASS, with 30 checks
+passed. ``frozen`` held release 1.3's pins, pin order and outline against ``signoff/release_1_3_pins.def``,
+``goals`` passed all 8 items (power 29.842 mW in the streaming window against at most 30.27, setup +28.1 ps against
+at least +20, cell area 11,001 um2 against at most 11,400, and the locked limits' goals), ``rebuilt`` found the four
+committed views equal to the fresh ones, and ``record`` held 18 of 18 committed figures. The clone stood outside
+the project's working folder, so ``lock`` had nothing to compare (N/A); ``signoff lock`` in the working copy gave
+LOCK PASS. The verdict lines::
+
+    N/A   lock         there is no ../shared/lock, so nothing was compared
+    PASS  rebuilt      4 of 4 items passed, 1 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  size         2 of 2 items passed, 48 s
+    PASS  bench        16 of 16 items passed, 60 s
+    PASS  structure    7 of 7 items passed, 61 s
+    PASS  design       14 of 14 items passed, 76 s
+    PASS  coverage     3 of 3 items passed, 192 s
+    PASS  frozen       3 of 3 items passed, 221 s
+    PASS  mutants      2 of 2 items passed, 262 s
+    PASS  placement    4 of 4 items passed, 267 s
+    PASS  grid         7 of 7 items passed, 286 s
+    PASS  macros       15 of 15 items passed, 307 s
+    PASS  equiv        6 of 6 items passed, 310 s
+    PASS  crossings    6 of 6 items passed, 316 s
+    PASS  electrical   13 of 13 items passed, 387 s
+    PASS  parasitics   3 of 3 items passed, 388 s
+    PASS  slack        33 of 33 items passed, 395 s
+    PASS  corners      11 of 11 items passed, 395 s
+    PASS  lvs          7 of 7 items passed, 429 s
+    PASS  gatesim      24 of 24 items passed, 608 s
+    PASS  power        4 of 4 items passed, 705 s
+    PASS  routing      6 of 6 items passed, 738 s
+    PASS  drc          3 of 3 items passed, 739 s
+    PASS  rtl          7 of 7 items passed, 745 s
+    PASS  ir           2 of 2 items passed, 849 s
+    PASS  exceptions   3 of 3 items passed, 961 s
+    PASS  clocks       16 of 16 items passed, 961 s
+    PASS  constrained  19 of 19 items passed, 961 s
+    PASS  sdc          21 of 21 items passed, 961 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        8 of 8 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       18 of 18 items passed, 0 s
+
+The project's checks then ran on the same build and all passed: the chain trace and the scan shift simulation
+through every chain, the four-state run, the targets (hold buffers 1,211 against at most 4,000, ``clk`` skew 17.9 ps
+against at most 30 ps), the spares check (432 cells in 36 clusters), the cloned netlist's equivalence with the RTL
+and its failure cases, the view checks and their failure cases, and the pin comparison with release 1.3's extract.
+The target took 2,103 s (35.1 minutes) and exited 0, and the machine's used memory peaked at 28.6 GB.
+``make handoff`` exited 0, and its abstract, both timing models and the spares' list equal those in ``views/`` byte
+for byte.
+
+A first start of the run on ``0b484c6`` stopped after 23 s, in the scan stitch stage, when the machine's disk filled
+with scratch builds; it was started again from a new clone after they were removed. An earlier release run of
+commit ``3a82849``, with the same layout and the same sign-off verdict, stopped in the
+project's checks at the chain trace: the tree stage drives each ``scan_out`` port from a buffer on a net of its own,
+which the netlist writer joins to the port by an ``assign``, and the trace script read no ``assign``. Commit
+``0b484c6`` taught the script, and the run above is on it.
+
+Figures of the release layout at SS unless named (``doc/release.rst``, Release 2.0):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 2.0
+   * - setup slack at SS, TT, FF
+     - +28.1 ps, +279.7 ps, +326.1 ps
+   * - hold slack at FF, TT, SS
+     - +8.2 ps, +16.1 ps, +28.0 ps
+   * - power in the streaming window at TT, of which clock, macros
+     - 29.842 mW, 2.73 mW, 16.1 mW
+   * - IR drop
+     - 0.63% (4.4 mV)
+   * - ``clk`` insertion, skew, port skew, clock slew at TT
+     - 286.4 ps, 17.9 ps, 7.8 ps, 34.8 ps
+   * - cells after synthesis, placed, cell area, utilization
+     - 66,240, 72,058, 11,001 um2, 51.8%
+   * - mutants, coverage
+     - 28 of 30 and 19 of 20, 99.8% of lines and 98.9% of branches
+   * - wire length
+     - 556,434 um
+
+The worst setup path at SS is the fitter's multiply, from ``u_fitter.operand_b_q[34]`` to ``u_fitter.product_q[97]``
+(+28.1 ps), as in earlier releases, with the validator's group sum next (+29.0 ps). The worst hold at FF is a scan
+hop between MAC product registers of two lanes on different leaves, QN to SI directly (+8.2 ps).
+
 Release 1.3, commit ``a761f26``
 -------------------------------
 

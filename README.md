@@ -20,7 +20,7 @@ cells stand in 36 clusters, framed in a picture of their own:
 
 | release | commit | what it is |
 |---|---|---|
-| 2.0 | the release commit of this README (`doc/release.rst`, Release 2.0) | the second revision, laid out again from RTL with `EVENT_COUNT` in the sources, 432 spare cells, and the hold buffers cut at their causes: 1,211 hold buffers and delay cells against 8,524, 29.84 mW in the streaming window, the outline, pins and pin order of release 1.3 |
+| 2.0 | `0b484c6` | the second revision, laid out again from RTL with `EVENT_COUNT` in the sources, 432 spare cells, and the hold buffers cut at their causes: 1,211 hold buffers and delay cells against 8,524, 29.84 mW in the streaming window, the outline, pins and pin order of release 1.3 |
 | 1.3 | `a761f26` | release 1.2 with the read-only register `EVENT_COUNT` at 0xC24, added by a functional ECO on release 1.2's routed layout: 255 cells added, none moved or removed, 30.27 mW in the streaming window |
 | 1.2 | `b3b3fde` (layout first built by `c078c48`) | release 1.1 with the MAC lanes, idle registers and the fitter gated for streaming: 30.3 mW in the workload's streaming window at TT, against a 26.0 mW goal that is missed and open; 20.4 mW over the whole run |
 | 1.1 | `0d957e3` | release 1.0 with the SRAM clocks and idle registers gated: 22.3 mW over the whole workload run at TT (33.8 mW in its streaming window) |
@@ -37,7 +37,10 @@ and 432 spare cells are placed after global placement, tied, fixed and checked (
 goals on streaming power (at most 30.27 mW), setup (at least +20 ps) and cell area (at most 11,400 um2), and a
 [frozen] table that holds the pins, pin order and outline to release 1.3's routed DEF through a committed extract
 (`signoff/release_1_3_pins.def`). The figures below come from the sign-off with `--record` of the release layout
-(routed DEF md5 `f4a09762`), which the release run rebuilt from a fresh clone (`runs/signoff.rst`, Release 2.0).
+(routed DEF md5 `f4a09762`). Release 2.0 is commit `0b484c6`: `make signoff SIGNOFF_FLAGS=--release` from a fresh
+clone of it with an empty `build/` rebuilt that layout bit for bit and ended in SIGNOFF PASS with every project check
+passing, and `make handoff` exited 0 with views byte-equal to `views/` (`runs/signoff.rst`, Release 2.0). Later
+commits add the release-run record and notes only.
 
 Each release builds from its own commit. Check it out beside this one, give it an empty `build/` (a link to a
 folder of its own under `/var/cache` serves) and run its own sign-off target; its README says what that builds:
@@ -155,6 +158,9 @@ Open:
   inconclusive on the cloned netlist (`runs/clone.rst`).
 - Estimates: SRAM timing, power and IR rest on typical-only macro views; DRC ran on a sample of the die's windows;
   LVS traced metal and vias without device extraction (no ASAP7 deck).
+- The hand-off netlist joins the 16 `scan_out` ports to the buffers that the tree stage puts in front of them by
+  `assign` statements, because each port sits on a net of another name. The sign-off, the view checks and the chain
+  trace read them; a tool that refuses `assign` in a netlist would not.
 - No limit was found to misstate the specification. `signoff/pending` is empty.
 
 ## Using the repository
