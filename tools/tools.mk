@@ -8,6 +8,8 @@ EQUIV_JOB_TEMPLATE := $(TOOLS_DIR)/eqcheck_job.yaml.in
 
 # synthesis: tools/synth.tcl reads its settings from the environment
 RUN_SYNTHESIS = $(SYNTH_TOOL) $(TOOLS_DIR)/synth.tcl
+# a small block mapped onto the cells of one Liberty file, for the metal-only ECO ({verilog}, {lib}, {out})
+CELL_MAP_COMMAND = $(SYNTH_TOOL) --top eco_logic --threads 1 --lib {lib} -o {out} {verilog}
 
 # layout: one session per stage script, ending with the script
 RUN_LAYOUT = $(LAYOUT_TOOL) -threads $(THREADS) -no_splash -exit
