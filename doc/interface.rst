@@ -162,10 +162,11 @@ Registers
        as ``STATUS.SWAP_BUSY``.
    * - 0xC04
      - ``STATUS``
-     - 0 ``ACTIVE_BANK``, 1 ``SWAP_BUSY``, 2 ``STARTED``, 3 ``PICKER_OPEN``, 4 ``SAMPLE_GAP``
-     - RO, bit 4 write 1 to clear
+     - 0 ``ACTIVE_BANK``, 1 ``SWAP_BUSY``, 2 ``STARTED``, 3 ``PICKER_OPEN``, 4 ``SAMPLE_GAP``, 5 ``COUNT_WRAP``
+     - RO, bits 4 and 5 write 1 to clear
      - 0
-     - active network's bank (conv6's), swap pending or in progress, timeline started, picker open, sticky gap
+     - active network's bank (conv6's), swap pending or in progress, timeline started, picker open, sticky gap,
+       sticky ``EVENT_COUNT`` wrap (from release 2.1)
    * - 0xC08
      - ``NEW_NET_CELL``
      - 31 to 0
@@ -225,6 +226,16 @@ whole range from 0xC24 to 0xFFF. The count adds one for each lane whose ``ev_val
 so a cell whose two candidates leave together adds two. ``rst_n`` clears it, and a fabric reset alone keeps it. A
 write to it ends OKAY and changes nothing.
 
+``STATUS.COUNT_WRAP`` is new in release 2.1, and release 2.0 reads 0 there. It is set in the core cycle in which
+``EVENT_COUNT`` wraps, that is, when the count and the words that leave in that cycle reach 2^32. A step of two
+words from 2^32 - 1 to 1 or from 2^32 - 2 to 0 sets it too. At the peak rate of two words per 64-cycle cell
+(31.25 million words per second) the count wraps every 137 s, so software that reads ``EVENT_COUNT`` less often
+reads ``STATUS`` first to tell a wrap from a quiet channel. The bit stays set until ``rst_n`` or a write to
+``STATUS`` with bit 5 set, and a fabric reset alone keeps it. A write with bit 5 clear leaves it, and a write of 1
+to bit 5 changes no other bit. A read returns the bit as it stands in the read's take cycle ``T``, by the rule for
+``EVENT_COUNT`` (Counting and reading), so a wrap counted by a read of ``EVENT_COUNT`` is also seen by a later read
+of ``STATUS``.
+
 Transfer timing
 ---------------
 
@@ -281,6 +292,9 @@ Where requests meet
    * - ``EVENT_COUNT`` read while words leave (release 1.3)
      - the read counts the words that left before the cycle in which the core takes it, see Counting and reading.
        Two words that leave in one cycle are both counted or both left to the next read.
+   * - ``STATUS`` write with bit 5 set in the cycle in which ``EVENT_COUNT`` wraps (release 2.1)
+     - the wrap wins, and ``COUNT_WRAP`` stays set. A clear that the core takes in an earlier cycle clears it, and
+       the wrap sets it again.
 
 Resets
 ------
@@ -295,13 +309,14 @@ Neither port accepts a transfer while the logic behind it is in reset.
    * - ``rst_n`` low (core reset alone)
      - The channel's timeline, registers, counters, staging registers and active-bank pointer return to their reset
        values. SRAM contents stay. ``ev_valid`` is low from the second cycle of the internal reset. Words that leave in its first
-       cycle are not counted in ``EVENT_COUNT`` (release 1.3), which clears at the end of that cycle. The slave answers
+       cycle are not counted in ``EVENT_COUNT`` (release 1.3), which clears at the end of that cycle, as does
+       ``STATUS.COUNT_WRAP`` (release 2.1). The slave answers
        every transfer with ERROR from the hclk cycle in which it sees the synchronized core reset until one full
        handshake is possible again, and a transfer waiting at that moment ends with ERROR. ERROR then means that the
        transfer may or may not have taken effect.
    * - ``hresetn`` low (fabric reset alone)
      - The channel runs on, and events keep their timing. A transfer in flight is either done whole on the core side
-       or not at all. Slice staging and registers are kept. After ``hresetn`` rises the slave holds
+       or not at all. Slice staging and registers are kept, ``STATUS.COUNT_WRAP`` among them. After ``hresetn`` rises the slave holds
        ``ahb_hreadyout`` low on any accepted transfer for at least four hclk edges, and raises no request until then
        and until the synchronized acknowledge and core busy levels both read low, so that a late acknowledge of a
        transfer from before the reset is never taken as the answer to a new one.
