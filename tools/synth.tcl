@@ -27,7 +27,14 @@ set_design_rules -same_polarity
 read_sdc -read_dir /opt/signoff $::env(SDC_FILE)
 
 # BUILD
-synthesize -effort medium -stages $::env(STAGES_DIR)
+# A later change builds its operators as the run named by SYNTH_LIKE did, so that its netlist can be proved against
+# that run's netlist and layout.
+set like {}
+if {[info exists ::env(SYNTH_LIKE)] && $::env(SYNTH_LIKE) ne ""} {
+    set like [list -like $::env(SYNTH_LIKE)]
+}
+synthesize -effort medium -stages $::env(STAGES_DIR) {*}$like
+report_choices > $::env(REPORT_DIR)/synth_choices.txt
 report_results > $::env(REPORT_DIR)/synth_results.txt
 report_cell_usage > $::env(REPORT_DIR)/synth_cells.txt
 report_estimate > $::env(REPORT_DIR)/synth_estimate.txt
