@@ -1,59 +1,79 @@
-source $::env(FLOW_DIR)/corners.tcl
-load_checkpoint 3_connect
-set ::clock_tree_built 1
-read_constraints $::env(SDC_FILE)
-set_propagated_clock [all_clocks]
-set_dont_use $::env(DONT_USE_CELLS)
-check_constrained_on_tree
-
+# The changed nets are routed in a session of their own, read from the connect stage's DEF, in which every other
+# signal net holds its wires as special wires. The router takes those as fixed, so no other wire moves.
+source $::env(FLOW_DIR)/common.tcl
+read_def $build_dir/1_connect.def
 set block [ord::get_db_block]
 set reports $build_dir/reports
-source $::env(FLOW_DIR)/eco_common.tcl
 
-# TOUCHED NETS
-# A net that lost a pin loses its wires and global route, since a wire left at the old pin would short the net
-# that took the pin. A net that only gained pins keeps them, and the routers go on from its wires: with every
-# touched net taken off, the start's global routes already overflowed by 7 tracks and the reroute by 5.
-set lost [touched_nets 1]
-foreach net $lost {
-    if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-    }
-    foreach guide [$net getGuides] {
-        odb::dbGuide_destroy $guide
-    }
+set touched [dict create]
+set file [open $build_dir/touched_nets.txt]
+while {[gets $file line] >= 0} {
+    lassign $line name kind
+    dict set touched $name $kind
 }
-puts "[llength [touched_nets]] touched nets, [llength $lost] of them lose their wires; [llength [new_cells]] new cells"
+close $file
 
-# GLOBAL ROUTE
+# HELD NETS
+set held 0
+set shapes 0
+set itr [odb::dbWireShapeItr]
+set shape [odb::dbShape]
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [dict exists $touched [$net getName]]} continue
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    set swire [odb::dbSWire_create $net ROUTED]
+    $itr begin $wire
+    while {[$itr next $shape]} {
+        if {[$shape isVia]} {
+            set via [$shape getTechVia]
+            if {$via eq "NULL"} {
+                set via [$shape getVia]
+            }
+            set box [$via getBBox]
+            odb::dbSBox_create $swire $via [expr {[$shape xMin] - [$box xMin]}] [expr {[$shape yMin] - [$box yMin]}] NONE
+        } else {
+            odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
+        }
+        incr shapes
+    }
+    odb::dbWire_destroy $wire
+    $net setSpecial
+    incr held
+}
+puts "held: $held nets with $shapes shapes made special"
+
+# ROUTE
+set routed {}
+foreach name [dict keys $touched] {
+    if {[dict get $touched $name] eq "removed"} continue
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+        fail "touched net $name is missing"
+    }
+    lappend routed $net
+}
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_routing_adjustments
-global_route -start_incremental
-file delete $reports/4_route_congestion.rpt
-checked_global_route -end_incremental -congestion_report_file $reports/4_route_congestion.rpt -verbose
-
-# DETAILED ROUTE
-# New cells stand where start wires pass over free sites. Nets that are still in a violation after the first
-# route lose their wires and are routed once more.
+global_route -allow_congestion -congestion_report_file $reports/2_route_congestion.rpt -verbose
 set_thread_count $::env(ROUTE_THREADS)
-detailed_route -output_drc $reports/4_route_drc.rpt -droute_end_iter 64 -verbose 1
-set crossing [violation_nets $reports/4_route_drc.rpt]
-if {[llength $crossing]} {
-    puts "[llength $crossing] nets in violations are routed again: [lrange $crossing 0 9]"
-    foreach net $crossing {
-        if {[$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-        }
-    }
-    detailed_route -output_drc $reports/4_route_drc_again.rpt -droute_end_iter 64 -verbose 1
-    if {[llength [violation_nets $reports/4_route_drc_again.rpt]]} {
-        fail "detailed routing left violations ($reports/4_route_drc_again.rpt)"
-    }
-}
+detailed_route -output_drc $reports/2_route_drc.rpt -droute_end_iter 64 -verbose 1
 set_thread_count $::env(THREADS)
-set antenna_violations [check_antennas -report_file $reports/4_route_antenna.txt]
-if {$antenna_violations > 0} {
-    fail "$antenna_violations antenna violations after detailed routing"
+set violations 0
+set file [open $reports/2_route_drc.rpt]
+while {[gets $file line] >= 0} {
+    if {[regexp {^violation type:} $line]} {
+        incr violations
+    }
 }
-
-save_checkpoint 4_route
+close $file
+if {$violations > 0} {
+    fail "detailed routing of the touched nets left $violations violations ($reports/2_route_drc.rpt)"
+}
+foreach net $routed {
+    if {[$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+        fail "net [$net getName] has no wires after detailed routing"
+    }
+}
+puts "eco route: [llength $routed] nets routed, every other wire held"
+write_def $build_dir/2_route_scratch.def

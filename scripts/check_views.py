@@ -91,6 +91,73 @@ def read_liberty(path):
     return cell, pins, supplies
 
 
+class Group:
+    """A Liberty group: its kind and arguments, simple and complex attributes in file order, and subgroups."""
+
+    def __init__(self, kind, arguments):
+        self.kind = kind
+        self.arguments = arguments
+        self.attributes = []
+        self.groups = []
+
+    def value(self, name):
+        return next((value for key, value in self.attributes if key == name), None)
+
+    def find(self, kind):
+        return [group for group in self.groups if group.kind == kind]
+
+
+LIBERTY_STATEMENT = re.compile(r'\s*(?:(\})|(\w+)\s*\(((?:"[^"]*"|[^()"])*)\)\s*([{;])|(\w+)\s*:\s*("[^"]*"|[^;]*?)\s*;)')
+
+
+def read_liberty_groups(path):
+    """The library group of a Liberty file, with every group below it."""
+    with open(path) as liberty:
+        text = re.sub(r"/\*.*?\*/", " ", liberty.read(), flags=re.S)
+    text = text.replace("\\\n", " ")
+    root = Group("file", "")
+    stack = [root]
+    position = 0
+    while text[position:].strip():
+        match = LIBERTY_STATEMENT.match(text, position)
+        if not match:
+            line = text.count("\n", 0, position) + 1
+            raise ValueError(f"{path}:{line}: unparsed Liberty text '{text[position:position + 40].strip()}'")
+        close, kind, arguments, opening, name, value = match.groups()
+        if close:
+            if len(stack) == 1:
+                raise ValueError(f"{path}: a brace closes no group")
+            stack.pop()
+        elif kind and opening == "{":
+            group = Group(kind, arguments.strip().strip('"'))
+            stack[-1].groups.append(group)
+            stack.append(group)
+        elif kind:
+            stack[-1].attributes.append((kind, " ".join(arguments.split())))
+        else:
+            stack[-1].attributes.append((name, value.strip('"')))
+        position = match.end()
+    if len(stack) != 1:
+        raise ValueError(f"{path}: {len(stack) - 1} groups left open")
+    libraries = root.find("library")
+    if len(libraries) != 1:
+        raise ValueError(f"{path}: {len(libraries)} library groups")
+    return libraries[0]
+
+
+def model_pins(library):
+    """{pin name: pin group} of the one cell of a timing model, bus bits included."""
+    cells = library.find("cell")
+    if len(cells) != 1:
+        raise ValueError(f"library {library.arguments}: {len(cells)} cells")
+    pins = {}
+    for group in cells[0].groups:
+        members = group.find("pin") if group.kind == "bus" else [group] if group.kind == "pin" else []
+        for pin in members:
+            pins[pin.arguments] = pin
+    return pins
+
+
 def read_layer_map(path):
     """{(layer name, purpose): (GDS layer, datatype)} from the kit's KLayout technology file."""
     with open(path) as technology:
@@ -210,6 +277,49 @@ def check_layout(lef_path, gds_path, technology, problems):
     print(f"{gds_path}: {matched} pin shapes of {len(lef_pins)} pins on {', '.join(layers)} against {lef_path}")
 
 
+def check_netlist(verilog_path, problems):
+    """The netlist joins no net to another, so every port is the net of its own name."""
+    with open(verilog_path) as verilog:
+        text = verilog.read()
+    modules = re.findall(r"^\s*module\s+(\S+)", text, flags=re.M)
+    if len(modules) != 1:
+        problems.fail(f"{verilog_path}: {len(modules)} modules, one expected")
+    assigns = 0
+    for match in re.finditer(r"\\\S+|//[^\n]*|/\*.*?\*/|\bassign\b[^;]*;", text, flags=re.S):
+        if match.group().startswith("assign"):
+            assigns += 1
+            line = text.count("\n", 0, match.start()) + 1
+            problems.fail(f"{verilog_path}:{line}: assign statement '{' '.join(match.group().split())}'")
+    print(f"{verilog_path}: module {' '.join(modules)}, {assigns} assign statements")
+
+
+def check_arcs(liberty_paths, pin_name, clocks, problems):
+    """Each model holds setup and hold arcs, rise and fall, from the pin to the rising edge of each clock."""
+    for path in liberty_paths:
+        pins = model_pins(read_liberty_groups(path))
+        if pin_name not in pins:
+            problems.fail(f"{path}: no pin {pin_name}")
+            continue
+        timings = pins[pin_name].find("timing")
+        for clock in clocks:
+            for check in ("setup_rising", "hold_rising"):
+                found = [timing for timing in timings
+                         if timing.value("related_pin") == clock and timing.value("timing_type") == check]
+                if not found:
+                    problems.fail(f"{path}: no {check} arc from {pin_name} related to {clock}")
+                    continue
+                figures = []
+                for edge in ("rise", "fall"):
+                    tables = [table for timing in found for table in timing.find(f"{edge}_constraint")]
+                    values = [float(value) for table in tables
+                              for value in re.findall(r"-?\d+(?:\.\d*)?(?:[eE][-+]?\d+)?", table.value("values") or "")]
+                    if not values:
+                        problems.fail(f"{path}: the {check} arc from {pin_name} related to {clock} has no {edge} values")
+                        continue
+                    figures.append(f"{edge} {min(values):.1f} to {max(values):.1f}")
+                print(f"{path}: {pin_name} {check} to {clock}: {', '.join(figures)} ps")
+
+
 # TIMING MODEL WRAPPER
 def write_wrapper(liberty_path, out_path):
     """A top that holds the timing model alone, with a port of the same name on every pin."""
@@ -323,6 +433,12 @@ def main():
     layout.add_argument("--lef", required=True)
     layout.add_argument("--gds", required=True)
     layout.add_argument("--tech", required=True, help="KLayout technology file (.lyt) with the layer map")
+    netlist = commands.add_parser("netlist", help="the netlist has no assign statement")
+    netlist.add_argument("--verilog", required=True)
+    arcs = commands.add_parser("arcs", help="the timing models time a pin against the clocks")
+    arcs.add_argument("--liberty", nargs="+", required=True)
+    arcs.add_argument("--pin", required=True)
+    arcs.add_argument("--clocks", nargs="+", required=True)
     wrapper = commands.add_parser("wrapper", help="write a top around the timing model")
     wrapper.add_argument("--liberty", required=True)
     wrapper.add_argument("--out", required=True)
@@ -341,6 +457,10 @@ def main():
             check_pins(args.lef, args.liberty, problems)
         elif args.command == "layout":
             check_layout(args.lef, args.gds, args.tech, problems)
+        elif args.command == "netlist":
+            check_netlist(args.verilog, problems)
+        elif args.command == "arcs":
+            check_arcs(args.liberty, args.pin, args.clocks, problems)
         elif args.command == "wrapper":
             write_wrapper(args.liberty, args.out)
         else:

@@ -26,17 +26,17 @@ figure = "cell_area_um2"
 max = 11400
 
 [[rebuilt]]
-committed = "views/gigha_pur.lef"
-built = "build/handoff/gigha_pur.lef"
+committed = "views/2.0/gigha_pur.lef"
+built = "build/handoff_2_0/gigha_pur.lef"
 
 [[rebuilt]]
-committed = "views/gigha_pur_ss.lib"
-built = "build/handoff/gigha_pur_ss.lib"
+committed = "views/2.0/gigha_pur_ss.lib"
+built = "build/handoff_2_0/gigha_pur_ss.lib"
 
 [[rebuilt]]
-committed = "views/gigha_pur_ff.lib"
-built = "build/handoff/gigha_pur_ff.lib"
+committed = "views/2.0/gigha_pur_ff.lib"
+built = "build/handoff_2_0/gigha_pur_ff.lib"
 
 [[rebuilt]]
-committed = "views/gigha_pur_spares.txt"
-built = "build/handoff/gigha_pur_spares.txt"
+committed = "views/2.0/gigha_pur_spares.txt"
+built = "build/handoff_2_0/gigha_pur_spares.txt"

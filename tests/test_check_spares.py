@@ -76,3 +76,64 @@ def test_unknown_master(tmp_path):
     assert result.returncode == 1
     assert "FAIL: cannot read the layout: spare_alpha_1: master NAND2x2_ASAP7_75t_L is in no LEF file" in \
         result.stdout.splitlines()
+
+
+# A metal-only change that took spare_alpha_1: its inputs leave the tie net for logic nets and its output drives
+# the register's D pin.
+def used_layout(tmp_path):
+    text = (CASES / "good.def").read_text()
+    text = text.replace("( spare_alpha_1 A ) ( spare_alpha_1 B ) ", "")
+    text = text.replace("- next ( _0001_ Y ) ( u_logic.state\\[0\\]$_DFF_P_ D ) + USE SIGNAL ;",
+                        "- next ( _0001_ Y ) ( spare_alpha_1 A ) + USE SIGNAL ;\n"
+                        "    - eco_d ( spare_alpha_1 Y ) ( u_logic.state\\[0\\]$_DFF_P_ D ) + USE SIGNAL ;")
+    text = text.replace("- state ( u_logic.state\\[0\\]$_DFF_P_ QN ) ( _0001_ A )",
+                        "- state ( u_logic.state\\[0\\]$_DFF_P_ QN ) ( _0001_ A ) ( spare_alpha_1 B )")
+    text = text.replace("NETS 5 ;", "NETS 6 ;")
+    layout = tmp_path / "used.def"
+    layout.write_text(text)
+    listing = tmp_path / "used.txt"
+    listing.write_text("# spare master cluster role pin=net ...\n"
+                       "spare_alpha_1 NAND2x1_ASAP7_75t_L alpha _10_ A=next B=state Y=eco_d\n")
+    return layout, listing
+
+
+def test_used_spare(tmp_path):
+    layout, listing = used_layout(tmp_path)
+    spares = tmp_path / "spares.txt"
+    result = run(layout, "--used", listing, "--label", "ECO 2", "--list", spares)
+    assert result.returncode == 0, result.stdout
+    lines = result.stdout.splitlines()
+    assert "1 spares used by ECO 2, 2 left" in lines
+    assert lines[-1] == "SPARES PASS 3 cells in 1 clusters"
+    written = spares.read_text().splitlines()
+    assert "# used by ECO 2: name master x_um y_um orientation cluster role pin=net ..." in written
+    assert "spare_alpha_1 NAND2x1_ASAP7_75t_L 9.450 2.160 N alpha _10_ A=next B=state Y=eco_d" in written
+
+
+def test_used_spare_missing_from_list(tmp_path):
+    layout, listing = used_layout(tmp_path)
+    listing.write_text("# spare master cluster role pin=net ...\n")
+    result = run(layout, "--used", listing)
+    assert result.returncode == 1
+    assert "FAIL: spare_alpha_1: input A is on next, which no tie cell drives alone" in result.stdout.splitlines()
+    assert "FAIL: spare_alpha_1: output Y is on net eco_d with 1 other pins" in result.stdout.splitlines()
+    assert "SPARES PASS" not in result.stdout
+
+
+def test_unused_spare_with_output_in_change(tmp_path):
+    layout, listing = used_layout(tmp_path)
+    text = layout.read_text().replace("- state ( u_logic.state\\[0\\]$_DFF_P_ QN )",
+                                      "- state ( spare_alpha_2 Y ) ( u_logic.state\\[0\\]$_DFF_P_ QN )")
+    layout.write_text(text)
+    result = run(layout, "--used", listing)
+    assert result.returncode == 1
+    assert "FAIL: spare_alpha_2: output Y is on net state with 4 other pins" in result.stdout.splitlines()
+    assert "SPARES PASS" not in result.stdout
+
+
+def test_used_pin_elsewhere(tmp_path):
+    layout, listing = used_layout(tmp_path)
+    listing.write_text(listing.read_text().replace("B=state", "B=clk"))
+    result = run(layout, "--used", listing)
+    assert result.returncode == 1
+    assert "FAIL: spare_alpha_1: used pin B is on state, the list gives clk" in result.stdout.splitlines()
