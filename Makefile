@@ -651,18 +651,18 @@ eco-equivalence: $(ECO)/final.v $(ECO)/synth.v $(ECO)/spares_used.txt
 	$(MAKE) --no-print-directory equivalence-clone CLONED_NETLIST=$(ECO)/final.v EQ_CLONE_DIR=$(ECO)/equivalence \
 	    EQ_STAGES=$(ECO)/synth_stages EQ_RTL_FILES="$(ECO_RTL_FILES)" EQ_SPARES_USED=$(ECO)/spares_used.txt
 
-# The same proof must reject the ECO netlist with the join's second input moved onto its first input's net, which
-# drops the read term of STATUS.COUNT_WRAP.
+# The same proof must reject the ECO netlist with the join's first input moved onto its second input's net, which
+# drops the routed read path of rsp_rdata[5]. A break of the new term alone shows only after 2^32 events.
 ECO_EQ_FAILS := $(ECO)/equivalence_fails
 
 eco-equivalence-fails: $(ECO)/final.v $(ECO)/synth.v $(ECO)/spares_used.txt
 	rm -rf $(ECO_EQ_FAILS) && mkdir -p $(ECO_EQ_FAILS)
 	python3 scripts/eco_names.py --used $(ECO)/spares_used.txt --break-join $(ECO)/final.v $(ECO_EQ_FAILS)/broken.v \
-	    | grep "takes .* on B in place of"
+	    | grep "takes .* on A in place of"
 	@if $(MAKE) --no-print-directory equivalence-clone CLONED_NETLIST=$(ECO_EQ_FAILS)/broken.v \
 	    EQ_CLONE_DIR=$(ECO_EQ_FAILS)/join EQ_STAGES=$(ECO)/synth_stages EQ_RTL_FILES="$(ECO_RTL_FILES)" \
 	    EQ_SPARES_USED=$(ECO)/spares_used.txt > $(ECO_EQ_FAILS)/join.log 2>&1; then \
-	    echo "the proof passed the ECO netlist without its read term"; exit 1; fi
+	    echo "the proof passed the ECO netlist without the routed read path of the join"; exit 1; fi
 	$(call EQUIV_REJECTED,$(ECO_EQ_FAILS)/join)
 
 # The changed area: the used spares highlighted, the touched nets drawn, the new ones in a colour of their own

@@ -5,14 +5,15 @@ import sys
 
 # Gives each spare register of a metal-only ECO, in a copy of the netlist for the equivalence checker, the name of
 # the register that it stands for, so that the checker pairs the two by name. Gates keep their names. With
-# --break-join it renames nothing, and the copy's join gate takes its first input's net on its second, which drops
-# the change's term: the checker must then fail.
+# --break-join it renames nothing, and the copy's join gate takes its second input's net on its first, which drops
+# the routed read path that the join keeps: the checker must then fail. A break of the new term alone would show
+# only after 2^32 events, which no checker reaches.
 
 
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--used", required=True, help="used-spare list of the ECO (spare master cluster role ...)")
-    parser.add_argument("--break-join", action="store_true", help="move each join's B pin to its A net")
+    parser.add_argument("--break-join", action="store_true", help="move each join's A pin to its B net")
     parser.add_argument("netlist")
     parser.add_argument("output")
     arguments = parser.parse_args()
@@ -31,12 +32,12 @@ def main():
             print(f"FAIL: no join in {arguments.used}")
             return 1
         for spare, pins in sorted(joins.items()):
-            pattern = re.compile(r"(\b%s\s*\((?:[^;]*?))\.B\(%s\)" % (re.escape(spare), re.escape(pins["B"])), re.S)
-            text, count = pattern.subn(lambda m: m.group(1) + ".B(%s)" % pins["A"], text)
+            pattern = re.compile(r"(\b%s\s*\((?:[^;]*?))\.A\(%s\)" % (re.escape(spare), re.escape(pins["A"])), re.S)
+            text, count = pattern.subn(lambda m: m.group(1) + ".A(%s)" % pins["B"], text)
             if count != 1:
-                print(f"FAIL: join {spare} with B on {pins['B']} appears {count} times in {arguments.netlist}")
+                print(f"FAIL: join {spare} with A on {pins['A']} appears {count} times in {arguments.netlist}")
                 return 1
-            print(f"eco names: join {spare} takes {pins['A']} on B in place of {pins['B']}")
+            print(f"eco names: join {spare} takes {pins['B']} on A in place of {pins['A']}")
     for spare, register in sorted(names.items()) if not arguments.break_join else []:
         pattern = re.compile(r"^(\s*\w+\s+)%s(\s*\()" % re.escape(spare), re.M)
         text, count = pattern.subn(lambda m: m.group(1) + "\\" + register + " " + m.group(2), text)
