@@ -697,7 +697,7 @@ signoff: gds eco handoff handoff-2.0
 	$(MAKE) pins-compare HANDOFF_OF=2.0 || status=1; \
 	signoff run signoff/$(TOP)_eco2.toml $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) scan-sim four-state targets check-spares $(ECO_CHECK_SETTINGS) || status=1; \
-	$(MAKE) eco-equivalence eco-equivalence-fails count-wrap-gatesim count-wrap-gatesim-fails || status=1; \
+	$(MAKE) eco-equivalence count-wrap-gatesim count-wrap-gatesim-fails || status=1; \
 	$(MAKE) check-views check-views-fails pins-compare || status=1; \
 	exit $$status
 

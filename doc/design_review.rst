@@ -4,8 +4,9 @@ Design review
 The plan was reviewed twice against the requirements by working concrete cases through it. The first review
 (R1 to R11) came before any design work. The second (S1 to S5) came later and was read against the design as it
 stood. The plan of release 1.3's ECO had a review of its own (E1 to E12), and so did the plan of release 2.0 (V1 to
-V11). Each row gives the failing case, its severity, the fix or the reason for none, and the bench run or flow run
-that covers it. Bench runs are named as in ``design.json`` (``+test=NAME``).
+V11) and the plan of ECO 2 for release 2.1 (W1 to W8). Each row gives the failing case, its severity, the fix or the
+reason for none, and the bench run or flow run that covers it. Bench runs are named as in ``design.json``
+(``+test=NAME``).
 
 First review
 ------------
@@ -506,3 +507,180 @@ the write enables keeps at least +96 ps of hold at FF (release 1.3: -40.1 ps). E
 ends on a synchronizer's first stage, the spares' tie nets hold 12 to 16 pins within 3.4 um, and the extract
 compares clean against release 1.3's committed abstract.
 
+ECO 2 review
+------------
+
+The plan's section ECO 2 was read by a reader who had no part in it. The reader checked it against the patched RTL,
+the spare-mapping and ECO stages, and the routed ECO build. Cases were worked on the patched register block in
+SymbiYosys and on the ECO's gates as routed, timed on the flow's extraction at SS and FF, and read from the DEF. The
+cases on the list were:
+
+- two-word wraps from 2^32 - 1 and 2^32 - 2, and a wrap in the cycle of the clearing write
+- writes of 0 to bit 5 and of 1 to bit 4 alone
+- a core reset alone and a fabric reset alone with the flag set
+- the spare flop's hold at FF on its leaf
+- LVT spare gates at SS
+- tie cells that keep part of their loads or none
+- the [frozen] check on a renamed or rewired spare
+- the read term for every register index and for weight and template reads
+- scan, antennas, the splice, the clock leaf, and the equivalence of the ECO netlist with the patched RTL
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - W1
+     - The equivalence checker gets no verdict for the ECO netlist as built. ``make eco-equivalence`` gives it
+       COUNT_WRAP's register under the spare's name, ``spare_core03_0``, which matches no register of the
+       reference, and the checker takes no key that pairs registers (Tools, Equivalence after cloning). One run
+       searched for 780 s with no verdict before it was stopped. The same job with only that instance renamed
+       ``u_regs.count_wrap$_DFFE_PP_`` in the checker's copy of the netlist ended ``Verdict: EQUIVALENT (exit 0)``
+       in about 150 s. ``make signoff`` runs ``eco-equivalence``, which passes only on that verdict line, so the
+       plan's claim that the checker proves the ECO netlist does not hold for the target as written.
+     - high
+     - Before the proof, each used spare flop takes its RTL register's name in the checker's copy only
+       (``scripts/eco_names.py``, from the role column of the used-spare list), in the same way as clones are
+       folded. The layout and ``final.v`` keep the spare's name, because a rename in the database fails the connect
+       stage's cell check and the [frozen] ``base_layers`` compare (see W8). The reader also proved the change
+       independently. The ECO's
+       ``final.v`` differs from release 2.0's in exactly the 39 pin connections of ``spare_patch.txt``. The cones
+       of the two changed D pins (109 cells, 67 register outputs) match the patched netlist's cones and a
+       description written from the patched RTL, by SAT on the kit's Liberty functions. Five broken copies of
+       the cone (carry dropped, no clear, reset dropped, flag read at every index, join cut) each fail that proof.
+     - ``make eco-equivalence`` with the rename, and ``make eco-equivalence-fails``, whose copy has the join's A
+       pin moved onto its B net and must end NOT-EQUIVALENT or INCONCLUSIVE (both in ``make signoff``). A copy
+       with the B pin moved onto the A net, which drops only the new term, searched for 6 minutes without a
+       verdict: its difference shows only after 2^32 events.
+   * - W2
+     - The sign-off's ``equiv`` check fails on the ECO configuration. A trial run ended ``ERROR equiv 5 of 6
+       items passed`` because the next states of 53 of 11,708 registers were undecided: 45 ``product_q`` bits of
+       ``u_conv_front``'s filters and 8 in ``u_engine``'s lane groups. None of them is in the change's cone, and
+       ``count_wrap`` and ``rsp_rdata[5]`` were decided. ``files.synth`` is the resynthesized patched copy, which
+       differs from release 2.0's synthesis throughout (93 fewer cells, and 433,240 pin connections differ in a
+       diff by instance name). The multipliers that the layout carries from release 2.0 are therefore compared
+       with differently built ones. The plan says that the sign-off's equivalence checks prove the ECO netlist.
+     - high
+     - The patched copy is synthesized with its operators built as release 2.0's synthesis built them (synthesis
+       writes its choices, and the ECO's run reads them: 221 of 228 operators follow them). ``files.synth`` stays
+       the patched RTL's own netlist, whose multipliers are then those of the layout.
+     - the ECO configuration's ``signoff run`` (``equiv`` 6 of 6, ``points.txt`` empty) in ``make signoff``
+   * - W3
+     - The connect stage has a branch for a tie cell that loses all its loads, but that branch breaks the run. It
+       destroys the tie net and drops the net from ``touched_nets.txt``. The wires compare then lists the net as
+       removed and fails with "nets changed that the change does not touch". We reproduced this with
+       ``scripts/eco_wires.py compare`` on a two-net DEF pair. ECO 2 does not reach the branch, because its four
+       tie nets keep 9, 5, 6 and 12 loads.
+     - medium
+     - The connect stage writes such a net as ``removed`` in the list of touched nets. The route stage and the
+       splice skip it. The compare accepts a removed net only when it is listed as ``removed``.
+     - ``tests/test_eco_wires.py`` (in CI), which passes with the tie net listed as removed and fails without it,
+       and ``make check-spares`` with ``SPARES_USED``, which accepts the tie's open output in a used cluster
+   * - W4
+     - The record only reports paths through the used spares, but the change also loads and reroutes existing
+       nets. We timed both databases endpoint by endpoint on the flow's extraction. Setup at SS fell on several
+       endpoints (before and after):
+
+       - ``rsp_rdata[5]``: from 199.4 to 141.1 ps
+       - ``event_count[30]``: from 191.0 to 140.2 ps
+       - ``event_count[31]``: from 187.1 to 144.8 ps
+       - ``rsp_rdata[21]``: from 240.7 to 219.6 ps
+       - ``rsp_rdata[24]``: from 236.7 to 218.9 ps
+
+       817 endpoints lost 0.5 ps or more. The incrementer's carry net (``_045449_``) and
+       ``event_count[31]``'s QN now run 42 um on M6 and M7 to core03, and the OR3 that drives the carry went to
+       74 ps at SS. ``_027422_``, a net of the read multiplexer that gained one pin, lost 59 of its 125 wire
+       segments and vias in rerouting, although the plan says that gained nets are routed on from their wires.
+       Hold at FF fell by 1.0 ps at most, on leaf 49's sinks (``u_engine.return_side_bank`` from 17.8 to 16.9 ps).
+     - low
+     - No change for timing. Every endpoint keeps positive slack, and the worst slacks are unchanged (+20.43 ps
+       setup at SS, +8.73 ps hold at FF). The plan's Timing and Routing sections now give these losses and say that
+       the router may rip up a gained net. The flow does not yet write the slack change of every endpoint against
+       release 2.0, which stays open.
+     - the reader's comparison of all 24,400 endpoints, and the sign-off's ``slack`` on the ECO configuration
+   * - W5
+     - Some figures in the plan are wrong:
+
+       - The plan gives the flow's extraction as +27.8 ps setup at SS. It reads +20.43 ps before and after the
+         change. +27.81 ps is its hold at SS, and +27.8 ps is the sign-off's setup figure (V5).
+       - The plan gives the read path from ``req_valid`` as "about 80 ps of slack". Its setup slack was 199.4 ps
+         at SS, and 80.0 ps is its hold slack at SS.
+       - The plan gives the leaf buffer as 6 um from the flop. It is 10.5 um in Manhattan distance (4.5 um in x,
+         5.9 um in y).
+       - The plan says the mapping's slack covers the LVT spares, but the mapping does not look at timing. The
+         routed change paths do (+75.0 ps at the flop's D pin at SS).
+     - low
+     - Corrected in the plan. The choice of the join beside the register still holds, because it saves the
+       60 um detour.
+     - ``reports/3_final_extracted.txt`` and ``reports/3_final_change_paths.txt`` of ``make eco``, and the
+       endpoint report of W4
+   * - W6
+     - The antenna check cannot fail. The kit's LEFs state no antenna rule, so ``check_antennas`` finds nothing
+       and ``3_final_antenna.txt`` is empty. The spare section's argument rests on short tie nets and does not
+       carry over. The new read-term net ``eco2_h1`` runs 104 um, mostly on M5 to M7, to a single OR2x2 input at
+       slave1, and the carry and ``event_count[31]`` nets now run 41 to 42 um.
+     - low
+     - None in the layout, because no rule is available. The plan now says that ECO 2's antennas are not checked.
+     - not covered (the sign-off reports ``N/A antenna``)
+   * - W7
+     - The flag's flop is not on a scan chain. Scan therefore cannot load it, and it is an unknown source for
+       pattern generation. A STATUS read in a capture cycle also puts its unknown value into ``rsp_rdata[5]``
+       (chain 1). The plan names the untestable gates but not what the tester must do about them.
+     - low
+     - None in the design. The integration notes (Scan and Spare cells) now name ``spare_core03_0`` as a register
+       outside the chains, which pattern generation must model so. The chains keep their lengths, and
+       ``scan_en`` does not reach the flop, because its SE and SI stay on core03's tie net.
+     - ``make scan-sim`` on the ECO netlist (in ``make signoff``), and the untested gates listed in the plan
+   * - W8
+     - The [frozen] exception names ``spare_core03_0`` for every kept kind, so a moved or resized flop would pass
+       the sign-off too. A spare renamed in the layout (to help the equivalence check, W1) would instead appear
+       as a removed and an added cell under ``base_layers``.
+     - low
+     - None. The connect stage compares every cell's name, master and place with the start and fails on any
+       change. The rename for W1 belongs only in the checker's copy.
+     - the connect stage's cell check in ``make eco``, and the sign-off's ``frozen`` (a trial run passed 9 of 9,
+       "clock_tree: frozen.except allows 1 changes")
+
+The reader found the other cases sound:
+
+- Function: The reader's SymbiYosys harness on the patched ``pur_regs`` proves the following by
+  k-induction, with the inputs launched by registers on ``clk`` and the count and flag starting anywhere:
+
+  - The flag sets when the count and that cycle's words carry out of bit 31.
+  - Outside a wrap, a write with bit 5 set clears it. ``rst`` clears it, and nothing else changes it.
+  - A STATUS read returns it as it stood in the take cycle.
+  - A write of 1 to bit 4 alone clears only ``SAMPLE_GAP``.
+
+  Covers reach 0xFFFFFFFF + 2 to 1, 0xFFFFFFFE + 2 to 0, and a wrap in the clearing write's cycle. The copies
+  ``zero-only``, ``clear-wins``, ``reads-one`` and ``clear-takes-gap`` each fail the proof.
+- Routed gates: A simulation of the routed gates with the kit's cell models passed 27 checks and failed on
+  broken copies. The checks were:
+
+  - the two two-word wraps
+  - single-lane wraps
+  - 0xFFFFFFFF with no word, and 0x7FFFFFFF + 2, 0xFFFFFFFE + 1 and 0xFFFFFFFD + 2, none of which wraps
+  - a wrap in a clearing write's cycle, with the flag set or clear before
+  - writes of 0x10 and 0 to STATUS
+  - reads at CTRL, STATUS, GAIN, SHIFTS and EVENT_COUNT
+  - weight reads of slices 3 and 2, and a template read with the flag set
+  - a core reset during a wrap
+- Read term: The read term repeats ``GAIN`` bit 5 and the slice-3 weight bit, which the old data net already
+  holds. Its function is exactly the patched RTL's for every register index and for weight and template returns,
+  including the RTL's load of ``register_value`` on weight accesses whose bits 5 to 2 equal 1.
+- Resets: The flag's combinational cone contains no port. Its reset input (``net2665``) is a buffered QN of
+  ``u_reset_sync.rst``, whose own cone is the ``rst_n`` synchronizer alone. A fabric reset therefore reaches the
+  flag only as a transfer, as the plan says.
+- Timing: The flop keeps +55.8 ps of hold at FF from ``req_wdata[5]``. Its launch from ``event_count[31]`` on
+  the counter's gated leaf keeps +82.5 ps, with leaf 49 clocking 25 ps after that leaf. Setup at SS through the
+  LVT spares is +75.0 ps at the flop and +141.1 ps at ``rsp_rdata[5]``. Hold at SS is +114.6 ps.
+- Clock leaf: The clock skew report is the same before and after. Leaf 49's other 20 registers lost at most
+  4.6 ps of setup at SS (``u_engine.return_read``) and 1.8 ps of hold at SS.
+- Splice: Every via on the 30 touched nets is defined in the spliced DEF. No net outside the list changed
+  wires, and ``final.v`` holds the same 75,106 instances with the same masters.
+- Spare list: ``make check-spares`` with the used list passes on the routed DEF (12 spares used, 420 left).
+- Crossings: Every input of the flag is a core-side register on the ``clk`` tree, so the change adds no
+  crossing.

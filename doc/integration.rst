@@ -7,6 +7,15 @@ from the east edge. It is an AHB-Lite slave with a 4 KB window on the north edge
 reset and scan on the south edge. This note gives what the chip team needs to place, connect, time and test the
 instances. The ports and registers themselves are specified in Gigha-PUR interface.
 
+Release 2.1 is release 2.0 with one metal-only change, ECO 2, which adds the sticky flag ``STATUS.COUNT_WRAP``
+(Software). It is made from 12 of release 2.0's spare cells and 30 rerouted nets on M2 to M7 and vias V1 to V6,
+so every cell, the base layers, M1, M8, M9, the outline, the pins and pin order, the clock tree's cells and the
+chains are release 2.0's. The views in ``views/`` are release 2.1's, and release 2.0's, written by the same scripts,
+are in ``views/2.0``. What changes for the chip: bit 5 of ``STATUS``, 12 spares fewer (Spare cells), a hand-off
+netlist without ``assign`` statements, and timing models that carry ``scan_en``'s setup and hold, which replace
+release 2.0's rule for changing ``scan_en`` (Scan). Figures that name release 2.1 come from its layout and sign-off
+(``doc/release.rst``, Release 2.1).
+
 Release 2.0 is the channel laid out again from RTL for the chip's next tape-out, and drops into release 1.3's slot:
 the outline, the pins and pin order, the abstract, the clocks, the port budgets, the latency, the register map and
 the function are release 1.3's. The committed views in ``views/`` are release 2.0's (the abstract is byte-equal to
@@ -63,10 +72,12 @@ Hand-off files
      - timing model at FF (0.77 V, 0 C), library ``gigha_pur_ff``
    * - ``gigha_pur.v``
      - routed netlist with the clock tree, its 75 clock gates, the 16 stitched scan chains and the spare cells. Fill
-       and tap cells are left out, because they have no timing view. Each ``scan_out`` port is joined to the buffer
-       in front of it by an ``assign`` statement (release 2.0).
+       and tap cells are left out, because they have no timing view. Each port's net carries the port's name, so
+       the netlist has no ``assign`` statement (from release 2.1; release 2.0 joined each ``scan_out`` port to the
+       buffer in front of it by one).
    * - ``gigha_pur.spef``
-     - parasitics extracted from the routed layout with the kit's extraction rules, which serve both corners
+     - parasitics extracted from the routed layout with the kit's extraction rules, which serve both corners, with
+       the port nets named as in the netlist
    * - ``gigha_pur_func_ss.sdc``, ``gigha_pur_func_ff.sdc``
      - functional-mode constraints with plain port delays, at SS and at FF
    * - ``gigha_pur_shift_ss.sdc``, ``gigha_pur_shift_ff.sdc``
@@ -520,6 +531,9 @@ port bits, as ten buses and the scalar pins.
   SS figure off the FF arcs too, so time ideal clocks one corner at a time. With propagated clocks both corners
   read correctly in one session.
 - The models were written without the SDC's driving cells, so the top's own drivers are the only ones counted.
+- From release 2.1 the models are written with ``scan_en`` free rather than held at 0, so they carry its setup and
+  hold to ``clk`` for the scan flops, clock gates and SRAM enables (Scan). Every other pin's arcs are those that a
+  model written with ``scan_en`` held at 0 gives.
 - The setup and hold arcs already include the block's 5% derates. The clock-to-output arcs are nominal, so the
   top's derate applies to those only. The models hold no clock uncertainty, and the top applies its own.
 - No port path crosses between ``clk`` and ``hclk``, so the crossing bounds touch no arc. The block's latency-free
@@ -740,6 +754,11 @@ measures a channel's rate from two reads and checks that the aggregator lost no 
 A read counts the words that left before the core cycle in which the core takes it (Gigha-PUR interface, Counting and
 reading), which is 3 to 4 hclk cycles after its address phase on an idle bus.
 
+At the peak rate the count wraps every 137 s. From release 2.1, ``STATUS.COUNT_WRAP`` (bit 5) is set when it wraps
+and stays set until a write of 0x20 to ``STATUS`` or a core reset, a fabric reset alone keeping it. Software that
+polls less often reads ``STATUS``, then ``EVENT_COUNT``, and adds 2^32 for a set flag before it clears it. A wrap in
+the cycle of the clearing write keeps the flag set, so no wrap is lost. Release 2.0 reads 0 at bit 5.
+
 Scan
 ----
 
@@ -813,11 +832,39 @@ With the SE pins held, ``scan_en`` itself is timed. In release 1.3 its path to w
 SRAM's 50 ps hold by 18.5 ps at SS and 40.1 ps at FF. Release 2.0 clocks the SRAMs ahead of the registers (Clocks),
 and the hand-off shift SDCs now meet ``scan_en``'s hold at both corners. Its closest endpoints are the history banks'
 ``we_in``, with 179.2 ps of hold slack at SS and 83.7 ps at FF, against an input delay of 286.4 ps and 171.7 ps (the
-register mean). A chip that times shift with the hand-off netlist and these SDCs needs no other rule. The timing
-models are written from the functional SDC, where ``scan_en`` is held at 0, and carry no ``scan_en`` arc. A chip
-that times the block from the models alone must therefore change ``scan_en`` at least 110 ps (SS) and 90 ps (FF)
-after a ``clk`` edge at the block's ``clk`` pin, which the SDCs' slack allows, or keep ``clk`` stopped while it
-changes. Release 1.3 needed 260 ps and 190 ps.
+register mean). Because those SDCs hold the scan flops' SE pins at 1, they do not time ``scan_en`` into the SE
+pins themselves, and neither did release 2.0's rule for the models (``scan_en`` to change at least 110 ps at SS and
+90 ps at FF after a ``clk`` edge), which was drawn from those SDCs. With the SE pins left free, the nearest SE pin
+(15.6 ps of wire from the port) needs ``scan_en`` to change about 317 ps (SS) and 190 ps (FF) after the ``clk``
+edge at the block's pin, and the SDCs' input delay of 286.4 ps (SS) and 171.7 ps (FF) misses that by 15.7 ps and
+11.0 ps on the netlist with its parasitics.
+
+From release 2.1 the timing models carry ``scan_en``'s setup and hold to ``clk`` (and to ``hclk``), written with
+``scan_en`` free, so a chip that times shift from the models needs no separate rule: its timer checks them. At
+release 2.1 the ``clk`` arcs read as follows (ps, over the model's slew tables, rising and falling ``scan_en``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - arc
+     - SS
+     - FF
+   * - ``scan_en`` setup to ``clk``
+     - 657 to 732, 593 to 681
+     - 377 to 412, 397 to 453
+   * - ``scan_en`` hold to ``clk``
+     - 284 to 339, 297 to 358
+     - 171 to 203, 169 to 206
+
+At a 10 ns shift clock this leaves a window of more than 9 ns in which ``scan_en`` may change. A chip that times
+shift with the hand-off netlist and shift SDCs instead must give ``scan_en`` an input delay of at least the hold
+above, since those SDCs leave the SE pins untimed. Release 1.3 needed 260 ps and 190 ps by the old rule.
+
+``spare_core03_0``, the flop that holds ``COUNT_WRAP`` from release 2.1, is a register outside the chains: its SE
+and SI stay tied low, so shift does not load or unload it and it captures its functional next state on every
+edge. Pattern generation must model it as a non-scan register, whose value is unknown after a load. A ``STATUS``
+read in a capture cycle puts that value into ``rsp_rdata[5]``, which is on chain 1. Its next-state gates cannot be
+tested by single-capture patterns.
 
 Chain lengths are from the tree stage's chain report on the release 2.0 layout (routed DEF md5 ``f4a09762``), and
 polarity from the chain trace of ``make scan-sim`` on the routed netlist of the same layout. The chains are
@@ -951,6 +998,15 @@ orientation and its cluster, one a line, under a first line ``# Generated by scr
 handoff`` writes it from the final DEF with the check that each spare is fixed, tied and open at its outputs, and
 the sign-off holds the committed copy equal to it.
 
+Release 2.1's ECO 2 took 12 spares: ``spare_core03_0`` (SDFHx1, the flag, on clock leaf
+``clknet_leaf_49_clknet_root7098``), ``spare_core03_5`` and ``_10``, ``spare_core05_1``, ``_2``, ``_4``, ``_5``,
+``_6``, ``_7``, ``_10`` and ``_11``, and ``spare_slave1_9`` (Gigha-PUR channel specification, ECO 2). The list of
+release 2.1 gives the 420 spares left as before, then the 12 used ones under a line ``# used by ECO 2`` with their
+role and the net on each connected pin. Core03 keeps 9 of its 12 cells, core05 keeps 4 (one SDFHx1, BUFx2, AO22x1
+and XOR2x1), slave1 keeps 11, and every other cluster is whole. Every tie cell keeps some of its loads. The used
+spares and their nets are checked against that list (``make check-spares`` with ``SPARES_USED``), and the unused
+ones as before.
+
 What is estimated
 -----------------
 
@@ -984,7 +1040,9 @@ models' ``scan_in`` and ``rst_n`` arcs read looser than the block's bounds (Timi
 Rebuilding the views
 --------------------
 
-``make handoff`` runs the flow to the GDS if needed. It then writes the abstract, the netlist and the two timing
+``make handoff`` runs the flow and ECO 2 to the GDS if needed, and writes release 2.1's views into
+``build/handoff``. ``make handoff-2.0`` writes release 2.0's into ``build/handoff_2_0``, and ``make views
+views-2.0`` copies the abstract, the models and the spare list into ``views`` and ``views/2.0``. It then writes the abstract, the netlist and the two timing
 models in layout sessions of their own, measures the mean clock arrival of each mode on the extracted layout, writes
 the four SDCs from the project's SDCs with those arrivals, and copies the GDS and the SPEF. On the finished layout it
 takes about 25 seconds. Each view is redone only when the content of its inputs changes.
@@ -992,7 +1050,9 @@ takes about 25 seconds. Each view is redone only when the content of its inputs 
 ``make check-views`` reads every view once in the open timer or layout reader, with no warning allowed: the abstract
 alone, and each timing model and the netlist with its parasitics under each of the four SDCs, where every port must
 be constrained. It also compares the pins of the abstract, the models and the GDS, and the models' port timing with
-the netlist's (Timing models). ``make check-views-fails`` shows it rejecting an abstract without a pin, a model with
-an arc from a missing pin, an SDC without a port delay and a shift SDC that holds ``scan_en`` at the port. On the
+the netlist's (Timing models). From release 2.1 it also requires ``scan_en``'s setup and hold arcs to ``clk`` and
+``hclk`` in both models and no ``assign`` statement in the netlist. ``make check-views-fails`` shows it rejecting an
+abstract without a pin, a model with an arc from a missing pin, an SDC without a port delay, a shift SDC that holds
+``scan_en`` at the port, a model without ``scan_en``'s hold arc and a netlist with an ``assign`` statement put back. On the
 release 1.2 layout (``b3b3fde``) every timer and layout session of ``make check-views`` ended with ``VIEW PASS``, and
 the pin, layout and port comparisons passed.

@@ -1217,10 +1217,9 @@ are recorded in ``runs/congestion.rst``.
 Functional ECOs
 ~~~~~~~~~~~~~~~
 
-The ECO stages of release 1.3 stay as the flow for later changes. ``make eco`` now starts from release 2.0's routed
-database, checks that the stages rebuild its DEF unchanged (md5 in the Makefile), and applies the patches in
-``eco/``, of which there are none in release 2.0. No flow step uses the spares yet, so a metal-only fix from them is
-made by hand on the routed database.
+``make eco`` starts from release 2.0's routed database and checks that the stages rebuild its DEF unchanged (md5 in
+the Makefile) before it applies the patches in ``eco/``. From release 2.1 the ECO stages are metal-only and take the
+spare cells (ECO 2 below). A change of ECO 1's size still needs the stages of release 1.3's commit ``a761f26``.
 
 Pins and outline
 ~~~~~~~~~~~~~~~~
@@ -1230,4 +1229,156 @@ The sign-off's [frozen] table keeps the pins, pin order and outline of release 1
 rows, pins and SRAMs, written by ``scripts/pins_extract.py``. The sign-off reads the start of a [frozen] check as a
 netlist and refuses one without a cell, so the extract keeps the five SRAMs. ``make pins-compare`` also compares
 the release's abstract with the extract pin by pin.
+
+ECO 2: count wrap flag (release 2.1)
+------------------------------------
+
+Release 2.1 adds ``STATUS.COUNT_WRAP`` at bit 5, a sticky flag that ``EVENT_COUNT`` has wrapped, so that software
+that polls the count less often than every 137 s at the peak rate can tell a wrap from a quiet channel
+(``doc/interface.rst``, Registers). The change comes after release 2.0's layout (commit ``0b484c6``, routed DEF md5
+``f4a09762``) was frozen. It is made in the metal layers alone, from release 2.0's spare cells. Release 2.0's RTL,
+scripts and cases stay as they are, and make rebuilds its database from them before the ECO. The RTL, model, case
+generator and bench changes are patches in ``eco/``.
+
+RTL change
+~~~~~~~~~~
+
+``pur_regs`` gets one register, ``count_wrap``, on the free-running ``clk``. It is set in a cycle whose event words
+carry the count out of bit 31 (the carry of ``event_count + event_words``), cleared by a write to ``STATUS`` with
+bit 5 set, and cleared by ``rst``. A wrap in the cycle of the clearing write wins. The read multiplexer returns it
+at bit 5 of ``STATUS``. The counter itself, its clock gate and every other register are unchanged.
+
+Logic change and spare mapping
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``scripts/eco_patch.py`` compares release 2.0's routed netlist with the patched RTL's netlist, as for ECO 1. It finds
+one new register (``count_wrap``) and one changed endpoint (``rsp_rdata[5]``'s D pin), and derives nine gates as
+synthesized, on eight routed nets. ``rsp_rdata[5]`` keeps its routed input net, combined with a new term.
+
+``scripts/eco_spares.py`` then maps those gates onto the spares. It writes them as one small block, whose inputs
+are routed nets and whose outputs are the two endpoints, and has synthesis map the block onto the masters of the
+spare clusters nearest the change, adding one cluster at a time until the mapped gates fit. The nearest cluster
+alone (core03) is one NOR2x1 and one OR2x2 short, and core03 with core05 fits. Where the new function of a moved pin
+is its old net ORed (or ANDed) with the rest, the old net stays out of the block and meets the rest in a last
+two-input gate beside the pin. ``rsp_rdata[5]``'s old data net carries the register read path from
+``req_valid``, the latest input of the change, and would otherwise run 60 um to core03 and back through three
+gates. A first map without the join left that path at -43 ps at SS. The join is an OR2x2 of cluster slave1, 5.7 um
+from the register. Each gate takes the nearest free spare of its master
+to the pins it joins, and the flop the nearest spare flop to the centre of the change. Every mapped block is
+compared with the patch's gates on all 2^14 input patterns before it is used.
+
+.. list-table::
+   :header-rows: 1
+
+   * - spare
+     - master
+     - role
+     - connections
+   * - ``spare_core03_0``
+     - SDFHx1
+     - ``count_wrap``
+     - CLK on leaf ``clknet_leaf_49_clknet_root7098``, D from ``spare_core05_2``, QN the flag (``eco2_n1``)
+   * - ``spare_core03_5``
+     - NOR2x1
+     - wrap
+     - ``event_count[31]`` (QN) and the inverted carry into bit 31 (an OR3 of the incrementer)
+   * - ``spare_core05_4``, ``spare_core05_5``
+     - NAND2x1, NOR2x1
+     - clear
+     - the ``STATUS`` write decode (two routed nets) and ``req_wdata[5]`` (QN of the bridge's register)
+   * - ``spare_core05_6``, ``spare_core05_7``, ``spare_core05_2``
+     - AOI21x1, OAI21x1, INVx1
+     - next state
+     - hold unless cleared, set on a wrap, cleared by the core reset (a buffered copy of the reset synchronizer's
+       output), inverted for the flop's QN
+   * - ``spare_core03_10``, ``spare_core05_10``, ``spare_core05_11``, ``spare_core05_1``
+     - OR2x2, OR2x2, OA211x2, INVx1
+     - read term
+     - the flag with the register read decode, as routed nets of the existing read multiplexer
+   * - ``spare_slave1_9``
+     - OR2x2
+     - join
+     - ``rsp_rdata[5]``'s old data net and the read term, to the register's D pin
+
+The read term was rebuilt from nets of the existing multiplexer, and besides the ``STATUS`` read it repeats two terms
+that the old data net already covers (``GAIN`` bit 5 and the weight read of slice 3), which does not change the
+function. The equivalence checker and the sign-off's equivalence checks prove the ECO netlist against the patched
+RTL and its netlist.
+
+After the change, core03 keeps two INVx1, BUFx2, NAND2x1, AOI21x1, OAI21x1, AO22x1, XOR2x1 and OA211x2, core05 keeps
+SDFHx1, BUFx2, AO22x1 and XOR2x1, and slave1 keeps all but its OR2x2. Every tie cell keeps part of its loads. The
+spare list of the release (``views/gigha_pur_spares.txt``) gives the 420 left and the 12 used with their nets.
+
+Clock and scan
+~~~~~~~~~~~~~~
+
+The flop takes the leaf of the free ``clk`` tree whose buffer is nearest to it, ``clknet_leaf_49_clknet_root7098``
+(buffer at x 65.6, y 42.7 um, 10.5 um from the flop), which clocks 20 registers of the convolution front end, the
+engine's bank 1 address and ``u_regs.read_slice``. The leaf's skew bound is unchanged. The tree's cells and places
+stay as they are, and the sign-off's [frozen] check lists the flop as the one new sink.
+
+The flop stays off the scan chains, with SE and SI on its cluster's tie net. Joining a chain would move one existing
+SI pin and add a hop across clusters to hold at FF, for one register. Off the chains, its state is not loaded or
+unloaded by scan, so single-capture patterns cannot test the flop, its next-state gates (``spare_core03_5``,
+``spare_core05_2``, ``_4``, ``_5``, ``_6``, ``_7``) or the flag inputs of the read term. The rest of the read term
+and the join are tested through ``rsp_rdata[5]``, which is flop 432 of chain 1. The chains keep their lengths (773 or 774
+flops on ``clk``, 101 on ``hclk``) and their inversion parity.
+
+Routing
+~~~~~~~
+
+The touched nets are the 12 new nets, 13 routed nets that gained a pin, and the 4 tie nets and ``rsp_rdata[5]``'s old
+data net, which lost one. They are routed in a session of their own, read from the connect stage's DEF, in which
+every other signal net holds its wires as special wires, so that the router cannot move them. Their wires are then
+spliced into the DEF, and ``scripts/eco_wires.py`` compares the result with release 2.0's DEF net by net. The
+change adds about 430 um of wire, 104 um of it on the read term's way to slave1, on M2 to M7 and vias V1 to V6. M1,
+M8, M9 and the base layers stay as they are. A net that only gained a pin is routed on from its wires where the
+router can, but the router may rip part of it up (it rerouted 59 of the 125 segments of the read decode net
+``_027422_``). A tie net that loses all its loads is removed, and its tie cell's output is left open. The kit's
+LEF has no antenna rules, so the new wires' antennas are not checked.
+
+Timing
+~~~~~~
+
+The mapping does not time its gates, so the final stage reports every path through a used spare at SS and FF on the
+flow's extraction. The paths of the change keep 75 ps of setup slack at SS (the flop's D pin) and 54 ps of hold slack
+at FF. The read path through the join keeps 141 ps at SS, against 199 ps in release 2.0, and the counter's top bits,
+whose nets gained loads, keep 140 ps. The worst slacks of the block are release 2.0's. All spares are LVT, and no
+path through them comes near the worst.
+
+Stages
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - script
+     - what it does
+   * - patch
+     - ``scripts/eco_patch.py``
+     - the logic change, from the patched copy's netlist against the routed one
+   * - map
+     - ``scripts/eco_spares.py``
+     - the change on spare masters, spares chosen, clock leaf chosen, connection patch and used-spare list written
+   * - 1_connect
+     - ``flow/eco_connect.tcl``
+     - spare inputs cut from their ties, spares connected, the flop's clock on its leaf, wires of nets that lost a pin
+       removed, no cell changed
+   * - 2_route
+     - ``flow/eco_route.tcl``, ``scripts/eco_wires.py``
+     - the touched nets routed with every other wire held, and spliced into the DEF
+   * - 3_final
+     - ``flow/eco_final.tcl``, ``scripts/eco_wires.py``
+     - the final database, netlist and parasitics, timing at SS and FF, and the nets and layers that differ from
+       release 2.0
+   * - gds
+     - ``scripts/def_to_gds.py``
+     - the GDS, with release 2.0's fill
+
+The ECO's sign-off configuration, ``signoff/gigha_pur_eco2.toml``, has the same limits, release 2.0's streaming
+power window and a [frozen] table from release 2.0's routed DEF that keeps the base layers, pins, pin order, outline
+and clock tree, with the new flop as the one exception, and layers M8, M9 and V8. Its goals are setup slack of at
+least 20 ps, streaming power of at most 29.90 mW (release 2.0's 29.84 mW and 0.06 mW for one flop on the free clock
+and its wires) and cell area of at most 11,400 um2.
 

@@ -118,6 +118,56 @@ saturates at 0xFFFFFFFF. Not proved: the path on to ``ahb_hrdata`` and the cycle
 bench checks), ``scan_en`` high, the cell's timing and the routed netlist (which ``make equivalence-clone`` ties to
 the RTL). ``make counter-proof`` took 15 s and ``make counter-proof-fails`` 4 s.
 
+Count wrap flag (release 2.1)
+-----------------------------
+
+``STATUS.COUNT_WRAP`` exists only in ECO 2's patched copy, so its checks run on ``build/eco/src``, which ``make
+eco-source`` writes from ``eco/``. ``make counter-proof`` (in CI) proves it at the ports of the patched ``pur_regs``
+with ``tests/formal/count_wrap_check.sv``, in the same clocking as the counter proof. A reference flag follows the
+count and the words of each cycle, and every ``STATUS`` read through ``rsp_rdata`` must return it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - property
+     - proved by
+   * - the flag sets in the cycle in which the count and that cycle's words reach 2^32, for steps of one and two
+       words, and holds otherwise
+     - PDR on the read port (count taken from the counter), k-induction (count known only from reads at 0xC24 and
+       resets)
+   * - it clears only on a write to ``STATUS`` with bit 5 set, and a wrap in the cycle of that write wins
+     - PDR, k-induction
+   * - ``rst`` clears it
+     - PDR, k-induction
+   * - 0xFFFFFFFF + 1, 0xFFFFFFFF + 2 and 0xFFFFFFFE + 2 set it, a wrap and a clear in one cycle leave it set, a
+       clear alone and a reset clear it
+     - covers, reached
+   * - no ``hresetn`` reaches it but through the bridge's transfers
+     - cone check of the patched top (``tests/formal/count_wrap_reset.ys``)
+
+The cone check shows that ``hresetn`` reaches the flag only through a transfer that the bridge lets through, so a
+fabric reset alone can clear it only by way of a write, which it cannot make. That a fabric reset only cancels a
+request is read from the bridge's RTL and the bench's fabric reset case, not proved here. ``make
+counter-proof-fails`` shows both engines failing a copy whose flag sets only when the count steps to exactly 0
+(0xFFFFFFFF + 2 reads 0 at bit 5) and a copy in which the clear wins, and the cone check failing a copy in which
+the fabric reset also resets the register block. The copies are written by ``tests/formal/count_wrap_break.py``.
+
+The patched bench checks bit 5 in every ``STATUS`` read that ends OKAY (clear in every run, since no run reaches
+2^32 words) and that ``SAMPLE_GAP`` stays set after a write of 1 to bit 5 alone and after a write of 0 (the gaps
+case). ``make count-wrap-bench-fails`` (in CI) shows it failing a copy whose bit 5 always reads 1 and one whose
+write of 1 to bit 5 also clears ``SAMPLE_GAP``. No bench run sets the flag, which the proof and the gate-level run
+cover.
+
+``make count-wrap-gatesim`` runs the routed ECO netlist four-state with the kit's cell models
+(``tests/count_wrap/count_wrap_tb.sv``). It loads the network and templates over AHB-Lite and streams the workload's
+samples, so the events leave through the pipeline. The only force sets the count's 32 flops to 0xFFFFFFF8 at the
+end of the core reset (their next-state net in the cell models, for 41 cycles, until the count's gate has closed),
+so that the first cell with two words steps the count from 0xFFFFFFFF to 1. It reads ``STATUS`` and ``EVENT_COUNT``
+through the AHB-Lite port before the wrap, after it and after a fabric reset alone, writes 0x20 and reads bit 5
+clear. ``make count-wrap-gatesim-fails`` runs the same test on release 2.0's routed netlist and requires exactly one
+failure, at bit 5 after the wrap. Both run in ``make signoff``. The run sees the flag through reads only, so it
+does not show the exact cycle of the set or the wrap meeting a clear, which the proof covers.
+
 Swap shift run
 --------------
 

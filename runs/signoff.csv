@@ -31,3 +31,19 @@ gigha_pur_eco1,setup_slack_ns,0.027795
 gigha_pur_eco1,synth_cells,66041
 gigha_pur_eco1,timed_endpoints,47862
 gigha_pur_eco1,wire_length_um,580142
+gigha_pur_eco2,bench_latency_max_cycles,352
+gigha_pur_eco2,bench_latency_min_cycles,352
+gigha_pur_eco2,bench_throughput_msps,500
+gigha_pur_eco2,cell_area_um2,11001.4
+gigha_pur_eco2,core_area_um2,30851.3
+gigha_pur_eco2,die_area_um2,32479.6
+gigha_pur_eco2,excepted_endpoints,613
+gigha_pur_eco2,exceptions,18
+gigha_pur_eco2,hold_slack_ns,0.008183
+gigha_pur_eco2,max_delays_ns,11
+gigha_pur_eco2,period_ns,1
+gigha_pur_eco2,power_mw,29.8463
+gigha_pur_eco2,setup_slack_ns,0.028075
+gigha_pur_eco2,synth_cells,66062
+gigha_pur_eco2,timed_endpoints,47856
+gigha_pur_eco2,wire_length_um,556869

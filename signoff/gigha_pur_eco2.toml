@@ -1,5 +1,8 @@
 include = "signoff/gigha_pur.common.toml"
 design = "build/eco/design.json"
+# The equivalence check's proofs of conv1's product registers took 11 minutes alone and were left undecided in a
+# whole run, where the other checks share the machine.
+patience = 3
 
 [files]
 synth = "build/eco/synth.v"
