@@ -866,6 +866,10 @@ edge. Pattern generation must model it as a non-scan register, whose value is un
 read in a capture cycle puts that value into ``rsp_rdata[5]``, which is on chain 1. Its next-state gates cannot be
 tested by single-capture patterns.
 
+On release 2.1's routed netlist (ECO DEF md5 ``acd08d0e``) the chain trace of ``make scan-sim`` finds the same 16
+chains, 11,700 flops, lengths and polarity as on release 2.0's (773 or 774 on each ``clk`` chain, 101 on ``hclk``),
+and shift passes through all of them. ECO 2 moved no SI pin.
+
 Chain lengths are from the tree stage's chain report on the release 2.0 layout (routed DEF md5 ``f4a09762``), and
 polarity from the chain trace of ``make scan-sim`` on the routed netlist of the same layout. The chains are
 stitched after global placement and stitched again on the built tree, ordered by clock leaf (Gigha-PUR channel

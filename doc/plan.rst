@@ -1343,7 +1343,8 @@ Timing
 The mapping does not time its gates, so the final stage reports every path through a used spare at SS and FF on the
 flow's extraction. The paths of the change keep 75 ps of setup slack at SS (the flop's D pin) and 54 ps of hold slack
 at FF. The read path through the join keeps 141 ps at SS, against 199 ps in release 2.0, and the counter's top bits,
-whose nets gained loads, keep 140 ps. The worst slacks of the block are release 2.0's. All spares are LVT, and no
+whose nets gained loads, keep 140 ps. The worst slacks of the block are release 2.0's: the ECO's sign-off reads
++28.1 ps of setup at SS and +8.2 ps of hold at FF, and 29.85 mW in the streaming window. All spares are LVT, and no
 path through them comes near the worst.
 
 Stages

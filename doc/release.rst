@@ -1,3 +1,105 @@
+Release 2.1
+===========
+
+Release 2.1 of ``gigha_pur`` is commit ``bb402e8``: release 2.0 with ECO 2, which adds ``STATUS.COUNT_WRAP`` (bit 5,
+a sticky flag that ``EVENT_COUNT`` has wrapped, write 1 to clear) in the metal layers alone, from 12 of release
+2.0's spare cells (Gigha-PUR channel specification, ECO 2). ``make`` builds it as release 2.0 and the ECO on it:
+the stages rebuild release 2.0's routed layout from the unchanged sources (md5 ``f4a09762``), and ``make eco``
+applies the patches in ``eco/`` to a copy and the metal-only stages to a copy of the database (ECO DEF md5
+``acd08d0e``). Every cell, fill and the base layers, M1, M8, M9, the outline, pins, pin order, clock tree cells,
+chains, latency and the rest of the register map are release 2.0's. The sign-off configurations are
+``signoff/gigha_pur.toml`` (release 2.0) and ``signoff/gigha_pur_eco2.toml`` (release 2.1), and the release run is
+recorded in ``runs/signoff.rst`` (Release 2.1).
+
+Changes
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - change
+     - where
+     - cost
+   * - ``STATUS.COUNT_WRAP``, with the model, case generator and bench that check it, as patches on a copy
+     - ``eco/01_count_wrap_rtl.patch``, ``eco/02_count_wrap_model.patch``, ``eco/03_count_wrap_bench.patch``
+     - one flop and 11 gates from the spares
+   * - the flag proved at the register block's ports, with failure cases, and run through the AHB-Lite port on the
+       routed netlist
+     - ``tests/formal/count_wrap*``, ``tests/count_wrap/``, ``make counter-proof``, ``make count-wrap-gatesim``
+     - none
+   * - metal-only ECO stages: patch, spare map, connect, route with every other wire held, final timing and wire
+       compare
+     - ``scripts/eco_spares.py``, ``scripts/eco_wires.py``, ``flow/eco_connect.tcl``, ``flow/eco_route.tcl``,
+       ``flow/eco_final.tcl``
+     - 30 nets rerouted on M2 to M7 and V1 to V6
+   * - the spares check takes a list of used spares with their nets
+     - ``scripts/check_spares.py``, ``views/gigha_pur_spares.txt``
+     - none
+   * - hand-off netlist without ``assign`` statements, SPEF with the same port nets, models with ``scan_en``'s
+       setup and hold, each with a view check and its failure case
+     - ``flow/handoff_netlist.tcl``, ``scripts/handoff_spef.py``, ``scripts/check_views.py``
+     - none
+   * - the locked bench reads ``tests/cases/`` again, and the copy into ``build/eco/src`` is gone
+     - ``tb/gigha_pur_tb.sv``, ``Makefile``
+     - none
+
+Figures
+-------
+
+The figures come from the sign-off of ``signoff/gigha_pur_eco2.toml`` with ``--record`` on the ECO layout and from
+the release run of ``bb402e8`` (``runs/signoff.rst``, Release 2.1).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 2.1
+     - release 2.0
+   * - power in the workload's streaming window at TT (goal at most 29.90 mW)
+     - 29.85 mW
+     - 29.84 mW
+   * - setup slack at SS (goal at least 20 ps), hold slack at FF
+     - +28.1 ps, +8.2 ps
+     - +28.1 ps, +8.2 ps
+   * - cell area (goal at most 11,400 um2), placed cells, utilization
+     - 11,001 um2, 72,058, 51.8%
+     - the same
+   * - cells added, removed, resized, moved; nets rerouted (sign-off ``frozen``)
+     - 0, 0, 0, 0; 30
+     - not applicable
+   * - layers changed (masks)
+     - M2 to M7, V1 to V6
+     - not applicable
+   * - spare cells used and left
+     - 12 used (core03, core05, slave1), 420 left
+     - 432 left
+   * - scan flops and chains
+     - 11,700 on 16 chains, unchanged; the flag's flop is off the chains
+     - 11,700 on 16 chains
+   * - ``clk`` insertion and skew at SS, port register skew
+     - 286.4 ps and 17.9 ps, 7.8 ps
+     - the same
+   * - mutants, coverage (patched RTL and bench)
+     - 28 of 30 and 19 of 20; 99.6% of lines and 98.6% of branches
+     - 28 of 30 and 19 of 20; 99.8% and 98.9%
+   * - IR drop
+     - 0.63%
+     - 0.63%
+
+Known limitations
+-----------------
+
+- The flag's flop is off the scan chains: its next-state gates are untested by single-capture patterns, and
+  pattern generation must model it as a non-scan register (``doc/integration.rst``, Scan).
+- The sign-off's ``equiv`` on the ECO needs long proofs of conv1's products (671 s alone, ``patience = 3``).
+- The flow does not write the slack change of every endpoint against release 2.0 (Design review, W4).
+- Antennas of the new wires are not checked, since the kit's LEF has no antenna rules.
+- The abstract holds release 2.0's pins and shapes but lists the supply pins first, so it is not byte-equal to
+  release 2.0's (``make pins-compare`` and the sign-off's ``frozen`` pass).
+- Carried from release 2.0: routing margin at other seeds, no window on the SRAM clock offsets, release 1.2's 26.0
+  mW goal missed (29.85 mW), typical-only SRAM views, sampled DRC and LVS without device extraction.
+
 Release 2.0
 ===========
 
@@ -114,7 +216,7 @@ Known limitations
 
 - Global routing overflows by 9, 1 and 1 tracks at placement seeds 2, 3 and 4 (``runs/congestion.rst``).
 - The SRAM clock offsets follow the tree's shape, with no window enforced (Design review, V3).
-- The timing models carry no ``scan_en`` arc (``doc/integration.rst``, Scan).
+- The timing models carry no ``scan_en`` arc (``doc/integration.rst``, Scan), fixed in release 2.1.
 - Release 1.2's 26.0 mW streaming goal stays missed (29.84 mW).
 - SRAM figures rest on typical-only views, DRC runs on sampled windows, and LVS traces metal and vias without device
   extraction.

@@ -1,3 +1,96 @@
+ECO 2: count wrap flag on the release 2.0 layout
+================================================
+
+Release 2.1 adds ``STATUS.COUNT_WRAP`` to release 2.0's routed database (commit ``0b484c6``, routed DEF md5
+``f4a09762``) in metal only, from its spare cells (Gigha-PUR channel specification, ECO 2). ``make eco`` rebuilds
+that database, checks its DEF against the md5, synthesises the patched copy, derives the patch, maps it onto the
+spares and runs the three layout stages. The figures below come from the build of commit ``bb402e8`` (ECO DEF md5
+``acd08d0e``), which the release run rebuilt bit for bit from a fresh clone, and from the whole sign-off of
+``signoff/gigha_pur_eco2.toml`` with ``--record`` on the same layout.
+
+.. image:: eco2.png
+
+The picture frames the three clusters that serve the change: slave1 at the top left (the join beside
+``rsp_rdata[5]``), core03 at the bottom middle and core05 at the bottom right. The used spares are highlighted, the
+12 new nets are drawn in cyan and the 18 routed nets that gained or lost a pin in yellow.
+
+The change
+----------
+
+The patch script compared 12,674 endpoints and found one changed (``rsp_rdata[5]``'s D pin) and one added
+(``count_wrap``), with nine gates on eight reused nets:
+
+::
+
+    u_regs.rsp_rdata[5]$_DFFE_PP_/D = D | (!_030151_)
+
+The spare map wrote those gates as one block with 14 inputs and 2 outputs, kept ``rsp_rdata[5]``'s old data net
+out of it for a join beside the register, and mapped the rest onto the nearest clusters' masters:
+
+::
+
+    eco map: 1 nearest clusters (core03): 10 gates ..., short of {'NOR2x1': 1, 'OR2x2': 1}
+    eco map: 2 nearest clusters (core03 core05): 10 gates ..., fits
+    eco spares: 12 spares used in 3 clusters, 12 new nets, 1 pins moved
+    connect: 30 nets touched, 5 of them lost a pin, 0 tie outputs left open; no cell added, removed, resized or moved
+    held: 79554 nets with 1548796 shapes made special
+    eco route: 30 nets routed, every other wire held
+    wires: 30 nets differ from the start, wires or vias changed on M2 M3 M4 M5 M6 M7 V1 V2 V3 V4 V5 V6
+
+The 30 touched nets were routed in 14 s in a session that held the other 79,554 signal nets as special wires. The
+change adds about 430 um of wire. The sign-off's [frozen] check found 0 cells added, removed, resized or moved and
+30 nets rerouted, with ``base_layers``, pins, pin order, outline and the clock tree kept (one new sink excepted), and
+M8, M9 and V8 unchanged. The masks that the change costs are M2 to M7 and V1 to V6.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 2.0
+     - release 2.1 (ECO 2)
+   * - setup slack at SS, hold slack at FF
+     - +28.1 ps, +8.2 ps
+     - +28.1 ps, +8.2 ps
+   * - worst path through the change at SS, at FF (flow extraction)
+     - none
+     - +79.7 ps (the flop's D), +54.0 ps (the join)
+   * - power in the streaming window at TT (goal at most 29.90 mW)
+     - 29.84 mW
+     - 29.85 mW
+   * - cell area, placed cells
+     - 11,001 um2, 72,058
+     - 11,001 um2, 72,058
+   * - ``clk`` insertion and skew at SS
+     - 286.4 ps, 17.9 ps
+     - 286.4 ps, 17.9 ps
+   * - spares used
+     - none
+     - 12 of 432
+   * - mutants, coverage
+     - 28 of 30, 19 of 20; 99.8% and 98.9%
+     - 28 of 30, 19 of 20; 99.6% and 98.6%
+
+What failed on the way
+----------------------
+
+- The first map put every gate in core03 and core05, and ``rsp_rdata[5]``'s old data net ran 60 um there and back
+  through three gates. The read path from ``req_valid`` then missed setup at SS by 43 ps. The map now keeps such a
+  net on a last OR2x2 beside the pin (slave1, 5.7 um away), and the path keeps 141 ps.
+- The connect stage stopped on ODB-0372, because the spares and their tie nets are don't-touch. It now lifts the
+  hold on what it changes and puts it back.
+- ``make eco-equivalence`` searched for 13 minutes with no verdict, because the flag's register keeps the spare's
+  name. With the spare named after its register in the checker's copy the proof took 92 s (Design review, W1).
+- The sign-off's ``equiv`` left 53 product registers of conv1 undecided, because the patched copy's synthesis drew
+  the multipliers anew. The copy is now synthesized with release 2.0's operator choices (221 of 228 followed), and
+  ``equiv`` passed alone in 671 s. In the whole run with ``--record`` it still left the 53 undecided, so the
+  configuration has ``patience = 3``. The release run's result is in ``runs/signoff.rst`` (Release 2.1).
+- A failure case of the ECO proof that dropped only the new read term had no verdict after 6 minutes, since its
+  difference needs 2^32 events. The case now drops the routed read path at the join and ended INCONCLUSIVE, which
+  counts as a rejection, after 16 minutes. It runs as ``make eco-equivalence-fails``, outside ``make signoff``.
+
+Not checked: antennas (the kit's LEF has no rules), and the slack change of every endpoint against release 2.0,
+which the review measured once (Design review, W4) and the flow does not write.
+
 ECO 1: event counter on the release 1.2 layout
 ==============================================
 

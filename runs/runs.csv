@@ -30,3 +30,4 @@ final,clone margin,route,23.5,0,8.6,,0,16523,,53.6,extracted wires at both corne
 final,clone margin,signoff,37.3,0,8.5,,0,16432,77981,53.6,whole sign-off run with --record: SIGNOFF PASS
 eco1,3dc02e8,eco_signoff,27.8,0,8.1,0,0,11550,78306,53.5,ECO 1 on the release 1.2 layout: 255 cells added; whole sign-off of gigha_pur_eco1 with --record: SIGNOFF PASS
 release_2_0,0b484c6,signoff,28.1,0,8.2,0,0,11001,72058,51.8,release run from a fresh clone with --release: SIGNOFF PASS; 1211 hold buffers and delay cells; 432 spares
+eco2,bb402e8,eco_signoff,28.1,0,8.2,0,0,11001,72058,51.8,ECO 2 on the release 2.0 layout in metal only: 12 spares used, 30 nets rerouted, 0 cells changed; whole sign-off of gigha_pur_eco2 with --record
