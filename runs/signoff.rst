@@ -1,6 +1,31 @@
 Whole sign-off
 ==============
 
+Release 2.1, commit ``bb402e8``
+--------------------------------
+
+``make signoff SIGNOFF_FLAGS=--release THREADS=8`` and then ``make handoff`` ran in a fresh clone of commit
+``bb402e8`` with an empty ``build/``. The stages rebuilt release 2.0's routed layout unchanged (md5 ``f4a09762``)
+before ``make eco`` patched a copy, and the ECO layout came out with DEF md5 ``acd08d0e``, as in the working build.
+Both whole sign-offs under the release bars ended in SIGNOFF PASS:
+
+::
+
+    SIGNOFF PASS gigha_pur: 30 passed; not applicable: lock, antenna, levels, faults
+    SIGNOFF PASS gigha_pur_eco2: 30 passed; not applicable: lock, antenna, levels, faults
+
+For ``gigha_pur_eco2``, ``frozen`` passed 9 of 9 (base layers, pins, pin order, outline, clock tree with one sink
+excepted, M8, M9 and V8; 0 cells added, removed, resized or moved, 30 nets rerouted), ``equiv`` 6 of 6 in 1,094 s
+under ``patience = 3``, ``goals`` 8 of 8 (setup +28.1 ps, 29.85 mW, 11,001 um2), ``rebuilt`` 4 of 4 and ``record``
+18 of 18. Release 2.0's configuration passed the same way (``equiv`` in 636 s). The project's checks all passed:
+scan shift through all 16 chains and the four-state run on both netlists, the targets and the spares check on both
+(the ECO's against its used-spare list), the cloned netlist's equivalence and its failure cases, the ECO netlist's
+equivalence with the patched RTL, the gate-level wrap run and its failure case on release 2.0's netlist, the view
+checks and their failure cases, and the pin comparisons. The target exited 0 after 5,151 s (86 minutes), and
+``make handoff`` exited 0 with the four committed views of ``views/`` and ``views/2.0`` byte-equal to the fresh
+ones. The clone stood outside the working folder, so ``lock`` had nothing to compare. ``make
+eco-equivalence-fails`` ran outside this target and ended INCONCLUSIVE, a rejection, after 16 minutes.
+
 Release 2.0, commit ``0b484c6``
 --------------------------------
 
