@@ -303,6 +303,20 @@ def event_word(cell, offset, amplitude, saturated, transition, residual_flag):
             | int(residual_flag) << 63)
 
 
+# EVENT COUNT AND STATUS
+
+STATUS_BITS = ("ACTIVE_BANK", "SWAP_BUSY", "STARTED", "PICKER_OPEN", "SAMPLE_GAP", "COUNT_WRAP")
+STATUS = {name: 1 << bit for bit, name in enumerate(STATUS_BITS)}
+COUNT_LIMIT = 1 << 32
+
+
+def count_step(count, count_wrap, words, clear=False):
+    """EVENT_COUNT and COUNT_WRAP after a core cycle in which `words` words leave and, with clear, STATUS is
+    written with bit 5 set. A wrap in the cycle of the clear wins."""
+    total = count + words
+    return total % COUNT_LIMIT, total >= COUNT_LIMIT or (count_wrap and not clear)
+
+
 # CHANNEL
 
 def run_channel(codes, cells, regs, network_of_cell, templates_of_cell, picker_open, transition):
