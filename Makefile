@@ -1172,6 +1172,21 @@ vt-probe: $(BUILD)/final.odb
 
 .PHONY: derate-probe
 
+# TIMING CENSUS
+# Endpoints under a slack margin at a placement checkpoint, counted by unit and by path class (runs/speed_grade.rst)
+CENSUS_STAGE ?= 8_place
+CENSUS_SLACK ?= 0
+CENSUS := $(BUILD)/reports/census_$(CENSUS_STAGE)
+
+census: $(BUILD)/$(CENSUS_STAGE).odb flow/census.tcl scripts/census.py
+	CENSUS_STAGE=$(CENSUS_STAGE) CENSUS_SLACK=$(CENSUS_SLACK) CENSUS_FILE=$(CENSUS).tsv SDC_FILE=$(SDC_FUNC) \
+	    $(RUN_LAYOUT) $(FLOW_DIR)/census.tcl > $(BUILD)/logs/census_$(CENSUS_STAGE).log 2>&1 \
+	    || { tail -5 $(BUILD)/logs/census_$(CENSUS_STAGE).log; exit 1; }
+	grep "^census:" $(BUILD)/logs/census_$(CENSUS_STAGE).log
+	python3 scripts/census.py $(CENSUS).tsv --margin $(CENSUS_SLACK) | tee $(CENSUS).txt
+
+.PHONY: census
+
 # CONGESTION MAP
 # The overflowed gcells of the last route stage's first global route, over the die and the macros
 congestion-map:

@@ -1,7 +1,12 @@
 # Units: ps and fF
 
 # CLOCKS
-create_clock -name clk -period 1000 [get_ports clk]
+# The core clock's period in ps for the speed grade that this file constrains. This file builds the layout at the
+# 1.1 GHz grade, whose limit is 909 ps; 908 ps keeps the bench, which rounds its half period to a whole picosecond,
+# on the same clock (doc/plan.rst, Speed grade 1.1 GHz). constraints/gigha_pur_func_1000mhz.sdc is written from this
+# file by scripts/grade_sdc.py with the 1.0 GHz grade's period.
+set core_period 908
+create_clock -name clk -period $core_period [get_ports clk]
 create_clock -name hclk -period 2500 [get_ports hclk]
 set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
@@ -38,7 +43,7 @@ set_output_delay {*}$core -min 0 $event_ports
 # CORE RESET
 # rst_n is asynchronous and enters through the reset synchronizer, so it is bounded rather than budgeted.
 set_input_delay {*}$core 0 [get_ports rst_n]
-set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
 # FABRIC CLOCK PORTS
@@ -54,8 +59,8 @@ set_output_delay {*}$fabric -min 0 $ahb_outputs
 # The bridge hands a held payload over by a four-phase request and acknowledge through two-flop synchronizers.
 # Held data is stable for at least two destination cycles before it is taken, so every clk-hclk path is bounded to
 # one core period with clock latency ignored, and hold is not checked across the crossing.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
 
@@ -70,5 +75,5 @@ set_input_delay {*}$core 0 $core_scan_in
 set_output_delay {*}$core 0 $core_scan_out
 set_input_delay {*}$fabric 0 [get_ports {scan_in[15]}]
 set_output_delay {*}$fabric 0 [get_ports {scan_out[15]}]
-set_max_delay 1000 -ignore_clock_latency -from [get_ports {scan_in[*]}]
-set_max_delay 1000 -ignore_clock_latency -to [get_ports {scan_out[*]}]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports {scan_in[*]}]
+set_max_delay $core_period -ignore_clock_latency -to [get_ports {scan_out[*]}]
