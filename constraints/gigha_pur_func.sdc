@@ -1,11 +1,11 @@
 # Units: ps and fF
 
 # CLOCKS
-# The core clock's period in ps for the speed grade that this file constrains. This file builds the layout at the
-# 1.1 GHz grade, whose limit is 909 ps; 908 ps keeps the bench, which rounds its half period to a whole picosecond,
-# on the same clock (doc/plan.rst, Speed grade 1.1 GHz). constraints/gigha_pur_func_1000mhz.sdc is written from this
-# file by scripts/grade_sdc.py with the 1.0 GHz grade's period.
-set core_period 908
+# The layout is built at the 1.1 GHz grade. Its limit is 909 ps, and 908 ps keeps the bench, which rounds its half
+# period to a whole picosecond, on the same clock. Sign-off of the 1.0 GHz grade sets core_period to 1000.
+if {![info exists core_period]} {
+    set core_period 908
+}
 create_clock -name clk -period $core_period [get_ports clk]
 create_clock -name hclk -period 2500 [get_ports hclk]
 set_clock_uncertainty -setup 30 [all_clocks]

@@ -1,9 +1,3 @@
-include = "signoff/gigha_pur.limits.toml"
-
-[[mode]]
-name = "func"
-sdc = ["constraints/gigha_pur_func.sdc"]
-
 [[mode]]
 name = "shift"
 sdc = ["constraints/gigha_pur_shift.sdc"]
@@ -51,3 +45,11 @@ reason = "read data held in the clk domain while the acknowledge is high, loaded
 what = "unread_input"
 names = ["ahb_htrans[0]"]
 reason = "HTRANS[0] tells SEQ from NONSEQ, which a slave of single 32-bit transfers treats alike"
+
+[vars]
+stage = "final"
+
+[files]
+synth = "build/flow/synth.v"
+def = "build/flow/$stage.def"
+gds = "build/flow/final.gds"

@@ -1,0 +1,7 @@
+include = ["signoff/gigha_pur_1100mhz.limits.toml", "signoff/gigha_pur.common.toml"]
+design = "design_1100mhz.json"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/gigha_pur_func.sdc"]
+vars = { core_period = "908" }
