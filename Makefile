@@ -43,9 +43,13 @@ TEMPLATE_PIN_HALO := 4.0
 WEIGHT_PIN_HALO := 4.0
 # Halo in um on the west face of the wall that the even history bank and the template store make
 WALL_HALO := 6.0
-PLACE_DENSITY := 0.62
+PLACE_DENSITY := 0.58
 # Global placement's seed; the routing margin is judged at other seeds too (runs/congestion.rst)
 PLACE_SEED := 1
+# Logic after these registers gets empty sites on both sides in placement: the fitter's carry-save tree, whose
+# wires overflowed global routing at 908 ps (runs/congestion.rst, Release 3.0)
+PADDED_CONES := u_fitter.product_q* u_conv_front.weight_q*
+CONE_PADDING := 1
 # Core width and height in um once the outline is frozen; empty while it follows the netlist.
 CORE_SIZE := 248.4 124.2
 
@@ -56,6 +60,7 @@ PIN_FILE := constraints/gigha_pur_pins.tcl
 
 export TOP THREADS LIB_FILES MACRO_LIB_FILES SC_LEFS MACRO_LEFS TECH_LEF DONT_USE_CELLS
 export CORE_UTILIZATION CELL_GROWTH MACRO_HALO TEMPLATE_PIN_HALO WEIGHT_PIN_HALO WALL_HALO CORE_SIZE PLACE_DENSITY PLACE_SEED
+export PADDED_CONES CONE_PADDING
 BUILD_DIR := $(BUILD)
 export FLOW_DIR BUILD_DIR PIN_FILE
 
@@ -74,7 +79,7 @@ $(BUILD)/$(1).md5: FORCE | $(4)
 endef
 
 SETTINGS := $(TOP) $(LIB_FILES) $(MACRO_LIB_FILES) $(DONT_USE_CELLS)
-LAYOUT_SETTINGS := $(SETTINGS) $(CORE_UTILIZATION) $(CELL_GROWTH) $(MACRO_HALO) $(TEMPLATE_PIN_HALO) $(WEIGHT_PIN_HALO) $(WALL_HALO) $(CORE_SIZE) $(PLACE_DENSITY) $(PLACE_SEED)
+LAYOUT_SETTINGS := $(SETTINGS) $(CORE_UTILIZATION) $(CELL_GROWTH) $(MACRO_HALO) $(TEMPLATE_PIN_HALO) $(WEIGHT_PIN_HALO) $(WALL_HALO) $(CORE_SIZE) $(PLACE_DENSITY) $(PLACE_SEED) $(PADDED_CONES) $(CONE_PADDING)
 COMMON := $(FLOW_DIR)/common.tcl $(SDC_FUNC) $(TOOLS_DIR)/tools.mk
 
 $(eval $(call stamp,synth,$(RTL_FILES) $(SDC_FUNC) $(TOOLS_DIR)/synth.tcl $(TOOLS_DIR)/tools.mk,$(SETTINGS)))

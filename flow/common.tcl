@@ -142,3 +142,59 @@ proc check_macros {} {
         }
     }
 }
+
+# PADDED CONES
+# The logic between the registers that match a pattern and the next registers is given empty sites on both sides,
+# so that the placer spreads a cone whose wires outnumber its cells' area (runs/congestion.rst, Release 3.0).
+proc padded_cone_cells {patterns} {
+    set block [ord::get_db_block]
+    set cells {}
+    set seen [dict create]
+    set front {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        foreach pattern $patterns {
+            if {[string match $pattern $name]} {
+                foreach iterm [$inst getITerms] {
+                    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+                        lappend front [$iterm getNet]
+                    }
+                }
+                break
+            }
+        }
+    }
+    while {[llength $front]} {
+        set next {}
+        foreach net $front {
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} continue
+                set inst [$iterm getInst]
+                set name [$inst getName]
+                if {[dict exists $seen $name]} continue
+                dict set seen $name 1
+                set master [$inst getMaster]
+                if {[$master isBlock] || [$master isSequential] || [$inst isFixed]} continue
+                lappend cells $inst
+                foreach out [$inst getITerms] {
+                    if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+                        lappend next [$out getNet]
+                    }
+                }
+            }
+        }
+        set front $next
+    }
+    return $cells
+}
+
+proc pad_cones {} {
+    if {$::env(PADDED_CONES) eq ""} return
+    set cells [padded_cone_cells $::env(PADDED_CONES)]
+    if {![llength $cells]} {
+        fail "PADDED_CONES ($::env(PADDED_CONES)) matches no logic"
+    }
+    set names [lmap inst $cells {$inst getName}]
+    set_placement_padding -instances $names -left $::env(CONE_PADDING) -right $::env(CONE_PADDING)
+    puts "padded cones: [llength $cells] cells, $::env(CONE_PADDING) sites each side"
+}

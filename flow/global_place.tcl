@@ -10,6 +10,7 @@ check_macros
 check_constrained 0
 
 # GLOBAL PLACEMENT
+pad_cones
 global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY) -random_seed $::env(PLACE_SEED)
 
 save_checkpoint 6_global_place

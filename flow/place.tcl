@@ -10,6 +10,7 @@ check_constrained
 source $::env(FLOW_DIR)/spares.tcl
 
 # PLACEMENT REPAIR
+pad_cones
 # Ports get buffers of their own, and repair builds the buffer trees, scan_en's among them.
 estimate_parasitics -placement
 buffer_ports
