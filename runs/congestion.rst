@@ -244,3 +244,85 @@ needs (Gigha-PUR channel specification, Clock skew), costs part of the margin.
 The router writes no congestion report when nothing overflows, so only runs that overflowed have maps. The maps
 committed are release 2.0's flow with release 1.2's halos (``runs/congestion_2_0_wall.png``) and at seed 2
 (``runs/congestion_2_0_seed2.png``).
+
+Release 3.0: the fitter's carry-save tree
+-----------------------------------------
+
+At the 1.1 GHz grade's 908 ps the trial layout (``runs/speed_grade.rst``) overflowed in its first global route at
+seed 1 by 6 tracks and at seed 3 by 3, and was clear at seeds 2 and 4 and at a density of 0.64. Every overflowed gcell
+lay north of the template store, at x 184 to 202 um and y 86 to 96 um (``runs/congestion_3_0_trial_seed1.png``,
+``runs/congestion_3_0_trial_seed3.png``), and its nets were the fitter's product registers and the full adders of
+the carry-save tree that sums them::
+
+    - _008291_ ( _105070_ C1 ) ( _087348_ CI ) ( u_fitter.product_q\[40\]$_DFF_P_ QN ) ...
+    violation type: Horizontal congestion
+        comment: capacity:19 usage:20 congestion:1
+        bbox = (201.7800, 86.6400) - (202.3500, 87.2100) on Layer -
+
+The tree takes 528 product bits into 72 in one cycle, so its wires outnumber what its cells' area brings. At 908 ps
+repair sizes it up further, and the placer packed it to the target density like any other logic. The template
+store's read word, which release 2.0's seed 2 showed, no longer appeared.
+
+The fix gives the tree's cells room of their own: every cell between ``u_fitter.product_q`` and the next registers
+gets one empty site on each side in global placement and legalization (``PADDED_CONES``, ``CONE_PADDING``, the
+procedure ``pad_cones`` in ``flow/common.tcl``), about 7,200 cells. With that, seed 3's single gcell moved to conv1's
+weight registers and products (x 93 um), so conv1's cone after ``u_conv_front.weight_q`` is padded too (8,400 cells
+in all). The last one-track residues then lay at random spots (the wall of the template store, the weight banks'
+read words), and the target density went from 0.62 to 0.58, which spreads the placement over the 49% of the core
+that the cells leave free. Padding the product registers themselves as well made the fitter worse again, and
+two sites of padding left seed 3 over. The runs went from the same netlist (commit ``823ccf0`` and later, the same
+RTL) through the route stage on 2 or 3 threads. Overflow is given in tracks for the first global route and the one
+after repair; "-" is a run not made.
+
+.. list-table::
+   :header-rows: 1
+
+   * - variant
+     - seed 1
+     - seed 2
+     - seed 3
+     - seed 4
+     - density 0.64
+   * - trial, release 2.0's settings at 908 ps
+     - 6
+     - 0 / 0
+     - 3
+     - 0 / 0
+     - 0 / 0
+   * - fitter cone padded, 1 site
+     - 0 / 0
+     - -
+     - 1 (conv1)
+     - -
+     - -
+   * - fitter and conv1 cones padded, 1 site
+     - 0 / 0
+     - 1 (conv1)
+     - 1 (weight banks)
+     - 0 / 0
+     - 0 / 0
+   * - the same, the cones' registers padded too
+     - 1 (fitter)
+     - 1 (fitter)
+     - 1 (engine)
+     - -
+     - -
+   * - the same cones, 2 sites
+     - -
+     - 0 / 0
+     - 0 / 1 (weight banks)
+     - -
+     - -
+   * - the same cones, 1 site, density 0.58 (the flow now)
+     - 0 / 0
+     - 0 / 0
+     - 0 / 0
+     - 0 / 1 (the wall)
+     - 0 / 0 (at 0.64)
+
+The flow now clears the first global route at seeds 1 to 4 and at density 0.64, and the route after repair at
+seed 1 (the flow's), at seeds 2 and 3 and at 0.64. At seed 4 the route after repair overflows by one track at
+x 190 um, y 39 um, on the west face of the wall that the even history bank and the template store make, where
+release 2.0's first runs overflowed too. That residue stays open. Lower density cost timing at some seeds: after the
+clock tree the worst setup slack read +13.6 ps at seed 1 and +20.7 to +23.9 ps at seeds 2 to 4, against +24.0 ps
+for the trial.
