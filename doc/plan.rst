@@ -1383,3 +1383,127 @@ and clock tree, with the new flop as the one exception, and layers M8, M9 and V8
 least 20 ps, streaming power of at most 29.90 mW (release 2.0's 29.84 mW and 0.06 mW for one flop on the free clock
 and its wires) and cell area of at most 11,400 um2.
 
+
+Speed grade 1.1 GHz (release 3.0)
+---------------------------------
+
+Release 3.0 is the channel for a faster ADC: the core clock goes to 1.1 GHz, the sample rate to 32 x 1.1 GHz / 64 =
+550 MSa/s, and the latency stays 352 core cycles (320 ns). It drops into release 2.1's slot with the same outline,
+pins and pin order, fabric clock, absolute port budgets, register map and function, ``COUNT_WRAP`` included, and the
+same layout is signed off at 1.0 GHz too, so that one part serves both grades.
+
+Period
+~~~~~~
+
+The 1.1 GHz grade's limit is a 909 ps period. We build and sign off at 908 ps, one picosecond inside it. The bench
+sets its half period to ``round(500 * period_ns + 0.5)`` picoseconds, which rounds a whole half period up by one, so
+it runs 908 ps at 910 ps, as it runs 1,000 ps at 1,002 ps (and would run 909 ps at 910 ps too). The sign-off's power
+check accepts a bench clock within 1% of the SDC's, and the bench's throughput figure counts cycles at the nominal
+period, so 908 ps gives 550.7 MSa/s. The functional SDC takes the period from ``core_period`` (908 by default, 1000
+for the 1.0 GHz sign-off), and its clock-crossing, reset and scan-port bounds of one core period follow it. The
+streaming window of the 1.1 GHz sign-off starts at the bench's edge 21,341, at 19,420.8 ns.
+
+The port budgets stay absolute. At 908 ps the sample input register keeps 528 ps of the period after the 380 ps
+input budget, and the event output register keeps 408 ps before the 500 ps output budget, each less the 30 ps of
+setup uncertainty.
+
+Trial and census
+~~~~~~~~~~~~~~~~
+
+The folded RTL was synthesized and placed at 908 ps with scan, clock gates, OCV derates and uncertainty in
+(``runs/speed_grade.rst``). Before any repair 16 endpoints missed at SS, worst -19.9 ps, all behind single control
+registers with a large fan-out (conv1's ``product_first_q``, the lanes' ``acc_first``) or in the fitter's multiply.
+After the placement stage's repair none missed: the worst slack was +27.3 ps (3.0% of the period), with 149
+endpoints within 45 ps, 80 of them in the fitter's multiply, 43 in the broadcast and weight word into the lanes,
+11 in the MACs and accumulators, 6 in the reduction and 5 in the validator's group sums. The SLVT share went from
+9.6% to 15.0%.
+
+No stage is added
+~~~~~~~~~~~~~~~~~
+
+The placed timing was inside 5% of the period at the first trial, so the RTL keeps every stage of release 2.1. The
+latency budget (Latency budget, above) is unchanged and still sums to 352 cycles:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - cycles
+     - end
+   * - cell fill, 32 samples
+     - 64
+     - 64
+   * - restorer and conv1 of the last position
+     - 6
+     - 70
+   * - three cells of look-ahead
+     - 192
+     - 262
+   * - network period, last weight read at 325
+     - 64
+     - 326
+   * - conv6 drain, reduction and requantization
+     - 6
+     - 332
+   * - slot 0 template and history reads, window 0 aligned, the previous cell's tail subtracted
+     - 5
+     - 337
+   * - slot 0 fit
+     - 3
+     - 340
+   * - slot 0 rebuilt pulse aligned and subtracted
+     - 2
+     - 342
+   * - slot 1 fit
+     - 3
+     - 345
+   * - slot 1 rebuilt pulse, residual differences
+     - 2
+     - 347
+   * - residual sums and flags
+     - 3
+     - 350
+   * - spare
+     - 1
+     - 351
+   * - event words into the output registers
+     - 1
+     - 352
+
+The spare cycle stays free for a later change. Slot 1's fit, a bank swap at a cell boundary and a cell with both
+lanes and pile-up keep release 2.1's schedule exactly, and the bench's cases, which are release 2.1's, check them.
+
+Threshold voltages
+~~~~~~~~~~~~~~~~~~
+
+The cells are LVT, and SLVT is used only where repair swaps a cell on a failing path. The flops and clock buffers
+stay LVT. The trial placed 15.0% SLVT, against a cap of 28% of cells, which ``make targets`` checks. SLVT's
+leakage at TT is small beside the dynamic power (all cells' leakage was about 0.2 mW in release 2.0, the SRAMs' 0.64
+mW on top), so the threshold mix costs little of the power goal.
+
+Floorplan
+~~~~~~~~~
+
+The outline, macros, halos, pins and pin order are release 2.0's. At 908 ps the fitter's carry-save tree, 528
+product bits summed in one cycle north of the template store, overflowed global routing, and conv1's products next
+(``runs/congestion.rst``, Release 3.0). The cells of both cones get one empty site on each side in placement, and
+the placer's target density goes from 0.62 to 0.58. The first global route is then clear at seeds 1 to 4 and at a
+density of 0.64.
+
+Power at 1.1 GHz
+~~~~~~~~~~~~~~~~
+
+Release 2.1 drew 29.85 mW in the workload's streaming window at TT, 11.8 mW of it the SRAMs' specified power. The
+logic's 18.05 mW scales with the clock, and the samples come 10% faster, so the same logic at 908 ps draws about
+19.9 mW and the channel about 31.7 mW, against a goal of 32.80 mW (release 2.1's energy per sample at 550 MSa/s).
+Repair at the faster clock sizes some cells up and swaps more to SLVT, which the 1.1 mW of margin covers. At
+1.0 GHz the same layout must stay under 30.90 mW, the same logic energy per cycle with the SRAMs at 11.8 mW.
+
+Event output and the fabric port
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The event output registers stand beside the east pins, so the 408 ps left by the output budget carries only
+clock-to-output and the output buffers (release 2.0: about 150 ps). ``STATUS`` and every other register read
+crosses from ``clk`` to ``hclk`` through the bridge's four-phase handshake, whose two-flop synchronizers do not
+depend on the ratio of the clocks (2.75 at 1.1 GHz against 400 MHz, 2.5 at 1.0 GHz). The crossing paths are bounded
+to one core period, now 908 ps.

@@ -6,3 +6,7 @@ design = "design.json"
 name = "func"
 sdc = ["constraints/gigha_pur_func.sdc"]
 vars = { core_period = "1000" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/gigha_pur_shift.sdc"]

@@ -1,7 +1,3 @@
-[[mode]]
-name = "shift"
-sdc = ["constraints/gigha_pur_shift.sdc"]
-
 [[macro]]
 name = "fakeram7_64x256"
 model = ["tb/models/fakeram7_64x256.v"]

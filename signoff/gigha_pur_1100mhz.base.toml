@@ -5,3 +5,7 @@ design = "design_1100mhz.json"
 name = "func"
 sdc = ["constraints/gigha_pur_func.sdc"]
 vars = { core_period = "908" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/gigha_pur_shift.sdc"]
