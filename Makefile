@@ -1109,18 +1109,21 @@ count-wrap-gatesim-fails:
 
 .PHONY: count-wrap-gatesim count-wrap-gatesim-fails
 
-# SRAM paths: the worst read, input setup and input hold path of each SRAM and its clock arrival, at SS and FF, on
-# the final netlist with the sign-off's extraction of each corner.
+# SRAM paths: the worst setup and hold of each SRAM's read port, inputs and clock gate enable, and its clock
+# arrival and offset, at SS and FF, on the final netlist with the sign-off's extraction of each corner.
+# PATH_SPEF_SS and PATH_SPEF_FF set to $(BUILD)/11_route.spef time them on the route stage's extraction instead.
 PATH_PARASITICS ?= build/signoff/$(TOP)/parasitics
+PATH_SPEF_SS ?= $(PATH_PARASITICS)/SS.spef
+PATH_SPEF_FF ?= $(PATH_PARASITICS)/FF.spef
 
 macro-paths:
 	@mkdir -p $(VERIF_DIR)
-	@for corner in SS FF; do test -f $(PATH_PARASITICS)/$$corner.spef || { echo "no $(PATH_PARASITICS)/$$corner.spef"; exit 1; }; done
+	@for spef in $(PATH_SPEF_SS) $(PATH_SPEF_FF); do test -f $$spef || { echo "no $$spef"; exit 1; }; done
 	PATH_LIBS="$(LIB_FILES)" PATH_CORNER=SS PATH_NETLIST=$(NETLIST_FINAL) PATH_SDC=$(SDC_FUNC) \
-	    PATH_SPEF=$(PATH_PARASITICS)/SS.spef PATH_REPORT=$(VERIF_DIR)/macro_paths_ss.txt \
+	    PATH_SPEF=$(PATH_SPEF_SS) PATH_REPORT=$(VERIF_DIR)/macro_paths_ss.txt \
 	    $(STA) -no_splash -exit $(FLOW_DIR)/macro_paths.tcl > $(VERIF_DIR)/macro_paths_ss.log 2>&1
 	PATH_LIBS="$(FAST_LIB_FILES)" PATH_CORNER=FF PATH_NETLIST=$(NETLIST_FINAL) PATH_SDC=$(SDC_FUNC) \
-	    PATH_SPEF=$(PATH_PARASITICS)/FF.spef PATH_REPORT=$(VERIF_DIR)/macro_paths_ff.txt \
+	    PATH_SPEF=$(PATH_SPEF_FF) PATH_REPORT=$(VERIF_DIR)/macro_paths_ff.txt \
 	    $(STA) -no_splash -exit $(FLOW_DIR)/macro_paths.tcl > $(VERIF_DIR)/macro_paths_ff.log 2>&1
 	cat $(VERIF_DIR)/macro_paths_ss.txt $(VERIF_DIR)/macro_paths_ff.txt
 

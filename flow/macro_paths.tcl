@@ -12,8 +12,8 @@ set_propagated_clock [all_clocks]
 read_spef $::env(PATH_SPEF)
 
 # SRAM PATHS
-# For each SRAM: the worst path out of its read port, the worst setup and hold into its inputs, and its clock
-# arrival against the mean arrival at the registers.
+# For each SRAM: the worst setup and hold out of its read port, the worst setup and hold into its inputs and into
+# the enable of its clock gate, and its clock arrival and offset against the mean arrival at the registers.
 proc worst {args} {
     set paths [find_timing_paths {*}$args -group_path_count 1 -endpoint_path_count 1]
     if {![llength $paths]} {
@@ -47,15 +47,23 @@ set read_registers {
 
 set out [open $::env(PATH_REPORT) w]
 puts $out "corner $::env(PATH_CORNER)"
+set mean [mean_clock_arrival clk]
 foreach cell [get_cells -hierarchical * -filter "ref_name =~ fakeram*"] {
     set name [get_full_name $cell]
     puts $out "$name read port setup: [worst -from [get_pins $name/clk] -path_delay max]"
+    puts $out "$name read port hold: [worst -from [get_pins $name/clk] -path_delay min]"
     if {[dict exists $read_registers $name]} {
         set registers [get_cells [dict get $read_registers $name]]
         puts $out "$name read word setup: [worst -from [get_pins $name/clk] -to $registers -path_delay max]"
     }
     puts $out "$name inputs setup: [worst -to [get_cells $name] -path_delay max]"
     puts $out "$name inputs hold: [worst -to [get_cells $name] -path_delay min]"
-    puts $out [format "%s clock arrival: %.1f ps" $name [arrival $name/clk]]
+    set gate [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [get_pins $name/clk]] \
+        -filter "direction == output"]]
+    puts $out "$name gate enable setup: [worst -to [get_pins [get_full_name $gate]/ENA] -path_delay max]"
+    puts $out "$name gate enable hold: [worst -to [get_pins [get_full_name $gate]/ENA] -path_delay min]"
+    set arrival [arrival $name/clk]
+    puts $out [format "%s clock arrival: %.1f ps, offset %.1f ps from the clk mean of %.1f ps" $name $arrival \
+        [expr {$mean - $arrival}] $mean]
 }
 close $out
