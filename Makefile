@@ -150,6 +150,13 @@ SETUP_MARGIN := 5
 # Tree levels by which each SRAM's clock gate hangs above its neighbours' leaves (doc/plan.rst, SRAM clock offsets)
 SRAM_CLOCK_LEVELS := *u_wbank* 3 *u_hist_* 2 *u_template* 2
 SRAM_CLOCK_TAP := BUFx12_ASAP7_75t_L
+# Window of each SRAM's clock offset, the mean clk arrival at the registers less the SRAM's clock pin arrival: per
+# pattern, the least and most offset in ps at SS, then at FF. The tree and route stages fail outside it, and make
+# targets checks it on the final netlist. Below about 25 ps at FF the write data pins of the template store and
+# history banks take a second hold buffer, and those of the weight banks their first below about 18 ps. Above the
+# SS bound the read words keep less than about 20 ps of hold at SS, where the SRAMs' typical-only views do not slow
+# down. The other two bounds are those carried to the other corner.
+SRAM_OFFSET_WINDOWS := *u_wbank* 35 150 20 90 *u_template* 40 150 25 90 *u_hist_* 40 135 25 80
 # Delay cells for scan hops that miss hold, with their delay in ps at FF with the early derate, smallest first
 # (HB1 to HB3 measured on the first layouts, HB4 taken one step further)
 SCAN_DELAY_CELLS := HB1xp67_ASAP7_75t_L 12 HB2xp67_ASAP7_75t_L 18 HB3xp67_ASAP7_75t_L 24 HB4xp67_ASAP7_75t_L 30
@@ -165,11 +172,13 @@ FILL_CELLS := $(foreach vt,L SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt)
 
 export FAST_LIB_FILES PLACED CLOCK_ROOT_BUFFER CLOCK_BUFFERS SRAM_CLOCK_GATE CLOCK_MAX_SKEW HOLD_MARGIN SETUP_MARGIN
 export CLOCK_CLUSTER_SIZE CLOCK_CLUSTER_DIAMETER CLOCK_LEAF_SLEW SRAM_CLOCK_LEVELS SRAM_CLOCK_TAP SCAN_DELAY_CELLS
+export SRAM_OFFSET_WINDOWS
 export ROUTING_ADJUSTMENT ROUTE_OVERFLOW_LIMIT ROUTE_THREADS FILL_CELLS
 
-CTS_SETTINGS := $(LAYOUT_SETTINGS) $(FAST_LIB_FILES) $(CLOCK_ROOT_BUFFER) $(CLOCK_BUFFERS) $(SRAM_CLOCK_GATE) $(CLOCK_MAX_SKEW) $(CLOCK_CLUSTER_SIZE) $(CLOCK_CLUSTER_DIAMETER) $(CLOCK_LEAF_SLEW) $(HOLD_MARGIN) $(SETUP_MARGIN) $(SRAM_CLOCK_LEVELS) $(SRAM_CLOCK_TAP) $(SCAN_DELAY_CELLS)
+CTS_SETTINGS := $(LAYOUT_SETTINGS) $(FAST_LIB_FILES) $(CLOCK_ROOT_BUFFER) $(CLOCK_BUFFERS) $(SRAM_CLOCK_GATE) $(CLOCK_MAX_SKEW) $(CLOCK_CLUSTER_SIZE) $(CLOCK_CLUSTER_DIAMETER) $(CLOCK_LEAF_SLEW) $(HOLD_MARGIN) $(SETUP_MARGIN) $(SRAM_CLOCK_LEVELS) $(SRAM_CLOCK_TAP) $(SCAN_DELAY_CELLS) $(SRAM_OFFSET_WINDOWS)
 ROUTE_SETTINGS := $(CTS_SETTINGS) $(ROUTING_ADJUSTMENT) $(ROUTE_OVERFLOW_LIMIT) $(ROUTE_THREADS) $(FILL_CELLS)
 TREE_COMMON := $(COMMON) $(FLOW_DIR)/corners.tcl $(FLOW_DIR)/scan_common.tcl $(FLOW_DIR)/scan_order.tcl
+TREE_COMMON += $(FLOW_DIR)/sram_offsets.tcl
 
 $(eval $(call stamp,10_cts,$(BUILD)/$(PLACED).odb $(FLOW_DIR)/cts.tcl $(TREE_COMMON),$(CTS_SETTINGS),$(BUILD)/$(PLACED).odb))
 $(eval $(call stamp,11_route,$(BUILD)/10_cts.odb $(FLOW_DIR)/route.tcl $(TREE_COMMON),$(ROUTE_SETTINGS),$(BUILD)/10_cts.odb))

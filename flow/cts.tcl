@@ -295,4 +295,11 @@ report_checks -path_delay min -group_path_count 5 -format full_clock_expanded >>
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/10_cts_limits.txt
 report_cell_usage > $reports/10_cts_cells.txt
 
+# SRAM CLOCK OFFSETS
+source $::env(FLOW_DIR)/sram_offsets.tcl
+set outside [sram_offsets_outside $reports/10_cts_sram_offsets.txt]
+if {[llength $outside]} {
+    fail "SRAM clock offset: [join $outside {; }] (SRAM_OFFSET_WINDOWS)"
+}
+
 save_checkpoint 10_cts

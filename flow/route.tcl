@@ -107,3 +107,14 @@ report_clock_skew > $reports/11_route_skew.txt
 report_clock_latency -scenes slow > $reports/11_route_clock.txt
 report_clock_latency -scenes fast >> $reports/11_route_clock.txt
 report_cell_usage > $reports/11_route_cells.txt
+
+# SRAM CLOCK OFFSETS
+# The checkpoint and final views are already written, and make would take them as done, so they are removed
+# before the stage fails.
+source $::env(FLOW_DIR)/sram_offsets.tcl
+set outside [sram_offsets_outside $reports/11_route_sram_offsets.txt]
+if {[llength $outside]} {
+    file delete $build_dir/11_route.odb $build_dir/11_route.def $build_dir/11_route.spef \
+        $build_dir/final.odb $build_dir/final.def $build_dir/final.v
+    fail "SRAM clock offset: [join $outside {; }] (SRAM_OFFSET_WINDOWS)"
+}
