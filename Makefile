@@ -147,8 +147,10 @@ HOLD_MARGIN := 10
 # Setup slack in ps that repair on the built tree aims at. The sign-off's goal is +20 ps, and its extraction read
 # 7 to 8 ps above the flow's in release 2.0's first runs.
 SETUP_MARGIN := 5
-# Tree levels by which each SRAM's clock gate hangs above its neighbours' leaves (doc/plan.rst, SRAM clock offsets)
-SRAM_CLOCK_LEVELS := *u_wbank* 3 *u_hist_* 2 *u_template* 2
+# Tree levels by which each SRAM's clock gate hangs above its neighbours' leaves (doc/plan.rst, SRAM clock offsets).
+# At two levels the history banks and template store were 31 to 40 ps ahead at FF and 188 of their write data pins
+# took a hold buffer. At three the template store and even bank take none and the odd bank still takes 61.
+SRAM_CLOCK_LEVELS := *u_wbank* 3 *u_hist_* 3 *u_template* 3
 SRAM_CLOCK_TAP := BUFx12_ASAP7_75t_L
 # Window of each SRAM's clock offset, the mean clk arrival at the registers less the SRAM's clock pin arrival: per
 # pattern, the least and most offset in ps at SS, then at FF. The tree and route stages fail outside it, and make
