@@ -1142,17 +1142,24 @@ macro-paths:
 
 # The register clock arrivals are timed on the final netlist with the sign-off's own SS extraction, so that they
 # are the figures the sign-off reports (mean register arrival and its spread). make signoff runs this after the
-# sign-off. CLOCK_SPEF=$(BUILD)/11_route.spef times them on the route stage's extraction instead.
+# sign-off. CLOCK_SPEF=$(BUILD)/11_route.spef times them on the route stage's extraction instead. The SRAM clock
+# offsets are timed at SS and again at FF, on the FF extraction beside the SS one.
 CLOCK_SPEF ?= build/signoff/$(TOP)/parasitics/SS.spef
+CLOCK_SPEF_FF ?= $(subst /SS.spef,/FF.spef,$(CLOCK_SPEF))
 
 targets:
 	@mkdir -p $(VERIF_DIR)
 	STA=$(STA) python3 scripts/targets.py --def "$(DEF_FINAL)" --utilization $(CORE_UTILIZATION) \
 	    --clock-report "$(CLOCK_REPORT)" --netlist "$(NETLIST_FINAL)" --spef "$(CLOCK_SPEF)" --sdc $(SDC_FUNC) \
-	    --arrivals $(VERIF_DIR)/clock_arrivals.txt
+	    --arrivals $(VERIF_DIR)/clock_arrivals.txt --spef-ff "$(CLOCK_SPEF_FF)" \
+	    --arrivals-ff $(VERIF_DIR)/clock_arrivals_ff.txt --sram-windows "$(SRAM_OFFSET_WINDOWS)"
 
 # The target check must fail on a layout over the SLVT cap, on registers that no clock tree reaches and with no
-# clock report.
+# clock report. It must also fail an SRAM clocked after the registers (tests/cases/sram_offsets.v, u_wbank1) at
+# both corners, on a case whose other targets and u_wbank0 are met.
+SRAM_OFFSETS_CASE := tests/cases/sram_offsets
+SRAM_OFFSETS_CASE_WINDOWS := u_wbank* 50 100 25 60
+
 targets-fails:
 	@mkdir -p $(VERIF_DIR)
 	@if STA=$(STA) python3 scripts/targets.py --def tests/cases/slvt_heavy.def --utilization $(CORE_UTILIZATION) \
@@ -1163,6 +1170,17 @@ targets-fails:
 	grep "^FAIL  SLVT share " $(VERIF_DIR)/targets_fails.txt
 	grep "^FAIL  clk register arrivals  *ideal clock, no tree" $(VERIF_DIR)/targets_fails.txt
 	grep "^FAIL  flow clock report  *no clock report" $(VERIF_DIR)/targets_fails.txt
+	@if STA=$(STA) python3 scripts/targets.py --def $(SRAM_OFFSETS_CASE).def --utilization $(CORE_UTILIZATION) \
+	    --clock-report $(SRAM_OFFSETS_CASE)_clock.txt --netlist $(SRAM_OFFSETS_CASE).v \
+	    --spef $(SRAM_OFFSETS_CASE).spef --spef-ff $(SRAM_OFFSETS_CASE).spef --sdc $(SRAM_OFFSETS_CASE).sdc \
+	    --arrivals $(VERIF_DIR)/sram_offsets_arrivals.txt --arrivals-ff $(VERIF_DIR)/sram_offsets_arrivals_ff.txt \
+	    --sram-windows "$(SRAM_OFFSETS_CASE_WINDOWS)" > $(VERIF_DIR)/targets_fails_sram.txt; then \
+	    echo "the target check passed an SRAM clocked after the registers"; exit 1; fi
+	grep -E "^PASS  u_wbank0 offset (SS|FF) " $(VERIF_DIR)/targets_fails_sram.txt
+	grep -E "^FAIL  u_wbank1 offset SS  *-[0-9.]+ ps  *50 to 100 ps$$" $(VERIF_DIR)/targets_fails_sram.txt
+	grep -E "^FAIL  u_wbank1 offset FF  *-[0-9.]+ ps  *25 to 60 ps$$" $(VERIF_DIR)/targets_fails_sram.txt
+	@test $$(grep -c "^FAIL" $(VERIF_DIR)/targets_fails_sram.txt) -eq 2 || \
+	    { echo "the SRAM offset case failed more than u_wbank1's offsets"; exit 1; }
 
 .PHONY: scan-sim scan-sim-fails four-state four-state-fails targets targets-fails
 

@@ -1,9 +1,9 @@
 # SESSION
-# The slow corner's cell views, the final netlist with its parasitics and the functional SDC, as the sign-off
-# times its main mode. The SDC's port helper sees no built tree here, which leaves the port delays plain, and
-# the clock arrivals at the registers do not depend on them.
+# One corner's cell views (CLOCK_LIBS), the final netlist with that corner's parasitics and the functional SDC,
+# as the sign-off times its main mode. The SDC's port helper sees no built tree here, which leaves the port delays
+# plain, and the clock arrivals at the registers do not depend on them.
 suppress_msg 1212
-foreach lib $::env(LIB_FILES) {
+foreach lib $::env(CLOCK_LIBS) {
     read_liberty $lib
 }
 unsuppress_msg 1212
@@ -49,6 +49,7 @@ proc drives_clock {instance} {
 set out [open $::env(CLOCK_ARRIVALS) w]
 set pattern {^\((\S+) ([\^v])\) r (\S+):(\S+) f (\S+):(\S+)}
 set skipped 0
+set sram_pins {}
 foreach pin [all_registers -edge_triggered -clock_pins] {
     set instance [$pin instance]
     # Spare flops have their clock pins tied low.
@@ -56,7 +57,12 @@ foreach pin [all_registers -edge_triggered -clock_pins] {
         incr skipped
         continue
     }
-    if {[get_name [[$instance liberty_cell] liberty_library]] in $macro_libraries || [drives_clock $instance]} {
+    if {[get_name [[$instance liberty_cell] liberty_library]] in $macro_libraries} {
+        lappend sram_pins $pin
+        incr skipped
+        continue
+    }
+    if {[drives_clock $instance]} {
         incr skipped
         continue
     }
@@ -74,6 +80,25 @@ foreach pin [all_registers -edge_triggered -clock_pins] {
             puts $out [format "%s %s %.4f" $name [get_full_name $pin] [expr {($early + $late) / 2.0 - $edge_time}]]
             incr found
         }
+    }
+    if {!$found} {
+        puts $out "none [get_full_name $pin]"
+    }
+}
+
+# SRAM CLOCK PINS
+# One line per SRAM clock pin: sram, clock, pin and its rising arrival as above, since every SRAM takes that edge.
+foreach pin $sram_pins {
+    with_output_to_variable report [list report_arrival -digits 4 $pin]
+    set found 0
+    foreach line [split $report "\n"] {
+        if {![regexp $pattern $line -> name source rise_early rise_late fall_early fall_late]} continue
+        if {![string is double -strict $rise_early] || ![string is double -strict $rise_late]} continue
+        set clock [get_clocks $name]
+        set edge_time [sta::time_sta_ui [lindex [$clock waveform] [expr {$source eq "^" ? 0 : 1}]]]
+        set arrival [expr {($rise_early + $rise_late) / 2.0 - $edge_time}]
+        puts $out [format "sram %s %s %.4f" $name [get_full_name $pin] $arrival]
+        incr found
     }
     if {!$found} {
         puts $out "none [get_full_name $pin]"

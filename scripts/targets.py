@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import fnmatch
 import os
 import re
 import subprocess
@@ -28,7 +29,7 @@ class Results:
 
     def print(self):
         for target, measured, bound, passed in self.lines:
-            print(f"{'PASS' if passed else 'FAIL'}  {target:<34} {measured:<32} {bound}".rstrip())
+            print(f"{'PASS' if passed else 'FAIL'}  {target:<40} {measured:<32} {bound}".rstrip())
         failed = sum(1 for line in self.lines if not line[3])
         print(f"targets: {len(self.lines) - failed} met, {failed} missed")
         return failed
@@ -123,17 +124,18 @@ def check_slvt(components, classes, results):
 # register's arrival of the edge that triggers it, midway between early and late with the SDC's derates, SRAM clock
 # pins and clock gates left out. Insertion is the mean over the clock's registers, skew the latest minus the
 # earliest. The sign-off extracts its own parasitics, so the figures agree with it as far as the extractions do.
-def measure_arrivals(netlist, spef, sdc, out_path):
-    """{clock: [ps]} of the register clock pins, from flow/clock_arrivals.tcl in the open timer."""
+def measure_arrivals(netlist, spef, sdc, libraries, out_path):
+    """Register and SRAM clock arrivals in ps, from flow/clock_arrivals.tcl in the open timer."""
     for name, path in (("netlist", netlist), ("parasitics", spef), ("SDC", sdc)):
         if not path or not os.path.exists(path):
             raise ValueError(f"no {name}")
-    for variable in ("LIB_FILES", "MACRO_LIB_FILES", "TOP"):
+    for variable in (libraries, "MACRO_LIB_FILES", "TOP"):
         if not os.environ.get(variable):
             raise ValueError(f"{variable} is not set (run it from make)")
     script = os.path.join(os.environ.get("FLOW_DIR", "flow"), "clock_arrivals.tcl")
     log_path = os.path.splitext(out_path)[0] + ".log"
-    environment = dict(os.environ, CLOCK_NETLIST=netlist, CLOCK_SPEF=spef, CLOCK_SDC=sdc, CLOCK_ARRIVALS=out_path)
+    environment = dict(os.environ, CLOCK_NETLIST=netlist, CLOCK_SPEF=spef, CLOCK_SDC=sdc, CLOCK_ARRIVALS=out_path,
+                       CLOCK_LIBS=os.environ[libraries])
     os.makedirs(os.path.dirname(out_path) or ".", exist_ok=True)
     if os.path.exists(out_path):
         os.remove(out_path)
@@ -142,20 +144,27 @@ def measure_arrivals(netlist, spef, sdc, out_path):
                                  env=environment, stdout=log, stderr=subprocess.STDOUT)
     if status != 0 or not os.path.exists(out_path):
         raise ValueError(f"the timer stopped (exit {status}), see {log_path}")
-    arrivals, unclocked, ended = {}, [], False
-    for line in open(out_path):
+    return read_arrivals(out_path, log_path)
+
+
+def read_arrivals(path, log_path):
+    """({clock: [ps]} of the register clock pins, {SRAM clock pin: (clock, ps)})"""
+    registers, srams, unclocked, ended = {}, {}, [], False
+    for line in open(path):
         words = line.split()
         if words and words[0] == "end":
             ended = True
         elif len(words) == 2 and words[0] == "none":
             unclocked.append(words[1])
+        elif len(words) == 4 and words[0] == "sram":
+            srams[words[2]] = (words[1], float(words[3]))
         elif len(words) == 3:
-            arrivals.setdefault(words[0], []).append(float(words[2]))
+            registers.setdefault(words[0], []).append(float(words[2]))
     if not ended:
-        raise ValueError(f"{out_path} is cut short, see {log_path}")
+        raise ValueError(f"{path} is cut short, see {log_path}")
     if unclocked:
         raise ValueError(f"{len(unclocked)} registers get no clock at their active edge, e.g. {unclocked[0]}")
-    return arrivals
+    return registers, srams
 
 
 def judge_skew(name, times, results):
@@ -168,14 +177,15 @@ def judge_skew(name, times, results):
                 passed)
 
 
-def check_register_arrivals(arguments, results):
+def check_register_arrivals(arguments, windows, results):
     try:
-        arrivals = measure_arrivals(arguments.netlist, arguments.spef, arguments.sdc, arguments.arrivals)
+        registers, srams = measure_arrivals(arguments.netlist, arguments.spef, arguments.sdc, "LIB_FILES",
+                                            arguments.arrivals)
     except (OSError, ValueError) as error:
         results.missing("register clock arrivals", str(error))
         return
     for name in CLOCKS:
-        times = arrivals.get(name)
+        times = registers.get(name)
         if not times:
             results.missing(f"{name} register arrivals", f"no register of {name} in {arguments.arrivals}")
             continue
@@ -185,6 +195,67 @@ def check_register_arrivals(arguments, results):
             continue
         results.add(f"{name} insertion (mean arrival)", f"{mean:.1f} ps, {len(times)} registers", "reported", True)
         judge_skew(name, times, results)
+    if windows is None:
+        return
+    judge_sram_offsets("SS", registers, srams, windows, results)
+    try:
+        registers, srams = measure_arrivals(arguments.netlist, arguments.spef_ff, arguments.sdc, "FAST_LIB_FILES",
+                                            arguments.arrivals_ff)
+    except (OSError, ValueError) as error:
+        results.missing("SRAM clock offsets FF", f"FF arrivals: {error}")
+        return
+    judge_sram_offsets("FF", registers, srams, windows, results)
+
+
+# SRAM CLOCK OFFSETS
+# Each SRAM is clocked ahead of the registers by its offset: the mean clk arrival at the registers, as above, less
+# the SRAM's clock pin arrival, at SS and at FF. The windows are the Makefile's SRAM_OFFSET_WINDOWS, which the tree
+# and route stages hold too: per pattern, the least and most offset in ps at SS, then at FF. The first pattern that
+# matches an SRAM binds it, and a pattern that matches no SRAM fails, to catch a renamed instance.
+def parse_windows(text):
+    words = text.split()
+    if not words or len(words) % 5:
+        raise ValueError("SRAM offset windows take a pattern and four bounds in ps per entry")
+    windows = []
+    for start in range(0, len(words), 5):
+        pattern = words[start]
+        try:
+            ss_least, ss_most, ff_least, ff_most = (float(word) for word in words[start + 1:start + 5])
+        except ValueError:
+            raise ValueError(f"the bounds of {pattern} are not numbers")
+        if ss_least > ss_most or ff_least > ff_most:
+            raise ValueError(f"the window of {pattern} is empty")
+        windows.append((pattern, {"SS": (ss_least, ss_most), "FF": (ff_least, ff_most)}))
+    return windows
+
+
+def judge_sram_offsets(corner, registers, srams, windows, results):
+    times = registers.get("clk")
+    if not times:
+        results.missing(f"SRAM clock offsets {corner}", "no clk register arrivals")
+        return
+    if not srams:
+        results.missing(f"SRAM clock offsets {corner}", "no SRAM clock pin in the arrivals")
+        return
+    mean = sum(times) / len(times)
+    names = {pin: pin.rsplit("/", 1)[0].replace("\\", "") for pin in srams}
+    for pattern, _ in windows:
+        if not any(fnmatch.fnmatchcase(name, pattern) for name in names.values()):
+            results.missing(f"SRAM window {pattern} {corner}", "matches no SRAM")
+    for pin in sorted(srams, key=lambda pin: names[pin]):
+        name = names[pin]
+        target = f"{name} offset {corner}"
+        clock, arrival = srams[pin]
+        if clock != "clk":
+            results.missing(target, f"clocked by {clock}, not clk")
+            continue
+        window = next((bounds[corner] for pattern, bounds in windows if fnmatch.fnmatchcase(name, pattern)), None)
+        if window is None:
+            results.missing(target, "no window")
+            continue
+        offset = mean - arrival
+        least, most = window
+        results.add(target, f"{offset:.1f} ps", f"{least:g} to {most:g} ps", least <= offset <= most)
 
 
 # The flow's clock report after routing, read from report_clock_latency in ps. It takes the early and late
@@ -248,6 +319,9 @@ def main():
     parser.add_argument("--spef", default="", help="its parasitics")
     parser.add_argument("--sdc", default="", help="the functional SDC")
     parser.add_argument("--arrivals", default="clock_arrivals.txt", help="the timer's arrival at each register")
+    parser.add_argument("--spef-ff", default="", help="the FF parasitics, for the SRAM clock offsets at FF")
+    parser.add_argument("--arrivals-ff", default="clock_arrivals_ff.txt", help="the timer's arrivals at FF")
+    parser.add_argument("--sram-windows", default="", help="SRAM_OFFSET_WINDOWS: pattern and ps bounds at SS and FF")
     arguments = parser.parse_args()
 
     results = Results()
@@ -263,7 +337,12 @@ def main():
         check_slvt(components, classes, results)
         check_hold_buffers(arguments.layout, results)
         print(f"layout {arguments.layout}")
-    check_register_arrivals(arguments, results)
+    try:
+        windows = parse_windows(arguments.sram_windows)
+    except ValueError as error:
+        results.missing("SRAM clock offset windows", str(error))
+        windows = None
+    check_register_arrivals(arguments, windows, results)
     check_clock_report(arguments.clock_report, results)
     sys.exit(1 if results.print() else 0)
 

@@ -1,0 +1,5 @@
+create_clock -name clk -period 908 [get_ports clk]
+create_clock -name hclk -period 2500 [get_ports hclk]
+set_input_delay -clock clk 0 [get_ports d]
+set_output_delay -clock clk 0 [get_ports {q rd0 rd1}]
+set_output_delay -clock hclk 0 [get_ports hq]
