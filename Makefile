@@ -152,9 +152,18 @@ HOLD_MARGIN := 10
 # Setup slack in ps that repair on the built tree aims at. The sign-off's goal is +20 ps, and its extraction read
 # 7 to 8 ps above the flow's in release 2.0's first runs.
 SETUP_MARGIN := 5
-# Tree levels by which each SRAM's clock gate hangs above its neighbours' leaves (doc/plan.rst, SRAM clock offsets)
-SRAM_CLOCK_LEVELS := *u_wbank* 3 *u_hist_* 2 *u_template* 2
+# Tree levels by which each SRAM's clock gate hangs above its neighbours' leaves (doc/plan.rst, SRAM clock offsets).
+# At two levels the history banks and template store were 31 to 40 ps ahead at FF and 188 of their write data pins
+# took a hold buffer. At three the template store and even bank take none and the odd bank still takes 61.
+SRAM_CLOCK_LEVELS := *u_wbank* 3 *u_hist_* 3 *u_template* 3
 SRAM_CLOCK_TAP := BUFx12_ASAP7_75t_L
+# Window of each SRAM's clock offset, the mean clk arrival at the registers less the SRAM's clock pin arrival: per
+# pattern, the least and most offset in ps at SS, then at FF. The tree and route stages fail outside it, and make
+# targets checks it on the final netlist. Below about 25 ps at FF the write data pins of the template store and
+# history banks take a second hold buffer, and those of the weight banks their first below about 18 ps. Above the
+# SS bound the read words keep less than about 20 ps of hold at SS, where the SRAMs' typical-only views do not slow
+# down. The other two bounds are those carried to the other corner.
+SRAM_OFFSET_WINDOWS := *u_wbank* 35 150 20 90 *u_template* 40 150 25 90 *u_hist_* 40 135 25 80
 # Delay cells for scan hops that miss hold, with their delay in ps at FF with the early derate, smallest first
 # (HB1 to HB3 measured on the first layouts, HB4 taken one step further)
 SCAN_DELAY_CELLS := HB1xp67_ASAP7_75t_L 12 HB2xp67_ASAP7_75t_L 18 HB3xp67_ASAP7_75t_L 24 HB4xp67_ASAP7_75t_L 30
@@ -170,11 +179,13 @@ FILL_CELLS := $(foreach vt,L SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt)
 
 export FAST_LIB_FILES PLACED CLOCK_ROOT_BUFFER CLOCK_BUFFERS SRAM_CLOCK_GATE CLOCK_MAX_SKEW HOLD_MARGIN SETUP_MARGIN
 export CLOCK_CLUSTER_SIZE CLOCK_CLUSTER_DIAMETER CLOCK_LEAF_SLEW SRAM_CLOCK_LEVELS SRAM_CLOCK_TAP SCAN_DELAY_CELLS
+export SRAM_OFFSET_WINDOWS
 export ROUTING_ADJUSTMENT ROUTE_OVERFLOW_LIMIT ROUTE_THREADS FILL_CELLS
 
-CTS_SETTINGS := $(LAYOUT_SETTINGS) $(FAST_LIB_FILES) $(CLOCK_ROOT_BUFFER) $(CLOCK_BUFFERS) $(SRAM_CLOCK_GATE) $(CLOCK_MAX_SKEW) $(CLOCK_CLUSTER_SIZE) $(CLOCK_CLUSTER_DIAMETER) $(CLOCK_LEAF_SLEW) $(HOLD_MARGIN) $(SETUP_MARGIN) $(SRAM_CLOCK_LEVELS) $(SRAM_CLOCK_TAP) $(SCAN_DELAY_CELLS)
+CTS_SETTINGS := $(LAYOUT_SETTINGS) $(FAST_LIB_FILES) $(CLOCK_ROOT_BUFFER) $(CLOCK_BUFFERS) $(SRAM_CLOCK_GATE) $(CLOCK_MAX_SKEW) $(CLOCK_CLUSTER_SIZE) $(CLOCK_CLUSTER_DIAMETER) $(CLOCK_LEAF_SLEW) $(HOLD_MARGIN) $(SETUP_MARGIN) $(SRAM_CLOCK_LEVELS) $(SRAM_CLOCK_TAP) $(SCAN_DELAY_CELLS) $(SRAM_OFFSET_WINDOWS)
 ROUTE_SETTINGS := $(CTS_SETTINGS) $(ROUTING_ADJUSTMENT) $(ROUTE_OVERFLOW_LIMIT) $(ROUTE_THREADS) $(FILL_CELLS)
 TREE_COMMON := $(COMMON) $(FLOW_DIR)/corners.tcl $(FLOW_DIR)/scan_common.tcl $(FLOW_DIR)/scan_order.tcl
+TREE_COMMON += $(FLOW_DIR)/sram_offsets.tcl
 
 $(eval $(call stamp,10_cts,$(BUILD)/$(PLACED).odb $(FLOW_DIR)/cts.tcl $(TREE_COMMON),$(CTS_SETTINGS),$(BUILD)/$(PLACED).odb))
 $(eval $(call stamp,11_route,$(BUILD)/10_cts.odb $(FLOW_DIR)/route.tcl $(TREE_COMMON),$(ROUTE_SETTINGS),$(BUILD)/10_cts.odb))
@@ -1114,18 +1125,21 @@ count-wrap-gatesim-fails:
 
 .PHONY: count-wrap-gatesim count-wrap-gatesim-fails
 
-# SRAM paths: the worst read, input setup and input hold path of each SRAM and its clock arrival, at SS and FF, on
-# the final netlist with the sign-off's extraction of each corner.
+# SRAM paths: the worst setup and hold of each SRAM's read port, inputs and clock gate enable, and its clock
+# arrival and offset, at SS and FF, on the final netlist with the sign-off's extraction of each corner.
+# PATH_SPEF_SS and PATH_SPEF_FF set to $(BUILD)/11_route.spef time them on the route stage's extraction instead.
 PATH_PARASITICS ?= build/signoff/$(TOP)/parasitics
+PATH_SPEF_SS ?= $(PATH_PARASITICS)/SS.spef
+PATH_SPEF_FF ?= $(PATH_PARASITICS)/FF.spef
 
 macro-paths:
 	@mkdir -p $(VERIF_DIR)
-	@for corner in SS FF; do test -f $(PATH_PARASITICS)/$$corner.spef || { echo "no $(PATH_PARASITICS)/$$corner.spef"; exit 1; }; done
+	@for spef in $(PATH_SPEF_SS) $(PATH_SPEF_FF); do test -f $$spef || { echo "no $$spef"; exit 1; }; done
 	PATH_LIBS="$(LIB_FILES)" PATH_CORNER=SS PATH_NETLIST=$(NETLIST_FINAL) PATH_SDC=$(SDC_FUNC) \
-	    PATH_SPEF=$(PATH_PARASITICS)/SS.spef PATH_REPORT=$(VERIF_DIR)/macro_paths_ss.txt \
+	    PATH_SPEF=$(PATH_SPEF_SS) PATH_REPORT=$(VERIF_DIR)/macro_paths_ss.txt \
 	    $(STA) -no_splash -exit $(FLOW_DIR)/macro_paths.tcl > $(VERIF_DIR)/macro_paths_ss.log 2>&1
 	PATH_LIBS="$(FAST_LIB_FILES)" PATH_CORNER=FF PATH_NETLIST=$(NETLIST_FINAL) PATH_SDC=$(SDC_FUNC) \
-	    PATH_SPEF=$(PATH_PARASITICS)/FF.spef PATH_REPORT=$(VERIF_DIR)/macro_paths_ff.txt \
+	    PATH_SPEF=$(PATH_SPEF_FF) PATH_REPORT=$(VERIF_DIR)/macro_paths_ff.txt \
 	    $(STA) -no_splash -exit $(FLOW_DIR)/macro_paths.tcl > $(VERIF_DIR)/macro_paths_ff.log 2>&1
 	cat $(VERIF_DIR)/macro_paths_ss.txt $(VERIF_DIR)/macro_paths_ff.txt
 
@@ -1133,17 +1147,24 @@ macro-paths:
 
 # The register clock arrivals are timed on the final netlist with the sign-off's own SS extraction, so that they
 # are the figures the sign-off reports (mean register arrival and its spread). make signoff runs this after the
-# sign-off. CLOCK_SPEF=$(BUILD)/11_route.spef times them on the route stage's extraction instead.
+# sign-off. CLOCK_SPEF=$(BUILD)/11_route.spef times them on the route stage's extraction instead. The SRAM clock
+# offsets are timed at SS and again at FF, on the FF extraction beside the SS one.
 CLOCK_SPEF ?= build/signoff/$(TOP)/parasitics/SS.spef
+CLOCK_SPEF_FF ?= $(subst /SS.spef,/FF.spef,$(CLOCK_SPEF))
 
 targets:
 	@mkdir -p $(VERIF_DIR)
 	STA=$(STA) python3 scripts/targets.py --def "$(DEF_FINAL)" --utilization $(CORE_UTILIZATION) \
 	    --clock-report "$(CLOCK_REPORT)" --netlist "$(NETLIST_FINAL)" --spef "$(CLOCK_SPEF)" --sdc $(SDC_FUNC) \
-	    --arrivals $(VERIF_DIR)/clock_arrivals.txt
+	    --arrivals $(VERIF_DIR)/clock_arrivals.txt --spef-ff "$(CLOCK_SPEF_FF)" \
+	    --arrivals-ff $(VERIF_DIR)/clock_arrivals_ff.txt --sram-windows "$(SRAM_OFFSET_WINDOWS)"
 
 # The target check must fail on a layout over the SLVT cap, on registers that no clock tree reaches and with no
-# clock report.
+# clock report. It must also fail an SRAM clocked after the registers (tests/cases/sram_offsets.v, u_wbank1) at
+# both corners, on a case whose other targets and u_wbank0 are met.
+SRAM_OFFSETS_CASE := tests/cases/sram_offsets
+SRAM_OFFSETS_CASE_WINDOWS := u_wbank* 50 100 25 60
+
 targets-fails:
 	@mkdir -p $(VERIF_DIR)
 	@if STA=$(STA) python3 scripts/targets.py --def tests/cases/slvt_heavy.def --utilization $(CORE_UTILIZATION) \
@@ -1154,6 +1175,17 @@ targets-fails:
 	grep "^FAIL  SLVT share " $(VERIF_DIR)/targets_fails.txt
 	grep "^FAIL  clk register arrivals  *ideal clock, no tree" $(VERIF_DIR)/targets_fails.txt
 	grep "^FAIL  flow clock report  *no clock report" $(VERIF_DIR)/targets_fails.txt
+	@if STA=$(STA) python3 scripts/targets.py --def $(SRAM_OFFSETS_CASE).def --utilization $(CORE_UTILIZATION) \
+	    --clock-report $(SRAM_OFFSETS_CASE)_clock.txt --netlist $(SRAM_OFFSETS_CASE).v \
+	    --spef $(SRAM_OFFSETS_CASE).spef --spef-ff $(SRAM_OFFSETS_CASE).spef --sdc $(SRAM_OFFSETS_CASE).sdc \
+	    --arrivals $(VERIF_DIR)/sram_offsets_arrivals.txt --arrivals-ff $(VERIF_DIR)/sram_offsets_arrivals_ff.txt \
+	    --sram-windows "$(SRAM_OFFSETS_CASE_WINDOWS)" > $(VERIF_DIR)/targets_fails_sram.txt; then \
+	    echo "the target check passed an SRAM clocked after the registers"; exit 1; fi
+	grep -E "^PASS  u_wbank0 offset (SS|FF) " $(VERIF_DIR)/targets_fails_sram.txt
+	grep -E "^FAIL  u_wbank1 offset SS  *-[0-9.]+ ps  *50 to 100 ps$$" $(VERIF_DIR)/targets_fails_sram.txt
+	grep -E "^FAIL  u_wbank1 offset FF  *-[0-9.]+ ps  *25 to 60 ps$$" $(VERIF_DIR)/targets_fails_sram.txt
+	@test $$(grep -c "^FAIL" $(VERIF_DIR)/targets_fails_sram.txt) -eq 2 || \
+	    { echo "the SRAM offset case failed more than u_wbank1's offsets"; exit 1; }
 
 .PHONY: scan-sim scan-sim-fails four-state four-state-fails targets targets-fails
 
