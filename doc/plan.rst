@@ -1490,6 +1490,51 @@ product bits summed in one cycle north of the template store, overflowed global 
 the placer's target density goes from 0.62 to 0.58. The first global route is then clear at seeds 1 to 4 and at a
 density of 0.64.
 
+SRAM clock offset windows
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+An SRAM's offset is the mean ``clk`` arrival over the registers less the arrival at the SRAM's clock pin, at SS and
+at FF, as ``make targets`` and the sign-off measure the mean. Release 2.0 left it to the tree's shape (52 to 107 ps
+at SS, 31 to 67 ps at FF) and the template store's write data took 6 hold buffers. At 908 ps with the template store
+and history banks two levels above their leaves, a first build gave them 31 to 40 ps at FF, and every write-data pin
+of the three took a hold buffer (131 in all). They now hang three levels up like the weight banks
+(``SRAM_CLOCK_LEVELS``), which took the template store's and even bank's to none.
+
+Each macro has a window (``SRAM_OFFSET_WINDOWS``). The tree stage checks it on its estimate, the route stage on
+its extraction, and either fails outside it. ``make targets`` checks it again at both corners on the final netlist,
+and ``make targets-fails`` shows that check failing on a case with a weight bank clocked after the registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - SRAM
+     - window at SS
+     - window at FF
+   * - weight banks
+     - 35 to 150 ps
+     - 20 to 90 ps
+   * - template store
+     - 40 to 150 ps
+     - 25 to 90 ps
+   * - history banks
+     - 40 to 135 ps
+     - 25 to 80 ps
+
+- Lower bound at FF: the inputs' 50 ps hold, the 8 ps hold uncertainty and the flow's 10 ps margin. At 31 ps the odd
+  history bank's write data met hold with one buffer and 16.5 ps to spare, so below about 25 ps a pin needs a
+  second. The weight banks' write data met hold unbuffered with 30 ps to spare at 40 ps, so their floor is 20 ps.
+- Upper bound at SS: the read words' hold at SS, which loses the whole offset because the SRAMs' typical-only views do
+  not slow down there. Offset plus read-word hold came to about 160 ps for the history banks and 175 ps for the
+  others, so 135 and 150 ps keep about 20 ps of hold. Input setup and the gate enables' setup at 908 ps leave more
+  room than that (at least +121 ps for a gate enable, +213 ps for an input).
+- The other two bounds carry these to the other corner: offsets at SS run 1.6 to 2.0 times those at FF.
+
+Gates closing and opening: a gate's enable is launched at the register mean and captured at the gate's earlier
+clock, so its setup at SS loses the offset (the gates kept +121 to +487 ps in the first build) and its hold at FF
+gains it. Release 2.0's offsets all lie inside these windows, the closest being the odd history bank at FF, 5.7 ps
+above its floor. The tree stage's estimate reads up to 9 ps under the routed offset, so the route stage's check is
+the one that binds.
+
 Power at 1.1 GHz
 ~~~~~~~~~~~~~~~~
 
