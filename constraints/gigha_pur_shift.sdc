@@ -6,10 +6,6 @@ create_clock -name hclk -period 10000 [get_ports hclk]
 set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
-# SCAN CONTROL
-# Scan enable is held high while the chains shift.
-set_case_analysis 1 [get_ports scan_en]
-
 # DERATES
 set_timing_derate -early -cell_delay 0.95
 set_timing_derate -early -net_delay 0.95
@@ -42,6 +38,15 @@ set_input_delay {*}$fabric -max 2500 [get_ports {scan_in[15]}]
 set_input_delay {*}$fabric -min 0 [get_ports {scan_in[15]}]
 set_output_delay {*}$fabric -max 2500 [get_ports {scan_out[15]}]
 set_output_delay {*}$fabric -min 0 [get_ports {scan_out[15]}]
+
+# SCAN ENABLE
+# scan_en is left free and budgeted like the other scan ports, so that its paths to the SE pins, the clock gates
+# and the SRAM enables are timed. It reaches registers of both clocks, so it takes a delay against each, and the
+# crossing bounds below leave each clock's delay to its own registers.
+set_input_delay {*}$core -max 2500 [get_ports scan_en]
+set_input_delay {*}$core -min 0 [get_ports scan_en]
+set_input_delay {*}$fabric -max 2500 -add_delay [get_ports scan_en]
+set_input_delay {*}$fabric -min 0 -add_delay [get_ports scan_en]
 
 # FUNCTIONAL PORTS
 # These carry no budget while the chains shift. They are bounded to one period instead, with clock latency
