@@ -191,6 +191,10 @@ repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 detailed_placement
 check_placement
 
+# SCAN ENABLE
+# scan_en's balanced tree, timed and repaired in the shift mode too from here on
+source $::env(FLOW_DIR)/scan_enable.tcl
+
 # CHECKS
 global_connect
 check_supplies
