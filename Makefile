@@ -439,8 +439,7 @@ check-views-fails: $(HANDOFF_FILES) $(VIEW_CHECKS)/wrapper.v
 	then echo "the timer check passed an SDC without the delay of s_valid"; exit 1; fi
 	grep -x "VIEW FAIL: timing setup of $(VIEW_FAILS)/$(TOP)_func_ss.sdc is not clean" $(VIEW_FAILS)/model_sdc.log
 	grep -A3 "^Warning: There is 1 input port missing set_input_delay" $(VIEW_FAILS)/model_sdc.log | grep -x "  *s_valid"
-	sed 's/^set_case_analysis 1 \[get_pins .*/set_case_analysis 1 [get_ports scan_en]/' $(HANDOFF)/$(TOP)_shift_ss.sdc \
-	    > $(VIEW_FAILS)/$(TOP)_shift_ss.sdc
+	{ cat $(HANDOFF)/$(TOP)_shift_ss.sdc; echo 'set_case_analysis 1 [get_ports scan_en]'; } > $(VIEW_FAILS)/$(TOP)_shift_ss.sdc
 	grep -qx 'set_case_analysis 1 \[get_ports scan_en\]' $(VIEW_FAILS)/$(TOP)_shift_ss.sdc
 	@if ($(call view_session,netlist,ss,$(VIEW_FAILS)/$(TOP)_shift_ss.sdc,$(VIEW_FAILS)/netlist_shift.log,,$(HANDOFF))); \
 	then echo "the timer check passed a shift SDC that holds scan_en at the port"; exit 1; fi
@@ -448,19 +447,19 @@ check-views-fails: $(HANDOFF_FILES) $(VIEW_CHECKS)/wrapper.v
 	grep -x "VIEW FAIL: timing setup of $(VIEW_FAILS)/$(TOP)_shift_ss.sdc is not clean" $(VIEW_FAILS)/netlist_shift.log
 
 # SHIFT FIGURES OF THE HAND-OFF
-# Shift timing of the hand-off netlist at each corner, under the hand-off shift SDC (scan_en held at the scan flops'
-# SE pins) and under a copy that holds it at the port, as release 1.0's SDCs did: clock pins without their edge,
-# unconstrained endpoints, clock gate arcs that the constant disables, and the worst slacks (doc/integration.rst, Scan).
+# Shift timing of the hand-off netlist at each corner, under the hand-off shift SDC (scan_en timed) and under a copy
+# that holds it at the port, as release 1.0's SDCs did: clock pins without their edge, unconstrained endpoints, clock
+# gate arcs that the constant disables, and the worst slacks (doc/integration.rst, Scan).
 SHIFT_FIGURES := $(VIEW_CHECKS)/shift_figures
 
 shift-figures: $(HANDOFF_FILES)
 	@mkdir -p $(SHIFT_FIGURES)
 	status=0; for corner in $(VIEW_CORNERS); do \
-	    sed 's/^set_case_analysis 1 \[get_pins .*/set_case_analysis 1 [get_ports scan_en]/' $(HANDOFF)/$(TOP)_shift_$$corner.sdc \
+	    { cat $(HANDOFF)/$(TOP)_shift_$$corner.sdc; echo 'set_case_analysis 1 [get_ports scan_en]'; } \
 	        > $(SHIFT_FIGURES)/port_$$corner.sdc; \
 	    grep -qx 'set_case_analysis 1 \[get_ports scan_en\]' $(SHIFT_FIGURES)/port_$$corner.sdc || status=1; \
-	    for hold in pins port; do \
-	        sdc=$$([ $$hold = pins ] && echo $(HANDOFF)/$(TOP)_shift_$$corner.sdc || echo $(SHIFT_FIGURES)/port_$$corner.sdc); \
+	    for hold in free port; do \
+	        sdc=$$([ $$hold = free ] && echo $(HANDOFF)/$(TOP)_shift_$$corner.sdc || echo $(SHIFT_FIGURES)/port_$$corner.sdc); \
 	        VIEW_CORNER=$$corner VIEW_SDC=$$sdc VIEW_HOLD=$$hold HANDOFF=$(HANDOFF) $(STA) -no_init -no_splash -exit \
 	            $(FLOW_DIR)/shift_figures.tcl > $(SHIFT_FIGURES)/$${corner}_$$hold.log 2>&1 || status=1; \
 	        grep "^SHIFT FIGURES" $(SHIFT_FIGURES)/$${corner}_$$hold.log || status=1; \
