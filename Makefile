@@ -167,6 +167,11 @@ SRAM_OFFSET_WINDOWS := *u_wbank* 35 150 20 90 *u_template* 40 150 25 90 *u_hist_
 # Delay cells for scan hops that miss hold, with their delay in ps at FF with the early derate, smallest first
 # (HB1 to HB3 measured on the first layouts, HB4 taken one step further)
 SCAN_DELAY_CELLS := HB1xp67_ASAP7_75t_L 12 HB2xp67_ASAP7_75t_L 18 HB3xp67_ASAP7_75t_L 24 HB4xp67_ASAP7_75t_L 30
+# scan_en's tree: loads under a leaf buffer at most, buffers under each buffer above the leaves, and their cells
+SCAN_ENABLE_LEAF_SIZE := 48
+SCAN_ENABLE_FANOUT := 8
+SCAN_ENABLE_LEAF_BUFFER := BUFx6f_ASAP7_75t_L
+SCAN_ENABLE_BUFFER := BUFx12f_ASAP7_75t_L
 
 # ROUTING SETTINGS
 # Capacity that global routing holds back for the detailed router, by layer. M2 and M3 carry the cells' pin access.
@@ -180,14 +185,15 @@ FILL_CELLS := $(foreach vt,L SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt)
 export FAST_LIB_FILES PLACED CLOCK_ROOT_BUFFER CLOCK_BUFFERS SRAM_CLOCK_GATE CLOCK_MAX_SKEW HOLD_MARGIN SETUP_MARGIN
 export CLOCK_CLUSTER_SIZE CLOCK_CLUSTER_DIAMETER CLOCK_LEAF_SLEW SRAM_CLOCK_LEVELS SRAM_CLOCK_TAP SCAN_DELAY_CELLS
 export SRAM_OFFSET_WINDOWS
+export SDC_SHIFT SCAN_ENABLE_LEAF_SIZE SCAN_ENABLE_FANOUT SCAN_ENABLE_LEAF_BUFFER SCAN_ENABLE_BUFFER
 export ROUTING_ADJUSTMENT ROUTE_OVERFLOW_LIMIT ROUTE_THREADS FILL_CELLS
 
-CTS_SETTINGS := $(LAYOUT_SETTINGS) $(FAST_LIB_FILES) $(CLOCK_ROOT_BUFFER) $(CLOCK_BUFFERS) $(SRAM_CLOCK_GATE) $(CLOCK_MAX_SKEW) $(CLOCK_CLUSTER_SIZE) $(CLOCK_CLUSTER_DIAMETER) $(CLOCK_LEAF_SLEW) $(HOLD_MARGIN) $(SETUP_MARGIN) $(SRAM_CLOCK_LEVELS) $(SRAM_CLOCK_TAP) $(SCAN_DELAY_CELLS) $(SRAM_OFFSET_WINDOWS)
+CTS_SETTINGS := $(LAYOUT_SETTINGS) $(FAST_LIB_FILES) $(CLOCK_ROOT_BUFFER) $(CLOCK_BUFFERS) $(SRAM_CLOCK_GATE) $(CLOCK_MAX_SKEW) $(CLOCK_CLUSTER_SIZE) $(CLOCK_CLUSTER_DIAMETER) $(CLOCK_LEAF_SLEW) $(HOLD_MARGIN) $(SETUP_MARGIN) $(SRAM_CLOCK_LEVELS) $(SRAM_CLOCK_TAP) $(SCAN_DELAY_CELLS) $(SRAM_OFFSET_WINDOWS) $(SCAN_ENABLE_LEAF_SIZE) $(SCAN_ENABLE_FANOUT) $(SCAN_ENABLE_LEAF_BUFFER) $(SCAN_ENABLE_BUFFER)
 ROUTE_SETTINGS := $(CTS_SETTINGS) $(ROUTING_ADJUSTMENT) $(ROUTE_OVERFLOW_LIMIT) $(ROUTE_THREADS) $(FILL_CELLS)
 TREE_COMMON := $(COMMON) $(FLOW_DIR)/corners.tcl $(FLOW_DIR)/scan_common.tcl $(FLOW_DIR)/scan_order.tcl
 TREE_COMMON += $(FLOW_DIR)/sram_offsets.tcl
 
-$(eval $(call stamp,10_cts,$(BUILD)/$(PLACED).odb $(FLOW_DIR)/cts.tcl $(TREE_COMMON),$(CTS_SETTINGS),$(BUILD)/$(PLACED).odb))
+$(eval $(call stamp,10_cts,$(BUILD)/$(PLACED).odb $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/scan_enable.tcl $(SDC_SHIFT) $(TREE_COMMON),$(CTS_SETTINGS),$(BUILD)/$(PLACED).odb))
 $(eval $(call stamp,11_route,$(BUILD)/10_cts.odb $(FLOW_DIR)/route.tcl $(TREE_COMMON),$(ROUTE_SETTINGS),$(BUILD)/10_cts.odb))
 $(eval $(call layout_stage,10_cts,cts,$(BUILD)/$(PLACED).odb))
 $(eval $(call layout_stage,11_route,route,$(BUILD)/10_cts.odb))
@@ -449,8 +455,7 @@ check-views-fails: $(HANDOFF_FILES) $(VIEW_CHECKS)/wrapper.v
 	then echo "the timer check passed an SDC without the delay of s_valid"; exit 1; fi
 	grep -x "VIEW FAIL: timing setup of $(VIEW_FAILS)/$(TOP)_func_ss.sdc is not clean" $(VIEW_FAILS)/model_sdc.log
 	grep -A3 "^Warning: There is 1 input port missing set_input_delay" $(VIEW_FAILS)/model_sdc.log | grep -x "  *s_valid"
-	sed 's/^set_case_analysis 1 \[get_pins .*/set_case_analysis 1 [get_ports scan_en]/' $(HANDOFF)/$(TOP)_shift_ss.sdc \
-	    > $(VIEW_FAILS)/$(TOP)_shift_ss.sdc
+	{ cat $(HANDOFF)/$(TOP)_shift_ss.sdc; echo 'set_case_analysis 1 [get_ports scan_en]'; } > $(VIEW_FAILS)/$(TOP)_shift_ss.sdc
 	grep -qx 'set_case_analysis 1 \[get_ports scan_en\]' $(VIEW_FAILS)/$(TOP)_shift_ss.sdc
 	@if ($(call view_session,netlist,ss,$(VIEW_FAILS)/$(TOP)_shift_ss.sdc,$(VIEW_FAILS)/netlist_shift.log,,$(HANDOFF))); \
 	then echo "the timer check passed a shift SDC that holds scan_en at the port"; exit 1; fi
@@ -458,19 +463,19 @@ check-views-fails: $(HANDOFF_FILES) $(VIEW_CHECKS)/wrapper.v
 	grep -x "VIEW FAIL: timing setup of $(VIEW_FAILS)/$(TOP)_shift_ss.sdc is not clean" $(VIEW_FAILS)/netlist_shift.log
 
 # SHIFT FIGURES OF THE HAND-OFF
-# Shift timing of the hand-off netlist at each corner, under the hand-off shift SDC (scan_en held at the scan flops'
-# SE pins) and under a copy that holds it at the port, as release 1.0's SDCs did: clock pins without their edge,
-# unconstrained endpoints, clock gate arcs that the constant disables, and the worst slacks (doc/integration.rst, Scan).
+# Shift timing of the hand-off netlist at each corner, under the hand-off shift SDC (scan_en timed) and under a copy
+# that holds it at the port, as release 1.0's SDCs did: clock pins without their edge, unconstrained endpoints, clock
+# gate arcs that the constant disables, and the worst slacks (doc/integration.rst, Scan).
 SHIFT_FIGURES := $(VIEW_CHECKS)/shift_figures
 
 shift-figures: $(HANDOFF_FILES)
 	@mkdir -p $(SHIFT_FIGURES)
 	status=0; for corner in $(VIEW_CORNERS); do \
-	    sed 's/^set_case_analysis 1 \[get_pins .*/set_case_analysis 1 [get_ports scan_en]/' $(HANDOFF)/$(TOP)_shift_$$corner.sdc \
+	    { cat $(HANDOFF)/$(TOP)_shift_$$corner.sdc; echo 'set_case_analysis 1 [get_ports scan_en]'; } \
 	        > $(SHIFT_FIGURES)/port_$$corner.sdc; \
 	    grep -qx 'set_case_analysis 1 \[get_ports scan_en\]' $(SHIFT_FIGURES)/port_$$corner.sdc || status=1; \
-	    for hold in pins port; do \
-	        sdc=$$([ $$hold = pins ] && echo $(HANDOFF)/$(TOP)_shift_$$corner.sdc || echo $(SHIFT_FIGURES)/port_$$corner.sdc); \
+	    for hold in free port; do \
+	        sdc=$$([ $$hold = free ] && echo $(HANDOFF)/$(TOP)_shift_$$corner.sdc || echo $(SHIFT_FIGURES)/port_$$corner.sdc); \
 	        VIEW_CORNER=$$corner VIEW_SDC=$$sdc VIEW_HOLD=$$hold HANDOFF=$(HANDOFF) $(STA) -no_init -no_splash -exit \
 	            $(FLOW_DIR)/shift_figures.tcl > $(SHIFT_FIGURES)/$${corner}_$$hold.log 2>&1 || status=1; \
 	        grep "^SHIFT FIGURES" $(SHIFT_FIGURES)/$${corner}_$$hold.log || status=1; \
