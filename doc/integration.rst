@@ -769,79 +769,97 @@ off, so a shift leaves the memories unchanged. The SRAM clock gates new in relea
 clocked on every shift edge with its enables off. ``scan_in`` and ``scan_out`` are budgeted 2.5 ns each against the
 mean arrival of the chain's clock.
 
-The sign-off holds ``scan_en`` at 1 on its port in the shift mode. The hand-off shift SDCs hold it at 1 only on the
-scan flops' SE pins, because of how the kit models its clock gates. Each ``ICG*_ASAP7_75t`` cell has three CLK to
-GCLK arcs: an unconditional one for both edges, and two for the falling edge alone under the conditions
-``ENA + !ENA*SE`` and ``!ENA*!SE``. When ENA or SE is a constant 1, the open timer finds the first condition true and
-disables the unconditional arc, which is the only one that passes a rising edge (on the ``5cf84b4`` netlist,
-``report_disabled_edges`` listed the ``CLK GCLK`` arc as disabled by the constant SE=1 for each of its 82 gates).
-The registers behind the gate then see only the falling clock edge, so no path is launched or captured there.
-``check_setup`` names none of these registers, only the endpoints that they would launch. In the hand-off shift
-SDCs the gates' SE pins and the logic that ``scan_en`` reaches are left free, and the port is bounded to one 10 ns
-period with clock latency ignored, like the functional inputs:
+``scan_en`` is an input of the shift mode like ``scan_in``, with the same budget: it may change from 0 to 2.5 ns
+after the mean arrival of ``clk`` at the block's registers, and likewise of ``hclk``, since chain 15 shifts on
+``hclk``. Both the sign-off's shift SDC and the hand-off shift SDCs time it there. No constraint holds it constant
+in the shift mode, so every transition of ``scan_en`` is checked against both clocks at SS and at FF.
 
-.. code-block:: tcl
+It must not be held at 1 on the port in an SDC. Each ``ICG*_ASAP7_75t`` cell has three CLK to GCLK arcs: an
+unconditional one for both edges, and two for the falling edge alone under the conditions ``ENA + !ENA*SE`` and
+``!ENA*!SE``. When SE is a constant 1, the open timer finds the first condition true and disables the unconditional
+arc, which is the only one that passes a rising edge. The registers behind all 75 clock gates then see only the
+falling edge, so no path is launched or captured there, and ``check_setup`` names none of these registers.
+``make check-views`` therefore requires, in both modes, that every register clock pin, SRAM clock pins included,
+sees a clock at the edge that triggers it, and ``make check-views-fails`` shows it rejecting a hand-off shift SDC
+to which ``set_case_analysis 1 [get_ports scan_en]`` is added.
 
-   set_case_analysis 1 [get_pins -of_objects [all_registers -edge_triggered] -filter "lib_pin_name == SE && full_name !~ spare_*"]
-   set_input_delay -clock clk 286.4 [get_ports scan_en]
-   set_max_delay 10000 -ignore_clock_latency -from [get_ports scan_en]
-
-The timer does not count the clock gates among the registers, so their SE pins are not selected, and the spare
-flops, whose SE pins are tied low, are left out by name. The form names no instance. It also serves the five SRAM clock gates, whose ENA is the chip enable that ``scan_en`` forces off, and
-the SRAMs then keep their clocks. A gate whose ENA is itself held at 1 would still lose its rising arc. ``make
-check-views`` therefore requires, in both modes, that every register clock pin, SRAM clock pins included, sees a
-clock at the edge that triggers it. ``make check-views-fails`` shows it rejecting a shift SDC that holds ``scan_en``
-on the port again (10,927 of the 11,675 register clock pins of release 1.2 without their edge).
-
-Shift timing of the release 2.0 hand-off netlist with its parasitics in the open timer (``make shift-figures``),
-under the hand-off shift SDCs of each corner, with ``scan_en`` held on the port (as in release 1.0's hand-off SDCs)
-and on the SE pins. With ``scan_en`` held on the port, ``report_disabled_edges`` lists the unconditional ``CLK GCLK``
-arc of all 75 clock gates as disabled by the constant SE=1. The 12 spare clock gates, whose inputs are tied low, are
-not counted, and the 40 spare flops, whose clock pins are tied low, are not among the registers.
+``scan_en`` reaches 11,785 loads: the SE pins of the 11,703 chained flops and of the 75 clock gates, and seven gates
+of the SRAM wrappers, through which it holds each SRAM's ``ce_in`` and ``we_in`` and its clock gate's ENA off. The
+tree stage replaces placement's buffering of the net, which was a chain 0 to 11 buffers deep with one SE pin on the
+port's own net, by a balanced tree. The loads are split in halves across the longer side of their box until a group
+fits a leaf buffer, the buffers of each level are grouped the same way for the level above, and a buffer beside the
+port drives the root. The stage then times the shift SDC at SS and FF beside the functional SDC, repairs hold in
+both modes, and fails if any path from ``scan_en`` misses (``build/flow/reports/10_cts_scan_enable.txt``, with every
+end's slack in ``10_cts_scan_enable_ends.txt``).
 
 .. list-table::
    :header-rows: 1
 
-   * - figure
-     - SS, port
-     - SS, SE pins
-     - FF, port
-     - FF, SE pins
-   * - register clock pins without their active edge, of 11,705
-     - 10,959
-     - 0
-     - 10,959
-     - 0
-   * - unconstrained endpoints
-     - 16,311
-     - 0
-     - 16,311
-     - 0
-   * - worst setup slack
-     - 7,298.3 ps
-     - 7,238.9 ps
-     - 7,369.7 ps
-     - 7,350.6 ps
-   * - worst hold slack
-     - 30.5 ps
-     - 28.3 ps
-     - 12.1 ps
-     - 8.7 ps
+   * - tree of ``scan_en``
+     - figure
+   * - buffers
+     - 294: ``BUFx12f`` beside the port, a ``BUFx12f`` root, 4 and 32 ``BUFx12f`` with at most 8 loads each, and
+       256 ``BUFx6f`` leaves with at most 48 loads each
+   * - depth
+     - 5 buffers from the port to every load
+   * - delay from the port to the SE pins, routed
+     - 189 to 281 ps at SS, 114 to 186 ps at FF
 
-With the SE pins held, ``scan_en`` itself is timed. In release 1.3 its path to weight bank 0's ``we_in`` missed the
-SRAM's 50 ps hold by 18.5 ps at SS and 40.1 ps at FF. Release 2.0 clocks the SRAMs ahead of the registers (Clocks),
-and the hand-off shift SDCs now meet ``scan_en``'s hold at both corners. Its closest endpoints are the history banks'
-``we_in``, with 179.2 ps of hold slack at SS and 83.7 ps at FF, against an input delay of 286.4 ps and 171.7 ps (the
-register mean). Because those SDCs hold the scan flops' SE pins at 1, they do not time ``scan_en`` into the SE
-pins themselves, and neither did release 2.0's rule for the models (``scan_en`` to change at least 110 ps at SS and
-90 ps at FF after a ``clk`` edge), which was drawn from those SDCs. With the SE pins left free, the nearest SE pin
-(15.6 ps of wire from the port) needs ``scan_en`` to change about 317 ps (SS) and 190 ps (FF) after the ``clk``
-edge at the block's pin, and the SDCs' input delay of 286.4 ps (SS) and 171.7 ps (FF) misses that by 15.7 ps and
-11.0 ps on the netlist with its parasitics.
+On the 1.1 GHz layout of release 3.0 (routed DEF md5 ``f0cf890f``), timed with its extracted parasitics under the
+shift SDC, every end of ``scan_en`` meets setup and hold at both corners (ps, worst of each kind):
 
-From release 2.1 the timing models carry ``scan_en``'s setup and hold to ``clk`` (and to ``hclk``), written with
-``scan_en`` free, so a chip that times shift from the models needs no separate rule: its timer checks them. At
-release 2.1 the ``clk`` arcs read as follows (ps, over the model's slew tables, rising and falling ``scan_en``):
+.. list-table::
+   :header-rows: 1
+
+   * - ends of ``scan_en``
+     - count
+     - setup, SS
+     - hold, SS
+     - setup, FF
+     - hold, FF
+   * - scan flop SE
+     - 11,703
+     - 6,859.4
+     - 121.7
+     - 7,107.7
+     - 71.1
+   * - clock gate SE
+     - 75
+     - 6,943.2
+     - 204.3
+     - 7,157.0
+     - 120.9
+   * - SRAM clock gate ENA
+     - 5
+     - 6,764.2
+     - 395.5
+     - 7,078.2
+     - 222.0
+   * - SRAM ``ce_in``
+     - 5
+     - 6,841.0
+     - 252.6
+     - 7,086.9
+     - 121.7
+   * - SRAM ``we_in``
+     - 5
+     - 6,904.4
+     - 239.4
+     - 7,107.6
+     - 116.0
+
+The sign-off's timing of the same layout gives 120.9 ps (SS) and 71.1 ps (FF) as the worst hold slack of ``scan_en``,
+both at scan flop SE pins, and 6,764.5 ps and 7,078.2 ps as its worst setup slack. On placement's chain the same SDC
+found the SE pin on the port's net 31.3 ps (SS) and 18.8 ps (FF) short of hold on the routed layout.
+
+A chip meets the block when ``scan_en`` keeps to the port budget above. The hand-off shift SDCs state it against the
+clock pins: at SS an input delay of 294.2 ps (min) to 2,794.2 ps (max) against ``clk`` and of 92.5 ps to 2,592.5 ps
+against ``hclk``, and at FF 175.7 ps to 2,675.7 ps and 55.3 ps to 2,555.3 ps, the mean arrivals of the two clocks
+being added to the budget. Under these SDCs the hand-off netlist with its parasitics and the timing models both
+leave 141.7 ps of hold slack at SS and 83.0 ps at FF on ``scan_en`` against ``clk`` (172.1 ps and 107.8 ps against
+``hclk``). A chip that times shift from the models needs no other rule, because the models carry ``scan_en``'s setup
+and hold to both clocks, written with ``scan_en`` free (ps from the clock pin's edge, over the models' slew tables,
+rising and falling ``scan_en``):
 
 .. list-table::
    :header-rows: 1
@@ -850,15 +868,63 @@ release 2.1 the ``clk`` arcs read as follows (ps, over the model's slew tables, 
      - SS
      - FF
    * - ``scan_en`` setup to ``clk``
-     - 657 to 732, 593 to 681
-     - 377 to 412, 397 to 453
+     - 317 to 394, 344 to 436
+     - 179 to 216, 180 to 240
    * - ``scan_en`` hold to ``clk``
-     - 284 to 339, 297 to 358
-     - 171 to 203, 169 to 206
+     - 90 to 169, 101 to 193
+     - 67 to 106, 52 to 111
+   * - ``scan_en`` setup to ``hclk``
+     - 189 to 267, 193 to 285
+     - 115 to 153, 129 to 189
+   * - ``scan_en`` hold to ``hclk``
+     - -139 to -59, -132 to -39
+     - -78 to -39, -94 to -35
 
-At a 10 ns shift clock this leaves a window of more than 9 ns in which ``scan_en`` may change. A chip that times
-shift with the hand-off netlist and shift SDCs instead must give ``scan_en`` an input delay of at least the hold
-above, since those SDCs leave the SE pins untimed. Release 1.3 needed 260 ps and 190 ps by the old rule.
+So ``scan_en`` may change from 193 ps (SS) or 111 ps (FF) after a ``clk`` edge at the block's pin until 436 ps (SS)
+or 240 ps (FF) before the next one. This replaces release 2.1's rule of about 317 ps at SS, which came from
+placement's chain. At a 10 ns shift clock the window is more than 9 ns wide.
+
+Shift timing of the hand-off netlist with its parasitics in the open timer (``make shift-figures``), under the
+hand-off shift SDCs of each corner and under copies that hold ``scan_en`` at 1 on the port. The 12 spare clock
+gates, whose inputs are tied low, are not counted, and the 40 spare flops, whose clock pins are tied low, are not
+among the registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - SS, ``scan_en`` timed
+     - SS, held at the port
+     - FF, ``scan_en`` timed
+     - FF, held at the port
+   * - register clock pins without their active edge, of 11,708
+     - 0
+     - 10,959
+     - 0
+     - 10,959
+   * - clock gates whose CLK to GCLK arc a constant disables
+     - 0
+     - 75
+     - 0
+     - 75
+   * - unconstrained endpoints
+     - 0
+     - 16,311
+     - 0
+     - 16,311
+   * - worst setup slack
+     - 6,784.7 ps
+     - 7,279.8 ps
+     - 7,089.2 ps
+     - 7,353.9 ps
+   * - worst hold slack
+     - 25.2 ps
+     - 30.0 ps
+     - 9.1 ps
+     - 11.6 ps
+
+With ``scan_en`` free the shift mode also times the functional paths through the scan muxes at 10 ns, so its
+worst hold slack is that of a functional path or a scan hop, not of ``scan_en``.
 
 ``spare_core03_0``, the flop that holds ``COUNT_WRAP`` from release 2.1, is a register outside the chains: its SE
 and SI stay tied low, so shift does not load or unload it and it captures its functional next state on every
@@ -975,9 +1041,6 @@ The chains hold 11,700 flops. The longest need 774 shift cycles, 7.74 us at 100 
   to east, and walk north through the western leaves and south through the eastern ones, so that most chain ends
   lie near their pins. Chain 15 holds the fabric registers. The spare flops are on no chain.
 - No chain ends on the first stage of a synchronizer.
-- The sign-off holds ``scan_en`` constant in both modes, so its own transitions are not timed there. The hand-off
-  shift SDCs time its paths to the clock gates and the SRAM enables within one shift period. The tester changes it
-  with the clocks stopped or slow.
 - Shifting changes every register, including the active-bank pointer, so a scan test is followed by both resets
   and the software bring-up.
 
