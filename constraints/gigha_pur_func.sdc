@@ -12,7 +12,7 @@ set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
 # SCAN CONTROL
-# Scan enable is held low in functional operation. The shift mode times it at 1.
+# Scan enable is held low in functional operation. The shift mode times it from the port.
 set_case_analysis 0 [get_ports scan_en]
 
 # DERATES

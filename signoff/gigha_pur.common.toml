@@ -19,8 +19,15 @@ reason = "scan chains are stitched after global placement, so the RTL has the sc
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
-modes = ["func"]
+modes = ["func", "shift"]
 reason = "the core reset is asynchronous to both clocks and enters through the reset synchronizer"
+
+# With scan_en timed in the shift mode, the functional inputs there carry no budget and are bounded to one period.
+[[crossing]]
+scheme = "other"
+from = ["hresetn", "s_valid", "s_data", "ahb_hsel", "ahb_haddr", "ahb_htrans[1]", "ahb_hwrite", "ahb_hsize", "ahb_hwdata", "ahb_hready"]
+modes = ["shift"]
+reason = "in the shift mode the functional inputs carry no budget and are bounded to one 10 ns period; the tester holds them while the chains shift and during capture"
 
 [[crossing]]
 scheme = "synchroniser"
