@@ -807,21 +807,22 @@ equivalence-clone-fails: $(CLONED_NETLIST) $(CLONE_REGISTERS)
 test:
 	python3 -m pytest -q tests
 
+# The sign-off passes the first clock's period of its design file to every bench run: 1.0 ns from design.json here,
+# and 0.908 ns from design_1100mhz.json at the 1.1 GHz grade.
 bench:
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out build/signoff/bench
 
-# The ECO's patched copy, with its own bench and cases, on the patched RTL
-bench-eco: $(ECO)/design.json
-	signoff run signoff/$(TOP)_eco2.toml --only design,bench --out build/signoff/bench_eco2
+bench-1100mhz:
+	signoff run signoff/$(TOP)_1100mhz.toml --only design,bench --out build/signoff/bench_1100mhz
 
 # The checks that run on every landing, in their order
-ci: test bench bench-eco event-count-fails counter-proof counter-proof-fails count-wrap-bench-fails gating-sim gating-sim-fails swap-shift-sim swap-shift-sim-fails lane-one-sim lane-one-sim-fails environment-sim environment-sim-fails place equivalence clone equivalence-clone early check-floorplan check-floorplan-fails check-spares scan-sim scan-sim-fails four-state four-state-fails targets-fails
+ci: test bench bench-1100mhz event-count-fails counter-proof counter-proof-fails count-wrap-bench-fails gating-sim gating-sim-fails swap-shift-sim swap-shift-sim-fails lane-one-sim lane-one-sim-fails environment-sim environment-sim-fails place equivalence clone equivalence-clone early check-floorplan check-floorplan-fails check-spares scan-sim scan-sim-fails four-state four-state-fails targets-fails
 
 clean:
 	rm -rf $(BUILD)
 
 .PHONY: synth floorplan global-place place clone check-floorplan check-floorplan-fails early equivalence \
-    equivalence-clone equivalence-clone-fails test bench bench-eco ci clean FORCE
+    equivalence-clone equivalence-clone-fails test bench bench-1100mhz ci clean FORCE
 
 # A layout session on a script of one's own, with the flow's settings (make tcl SCRIPT=file.tcl)
 tcl:
@@ -1076,13 +1077,14 @@ four-state-fails:
 	grep -E "^ev_data unknown in [1-9][0-9]* of" $(VERIF_DIR)/four_state_fails/four_state.log
 	grep -x "FOUR-STATE FAIL" $(VERIF_DIR)/four_state_fails/four_state.log
 
-# STATUS.COUNT_WRAP on a routed netlist. The workload's events leave through the pipeline, and the count's flops take
-# a start value below 2^32 from a force on their next state in the cell models, so that the first cell with two words
-# steps the count across 2^32. Release 2.0's netlist must fail the check of bit 5 after the wrap, and no other.
-COUNT_WRAP_NETLIST ?= $(ECO)/final.v
-COUNT_WRAP_RELEASE ?= $(BUILD)/final.v
+# STATUS.COUNT_WRAP on the routed netlist. The workload's events leave through the pipeline, and the count's flops
+# take a start value below 2^32 from a force on their next state in the cell models, so that the first cell with two
+# words steps the count across 2^32. A netlist synthesized from a copy of the RTL whose flag sets only when the count
+# steps to exactly 0 (the proof's zero-only copy) must fail the check of bit 5 after the wrap, and no other.
+COUNT_WRAP_NETLIST ?= $(BUILD)/final.v
 COUNT_WRAP_SIM ?= $(VERIF_DIR)/count_wrap
 COUNT_WRAP_SIM_FAILS ?= $(VERIF_DIR)/count_wrap_fails
+COUNT_WRAP_ZERO_ONLY = $(patsubst rtl/pur_regs.v,$(COUNT_WRAP_SIM_FAILS)/pur_regs.v,$(RTL_FILES))
 
 # Cell models, count flops and file list of a run ($(1) folder, $(2) netlist)
 define count_wrap_files
@@ -1098,14 +1100,20 @@ count-wrap-gatesim:
 	grep -qx "COUNT WRAP PASS" $(COUNT_WRAP_SIM)/count_wrap.log
 
 count-wrap-gatesim-fails:
-	$(call count_wrap_files,$(COUNT_WRAP_SIM_FAILS),$(COUNT_WRAP_RELEASE))
-	@if $(RUN_NETLIST_SIM) -f $(COUNT_WRAP_SIM_FAILS)/files.f --top count_wrap_tb \
+	rm -rf $(COUNT_WRAP_SIM_FAILS) && mkdir -p $(COUNT_WRAP_SIM_FAILS)/stages
+	python3 tests/formal/count_wrap_break.py zero-only rtl/pur_regs.v --output $(COUNT_WRAP_SIM_FAILS)/pur_regs.v
+	SECONDS=0; RTL_FILES="$(COUNT_WRAP_ZERO_ONLY)" SDC_FILE=$(SDC_FUNC) STAGES_DIR=$(COUNT_WRAP_SIM_FAILS)/stages \
+	REPORT_DIR=$(COUNT_WRAP_SIM_FAILS) NETLIST=$(COUNT_WRAP_SIM_FAILS)/zero_only.v $(RUN_SYNTHESIS) \
+	    > $(COUNT_WRAP_SIM_FAILS)/synth.log 2>&1; status=$$?; echo "synthesis took $$SECONDS s"; \
+	[ $$status -eq 0 ] || tail -n 20 $(COUNT_WRAP_SIM_FAILS)/synth.log; exit $$status
+	$(call count_wrap_files,$(COUNT_WRAP_SIM_FAILS)/run,$(COUNT_WRAP_SIM_FAILS)/zero_only.v)
+	@if $(RUN_NETLIST_SIM) -f $(COUNT_WRAP_SIM_FAILS)/run/files.f --top count_wrap_tb \
 	    > $(COUNT_WRAP_SIM_FAILS)/count_wrap.log 2>&1; \
-	then echo "the count wrap run passed $(COUNT_WRAP_RELEASE), which has no COUNT_WRAP"; exit 1; fi
+	then echo "the count wrap run passed a netlist whose flag misses a wrap by two words"; exit 1; fi
 	grep -E "^COUNT WRAP FAIL STATUS 0x[0-9a-f]{8} after the wrap: bit 5 is 0, expected 1$$" \
 	    $(COUNT_WRAP_SIM_FAILS)/count_wrap.log
 	@test $$(grep -c "^COUNT WRAP FAIL" $(COUNT_WRAP_SIM_FAILS)/count_wrap.log) -eq 1 || \
-	    { echo "the run of $(COUNT_WRAP_RELEASE) failed more than the check of bit 5"; exit 1; }
+	    { echo "the run of the zero-only netlist failed more than the check of bit 5"; exit 1; }
 
 .PHONY: count-wrap-gatesim count-wrap-gatesim-fails
 
@@ -1276,15 +1284,15 @@ COUNTER_DIR ?= $(VERIF_DIR)/counter
 COUNTER_FAILS ?= $(VERIF_DIR)/counter_fails
 COUNTER_FILES := tests/formal/event_count.sby tests/formal/event_count_check.sv rtl/pur_clock_gate.v \
     tb/models/ICGx1_ASAP7_75t_L.v
-# COUNT_WRAP of the patched copy at the same ports: PDR on the read port with the count taken from the counter,
-# k-induction with lemmas on the read port with the count known from reads at 0xC24 and resets, and covers of each
-# step. The flag's cone in the patched top is then checked with the bridge kept as a box.
+# COUNT_WRAP at the same ports: PDR on the read port with the count taken from the counter, k-induction with lemmas
+# on the read port with the count known from reads at 0xC24 and resets, and covers of each step. The flag's cone in
+# the top is then checked with the bridge kept as a box.
 COUNT_WRAP_DIR := $(COUNTER_DIR)/count_wrap
-COUNT_WRAP_FILES = tests/formal/count_wrap.sby tests/formal/count_wrap_check.sv $(ECO_SRC)/rtl/pur_clock_gate.v \
-    $(ECO_SRC)/rtl/pur_regs.v $(ECO_SRC)/tb/models/ICGx1_ASAP7_75t_L.v
+COUNT_WRAP_FILES := tests/formal/count_wrap.sby tests/formal/count_wrap_check.sv rtl/pur_clock_gate.v \
+    tb/models/ICGx1_ASAP7_75t_L.v
 COUNT_WRAP_CONE := COUNT_WRAP CONE: clk, rst_n, scan_en, ev_valid and the bridge's transfers, no hresetn
 
-counter-proof: $(ECO)/design.json
+counter-proof:
 	rm -rf $(COUNTER_DIR) && mkdir -p $(COUNTER_DIR)
 	cp $(COUNTER_FILES) rtl/pur_regs.v $(COUNTER_DIR)
 	cd $(COUNTER_DIR) || exit 1; SECONDS=0; timeout $(PROOF_TIME_LIMIT) $(SBY) -j $(THREADS) -f event_count.sby \
@@ -1297,7 +1305,7 @@ counter-proof: $(ECO)/design.json
 	    > /dev/null 2>&1; status=$$?; echo "cone check took $$SECONDS s, exit $$status"; exit $$status
 	grep -x "COUNTER CONE: clk, rst_n, scan_en and ev_valid, no hresetn" $(COUNTER_DIR)/cones.log
 	grep -x "EVENT OUTPUT CONE: hresetn only through the register block" $(COUNTER_DIR)/cones.log
-	mkdir -p $(COUNT_WRAP_DIR)/top/tb && cp $(COUNT_WRAP_FILES) $(COUNT_WRAP_DIR)
+	mkdir -p $(COUNT_WRAP_DIR) && cp $(COUNT_WRAP_FILES) rtl/pur_regs.v $(COUNT_WRAP_DIR)
 	cd $(COUNT_WRAP_DIR) || exit 1; SECONDS=0; timeout $(PROOF_TIME_LIMIT) $(SBY) -j $(THREADS) -f count_wrap.sby \
 	    > proof.log 2>&1; status=$$?; echo "COUNT_WRAP proof took $$SECONDS s, exit $$status"; exit $$status
 	grep -E "\[count_wrap_ports\] engine_0: Property proved\.  Time = " $(COUNT_WRAP_DIR)/proof.log
@@ -1305,22 +1313,20 @@ counter-proof: $(ECO)/design.json
 	test $$(grep -cE "\[count_wrap_wrap\] engine_0: .* Reached cover statement in step [0-9]+ " \
 	    $(COUNT_WRAP_DIR)/proof.log) -eq 6
 	test $$(grep -cE "\[count_wrap_(ports|induction|wrap)\] DONE \(PASS, rc=0\)$$" $(COUNT_WRAP_DIR)/proof.log) -eq 3
-	cp -r $(ECO_SRC)/rtl $(COUNT_WRAP_DIR)/top && cp -r $(ECO_SRC)/tb/models $(COUNT_WRAP_DIR)/top/tb
-	cd $(COUNT_WRAP_DIR)/top || exit 1; SECONDS=0; timeout $(PROOF_TIME_LIMIT) $(YOSYS) -q -l ../cones.log \
-	    -s $(CURDIR)/tests/formal/count_wrap_reset.ys > /dev/null 2>&1; status=$$?; \
-	echo "COUNT_WRAP cone check took $$SECONDS s, exit $$status"; exit $$status
+	SECONDS=0; timeout $(PROOF_TIME_LIMIT) $(YOSYS) -q -l $(COUNT_WRAP_DIR)/cones.log -s tests/formal/count_wrap_reset.ys \
+	    > /dev/null 2>&1; status=$$?; echo "COUNT_WRAP cone check took $$SECONDS s, exit $$status"; exit $$status
 	grep -x "$(COUNT_WRAP_CONE)" $(COUNT_WRAP_DIR)/cones.log
 
 # Both proofs must fail a counter whose carry stops at bit 8 and one that saturates at 0xFFFFFFFF, each written from
 # rtl/pur_regs.v, with a counterexample from each engine.
 COUNTER_BREAKS := carry-at-8 saturate
 # Both COUNT_WRAP proofs must fail a flag that sets only when the count steps to exactly 0, and so misses
-# 0xFFFFFFFF + 2, and one whose clear wins over a wrap in the same cycle, each written from the patched pur_regs.v.
-# The cone check must fail a patched top whose register block the fabric reset also resets.
+# 0xFFFFFFFF + 2, and one whose clear wins over a wrap in the same cycle, each written from rtl/pur_regs.v. The cone
+# check must fail a top whose register block the fabric reset also resets.
 COUNT_WRAP_BREAKS := zero-only clear-wins
 COUNT_WRAP_FAILS := $(COUNTER_FAILS)/count_wrap
 
-counter-proof-fails: $(ECO)/design.json
+counter-proof-fails:
 	rm -rf $(COUNTER_FAILS) && mkdir -p $(COUNTER_FAILS)
 	for change in $(COUNTER_BREAKS); do \
 	    mkdir -p $(COUNTER_FAILS)/$$change && cp $(COUNTER_FILES) $(COUNTER_FAILS)/$$change || exit 1; \
@@ -1343,8 +1349,8 @@ counter-proof-fails: $(ECO)/design.json
 	done
 	for change in $(COUNT_WRAP_BREAKS); do \
 	    mkdir -p $(COUNT_WRAP_FAILS)/$$change && cp $(COUNT_WRAP_FILES) $(COUNT_WRAP_FAILS)/$$change || exit 1; \
-	    python3 tests/formal/count_wrap_break.py $$change $(ECO_SRC)/rtl/pur_regs.v \
-	        --output $(COUNT_WRAP_FAILS)/$$change/pur_regs.v || exit 1; \
+	    python3 tests/formal/count_wrap_break.py $$change rtl/pur_regs.v --output $(COUNT_WRAP_FAILS)/$$change/pur_regs.v \
+	        || exit 1; \
 	    if (cd $(COUNT_WRAP_FAILS)/$$change && SECONDS=0 && \
 	        timeout $(PROOF_TIME_LIMIT) $(SBY) -j $(THREADS) -f count_wrap.sby ports induction > proof.log 2>&1; \
 	        status=$$?; echo "$$change took $$SECONDS s, exit $$status"; exit $$status); then \
@@ -1361,8 +1367,8 @@ counter-proof-fails: $(ECO)/design.json
 	        || exit 1; \
 	done
 	mkdir -p $(COUNT_WRAP_FAILS)/fabric-reset/tb
-	cp -r $(ECO_SRC)/rtl $(COUNT_WRAP_FAILS)/fabric-reset && cp -r $(ECO_SRC)/tb/models $(COUNT_WRAP_FAILS)/fabric-reset/tb
-	python3 tests/formal/count_wrap_break.py fabric-reset $(ECO_SRC)/rtl/gigha_pur.v \
+	cp -r rtl $(COUNT_WRAP_FAILS)/fabric-reset && cp -r tb/models $(COUNT_WRAP_FAILS)/fabric-reset/tb
+	python3 tests/formal/count_wrap_break.py fabric-reset rtl/gigha_pur.v \
 	    --output $(COUNT_WRAP_FAILS)/fabric-reset/rtl/gigha_pur.v
 	@if (cd $(COUNT_WRAP_FAILS)/fabric-reset && timeout $(PROOF_TIME_LIMIT) $(YOSYS) -q -l cones.log \
 	    -s $(CURDIR)/tests/formal/count_wrap_reset.ys > /dev/null 2>&1); then \
@@ -1371,31 +1377,26 @@ counter-proof-fails: $(ECO)/design.json
 	    $(COUNT_WRAP_FAILS)/fabric-reset/cones.log
 	! grep -qx "$(COUNT_WRAP_CONE)" $(COUNT_WRAP_FAILS)/fabric-reset/cones.log
 
-# The patched bench must fail a copy of the patched RTL whose STATUS bit 5 always reads 1 and one in which a write of
-# 1 to bit 5 clears SAMPLE_GAP too. The bench reads its cases from build/eco/src/tests/cases, so it runs in a folder
-# of its own where that path is a link to the copy's sources.
+# The bench must fail a copy of the RTL whose STATUS bit 5 always reads 1 and one in which a write of 1 to bit 5
+# clears SAMPLE_GAP too.
 COUNT_WRAP_BENCH_FAILS ?= $(VERIF_DIR)/count_wrap_bench_fails
-COUNT_WRAP_BENCH = $(abspath $(sort $(wildcard $(ECO_SRC)/tb/models/*.v)) $(ECO_SRC)/tb/gigha_pur_tb.sv) \
-    --top gigha_pur_tb +period_ns=$(GATING_PERIOD)
-COUNT_WRAP_READS_ONE = $(abspath $(patsubst $(ECO_SRC)/rtl/pur_regs.v,$(COUNT_WRAP_BENCH_FAILS)/reads-one/pur_regs.v,\
-    $(ECO_RTL_FILES)))
-COUNT_WRAP_CLEARS_GAP = $(abspath $(patsubst $(ECO_SRC)/rtl/pur_regs.v,\
-    $(COUNT_WRAP_BENCH_FAILS)/clear-takes-gap/pur_regs.v,$(ECO_RTL_FILES)))
+COUNT_WRAP_BENCH = $(sort $(wildcard tb/models/*.v)) tb/gigha_pur_tb.sv --top gigha_pur_tb +period_ns=$(GATING_PERIOD)
+COUNT_WRAP_READS_ONE = $(patsubst rtl/pur_regs.v,$(COUNT_WRAP_BENCH_FAILS)/reads-one/pur_regs.v,$(RTL_FILES))
+COUNT_WRAP_CLEARS_GAP = $(patsubst rtl/pur_regs.v,$(COUNT_WRAP_BENCH_FAILS)/clear-takes-gap/pur_regs.v,$(RTL_FILES))
 
-count-wrap-bench-fails: $(ECO)/design.json
-	rm -rf $(COUNT_WRAP_BENCH_FAILS) && mkdir -p $(COUNT_WRAP_BENCH_FAILS)/build/eco
-	ln -s $(abspath $(ECO_SRC)) $(COUNT_WRAP_BENCH_FAILS)/build/eco/src
-	python3 tests/formal/count_wrap_break.py reads-one $(ECO_SRC)/rtl/pur_regs.v \
+count-wrap-bench-fails:
+	rm -rf $(COUNT_WRAP_BENCH_FAILS) && mkdir -p $(COUNT_WRAP_BENCH_FAILS)
+	python3 tests/formal/count_wrap_break.py reads-one rtl/pur_regs.v \
 	    --output $(COUNT_WRAP_BENCH_FAILS)/reads-one/pur_regs.v
-	python3 tests/formal/count_wrap_break.py clear-takes-gap $(ECO_SRC)/rtl/pur_regs.v \
+	python3 tests/formal/count_wrap_break.py clear-takes-gap rtl/pur_regs.v \
 	    --output $(COUNT_WRAP_BENCH_FAILS)/clear-takes-gap/pur_regs.v
-	@if (cd $(COUNT_WRAP_BENCH_FAILS) && $(RUN_RTL_SIM) $(COUNT_WRAP_READS_ONE) $(COUNT_WRAP_BENCH) +test=ahb_errors \
-	    > reads-one.log 2>&1); then echo "the patched bench passed a STATUS bit 5 that reads 1"; exit 1; fi
+	@if $(RUN_RTL_SIM) $(COUNT_WRAP_READS_ONE) $(COUNT_WRAP_BENCH) +test=ahb_errors \
+	    > $(COUNT_WRAP_BENCH_FAILS)/reads-one.log 2>&1; then echo "the bench passed a STATUS bit 5 that reads 1"; exit 1; fi
 	grep -m 1 -E "^BENCH FAIL op [0-9]+ \(kind [23] addr c04 start [0-9]+\) STATUS read [0-9a-f]{8} with COUNT_WRAP set" \
 	    $(COUNT_WRAP_BENCH_FAILS)/reads-one.log
-	@if (cd $(COUNT_WRAP_BENCH_FAILS) && $(RUN_RTL_SIM) $(COUNT_WRAP_CLEARS_GAP) $(COUNT_WRAP_BENCH) +test=gaps \
-	    > clear-takes-gap.log 2>&1); then echo "the patched bench passed a write of 1 to bit 5 that clears SAMPLE_GAP"; \
-	    exit 1; fi
+	@if $(RUN_RTL_SIM) $(COUNT_WRAP_CLEARS_GAP) $(COUNT_WRAP_BENCH) +test=gaps \
+	    > $(COUNT_WRAP_BENCH_FAILS)/clear-takes-gap.log 2>&1; then \
+	    echo "the bench passed a write of 1 to bit 5 that clears SAMPLE_GAP"; exit 1; fi
 	grep -m 1 -E "^BENCH FAIL op [0-9]+ \(kind 2 addr c04 start [0-9]+\) STATUS read [0-9a-f]{8}: SAMPLE_GAP cleared" \
 	    $(COUNT_WRAP_BENCH_FAILS)/clear-takes-gap.log
 
