@@ -45,6 +45,10 @@ Bench runs
    * - ``run_after_swap``
      - ``RUN`` set right after a swap under traffic
 
+The sign-off gives every run the core clock period of its design file. ``make bench`` runs the bench at the 1.0 GHz
+grade's 1.0 ns (``design.json``) and ``make bench-1100mhz`` at the 1.1 GHz grade's 0.908 ns
+(``design_1100mhz.json``). Both are in CI.
+
 Event counter runs
 ------------------
 
@@ -118,11 +122,11 @@ saturates at 0xFFFFFFFF. Not proved: the path on to ``ahb_hrdata`` and the cycle
 bench checks), ``scan_en`` high, the cell's timing and the routed netlist (which ``make equivalence-clone`` ties to
 the RTL). ``make counter-proof`` took 15 s and ``make counter-proof-fails`` 4 s.
 
-Count wrap flag (release 2.1)
------------------------------
+Count wrap flag
+---------------
 
-``STATUS.COUNT_WRAP`` exists only in ECO 2's patched copy, so its checks run on ``build/eco/src``, which ``make
-eco-source`` writes from ``eco/``. ``make counter-proof`` (in CI) proves it at the ports of the patched ``pur_regs``
+``STATUS.COUNT_WRAP`` came in by ECO 2 and is now part of ``rtl/``, ``model/``, ``tb/`` and ``tests/cases/``, so
+its checks run on the sources themselves. ``make counter-proof`` (in CI) proves it at the ports of ``pur_regs``
 with ``tests/formal/count_wrap_check.sv``, in the same clocking as the counter proof. A reference flag follows the
 count and the words of each cycle, and every ``STATUS`` read through ``rsp_rdata`` must return it.
 
@@ -143,7 +147,7 @@ count and the words of each cycle, and every ``STATUS`` read through ``rsp_rdata
        clear alone and a reset clear it
      - covers, reached
    * - no ``hresetn`` reaches it but through the bridge's transfers
-     - cone check of the patched top (``tests/formal/count_wrap_reset.ys``)
+     - cone check of the top (``tests/formal/count_wrap_reset.ys``)
 
 The cone check shows that ``hresetn`` reaches the flag only through a transfer that the bridge lets through, so a
 fabric reset alone can clear it only by way of a write, which it cannot make. That a fabric reset only cancels a
@@ -152,21 +156,31 @@ counter-proof-fails`` shows both engines failing a copy whose flag sets only whe
 (0xFFFFFFFF + 2 reads 0 at bit 5) and a copy in which the clear wins, and the cone check failing a copy in which
 the fabric reset also resets the register block. The copies are written by ``tests/formal/count_wrap_break.py``.
 
-The patched bench checks bit 5 in every ``STATUS`` read that ends OKAY (clear in every run, since no run reaches
-2^32 words) and that ``SAMPLE_GAP`` stays set after a write of 1 to bit 5 alone and after a write of 0 (the gaps
-case). ``make count-wrap-bench-fails`` (in CI) shows it failing a copy whose bit 5 always reads 1 and one whose
-write of 1 to bit 5 also clears ``SAMPLE_GAP``. No bench run sets the flag, which the proof and the gate-level run
-cover.
+The bench checks bit 5 in every ``STATUS`` read that ends OKAY (clear in every run, since no run reaches 2^32
+words) and that ``SAMPLE_GAP`` stays set after a write of 1 to bit 5 alone and after a write of 0 (the gaps case).
+``make count-wrap-bench-fails`` (in CI) shows it failing a copy whose bit 5 always reads 1 and one whose write of 1
+to bit 5 also clears ``SAMPLE_GAP``. No bench run sets the flag, which the proof and the gate-level run cover.
 
-``make count-wrap-gatesim`` runs the routed ECO netlist four-state with the kit's cell models
+``make count-wrap-gatesim`` runs the routed netlist four-state with the kit's cell models
 (``tests/count_wrap/count_wrap_tb.sv``). It loads the network and templates over AHB-Lite and streams the workload's
 samples, so the events leave through the pipeline. The only force sets the count's 32 flops to 0xFFFFFFF8 at the
 end of the core reset (their next-state net in the cell models, for 41 cycles, until the count's gate has closed),
 so that the first cell with two words steps the count from 0xFFFFFFFF to 1. It reads ``STATUS`` and ``EVENT_COUNT``
 through the AHB-Lite port before the wrap, after it and after a fabric reset alone, writes 0x20 and reads bit 5
-clear. ``make count-wrap-gatesim-fails`` runs the same test on release 2.0's routed netlist and requires exactly one
-failure, at bit 5 after the wrap. Both run in ``make signoff``. The run sees the flag through reads only, so it
-does not show the exact cycle of the set or the wrap meeting a clear, which the proof covers.
+clear. ``make count-wrap-gatesim-fails`` synthesizes the RTL with the zero-only copy of ``pur_regs`` from the proof
+above, runs the same test on that netlist and requires exactly one failure, at bit 5 after the wrap. Both run in
+``make signoff``. The run sees the flag through reads only, so it does not show the exact cycle of the set or the
+wrap meeting a clear, which the proof covers.
+
+ECO equivalence
+---------------
+
+A metal-only ECO is made from the patches in ``eco/`` on release 3.0's routed database (none is pending, so
+``make eco`` stops at once). ``make eco-equivalence`` folds the clones of the routed ECO netlist, gives each used
+spare register its RTL register's name and proves the netlist equal to the patched RTL. ``make
+eco-equivalence-fails`` moves the first input of each join (the gate that merges a new term into a routed net)
+onto its second input's net, and the same proof must reject that copy. An ECO without a join has no such case.
+Neither target is part of ``make signoff`` while there is no ECO.
 
 Swap shift run
 --------------
