@@ -527,9 +527,8 @@ ECO_SRC := $(ECO)/src
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 ECO_COPIED := rtl tb model tests design.json
 ECO_SOURCE_FILES := $(shell find $(ECO_COPIED) -type f -not -path '*/__pycache__/*' 2>/dev/null | sort)
-# md5 of release 3.0's routed DEF, which must come out of the stages above unchanged before it is patched. It is
-# set once the release layout exists, and until then the ECO stops at its start.
-ECO_BASE_DEF_MD5 := unset
+# md5 of release 3.0's routed DEF, which must come out of the stages above unchanged before it is patched
+ECO_BASE_DEF_MD5 := af7afd82a9945fc2b50582a123b25bd2
 # The patched generator writes the copy's cases.
 ECO_CASES = cd $(ECO_SRC) && python3 -B model/gen_cases.py
 ECO_RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO)/design.json"))["files"]))')
