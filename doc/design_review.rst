@@ -4,7 +4,7 @@ Design review
 The plan was reviewed twice against the requirements by working concrete cases through it. The first review
 (R1 to R11) came before any design work. The second (S1 to S5) came later and was read against the design as it
 stood. The plan of release 1.3's ECO had a review of its own (E1 to E12), and so did the plan of release 2.0 (V1 to
-V11) and the plan of ECO 2 for release 2.1 (W1 to W8). Each row gives the failing case, its severity, the fix or the
+V11), the plan of ECO 2 for release 2.1 (W1 to W8) and the plan of release 3.0's speed grade (X1 to X11). Each row gives the failing case, its severity, the fix or the
 reason for none, and the bench run or flow run that covers it. Bench runs are named as in ``design.json``
 (``+test=NAME``).
 
@@ -684,3 +684,193 @@ The reader found the other cases sound:
 - Spare list: ``make check-spares`` with the used list passes on the routed DEF (12 spares used, 420 left).
 - Crossings: Every input of the flag is a core-side register on the ``clk`` tree, so the change adds no
   crossing.
+
+Release 3.0 review
+------------------
+
+The plan's section Speed grade 1.1 GHz (release 3.0) was read by a reader who had no part in it, against the RTL,
+the constraints, the flow with the ``scan_en`` tree and the SRAM offset windows merged, and the routed layout that
+the flow builds at 908 ps (DEF md5 ``af7afd82``, the layout of release 3.0's views). Paths were timed on the open
+timer with the route stage's extraction at SS and FF, in the func mode at 908 ps and in the shift mode. The bench ran
+on the RTL with ``+period_ns`` at 1.0, 0.908 and 0.9079, with probes on the clock edges and on the engine's swap
+request, and the sign-off's ``power`` check ran alone on the layout under ``signoff/gigha_pur_1100mhz.toml``. The
+SRAM offset windows and the ``scan_en`` tree were read as the flow builds them, since the plan has no section on
+``scan_en`` yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 18 36 22 20
+
+   * - id
+     - case
+     - what fails or could fail
+     - fix
+     - covering test or run
+   * - X1
+     - Slot 1's fit in a cell with both lanes accepted and pile-up, with no stage added
+     - The function holds. ``pileup`` and ``lane_one`` pass on the RTL at 908 ps, because the schedule is release
+       2.1's cycle for cycle. The fallback does not hold. Slot 0's residual waits on four passes through the fitter's
+       one multiplier in series (steps 5, 8, 10 and 14 of the fit: window 0, candidate 0's rebuilt pulse in window 1,
+       window 1, candidate 1's rebuilt pulse in window 0), and on the tree and amplitude stages twice. A register
+       stage in the multiplier would therefore cost four cycles of the budget, and one in the tree or amplitude two,
+       against one spare cycle. The multiplier holds the layout's worst path (+30.8 ps at SS, ``operand_b_q[2]`` to
+       ``product_q[25]``) and 56 of the 104 endpoints within 45 ps. The plan keeps the spare cycle for a later change
+       without saying that it cannot take this one.
+     - The plan states that the fitter takes no stage at either grade, and that a miss in the multiply is closed by
+       sizing and threshold swaps (15.0% SLVT of the 28% cap is used) or by a faster multiplier in the same stage.
+     - ``make bench-1100mhz`` (``pileup``), ``make lane-one-sim``, and the sign-off's ``setup_slack_ns`` goal (at
+       least +10 ps at 908 ps) on ``gigha_pur_1100mhz``
+   * - X2
+     - A bank swap whose request reaches the engine at a period boundary, at the 1.1 GHz clock ratio
+     - The engine samples a pending request in period cycle 51, counted in core cycles, so the rule does not depend
+       on the clock, but the crossing does. At a ratio of 2.75 a bus write reaches the engine a cycle or two later
+       than at 2.5. The cases allow 3 to 25 cycles for each write's effect, so every swap run passes at 908 and
+       910 ps. No run reaches the boundary at either grade, though. In ``swap`` the requests reach the engine in
+       period cycles 62 or 63, 15 to 18 and 25 to 28, in ``early_swap`` in 6, 7, 13 and 16, and in the other runs
+       in 61 to 63. A request in cycle 51 itself, which the specification moves to the next period, is never
+       simulated.
+     - None in the RTL.
+     - A case beside ``swap_shift``, written from the model for the bench's 454 ps half period, with requests that
+       reach the engine in cycles 50, 51 and 52 of three periods and ``NEW_NET_CELL`` and the transition flags
+       checked, and a failing copy that samples in cycle 52. Not yet written.
+   * - X3
+     - SRAM clock offsets at SS and FF against their windows, with the SRAM clock gates closing and opening
+     - Every routed offset lies inside its window (SS and FF: weight banks 73.6 and 36.4 ps, 90.2 and 51.6 ps,
+       template store 103.4 and 63.5 ps, history banks 93.4 and 54.5 ps, 90.2 and 52.0 ps). Three statements of the
+       plan do not hold.
+
+       - The tree stage's estimate reads up to 11.6 ps under the routed offset (weight bank 0: 62.0 and 25.0 ps),
+         not 9 ps. Its FF estimate lies 5 ps above the 20 ps floor, so the tree stage would stop a layout whose
+         routed offset lies 16 ps inside the window.
+       - Weight bank 0's closest input at FF is ``addr_in[5]`` from ``u_engine.bank0_addr[5]`` (+25.4 ps at a
+         36.4 ps offset), not its write data. At the 20 ps floor it keeps about 9 ps, under the flow's 10 ps margin,
+         so hold repair would buffer the address.
+       - The even history bank's ``ce_in`` keeps +206.3 ps of setup at SS, not at least +213 ps.
+
+       The gates hold. An opening gate's enable keeps +134.9 ps at SS at the even history bank (from
+       ``u_engine.res_valid`` through ``fit_live``), about +93 ps at the window's top of 135 ps, and a closing one
+       keeps at least +129.3 ps of hold at FF. The read words keep +68.4 to +102.8 ps of hold at SS.
+     - The tree stage checks each lower bound less the estimate's error (12 ps) and the upper bounds as they are,
+       so that the route stage's check binds. The plan gives the error as measured, the address pins as the
+       weight banks' floor and the input setup found.
+     - ``10_cts_sram_offsets.txt`` against ``11_route_sram_offsets.txt`` at seeds 1 to 4, ``make targets`` and
+       ``make macro-paths`` at both corners, ``make targets-fails``
+   * - X4
+     - ``scan_en`` from shift to capture at the SE pins and the SRAM inputs, with its buffer tree
+     - The tree is not balanced. ``flow/scan_enable.tcl`` takes out placement's buffers but stops at an inverter,
+       and on the layout three INVx1 left by placement head chains of 53 more buffers below three leaves of the
+       tree. 1,949 of the 11,778 SE pins (1,054 in the fitter, 357 in the validator, 266 in the history writer,
+       116 in the event output) sit 4 to 18 cells deeper than the other 9,829. The port reaches the SE pins in 205
+       to 1,080 ps at SS on the routed layout (202.3 to 1,123.6 ps in the tree stage's report), while the same
+       report counts "loads by depth in buffers: 5 9836". Release 3.0's SS model therefore asks for ``scan_en``
+       about 820 to 880 ps before a ``clk`` edge, where the tree's own 215 ps would need close to none. Nothing
+       misses at the 10 ns shift clock. Setup keeps at least +6,282 ps at SS, and hold at FF keeps +68.7 ps at the
+       SE pins and +95.5 ps at weight bank 0's ``ce_in``, which its offset helps.
+     - The tree stage takes out placement's inverter pairs as well as its buffers, or placement's repair leaves the
+       ``scan_en`` net alone. It counts the cells from the port to every SE pin, clock gate and SRAM enable, and
+       fails on unequal depths or on a spread over a bound (50 ps at SS, say). The plan then states the shift budget
+       (0 to 2,500 ps against each clock's mean arrival), the tree, its delay range and worst slack by kind of end
+       at SS and FF, and the arcs the models carry. It states that ``scan_en`` is timed only against the 10 ns
+       shift clock, so capture runs at the shift clock or launches off capture, never off shift at 908 ps, and that
+       a capture cycle can write an SRAM from enables that scan loaded.
+     - ``10_cts_scan_enable.txt`` with depths counted to the pins, and a failing case with one inverter pair left
+       in. The transition to test is ``scan_en`` falling at the earliest (0 ps after the ``clk`` mean at FF) into
+       the SE pin nearest the port and weight bank 0's ``we_in``, and at the latest (2,500 ps at SS) into the
+       deepest SE pin. Not yet written.
+   * - X5
+     - Hold at FF of the registers beside the macros
+     - Nothing fails. The registers that take the read words keep +74.5 ps (``u_engine.wt_rdata``) to +126.0 ps
+       (``u_fitter.tp_rdata``) at FF. Those that feed the macros keep +25.9 ps (``u_regs.wt_wdata``), +27.8 ps
+       (``u_history.word_q``), +47.3 ps (the bank addresses) and +48.9 ps (``u_regs.tp_wdata``), and the macro pins
+       +25.4 to +41.7 ps. The worst D pin at FF is conv1's ``weight_q`` fed from ``u_engine.c1_weight`` beside the
+       banks (+11.7 ps, across two gated branches), the worst scan hop +10.1 ps (into ``u_event_out.ev_data``), and
+       the worst of all +9.0 ps at ``u_ahb_slave.ahb_hrdata[2]`` on ``hclk``. Hold does not depend on the period,
+       so both grades read the same. The SLVT share of 15.0% makes fast paths faster, which hold repair covered.
+     - None.
+     - The sign-off's ``slack`` at FF on both configurations, ``make macro-paths``
+   * - X6
+     - The event output at 908 and 909 ps against the 500 ps output budget
+     - Nothing fails. ``ev_valid[1]`` keeps +149.2 ps of setup at SS at 908 ps (+150.2 ps at 909 ps), and
+       ``ev_data[31]`` keeps +43.7 ps of hold at FF. The port registers lie within 5.3 ps of the mean arrival. The
+       plan's figure for the register to the pin is low. The path takes 227 ps at SS (QN, an INVx1 and two BUFx2
+       that repair put in series), not about 150 ps. The sample input keeps +231.0 ps at SS and +19.0 ps of hold at
+       FF.
+     - The plan gives the measured 227 ps.
+     - The sign-off's ``slack`` and ``clocks`` on ``gigha_pur_1100mhz``
+   * - X7
+     - An AHB-Lite read of ``STATUS`` while ``clk`` runs 2.75 times ``hclk``
+     - The crossing holds. Its synchronizers do not depend on the ratio, every value crosses in a held register,
+       and the crossing paths keep +734.6 ps (``hclk`` to ``clk``) and +766.3 ps (``clk`` to ``hclk``) at SS
+       against their 908 ps bound. The 12 bench runs, ``swap_shift`` and ``lane_one`` pass on the RTL at 908 and
+       910 ps, with 1 to 7 ``STATUS`` reads checked in each run and the resets mid-transfer included. Figures that
+       follow the clock fail in the interface. It gives ``clk`` as 1.0 GHz, and at 908 ps the count wraps every
+       124.8 s, not every 137 s. Software that reads ``EVENT_COUNT`` every 130 s without ``STATUS`` then takes a
+       wrap for a quiet channel. The latency is 319.6 ns, not 320 ns.
+     - The interface and the plan give each grade's clock, wrap interval and latency.
+     - ``make bench-1100mhz``
+   * - X8
+     - Power at 1.1 GHz with the threshold plan
+     - The estimate holds. The sign-off's ``power`` check on the routed layout reads 31.71 mW in the streaming
+       window (macros 16.41 mW, clock 3.04 mW, leakage 0.86 mW), against the plan's 31.7 mW and the goal of
+       32.80 mW. SLVT leaks about ten times as much as LVT at TT (INVx1: 2.55 nW against 0.25 nW), so the 5.4 points
+       of SLVT added cost about 0.02 mW. The figure comes from a bench clock of 910 ps (X9) and reads about 0.07 mW
+       low.
+     - None.
+     - The sign-off's ``power_mw`` goal on ``gigha_pur_1100mhz``
+   * - X9
+     - The bench's clock and the throughput figure at 0.908 ns
+     - The bench rounds its half period up, so ``+period_ns=0.908`` runs at 910 ps (edge 21,341 at 19,420.8 ns),
+       beyond the grade's 909 ps limit. Every bench, gate-level and power run of ``gigha_pur_1100mhz`` therefore runs
+       slower than the grade. The throughput figure counts edges at the nominal period and reads 550.66 MSa/s,
+       which meets the 550 MSa/s goal, while the run streams 549.45 MSa/s. The plan states the rounding and keeps
+       the nominal figure.
+     - ``design_1100mhz.json`` gives ``period_ns`` 0.9079, which the bench runs at exactly 908 ps (454 ps half
+       period, edge 21,341 at 19,378.1 ns), and the power window starts at 19,378 ns. The workload then prints
+       550.72 MSa/s. ``period_ns`` 0.9999 would run the 1.0 GHz grade at 1,000 ps in the same way.
+     - ``make bench-1100mhz`` (all 14 runs pass at 0.9079) and the sign-off's ``bench_throughput_msps`` goal
+   * - X10
+     - The timing of the bench cases' bus operations at 908 ps
+     - ``model/gen_cases.py`` places the operations for a 1,002 ps bench clock (``CLK_HALF_PS = 501``). ``pileup``
+       puts three ``EVENT_COUNT`` reads right after a double strobe and three in one. At 908 ps only one of the first
+       three lands there (all three of the second), and at 910 ps two and one. The bench asks for at least one of
+       each, so the run passes by chance at the 1.1 GHz grade. ``make swap-shift-sim``, ``make lane-one-sim`` and
+       ``make gating-sim`` run at ``design.json``'s period only.
+     - The locked cases stay. The case generator takes the bench clock as a parameter, a boundary case for the
+       454 ps half period runs outside the lock as ``swap_shift`` does, and the three simulation targets also run
+       at the 1.1 GHz period.
+     - A target that runs the boundary case at 908 ps and requires all six reads at their strobes, with a failing
+       copy that counts the words of the take cycle. Not yet written.
+   * - X11
+     - A metal-only fix from the spare cells at 908 ps
+     - The spares are LVT of x1 and x2 drive. ECO 2, made from them on release 2.0, kept +75.0 ps at SS at the
+       flag's D pin and +141.1 ps at ``rsp_rdata[5]``. The same cells and wires at 908 ps leave about -17 ps and
+       +49 ps, so a change of ECO 2's size on the incrementer's carry would not close at the 1.1 GHz grade. The plan
+       says nothing of the spares in release 3.0.
+     - The plan states that a metal-only change on release 3.0 is timed at 908 ps, that the spares serve changes
+       on paths with more than about 100 ps of slack at 1,000 ps, and that a larger change needs new cells in the
+       base layers.
+     - The ECO flow's change-path report at 908 ps (``3_final_change_paths.txt``), ``make check-spares`` on the
+       routed layout
+
+The reader found the other cases sound:
+
+- Cone padding: the padded cones keep more slack than the rest at SS. The carry-save tree keeps +90.9 ps and
+  conv1's products after ``weight_q`` +99.7 ps, while the unpadded multiply is the worst path at +30.8 ps.
+- Crossing and reset bounds of one core period: the held payload and read data stay for at least two destination
+  cycles, so 908 ps is a tighter bound than the handshake needs, and ``rst_n`` keeps +546.3 ps against it.
+- The 1.0 GHz grade on the same layout: every period-dependent path gains 92 ps, and hold, the SRAM offsets and
+  the shift mode read the same.
+- Threshold mix: the routed layout has 15.0% SLVT against the cap of 28%.
+
+What release 3.0 takes from the review:
+
+- X9 is fixed in release 3.0: ``design_1100mhz.json`` gives the bench 0.9079 ns, which runs exactly 908 ps, and the
+  1.1 GHz grade's power window starts at 19,378 ns.
+- X1, X6, X7 and X11 are fixed in the plan's text (Speed grade 1.1 GHz) and the integration notes.
+- X3's figures are in the plan. The tree stage still checks the lower bounds without the estimate's 12 ps error, so
+  it can stop a layout that the route stage would pass. That stays open.
+- X4 stays open: the ``scan_en`` tree leaves three inverter chains from placement under three of its leaves, so the
+  SE pins are reached in 205 to 1,080 ps at SS and the models ask for ``scan_en`` about 850 ps before a ``clk`` edge.
+  Nothing misses at the 10 ns shift clock. The depth check and its failing case are not written.
+- X2 and X10 stay open: the boundary case for a swap request in period cycles 50 to 52, the case generator at the
+  bench's 454 ps half period and the three simulation targets at the 1.1 GHz period are not written.

@@ -1,11 +1,96 @@
 Gigha-PUR integration
 =====================
 
-``gigha_pur`` is one channel of the readout, hardened flat in ASAP7 for 1.0 GHz at SS (0.63 V, 100 C), and the chip
-carries 16 instances of it, one per ADC. Each instance takes its sample stream on the west edge and sends its events
-from the east edge. It is an AHB-Lite slave with a 4 KB window on the north edge, and takes its core clock, core
-reset and scan on the south edge. This note gives what the chip team needs to place, connect, time and test the
-instances. The ports and registers themselves are specified in Gigha-PUR interface.
+``gigha_pur`` is one channel of the readout, hardened flat in ASAP7 (SS, 0.63 V, 100 C), and the chip carries 16
+instances of it, one per ADC. Each instance takes its sample stream on the west edge and sends its events from the
+east edge. It is an AHB-Lite slave with a 4 KB window on the north edge, and takes its core clock, core reset and
+scan on the south edge. This note gives what the chip team needs to place, connect, time and test the instances.
+The ports and registers themselves are specified in Gigha-PUR interface.
+
+Release 3.0 is one layout in two speed grades, 1.1 GHz (550 MSa/s) and 1.0 GHz (500 MSa/s), laid out again from RTL
+at a 908 ps core clock with ``STATUS.COUNT_WRAP`` in the sources (Speed grades). It drops into release 2.1's slot:
+the outline, the pins and pin order, the abstract, the fabric clock, the absolute port budgets, the latency of 352
+core cycles, the register map and the function are release 2.1's. The views in ``views/`` are release 3.0's
+(routed DEF md5 ``af7afd82``). What changes for the chip: a functional SDC for each grade, ``scan_en`` timed from its
+port in the shift SDCs with a tree of its own (Scan), the flag's flop on the ordinary chains, and the
+SRAM clock offsets held in windows (Speed grades). Figures that name release 3.0 come from its layout and the
+sign-off of both configurations (``doc/release.rst``, Release 3.0). The notes on releases 1.0 to 2.1 below stand
+for comparison.
+
+Speed grades
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - grade
+     - ``clk`` period
+     - sample rate
+     - latency
+     - setup slack at SS
+     - power, streaming window at TT
+     - functional SDCs
+   * - 1.1 GHz
+     - 909 ps limit, signed off at 908 ps
+     - 550 MSa/s
+     - 352 cycles, 319.6 ns
+     - +36.0 ps
+     - 31.71 mW
+     - ``gigha_pur_func_1100mhz_ss.sdc``, ``..._ff.sdc``
+   * - 1.0 GHz
+     - 1,000 ps
+     - 500 MSa/s
+     - 352 cycles, 352 ns
+     - +128.0 ps
+     - 29.97 mW
+     - ``gigha_pur_func_1000mhz_ss.sdc``, ``..._ff.sdc``
+
+Both grades keep the same absolute port budgets (380 ps into the sample port, 500 ps out of the event port, 1.1 ns on
+AHB-Lite at 400 MHz) and hold +8.8 ps at FF. The timing models are written at the 1.1 GHz grade's SDC; for the
+1.0 GHz grade the chip times the same models against a 1,000 ps clock. Of the power, 11.8 mW is the SRAMs' specified
+power in both grades. IR drop is 0.65% (4.6 mV) at 1.1 GHz.
+
+Each SRAM is clocked ahead of the mean ``clk`` arrival at the registers by an offset held inside a window (plan,
+SRAM clock offset windows). On release 3.0 the route stage measured:
+
+.. list-table::
+   :header-rows: 1
+
+   * - SRAM
+     - offset at SS
+     - window at SS
+     - offset at FF
+     - window at FF
+   * - weight bank 0
+     - 73.6 ps
+     - 35 to 150 ps
+     - 36.4 ps
+     - 20 to 90 ps
+   * - weight bank 1
+     - 90.2 ps
+     - 35 to 150 ps
+     - 51.6 ps
+     - 20 to 90 ps
+   * - template store
+     - 103.4 ps
+     - 40 to 150 ps
+     - 63.5 ps
+     - 25 to 90 ps
+   * - even history bank
+     - 93.4 ps
+     - 40 to 135 ps
+     - 54.5 ps
+     - 25 to 80 ps
+   * - odd history bank
+     - 90.2 ps
+     - 40 to 135 ps
+     - 52.0 ps
+     - 25 to 80 ps
+
+The mean ``clk`` insertion at the registers is 295.9 ps at SS and 178.1 ps at FF on the sign-off's extraction, with
+25.5 ps of skew, and the port registers lie within 17.3 ps of the mean. The 16 chains hold 11,703 scan flops: 15
+``clk`` chains of 773 or 774 flops and the ``hclk`` chain of 101. The 432 spare cells stand in 36 clusters, listed
+in ``views/gigha_pur_spares.txt``, all unused.
 
 Release 2.1 is release 2.0 with one metal-only change, ECO 2, which adds the sticky flag ``STATUS.COUNT_WRAP``
 (Software). It is made from 12 of release 2.0's spare cells and 30 rerouted nets on M2 to M7 and vias V1 to V6,

@@ -70,7 +70,7 @@ Ports
      - in
      - 1
      -
-     - core clock, 1.0 GHz
+     - core clock, 1.1 GHz or 1.0 GHz by speed grade
    * - south
      - ``rst_n``
      - in
@@ -229,7 +229,8 @@ write to it ends OKAY and changes nothing.
 ``STATUS.COUNT_WRAP`` is new in release 2.1, and release 2.0 reads 0 there. It is set in the core cycle in which
 ``EVENT_COUNT`` wraps, that is, when the count and the words that leave in that cycle reach 2^32. A step of two
 words from 2^32 - 1 to 1 or from 2^32 - 2 to 0 sets it too. At the peak rate of two words per 64-cycle cell
-(31.25 million words per second) the count wraps every 137 s, so software that reads ``EVENT_COUNT`` less often
+(31.25 million words per second at 1.0 GHz, 34.4 million at 1.1 GHz) the count wraps every 137 s at 1.0 GHz and
+every 124.8 s at 1.1 GHz, so software that reads ``EVENT_COUNT`` less often
 reads ``STATUS`` first to tell a wrap from a quiet channel. The bit stays set until ``rst_n`` or a write to
 ``STATUS`` with bit 5 set, and a fabric reset alone keeps it. A write with bit 5 clear leaves it, and a write of 1
 to bit 5 changes no other bit. A read returns the bit as it stands in the read's take cycle ``T``, by the rule for

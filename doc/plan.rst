@@ -1396,12 +1396,13 @@ Period
 ~~~~~~
 
 The 1.1 GHz grade's limit is a 909 ps period. We build and sign off at 908 ps, one picosecond inside it. The bench
-sets its half period to ``round(500 * period_ns + 0.5)`` picoseconds, which rounds a whole half period up by one, so
-it runs 908 ps at 910 ps, as it runs 1,000 ps at 1,002 ps (and would run 909 ps at 910 ps too). The sign-off's power
-check accepts a bench clock within 1% of the SDC's, and the bench's throughput figure counts cycles at the nominal
-period, so 908 ps gives 550.7 MSa/s. The functional SDC takes the period from ``core_period`` (908 by default, 1000
-for the 1.0 GHz sign-off), and its clock-crossing, reset and scan-port bounds of one core period follow it. The
-streaming window of the 1.1 GHz sign-off starts at the bench's edge 21,341, at 19,420.8 ns.
+sets its half period to ``round(500 * period_ns + 0.5)`` picoseconds, which rounds a whole half period up by one: it
+runs 1,000 ps at 1,002 ps, and 0.908 ns or 0.909 ns at 910 ps, which is beyond the grade's limit and streams only
+549.5 MSa/s. ``design_1100mhz.json`` therefore gives the bench 0.9079 ns, for which the rounding yields a 454 ps half
+period, so the bench runs exactly the SDC's 908 ps and streams 550.7 MSa/s (its throughput figure, counted at the
+nominal period, reads 550.72). The functional SDC takes the period from ``core_period`` (908 by default, 1000 for
+the 1.0 GHz sign-off), and its clock-crossing, reset and scan-port bounds of one core period follow it. The
+streaming window of the 1.1 GHz sign-off starts at the bench's edge 21,341, at 19,378.1 ns.
 
 The port budgets stay absolute. At 908 ps the sample input register keeps 528 ps of the period after the 380 ps
 input budget, and the event output register keeps 408 ps before the 500 ps output budget, each less the 30 ps of
@@ -1470,7 +1471,10 @@ latency budget (Latency budget, above) is unchanged and still sums to 352 cycles
      - 1
      - 352
 
-The spare cycle stays free for a later change. Slot 1's fit, a bank swap at a cell boundary and a cell with both
+The spare cycle stays free for a later change, but it cannot take a stage in the fitter: slot 0's residual waits on
+four passes through the fitter's one multiplier in series and on its tree and amplitude stages twice, so a stage in
+the multiplier would cost four cycles and one in the tree two. The fitter therefore takes no stage at either grade,
+and a miss in its multiply is closed by sizing, threshold swaps or a faster multiplier in the same stage. Slot 1's fit, a bank swap at a cell boundary and a cell with both
 lanes and pile-up keep release 2.1's schedule exactly, and the bench's cases, which are release 2.1's, check them.
 
 Threshold voltages
@@ -1532,8 +1536,9 @@ and ``make targets-fails`` shows that check failing on a case with a weight bank
 Gates closing and opening: a gate's enable is launched at the register mean and captured at the gate's earlier
 clock, so its setup at SS loses the offset (the gates kept +121 to +487 ps in the first build) and its hold at FF
 gains it. Release 2.0's offsets all lie inside these windows, the closest being the odd history bank at FF, 5.7 ps
-above its floor. The tree stage's estimate reads up to 9 ps under the routed offset, so the route stage's check is
-the one that binds.
+above its floor. The tree stage's estimate read up to 11.6 ps under the routed offset on release 3.0, so the route stage's check is
+the one that binds. Weight bank 0's closest input at FF is its address (``addr_in[5]``, +25.4 ps at a 36.4 ps
+offset), which at the 20 ps floor would keep about 9 ps and take a hold buffer.
 
 Power at 1.1 GHz
 ~~~~~~~~~~~~~~~~
@@ -1544,11 +1549,21 @@ logic's 18.05 mW scales with the clock, and the samples come 10% faster, so the 
 Repair at the faster clock sizes some cells up and swaps more to SLVT, which the 1.1 mW of margin covers. At
 1.0 GHz the same layout must stay under 30.90 mW, the same logic energy per cycle with the SRAMs at 11.8 mW.
 
+Spare cells at 908 ps
+~~~~~~~~~~~~~~~~~~~~~
+
+The 432 spares are designed in again as in release 2.0. They are LVT cells of x1 and x2 drive, and a metal-only
+change on release 3.0 is timed at 908 ps. ECO 2's paths kept +75 ps and +141 ps at 1,000 ps, and the same cells
+and wires at 908 ps would leave about -17 ps and +49 ps, so the spares serve changes on paths with more than about
+100 ps of slack at 1,000 ps, and a larger change needs cells in the base layers.
+
 Event output and the fabric port
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The event output registers stand beside the east pins, so the 408 ps left by the output budget carries only
-clock-to-output and the output buffers (release 2.0: about 150 ps). ``STATUS`` and every other register read
+clock-to-output and the output buffers, 227 ps at SS on release 3.0 (+149 ps of setup). At 908 ps the latency of 352
+cycles is 319.6 ns, and at the peak of two words per cell ``EVENT_COUNT`` wraps every 124.8 s instead of 137 s (Gigha-PUR interface,
+Counting and reading). ``STATUS`` and every other register read
 crosses from ``clk`` to ``hclk`` through the bridge's four-phase handshake, whose two-flop synchronizers do not
 depend on the ratio of the clocks (2.75 at 1.1 GHz against 400 MHz, 2.5 at 1.0 GHz). The crossing paths are bounded
 to one core period, now 908 ps.

@@ -1,3 +1,111 @@
+Release 3.0
+===========
+
+Release 3.0 of ``gigha_pur`` is the commit that this section first appears in: the 1.1 GHz speed grade of the channel, laid out again from RTL with
+``STATUS.COUNT_WRAP`` in the sources, and signed off as one layout at 1.1 GHz (908 ps, 550 MSa/s) and at 1.0 GHz
+(500 MSa/s). ``make`` builds its routed layout from the sources (DEF md5 ``af7afd82``). It keeps release 2.1's
+outline, pins, pin order, fabric clock, absolute port budgets, latency of 352 core cycles, register map and function.
+The sign-off configurations are ``signoff/gigha_pur_1100mhz.toml`` (1.1 GHz limits) and ``signoff/gigha_pur.toml``
+(1.0 GHz limits), and the release run is recorded in ``runs/signoff.rst`` (Release 3.0).
+
+Changes
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - change
+     - where
+     - cost
+   * - ECO 2 folded into the RTL, model, case generator and bench; the flag's flop is an ordinary scan register
+     - ``rtl/pur_regs.v``, ``model/``, ``tb/``, ``tests/cases/``
+     - one flop on the chains
+   * - functional SDC with the period by grade (908 ps for the build, 1,000 ps for the 1.0 GHz sign-off), two
+       sign-off configurations and design files, hand-off SDCs for each grade
+     - ``constraints/gigha_pur_func.sdc``, ``signoff/``, ``design_1100mhz.json``
+     - none
+   * - the trial at 908 ps and its census by unit and path class; no stage added
+     - ``flow/census.tcl``, ``scripts/census.py``, ``runs/speed_grade.rst``
+     - none
+   * - the fitter's carry-save tree and conv1's products placed with padding, target density 0.58
+     - ``flow/common.tcl`` (``pad_cones``), ``PADDED_CONES``, ``PLACE_DENSITY``
+     - none in area; slack at the clock tree varies by seed
+   * - every SRAM's clock gate three levels above its leaves, the offsets held in windows at SS and FF by the tree
+       and route stages and ``make targets``
+     - ``flow/sram_offsets.tcl``, ``SRAM_OFFSET_WINDOWS``, ``scripts/targets.py``
+     - none
+   * - ``scan_en`` timed in the shift mode from its port, a balanced tree of its own, shift hold repaired at SS and
+       FF in the tree stage; the hand-off shift SDCs time it too
+     - ``constraints/gigha_pur_shift.sdc``, ``flow/scan_enable.tcl``, ``scripts/handoff_sdc.py``
+     - 294 buffers in place of placement's 224
+   * - release 2.0's frozen build, ECO 2's patches and configuration and ``views/2.0`` leave main; the metal-only
+       ECO stages start from release 3.0's routed DEF
+     - ``Makefile``, ``eco/``
+     - none
+
+Figures
+-------
+
+The figures come from the whole sign-off with ``--record`` of each configuration and from ``make targets`` on the
+routed layout (DEF md5 ``af7afd82``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 3.0 at 1.1 GHz
+     - release 3.0 at 1.0 GHz
+     - release 2.1
+   * - power in the workload's streaming window at TT (goals at most 32.80 and 30.90 mW)
+     - 31.71 mW
+     - 29.97 mW
+     - 29.85 mW
+   * - setup slack at SS (goals at least +10 and +20 ps), hold slack at FF
+     - +36.0 ps, +8.8 ps
+     - +128.0 ps, +8.8 ps
+     - +28.1 ps, +8.2 ps
+   * - throughput, latency
+     - 550.72 MSa/s, 352 cycles
+     - 500.0 MSa/s, 352 cycles
+     - 500 MSa/s, 352 cycles
+   * - cell area (goal at most 11,650 um2), cells after synthesis and placed, utilization
+     - 11,191 um2, 67,580 and 73,980, 52.4%
+     - the same layout
+     - 11,001 um2, 66,062 and 72,058, 51.8%
+   * - ``clk`` insertion and skew at SS, port register skew
+     - 295.9 ps and 25.5 ps, 17.3 ps
+     - the same layout
+     - 286.4 ps and 17.9 ps, 7.8 ps
+   * - SRAM clock offsets at SS and FF (route stage)
+     - 73.6 to 103.4 ps and 36.4 to 63.5 ps, all inside their windows
+     - the same layout
+     - 52 to 107 ps and 31 to 67 ps, no window
+   * - scan flops and chains
+     - 11,703 on 16 chains (773 or 774 a ``clk`` chain, 101 on ``hclk``)
+     - the same
+     - 11,700, the flag's flop off the chains
+   * - IR drop
+     - 0.65%
+     - 0.63% (4.4 mV)
+     - 0.63%
+   * - mutants, coverage
+     - 28 of 30 and 19 of 20; 99.6% of lines and 98.6% of branches
+     - the same
+     - the same
+
+Known limitations
+-----------------
+
+- Release 1.2's 26.0 mW streaming goal stays missed.
+- At seed 4 the global route after repair overflows by one track at the wall of the even history bank and the
+  template store; the first global route is clear at seeds 1 to 4 and at a density of 0.64.
+- Shift hold on ``scan_en`` is repaired in the tree stage alone; the sign-off no longer searches the chains for
+  crossings in the shift mode.
+- The odd history bank's write data take 61 hold buffers at its offset.
+- Carried: typical-only SRAM views, sampled DRC, LVS without device extraction, three mutant survivors, the cloned
+  netlist's proof resting on the folding script.
+
 Release 2.1
 ===========
 

@@ -378,3 +378,95 @@ puts it. The folding check of ``make equivalence-clone`` pairs copies by their c
 their place on a chain, so it is unchanged. ``make equivalence-clone`` proves the cloned netlist of release 2.0
 equal to the RTL, and ``make equivalence-clone-fails`` rejects both broken copies (CI and the release run,
 ``runs/signoff.rst``).
+
+Release 3.0
+-----------
+
+Release 3.0's layout (routed DEF md5 ``af7afd82``) clones from its own placed timing at 908 ps, with the same rules.
+The placed worst slack at SS with ideal clocks was +27.1 ps before the stage and +44.9 ps after it, and 10 registers
+were cloned (``build/flow/reports/9_clone_registers.txt``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - register
+     - loads
+     - copies
+     - slack from, before
+     - after
+     - slack to, before
+     - after
+   * - ``u_conv_front.product_first_q``
+     - 297
+     - 2
+     - 28.8 ps
+     - 52.6 ps
+     - 697.1 ps
+     - 667.4 ps
+   * - ``u_fitter.step_q[6]``
+     - 137
+     - 2
+     - 37.5 ps
+     - 55.7 ps
+     - 518.4 ps
+     - 467.0 ps
+   * - ``u_engine.sum_four``
+     - 504
+     - 2
+     - 33.7 ps
+     - 50.5 ps
+     - 594.5 ps
+     - 583.7 ps
+   * - ``u_fitter.rebuild_shift_q[4]``
+     - 651
+     - 3
+     - 39.8 ps
+     - 51.0 ps
+     - 499.3 ps
+     - 470.6 ps
+   * - ``u_engine.acc_first``
+     - 1,681
+     - 7
+     - 40.7 ps
+     - 52.9 ps
+     - 606.2 ps
+     - 515.3 ps
+   * - ``u_engine.sum_layer[4]``
+     - 510
+     - 2
+     - 38.6 ps
+     - 52.1 ps
+     - 597.5 ps
+     - 584.0 ps
+   * - ``u_fitter.rebuild_shift_q[1]``
+     - 451
+     - 2
+     - 41.8 ps
+     - 59.4 ps
+     - 498.5 ps
+     - 472.0 ps
+   * - ``u_fitter.rebuild_shift_q[3]``
+     - 635
+     - 3
+     - 48.4 ps
+     - 59.3 ps
+     - 505.9 ps
+     - 473.4 ps
+   * - ``u_engine.seed_layer[0]``
+     - 135
+     - 2
+     - 52.8 ps
+     - 66.0 ps
+     - 603.3 ps
+     - 595.9 ps
+   * - ``u_engine.seed_layer[4]``
+     - 102
+     - 2
+     - 56.9 ps
+     - 64.1 ps
+     - 607.6 ps
+     - 599.3 ps
+
+The copies go onto the chains by clock leaf in the tree stage as before. ``make equivalence-clone`` proves the cloned
+netlist equal to the RTL after folding the copies, and ``make equivalence-clone-fails`` rejects both broken copies,
+in CI and in the release run (``runs/signoff.rst``, Release 3.0).

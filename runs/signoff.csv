@@ -2,19 +2,35 @@ name,figure,value
 gigha_pur,bench_latency_max_cycles,352
 gigha_pur,bench_latency_min_cycles,352
 gigha_pur,bench_throughput_msps,500
-gigha_pur,cell_area_um2,11001.4
+gigha_pur,cell_area_um2,11191.3
 gigha_pur,core_area_um2,30851.3
 gigha_pur,die_area_um2,32479.6
-gigha_pur,excepted_endpoints,613
-gigha_pur,exceptions,18
-gigha_pur,hold_slack_ns,0.008183
+gigha_pur,excepted_endpoints,24199
+gigha_pur,exceptions,17
+gigha_pur,hold_slack_ns,0.008771
 gigha_pur,max_delays_ns,11
 gigha_pur,period_ns,1
-gigha_pur,power_mw,29.8424
-gigha_pur,setup_slack_ns,0.028075
-gigha_pur,synth_cells,66240
-gigha_pur,timed_endpoints,47854
-gigha_pur,wire_length_um,556434
+gigha_pur,power_mw,29.9701
+gigha_pur,setup_slack_ns,0.127979
+gigha_pur,synth_cells,67580
+gigha_pur,timed_endpoints,60590
+gigha_pur,wire_length_um,556747
+gigha_pur_1100mhz,bench_latency_max_cycles,352
+gigha_pur_1100mhz,bench_latency_min_cycles,352
+gigha_pur_1100mhz,bench_throughput_msps,550.66
+gigha_pur_1100mhz,cell_area_um2,11191.3
+gigha_pur_1100mhz,core_area_um2,30851.3
+gigha_pur_1100mhz,die_area_um2,32479.6
+gigha_pur_1100mhz,excepted_endpoints,24199
+gigha_pur_1100mhz,exceptions,17
+gigha_pur_1100mhz,hold_slack_ns,0.008771
+gigha_pur_1100mhz,max_delays_ns,10.908
+gigha_pur_1100mhz,period_ns,0.908
+gigha_pur_1100mhz,power_mw,31.71
+gigha_pur_1100mhz,setup_slack_ns,0.035979
+gigha_pur_1100mhz,synth_cells,67580
+gigha_pur_1100mhz,timed_endpoints,60590
+gigha_pur_1100mhz,wire_length_um,556747
 gigha_pur_eco1,bench_latency_max_cycles,352
 gigha_pur_eco1,bench_latency_min_cycles,352
 gigha_pur_eco1,bench_throughput_msps,500

@@ -1,10 +1,10 @@
 include = "signoff/gigha_pur_1100mhz.base.toml"
 
 # The 1.1 GHz grade. The signed-off power is the workload run's streaming window: from the edge that captures the
-# first sample (edge 21,341 at 19,420.8 ns; the bench's clock runs at 0.910 ns) to the end.
+# first sample (edge 21,341 at 19,378.1 ns; the bench's clock runs at 0.908 ns) to the end.
 [power]
 workload = "test=workload"
-from_ns = 19420
+from_ns = 19378
 
 [frozen]
 start = "signoff/release_1_3_pins.def"

@@ -1,29 +1,25 @@
 # Gigha-PUR
 
 Gigha-PUR is the pile-up recovery pulse processor for one channel of a 16-channel radiation-detector readout SoC.
-It takes one 12-bit ADC stream at 500 MSa/s, finds pulses with a six-layer INT8 convolutional network over
-32-sample cells, stamps each pulse to 1/32 sample, fits its amplitude against a stored template after the known
-pulses are subtracted, flags fits whose residual is too large, and sends one 64-bit event word per pulse exactly
-352 core cycles after the first sample of its cell. A 32-bit AHB-Lite port on its own 400 MHz clock loads weights,
-templates and thresholds, and reads back the event count. The block is hardened flat in ASAP7 at 1.0 GHz (SS,
-0.63 V, 100 C) with five SRAM macros.
+It takes one 12-bit ADC stream, finds pulses with a six-layer INT8 convolutional network over 32-sample cells, stamps
+each pulse to 1/32 sample, fits its amplitude against a stored template after the known pulses are subtracted, flags
+fits whose residual is too large, and sends one 64-bit event word per pulse exactly 352 core cycles after the first
+sample of its cell. A 32-bit AHB-Lite port on its own 400 MHz clock loads weights, templates and thresholds, and reads
+back the event count and status. The block is hardened flat in ASAP7 (SS, 0.63 V, 100 C) with five SRAM macros.
+Release 3.0 is one layout signed off in two speed grades: 1.1 GHz (550 MSa/s, built and signed off at a 908 ps
+clock) and 1.0 GHz (500 MSa/s).
 
 ![routed layout](runs/routed.png)
 
-The picture is the routed layout of release 2.0, which release 2.1 keeps but for 30 nets (signal wiring; weight banks flush with the west edge with the
-sample bus between them, history banks and template store east, events leave on the east edge). Its 432 spare
-cells stand in 36 clusters, framed in a picture of their own:
-
-![spare cells](runs/spares.png)
-
-ECO 2's change, with its used spares highlighted and its new nets in cyan (`runs/eco.rst`):
-
-![ECO 2](runs/eco2.png)
+The picture is the routed layout of release 3.0 (signal wiring; weight banks flush with the west edge with the
+sample bus between them, history banks and template store east, events leave on the east edge). Its 432 spare cells
+stand in 36 clusters (`runs/spares.png` shows release 2.0's, placed by the same stage).
 
 ## Releases
 
 | release | commit | what it is |
 |---|---|---|
+| 3.0 | this commit | the 1.1 GHz speed grade: laid out again from RTL with `STATUS.COUNT_WRAP` folded in, at a 908 ps core clock, and signed off at 1.1 GHz and at 1.0 GHz; `scan_en` timed in the shift mode with a tree of its own, SRAM clock offsets held in windows, the routing margin restored at seeds 1 to 4; 31.71 mW in the streaming window at 1.1 GHz, 29.97 mW at 1.0 GHz |
 | 2.1 | `bb402e8` | release 2.0 with `STATUS.COUNT_WRAP` (bit 5, a sticky flag that `EVENT_COUNT` has wrapped), added by ECO 2 in the metal layers alone from 12 of release 2.0's spare cells: 0 cells added, removed, resized or moved, 30 nets rerouted on M2 to M7 and V1 to V6, 29.85 mW in the streaming window |
 | 2.0 | `0b484c6` | the second revision, laid out again from RTL with `EVENT_COUNT` in the sources, 432 spare cells, and the hold buffers cut at their causes: 1,211 hold buffers and delay cells against 8,524, 29.84 mW in the streaming window, the outline, pins and pin order of release 1.3 |
 | 1.3 | `a761f26` | release 1.2 with the read-only register `EVENT_COUNT` at 0xC24, added by a functional ECO on release 1.2's routed layout: 255 cells added, none moved or removed, 30.27 mW in the streaming window |
@@ -31,175 +27,149 @@ ECO 2's change, with its used spares highlighted and its new nets in cyan (`runs
 | 1.1 | `0d957e3` | release 1.0 with the SRAM clocks and idle registers gated: 22.3 mW over the whole workload run at TT (33.8 mW in its streaming window) |
 | 1.0 | `349073e` | the first signed-off block: 37.7 mW over the whole workload run at TT |
 
-Release 2.1 is the current release. `make` builds it as release 2.0 and its ECO: the stages below rebuild release
-2.0's routed layout from the unchanged sources (DEF md5 `f4a09762`), and `make eco` applies the patches in `eco/`
-(RTL, model and case generator, bench) to a copy of the sources and the metal-only ECO stages to a copy of the
-database (ECO DEF md5 `acd08d0e`): the logic change is derived from the patched copy's netlist, mapped onto the
-spares of the clusters nearest the change, connected, and routed in a session that holds every other wire
-(`doc/plan.rst`, ECO 2; `runs/eco.rst`). `signoff/gigha_pur_eco2.toml` signs it off with the same limits, a
-[frozen] table that keeps release 2.0's base layers, pins, pin order, outline, clock tree and power layers, and goals
-on setup, power and cell area. The hand-off views come from the ECO database; the netlist has no `assign` statement
-and the timing models carry `scan_en`'s setup and hold. Release 2.0 stays built and signed off beside it, with its
-own views in `views/2.0`.
+Release 3.0 is the current release, and release 2.1 stays the 1.0 GHz part for chips built before it. `make` builds
+release 3.0 from RTL to GDS (routed DEF md5 `af7afd82`): the same sources and the same layout serve both grades.
+The layout is built at the 1.1 GHz grade's 908 ps (`constraints/gigha_pur_func.sdc`, variable `core_period`), and two
+sign-off configurations judge it: `signoff/gigha_pur_1100mhz.toml` on the 1.1 GHz limits (`design_1100mhz.json`,
+bench at 0.908 ns) and `signoff/gigha_pur.toml` on the 1.0 GHz limits (`design.json`), each with its own goals.
+Release 3.0 keeps release 2.1's outline, pins, pin order, fabric clock, absolute port budgets, register map and
+function (the sign-off's `frozen` check against release 1.3's pin extract), and folds ECO 2 into `rtl/`, `model/`,
+`tb/` and `tests/cases/`, so that the bench and the thirteen cases equal release 2.1's (`signoff lock`).
 
-Release 2.0 drops into release 1.3's slot with the same outline, pins and pin order, clocks, port budgets, latency,
-register map and function. It folds ECO 1 into `rtl/`, `model/`, `tb/` and `tests/cases/`, so the bench and cases
-are release 1.3's, and proves the event counter for every bit and across its wrap (`make counter-proof`). The
-layout is built again from RTL: the SRAMs are clocked 52 to 107 ps ahead of the registers at SS, the chains are
-stitched again on the clock tree by leaf, scan hops that still miss get one delay cell, the tree is balanced to a
-20 ps bound with buffers sized by load, the wall of the even history bank and template store keeps a 6 um west halo,
-and 432 spare cells are placed after global placement, tied, fixed and checked (`doc/plan.rst`, Release 2.0;
-`runs/hold.rst`, `runs/congestion.rst`). The sign-off configuration `signoff/gigha_pur.toml` is release 2.0's, with
-goals on streaming power (at most 30.27 mW), setup (at least +20 ps) and cell area (at most 11,400 um2), and a
-[frozen] table that holds the pins, pin order and outline to release 1.3's routed DEF through a committed extract
-(`signoff/release_1_3_pins.def`). The figures below come from the sign-off with `--record` of the release layout
-(routed DEF md5 `f4a09762`). Release 2.0 is commit `0b484c6`: `make signoff SIGNOFF_FLAGS=--release` from a fresh
-clone of it with an empty `build/` rebuilt that layout bit for bit and ended in SIGNOFF PASS with every project check
-passing, and `make handoff` exited 0 with views byte-equal to `views/` (`runs/signoff.rst`, Release 2.0). Later
-commits add the release-run record and notes only.
+The trial at 908 ps (`runs/speed_grade.rst`) needed no new pipeline stage: before any repair 16 endpoints missed
+by at most 19.9 ps, all behind high-fan-out control registers or in the fitter's multiply, and after placement repair
+none did. The latency budget is unchanged, with its spare cycle (`doc/plan.rst`, Speed grade 1.1 GHz). The layout
+work was elsewhere: the fitter's carry-save tree and conv1's products overflowed global routing at 908 ps and are
+now placed with padding at a density of 0.58 (`runs/congestion.rst`, Release 3.0), every SRAM's clock hangs three
+levels above its leaves and its offset is held inside a window at SS and FF, and `scan_en` is timed from its port in
+the shift mode and gets a balanced tree of its own.
 
 Each release builds from its own commit. Check it out beside this one, give it an empty `build/` (a link to a
 folder of its own under `/var/cache` serves) and run its own sign-off target; its README says what that builds:
 
-    git worktree add ../gigha_pur-1.3 a761f26
-    cd ../gigha_pur-1.3 && mkdir -p /var/cache/gigha_pur-1.3 && ln -s /var/cache/gigha_pur-1.3 build
+    git worktree add ../gigha_pur-2.1 bb402e8
+    cd ../gigha_pur-2.1 && mkdir -p /var/cache/gigha_pur-2.1 && ln -s /var/cache/gigha_pur-2.1 build
     make signoff SIGNOFF_FLAGS=--release
 
-Release 1.3's commit rebuilds release 1.2's routed layout (md5 `a74ae560`) and applies ECO 1 to it (ECO DEF md5
-`d6179b92`), with the ECO's patches in `eco/` and its configuration `signoff/gigha_pur_eco1.toml`. Releases 1.2
-(`b3b3fde`), 1.1 (`0d957e3`) and 1.0 (`349073e`) build their own layouts the same way (md5 `a74ae560`, `67950c6d`
-and `7cd80210`).
+Release 2.1's commit rebuilds release 2.0's routed layout (md5 `f4a09762`) and applies ECO 2 to it (ECO DEF md5
+`acd08d0e`); release 2.0 (`0b484c6`) builds `f4a09762` alone. Release 1.3's commit rebuilds release 1.2's routed
+layout (md5 `a74ae560`) and applies ECO 1 to it (ECO DEF md5 `d6179b92`). Releases 1.2 (`b3b3fde`), 1.1
+(`0d957e3`) and 1.0 (`349073e`) build their own layouts the same way (md5 `a74ae560`, `67950c6d` and `7cd80210`).
 
 ## Targets and results
 
-| target | specification | release 2.1 (ECO sign-off with `--record`, DEF `acd08d0e`) | release 2.0 (sign-off with `--record`, DEF `f4a09762`) | release 1.3 (ECO sign-off, `3dc02e8`) | release 1.2 (release run, `b3b3fde`) | release 1.1 (`0d957e3`) | release 1.0 (`349073e`) | from |
-|---|---|---|---|---|---|---|---|---|
-| power, streaming | 26.0 mW or less in the workload's streaming window at TT, 11.8 mW of specified SRAM power counted (from release 1.2) | 29.85 mW (ECO goal at most 29.90 mW, met); the 26.0 mW goal of release 1.2 stays missed | 29.84 mW (goal at most 30.27 mW, met); the 26.0 mW goal of release 1.2 stays missed | 30.27 mW (the ECO's goal: at most 30.40 mW, met); the frozen design's miss stays open | 30.26 mW, missed (open); 30.87 mW in the pileup run's streaming window | 33.78 mW; 33.76 mW | not measured | sign-off, `runs/power.rst` |
-| power, whole run | 22.3 mW or less over the whole workload run at TT (release 1.1's figure) | not measured again | not measured again | not measured again | 20.43 mW; 15.48 mW while configuring | 22.27 mW; 16.45 mW | 37.7 mW | sign-off, `runs/power.rst` |
-| core clock | 1.0 GHz at SS, 30 ps setup uncertainty, 5% OCV | setup slack +28.1 ps at SS (ECO goal at least 20 ps) | setup slack +28.1 ps at SS (goal at least 20 ps; +280 ps TT, +326 ps FF) | setup slack +27.8 ps at SS (ECO goal at least 20 ps) | setup slack +27.8 ps at SS (+300 ps TT, +352 ps FF) | +37.9 ps | +37.3 ps | sign-off |
-| hold | met at FF, 8 ps uncertainty | +8.2 ps at FF | +8.2 ps at FF | +8.1 ps at FF | +8.3 ps at FF | +7.6 ps | +8.5 ps | sign-off |
-| fabric clock | 400 MHz | met in func and shift | met in func and shift | met in func and shift | met in func and shift | met | met | sign-off |
-| latency | 352 cycles on every event | 352 min, 352 max over the 12 runs of the patched bench, RTL and netlists | 352 min, 352 max over the 12 bench runs, RTL and netlists | 352 min, 352 max over the 12 runs of the patched bench, RTL and netlists | 352 min, 352 max over 12 bench runs, RTL and netlists | the same | the same | sign-off bench and gatesim |
-| throughput | 500 MSa/s or more | 500 MSa/s in steady state | 500 MSa/s in steady state | 500 MSa/s in steady state | 500 MSa/s in steady state | the same | the same | workload bench run |
-| port budgets | 380 ps in, 500 ps out, 1.1 ns AHB-Lite | met, port registers 7.8 ps from the mean clock | met, port registers 7.8 ps from the mean clock | met, port registers 15.8 ps from the mean clock | met, port registers 15.4 ps from the mean clock | met, 15.9 ps | met, 6.6 ps | sign-off |
-| IR drop | 2% per rail | 0.63% (4.4 mV) in the streaming window | 0.63% (4.4 mV) in the streaming window | 0.63% in the streaming window | 0.63% (4.4 mV) in the streaming and pileup windows, static, SRAM power as specified | 0.72% at its streaming power | 0.73% | sign-off, `runs/power.rst` |
-| SLVT share | at most 28% of cells | release 2.0's cells | 10.1% | 9.8% | 9.8% | 10.1% | 8.9% | `make targets` |
-| utilization, outline | 54%, 2:1, die area 32,400 to 32,480 um2 | 51.8%, release 2.0's cells, outline, pins and pin order (sign-off `frozen`) | 51.8%, release 1.3's outline, pins and pin order (sign-off `frozen`) | 53.5%, release 1.2's outline and pins | 53.4%, core 248.4 x 124.2 um, die 252.72 x 128.52 um (32,479.6 um2), release 1.0's pins | 53.0%, the same | 53.6%, the same | sign-off |
-| cells | about 50,000 planned, 100,000 ceiling | 66,062 after synthesis of the patched copy, 72,058 placed, 0 added, removed, resized or moved, 12 spares used, cell area 11,001 um2 | 66,240 after synthesis, 72,058 placed (432 of them spares), cell area 11,001 um2 (goal at most 11,400) | 66,041 after synthesis of the patched copy, 78,306 placed, 255 added by the ECO | 65,866 after synthesis, 78,051 placed (planned size corrected to 67,000) | 66,085 and 76,173 | 66,735 and 77,981 | sign-off |
-| routing | M2 to M7 signal, M8 and M9 power | 30 nets rerouted with every other wire held, 0 router and DRC violations | no global route overflow, 0 router and DRC violations | no overflow in the ECO's incremental global routes, 0 router and DRC violations | no global route overflow, 0 router violations, 0 DRC violations | the same | the same | flow and sign-off |
-| modes | functional and scan shift, full scan, clock gating | the same 16 chains; the flag flop is off the chains; shift simulated through every chain | 16 chains, 11,700 flops (773 or 774 per `clk` chain), shift simulated through every chain, 75 clock gates | 16 chains, 11,702 flops (chain 8: 802), shift simulated through every chain, 75 clock gates | 16 chains, 11,670 flops, shift simulated through every chain, 74 clock gates | 11,662 flops, 82 gates | 11,657 flops, 35 gates | `make scan-sim`, sign-off |
-| cloning | high-fanout registers cloned from placed timing, equivalence held | the ECO netlist, copies folded and the spare flop named after its register, proved equal to the patched RTL | cloned again from the placed timing (8 registers), proved equal to the RTL after folding the copies | the ECO netlist, its copies folded, proved equal to the patched RTL | the cloned netlist proved equal to the RTL after folding the copies | the same | the same | `make equivalence-clone` |
-| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 (patched RTL and bench) | 28 of 30, 19 of 20 (the counter's drawn mutant caught) | 28 of 30, 19 of 20 | 28 of 30, 19 of 20 | 28 of 30, 19 of 20 | 29 of 30, 19 of 20 | sign-off |
-| coverage | 90% of lines and branches | 99.6% of lines, 98.6% of branches | 99.8% of lines, 98.9% of branches | 99.8% of lines, 98.9% of branches | 99.8% of lines, 98.9% of branches | 99.8%, 99.1% | the same | sign-off |
+Release 3.0's figures come from the whole sign-off with `--record` of each configuration on the routed layout (DEF md5
+`af7afd82`) and from `make targets`; the columns of earlier releases are their own release's.
+
+| target | specification | release 3.0 at 1.1 GHz (908 ps) | release 3.0 at 1.0 GHz | release 2.1 | release 2.0 | from |
+|---|---|---|---|---|---|---|
+| power, streaming | goal at most 32.80 mW at 1.1 GHz and 30.90 mW at 1.0 GHz in the workload's streaming window at TT, 11.8 mW of specified SRAM power counted; release 1.2's 26.0 mW stays open | 31.71 mW (met) | 29.97 mW (met) | 29.85 mW | 29.84 mW | sign-off |
+| core clock | 1.1 GHz (909 ps) and 1.0 GHz at SS, 30 ps setup uncertainty, 5% OCV | setup +36.0 ps at SS (goal at least +10 ps); +262.6 ps at FF | setup +128.0 ps at SS (goal at least +20 ps) | +28.1 ps at 1.0 GHz | +28.1 ps | sign-off |
+| hold | met at FF, 8 ps uncertainty | +8.8 ps at FF | +8.8 ps at FF | +8.2 ps | +8.2 ps | sign-off |
+| fabric clock | 400 MHz | met in func and shift | met | met | met | sign-off |
+| latency | 352 cycles on every event | 352 min and max, RTL and netlists | 352 min and max | the same | the same | sign-off bench and gatesim |
+| throughput | 550 MSa/s (1.1 GHz), 500 MSa/s (1.0 GHz) | 550.72 MSa/s | 500.0 MSa/s | 500 MSa/s | 500 MSa/s | bench |
+| port budgets | 380 ps in, 500 ps out, 1.1 ns AHB-Lite, absolute | met, port registers within 17.3 ps of the mean clock | met | met, 7.8 ps | met, 7.8 ps | sign-off |
+| IR drop | 2% per rail | 0.65% (4.6 mV) | 0.63% (4.4 mV) | 0.63% | 0.63% | sign-off |
+| clock | skew at most 30 ps, insertion reported | 25.5 ps skew, 295.9 ps insertion at SS | the same layout | 17.9 ps, 286.4 ps | the same | sign-off, `make targets` |
+| SRAM clock offsets | inside each macro's window at SS and FF (`doc/plan.rst`) | 69.9 to 103.3 ps at SS, 33.3 to 63.4 ps at FF on the sign-off's extraction, all inside | the same layout | 52 to 107 ps, no window | the same | route stage, `make targets` |
+| hold buffers | at most 4,000 | 1,436 (hold buffers and delay cells) | the same layout | 1,211 | 1,211 | `make targets` |
+| SLVT share | at most 28% of cells | 15.6% (11,557 of 73,892 cells) | the same layout | 10.1% | 10.1% | `make targets` |
+| utilization, outline | 54% band, 2:1, die 32,400 to 32,480 um2 | 52.4%, release 1.3's outline, pins and pin order (sign-off `frozen`) | the same | 51.8% | 51.8% | sign-off |
+| cells | about 50,000 planned (corrected to 67,000), 100,000 ceiling | 67,580 after synthesis, 73,980 placed (432 spares), cell area 11,191 um2 (goal at most 11,650) | the same | 66,062 and 72,058, 11,001 um2 | 66,240 and 72,058 | sign-off |
+| routing | M2 to M7 signal, M8 and M9 power; no global route overflow at seeds 2 to 4 and density 0.64 | first global route clear at seeds 1 to 4 and at 0.64; 0 router and DRC violations | the same | 30 nets rerouted by ECO 2 | seeds 2 to 4 overflowed | flow, sign-off |
+| modes | functional and scan shift, full scan, clock gating | 16 chains, the flag's flop on them; `scan_en` timed in shift, worst SE hold +140.1 ps at SS and +90.8 ps at FF on the tree stage's estimate | the same | 16 chains, flag off them | 16 chains | `make scan-sim`, sign-off |
+| cloning | high-fan-out registers cloned from placed timing, equivalence held | cloned again from this layout's placed timing (`runs/clone.rst`, Release 3.0), proved equal to the RTL after folding | the same | ECO netlist | cloned | `make equivalence-clone` |
+| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | the same | 28 of 30, 19 of 20 | the same | sign-off |
+| coverage | 90% of lines and branches | 99.6% of lines, 98.6% of branches | the same | 99.6%, 98.6% | 99.8%, 98.9% | sign-off |
 
 Clock insertion is the mean arrival of the triggering edge over `clk`'s registers at SS, and skew the latest minus
-the earliest of those arrivals, both as the sign-off defines them: 286.4 ps and 17.9 ps in release 2.0, whose tree
-is balanced to a 20 ps bound and whose SRAMs are clocked 52 to 107 ps ahead of that mean, 240.8 ps and 39.9 ps in
-release 1.3, whose new
-clock gate delays the counter's flops, 240.0 ps and 25.1 ps in release 1.2, 250.9 ps
-and 30.2 ps in release 1.1, 228.3 ps and 20.8 ps in release 1.0. `make targets` measures both the same way
-(`doc/integration.rst`, Clocks).
-
-Figures that touch the SRAM macros (their timing, power and the IR drop) are estimates, because the kit's views of
-the macros are typical only.
+the earliest of those arrivals, as the sign-off defines them. Figures that touch the SRAM macros (their timing,
+power and the IR drop) are estimates, because the kit's views of the macros are typical only. The targets table of
+releases 1.0 to 1.3 is in `doc/release.rst`.
 
 ## Hand-off views
 
-`make handoff` writes these into `build/handoff/` (sizes from release 2.0). The abstract, both timing models and the
-spares' list are also committed in `views/`.
+`make handoff` writes these into `build/handoff/` (sizes from release 3.0). The abstract, both timing models and the
+spares' list are also committed in `views/` (`make views`).
 
 | file | bytes | contents |
 |---|---|---|
-| `gigha_pur.gds` | 131,437,764 | routed layout with the kit's cell layouts; the SRAMs as their LEF abstracts |
-| `gigha_pur.lef` | 43,159 | abstract: outline, 266 signal pins where release 1.0 has them, VDD and VSS on M9, obstructions on M1 to M9; byte-equal to release 1.3's |
-| `gigha_pur_ss.lib`, `gigha_pur_ff.lib` | 692,653 and 707,241 | timing models at SS and FF |
-| `gigha_pur.v` | 9,576,720 | routed netlist with clock tree, scan chains and spare cells, without fill and tap cells |
-| `gigha_pur.spef` | 92,031,768 | parasitics of the routed layout |
-| `gigha_pur_func_ss.sdc`, `gigha_pur_func_ff.sdc` | 4,633 and 4,624 | functional constraints with plain port delays |
-| `gigha_pur_shift_ss.sdc`, `gigha_pur_shift_ff.sdc` | 5,470 and 5,460 | scan shift constraints with plain port delays, `scan_en` held at the scan flops |
-| `gigha_pur_spares.txt` | 30,814 | every spare and tie cell with its master, place, orientation and cluster |
+| `gigha_pur.gds` | 131,523,080 | routed layout with the kit's cell layouts; the SRAMs as their LEF abstracts |
+| `gigha_pur.lef` | 43,159 | abstract: outline, 266 signal pins where release 1.0 has them, VDD and VSS on M9, obstructions on M1 to M9 |
+| `gigha_pur_ss.lib`, `gigha_pur_ff.lib` | 685,724 and 707,613 | timing models at SS and FF, written at the 1.1 GHz grade's SDC, with `scan_en`'s setup and hold |
+| `gigha_pur.v` | 9,911,858 | routed netlist with clock tree, `scan_en` tree, scan chains and spare cells, without fill and tap cells or `assign` statements |
+| `gigha_pur.spef` | 91,525,997 | parasitics of the routed layout |
+| `gigha_pur_func_1100mhz_ss.sdc`, `..._ff.sdc` | 4,982 each | functional constraints of the 1.1 GHz grade (908 ps) with plain port delays |
+| `gigha_pur_func_1000mhz_ss.sdc`, `..._ff.sdc` | 4,983 each | functional constraints of the 1.0 GHz grade |
+| `gigha_pur_shift_ss.sdc`, `gigha_pur_shift_ff.sdc` | 5,081 each | scan shift constraints with plain port delays, `scan_en` timed from its port |
+| `gigha_pur_spares.txt` | 30,832 | every spare and tie cell with its master, place, orientation and cluster |
 
-The integration notes (`doc/integration.rst`) give pins, power, clocks, resets, software, scan, the spares and what is
-estimated.
+The integration notes (`doc/integration.rst`) give pins, the two grades and their power, clocks and the SRAM
+offsets, resets, software, scan with `scan_en`'s timing, the spares and what is estimated.
 
 ## What is closed and what is open
 
-The figures below come from the sign-off with `--record` of release 2.1's ECO layout (DEF md5 `acd08d0e`, commit
-`bb402e8`), of release 2.0's layout (routed DEF md5 `f4a09762`) and the project's checks of the same builds, unless
-they name another run. The release run of `bb402e8` is in `runs/signoff.rst` (Release 2.1).
+The figures below come from the whole sign-off with `--record` of both configurations on release 3.0's routed layout
+(DEF md5 `af7afd82`, which this commit rebuilds bit for bit) and the project's checks of the same build, unless they name another
+run. The release run is recorded in `runs/signoff.rst` (Release 3.0).
 
 Closed:
 
-- Release 2.1 (`doc/release.rst`, Release 2.1): `STATUS.COUNT_WRAP` by a metal-only ECO from the spares, with
-  0 cells added, removed, resized or moved, 30 nets rerouted, M2 to M7 and V1 to V6 changed and M1, M8, M9 and V8
-  kept (sign-off `frozen`), setup +28.1 ps, hold +8.2 ps, 29.85 mW (goal at most 29.90 mW). The ECO netlist proved
-  equal to the patched RTL (`make eco-equivalence`), and the proof rejecting a copy without the join's routed read
-  path (`make eco-equivalence-fails`, INCONCLUSIVE after 16 minutes, run outside `make signoff`).
-- The flag proved at the register block's ports for steps of one and two words, the wrap winning over a clear,
-  `rst` clearing it and no `hresetn` reaching it but through transfers, with failing copies (`make counter-proof`,
-  `make counter-proof-fails`, in CI); the patched bench checking bit 5 in every `STATUS` read and `SAMPLE_GAP` after
-  a write of 1 to bit 5, with failing copies (`make count-wrap-bench-fails`, in CI); the wrap reached through the
-  AHB-Lite port on the routed ECO netlist and missed on release 2.0's (`make count-wrap-gatesim`,
-  `make count-wrap-gatesim-fails`).
-- The spares check lists the 12 used spares with their nets and checks the 420 others as before, with failing cases
-  for an unused spare with a connected output and a used spare missing from the list (`tests/test_check_spares.py`).
-- The hand-off netlist joins no port by an `assign` statement, and the timing models carry `scan_en`'s setup and
-  hold to `clk` and `hclk`; `make check-views` checks both and `make check-views-fails` shows each check failing.
-  These replace release 2.0's rule for `scan_en`, which was drawn from SDCs that hold the SE pins and understated
-  the need (about 317 ps at SS, not 110 ps; `doc/integration.rst`, Scan).
-- The plan of ECO 2 reviewed with eight findings, each with its fix or reason and covering run (Design review, W1 to
-  W8). The locked bench reads `tests/cases/` again.
-- Release 2.0 (`doc/release.rst`, Release 2.0): ECO 1 folded into the sources, with `signoff lock` holding the bench
-  and the thirteen cases to release 1.3's. The event counter proved at the register block's ports for every bit and
-  across the wrap at 2^32, cleared by `rst_n` and kept through `hresetn` alone, and the proof failing a carry that
-  stops at bit 8 and a saturating count (`make counter-proof`, `make counter-proof-fails`, in CI; Design review, E12).
-- Hold buffers counted by the endpoint each serves on release 1.3 (`scripts/hold_buffers.py`, `runs/hold.rst`) and
-  cut at their causes: SRAM clock offsets, chains ordered by clock leaf, one delay cell on a hop that still misses,
-  a balanced tree. 1,211 hold buffers and delay cells against 8,524, under the bound of 4,000 in `make targets`.
-- The hand-off shift SDCs meet `scan_en`'s hold into the SRAMs at SS and FF (release 1.3 missed by 40.1 ps at FF).
-- Clock skew over `clk`'s registers 17.9 ps at SS (bound 30 ps in `make targets`; release 1.3: 39.9 ps), port
-  registers within 7.8 ps of the mean.
-- 432 spare cells in 36 clusters, placed, fixed, tied and outside the chains and the clock tree, checked by
-  `make check-spares` (in CI on the placed layout and in `make signoff` on the routed one), whose failure cases are
-  in `tests/test_check_spares.py`; listed in `views/gigha_pur_spares.txt`, leaking about 0.5 uW at TT.
-- The pins, pin order and outline equal release 1.3's: the sign-off's `frozen` check against the committed extract of
-  release 1.3's routed DEF, and `make pins-compare` against it.
-- Global routing has no overflow at the flow's settings, at a placement density of 0.64 and at seed 5, and the wall
-  beside the template store no longer overflows (`runs/congestion.rst`).
-- Cloning redone from release 2.0's placed timing (`runs/clone.rst`, Release 2.0), the cloned netlist proved equal to
-  the RTL after folding (`make equivalence-clone`).
-- The plan of release 2.0 reviewed before its layout was settled, with eleven findings, each with its fix and
-  covering run or test (`doc/design_review.rst`, V1 to V11).
+- Release 3.0 (`doc/release.rst`, Release 3.0): one layout signed off at 1.1 GHz (`signoff/gigha_pur_1100mhz.toml`:
+  setup +36.0 ps at SS, hold +8.8 ps at FF, 31.71 mW against a goal of at most 32.80 mW, cell area 11,191 um2
+  against at most 11,650, 550.72 MSa/s) and at 1.0 GHz (`signoff/gigha_pur.toml`: setup +128.0 ps against at least
+  +20 ps, 29.97 mW against at most 30.90 mW, the same area).
+- The period: 908 ps, inside the grade's 909 ps limit, with the bench's rounding derived in the plan (Speed grade
+  1.1 GHz, Period). The streaming window of the 1.1 GHz grade starts at the bench's edge 21,341 (19,420.8 ns).
+- ECO 2 folded into the sources: `tb/` and `tests/cases/` equal release 2.1's (`signoff lock`), the flag's flop is an
+  ordinary register on the scan chains, and `make counter-proof`, its failing copies and the bench's failing copies
+  run on the folded RTL in CI; `make count-wrap-gatesim` reaches the wrap on the routed netlist and its failing
+  netlist misses it. ECO 2's patches, configuration and release 2.0's frozen build left main; the metal-only ECO
+  stages stay, started from release 3.0's routed DEF with an md5 check.
+- The trial and its census by unit and path class (`runs/speed_grade.rst`, `make census`): no RTL change was needed
+  for timing, and the latency budget still sums to 352 with one spare cycle.
+- The routing margin: the fitter's carry-save tree and conv1's products, which overflowed at 908 ps, are placed with
+  one empty site on each side, at a target density of 0.58. The first global route is clear at seeds 1 to 4 and at a
+  density of 0.64 (`runs/congestion.rst`, Release 3.0).
+- SRAM clock offsets held in a window per macro at SS and FF: every SRAM's gate hangs three levels above its leaves,
+  the tree and route stages fail outside the windows, and `make targets` checks them at both corners, with a failing
+  case in `make targets-fails` (`doc/plan.rst`, SRAM clock offset windows). The template store's write data take no
+  hold buffer (release 2.0: six).
+- `scan_en` is timed in the shift mode from its port to every SE pin, clock-gate test enable and SRAM enable, at SS
+  and FF, under the locked 2.5 ns scan budget; the tree stage builds it a balanced tree of its own and fails on a
+  miss, and the hand-off shift SDCs time it the same way (`doc/integration.rst`, Scan).
+- High-fan-out registers cloned again from this layout's placed timing (`runs/clone.rst`, Release 3.0), the cloned
+  netlist proved equal to the RTL after folding (`make equivalence-clone`).
+- 432 spare cells placed, fixed, tied, off the chains and the clock tree, and checked (`make check-spares`).
+- The plan of the grade reviewed before the layout was settled, each finding with its failing case, fix and covering
+  run or test (`doc/design_review.rst`, X1 onwards).
 - Carried from earlier releases: the specification, interface, review tables and verification note; the bit-exact
   model and the cases; the clock-gating test; the `swap_shift` and `lane_one` cases; the four-state run and the scan
-  shift simulation of the routed netlist; the hand-off views and their checks.
+  shift simulation of the routed netlist; the hand-off views and their checks; the balanced clock tree and the chains
+  ordered by clock leaf.
 
 Open:
 
-- Global routing margin at other seeds: seeds 2, 3 and 4 overflow by 9, 1 and 1 tracks in the first global route,
-  at x 43 to 98 um, along the way of the template store's 64-bit read word to the register block and east of the
-  channel between the weight banks (`runs/congestion.rst`). A register stage beside the store was not tried.
-- The SRAM clock offsets follow the tree's shape (52 to 107 ps at SS and 31 to 67 ps at FF on the sign-off's
-  extraction), and the flow enforces no window on them; the template store's write data still take 6 hold buffers
-  (Design review, V3).
-- The flag's flop is off the scan chains, so its next-state gates are untested by single-capture patterns and
-  pattern generation must model it as a non-scan register (`doc/integration.rst`, Scan).
-- The hand-off shift SDCs hold the scan flops' SE pins and leave `scan_en` into them untimed; a chip that times
-  shift on the netlist must give `scan_en` an input delay of at least the models' hold (`doc/integration.rst`, Scan).
-- The sign-off's `equiv` on the ECO proves conv1's product registers only slowly (671 s alone); the whole run with
-  `--record` left 53 of them undecided before the configuration got `patience = 3`.
-- The ECO flow does not write the slack change of every endpoint against release 2.0 (Design review, W4), and the
-  new wires' antennas are not checked (the kit's LEF has no rules).
-- Release 2.1's abstract holds release 2.0's pins and shapes but lists the supply pins first, so it is no longer
-  byte-equal to release 1.3's (the `frozen` check and `make pins-compare` pass).
-- Release 1.2's streaming goal of 26.0 mW stays missed: release 2.0 draws 29.84 mW and release 2.1 29.85 mW in the window. Release 1.2's four
-  levers and their limits are in `runs/power.rst`; a further recovery needs a change to the engine's schedule.
-- Three mutants survive the sign-off's draw on release 2.0's RTL, the same as in releases 1.2 and 1.3: `c1_valid` in a
-  conv1 row write (argued, not proved), the reset value of `fetch_read` (caught by `make gating-sim`), and
-  `load_taps` (proved equivalent by `make mutant-proof`). None lies in the counter or its decode, and the one mutant
-  drawn in the counter's gate enable was caught (`doc/verification.rst`, Mutants).
+- Release 1.2's streaming goal of 26.0 mW stays missed: release 3.0 draws 29.97 mW at 1.0 GHz and 31.71 mW at
+  1.1 GHz in the window, 11.8 mW of it the SRAMs' specified power. A further recovery needs a change to the engine's
+  schedule (`runs/power.rst`).
+- At seed 4 the global route after repair overflows by one track on the west face of the wall that the even history
+  bank and the template store make; the first global route there is clear (`runs/congestion.rst`, Release 3.0).
+- The tree stage checks the SRAM offsets on its estimate, which reads up to 9 ps under the routed offset; the route
+  stage's check binds. The odd history bank's write data still take 61 hold buffers.
+- Shift-mode hold on `scan_en` is repaired in the tree stage only, and the route stage repairs the functional mode
+  alone; the routed layout keeps the margin given in the integration notes. With `scan_en` free in the shift mode the
+  sign-off no longer searches the chains for crossings, and the functional inputs there are listed as a crossing
+  scheme with their reason.
+- Three mutants survive the sign-off's draw, as in releases 1.2 to 2.1: `c1_valid` in a conv1 row write (argued,
+  not proved), the reset value of `fetch_read` (caught by `make gating-sim`) and `load_taps` (proved equivalent by
+  `make mutant-proof`) (`doc/verification.rst`, Mutants).
 - The proof of the cloned netlist rests on the folding script's structural check; the checker alone ends
   inconclusive on the cloned netlist (`runs/clone.rst`).
+- The metal-only ECO flow has no ECO to make on release 3.0, so `make eco` stops at its start; its scripts' own tests
+  run in CI.
+- Antennas are not checked, since the kit's LEF has no antenna rules.
 - Estimates: SRAM timing, power and IR rest on typical-only macro views; DRC ran on a sample of the die's windows;
   LVS traced metal and vias without device extraction (no ASAP7 deck).
 - No limit was found to misstate the specification. `signoff/pending` is empty.
@@ -215,49 +185,46 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It runs the model's tests (the project's own checks among them: hold census, pin extract, spares, targets),
-`signoff run signoff/gigha_pur.toml --only lock,design,bench,coverage,mutants`, the ECO copy's
-`signoff run signoff/gigha_pur_eco2.toml --only design,bench` (patches applied to a copy), the bench's failure cases
-for the event counter and the wrap flag, the counter's and the flag's proofs and their failure cases, the clock-gating test of the RTL, the `swap_shift` and `lane_one` cases, the flow through placement and register cloning
-(which fails on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected
-supply), the equivalence checks of the placed and the cloned netlists against the RTL, `signoff --early` on the
-placed DEF, the floorplan and scan check, the spares check on the placed layout, the scan shift simulation and the four-state run of the cloned netlist,
-and the target check's own failure case. Each of the project's checks is also run on a bad input and must reject it.
+It runs the model's tests (the project's own checks among them: hold census, pin extract, spares, targets, ECO
+wires), `signoff run signoff/gigha_pur.toml --only lock,design,bench,coverage,mutants`, the bench at the 1.1 GHz
+grade's 0.908 ns (`signoff run signoff/gigha_pur_1100mhz.toml --only design,bench`), the bench's failure cases for
+the event counter and the wrap flag, the counter's and the flag's proofs and their failure cases, the clock-gating
+test of the RTL, the `swap_shift` and `lane_one` cases, the flow through placement and register cloning (which fails
+on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply), the
+equivalence checks of the placed and the cloned netlists against the RTL, `signoff --early` on the placed DEF, the
+floorplan and scan check, the spares check on the placed layout, the scan shift simulation and the four-state run of
+the cloned netlist, and the target check's own failure cases. Each of the project's checks is also run on a bad input
+and must reject it. The bench, which the lock keeps, reads its cases from `tests/cases/`.
 
-The bench, which the lock keeps, reads its cases from `tests/cases/`; the ECO's patched bench reads its own from
-`build/eco/src/tests/cases/`.
-
-`make signoff` rebuilds release 2.0 to the GDS, ECO 2 on it and both sets of hand-off views, runs the whole sign-off
-of `signoff/gigha_pur.toml` followed by release 2.0's checks (scan shift simulation, four-state run, targets, spares
-check, the cloned netlist's equivalence and its failure cases, pin comparison), then the whole sign-off of
-`signoff/gigha_pur_eco2.toml` followed by the same checks on the ECO netlist (the spares check against the used-spare
-list), the ECO netlist's equivalence with the patched RTL and the gate-level wrap run and its failure case, and last
-the view checks of release 2.1's hand-off and their failure cases (`runs/signoff.rst` gives its time and memory). Other targets: `make synth`, `make place`, `make clone`,
+`make signoff` builds release 3.0 to the GDS and its hand-off views, runs the whole sign-off of
+`signoff/gigha_pur_1100mhz.toml`, then the project's checks on the same build (scan shift simulation, four-state run,
+targets with the SRAM offset windows, spares check, the cloned netlist's equivalence and its failure cases, pin
+comparison, the gate-level wrap run and its failure case, the view checks and their failure cases), and last the whole
+sign-off of `signoff/gigha_pur.toml` on the same layout (`runs/signoff.rst` gives its time). Every part runs even
+when an earlier one fails, and the target fails if any did. Other targets: `make synth`, `make place`, `make clone`,
 `make cts`, `make route`, `make gds`, `make handoff`, `make views`, `make check-views`, `make equivalence`,
-`make equivalence-clone`, `make early`, `make scan-sim`, `make four-state`, `make targets`, `make derate-probe`,
-`make congestion-map`, `make mutant-proof`, `make counter-proof`, `make event-count-fails`, `make check-spares`,
-`make spares-power`, `make pins-compare`, `make pins-extract`, `make eco`, `make eco-source`, `make eco-equivalence`, `make shift-figures`, `make gating-sim`, `make swap-shift-sim`, `make lane-one-sim`,
-`make duty-windows`, `make macro-paths`, `make vt-probe`, `make pictures`, `make clean`. Every stage writes its
-checkpoint to `build/flow/`, and every ECO stage to `build/eco/`, and is redone only when its inputs' content
-changes. `make eco` applies the patches in `eco/` and the metal-only stages to release 2.0's routed database, after it
-checks that the stages rebuilt that database's DEF (md5 `f4a09762`). Also: `make eco-equivalence-fails`, `make
-count-wrap-gatesim`, `make count-wrap-gatesim-fails`, `make count-wrap-bench-fails`, `make bench-eco`, `make
-handoff-2.0`, `make views-2.0`.
+`make equivalence-clone`, `make early`, `make census`, `make scan-sim`, `make four-state`, `make targets`,
+`make derate-probe`, `make congestion-map`, `make mutant-proof`, `make counter-proof`, `make event-count-fails`,
+`make check-spares`, `make spares-power`, `make pins-compare`, `make pins-extract`, `make eco`, `make eco-source`,
+`make eco-equivalence`, `make shift-figures`, `make gating-sim`, `make swap-shift-sim`, `make lane-one-sim`,
+`make count-wrap-gatesim`, `make duty-windows`, `make macro-paths`, `make vt-probe`, `make pictures`, `make clean`.
+Every stage writes its checkpoint to `build/flow/` and is redone only when its inputs' content changes. `make eco`
+applies the patches that a later change puts in `eco/` to a copy of the sources and the metal-only stages to a copy of
+release 3.0's routed database, after it checks that the stages rebuilt that database's DEF (md5 `af7afd82`).
 
 ## Layout of the repository
 
 | folder | contents |
 |---|---|
 | `doc/` | specification, interface, review table, verification, integration and release notes |
-| `rtl/` | one module per file, top `gigha_pur`, release 1.3's RTL with `EVENT_COUNT` |
+| `rtl/` | one module per file, top `gigha_pur`, with `EVENT_COUNT` and `STATUS.COUNT_WRAP` |
 | `tb/` | top-level testbench and the SRAM and clock-gate simulation models |
 | `model/` | reference model, network generator, case generator |
 | `tests/` | model tests, the bench cases, the scan and four-state benches of the netlist, the clock-gating test, the mutant and counter proofs, the project checks' test inputs |
-| `constraints/` | SDC for the func and shift modes |
+| `constraints/` | SDC for the func mode (period by grade) and the shift mode, and the pin plan |
 | `flow/` | one layout script per stage, and the hand-off and view-check scripts |
 | `tools/` | tool command lines, synthesis script, equivalence job |
-| `scripts/` | floorplan, view and target checks, netlist helpers, hand-off SDC writer, congestion map |
-| `views/` | the committed abstract, timing models and spares' list of release 2.1, generated by `make handoff`; release 2.0's in `views/2.0` |
-| `eco/` | ECO 2's patches to the RTL, model and case generator, and bench, which `make eco` applies to a copy |
-| `signoff/` | sign-off configuration, the locked limits and the extract of release 1.3's pins |
+| `scripts/` | floorplan, view and target checks, timing census, netlist helpers, hand-off SDC writer, congestion map, ECO scripts |
+| `views/` | the committed abstract, timing models and spares' list of release 3.0, generated by `make handoff` |
+| `signoff/` | sign-off configurations of both grades, the locked limits, power windows and the extract of release 1.3's pins |
 | `runs/` | run table, run records and the layout pictures |
