@@ -35,7 +35,7 @@ Speed grades
      - 550 MSa/s
      - 352 cycles, 319.6 ns
      - +36.0 ps
-     - 31.71 mW
+     - 31.75 mW
      - ``gigha_pur_func_1100mhz_ss.sdc``, ``..._ff.sdc``
    * - 1.0 GHz
      - 1,000 ps

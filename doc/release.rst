@@ -1,7 +1,7 @@
 Release 3.0
 ===========
 
-Release 3.0 of ``gigha_pur`` is the commit that this section first appears in: the 1.1 GHz speed grade of the channel, laid out again from RTL with
+Release 3.0 of ``gigha_pur`` is commit ``92ad444``: the 1.1 GHz speed grade of the channel, laid out again from RTL with
 ``STATUS.COUNT_WRAP`` in the sources, and signed off as one layout at 1.1 GHz (908 ps, 550 MSa/s) and at 1.0 GHz
 (500 MSa/s). ``make`` builds its routed layout from the sources (DEF md5 ``af7afd82``). It keeps release 2.1's
 outline, pins, pin order, fabric clock, absolute port budgets, latency of 352 core cycles, register map and function.
@@ -58,7 +58,7 @@ routed layout (DEF md5 ``af7afd82``).
      - release 3.0 at 1.0 GHz
      - release 2.1
    * - power in the workload's streaming window at TT (goals at most 32.80 and 30.90 mW)
-     - 31.71 mW
+     - 31.75 mW (release run at 908 ps)
      - 29.97 mW
      - 29.85 mW
    * - setup slack at SS (goals at least +10 and +20 ps), hold slack at FF

@@ -31,3 +31,7 @@ final,clone margin,signoff,37.3,0,8.5,,0,16432,77981,53.6,whole sign-off run wit
 eco1,3dc02e8,eco_signoff,27.8,0,8.1,0,0,11550,78306,53.5,ECO 1 on the release 1.2 layout: 255 cells added; whole sign-off of gigha_pur_eco1 with --record: SIGNOFF PASS
 release_2_0,0b484c6,signoff,28.1,0,8.2,0,0,11001,72058,51.8,release run from a fresh clone with --release: SIGNOFF PASS; 1211 hold buffers and delay cells; 432 spares
 eco2,bb402e8,eco_signoff,28.1,0,8.2,0,0,11001,72058,51.8,ECO 2 on the release 2.0 layout in metal only: 12 spares used, 30 nets rerouted, 0 cells changed; whole sign-off of gigha_pur_eco2 with --record
+speed_grade_trial,823ccf0,global_place,-19.9,,,,,,,,1.1 GHz trial at 908 ps before repair: 16 endpoints missing (census by unit and path class)
+speed_grade_trial,823ccf0,place,27.3,0,,,,11004,71548,51,1.1 GHz trial at 908 ps after placement repair: 0 missing; 15.0% SLVT; first global route overflow 6 at seed 1
+release_3_0_1100mhz,92ad444,signoff,36.0,0,8.8,0,0,11191,73980,52.4,release run from a fresh clone with --release at 908 ps: SIGNOFF PASS; 31.75 mW; 1436 hold buffers; 432 spares
+release_3_0_1000mhz,92ad444,signoff,128.0,0,8.8,0,0,11191,73980,52.4,the same layout at 1.0 GHz in the same release run: SIGNOFF PASS; 29.97 mW

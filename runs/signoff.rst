@@ -1,6 +1,43 @@
 Whole sign-off
 ==============
 
+Release 3.0, commit ``92ad444``
+--------------------------------
+
+``make signoff SIGNOFF_FLAGS=--release THREADS=8`` and then ``make handoff`` ran in a fresh clone of commit
+``92ad444`` with an empty ``build/``. The stages rebuilt the routed layout bit for bit (DEF md5 ``af7afd82``, the md5
+that ``make eco`` checks), and both whole sign-offs under the release bars ended in SIGNOFF PASS:
+
+::
+
+    SIGNOFF PASS gigha_pur_1100mhz: 30 passed; not applicable: lock, antenna, levels, faults
+    SIGNOFF PASS gigha_pur: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+
+At 1.1 GHz (908 ps) ``goals`` passed 8 of 8: power 31.753 mW in the streaming window against at most 32.80, setup
++36.0 ps at SS against at least +10, cell area 11,191 um2 against at most 11,650, throughput 550.72 MSa/s and the
+latency of 352 cycles. ``frozen`` held release 1.3's pins, pin order and outline, ``crossings`` passed 9 of 9 with
+the shift mode's entries, ``rebuilt`` found the four committed views equal to the fresh ones, and ``record`` held 18
+of 18 committed figures. At 1.0 GHz ``goals`` passed 8 of 8 (29.97 mW against at most 30.90, setup +128.0 ps against at least +20, the same area, 500 MSa/s), and ``record`` held 18 of 18; that configuration names no committed views, so ``rebuilt`` had nothing to compare. The project's checks all passed between the two sign-offs: scan shift through
+all 16 chains, the four-state run, the targets (21 met, the SRAM offsets inside their windows at SS and FF, 1,436 hold
+buffers, 15.6% SLVT, 25.5 ps of skew), the spares check, the cloned netlist's equivalence (EQUIVALENT) and its
+failure cases, the pin comparison, the gate-level wrap run and its failure case, and the view checks of both grades'
+SDCs and their failure cases. The target exited 0 after 4,619 s (77 minutes), and ``make handoff`` exited 0 with the four committed views of ``views/`` byte-equal to the fresh ones. The clone stood outside the working folder, so ``lock`` had nothing to compare;
+``signoff lock`` in the working copy gave LOCK PASS.
+
+The verdict lines of the 1.1 GHz grade::
+
+    N/A   lock         there is no ../shared/lock, so nothing was compared
+    PASS  rebuilt      4 of 4 items passed, 1 s
+    PASS  crossings    9 of 9 items passed, 458 s
+    PASS  equiv        6 of 6 items passed, 484 s
+    PASS  slack        36 of 36 items passed, 614 s
+    PASS  gatesim      24 of 24 items passed, 732 s
+    PASS  power        4 of 4 items passed, 1000 s
+    PASS  drc          3 of 3 items passed, 1079 s
+    PASS  ir           2 of 2 items passed, 1227 s
+    PASS  goals        8 of 8 items passed, 0 s
+    PASS  record       18 of 18 items passed, 0 s
+
 Release 2.1, commit ``bb402e8``
 --------------------------------
 

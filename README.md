@@ -19,7 +19,7 @@ stand in 36 clusters (`runs/spares.png` shows release 2.0's, placed by the same 
 
 | release | commit | what it is |
 |---|---|---|
-| 3.0 | this commit | the 1.1 GHz speed grade: laid out again from RTL with `STATUS.COUNT_WRAP` folded in, at a 908 ps core clock, and signed off at 1.1 GHz and at 1.0 GHz; `scan_en` timed in the shift mode with a tree of its own, SRAM clock offsets held in windows, the routing margin restored at seeds 1 to 4; 31.71 mW in the streaming window at 1.1 GHz, 29.97 mW at 1.0 GHz |
+| 3.0 | `92ad444` | the 1.1 GHz speed grade: laid out again from RTL with `STATUS.COUNT_WRAP` folded in, at a 908 ps core clock, and signed off at 1.1 GHz and at 1.0 GHz; `scan_en` timed in the shift mode with a tree of its own, SRAM clock offsets held in windows, the routing margin restored at seeds 1 to 4; 31.75 mW in the streaming window at 1.1 GHz, 29.97 mW at 1.0 GHz |
 | 2.1 | `bb402e8` | release 2.0 with `STATUS.COUNT_WRAP` (bit 5, a sticky flag that `EVENT_COUNT` has wrapped), added by ECO 2 in the metal layers alone from 12 of release 2.0's spare cells: 0 cells added, removed, resized or moved, 30 nets rerouted on M2 to M7 and V1 to V6, 29.85 mW in the streaming window |
 | 2.0 | `0b484c6` | the second revision, laid out again from RTL with `EVENT_COUNT` in the sources, 432 spare cells, and the hold buffers cut at their causes: 1,211 hold buffers and delay cells against 8,524, 29.84 mW in the streaming window, the outline, pins and pin order of release 1.3 |
 | 1.3 | `a761f26` | release 1.2 with the read-only register `EVENT_COUNT` at 0xC24, added by a functional ECO on release 1.2's routed layout: 255 cells added, none moved or removed, 30.27 mW in the streaming window |
@@ -63,7 +63,7 @@ Release 3.0's figures come from the whole sign-off with `--record` of each confi
 
 | target | specification | release 3.0 at 1.1 GHz (908 ps) | release 3.0 at 1.0 GHz | release 2.1 | release 2.0 | from |
 |---|---|---|---|---|---|---|
-| power, streaming | goal at most 32.80 mW at 1.1 GHz and 30.90 mW at 1.0 GHz in the workload's streaming window at TT, 11.8 mW of specified SRAM power counted; release 1.2's 26.0 mW stays open | 31.71 mW (met) | 29.97 mW (met) | 29.85 mW | 29.84 mW | sign-off |
+| power, streaming | goal at most 32.80 mW at 1.1 GHz and 30.90 mW at 1.0 GHz in the workload's streaming window at TT, 11.8 mW of specified SRAM power counted; release 1.2's 26.0 mW stays open | 31.75 mW in the release run at 908 ps (met; 31.71 mW in the record at 910 ps) | 29.97 mW (met) | 29.85 mW | 29.84 mW | sign-off |
 | core clock | 1.1 GHz (909 ps) and 1.0 GHz at SS, 30 ps setup uncertainty, 5% OCV | setup +36.0 ps at SS (goal at least +10 ps); +262.6 ps at FF | setup +128.0 ps at SS (goal at least +20 ps) | +28.1 ps at 1.0 GHz | +28.1 ps | sign-off |
 | hold | met at FF, 8 ps uncertainty | +8.8 ps at FF | +8.8 ps at FF | +8.2 ps | +8.2 ps | sign-off |
 | fabric clock | 400 MHz | met in func and shift | met | met | met | sign-off |
@@ -111,13 +111,13 @@ offsets, resets, software, scan with `scan_en`'s timing, the spares and what is 
 ## What is closed and what is open
 
 The figures below come from the whole sign-off with `--record` of both configurations on release 3.0's routed layout
-(DEF md5 `af7afd82`, which this commit rebuilds bit for bit) and the project's checks of the same build, unless they name another
+(DEF md5 `af7afd82`, rebuilt bit for bit by release commit `92ad444`) and the project's checks of the same build, unless they name another
 run. The release run is recorded in `runs/signoff.rst` (Release 3.0).
 
 Closed:
 
 - Release 3.0 (`doc/release.rst`, Release 3.0): one layout signed off at 1.1 GHz (`signoff/gigha_pur_1100mhz.toml`:
-  setup +36.0 ps at SS, hold +8.8 ps at FF, 31.71 mW against a goal of at most 32.80 mW, cell area 11,191 um2
+  setup +36.0 ps at SS, hold +8.8 ps at FF, 31.75 mW against a goal of at most 32.80 mW, cell area 11,191 um2
   against at most 11,650, 550.72 MSa/s) and at 1.0 GHz (`signoff/gigha_pur.toml`: setup +128.0 ps against at least
   +20 ps, 29.97 mW against at most 30.90 mW, the same area).
 - The period: 908 ps, inside the grade's 909 ps limit, with the bench's rounding derived in the plan (Speed grade
@@ -151,7 +151,7 @@ Closed:
 
 Open:
 
-- Release 1.2's streaming goal of 26.0 mW stays missed: release 3.0 draws 29.97 mW at 1.0 GHz and 31.71 mW at
+- Release 1.2's streaming goal of 26.0 mW stays missed: release 3.0 draws 29.97 mW at 1.0 GHz and 31.75 mW at
   1.1 GHz in the window, 11.8 mW of it the SRAMs' specified power. A further recovery needs a change to the engine's
   schedule (`runs/power.rst`).
 - At seed 4 the global route after repair overflows by one track on the west face of the wall that the even history
@@ -162,6 +162,16 @@ Open:
   alone; the routed layout keeps the margin given in the integration notes. With `scan_en` free in the shift mode the
   sign-off no longer searches the chains for crossings, and the functional inputs there are listed as a crossing
   scheme with their reason.
+- The `scan_en` tree is not balanced everywhere: three inverter chains that placement left stay under three of its
+  leaves, so the port reaches the SE pins in 205 to 1,080 ps at SS and the SS model asks for `scan_en` about 850 ps
+  before a `clk` edge. Nothing misses at the 10 ns shift clock; the depth check and its failing case are not written
+  (Design review, X4).
+- No case drives a swap request into the engine in period cycles 50 to 52, the case generator places its bus
+  operations for the 1,002 ps bench clock (`pileup`'s count reads land by chance at 908 ps), and `make
+  swap-shift-sim`, `make lane-one-sim` and `make gating-sim` run at the 1.0 GHz period only (Design review, X2, X10).
+- The 1.1 GHz row of `runs/signoff.csv` was recorded with a bench clock of 910 ps (31.71 mW, 550.66 MSa/s), before
+  `design_1100mhz.json` gave the bench 0.9079 ns; the release run at exactly 908 ps read 31.75 mW and 550.72 MSa/s,
+  inside the record's 2% (Design review, X9).
 - Three mutants survive the sign-off's draw, as in releases 1.2 to 2.1: `c1_valid` in a conv1 row write (argued,
   not proved), the reset value of `fetch_read` (caught by `make gating-sim`) and `load_taps` (proved equivalent by
   `make mutant-proof`) (`doc/verification.rst`, Mutants).
