@@ -4,7 +4,16 @@ SHELL := /bin/bash
 
 TOP := gigha_pur
 THREADS ?= 4
-BUILD := build/flow
+
+# PART
+# The strip derivative (make PART=strip) builds the same RTL in an outline of its own. Its settings file sets only
+# what differs from release 3.0, in its own build folder.
+PART ?=
+ifneq ($(PART),)
+include flow/$(PART).mk
+endif
+CONFIG ?= $(TOP)
+BUILD ?= build/flow
 ECO := build/eco
 TOOLS_DIR := tools
 FLOW_DIR := flow
@@ -43,6 +52,25 @@ TEMPLATE_PIN_HALO := 4.0
 WEIGHT_PIN_HALO := 4.0
 # Halo in um on the west face of the wall that the even history bank and the template store make
 WALL_HALO := 6.0
+# SRAM places: instance pattern, lower left corner in um from the core's lower left corner, orientation, halo on the
+# pin edge and on the back edge (doc/plan.rst, Floorplan).
+# The weight banks stack against the south and north core edges, flush with the west one, pin edges east and read
+# windows (the lowest 12.3 um of the pin edge in R0) facing each other across mid-height. The north bank sits one
+# M4 pitch below the core edge, where placement moves it. Their pin edges carry 520 pins on 46.8 um, and the read
+# windows' wires turn round the banks' inner corners, hence WEIGHT_PIN_HALO there.
+# The history banks stand side by side on the south edge with their pin edges facing each other across the 26 um
+# of the fitter, the east one flush with the core edge. The even bank and the template store on it make a wall
+# whose only horizontal layer is M6, and the template store's read words go round its north-west corner, so both
+# keep WALL_HALO on the wall's west face. The template store's pin edge is the densest, 140 pins on 21.6 um.
+MACRO_PLACES ?= \
+    *u_wbank0* 0.0 0.0 R180 $(WEIGHT_PIN_HALO) $(MACRO_HALO) \
+    *u_wbank1* 0.0 77.304 MY $(WEIGHT_PIN_HALO) $(MACRO_HALO) \
+    *u_hist_even* 188.96 0.0 MY $(MACRO_HALO) $(WALL_HALO) \
+    *u_hist_odd* 231.68 0.0 R0 $(MACRO_HALO) $(MACRO_HALO) \
+    *u_template* 188.96 46.0 MY $(TEMPLATE_PIN_HALO) $(WALL_HALO)
+# Boxes kept from global placement, in um from the core's lower left corner. Logic packed between the weight banks
+# crowded the mouth where the read windows' wires leave.
+SOFT_BLOCKAGES ?= 0.0 48.8 33.25 75.304
 PLACE_DENSITY := 0.58
 # Global placement's seed; the routing margin is judged at other seeds too (runs/congestion.rst)
 PLACE_SEED := 1
@@ -51,15 +79,15 @@ PLACE_SEED := 1
 PADDED_CONES := u_fitter.product_q* u_conv_front.weight_q*
 CONE_PADDING := 1
 # Core width and height in um once the outline is frozen; empty while it follows the netlist.
-CORE_SIZE := 248.4 124.2
+CORE_SIZE ?= 248.4 124.2
 
-SDC_FUNC := constraints/gigha_pur_func.sdc
+SDC_FUNC ?= constraints/gigha_pur_func.sdc
 SDC_SHIFT := constraints/gigha_pur_shift.sdc
 # Pin positions of release 1.0, written by scripts/pin_positions.py from that release's abstract
-PIN_FILE := constraints/gigha_pur_pins.tcl
+PIN_FILE ?= constraints/gigha_pur_pins.tcl
 
 export TOP THREADS LIB_FILES MACRO_LIB_FILES SC_LEFS MACRO_LEFS TECH_LEF DONT_USE_CELLS
-export CORE_UTILIZATION CELL_GROWTH MACRO_HALO TEMPLATE_PIN_HALO WEIGHT_PIN_HALO WALL_HALO CORE_SIZE PLACE_DENSITY PLACE_SEED
+export CORE_UTILIZATION CELL_GROWTH MACRO_HALO MACRO_PLACES SOFT_BLOCKAGES CORE_SIZE PLACE_DENSITY PLACE_SEED
 export PADDED_CONES CONE_PADDING
 BUILD_DIR := $(BUILD)
 export FLOW_DIR BUILD_DIR PIN_FILE
@@ -79,7 +107,7 @@ $(BUILD)/$(1).md5: FORCE | $(4)
 endef
 
 SETTINGS := $(TOP) $(LIB_FILES) $(MACRO_LIB_FILES) $(DONT_USE_CELLS)
-LAYOUT_SETTINGS := $(SETTINGS) $(CORE_UTILIZATION) $(CELL_GROWTH) $(MACRO_HALO) $(TEMPLATE_PIN_HALO) $(WEIGHT_PIN_HALO) $(WALL_HALO) $(CORE_SIZE) $(PLACE_DENSITY) $(PLACE_SEED) $(PADDED_CONES) $(CONE_PADDING)
+LAYOUT_SETTINGS := $(SETTINGS) $(CORE_UTILIZATION) $(CELL_GROWTH) $(MACRO_HALO) $(MACRO_PLACES) $(SOFT_BLOCKAGES) $(CORE_SIZE) $(PLACE_DENSITY) $(PLACE_SEED) $(PADDED_CONES) $(CONE_PADDING)
 COMMON := $(FLOW_DIR)/common.tcl $(SDC_FUNC) $(TOOLS_DIR)/tools.mk
 
 $(eval $(call stamp,synth,$(RTL_FILES) $(SDC_FUNC) $(TOOLS_DIR)/synth.tcl $(TOOLS_DIR)/tools.mk,$(SETTINGS)))
@@ -227,11 +255,11 @@ gds: $(BUILD)/final.gds $(BUILD)/reports/final.png
 # with each port's net named after its port as in the netlist. The abstract, the netlist and each corner's timing
 # model are written in a layout session of their own, and the SDC of each mode and corner from the project's SDC
 # and the clock arrival on the routed layout.
-HANDOFF := build/handoff
+HANDOFF ?= build/handoff
 HANDOFF_SPEF := $(BUILD)/11_route.spef
-VIEW_CORNERS := ss ff
+VIEW_CORNERS ?= ss ff
 # Speed grades and the core clock period in ps that each grade's func SDC sets (core_period)
-GRADES := 1100mhz 1000mhz
+GRADES ?= 1100mhz 1000mhz
 CORE_PERIOD_1100mhz := 908
 CORE_PERIOD_1000mhz := 1000
 VIEW_MODES := $(addprefix func_,$(GRADES)) shift
@@ -340,10 +368,11 @@ handoff: $(HANDOFF_FILES)
 # The abstract, the timing models and the spare list are also kept in views/, and the sign-off checks the committed
 # ones against a fresh build. After a layout change, make views copies the new ones.
 VIEW_FILES := $(addprefix $(TOP),.lef _ss.lib _ff.lib _spares.txt)
+VIEWS ?= views
 
 views: $(addprefix $(HANDOFF)/,$(VIEW_FILES))
-	@mkdir -p views
-	cp $^ views/
+	@mkdir -p $(VIEWS)
+	cp $^ $(VIEWS)/
 
 # VIEW CHECKS
 # Each view is read once by the open timer or layout reader, without the flow's settings: the timing models
@@ -757,7 +786,7 @@ check-floorplan-fails:
 	grep "^floorplan check failed" $(BUILD)/reports/bad_floorplan.txt
 
 early: $(BUILD)/8_place.odb
-	signoff run signoff/$(TOP).toml --early $(BUILD)/8_place.def
+	signoff run signoff/$(CONFIG).toml --early $(BUILD)/8_place.def
 
 # EQUIVALENCE
 # The checker refuses paths through links and inputs in its own folder, so it runs in the build folder's
@@ -1137,7 +1166,7 @@ count-wrap-gatesim-fails:
 # SRAM paths: the worst setup and hold of each SRAM's read port, inputs and clock gate enable, and its clock
 # arrival and offset, at SS and FF, on the final netlist with the sign-off's extraction of each corner.
 # PATH_SPEF_SS and PATH_SPEF_FF set to $(BUILD)/11_route.spef time them on the route stage's extraction instead.
-PATH_PARASITICS ?= build/signoff/$(TOP)/parasitics
+PATH_PARASITICS ?= build/signoff/$(CONFIG)/parasitics
 PATH_SPEF_SS ?= $(PATH_PARASITICS)/SS.spef
 PATH_SPEF_FF ?= $(PATH_PARASITICS)/FF.spef
 
@@ -1158,7 +1187,7 @@ macro-paths:
 # are the figures the sign-off reports (mean register arrival and its spread). make signoff runs this after the
 # sign-off. CLOCK_SPEF=$(BUILD)/11_route.spef times them on the route stage's extraction instead. The SRAM clock
 # offsets are timed at SS and again at FF, on the FF extraction beside the SS one.
-CLOCK_SPEF ?= build/signoff/$(TOP)/parasitics/SS.spef
+CLOCK_SPEF ?= build/signoff/$(CONFIG)/parasitics/SS.spef
 CLOCK_SPEF_FF ?= $(subst /SS.spef,/FF.spef,$(CLOCK_SPEF))
 
 targets:

@@ -48,11 +48,3 @@ reason = "read data held in the clk domain while the acknowledge is high, loaded
 what = "unread_input"
 names = ["ahb_htrans[0]"]
 reason = "HTRANS[0] tells SEQ from NONSEQ, which a slave of single 32-bit transfers treats alike"
-
-[vars]
-stage = "final"
-
-[files]
-synth = "build/flow/synth.v"
-def = "build/flow/$stage.def"
-gds = "build/flow/final.gds"

@@ -9,3 +9,11 @@ vars = { core_period = "908" }
 [[mode]]
 name = "shift"
 sdc = ["constraints/gigha_pur_shift.sdc"]
+
+[vars]
+stage = "final"
+
+[files]
+synth = "build/flow/synth.v"
+def = "build/flow/$stage.def"
+gds = "build/flow/final.gds"
