@@ -1567,3 +1567,204 @@ Counting and reading). ``STATUS`` and every other register read
 crosses from ``clk`` to ``hclk`` through the bridge's four-phase handshake, whose two-flop synchronizers do not
 depend on the ratio of the clocks (2.75 at 1.1 GHz against 400 MHz, 2.5 at 1.0 GHz). The crossing paths are bounded
 to one core period, now 908 ps.
+
+Strip derivative (release 3.1)
+------------------------------
+
+Release 3.1 lays release 3.0's RTL out a second time for a chip that stacks its 16 channels in one column along a
+1,480 um ADC edge. Each channel there is a strip at most 92.5 um tall, and it runs at 1.0 GHz, since that chip's
+ADCs deliver 500 MSa/s. The level is ``gigha_pur_strip`` (configuration ``signoff/gigha_pur_strip.toml``, with the
+1.0 GHz limits and no 2:1 die area goal). The top module, ports, clocks, modes, port prefixes, register map,
+function, bench and cases are release 3.0's. The strip is built at a 1,000 ps core clock in ``build/strip`` from
+the settings in ``flow/strip.mk`` (``make PART=strip``), with the same stage scripts, and release 3.0's settings and
+layout stay as they are. The data flow now runs west to east along the strip.
+
+Outline
+~~~~~~~
+
+The die may be 92.5 um tall. With release 3.0's 2.16 um margins the core may be 88.18 um, which is 326 rows
+(88.02 um), so the die is 92.34 um tall, and sixteen of them take 1,477.4 um of the 1,480 um edge. Synthesis at
+1,000 ps gives 66,152 cells and 9,406 um2 of standard cells, 1.6% less than at 908 ps (9,557 um2). Release 3.0 grew
+from 9,557 um2 after synthesis to 11,191 um2 in the routed layout (scan flops, repair, clock tree, hold buffers and
+spares, a factor of 1.171), which puts the strip at about 11,015 um2. With the macros' 4,878 um2 and the taps,
+about 15,990 um2 at the specification's 54% is a core of 29,610 um2, 336.42 um wide (6,230 sites).
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - strip
+     - bound
+   * - core
+     - 336.42 x 88.02 um
+     -
+   * - die
+     - 340.74 x 92.34 um
+     - height at most 92.5 um
+   * - die area
+     - 31,464 um2
+     - at most 33,000 um2
+   * - utilization, as ``make targets`` counts it
+     - about 54%
+     - 52% to 56%
+
+A cell area that lands off the estimate moves the width, once, before the outline is frozen.
+
+Macros
+~~~~~~
+
+No weight bank pair fits as in release 3.0, because two banks of 46.8 um stacked need 93.6 um. We therefore
+place the five SRAMs so that no vertical cut of the strip crosses two of them, and every cut keeps at least 37 um
+of rows for the horizontal flow.
+
+.. list-table::
+   :header-rows: 1
+
+   * - SRAM
+     - lower left in the core
+     - orientation
+     - pin edge faces
+   * - ``u_wbank0``
+     - 0, 0 (south-west corner)
+     - R180
+     - east, read window at its top
+   * - ``u_wbank1``
+     - 63.25, 41.124 (north edge)
+     - R0
+     - west, read window at its bottom
+   * - ``u_hist_even``
+     - 241.0, 0 (south edge)
+     - MY
+     - east
+   * - ``u_hist_odd``
+     - 283.72, 0 (south edge)
+     - R0
+     - west
+   * - ``u_template``
+     - 262.36, 66.324 (north edge)
+     - R0
+     - west
+
+- The weight banks stand diagonally at the west end with a 30 um channel between their pin edges. Their read windows
+  (the lowest 12.3 um of the pin edge in R0) meet across the channel at mid-height, where ``weight_near`` and the
+  bank mux sit, as the two windows met across release 3.0's channel. Each bank's 520 pins have the whole height on
+  their side of the channel, so no soft blockage is needed. The north bank sits one M4 pitch below the core edge,
+  as in release 3.0.
+- The history banks keep release 3.0's pair on the south edge, pin edges facing each other across the fitter's 26 um.
+  The template store leaves its place on the even bank, where the two made a 67.6 um wall with 18 um of rows above
+  it. It stands on the north edge over the fitter's gap instead, facing west, so that the fitter is below its pin
+  edge and the wall is gone.
+- The east band of 35.98 um beyond the odd history bank holds the event output, the AHB-Lite slave, the crossing
+  and the register file under their pins.
+- Halos are release 3.0's: 4 um on the weight banks' and the template store's pin edges, 2 um elsewhere. Release
+  3.0's wall halo has no wall to serve here.
+
+Lane array and broadcasts
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The 32 lanes stand between the weight banks and the detection band, about 145 um of the strip's length. The weight
+word goes from the banks to ``weight_near`` in the channel, then to ``weight_mid``, whose 256 bits sit one byte
+beside each lane, and the lane takes its byte in the next cycle. The longest hop is ``weight_near`` to the farthest
+lane's byte, about 190 um of wire (150 um along the strip and 40 um across), which takes about 120 ps at SS with
+buffers every 50 to 60 um, against 1,000 ps. The activation broadcast (``act_broadcast``, 7 bits for each group of
+four lanes) and the select words leave the engine's sequencer once a cycle for all eight groups. Over 145 um their
+trees are about 40% longer than release 3.0's, and the clone stage splits the registers with more than 64 loads
+from the strip's own placed timing (``acc_first``, ``sum_four``, ``sum_layer``), as it did at 908 ps.
+
+Pins
+~~~~
+
+Each strip's north and south edges abut its neighbours, and the abstract blocks M1 to M9 over the whole block, so
+the chip cannot reach a north or south pin, nor route over the strip. The pins therefore stand on the two ends. This
+departs from the specification's AHB-Lite port on the north edge. Release 1.3's frozen pins do not apply to the
+strip. ``constraints/gigha_pur_strip_pins.tcl`` is written by ``scripts/strip_pins.py`` on M4, six tracks apart
+(0.288 um), seven for the fabric port.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - pins, south to north
+     - span of the die edge
+   * - west
+     - ``s_valid``, ``s_data[0]`` to ``s_data[11]`` (13), above the south-west weight bank, where the sample input
+       register and the restorer stand
+     - 68.9 to 72.3 um
+   * - east
+     - ``ev_valid[0]``, ``ev_data[0]`` to ``[63]``, ``ev_valid[1]``, ``ev_data[64]`` to ``[127]`` (130)
+     - 3.0 to 40.1 um
+   * - east
+     - scan pairs of chains 0 to 7, ``rst_n``, ``clk`` at mid-height, ``scan_en``, scan pairs of chains 8 to 14 (35)
+     - 41.3 to 51.4 um
+   * - east
+     - scan pair of chain 15 (``hclk``), ``hresetn``, ``hclk``, the AHB-Lite inputs, then ``HWDATA`` and ``HRDATA``
+       bit by bit (88)
+     - 52.5 to 82.4 um
+
+No signal pin stands on the north or south edge, which the floorplan check holds.
+
+Clock tree
+~~~~~~~~~~
+
+``clk`` enters at mid-height of the east edge, about 175 um from the middle of the registers. The tree therefore
+has a trunk from the pin to its root of about 170 um, three to four BUFx12 stages on M5 to M7, about 60 to 70 ps at
+SS. Below the root the strip's longest branch reaches 212 um (half the length plus half the height) against release
+3.0's 186 um, about 10 ps more. We expect an insertion of about 360 ps at SS (release 3.0: 286 ps). The trunk is
+common to every sink, so it adds no skew, and the builder's 20 ps bound again leaves routed skew near release 3.0's
+25.5 ps, against the 30 ps bound. Each SRAM's clock gate hangs three levels above its neighbours' leaves, and its
+offset (mean register arrival less its clock pin's arrival) depends on those levels, not on the trunk, so release
+3.0's windows hold unchanged (``SRAM_OFFSET_WINDOWS``): weight banks 35 to 150 ps at SS and 20 to 90 ps at FF,
+template store 40 to 150 and 25 to 90 ps, history banks 40 to 135 and 25 to 80 ps. The port budgets count from the
+mean register arrival, so the longer insertion changes no budget.
+
+Power grid
+~~~~~~~~~~
+
+The grid is release 3.0's: rails on M1 and M2, M5 and M6 straps at 4.32 um, M7 at 10.8 um and the M8 and M9 mesh at
+21.6 um, with the supply pins on the M9 straps. The chip drops supply onto every M9 strap from above, so no point of a
+rail is more than 2.16 um from an M5 strap nor 10.8 um from an M9 pin, wherever it lies along the strip. The power
+density is release 3.0's within 5% (about 30 mW on 29,610 um2 of core against 30,851 um2), so static IR drop stays
+near release 3.0's 0.63% at 1.0 GHz, against the 2% limit. The grid stays inside the core, 2.16 um from each edge, so
+abutting strips' straps keep 4.32 um apart.
+
+Routing margin
+~~~~~~~~~~~~~~
+
+The strip's horizontal tracks across its 88.02 um are 2,445 on M2, 1,834 on M4 and 1,375 on M6. Less the rails, the
+M6 straps and the capacity held back by ``ROUTING_ADJUSTMENT``, about 1,380, 1,375 and 1,010 remain, 3,765 in all.
+Over a macro only M6 crosses. The busiest cuts are those through a macro:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cut
+     - rows free
+     - horizontal tracks
+     - buses across it
+   * - through a weight bank
+     - 39 um
+     - about 2,210
+     - weight word (256), the banks' write data from the register file (256), activations from conv1 (56), the
+       history word (64 and its address), control
+   * - through a history bank
+     - 44 um
+     - about 2,320
+     - events (130), register file to the engine and fitter (about 300), weight and template write data
+   * - through the template store
+     - 64 um
+     - about 3,130
+     - as above
+
+The buses take at most a third of each cut, about as in release 3.0's busiest cut, and the rest is left to the local
+wiring. The first global route must be clear at seeds 1 to 4 and at a placement density of 0.64.
+
+Trial and sign-off
+~~~~~~~~~~~~~~~~~~
+
+The trial synthesizes and places at 1,000 ps with scan flops, clock gates, OCV and uncertainty in, and ``make
+census`` counts the misses by unit and path class. Every fix stays in the layout, since the sign-off compares the
+netlist with release 3.0's RTL. The strip then takes release 3.0's flow: 432 spares, cloning from its own placed
+timing, 16 chains ordered by clock leaf, its own balanced ``scan_en`` tree, and shift hold timed again in the route
+stage on that stage's extraction. Its goals are release 3.0's at 1.0 GHz: setup slack of at least +20 ps, power of at
+most 30.90 mW in the workload's streaming window at TT, cell area of at most 11,650 um2, with the die at most 92.5 um
+tall and 33,000 um2.

@@ -1,0 +1,36 @@
+# STRIP DERIVATIVE
+# Release 3.1's outline for a column of 16 channels along one ADC edge: at most 92.5 um tall, samples on the west
+# edge and every other pin on the east edge (doc/plan.rst, Strip derivative). The RTL, SDC and stage scripts are
+# release 3.0's, and only these settings differ.
+CONFIG := gigha_pur_strip
+BUILD := build/strip
+HANDOFF := build/strip/handoff
+VIEWS := views/gigha_pur_strip
+
+# SYNTHESIS
+# Built at the 1.0 GHz grade, from the project's func SDC with its core_period set ahead of it
+GRADES := 1000mhz
+STRIP_PERIOD := 1000
+SDC_FUNC := $(BUILD)/gigha_pur_func.sdc
+
+# FLOORPLAN
+# 326 rows of core, 2.16 um margins: the die is 92.34 um tall
+CORE_SIZE := 336.42 88.02
+PIN_FILE := constraints/gigha_pur_strip_pins.tcl
+# No vertical cut crosses two SRAMs: the weight banks stand diagonally at the west end with their pin edges facing
+# across a 30 um channel, and the template store stands on the north edge over the fitter's gap between the history
+# banks (doc/plan.rst, Strip derivative, Macros).
+MACRO_PLACES = \
+    *u_wbank0* 0.0 0.0 R180 $(WEIGHT_PIN_HALO) $(MACRO_HALO) \
+    *u_wbank1* 63.25 41.124 R0 $(WEIGHT_PIN_HALO) $(MACRO_HALO) \
+    *u_hist_even* 241.0 0.0 MY $(MACRO_HALO) $(MACRO_HALO) \
+    *u_hist_odd* 283.72 0.0 R0 $(MACRO_HALO) $(MACRO_HALO) \
+    *u_template* 262.36 66.324 R0 $(TEMPLATE_PIN_HALO) $(MACRO_HALO)
+SOFT_BLOCKAGES :=
+
+$(SDC_FUNC): constraints/gigha_pur_func.sdc flow/strip.mk
+	@mkdir -p $(@D)
+	{ echo 'set core_period $(STRIP_PERIOD)'; cat $<; } > $@.tmp
+	mv $@.tmp $@
+
+$(BUILD)/synth.md5: $(SDC_FUNC)
