@@ -833,7 +833,7 @@ bench-1100mhz:
 	signoff run signoff/$(TOP)_1100mhz.toml --only design,bench --out build/signoff/bench_1100mhz
 
 # The checks that run on every landing, in their order
-ci: test bench bench-1100mhz event-count-fails counter-proof counter-proof-fails count-wrap-bench-fails gating-sim gating-sim-fails swap-shift-sim swap-shift-sim-fails lane-one-sim lane-one-sim-fails environment-sim environment-sim-fails place equivalence clone equivalence-clone early check-floorplan check-floorplan-fails check-spares scan-sim scan-sim-fails four-state four-state-fails targets-fails
+ci: test bench bench-1100mhz event-count-fails counter-proof counter-proof-fails count-wrap-bench-fails gating-sim gating-sim-fails swap-shift-sim swap-shift-sim-fails lane-one-sim lane-one-sim-fails environment-sim environment-sim-fails place equivalence clone equivalence-clone early check-floorplan check-floorplan-fails check-spares scan-sim scan-sim-fails four-state four-state-fails targets-fails scan-enable-depth-fails
 
 clean:
 	rm -rf $(BUILD)
@@ -1197,6 +1197,41 @@ targets-fails:
 	    { echo "the SRAM offset case failed more than u_wbank1's offsets"; exit 1; }
 
 .PHONY: scan-sim scan-sim-fails four-state four-state-fails targets targets-fails
+
+# SCAN_EN DEPTH
+# Cells from scan_en's port to every SE pin of the routed layout, against the tree that the tree stage plans from
+# the leaf size and fanout. A chain that placement left under the tree, with an inverter pair or SE pins deeper than
+# the tree, fails the check unless it is counted here. Release 3.0 keeps one, an inverter pair under leaf
+# scan_en_buffer_0_196 that takes 1,949 SE pins 9 to 23 cells deep (Design review, X4).
+SCAN_ENABLE_KNOWN_CHAINS := 1
+SCAN_ENABLE_DEPTH = python3 scripts/scan_enable_depth.py --lef $(SC_LEFS) $(MACRO_LEFS)
+
+scan-enable-depth:
+	@test -f $(BUILD)/final.def || { echo "no routed DEF '$(BUILD)/final.def': run the flow first"; exit 1; }
+	@mkdir -p $(VERIF_DIR)
+	$(SCAN_ENABLE_DEPTH) --def $(BUILD)/final.def --leaf-size $(SCAN_ENABLE_LEAF_SIZE) \
+	    --fanout $(SCAN_ENABLE_FANOUT) --known-chains $(or $(SCAN_ENABLE_KNOWN_CHAINS),0) \
+	    > $(VERIF_DIR)/scan_enable_depth.txt; status=$$?; grep -v "^leaf " $(VERIF_DIR)/scan_enable_depth.txt; \
+	exit $$status
+
+# The check must fail a tree with an inverter pair under one of its four leaves (tests/cases/scan_enable_chain.def,
+# 4 loads a leaf and 2 a buffer), and a count other than the listed one. It passes the case with its chain listed.
+SCAN_ENABLE_CASE = $(SCAN_ENABLE_DEPTH) --def tests/cases/scan_enable_chain.def --leaf-size 4 --fanout 2
+
+scan-enable-depth-fails:
+	@mkdir -p $(VERIF_DIR)/scan_enable_fails
+	@if $(SCAN_ENABLE_CASE) --known-chains 0 > $(VERIF_DIR)/scan_enable_fails/unlisted.txt; then \
+	    echo "the depth check passed an inverter pair under a leaf of the tree"; exit 1; fi
+	grep -x "chain 1: _000101_ (INVx1_ASAP7_75t_SL) under scan_en_buffer_0_3: 4 cells (2 inverters, 2 buffers), 2 SE pins at 8 cells from the port, 0 other ends" \
+	    $(VERIF_DIR)/scan_enable_fails/unlisted.txt
+	grep -x "FAIL: 1 chain under the tree, 0 listed" $(VERIF_DIR)/scan_enable_fails/unlisted.txt
+	@if $(SCAN_ENABLE_CASE) --known-chains 2 > $(VERIF_DIR)/scan_enable_fails/miscounted.txt; then \
+	    echo "the depth check passed one chain where two are listed"; exit 1; fi
+	grep -x "FAIL: 1 chain under the tree, 2 listed" $(VERIF_DIR)/scan_enable_fails/miscounted.txt
+	$(SCAN_ENABLE_CASE) --known-chains 1 > $(VERIF_DIR)/scan_enable_fails/listed.txt
+	grep -x "scan_en depth check passed, 1 chain as listed" $(VERIF_DIR)/scan_enable_fails/listed.txt
+
+.PHONY: scan-enable-depth scan-enable-depth-fails
 
 # DERATES IN THE LAYOUT TOOL
 # One setup path, one hold path and an SRAM read of the routed layout, with and without the SDC's derates

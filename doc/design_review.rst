@@ -869,8 +869,10 @@ What release 3.0 takes from the review:
 - X1, X6, X7 and X11 are fixed in the plan's text (Speed grade 1.1 GHz) and the integration notes.
 - X3's figures are in the plan. The tree stage still checks the lower bounds without the estimate's 12 ps error, so
   it can stop a layout that the route stage would pass. That stays open.
-- X4 stays open: the ``scan_en`` tree leaves three inverter chains from placement under three of its leaves, so the
-  SE pins are reached in 205 to 1,080 ps at SS and the models ask for ``scan_en`` about 850 ps before a ``clk`` edge.
-  Nothing misses at the 10 ns shift clock. The depth check and its failing case are not written.
+- X4 stays open: the tree stage leaves placement's inverter pair under leaf ``scan_en_buffer_0_196``, so 1,949 SE
+  pins are reached in up to 1,080 ps at SS and the models ask for ``scan_en`` about 850 ps before a ``clk`` edge.
+  Nothing misses at the 10 ns shift clock. ``make scan-enable-depth`` counts the cells to every SE pin and lists that
+  chain, and ``make scan-enable-depth-fails`` shows it failing an inverter pair under a leaf (Verification, scan_en
+  depth). Of the three INVx1 that the review counted, the other two drive logic alone and head no chain.
 - X2 and X10 stay open: the boundary case for a swap request in period cycles 50 to 52, the case generator at the
   bench's 454 ps half period and the three simulation targets at the 1.1 GHz period are not written.

@@ -596,3 +596,57 @@ of 19,689 cycles for each port.
 
 The run starts from X only and not from random values, has no delays, uses the project's behavioural models of the
 SRAM macros, shifts at the functional clock periods and simulates no scan capture.
+
+scan_en depth
+-------------
+
+The tree stage gives ``scan_en`` a tree of its own (``flow/scan_enable.tcl``). It halves the loads into groups of at
+most ``SCAN_ENABLE_LEAF_SIZE`` (48) under a leaf buffer and the buffers of each level into groups of at most
+``SCAN_ENABLE_FANOUT`` (8) under the level above, up to one root, which a buffer beside the port drives. The number
+of groups follows from the number of loads alone, so the depth does too. On release 3.0, 11,788 ends give 256 leaves,
+then 32, 4 and the root, and with the port's buffer every end is planned 5 cells from the port.
+
+``make scan-enable-depth`` traces ``scan_en`` in the routed DEF (``$(BUILD)/final.def``, so ``BUILD=folder`` runs it
+on another build) through buffers and inverters to every end, with the kit's LEFs for the pin directions. For each
+leaf it writes the SE pins under it by their number of cells from the port (``scan_enable_depth.txt`` in the
+verification folder), and it prints the rest. A chain is a group of cells under the tree that the tree stage did not
+build, counted from the first such cell down. A chain fails the check when it holds an inverter on the way to an SE
+pin (an inverter pair, since SE must see ``scan_en`` upright) or takes an SE pin deeper than planned. The check also
+fails on an SE pin that sees ``scan_en`` inverted, on one that neither ``scan_en`` nor a tie cell drives, and on a
+tree whose number of levels is not the planned one. A single inverter that gives logic the inverted ``scan_en`` and
+reaches no SE pin is listed but not judged. The target passes only when the number of failing chains equals
+``SCAN_ENABLE_KNOWN_CHAINS`` (0 when it is empty).
+
+We ran it on release 3.0's routed DEF (md5 ``af7afd82``) with ``BUILD`` pointing to that build. It took 3 s.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 3.0
+   * - ends, SE pins among them
+     - 11,788, 11,778
+   * - tree as built
+     - port buffer, then 1, 4, 32 and 256 buffers, as planned
+   * - SE pins 5 cells from the port
+     - 9,829
+   * - chain 1
+     - ``_075245_`` (INVx1) under leaf ``scan_en_buffer_0_196``, 54 cells (2 inverters, 52 buffers), 1,949 SE pins
+       9 to 23 cells from the port, 2 logic inputs
+   * - inverters not judged
+     - ``rebuffer62`` under ``scan_en_buffer_0_231`` (3 logic inputs), ``rebuffer7110`` under
+       ``scan_en_buffer_0_251`` (1 logic input)
+   * - SE pins tied low off the tree
+     - 52 (the spare flops and clock gates)
+
+The review (Design review, X4) counted three INVx1 from placement under three leaves, and only one of them heads a
+chain. ``_075245_`` is the inverter that synthesis put on ``scan_en`` for the logic that needs it inverted.
+Placement's repair hung 1,949 SE pins under it, behind a buffer, a second inverter (``rebuffer5``) and 51 more
+buffers. ``rebuffer62`` and ``rebuffer7110`` are repair's copies of that inverter and drive only AND and AO gate
+inputs, 6 cells from the port. Release 3.0 therefore lists one chain (``SCAN_ENABLE_KNOWN_CHAINS`` is 1), and with an
+empty list the target fails with ``FAIL: 1 chain under the tree, 0 listed``.
+
+``make scan-enable-depth-fails`` (in CI) runs the check on ``tests/cases/scan_enable_chain.def``, a tree of four
+leaves at 4 loads a leaf and 2 a buffer (4 cells from the port), with an inverter pair under leaf 3 that takes two
+SE pins 8 cells deep, a single inverter to a NOR2 input under leaf 0 and a spare flop tied low. With no chain listed
+the check must fail and print the chain, with two listed it must fail on the count, and with one listed it must pass.

@@ -162,10 +162,11 @@ Open:
   alone; the routed layout keeps the margin given in the integration notes. With `scan_en` free in the shift mode the
   sign-off no longer searches the chains for crossings, and the functional inputs there are listed as a crossing
   scheme with their reason.
-- The `scan_en` tree is not balanced everywhere: three inverter chains that placement left stay under three of its
-  leaves, so the port reaches the SE pins in 205 to 1,080 ps at SS and the SS model asks for `scan_en` about 850 ps
-  before a `clk` edge. Nothing misses at the 10 ns shift clock; the depth check and its failing case are not written
-  (Design review, X4).
+- The `scan_en` tree is not balanced everywhere: an inverter pair that placement left under leaf
+  `scan_en_buffer_0_196` takes 1,949 SE pins 9 to 23 cells from the port, where the tree puts the others at 5, so the
+  port reaches the SE pins in 205 to 1,080 ps at SS and the SS model asks for `scan_en` about 850 ps before a `clk`
+  edge. Nothing misses at the 10 ns shift clock. `make scan-enable-depth` counts the cells to every SE pin and passes
+  on release 3.0 only with that one chain listed (`doc/verification.rst`, scan_en depth; Design review, X4).
 - No case drives a swap request into the engine in period cycles 50 to 52, the case generator places its bus
   operations for the 1,002 ps bench clock (`pileup`'s count reads land by chance at 908 ps), and `make
   swap-shift-sim`, `make lane-one-sim` and `make gating-sim` run at the 1.0 GHz period only (Design review, X2, X10).
@@ -203,7 +204,7 @@ test of the RTL, the `swap_shift` and `lane_one` cases, the flow through placeme
 on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply), the
 equivalence checks of the placed and the cloned netlists against the RTL, `signoff --early` on the placed DEF, the
 floorplan and scan check, the spares check on the placed layout, the scan shift simulation and the four-state run of
-the cloned netlist, and the target check's own failure cases. Each of the project's checks is also run on a bad input
+the cloned netlist, and the failure cases of the target check and the `scan_en` depth check. Each of the project's checks is also run on a bad input
 and must reject it. The bench, which the lock keeps, reads its cases from `tests/cases/`.
 
 `make signoff` builds release 3.0 to the GDS and its hand-off views, runs the whole sign-off of
@@ -217,7 +218,7 @@ when an earlier one fails, and the target fails if any did. Other targets: `make
 `make derate-probe`, `make congestion-map`, `make mutant-proof`, `make counter-proof`, `make event-count-fails`,
 `make check-spares`, `make spares-power`, `make pins-compare`, `make pins-extract`, `make eco`, `make eco-source`,
 `make eco-equivalence`, `make shift-figures`, `make gating-sim`, `make swap-shift-sim`, `make lane-one-sim`,
-`make count-wrap-gatesim`, `make duty-windows`, `make macro-paths`, `make vt-probe`, `make pictures`, `make clean`.
+`make count-wrap-gatesim`, `make scan-enable-depth`, `make duty-windows`, `make macro-paths`, `make vt-probe`, `make pictures`, `make clean`.
 Every stage writes its checkpoint to `build/flow/` and is redone only when its inputs' content changes. `make eco`
 applies the patches that a later change puts in `eco/` to a copy of the sources and the metal-only stages to a copy of
 release 3.0's routed database, after it checks that the stages rebuilt that database's DEF (md5 `af7afd82`).
