@@ -121,7 +121,8 @@ Closed:
   against at most 11,650, 550.72 MSa/s) and at 1.0 GHz (`signoff/gigha_pur.toml`: setup +128.0 ps against at least
   +20 ps, 29.97 mW against at most 30.90 mW, the same area).
 - The period: 908 ps, inside the grade's 909 ps limit, with the bench's rounding derived in the plan (Speed grade
-  1.1 GHz, Period). The streaming window of the 1.1 GHz grade starts at the bench's edge 21,341 (19,420.8 ns).
+  1.1 GHz, Period). The bench runs the grade at exactly 908 ps (`period_ns` 0.9079), and the streaming window of the
+  1.1 GHz grade starts at its edge 21,341, at 19,378.1 ns (`from_ns` 19378).
 - ECO 2 folded into the sources: `tb/` and `tests/cases/` equal release 2.1's (`signoff lock`), the flag's flop is an
   ordinary register on the scan chains, and `make counter-proof`, its failing copies and the bench's failing copies
   run on the folded RTL in CI; `make count-wrap-gatesim` reaches the wrap on the routed netlist and its failing
