@@ -833,7 +833,7 @@ bench-1100mhz:
 	signoff run signoff/$(TOP)_1100mhz.toml --only design,bench --out build/signoff/bench_1100mhz
 
 # The checks that run on every landing, in their order
-ci: test bench bench-1100mhz event-count-fails counter-proof counter-proof-fails count-wrap-bench-fails gating-sim gating-sim-fails swap-shift-sim swap-shift-sim-fails lane-one-sim lane-one-sim-fails environment-sim environment-sim-fails place equivalence clone equivalence-clone early check-floorplan check-floorplan-fails check-spares scan-sim scan-sim-fails four-state four-state-fails targets-fails scan-enable-depth-fails
+ci: test bench bench-1100mhz event-count-fails counter-proof counter-proof-fails count-wrap-bench-fails gating-sim gating-sim-fails swap-shift-sim swap-shift-sim-fails lane-one-sim lane-one-sim-fails swap-boundary-sim swap-boundary-sim-fails environment-sim environment-sim-fails place equivalence clone equivalence-clone early check-floorplan check-floorplan-fails check-spares scan-sim scan-sim-fails four-state four-state-fails targets-fails scan-enable-depth-fails
 
 clean:
 	rm -rf $(BUILD)
@@ -1577,6 +1577,72 @@ lane-one-sim-fails:
 	    $(LANE_ONE_FAILS)/lane_one.log
 
 .PHONY: lane-one-sim lane-one-sim-fails
+
+# SWAP BOUNDARY CASE
+# The bench on tests/cases/swap_boundary_1000mhz and swap_boundary_1100mhz (tests/swap_boundary/gen_case.py), whose
+# bus operations are placed for the bench clock of each grade's design file, each run at that clock. Swap requests
+# reach the engine in period cycles 50, 51 and 52, and EVENT_COUNT reads are taken after a double strobe and in one.
+# A probe bound into the engine prints the cycle of every request and take, and each run must show the generator's.
+bench_period = $(shell python3 -c 'import json; print(json.load(open("$(1)"))["clocks"][0]["period_ns"])')
+BENCH_PERIOD_1000mhz = $(call bench_period,design.json)
+BENCH_PERIOD_1100mhz = $(call bench_period,design_1100mhz.json)
+SWAP_BOUNDARY_DIR ?= $(VERIF_DIR)/swap_boundary
+SWAP_BOUNDARY_FAILS ?= $(VERIF_DIR)/swap_boundary_fails
+SWAP_BOUNDARY_PROBE := tests/swap_boundary/swap_probe.sv
+SWAP_BOUNDARY_RUNS = swap_boundary_1000mhz:$(BENCH_PERIOD_1000mhz) swap_boundary_1100mhz:$(BENCH_PERIOD_1100mhz)
+
+swap-boundary-sim:
+	rm -rf $(SWAP_BOUNDARY_DIR) && mkdir -p $(SWAP_BOUNDARY_DIR)
+	status=0; for run in $(SWAP_BOUNDARY_RUNS); do \
+	    name=$${run%:*}; \
+	    $(RUN_RTL_SIM) $(RTL_FILES) $(CELL_MODELS) $(SWAP_BOUNDARY_PROBE) tb/gigha_pur_tb.sv --top gigha_pur_tb \
+	        +test=$$name +period_ns=$${run#*:} > $(SWAP_BOUNDARY_DIR)/$$name.log 2>&1; \
+	    echo "simulator exit $$?" >> $(SWAP_BOUNDARY_DIR)/$$name.log; \
+	    python3 tests/swap_boundary/check_run.py $$name $(SWAP_BOUNDARY_DIR)/$$name.log || status=1; \
+	done; exit $$status
+
+# The runs must fail an engine that takes a pending request in period cycle 52 or 50, and a read of EVENT_COUNT
+# that also counts the words of its take cycle. The 1.0 GHz case at the 1.1 GHz clock passes the bench, but its
+# requests miss cycles 51 and 52, and the check must fail it.
+SWAP_BOUNDARY_COPIES = $(SWAP_BOUNDARY_FAILS)/copies
+
+swap-boundary-sim-fails:
+	rm -rf $(SWAP_BOUNDARY_FAILS) && mkdir -p $(addprefix $(SWAP_BOUNDARY_COPIES)/,cycle_52 cycle_50 count_take)
+	python3 tests/swap_boundary/break_copy.py sampling rtl/pur_conv_engine.v --cycle 52 \
+	    --output $(SWAP_BOUNDARY_COPIES)/cycle_52/pur_conv_engine.v
+	python3 tests/swap_boundary/break_copy.py sampling rtl/pur_conv_engine.v --cycle 50 \
+	    --output $(SWAP_BOUNDARY_COPIES)/cycle_50/pur_conv_engine.v
+	python3 tests/swap_boundary/break_copy.py count-take rtl/pur_regs.v \
+	    --output $(SWAP_BOUNDARY_COPIES)/count_take/pur_regs.v
+	@for cycle in 52 50; do \
+	    if $(MAKE) --no-print-directory swap-boundary-sim SWAP_BOUNDARY_DIR=$(SWAP_BOUNDARY_FAILS)/cycle_$$cycle \
+	        RTL_FILES="$(patsubst rtl/pur_conv_engine.v,$(SWAP_BOUNDARY_COPIES)/cycle_$$cycle/pur_conv_engine.v,$(RTL_FILES))" \
+	        > $(SWAP_BOUNDARY_FAILS)/cycle_$$cycle.log 2>&1; \
+	    then echo "the swap boundary runs passed an engine that samples in period cycle $$cycle"; exit 1; fi; \
+	done
+	grep -E "^FAIL  swap_boundary_1[01]00mhz: BENCH FAIL [0-9]+ mismatches" $(SWAP_BOUNDARY_FAILS)/cycle_52.log
+	grep -E "^FAIL  swap_boundary_1[01]00mhz: swaps other than the generator's: SWAP TAKEN in cycle [0-9]+, period cycle 52;" \
+	    $(SWAP_BOUNDARY_FAILS)/cycle_52.log
+	grep -E "^FAIL  swap_boundary_1[01]00mhz: BENCH FAIL [0-9]+ mismatches" $(SWAP_BOUNDARY_FAILS)/cycle_50.log
+	@test $$(grep -cE "^FAIL  swap_boundary_1[01]00mhz: BENCH FAIL" $(SWAP_BOUNDARY_FAILS)/cycle_52.log) -eq 2 && \
+	    test $$(grep -cE "^FAIL  swap_boundary_1[01]00mhz: BENCH FAIL" $(SWAP_BOUNDARY_FAILS)/cycle_50.log) -eq 2 || \
+	    { echo "a sampling copy passed the bench at one of the two clocks"; exit 1; }
+	@if $(MAKE) --no-print-directory swap-boundary-sim SWAP_BOUNDARY_DIR=$(SWAP_BOUNDARY_FAILS)/count_take \
+	    RTL_FILES="$(patsubst rtl/pur_regs.v,$(SWAP_BOUNDARY_COPIES)/count_take/pur_regs.v,$(RTL_FILES))" \
+	    > $(SWAP_BOUNDARY_FAILS)/count_take.log 2>&1; \
+	then echo "the swap boundary runs passed a read of EVENT_COUNT that counts its take cycle"; exit 1; fi
+	grep -E "^FAIL  swap_boundary_1000mhz: BENCH FAIL 3 mismatches, first: .* EVENT_COUNT read" \
+	    $(SWAP_BOUNDARY_FAILS)/count_take.log
+	grep -E "^FAIL  swap_boundary_1100mhz: BENCH FAIL 3 mismatches, first: .* EVENT_COUNT read" \
+	    $(SWAP_BOUNDARY_FAILS)/count_take.log
+	@if $(MAKE) --no-print-directory swap-boundary-sim SWAP_BOUNDARY_DIR=$(SWAP_BOUNDARY_FAILS)/other_clock \
+	    SWAP_BOUNDARY_RUNS=swap_boundary_1000mhz:$(BENCH_PERIOD_1100mhz) > $(SWAP_BOUNDARY_FAILS)/other_clock.log 2>&1; \
+	then echo "the swap boundary check passed the 1.0 GHz case at the 1.1 GHz clock"; exit 1; fi
+	grep -x "BENCH PASS" $(SWAP_BOUNDARY_FAILS)/other_clock/swap_boundary_1000mhz.log
+	grep -E "^FAIL  swap_boundary_1000mhz: requests reached the engine in period cycles 50, 52, 53$$" \
+	    $(SWAP_BOUNDARY_FAILS)/other_clock.log
+
+.PHONY: swap-boundary-sim swap-boundary-sim-fails
 
 # POWER WINDOWS
 # Chip-enable duty of each SRAM in the power window of each sign-off configuration, on the RTL

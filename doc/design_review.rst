@@ -874,5 +874,9 @@ What release 3.0 takes from the review:
   Nothing misses at the 10 ns shift clock. ``make scan-enable-depth`` counts the cells to every SE pin and lists that
   chain, and ``make scan-enable-depth-fails`` shows it failing an inverter pair under a leaf (Verification, scan_en
   depth). Of the three INVx1 that the review counted, the other two drive logic alone and head no chain.
-- X2 and X10 stay open: the boundary case for a swap request in period cycles 50 to 52, the case generator at the
-  bench's 454 ps half period and the three simulation targets at the 1.1 GHz period are not written.
+- X2 and X10: the case generator places bus operations for any bench clock, and ``make swap-boundary-sim`` runs a
+  case for each grade's clock in which swap requests reach the engine in period cycles 50, 51 and 52 and six
+  ``EVENT_COUNT`` reads land at their strobes. A probe in the engine proves the cycles, and
+  ``make swap-boundary-sim-fails`` shows the runs failing engines that sample in cycle 52 or 50, a count read that
+  counts its take cycle, and the 1.0 GHz case at 908 ps (Verification, Swap boundary runs). The locked cases stay
+  placed for 1,002 ps.

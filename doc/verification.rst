@@ -254,6 +254,74 @@ shifts, or the conv6 shift load from every read of word 62, not only from a read
 ``swap_shift`` run fails each of them, and all twelve locked runs pass them. The run takes under a second in the
 simulator.
 
+Swap boundary runs
+------------------
+
+The engine takes a pending swap request in cycle 51 of a period. A request that reaches it in cycle 50 is taken in
+that period, and one that reaches it in cycle 51 or 52 a period later ("Gigha-PUR channel specification", Weight bank swap). The cycle in which a
+bus write reaches the engine depends on the crossing, so on the ratio of the two clocks, and a case placed for one
+clock misses the boundary at the other. The cases ``tests/cases/swap_boundary_1000mhz`` and
+``swap_boundary_1100mhz`` are written from the reference model by ``tests/swap_boundary/gen_case.py``, with the bus
+operations placed for the bench clock of each grade's design file (1,002 ps from ``design.json``, 908 ps from
+``design_1100mhz.json``). They are not runs of either design file.
+
+The case generator places its operations for a 1,002 ps clock unless told otherwise. A case can take another half
+period (``Case(name, seed, half_ps)``), and ``model/gen_cases.py --period-ns 0.9079 --cases-dir FOLDER`` writes the
+locked runs for another clock into a folder of their own. Without these options it writes the twelve locked cases
+byte for byte as they are. For an exact swap the generator takes the core's take cycle of the ``CTRL`` write from the
+two clocks, as it does for an ``EVENT_COUNT`` read, and the engine sees ``swap_req`` in the cycle after it.
+
+Each case loads networks a and b and swaps three times under traffic, with one request reaching the engine in cycle
+50, one in 51 and one in 52 of their periods. ``NEW_NET_CELL`` and ``STATUS`` are read after each swap, and the event
+words carry the transition flags of cells ``n-3`` to ``n+2``. Pulses are placed around each first new cell ``n`` and
+as a pair in every second cell elsewhere, so that double strobes come often. Six ``EVENT_COUNT`` reads are taken by
+the rule of ``pileup`` at the grade's clock, three in the cycle after a double strobe and three in one. The generator
+also runs the model with each swap's first new cell one cell off, as a request sampled a period early or late would
+give, and stops unless event words change.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - bench clock
+     - requests reach the engine in cycle (period cycle)
+     - first new cells
+     - words changed one period off
+   * - ``swap_boundary_1000mhz``
+     - 1,002 ps
+     - 35,989 (50), 36,630 (51), 37,271 (52)
+     - 13, 24, 34
+     - 5, 13, 11
+   * - ``swap_boundary_1100mhz``
+     - 908 ps
+     - 35,989 (50), 36,694 (51), 37,335 (52)
+     - 13, 25, 35
+     - 9, 11, 5
+
+``make swap-boundary-sim`` (in CI) runs each case at its clock on the RTL, with ``tests/swap_boundary/swap_probe.sv``
+bound into the engine. The probe prints the cycle and period cycle of every request that reaches the engine after
+the timeline has started, and of every take. ``tests/swap_boundary/check_run.py`` passes a run only if the bench
+prints ``BENCH PASS``, the probe's lines equal those that the generator wrote beside the case (``swaps.txt``), the
+requests reached period cycles 50, 51 and 52, and the bench took three reads after a double strobe and three in one.
+A run without probe lines fails.
+
+``make swap-boundary-sim-fails`` (in CI) runs the same target on copies written by
+``tests/swap_boundary/break_copy.py`` and on the wrong clock. Each must fail:
+
+- An engine that takes a pending request in period cycle 52 fails the bench at both clocks (17 and 16 mismatches),
+  and the probe shows the takes in cycle 52.
+- An engine that takes it in cycle 50 fails the bench at both clocks (4 and 7 mismatches).
+- A read of ``EVENT_COUNT`` that also counts the words of its take cycle fails both runs with 3 mismatches, the
+  reads taken in a cycle with a double strobe.
+- The 1.0 GHz case at the 908 ps clock, on the RTL, passes the bench. Its requests reach the engine in period cycles
+  50, 52 and 53 and only one read lands after a double strobe, so the check fails it. This is how a case placed
+  for one clock passes at the other by chance (Design review, X2 and X10).
+
+On the working tree based on commit ``3ff0824``, ``make swap-boundary-sim`` passed in 2 s and ``make
+swap-boundary-sim-fails`` in 7 s. The locked ``pileup`` run at 908 ps takes only one of its three reads after a
+double strobe. Written with ``--period-ns 0.9079`` into a scratch folder and run at 908 ps, it takes three and
+three.
+
 Mutants
 -------
 

@@ -1,3 +1,5 @@
+import argparse
+import math
 import os
 import sys
 from collections import Counter
@@ -41,7 +43,8 @@ COUNT_WRAP = gp.STATUS["COUNT_WRAP"]
 SWAP_SPAN = 332              # sampling cycle to the end of period s+3
 
 # BENCH CLOCKS
-# The bench rounds half of its 1.0 ns period to 501 ps, so clk edge n falls at 501 + 1002 n ps.
+# The bench rounds half of its 1.0 ns period to 501 ps, so clk edge n falls at 501 + 1002 n ps. Bus operations are
+# placed for this clock unless a case or --period-ns gives another.
 CLK_HALF_PS = 501
 HCLK_PS = 2500
 HCLK_OFFSET_PS = 370
@@ -94,8 +97,9 @@ class Segment:
 
 
 class Case:
-    def __init__(self, name, seed):
+    def __init__(self, name, seed, half_ps=None):
         self.name = name
+        self.half_ps = half_ps or CLK_HALF_PS
         self.rng = np.random.default_rng(seed)
         self.lines = []
         self.ops = []
@@ -178,10 +182,21 @@ class Case:
             self.segment.runs.append((lo + EFFECT_EARLY, hi + EFFECT_LATE, value))
         self.run = value
 
-    def swap(self, at=0, flags=0):
-        return self.write_reg("CTRL", self.run | 2, at=at, flags=flags)
+    def swap(self, at=0, flags=0, exact=False):
+        if not exact:
+            return self.write_reg("CTRL", self.run | 2, at=at, flags=flags)
 
-    def request_swap(self, lo, hi):
+        # The core takes the write in cycle take_cycle(at), and the engine sees swap_req in the cycle after it.
+        assert flags & F_ON_TIME and clear_start(at, self.half_ps), "%s: swap at %d is not exact" % (self.name, at)
+        lo, hi = self.op(WRITE, REG["CTRL"], self.run | 2, at=at, flags=flags)
+        arrival = self.swap_arrival(at)
+        self.request_swap(arrival, arrival, exact=True)
+        return lo, hi
+
+    def swap_arrival(self, at):
+        return take_cycle(at, self.half_ps) + 1
+
+    def request_swap(self, lo, hi, exact=False):
         segment = self.segment
         if segment.t0 is None or hi < segment.t0 - 20:
             self.active ^= 1
@@ -201,7 +216,7 @@ class Case:
             assert hi < segment.sample_cycle(k) - 2
             self.log.append("swap request during a swap, pending until period %d" % k)
         else:
-            k = self.first_sampling(lo, hi)
+            k = self.first_sampling(lo, hi, exact)
         self.active ^= 1
         n = k + 2
         segment.sampled.append(k)
@@ -211,11 +226,14 @@ class Case:
         self.log.append("swap sampled in period %d (cycle %d), new network from cell %d"
                         % (k, segment.sample_cycle(k), n))
 
-    def first_sampling(self, lo, hi):
+    def first_sampling(self, lo, hi, exact=False):
         segment = self.segment
         k = -1
         while segment.sample_cycle(k) < lo:
             k += 1
+        # A request that the engine sees in the sampling cycle itself (period cycle 51) waits a period.
+        if exact:
+            return k + 1 if segment.sample_cycle(k) == lo else k
         assert segment.sample_cycle(k) > hi + 2, "%s: swap request straddles a sampling cycle" % self.name
         return k
 
@@ -560,18 +578,25 @@ def until_cell(case, cell):
     return case.t0(cell) + gp.LATENCY + 32
 
 
-def take_cycle(at):
+def bench_half_ps(period_ns):
+    # The bench's longint'(period_ns * 500.0 + 0.5), whose cast rounds half away from zero
+    return math.floor(period_ns * 500.0 + 1.0)
+
+
+def take_cycle(at, half_ps=None):
     # The bench drives the address at the first hclk edge at or after clk edge `at`, the slave raises its request
     # two hclk edges later, and the core takes it in the cycle that begins at the third clk edge after that.
-    edge = -(-(CLK_HALF_PS * (2 * at + 1) - HCLK_OFFSET_PS) // HCLK_PS)
+    half_ps = half_ps or CLK_HALF_PS
+    edge = -(-(half_ps * (2 * at + 1) - HCLK_OFFSET_PS) // HCLK_PS)
     request = HCLK_OFFSET_PS + HCLK_PS * (edge + 2)
-    return (request - CLK_HALF_PS) // (2 * CLK_HALF_PS) + 3
+    return (request - half_ps) // (2 * half_ps) + 3
 
 
-def clear_start(at):
+def clear_start(at, half_ps=None):
     # The bench starts an op at the first hclk edge at or after clk edge `at`, comparing times in whole
     # picoseconds. Where the two edges are 1 ps apart, simulators round differently and start a cycle apart.
-    clk = CLK_HALF_PS * (2 * at + 1) - HCLK_OFFSET_PS
+    half_ps = half_ps or CLK_HALF_PS
+    clk = half_ps * (2 * at + 1) - HCLK_OFFSET_PS
     return min(clk % HCLK_PS, -clk % HCLK_PS) > 2
 
 
@@ -1183,10 +1208,22 @@ RUNS = [run_workload, run_pileup, run_swap, run_template, run_ahb_errors, run_co
 
 
 def main():
-    selected = sys.argv[1:]
+    global CASES_DIR, CLK_HALF_PS
+    parser = argparse.ArgumentParser()
+    parser.add_argument("runs", nargs="*")
+    parser.add_argument("--period-ns", type=float, help="bench clock to place the bus operations for")
+    parser.add_argument("--cases-dir", help="folder to write the cases into, in place of tests/cases")
+    arguments = parser.parse_args()
+    if arguments.period_ns is not None:
+        if arguments.cases_dir is None:
+            sys.exit("gen_cases: cases for another bench clock go to a folder of their own (--cases-dir)")
+        CLK_HALF_PS = bench_half_ps(arguments.period_ns)
+    if arguments.cases_dir is not None:
+        CASES_DIR = arguments.cases_dir
+
     for run in RUNS:
         name = run.__name__[4:]
-        if selected and name not in selected:
+        if arguments.runs and name not in arguments.runs:
             continue
         case = run()
         case.write()

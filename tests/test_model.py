@@ -218,6 +218,27 @@ def test_workload_case_has_the_four_state_setup():
     assert case.templates == gen_cases.templates_words()
 
 
+
+@pytest.mark.parametrize("period_ns, half_ps", [(1.0, 501), (0.9079, 454), (0.908, 455), (0.9999, 500)])
+def test_bench_half_period(period_ns, half_ps):
+    assert gen_cases.bench_half_ps(period_ns) == half_ps
+
+
+@pytest.mark.parametrize("position, period", [(49, 5), (50, 5), (51, 6), (52, 6)])
+def test_request_in_cycle_51_waits_a_period(position, period):
+    case = gen_cases.Case("sampling", 1)
+    case.segment.t0 = 1000
+    arrival = case.period_cycle(5, position)
+    assert case.first_sampling(arrival, arrival, exact=True) == period
+
+
+def test_take_cycle_follows_the_bench_clock():
+    # At 908 ps the same start reaches the core in another cycle than at 1,002 ps.
+    starts = range(35000, 35100)
+    assert [gen_cases.take_cycle(at) for at in starts] == [gen_cases.take_cycle(at, 501) for at in starts]
+    assert any(gen_cases.take_cycle(at, 454) != gen_cases.take_cycle(at, 501) for at in starts)
+
+
 # THE CHECKS BITE
 
 def half_down(acc, shift):
