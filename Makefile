@@ -833,7 +833,7 @@ bench-1100mhz:
 	signoff run signoff/$(TOP)_1100mhz.toml --only design,bench --out build/signoff/bench_1100mhz
 
 # The checks that run on every landing, in their order
-ci: test bench bench-1100mhz event-count-fails counter-proof counter-proof-fails count-wrap-bench-fails gating-sim gating-sim-fails swap-shift-sim swap-shift-sim-fails lane-one-sim lane-one-sim-fails swap-boundary-sim swap-boundary-sim-fails environment-sim environment-sim-fails place equivalence clone equivalence-clone early check-floorplan check-floorplan-fails check-spares scan-sim scan-sim-fails four-state four-state-fails targets-fails scan-enable-depth-fails
+ci: test bench bench-1100mhz event-count-fails counter-proof counter-proof-fails count-wrap-bench-fails gating-sim gating-sim-fails swap-shift-sim swap-shift-sim-fails lane-one-sim lane-one-sim-fails swap-boundary-sim swap-boundary-sim-fails sims-908 environment-sim environment-sim-fails place equivalence clone equivalence-clone early check-floorplan check-floorplan-fails check-spares scan-sim scan-sim-fails four-state four-state-fails targets-fails scan-enable-depth-fails
 
 clean:
 	rm -rf $(BUILD)
@@ -1643,6 +1643,25 @@ swap-boundary-sim-fails:
 	    $(SWAP_BOUNDARY_FAILS)/other_clock.log
 
 .PHONY: swap-boundary-sim swap-boundary-sim-fails
+
+# RUNS AT 908 PS
+# The swap shift, lane one and clock gating runs again at the 1.1 GHz grade's bench clock (design_1100mhz.json,
+# exactly 908 ps), each in a folder of its own. Every bench run must show that clock. The locked cases keep their bus
+# operations placed for 1,002 ps.
+SIMS_908_DIR ?= $(VERIF_DIR)/908
+
+sims-908:
+	$(MAKE) --no-print-directory swap-shift-sim SWAP_SHIFT_PERIOD=$(BENCH_PERIOD_1100mhz) \
+	    SWAP_SHIFT_DIR=$(SIMS_908_DIR)/swap_shift
+	$(MAKE) --no-print-directory lane-one-sim GATING_PERIOD=$(BENCH_PERIOD_1100mhz) LANE_ONE_DIR=$(SIMS_908_DIR)/lane_one
+	$(MAKE) --no-print-directory gating-sim GATING_PERIOD=$(BENCH_PERIOD_1100mhz) GATING_DIR=$(SIMS_908_DIR)/gating
+	@logs="$(SIMS_908_DIR)/swap_shift/swap_shift.log $(SIMS_908_DIR)/lane_one/lane_one.log \
+	    $$(ls $(SIMS_908_DIR)/gating/test=*.log)"; \
+	if grep -L "^case [a-z_]*: .* clk 0.908 ns$$" $$logs | grep .; then \
+	    echo "the bench runs above did not run at 908 ps"; exit 1; fi; \
+	echo "$$(echo $$logs | wc -w) bench runs at 908 ps"
+
+.PHONY: sims-908
 
 # POWER WINDOWS
 # Chip-enable duty of each SRAM in the power window of each sign-off configuration, on the RTL

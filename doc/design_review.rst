@@ -878,5 +878,6 @@ What release 3.0 takes from the review:
   case for each grade's clock in which swap requests reach the engine in period cycles 50, 51 and 52 and six
   ``EVENT_COUNT`` reads land at their strobes. A probe in the engine proves the cycles, and
   ``make swap-boundary-sim-fails`` shows the runs failing engines that sample in cycle 52 or 50, a count read that
-  counts its take cycle, and the 1.0 GHz case at 908 ps (Verification, Swap boundary runs). The locked cases stay
-  placed for 1,002 ps.
+  counts its take cycle, and the 1.0 GHz case at 908 ps (Verification, Swap boundary runs). ``make sims-908`` runs
+  ``make swap-shift-sim``, ``make lane-one-sim`` and ``make gating-sim`` at 908 ps as well (Verification, Runs at
+  908 ps). The locked cases stay placed for 1,002 ps.

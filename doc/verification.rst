@@ -47,7 +47,7 @@ Bench runs
 
 The sign-off gives every run the core clock period of its design file. ``make bench`` runs the bench at the 1.0 GHz
 grade's 1.0 ns (``design.json``) and ``make bench-1100mhz`` at the 1.1 GHz grade's 0.908 ns
-(``design_1100mhz.json``). Both are in CI.
+(``design_1100mhz.json``). Both are in CI, and so are the runs outside the design files at 908 ps (Runs at 908 ps).
 
 Event counter runs
 ------------------
@@ -592,6 +592,40 @@ bounds. The read-register checks judged 479,016 loads of ``weight_near``, 478,98
 history read words, 62 of the weight port read and 26 of the template port read, and each conv1 row loaded 3,718 to
 3,746 times. The port reads are few, so those two checks are thinly exercised. ``make gating-sim-fails`` passed in
 50 s. Both targets run in ``make ci``.
+
+Runs at 908 ps
+--------------
+
+``make swap-shift-sim``, ``make lane-one-sim`` and ``make gating-sim`` take the 1.0 GHz grade's period from
+``design.json``. ``make sims-908`` (in CI) runs all three again at the 1.1 GHz grade's bench clock (0.9079 ns from
+``design_1100mhz.json``, exactly 908 ps), each in a folder of its own under ``908/`` in the verification folder. It
+fails unless every bench run's log shows the 0.908 ns clock. The cases keep their bus operations placed for
+1,002 ps, as the locked bench runs at 908 ps do (Bench runs).
+
+We ran both periods one after the other on the working tree based on commit ``c74eb60``, beside a sign-off run on
+the same machine.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - at 1,002 ps
+     - at 908 ps
+   * - ``make swap-shift-sim``
+     - ``BENCH PASS``, 1 s
+     - ``BENCH PASS``, under 1 s
+   * - ``make lane-one-sim``
+     - ``BENCH PASS``, under 1 s
+     - ``BENCH PASS``, 1 s
+   * - ``make gating-sim``
+     - 107 passed, 0 failed, 50 s
+     - 107 passed, 0 failed, 50 s (the 23 duty bounds included)
+   * - ``make sims-908``
+     -
+     - passed, 82 bench runs at 908 ps, 52 s
+
+The three add 52 s to ``make ci``. The 84 check lines of the gating report read the same at both clocks but one,
+where the poisoned ``short_reset`` run counts one SRAM cycle more at 908 ps (132,565 against 132,564).
 
 Four-state run
 --------------

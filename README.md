@@ -143,6 +143,10 @@ Closed:
 - High-fan-out registers cloned again from this layout's placed timing (`runs/clone.rst`, Release 3.0), the cloned
   netlist proved equal to the RTL after folding (`make equivalence-clone`).
 - 432 spare cells placed, fixed, tied, off the chains and the clock tree, and checked (`make check-spares`).
+- Swap requests at the period boundary (Design review, X2): `make swap-boundary-sim` runs a case for each grade's
+  bench clock with requests that reach the engine in period cycles 50, 51 and 52, proved by a probe in the engine,
+  and `make sims-908` runs the `swap_shift`, `lane_one` and clock-gating runs at 908 ps as well
+  (`doc/verification.rst`, Swap boundary runs and Runs at 908 ps).
 - The plan of the grade reviewed before the layout was settled, each finding with its failing case, fix and covering
   run or test (`doc/design_review.rst`, X1 onwards).
 - Carried from earlier releases: the specification, interface, review tables and verification note; the bit-exact
@@ -169,10 +173,8 @@ Open:
   edge. Nothing misses at the 10 ns shift clock. `make scan-enable-depth` counts the cells to every SE pin and passes
   on release 3.0 only with that one chain listed (`doc/verification.rst`, scan_en depth; Design review, X4).
 - The locked cases place their bus operations for the 1,002 ps bench clock, so at 908 ps `pileup`'s count reads
-  land by chance. The case generator now takes the bench clock, and `make swap-boundary-sim` runs a case for each
-  grade's clock with swap requests that reach the engine in period cycles 50, 51 and 52, proved by a probe in the
-  engine. `make swap-shift-sim`, `make lane-one-sim` and `make gating-sim` run at the 1.0 GHz period only (Design
-  review, X2, X10).
+  land by chance (Design review, X10). The case generator takes the bench clock, and the swap boundary cases, placed
+  for each grade's clock, cover the count reads at 908 ps, but the locked cases stay as they are.
 - The 1.1 GHz row of `runs/signoff.csv` was recorded with a bench clock of 910 ps (31.71 mW, 550.66 MSa/s), before
   `design_1100mhz.json` gave the bench 0.9079 ns; the release run at exactly 908 ps read 31.75 mW and 550.72 MSa/s,
   inside the record's 2% (Design review, X9).
@@ -203,7 +205,7 @@ It runs the model's tests (the project's own checks among them: hold census, pin
 wires), `signoff run signoff/gigha_pur.toml --only lock,design,bench,coverage,mutants`, the bench at the 1.1 GHz
 grade's 0.908 ns (`signoff run signoff/gigha_pur_1100mhz.toml --only design,bench`), the bench's failure cases for
 the event counter and the wrap flag, the counter's and the flag's proofs and their failure cases, the clock-gating
-test of the RTL, the `swap_shift` and `lane_one` cases, the swap boundary cases at both grades' clocks, the flow through placement and register cloning (which fails
+test of the RTL, the `swap_shift` and `lane_one` cases, the swap boundary cases at both grades' clocks, the `swap_shift`, `lane_one` and clock-gating runs again at 908 ps, the flow through placement and register cloning (which fails
 on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply), the
 equivalence checks of the placed and the cloned netlists against the RTL, `signoff --early` on the placed DEF, the
 floorplan and scan check, the spares check on the placed layout, the scan shift simulation and the four-state run of
@@ -221,7 +223,7 @@ when an earlier one fails, and the target fails if any did. Other targets: `make
 `make derate-probe`, `make congestion-map`, `make mutant-proof`, `make counter-proof`, `make event-count-fails`,
 `make check-spares`, `make spares-power`, `make pins-compare`, `make pins-extract`, `make eco`, `make eco-source`,
 `make eco-equivalence`, `make shift-figures`, `make gating-sim`, `make swap-shift-sim`, `make lane-one-sim`,
-`make count-wrap-gatesim`, `make swap-boundary-sim`, `make scan-enable-depth`, `make duty-windows`, `make macro-paths`, `make vt-probe`, `make pictures`, `make clean`.
+`make count-wrap-gatesim`, `make swap-boundary-sim`, `make sims-908`, `make scan-enable-depth`, `make duty-windows`, `make macro-paths`, `make vt-probe`, `make pictures`, `make clean`.
 Every stage writes its checkpoint to `build/flow/` and is redone only when its inputs' content changes. `make eco`
 applies the patches that a later change puts in `eco/` to a copy of the sources and the metal-only stages to a copy of
 release 3.0's routed database, after it checks that the stages rebuilt that database's DEF (md5 `af7afd82`).
