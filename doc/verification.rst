@@ -258,12 +258,12 @@ Swap boundary runs
 ------------------
 
 The engine takes a pending swap request in cycle 51 of a period. A request that reaches it in cycle 50 is taken in
-that period, and one that reaches it in cycle 51 or 52 a period later ("Gigha-PUR channel specification", Weight bank swap). The cycle in which a
-bus write reaches the engine depends on the crossing, so on the ratio of the two clocks, and a case placed for one
-clock misses the boundary at the other. The cases ``tests/cases/swap_boundary_1000mhz`` and
-``swap_boundary_1100mhz`` are written from the reference model by ``tests/swap_boundary/gen_case.py``, with the bus
-operations placed for the bench clock of each grade's design file (1,002 ps from ``design.json``, 908 ps from
-``design_1100mhz.json``). They are not runs of either design file.
+that period, and one that reaches it in cycle 51 or 52 a period later ("Gigha-PUR channel specification", Weight
+bank swap). The cycle in which a bus write reaches the engine depends on the crossing, so on the ratio of the two
+clocks, and a case placed for one clock misses the boundary at the other. The cases
+``tests/cases/swap_boundary_1000mhz`` and ``swap_boundary_1100mhz`` are written from the reference model by
+``tests/swap_boundary/gen_case.py``, with the bus operations placed for the bench clock of each grade's design file
+(1,002 ps from ``design.json``, 908 ps from ``design_1100mhz.json``). They are not runs of either design file.
 
 The case generator places its operations for a 1,002 ps clock unless told otherwise. A case can take another half
 period (``Case(name, seed, half_ps)``), and ``model/gen_cases.py --period-ns 0.9079 --cases-dir FOLDER`` writes the
