@@ -205,12 +205,14 @@ It runs the model's tests (the project's own checks among them: hold census, pin
 wires), `signoff run signoff/gigha_pur.toml --only lock,design,bench,coverage,mutants`, the bench at the 1.1 GHz
 grade's 0.908 ns (`signoff run signoff/gigha_pur_1100mhz.toml --only design,bench`), the bench's failure cases for
 the event counter and the wrap flag, the counter's and the flag's proofs and their failure cases, the clock-gating
-test of the RTL, the `swap_shift` and `lane_one` cases, the swap boundary cases at both grades' clocks, the `swap_shift`, `lane_one` and clock-gating runs again at 908 ps, the flow through placement and register cloning (which fails
-on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply), the
-equivalence checks of the placed and the cloned netlists against the RTL, `signoff --early` on the placed DEF, the
-floorplan and scan check, the spares check on the placed layout, the scan shift simulation and the four-state run of
-the cloned netlist, and the failure cases of the target check and the `scan_en` depth check. Each of the project's checks is also run on a bad input
-and must reject it. The bench, which the lock keeps, reads its cases from `tests/cases/`.
+test of the RTL, the `swap_shift` and `lane_one` cases, the swap boundary cases at both grades' clocks, the
+`swap_shift`, `lane_one` and clock-gating runs again at 908 ps, the flow through placement and register cloning
+(which fails on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected
+supply), the equivalence checks of the placed and the cloned netlists against the RTL, `signoff --early` on the
+placed DEF, the floorplan and scan check, the spares check on the placed layout, the scan shift simulation and the
+four-state run of the cloned netlist, and the failure cases of the target check and the `scan_en` depth check. Each
+of the project's checks is also run on a bad input and must reject it. The bench, which the lock keeps, reads its
+cases from `tests/cases/`.
 
 `make signoff` builds release 3.0 to the GDS and its hand-off views, runs the whole sign-off of
 `signoff/gigha_pur_1100mhz.toml`, then the project's checks on the same build (scan shift simulation, four-state run,
@@ -223,7 +225,8 @@ when an earlier one fails, and the target fails if any did. Other targets: `make
 `make derate-probe`, `make congestion-map`, `make mutant-proof`, `make counter-proof`, `make event-count-fails`,
 `make check-spares`, `make spares-power`, `make pins-compare`, `make pins-extract`, `make eco`, `make eco-source`,
 `make eco-equivalence`, `make shift-figures`, `make gating-sim`, `make swap-shift-sim`, `make lane-one-sim`,
-`make count-wrap-gatesim`, `make swap-boundary-sim`, `make sims-908`, `make scan-enable-depth`, `make duty-windows`, `make macro-paths`, `make vt-probe`, `make pictures`, `make clean`.
+`make count-wrap-gatesim`, `make swap-boundary-sim`, `make sims-908`, `make scan-enable-depth`, `make duty-windows`,
+`make macro-paths`, `make vt-probe`, `make pictures`, `make clean`.
 Every stage writes its checkpoint to `build/flow/` and is redone only when its inputs' content changes. `make eco`
 applies the patches that a later change puts in `eco/` to a copy of the sources and the metal-only stages to a copy of
 release 3.0's routed database, after it checks that the stages rebuilt that database's DEF (md5 `af7afd82`).
