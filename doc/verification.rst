@@ -47,7 +47,7 @@ Bench runs
 
 The sign-off gives every run the core clock period of its design file. ``make bench`` runs the bench at the 1.0 GHz
 grade's 1.0 ns (``design.json``) and ``make bench-1100mhz`` at the 1.1 GHz grade's 0.908 ns
-(``design_1100mhz.json``). Both are in CI.
+(``design_1100mhz.json``). Both are in CI, and so are the runs outside the design files at 908 ps (Runs at 908 ps).
 
 Event counter runs
 ------------------
@@ -253,6 +253,74 @@ The other nine locked runs pass the copy. We also tried three copies in which th
 shifts, or the conv6 shift load from every read of word 62, not only from a read of the layer's own bank. The
 ``swap_shift`` run fails each of them, and all twelve locked runs pass them. The run takes under a second in the
 simulator.
+
+Swap boundary runs
+------------------
+
+The engine takes a pending swap request in cycle 51 of a period. A request that reaches it in cycle 50 is taken in
+that period, and one that reaches it in cycle 51 or 52 a period later ("Gigha-PUR channel specification", Weight
+bank swap). The cycle in which a bus write reaches the engine depends on the crossing, so on the ratio of the two
+clocks, and a case placed for one clock misses the boundary at the other. The cases
+``tests/cases/swap_boundary_1000mhz`` and ``swap_boundary_1100mhz`` are written from the reference model by
+``tests/swap_boundary/gen_case.py``, with the bus operations placed for the bench clock of each grade's design file
+(1,002 ps from ``design.json``, 908 ps from ``design_1100mhz.json``). They are not runs of either design file.
+
+The case generator places its operations for a 1,002 ps clock unless told otherwise. A case can take another half
+period (``Case(name, seed, half_ps)``), and ``model/gen_cases.py --period-ns 0.9079 --cases-dir FOLDER`` writes the
+locked runs for another clock into a folder of their own. Without these options it writes the twelve locked cases
+byte for byte as they are. For an exact swap the generator takes the core's take cycle of the ``CTRL`` write from the
+two clocks, as it does for an ``EVENT_COUNT`` read, and the engine sees ``swap_req`` in the cycle after it.
+
+Each case loads networks a and b and swaps three times under traffic, with one request reaching the engine in cycle
+50, one in 51 and one in 52 of their periods. ``NEW_NET_CELL`` and ``STATUS`` are read after each swap, and the event
+words carry the transition flags of cells ``n-3`` to ``n+2``. Pulses are placed around each first new cell ``n`` and
+as a pair in every second cell elsewhere, so that double strobes come often. Six ``EVENT_COUNT`` reads are taken by
+the rule of ``pileup`` at the grade's clock, three in the cycle after a double strobe and three in one. The generator
+also runs the model with each swap's first new cell one cell off, as a request sampled a period early or late would
+give, and stops unless event words change.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - bench clock
+     - requests reach the engine in cycle (period cycle)
+     - first new cells
+     - words changed one period off
+   * - ``swap_boundary_1000mhz``
+     - 1,002 ps
+     - 35,989 (50), 36,630 (51), 37,271 (52)
+     - 13, 24, 34
+     - 5, 13, 11
+   * - ``swap_boundary_1100mhz``
+     - 908 ps
+     - 35,989 (50), 36,694 (51), 37,335 (52)
+     - 13, 25, 35
+     - 9, 11, 5
+
+``make swap-boundary-sim`` (in CI) runs each case at its clock on the RTL, with ``tests/swap_boundary/swap_probe.sv``
+bound into the engine. The probe prints the cycle and period cycle of every request that reaches the engine after
+the timeline has started, and of every take. ``tests/swap_boundary/check_run.py`` passes a run only if the bench
+prints ``BENCH PASS``, the probe's lines equal those that the generator wrote beside the case (``swaps.txt``), the
+requests reached period cycles 50, 51 and 52, and the bench took three reads after a double strobe and three in one.
+A run without probe lines fails.
+
+``make swap-boundary-sim-fails`` (in CI) runs the same target on copies written by
+``tests/swap_boundary/break_copy.py`` and on the wrong clock. Each must fail:
+
+- An engine that takes a pending request in period cycle 52 fails the bench at both clocks (17 and 16 mismatches),
+  and the probe shows the takes in cycle 52.
+- An engine that takes it in cycle 50 fails the bench at both clocks (4 and 7 mismatches).
+- A read of ``EVENT_COUNT`` that also counts the words of its take cycle fails both runs with 3 mismatches, the
+  reads taken in a cycle with a double strobe.
+- The 1.0 GHz case at the 908 ps clock, on the RTL, passes the bench. Its requests reach the engine in period cycles
+  50, 52 and 53 and only one read lands after a double strobe, so the check fails it. This is how a case placed
+  for one clock passes at the other by chance (Design review, X2 and X10).
+
+On the working tree based on commit ``3ff0824``, ``make swap-boundary-sim`` passed in 2 s and ``make
+swap-boundary-sim-fails`` in 7 s. The locked ``pileup`` run at 908 ps takes only one of its three reads after a
+double strobe. Written with ``--period-ns 0.9079`` into a scratch folder and run at 908 ps, it takes three and
+three.
 
 Mutants
 -------
@@ -525,6 +593,40 @@ history read words, 62 of the weight port read and 26 of the template port read,
 3,746 times. The port reads are few, so those two checks are thinly exercised. ``make gating-sim-fails`` passed in
 50 s. Both targets run in ``make ci``.
 
+Runs at 908 ps
+--------------
+
+``make swap-shift-sim``, ``make lane-one-sim`` and ``make gating-sim`` take the 1.0 GHz grade's period from
+``design.json``. ``make sims-908`` (in CI) runs all three again at the 1.1 GHz grade's bench clock (0.9079 ns from
+``design_1100mhz.json``, exactly 908 ps), each in a folder of its own under ``908/`` in the verification folder. It
+fails unless every bench run's log shows the 0.908 ns clock. The cases keep their bus operations placed for
+1,002 ps, as the locked bench runs at 908 ps do (Bench runs).
+
+We ran both periods one after the other on the working tree based on commit ``c74eb60``, beside a sign-off run on
+the same machine.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - at 1,002 ps
+     - at 908 ps
+   * - ``make swap-shift-sim``
+     - ``BENCH PASS``, 1 s
+     - ``BENCH PASS``, under 1 s
+   * - ``make lane-one-sim``
+     - ``BENCH PASS``, under 1 s
+     - ``BENCH PASS``, 1 s
+   * - ``make gating-sim``
+     - 107 passed, 0 failed, 50 s
+     - 107 passed, 0 failed, 50 s (the 23 duty bounds included)
+   * - ``make sims-908``
+     -
+     - passed, 82 bench runs at 908 ps, 52 s
+
+The three add 52 s to ``make ci``. The 84 check lines of the gating report read the same at both clocks but one,
+where the poisoned ``short_reset`` run counts one SRAM cycle more at 908 ps (132,565 against 132,564).
+
 Four-state run
 --------------
 
@@ -596,3 +698,57 @@ of 19,689 cycles for each port.
 
 The run starts from X only and not from random values, has no delays, uses the project's behavioural models of the
 SRAM macros, shifts at the functional clock periods and simulates no scan capture.
+
+scan_en depth
+-------------
+
+The tree stage gives ``scan_en`` a tree of its own (``flow/scan_enable.tcl``). It halves the loads into groups of at
+most ``SCAN_ENABLE_LEAF_SIZE`` (48) under a leaf buffer and the buffers of each level into groups of at most
+``SCAN_ENABLE_FANOUT`` (8) under the level above, up to one root, which a buffer beside the port drives. The number
+of groups follows from the number of loads alone, so the depth does too. On release 3.0, 11,788 ends give 256 leaves,
+then 32, 4 and the root, and with the port's buffer every end is planned 5 cells from the port.
+
+``make scan-enable-depth`` traces ``scan_en`` in the routed DEF (``$(BUILD)/final.def``, so ``BUILD=folder`` runs it
+on another build) through buffers and inverters to every end, with the kit's LEFs for the pin directions. For each
+leaf it writes the SE pins under it by their number of cells from the port (``scan_enable_depth.txt`` in the
+verification folder), and it prints the rest. A chain is a group of cells under the tree that the tree stage did not
+build, counted from the first such cell down. A chain fails the check when it holds an inverter on the way to an SE
+pin (an inverter pair, since SE must see ``scan_en`` upright) or takes an SE pin deeper than planned. The check also
+fails on an SE pin that sees ``scan_en`` inverted, on one that neither ``scan_en`` nor a tie cell drives, and on a
+tree whose number of levels is not the planned one. A single inverter that gives logic the inverted ``scan_en`` and
+reaches no SE pin is listed but not judged. The target passes only when the number of failing chains equals
+``SCAN_ENABLE_KNOWN_CHAINS`` (0 when it is empty).
+
+We ran it on release 3.0's routed DEF (md5 ``af7afd82``) with ``BUILD`` pointing to that build. It took 3 s.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 3.0
+   * - ends, SE pins among them
+     - 11,788, 11,778
+   * - tree as built
+     - port buffer, then 1, 4, 32 and 256 buffers, as planned
+   * - SE pins 5 cells from the port
+     - 9,829
+   * - chain 1
+     - ``_075245_`` (INVx1) under leaf ``scan_en_buffer_0_196``, 54 cells (2 inverters, 52 buffers), 1,949 SE pins
+       9 to 23 cells from the port, 2 logic inputs
+   * - inverters not judged
+     - ``rebuffer62`` under ``scan_en_buffer_0_231`` (3 logic inputs), ``rebuffer7110`` under
+       ``scan_en_buffer_0_251`` (1 logic input)
+   * - SE pins tied low off the tree
+     - 52 (the spare flops and clock gates)
+
+The review (Design review, X4) counted three INVx1 from placement under three leaves, and only one of them heads a
+chain. ``_075245_`` is the inverter that synthesis put on ``scan_en`` for the logic that needs it inverted.
+Placement's repair hung 1,949 SE pins under it, behind a buffer, a second inverter (``rebuffer5``) and 51 more
+buffers. ``rebuffer62`` and ``rebuffer7110`` are repair's copies of that inverter and drive only AND and AO gate
+inputs, 6 cells from the port. Release 3.0 therefore lists one chain (``SCAN_ENABLE_KNOWN_CHAINS`` is 1), and with an
+empty list the target fails with ``FAIL: 1 chain under the tree, 0 listed``.
+
+``make scan-enable-depth-fails`` (in CI) runs the check on ``tests/cases/scan_enable_chain.def``, a tree of four
+leaves at 4 loads a leaf and 2 a buffer (4 cells from the port), with an inverter pair under leaf 3 that takes two
+SE pins 8 cells deep, a single inverter to a NOR2 input under leaf 0 and a spare flop tied low. With no chain listed
+the check must fail and print the chain, with two listed it must fail on the count, and with one listed it must pass.
