@@ -17,7 +17,7 @@ gigha_pur,timed_endpoints,60590
 gigha_pur,wire_length_um,556747
 gigha_pur_1100mhz,bench_latency_max_cycles,352
 gigha_pur_1100mhz,bench_latency_min_cycles,352
-gigha_pur_1100mhz,bench_throughput_msps,550.66
+gigha_pur_1100mhz,bench_throughput_msps,550.72
 gigha_pur_1100mhz,cell_area_um2,11191.3
 gigha_pur_1100mhz,core_area_um2,30851.3
 gigha_pur_1100mhz,die_area_um2,32479.6
@@ -26,7 +26,7 @@ gigha_pur_1100mhz,exceptions,17
 gigha_pur_1100mhz,hold_slack_ns,0.008771
 gigha_pur_1100mhz,max_delays_ns,10.908
 gigha_pur_1100mhz,period_ns,0.908
-gigha_pur_1100mhz,power_mw,31.71
+gigha_pur_1100mhz,power_mw,31.7529
 gigha_pur_1100mhz,setup_slack_ns,0.035979
 gigha_pur_1100mhz,synth_cells,67580
 gigha_pur_1100mhz,timed_endpoints,60590
