@@ -1641,7 +1641,7 @@ of rows for the horizontal flow.
      - R0
      - west
    * - ``u_template``
-     - 262.36, 66.324 (north edge)
+     - 262.36, 64.164 (2.16 um below the north edge, so that its south edge falls between two M6 straps)
      - R0
      - west
 
