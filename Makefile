@@ -44,6 +44,9 @@ DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQ* DFFASRHQN* DHL* 
 
 # FLOORPLAN SETTINGS
 CORE_UTILIZATION := 0.54
+# Percentage points either side of it that the floorplan check and make targets accept
+UTILIZATION_TOLERANCE ?= 5
+FLOORPLAN_PART ?= block
 # Cell area added after synthesis and scan, as a factor: placement repair took 5% on the first full pass,
 # and the clock tree and hold buffers are expected to take about 7% more.
 CELL_GROWTH := 1.12
@@ -732,22 +735,40 @@ eco: $(ECO)/design.json $(ECO)/final.gds $(ECO)/reports/eco.png
 .PHONY: eco eco-source eco-equivalence eco-equivalence-fails
 
 # SIGN-OFF
-# Both grades sign off the one routed layout: signoff/gigha_pur_1100mhz.toml on the 1.1 GHz limits and
-# signoff/gigha_pur.toml on the 1.0 GHz limits. The project's own checks of the netlist, layout and hand-off views
-# follow the first run, whose SS extraction gives the clock arrivals of the target check. Every part runs even when
-# an earlier one fails, and the target fails if any did. The hand-off views are built first, because the 1.1 GHz
-# configuration compares the committed ones with them.
-SIGNOFF_CHECKS := scan-sim four-state targets check-spares equivalence-clone equivalence-clone-fails pins-compare \
-    count-wrap-gatesim count-wrap-gatesim-fails check-views check-views-fails
+# Each part signs off on a target of its own, and make signoff runs both, so that one part's miss does not hide the
+# other's verdict. Release 3.0's one routed layout signs off twice: signoff/gigha_pur_1100mhz.toml on the 1.1 GHz
+# limits and signoff/gigha_pur.toml on the 1.0 GHz limits. The strip signs off in signoff/gigha_pur_strip.toml. The
+# project's own checks of a part's netlist, layout and hand-off views follow its first run, whose SS extraction
+# gives the clock arrivals of the target check. Every step runs even when an earlier one fails, and the target fails
+# if any did. The hand-off views are built first, because each configuration compares the committed ones with them.
+SIGNOFF_CONFIGS ?= $(TOP)_1100mhz $(TOP)
+SIGNOFF_CHECKS ?= scan-sim four-state targets check-spares equivalence-clone equivalence-clone-fails pins-compare \
+    count-wrap-gatesim count-wrap-gatesim-fails check-views check-views-fails scan-enable-depth
 
-signoff: gds handoff
-	status=0; \
-	signoff run signoff/$(TOP)_1100mhz.toml $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) -k $(SIGNOFF_CHECKS) CLOCK_SPEF=build/signoff/$(TOP)_1100mhz/parasitics/SS.spef || status=1; \
-	signoff run signoff/$(TOP).toml $(SIGNOFF_FLAGS) || status=1; \
+signoff-part: gds handoff
+	status=0; checked=0; \
+	for config in $(SIGNOFF_CONFIGS); do \
+	    signoff run signoff/$$config.toml $(SIGNOFF_FLAGS) || status=1; \
+	    if [ $$checked = 0 ]; then \
+	        checked=1; \
+	        $(MAKE) -k $(SIGNOFF_CHECKS) CLOCK_SPEF=build/signoff/$$config/parasitics/SS.spef || status=1; \
+	    fi; \
+	done; \
 	exit $$status
 
-.PHONY: signoff
+signoff-block:
+	$(MAKE) signoff-part
+
+signoff-strip:
+	$(MAKE) PART=strip signoff-part
+
+signoff:
+	status=0; \
+	$(MAKE) signoff-block || status=1; \
+	$(MAKE) signoff-strip || status=1; \
+	exit $$status
+
+.PHONY: signoff signoff-part signoff-block signoff-strip
 
 # SPARE CELLS
 # Every spare placed and fixed, its inputs tied, its outputs open, on no chain and no clock net, on the newest layout.
@@ -774,15 +795,22 @@ $(BUILD)/reports/spares.png: $(BUILD)/final.def scripts/spares_picture.py
 # CHECKS
 check-floorplan: $(BUILD)/8_place.odb
 	python3 scripts/check_floorplan.py --def $(BUILD)/8_place.def --flow $(FLOW_DIR) \
-	    --utilization $(CORE_UTILIZATION)
+	    --utilization $(CORE_UTILIZATION) --tolerance $(UTILIZATION_TOLERANCE) --part $(FLOORPLAN_PART)
 
 # The check must reject a layout that breaks the floorplan rules.
+# Each line of the case's .expected file must be among the failures.
+FLOORPLAN_FAILS_CASE ?= tests/cases/bad_floorplan
+
 check-floorplan-fails:
 	@mkdir -p $(BUILD)/reports
-	@if python3 scripts/check_floorplan.py --def tests/cases/bad_floorplan.def --flow $(FLOW_DIR) \
-	    --utilization $(CORE_UTILIZATION) > $(BUILD)/reports/bad_floorplan.txt; then \
+	@if python3 scripts/check_floorplan.py --def $(FLOORPLAN_FAILS_CASE).def --flow $(FLOW_DIR) \
+	    --utilization $(CORE_UTILIZATION) --tolerance $(UTILIZATION_TOLERANCE) --part $(FLOORPLAN_PART) \
+	    > $(BUILD)/reports/bad_floorplan.txt; then \
 	    echo "the floorplan check passed a bad floorplan"; exit 1; fi
-	grep "^FAIL: pin s_data\[0\] is not on the west edge" $(BUILD)/reports/bad_floorplan.txt
+	@while read -r line; do \
+	    grep -qxF "$$line" $(BUILD)/reports/bad_floorplan.txt || { echo "missing: $$line"; exit 1; }; \
+	    echo "$$line"; \
+	done < $(FLOORPLAN_FAILS_CASE).expected
 	grep "^floorplan check failed" $(BUILD)/reports/bad_floorplan.txt
 
 early: $(BUILD)/8_place.odb
@@ -862,13 +890,23 @@ bench-1100mhz:
 	signoff run signoff/$(TOP)_1100mhz.toml --only design,bench --out build/signoff/bench_1100mhz
 
 # The checks that run on every landing, in their order
-ci: test bench bench-1100mhz event-count-fails counter-proof counter-proof-fails count-wrap-bench-fails gating-sim gating-sim-fails swap-shift-sim swap-shift-sim-fails lane-one-sim lane-one-sim-fails swap-boundary-sim swap-boundary-sim-fails sims-908 environment-sim environment-sim-fails place equivalence clone equivalence-clone early check-floorplan check-floorplan-fails check-spares scan-sim scan-sim-fails four-state four-state-fails targets-fails scan-enable-depth-fails
+# The strip's flow through placement and its checks run beside release 3.0's, each on its own build folder.
+CI_STRIP := place equivalence early check-floorplan check-floorplan-fails
+
+ci:
+	@mkdir -p build 2>/dev/null || mkdir -p "$$(readlink build)"
+	$(MAKE) PART=strip $(CI_STRIP) > build/ci_strip.log 2>&1 & strip=$$!; \
+	$(MAKE) ci-block; status=$$?; \
+	if wait $$strip; then echo "strip: $(CI_STRIP) passed"; else status=1; tail -n 40 build/ci_strip.log; fi; \
+	exit $$status
+
+ci-block: test bench bench-1100mhz event-count-fails counter-proof counter-proof-fails count-wrap-bench-fails gating-sim gating-sim-fails swap-shift-sim swap-shift-sim-fails lane-one-sim lane-one-sim-fails swap-boundary-sim swap-boundary-sim-fails sims-908 environment-sim environment-sim-fails place equivalence clone equivalence-clone early check-floorplan check-floorplan-fails check-spares scan-sim scan-sim-fails four-state four-state-fails targets-fails scan-enable-depth-fails
 
 clean:
 	rm -rf $(BUILD)
 
 .PHONY: synth floorplan global-place place clone check-floorplan check-floorplan-fails early equivalence \
-    equivalence-clone equivalence-clone-fails test bench bench-1100mhz ci clean FORCE
+    equivalence-clone equivalence-clone-fails test bench bench-1100mhz ci ci-block clean FORCE
 
 # A layout session on a script of one's own, with the flow's settings (make tcl SCRIPT=file.tcl)
 tcl:
@@ -1193,6 +1231,7 @@ CLOCK_SPEF_FF ?= $(subst /SS.spef,/FF.spef,$(CLOCK_SPEF))
 targets:
 	@mkdir -p $(VERIF_DIR)
 	STA=$(STA) python3 scripts/targets.py --def "$(DEF_FINAL)" --utilization $(CORE_UTILIZATION) \
+	    --utilization-tolerance $(UTILIZATION_TOLERANCE) \
 	    --clock-report "$(CLOCK_REPORT)" --netlist "$(NETLIST_FINAL)" --spef "$(CLOCK_SPEF)" --sdc $(SDC_FUNC) \
 	    --arrivals $(VERIF_DIR)/clock_arrivals.txt --spef-ff "$(CLOCK_SPEF_FF)" \
 	    --arrivals-ff $(VERIF_DIR)/clock_arrivals_ff.txt --sram-windows "$(SRAM_OFFSET_WINDOWS)"
@@ -1232,7 +1271,7 @@ targets-fails:
 # the leaf size and fanout. A chain that placement left under the tree, with an inverter pair or SE pins deeper than
 # the tree, fails the check unless it is counted here. Release 3.0 keeps one, an inverter pair under leaf
 # scan_en_buffer_0_196 that takes 1,949 SE pins 9 to 23 cells deep (Design review, X4).
-SCAN_ENABLE_KNOWN_CHAINS := 1
+SCAN_ENABLE_KNOWN_CHAINS ?= 1
 SCAN_ENABLE_DEPTH = python3 scripts/scan_enable_depth.py --lef $(SC_LEFS) $(MACRO_LEFS)
 
 scan-enable-depth:

@@ -25,7 +25,7 @@ MACRO_PLACES = \
     *u_wbank1* 63.25 41.124 R0 $(WEIGHT_PIN_HALO) $(MACRO_HALO) \
     *u_hist_even* 241.0 0.0 MY $(MACRO_HALO) $(MACRO_HALO) \
     *u_hist_odd* 283.72 0.0 R0 $(MACRO_HALO) $(MACRO_HALO) \
-    *u_template* 262.36 66.324 R0 $(TEMPLATE_PIN_HALO) $(MACRO_HALO)
+    *u_template* 262.36 64.164 R0 $(TEMPLATE_PIN_HALO) $(MACRO_HALO)
 SOFT_BLOCKAGES :=
 
 $(SDC_FUNC): constraints/gigha_pur_func.sdc flow/strip.mk
@@ -34,3 +34,18 @@ $(SDC_FUNC): constraints/gigha_pur_func.sdc flow/strip.mk
 	mv $@.tmp $@
 
 $(BUILD)/synth.md5: $(SDC_FUNC)
+
+# CHECKS
+# The floorplan check holds the strip to its own pin sides and outline, and make targets to 52 to 56% utilization.
+FLOORPLAN_PART := strip
+UTILIZATION_TOLERANCE := 2
+FLOORPLAN_FAILS_CASE := tests/cases/bad_strip_floorplan
+VERIF_DIR := build/strip/verif
+# The strip's scan_en tree must have no inverter chain under a leaf.
+SCAN_ENABLE_KNOWN_CHAINS := 0
+
+# SIGN-OFF
+# Release 1.3's pin comparison does not apply to the strip's outline.
+SIGNOFF_CONFIGS := gigha_pur_strip
+SIGNOFF_CHECKS := scan-sim four-state targets check-spares equivalence-clone equivalence-clone-fails \
+    count-wrap-gatesim count-wrap-gatesim-fails check-views check-views-fails scan-enable-depth

@@ -12,6 +12,21 @@ SCAN_CHAINS = 16
 FABRIC_CHAIN = 15
 # Side that a macro's pin edge faces, by DEF orientation (the pins are on the west edge in N)
 PIN_EDGE = {"N": "west", "FS": "west", "S": "east", "FN": "east"}
+# Pin sides, by port pattern, of the 2:1 outline and of the strip
+PIN_SIDES = {
+    "block": [
+        ("west", r"^s_(valid|data)"),
+        ("east", r"^ev_(valid|data)"),
+        ("north", r"^(hclk|hresetn|ahb_)"),
+        ("south", r"^(clk|rst_n|scan_en|scan_in|scan_out)"),
+    ],
+    "strip": [
+        ("west", r"^s_(valid|data)"),
+        ("east", r"^(ev_(valid|data)|hclk|hresetn|ahb_|clk|rst_n|scan_en|scan_in|scan_out)"),
+    ],
+}
+STRIP_DIE_HEIGHT = 92.5
+STRIP_DIE_AREA = 33000.0
 BUFFERS = re.compile(r"^(BUF|INV|HB)")
 
 
@@ -113,7 +128,7 @@ class Checker:
         return condition
 
 
-def check_outline(layout, sizes, classes, target, tolerance, check):
+def check_outline(layout, sizes, classes, target, tolerance, part, check):
     rows = layout.rows
     if not check.expect(rows, "no placement rows"):
         return None
@@ -131,7 +146,13 @@ def check_outline(layout, sizes, classes, target, tolerance, check):
             top = max(top, entry["place"][1] + height)
     width, height = right - left, top - bottom
     aspect = width / height
-    check.expect(abs(aspect - 2.0) < 0.05, f"core aspect {aspect:.3f}, not 2:1")
+    if part == "strip":
+        die_width, die_height = layout.die[2] - layout.die[0], layout.die[3] - layout.die[1]
+        check.expect(die_height <= STRIP_DIE_HEIGHT, f"die height {die_height:.2f} um is over {STRIP_DIE_HEIGHT} um")
+        check.expect(die_width * die_height <= STRIP_DIE_AREA,
+                     f"die area {die_width * die_height:.0f} um2 is over {STRIP_DIE_AREA:.0f} um2")
+    else:
+        check.expect(abs(aspect - 2.0) < 0.05, f"core aspect {aspect:.3f}, not 2:1")
     area = 0.0
     for entry in layout.components.values():
         master = entry["master"]
@@ -152,7 +173,7 @@ def footprint(entry, sizes):
     return width, height
 
 
-def check_macros(layout, sizes, core, macros, halo, check):
+def check_macros(layout, sizes, core, macros, halo, part, check):
     left, bottom, right, top = core
     by_master = {}
     for name, entry in sorted(macros.items()):
@@ -176,11 +197,20 @@ def check_macros(layout, sizes, core, macros, halo, check):
         return
     south, north = sorted(weight, key=lambda name: macros[name]["place"][1])
     check.expect(macros[south]["place"][2] == "S", f"south weight bank {south} is not R180")
-    check.expect(macros[north]["place"][2] == "FN", f"north weight bank {north} is not MY")
+    if part == "strip":
+        check.expect(macros[north]["place"][2] == "N", f"north weight bank {north} is not R0")
+        check.expect(macros[north]["place"][0] > macros[south]["place"][0] + sizes[WEIGHT_BANK][0],
+                     "the weight banks share a vertical cut")
+    else:
+        check.expect(macros[north]["place"][2] == "FN", f"north weight bank {north} is not MY")
     west, east = sorted(history, key=lambda name: macros[name]["place"][0])
     check.expect(PIN_EDGE.get(macros[west]["place"][2]) == "east" and PIN_EDGE.get(macros[east]["place"][2]) == "west",
                  "history banks do not face each other")
-    check.expect(PIN_EDGE.get(macros[template[0]]["place"][2]) == "east", "template store does not face the fitter")
+    if part == "strip":
+        # On the north edge over the fitter's gap, facing west
+        check.expect(PIN_EDGE.get(macros[template[0]]["place"][2]) == "west", "template store does not face west")
+    else:
+        check.expect(PIN_EDGE.get(macros[template[0]]["place"][2]) == "east", "template store does not face the fitter")
 
 
 def edge_of(layout, name):
@@ -193,13 +223,8 @@ def edge_of(layout, name):
     return min(distances, key=distances.get)
 
 
-def check_pins(layout, check):
-    sides = [
-        ("west", r"^s_(valid|data)"),
-        ("east", r"^ev_(valid|data)"),
-        ("north", r"^(hclk|hresetn|ahb_)"),
-        ("south", r"^(clk|rst_n|scan_en|scan_in|scan_out)"),
-    ]
+def check_pins(layout, part, check):
+    sides = PIN_SIDES[part]
     for name, pin in layout.pins.items():
         if pin["use"] in ("POWER", "GROUND"):
             check.expect(pin["layer"] == "M9", f"supply pin {name} is not on M9")
@@ -209,8 +234,12 @@ def check_pins(layout, check):
                 check.expect(edge_of(layout, name) == side, f"pin {name} is not on the {side} edge")
     clock = layout.pins.get("clk")
     if check.expect(clock and clock["at"], "clk is not placed"):
-        middle = (layout.die[0] + layout.die[2]) / 2
-        check.expect(abs(clock["at"][0] - middle) < 2.0, "clk is not at the middle of the south edge")
+        if part == "strip":
+            middle = (layout.die[1] + layout.die[3]) / 2
+            check.expect(abs(clock["at"][1] - middle) < 2.0, "clk is not at the middle of the east edge")
+        else:
+            middle = (layout.die[0] + layout.die[2]) / 2
+            check.expect(abs(clock["at"][0] - middle) < 2.0, "clk is not at the middle of the south edge")
 
 
 def check_layers(layout, flow_dir, check):
@@ -319,6 +348,7 @@ def main():
     parser.add_argument("--utilization", type=float, required=True)
     parser.add_argument("--tolerance", type=float, default=5.0)
     parser.add_argument("--halo", type=float, default=2.0)
+    parser.add_argument("--part", choices=sorted(PIN_SIDES), default="block")
     arguments = parser.parse_args()
 
     platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7", "lef")
@@ -330,10 +360,10 @@ def main():
     check = Checker()
     target = arguments.utilization * 100 if arguments.utilization < 1 else arguments.utilization
 
-    outline = check_outline(layout, sizes, classes, target, arguments.tolerance, check)
+    outline = check_outline(layout, sizes, classes, target, arguments.tolerance, arguments.part, check)
     if outline:
-        check_macros(layout, sizes, outline[0], outline[1], arguments.halo, check)
-    check_pins(layout, check)
+        check_macros(layout, sizes, outline[0], outline[1], arguments.halo, arguments.part, check)
+    check_pins(layout, arguments.part, check)
     check_layers(layout, arguments.flow, check)
     check_chains(layout, directions, check)
 

@@ -75,7 +75,7 @@ def read_def(path):
     return rows, components
 
 
-def check_utilization(rows, components, sizes, classes, target, results):
+def check_utilization(rows, components, sizes, classes, target, results, tolerance=UTILIZATION_TOLERANCE):
     if not rows or not components:
         results.missing("core utilization", "no rows or components")
         return
@@ -103,8 +103,8 @@ def check_utilization(rows, components, sizes, classes, target, results):
         results.missing("core utilization", f"no LEF size for {len(unknown)} masters, e.g. {sorted(unknown)[0]}")
         return
     utilization = 100.0 * area / ((right - left) * (top - bottom))
-    results.add("core utilization", f"{utilization:.1f}%", f"{target:.0f} +- {UTILIZATION_TOLERANCE:.0f}%",
-                abs(utilization - target) <= UTILIZATION_TOLERANCE)
+    results.add("core utilization", f"{utilization:.1f}%", f"{target:.0f} +- {tolerance:.0f}%",
+                abs(utilization - target) <= tolerance)
 
 
 # The share counts standard cells of class CORE alone, so taps, ties and fillers are left out.
@@ -314,6 +314,8 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="layout", required=True)
     parser.add_argument("--utilization", type=float, required=True)
+    parser.add_argument("--utilization-tolerance", type=float, default=UTILIZATION_TOLERANCE,
+                        help="percentage points either side")
     parser.add_argument("--clock-report", default="")
     parser.add_argument("--netlist", default="", help="final netlist for the register clock arrivals")
     parser.add_argument("--spef", default="", help="its parasitics")
@@ -333,7 +335,7 @@ def main():
         sizes, classes = read_lefs(os.path.join(platform, name) for name in KIT_LEFS)
         rows, components = read_def(arguments.layout)
         target = arguments.utilization * 100 if arguments.utilization < 1 else arguments.utilization
-        check_utilization(rows, components, sizes, classes, target, results)
+        check_utilization(rows, components, sizes, classes, target, results, arguments.utilization_tolerance)
         check_slvt(components, classes, results)
         check_hold_buffers(arguments.layout, results)
         print(f"layout {arguments.layout}")
