@@ -1,12 +1,12 @@
 Design review
 =============
 
-The plan was reviewed twice against the requirements by working concrete cases through it. The first review
-(R1 to R11) came before any design work. The second (S1 to S5) came later and was read against the design as it
-stood. The plan of release 1.3's ECO had a review of its own (E1 to E12), and so did the plan of release 2.0 (V1 to
-V11), the plan of ECO 2 for release 2.1 (W1 to W8) and the plan of release 3.0's speed grade (X1 to X11). Each row gives the failing case, its severity, the fix or the
-reason for none, and the bench run or flow run that covers it. Bench runs are named as in ``design.json``
-(``+test=NAME``).
+The plan was reviewed twice against the requirements by working concrete cases through it. The first review (R1 to
+R11) came before any design work. The second (S1 to S5) came later and was read against the design as it stood. The
+plan of release 1.3's ECO had a review of its own (E1 to E12), and so did the plan of release 2.0 (V1 to V11), the
+plan of ECO 2 for release 2.1 (W1 to W8), the plan of release 3.0's speed grade (X1 to X11) and the plan of the strip
+derivative (Y1 to Y10). Each row gives the failing case, its severity, the fix or the reason for none, and the bench
+run or flow run that covers it. Bench runs are named as in ``design.json`` (``+test=NAME``).
 
 First review
 ------------
@@ -881,3 +881,150 @@ What release 3.0 takes from the review:
   counts its take cycle, and the 1.0 GHz case at 908 ps (Verification, Swap boundary runs). ``make sims-908`` runs
   ``make swap-shift-sim``, ``make lane-one-sim`` and ``make gating-sim`` at 908 ps as well (Verification, Runs at
   908 ps). The locked cases stay placed for 1,002 ps.
+
+Strip derivative
+----------------
+
+The plan's section Strip derivative (release 3.1) was read by a reader who had no part in it, against the strip's
+settings, the floorplan, grid, pin and tree scripts, the pin plan and its generator, and the first strip layout in
+``build/strip``, built from the plan's settings with the template store at 64.164 um. That layout reached the route
+stage, whose first global route stopped it. Figures below come from its stage logs and reports and from its DEFs
+(macro, pin and register places, and the nets across each vertical cut on the tree stage's DEF). No layout tool and
+no sign-off check was run for the review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - Y1
+     - The busiest vertical cut, through the even history bank (x 243 to 260 um), has 44 um of rows and about
+       2,330 horizontal tracks on M2, M4 and M6. At least 1,651 nets cross it on the tree stage's DEF, 70% of the
+       cut, where the plan expected the buses to take a third. The fitter's multiply stands west of the bank
+       (``product_q`` at x 203 to 261 um) and half of its operand registers and the validator east of it
+       (x 249 to 319 um), so the fitter's own wiring crosses all three east macros. The first global route (seed 1,
+       density 0.58) left 6 tracks of horizontal overflow at the odd bank's north-west corner and under and beside
+       the template store (tightest 269.0, 74.1 to 271.3, 76.4 um, over the store, 120%), and the route stage
+       failed. The plan asks for a clear route at seeds 1 to 4 and at 0.64.
+     - high
+     - The plan now counts the nets across each cut and states the miss. Flow change, to be tried in this order:
+       ``u_fitter.operand_*`` joins ``PADDED_CONES`` for the strip, with soft blockages of about 4 um at the odd
+       bank's north-west corner and under the template store's south edge, where the overflow sat. If the route
+       is still not clear at 0.64, the core widens to the low end of the utilization band (52%, about 350 um,
+       die 354.4 x 92.34 um, 32,730 um2 against 33,000 um2), once, before the outline is frozen.
+     - The route stage's first global route at seeds 1 to 4 and at a density of 0.64 (``11_route.log``, overflow
+       0), and the cut counts again on the new tree stage's DEF
+   * - Y2
+     - The tree stage places the root buffer at the clk port's x on the south core edge, as release 3.0's south
+       pin needed. In the strip that is the south-east corner (337.6, 2.4 um), so the clock runs from the pin at
+       (340.7, 46.2 um) 44 um south and back, and the builder's own root stands at (237.1, 21.9 um). The tree reads
+       385.6 to 402.5 ps at SS (port register mean 391.6 ps) against the plan's 360 ps, 80 ps above release 3.0's
+       tree stage (311.7 ps), with 29,018 um of clock wire against 26,464 um. The plan states a trunk from the pin
+       at mid-height that the script does not build.
+     - medium
+     - Flow change. ``flow/cts.tcl`` puts the root buffer just inside the clk port on the port's own edge, found
+       from the port's box against the core (x at the core's east edge less 0.5 um and y at the port for an east
+       port, the present place for a south port), so that release 3.0's tree is unchanged. The plan states the
+       present figure until then.
+     - The strip's tree stage log (root near 338, 46 um, ``CTS-0901`` latency, port register mean in
+       ``10_cts_port_skew.txt``), and release 3.0's tree stage DEF unchanged
+   * - Y3
+     - ``scripts/check_floorplan.py`` holds release 3.0's rules: the 2:1 aspect, the north weight bank in MY, the
+       template store facing east, the AHB-Lite port on the north edge and ``clk``, ``rst_n`` and scan on the south
+       edge with ``clk`` at its middle. ``make check-floorplan PART=strip`` therefore fails a correct strip, and
+       nothing holds what the plan sets for it (no signal pin on the north or south edge, die at most 92.5 um tall
+       and 33,000 um2, the macro orientations). The configuration ``signoff/gigha_pur_strip.toml`` that the plan
+       names does not exist, so its goals (+20 ps, 30.90 mW, 11,650 um2 of cells) are not configured either.
+     - medium
+     - Flow change. The check takes its pin sides, orientations, aspect and outline bounds from the part's
+       settings, with a strip case in ``tests/cases/`` that has a pin on the north edge and a ``-fails`` target that
+       expects the failure. The strip's configuration is written with the plan's goals.
+     - ``make check-floorplan PART=strip`` on the strip's placed DEF, the new ``-fails`` target, and ``make early
+       PART=strip``
+   * - Y4
+     - ``flow/strip.mk`` still places ``u_template`` at 262.36, 66.324 um, where its south edge falls on an M6
+       strap pair (die y 68.28 to 68.57 um), while the plan moved it 2.16 um down to 64.164 so that every M5 to M6
+       via of the SRAM grid lands. A build from the committed settings is not the plan's floorplan.
+     - medium
+     - Settings change. ``MACRO_PLACES`` in ``flow/strip.mk`` takes 64.164 for the template store, and its comment
+       says why.
+     - The floorplan stage's macro line (``u_template ... at 262.360 64.164``) and the grid stage's supply checks
+   * - Y5
+     - The east pin table counts 35 core pins, from 41.3 to 51.4 um, and 88 fabric pins. Chains 0 to 7 and 8 to 14
+       give 15 pairs, so with ``rst_n``, ``clk`` and ``scan_en`` the group has 33 pins, and the generated plan puts
+       them from 41.29 to 50.51 um. The fabric group has 90 (``scan_in[15]``, ``scan_out[15]``, ``hresetn``,
+       ``hclk``, 20 control and address inputs, two responses and 64 data bits). The total of 266 is right.
+     - low
+     - The plan gives 33 pins at 41.3 to 50.5 um and 90 fabric pins.
+     - ``constraints/gigha_pur_strip_pins.tcl`` against the table
+   * - Y6
+     - The plan puts the AHB-Lite slave, the crossing and the register file in the east band under their pins.
+       Placement does not. Half the slave's and half the crossing's registers stand at x 178 to 196 um, and half the
+       register file's at x 24 to 36 um beside the weight banks, so ``ahb_hrdata`` runs about 145 um from its register
+       to its pin. Nothing misses (``hclk`` keeps +1,017.7 ps of setup at SS in the tree stage), but the plan's east
+       band is not what the layout has.
+     - low
+     - The plan states that only the event output stands under its pins, and where the first layout put the
+       others. No region is added, since their paths keep more than 1 ns.
+     - The sign-off's ``slack`` on the strip's routed layout for ``hclk`` and the crossing bounds
+   * - Y7
+     - The plan says the sample input register stands at the west pins. In the first layout ``u_sample_in.data_q``
+       and ``valid_q`` stand at x 146 to 160 um on the north edge, beside the restorer, about 150 um east of the
+       pins, and the 40-bit sample count is split between x 194 and 331 um.
+     - low
+     - The plan states the place and that the 620 ps left by the 380 ps input budget carries the wire.
+     - The sign-off's port slack for ``s_*`` at SS and FF on the strip's routed layout
+   * - Y8
+     - The tree stage's chain order cuts the clk flops into 15 chains by leaf centre along x and walks each chain so
+       that both ends lie near the south edge, where release 3.0's scan pins were. In the strip every scan pin is
+       on the east edge, so a chain at the west end has its ``scan_in`` and ``scan_out`` wires about 330 um long
+       each. ``scan_in[2]`` reaches its first flop (``u_engine.lane_seed[279]``) through three buffers in 282 ps,
+       and the func mode's one-period bound keeps +266.3 ps at SS, since the port's input delay there is already
+       422.7 ps. Nothing fails at 1,000 ps, but more than 20 of these wires cross the busiest cut of Y1.
+     - low
+     - Flow change. ``flow/scan_order.tcl`` cuts the chains along the axis of the scan pins' edge (by leaf centre
+       y for an east edge) and walks each chain away from its port and back, so that both ends lie at the east
+       edge. Release 3.0's order stays as it is for south pins.
+     - ``10_cts_chains.txt`` and the func mode's path delay group on the strip's tree stage, and the scan shift
+       simulation through every chain
+   * - Y9
+     - Static IR drop at the north edge. The M8 straps keep release 3.0's 5.4 um offset and 21.6 um pitch, so in 88.02
+       um the last pair ends 14.4 um (VDD) and 17.0 um (VSS) below the north core edge, against 7.4 and 10.0 um in
+       release 3.0. The upper third of the north weight bank, read in every streaming cycle and the place of release
+       1.2's worst drop, is then fed from the M9 pins through M7 alone. The plan's argument from power density does
+       not cover this.
+     - low
+     - The plan states the unfed band. If the strip's IR run reads above release 3.0's 0.63% there, the strip's
+       grid takes an M8 offset of about 10.8 um, which centres the four pairs in the core.
+     - The sign-off's IR drop check on the strip's routed layout, with the worst point's place
+   * - Y10
+     - The plan counts 2,445 M2 tracks across the strip (88.02 um at 0.036 um). The kit's M2 has seven tracks a
+       row, one of them under the rail, so there are 2,282, about 1,270 after the rails and adjustment, not 1,380.
+       Every cut's figure was about 5% high.
+     - low
+     - The plan gives 2,282 tracks, 3,655 in all, and the cut figures again (2,190, 2,330 and 2,880 tracks, the
+       template store's cut with 62 um of rows at its new place).
+     - The global route's resource table in ``11_route.log``
+
+The reader found the other cases sound on the first layout:
+
+- Weight word at 1,000 ps at SS: ``weight_mid`` stands beside the lanes as planned, and its longest hop from
+  ``weight_near`` is 121 um, under the plan's 190 um. No weight path is among the worst at the tree stage.
+- Broadcast and clones: at global placement 19 broadcast endpoints missed (worst -166.9 ps, ``act_broadcast[29]``
+  into lane 16, whose group stands at the far west above the south weight bank). Placement repair closed them,
+  the clone stage split ``acc_first`` into seven copies and eight other registers into two or three, and the tree
+  stage's worst setup is +25.7 ps, in the fitter's multiply.
+- SRAM offsets: every offset of the tree stage lies inside its window at SS and FF. The closest is the even history
+  bank at FF, 64.1 ps against 80 ps, which keeps room for the tree stage's estimate error of 12 ps.
+- Hold at the port registers: the 143 clk port registers lie within 5.7 ps of their mean at SS and FF (50 ps
+  allowed), and the budgets count from that mean.
+- Taps: the 930 row pieces beside the macros are all at least 22 um long and carry taps at both ends, with at most
+  49.9 um between taps of a row, as the checkerboard of 25 um gives.
+- Outline: the die is 340.74 x 92.34 um (31,464 um2), and the tree stage's utilization is 54.1% to 54.3%.
+- Abutment: every signal pin is on the west or east edge, and the abstract blocks M1 to M9 but not the kit's Pad
+  layer, so the chip can reach every M9 strap from above.
+- Clock period: the strip's func SDC sets ``core_period`` to 1000 ahead of the project's SDC.

@@ -1654,8 +1654,10 @@ of rows for the horizontal flow.
   The template store leaves its place on the even bank, where the two made a 67.6 um wall with 18 um of rows above
   it. It stands on the north edge over the fitter's gap instead, facing west, so that the fitter is below its pin
   edge and the wall is gone.
-- The east band of 35.98 um beyond the odd history bank holds the event output, the AHB-Lite slave, the crossing
-  and the register file under their pins.
+- The east band of 35.98 um beyond the odd history bank holds the event output under its pins. The placer is free to
+  put the AHB-Lite slave, the crossing and the register file elsewhere, and in the first strip layout (tree stage of
+  ``build/strip``) half of the slave's and of the crossing's registers stand at x 178 to 196 um and half of the
+  register file's beside the weight banks. Their paths to the fabric pins keep more than 1 ns of setup there.
 - Halos are release 3.0's: 4 um on the weight banks' and the template store's pin edges, 2 um elsewhere. Release
   3.0's wall halo has no wall to serve here.
 
@@ -1687,32 +1689,37 @@ strip. ``constraints/gigha_pur_strip_pins.tcl`` is written by ``scripts/strip_pi
      - pins, south to north
      - span of the die edge
    * - west
-     - ``s_valid``, ``s_data[0]`` to ``s_data[11]`` (13), above the south-west weight bank, where the sample input
-       register and the restorer stand
+     - ``s_valid``, ``s_data[0]`` to ``s_data[11]`` (13), above the south-west weight bank
      - 68.9 to 72.3 um
    * - east
      - ``ev_valid[0]``, ``ev_data[0]`` to ``[63]``, ``ev_valid[1]``, ``ev_data[64]`` to ``[127]`` (130)
      - 3.0 to 40.1 um
    * - east
-     - scan pairs of chains 0 to 7, ``rst_n``, ``clk`` at mid-height, ``scan_en``, scan pairs of chains 8 to 14 (35)
-     - 41.3 to 51.4 um
+     - scan pairs of chains 0 to 7, ``rst_n``, ``clk`` at mid-height, ``scan_en``, scan pairs of chains 8 to 14 (33)
+     - 41.3 to 50.5 um
    * - east
      - scan pair of chain 15 (``hclk``), ``hresetn``, ``hclk``, the AHB-Lite inputs, then ``HWDATA`` and ``HRDATA``
-       bit by bit (88)
+       bit by bit (90)
      - 52.5 to 82.4 um
 
-No signal pin stands on the north or south edge, which the floorplan check holds.
+No signal pin stands on the north or south edge. The floorplan check must hold this for the strip (design
+review, Y3). The placer does not keep the sample input register at the west pins. In the first strip layout it
+stands at x 146 to 160 um on the north edge beside the restorer, so the 620 ps that the input budget leaves must
+carry about 150 um of wire.
 
 Clock tree
 ~~~~~~~~~~
 
-``clk`` enters at mid-height of the east edge, about 175 um from the middle of the registers. The tree therefore
-has a trunk from the pin to its root of about 170 um, three to four BUFx12 stages on M5 to M7, about 60 to 70 ps at
-SS. Below the root the strip's longest branch reaches 212 um (half the length plus half the height) against release
-3.0's 186 um, about 10 ps more. We expect an insertion of about 360 ps at SS (release 3.0: 286 ps). The trunk is
-common to every sink, so it adds no skew, and the builder's 20 ps bound again leaves routed skew near release 3.0's
-25.5 ps, against the 30 ps bound. Each SRAM's clock gate hangs three levels above its neighbours' leaves, and its
-offset (mean register arrival less its clock pin's arrival) depends on those levels, not on the trunk, so release
+``clk`` enters at mid-height of the east edge, about 175 um from the middle of the registers. The tree therefore has a
+trunk from the pin to its root of about 170 um, three to four BUFx12 stages on M5 to M7, about 60 to 70 ps at SS.
+Below the root the strip's longest branch reaches 212 um (half the length plus half the height) against release 3.0's
+186 um, about 10 ps more. We expect an insertion of about 360 ps at SS (release 3.0: 286 ps). The tree stage does not
+build this trunk yet. It puts the root buffer on the south core edge under the port, which in the strip is the
+south-east corner, 44 um south of the pin. The first strip layout's tree then reads 385.6 to 402.5 ps at SS (port
+register mean 391.6 ps, release 3.0's tree stage 311.7 ps), with its own root at x 237 um (design review, Y2). The
+trunk is common to every sink, so it adds no skew, and the builder's 20 ps bound again leaves routed skew near release
+3.0's 25.5 ps, against the 30 ps bound. Each SRAM's clock gate hangs three levels above its neighbours' leaves, and
+its offset (mean register arrival less its clock pin's arrival) depends on those levels, not on the trunk, so release
 3.0's windows hold unchanged (``SRAM_OFFSET_WINDOWS``): weight banks 35 to 150 ps at SS and 20 to 90 ps at FF,
 template store 40 to 150 and 25 to 90 ps, history banks 40 to 135 and 25 to 80 ps. The port budgets count from the
 mean register arrival, so the longer insertion changes no budget.
@@ -1727,12 +1734,19 @@ density is release 3.0's within 5% (about 30 mW on 29,610 um2 of core against 30
 near release 3.0's 0.63% at 1.0 GHz, against the 2% limit. The grid stays inside the core, 2.16 um from each edge, so
 abutting strips' straps keep 4.32 um apart.
 
+The M8 straps keep release 3.0's offset of 5.4 um, so in 88.02 um of core the last pair ends 14.4 um (VDD) and 17.0 um
+(VSS) below the north core edge, against 7.4 and 10.0 um in release 3.0. The upper third of the north weight bank, the
+SRAM that is read in every streaming cycle and held release 1.2's worst drop, is fed through M7 alone there. The
+strip's own IR drop run decides whether the density argument holds (design review, Y9).
+
 Routing margin
 ~~~~~~~~~~~~~~
 
-The strip's horizontal tracks across its 88.02 um are 2,445 on M2, 1,834 on M4 and 1,375 on M6. Less the rails, the
-M6 straps and the capacity held back by ``ROUTING_ADJUSTMENT``, about 1,380, 1,375 and 1,010 remain, 3,765 in all.
-Over a macro only M6 crosses. The busiest cuts are those through a macro:
+The strip's horizontal tracks across its 88.02 um are 2,282 on M2 (seven a row, one of them under the rail), 1,834
+on M4 and 1,375 on M6. Less the rails, the M6 straps and the capacity held back by ``ROUTING_ADJUSTMENT``, about
+1,270, 1,375 and 1,010 remain, 3,655 in all. Over a macro only M6 crosses. The busiest cuts are those through a
+macro. The last column counts the nets whose pins lie on both sides of the cut on the first strip layout's tree
+stage DEF, which is the least number of tracks that they take.
 
 .. list-table::
    :header-rows: 1
@@ -1741,22 +1755,30 @@ Over a macro only M6 crosses. The busiest cuts are those through a macro:
      - rows free
      - horizontal tracks
      - buses across it
+     - nets across it, first layout
    * - through a weight bank
      - 39 um
-     - about 2,210
+     - about 2,190
      - weight word (256), the banks' write data from the register file (256), activations from conv1 (56), the
        history word (64 and its address), control
+     - up to 1,284 (north bank)
    * - through a history bank
      - 44 um
-     - about 2,320
+     - about 2,330
      - events (130), register file to the engine and fitter (about 300), weight and template write data
+     - up to 1,651 (even bank)
    * - through the template store
-     - 64 um
-     - about 3,130
-     - as above
+     - 62 um
+     - about 2,880
+     - as above, and the fitter's operands (512) between its multiply west of the store and its operand registers
+     - up to 1,637
 
-The buses take at most a third of each cut, about as in release 3.0's busiest cut, and the rest is left to the local
-wiring. The first global route must be clear at seeds 1 to 4 and at a placement density of 0.64.
+The buses alone take about a third of each cut, but the fitter's own wiring crosses the east macros too, because
+its multiply stands west of the even history bank and about half of its operand registers and the validator stand
+east of it. The cut through the even history bank is therefore at least 70% full, against about 45% for release
+3.0's busiest cut by the same count. The first global route must be clear at seeds 1 to 4 and at a placement
+density of 0.64. On the first layout (seed 1, density 0.58) it left 6 tracks of horizontal overflow beside the
+template store and the odd bank's pin edge, and the route stage stopped (design review, Y1).
 
 Trial and sign-off
 ~~~~~~~~~~~~~~~~~~
