@@ -225,7 +225,7 @@ TREE_COMMON := $(COMMON) $(FLOW_DIR)/corners.tcl $(FLOW_DIR)/scan_common.tcl $(F
 TREE_COMMON += $(FLOW_DIR)/sram_offsets.tcl
 
 $(eval $(call stamp,10_cts,$(BUILD)/$(PLACED).odb $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/scan_enable.tcl $(SDC_SHIFT) $(TREE_COMMON),$(CTS_SETTINGS),$(BUILD)/$(PLACED).odb))
-$(eval $(call stamp,11_route,$(BUILD)/10_cts.odb $(FLOW_DIR)/route.tcl $(TREE_COMMON),$(ROUTE_SETTINGS),$(BUILD)/10_cts.odb))
+$(eval $(call stamp,11_route,$(BUILD)/10_cts.odb $(FLOW_DIR)/route.tcl $(SDC_SHIFT) $(TREE_COMMON),$(ROUTE_SETTINGS),$(BUILD)/10_cts.odb))
 $(eval $(call layout_stage,10_cts,cts,$(BUILD)/$(PLACED).odb))
 $(eval $(call layout_stage,11_route,route,$(BUILD)/10_cts.odb))
 

@@ -118,3 +118,54 @@ if {[llength $outside]} {
         $build_dir/final.odb $build_dir/final.def $build_dir/final.v
     fail "SRAM clock offset: [join $outside {; }] (SRAM_OFFSET_WINDOWS)"
 }
+
+# SHIFT HOLD ON EXTRACTED WIRES
+# The tree stage repairs hold in the shift mode on placement estimates. Here the shift SDC is timed again on this
+# stage's extraction, at both corners, and a miss fails the stage. As in the tree stage, naming the session's mode
+# func drops its constraints, which are read again, and the shift mode gets a slow and a fast scene of its own.
+set macro_libs [lsort -unique [lmap lib [get_libs fakeram*] {get_property $lib filename}]]
+set slow_libs {}
+foreach lib [get_libs *] {
+    set file [get_property $lib filename]
+    if {$file ni $::env(FAST_LIB_FILES) && $file ni $macro_libs && $file ni $slow_libs} {
+        lappend slow_libs $file
+    }
+}
+set_mode func
+read_constraints $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+set_mode shift
+define_scene shift_slow -mode shift -liberty [concat $slow_libs $macro_libs]
+define_scene shift_fast -mode shift -liberty [concat $::env(FAST_LIB_FILES) $macro_libs]
+foreach scene {shift_slow shift_fast} {
+    read_spef -corner $scene $build_dir/11_route.spef
+}
+read_constraints $::env(SDC_SHIFT)
+set_propagated_clock [all_clocks]
+
+set report [open $reports/11_route_shift_hold.txt w]
+set missed {}
+foreach scene {shift_slow shift_fast} {
+    set paths [find_timing_paths -path_delay min -scenes $scene -group_path_count 1000 -endpoint_path_count 1 \
+                   -slack_max 0]
+    set worst [find_timing_paths -path_delay min -scenes $scene -group_path_count 1 -endpoint_path_count 1]
+    if {![llength $worst]} {
+        close $report
+        fail "no hold path in the shift mode at $scene"
+    }
+    set path [lindex $worst 0]
+    puts $report [format "%s: worst hold slack %.1f ps, %s to %s, %d ends missing" $scene [get_property $path slack] \
+        [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]] \
+        [llength $paths]]
+    foreach path $paths {
+        puts $report [format "  %.1f ps %s" [get_property $path slack] [get_full_name [get_property $path endpoint]]]
+        lappend missed [get_full_name [get_property $path endpoint]]
+    }
+}
+close $report
+puts [exec cat $reports/11_route_shift_hold.txt]
+if {[llength $missed]} {
+    file delete $build_dir/11_route.odb $build_dir/11_route.def $build_dir/11_route.spef \
+        $build_dir/final.odb $build_dir/final.def $build_dir/final.v
+    fail "[llength $missed] hold checks miss in the shift mode on the extracted layout"
+}

@@ -1,8 +1,9 @@
 # FANOUT TREES
 # A register's loads are the pins that its output reaches through buffers and inverters. Parity 1 marks a
 # load that sees the register's Q rather than its QN.
+# Repair may also put a clock inverter (CKINVDC) on a data net.
 proc is_repeater {inst} {
-    regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]
+    regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]
 }
 
 proc fanout_tree {net {parity 0}} {
@@ -21,7 +22,7 @@ proc fanout_tree {net {parity 0}} {
             continue
         }
         lappend repeaters $inst
-        set next_parity [expr {[string match INV* [[$inst getMaster] getName]] ? 1 - $parity : $parity}]
+        set next_parity [expr {[regexp {^(INV|CKINV)} [[$inst getMaster] getName]] ? 1 - $parity : $parity}]
         foreach output [$inst getITerms] {
             if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
             lassign [fanout_tree [$output getNet] $next_parity] more_loads more_ports more_repeaters more_nets

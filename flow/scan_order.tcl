@@ -88,7 +88,7 @@ proc scan_first_stage {inst group} {
         if {[dict exists $group $source]} {
             return [expr {[dict get $group $source] ne [dict get $group $inst]}]
         }
-        if {![regexp {^(BUF|INV|HB)} [[$source getMaster] getName]]} {
+        if {![regexp {^(BUF|INV|CKINV|HB)} [[$source getMaster] getName]]} {
             return 0
         }
         set net [[$source findITerm A] getNet]
@@ -117,7 +117,7 @@ proc scan_driver_of {net} {
 
 # Removes repeaters left driving nothing once their SI loads have moved.
 proc remove_unread_repeater {inst} {
-    if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} return
+    if {![regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]]} return
     set input ""
     set output ""
     foreach iterm [$inst getITerms] {

@@ -58,7 +58,7 @@ proc first_stage {inst} {
         if {[dict exists $::domain $source]} {
             return [expr {[dict get $::domain $source] ne [dict get $::domain $inst]}]
         }
-        if {![regexp {^(BUF|INV|HB)} $master]} {
+        if {![regexp {^(BUF|INV|CKINV|HB)} $master]} {
             return 0
         }
         set net [[$source findITerm A] getNet]

@@ -27,7 +27,7 @@ PIN_SIDES = {
 }
 STRIP_DIE_HEIGHT = 92.5
 STRIP_DIE_AREA = 33000.0
-BUFFERS = re.compile(r"^(BUF|INV|HB)")
+BUFFERS = re.compile(r"^(BUF|INV|CKINV|HB)")
 
 
 def read_lefs(paths):

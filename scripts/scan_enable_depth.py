@@ -10,7 +10,7 @@ PORT = "scan_en"
 # Buffers of the tree stage: scan_en_buffer_<level>_<index>, level 0 being the leaves, and the port's buffer
 TREE_BUFFER = re.compile(r"^scan_en_buffer_(port|(\d+)_\d+)$")
 BUFFERS = ("BUF", "HB")
-INVERTERS = ("INV",)
+INVERTERS = ("INV", "CKINV")
 TIES = ("TIELO",)
 
 
