@@ -75,6 +75,8 @@ MACRO_PLACES ?= \
 # crowded the mouth where the read windows' wires leave.
 SOFT_BLOCKAGES ?= 0.0 48.8 33.25 75.304
 PLACE_DENSITY := 0.58
+# Capacity by layer that routability-driven placement holds back; empty leaves the placer's own
+PLACE_ROUTING_ADJUSTMENT ?=
 # Global placement's seed; the routing margin is judged at other seeds too (runs/congestion.rst)
 PLACE_SEED := 1
 # Logic after these registers gets empty sites on both sides in placement: the fitter's carry-save tree, whose
@@ -91,7 +93,7 @@ PIN_FILE ?= constraints/gigha_pur_pins.tcl
 
 export TOP THREADS LIB_FILES MACRO_LIB_FILES SC_LEFS MACRO_LEFS TECH_LEF DONT_USE_CELLS
 export CORE_UTILIZATION CELL_GROWTH MACRO_HALO MACRO_PLACES SOFT_BLOCKAGES CORE_SIZE PLACE_DENSITY PLACE_SEED
-export PADDED_CONES CONE_PADDING
+export PADDED_CONES CONE_PADDING PLACE_ROUTING_ADJUSTMENT
 BUILD_DIR := $(BUILD)
 export FLOW_DIR BUILD_DIR PIN_FILE
 
@@ -118,7 +120,7 @@ $(eval $(call stamp,2_floorplan,$(BUILD)/synth.v $(FLOW_DIR)/floorplan.tcl $(FLO
 $(eval $(call stamp,3_pdn,$(BUILD)/2_floorplan.odb $(FLOW_DIR)/pdn.tcl $(COMMON),$(LAYOUT_SETTINGS),$(BUILD)/2_floorplan.odb))
 $(eval $(call stamp,4_pins,$(BUILD)/3_pdn.odb $(FLOW_DIR)/pins.tcl $(PIN_FILE) $(COMMON),$(LAYOUT_SETTINGS),$(BUILD)/3_pdn.odb))
 $(eval $(call stamp,5_scan_swap,$(BUILD)/4_pins.odb $(FLOW_DIR)/scan_swap.tcl $(COMMON),$(LAYOUT_SETTINGS),$(BUILD)/4_pins.odb))
-$(eval $(call stamp,6_global_place,$(BUILD)/5_scan_swap.odb $(FLOW_DIR)/global_place.tcl $(COMMON),$(LAYOUT_SETTINGS),$(BUILD)/5_scan_swap.odb))
+$(eval $(call stamp,6_global_place,$(BUILD)/5_scan_swap.odb $(FLOW_DIR)/global_place.tcl $(COMMON),$(LAYOUT_SETTINGS) $(PLACE_ROUTING_ADJUSTMENT),$(BUILD)/5_scan_swap.odb))
 $(eval $(call stamp,7_scan_stitch,$(BUILD)/6_global_place.odb $(FLOW_DIR)/scan_stitch.tcl $(COMMON),$(LAYOUT_SETTINGS),$(BUILD)/6_global_place.odb))
 $(eval $(call stamp,8_place,$(BUILD)/7_scan_stitch.odb $(FLOW_DIR)/place.tcl $(FLOW_DIR)/spares.tcl $(COMMON),$(LAYOUT_SETTINGS),$(BUILD)/7_scan_stitch.odb))
 $(eval $(call stamp,9_clone,$(BUILD)/8_place.odb $(FLOW_DIR)/clone.tcl $(FLOW_DIR)/scan_common.tcl $(COMMON),$(LAYOUT_SETTINGS),$(BUILD)/8_place.odb))
@@ -188,6 +190,9 @@ SETUP_MARGIN := 5
 # took a hold buffer. At three the template store and even bank take none and the odd bank still takes 61.
 SRAM_CLOCK_LEVELS := *u_wbank* 3 *u_hist_* 3 *u_template* 3
 SRAM_CLOCK_TAP := BUFx12_ASAP7_75t_L
+# Least SRAM offset in ps at SS and at FF, on placement estimates, that a tap moves up the tree to reach; empty keeps
+# SRAM_CLOCK_LEVELS alone
+SRAM_CLOCK_OFFSET_AIM ?=
 # Window of each SRAM's clock offset, the mean clk arrival at the registers less the SRAM's clock pin arrival: per
 # pattern, the least and most offset in ps at SS, then at FF. The tree and route stages fail outside it, and make
 # targets checks it on the final netlist. Below about 25 ps at FF the write data pins of the template store and
@@ -215,11 +220,11 @@ FILL_CELLS := $(foreach vt,L SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt)
 
 export FAST_LIB_FILES PLACED CLOCK_ROOT_BUFFER CLOCK_BUFFERS SRAM_CLOCK_GATE CLOCK_MAX_SKEW HOLD_MARGIN SETUP_MARGIN
 export CLOCK_CLUSTER_SIZE CLOCK_CLUSTER_DIAMETER CLOCK_LEAF_SLEW SRAM_CLOCK_LEVELS SRAM_CLOCK_TAP SCAN_DELAY_CELLS
-export SRAM_OFFSET_WINDOWS
+export SRAM_OFFSET_WINDOWS SRAM_CLOCK_OFFSET_AIM
 export SDC_SHIFT SCAN_ENABLE_LEAF_SIZE SCAN_ENABLE_FANOUT SCAN_ENABLE_LEAF_BUFFER SCAN_ENABLE_BUFFER
 export ROUTING_ADJUSTMENT ROUTE_OVERFLOW_LIMIT ROUTE_THREADS FILL_CELLS
 
-CTS_SETTINGS := $(LAYOUT_SETTINGS) $(FAST_LIB_FILES) $(CLOCK_ROOT_BUFFER) $(CLOCK_BUFFERS) $(SRAM_CLOCK_GATE) $(CLOCK_MAX_SKEW) $(CLOCK_CLUSTER_SIZE) $(CLOCK_CLUSTER_DIAMETER) $(CLOCK_LEAF_SLEW) $(HOLD_MARGIN) $(SETUP_MARGIN) $(SRAM_CLOCK_LEVELS) $(SRAM_CLOCK_TAP) $(SCAN_DELAY_CELLS) $(SRAM_OFFSET_WINDOWS) $(SCAN_ENABLE_LEAF_SIZE) $(SCAN_ENABLE_FANOUT) $(SCAN_ENABLE_LEAF_BUFFER) $(SCAN_ENABLE_BUFFER)
+CTS_SETTINGS := $(LAYOUT_SETTINGS) $(FAST_LIB_FILES) $(CLOCK_ROOT_BUFFER) $(CLOCK_BUFFERS) $(SRAM_CLOCK_GATE) $(CLOCK_MAX_SKEW) $(CLOCK_CLUSTER_SIZE) $(CLOCK_CLUSTER_DIAMETER) $(CLOCK_LEAF_SLEW) $(HOLD_MARGIN) $(SETUP_MARGIN) $(SRAM_CLOCK_LEVELS) $(SRAM_CLOCK_TAP) $(SRAM_CLOCK_OFFSET_AIM) $(SCAN_DELAY_CELLS) $(SRAM_OFFSET_WINDOWS) $(SCAN_ENABLE_LEAF_SIZE) $(SCAN_ENABLE_FANOUT) $(SCAN_ENABLE_LEAF_BUFFER) $(SCAN_ENABLE_BUFFER)
 ROUTE_SETTINGS := $(CTS_SETTINGS) $(ROUTING_ADJUSTMENT) $(ROUTE_OVERFLOW_LIMIT) $(ROUTE_THREADS) $(FILL_CELLS)
 TREE_COMMON := $(COMMON) $(FLOW_DIR)/corners.tcl $(FLOW_DIR)/scan_common.tcl $(FLOW_DIR)/scan_order.tcl
 TREE_COMMON += $(FLOW_DIR)/sram_offsets.tcl

@@ -35,11 +35,26 @@ foreach inst [macro_insts] {
 
 # CLOCK TREES
 # The tree builder puts its root at the middle of the sinks and leaves the port to drive the trunk. A root
-# buffer just inside the clk port, at the middle of the south edge, drives the trunk instead. It must not
-# be touched, or the builder sizes it, copies it and moves it to the middle.
+# buffer just inside the clk port, on the core edge nearest to it, drives the trunk instead. It must not be
+# touched, or the builder sizes it, copies it and moves it to the middle.
 set port_box [[$block findBTerm clk] getBBox]
-set root_x [ord::dbu_to_microns [expr {([$port_box xMin] + [$port_box xMax]) / 2}]]
-set root_y [expr {[ord::dbu_to_microns [[$block getCoreArea] yMin]] + 0.5}]
+set core_box [$block getCoreArea]
+set port_x [ord::dbu_to_microns [expr {([$port_box xMin] + [$port_box xMax]) / 2}]]
+set port_y [ord::dbu_to_microns [expr {([$port_box yMin] + [$port_box yMax]) / 2}]]
+set edges [dict create \
+    south [expr {abs($port_y - [ord::dbu_to_microns [$core_box yMin]])}] \
+    north [expr {abs($port_y - [ord::dbu_to_microns [$core_box yMax]])}] \
+    west [expr {abs($port_x - [ord::dbu_to_microns [$core_box xMin]])}] \
+    east [expr {abs($port_x - [ord::dbu_to_microns [$core_box xMax]])}]]
+set root_x $port_x
+set root_y $port_y
+switch [lindex [lsort -real -stride 2 -index 1 $edges] 0] {
+    south {set root_y [expr {[ord::dbu_to_microns [$core_box yMin]] + 0.5}]}
+    north {set root_y [expr {[ord::dbu_to_microns [$core_box yMax]] - 0.5}]}
+    west {set root_x [expr {[ord::dbu_to_microns [$core_box xMin]] + 0.5}]}
+    east {set root_x [expr {[ord::dbu_to_microns [$core_box xMax]] - 0.5}]}
+}
+puts [format "clock root buffer at %.3f %.3f" $root_x $root_y]
 set root [insert_buffer -buffer_cell $::env(CLOCK_ROOT_BUFFER) -net [get_nets clk] -location [list $root_x $root_y] \
     -buffer_name clkbuf_root -net_name clknet_root]
 set_dont_touch $root
@@ -144,10 +159,48 @@ foreach pin $sram_gate_pins {
         $tap setPlacementStatus PLACED
         set_dont_touch [get_cells $tap_name]
         set branch $tap_net
+        lappend sram_taps [list $tap_name [[$macro_pin getInst] getName]]
     }
     $pin connect $branch
     $gate swapMaster [[ord::get_db] findMaster $::env(SRAM_CLOCK_GATE)]
     puts "[$gate getName] for [[$macro_pin getInst] getName] under [$branch getName], beside [[$nearest getInst] getName]"
+}
+
+# A tree level's delay differs from branch to branch, so a fixed count of levels can leave an SRAM too little
+# ahead of the registers. With SRAM_CLOCK_OFFSET_AIM (least offset in ps at SS, then at FF, on placement
+# estimates), a tap whose SRAM falls short moves up the tree a level at a time.
+if {$::env(SRAM_CLOCK_OFFSET_AIM) ne ""} {
+    source $::env(FLOW_DIR)/sram_offsets.tcl
+    lassign $::env(SRAM_CLOCK_OFFSET_AIM) aim_slow aim_fast
+    set_propagated_clock [all_clocks]
+    foreach pass {1 2 3 4} {
+        estimate_parasitics -placement
+        set moved 0
+        foreach entry $sram_taps {
+            lassign $entry tap_name macro_name
+            set short 0
+            foreach corner {slow fast} aim [list $aim_slow $aim_fast] {
+                set offset [expr {[mean_clock_arrival clk $corner] - [sram_clock_arrival [get_pins $macro_name/clk] $corner]}]
+                puts [format "pass %d: %s offset %.1f ps at %s" $pass $macro_name $offset $corner]
+                if {$offset < $aim} {
+                    set short 1
+                }
+            }
+            if {!$short} continue
+            set tap [$block findInst $tap_name]
+            set parent [driver_of [[$tap findITerm A] getNet]]
+            if {$parent eq "" || ![string match BUF* [[[$parent getInst] getMaster] getName]]} {
+                fail "no tree level above the tap of $macro_name"
+            }
+            set up [[[$parent getInst] findITerm A] getNet]
+            [$tap findITerm A] disconnect
+            [$tap findITerm A] connect $up
+            $tap setLocation {*}[[$parent getInst] getLocation]
+            puts "$tap_name moves up to [$up getName]"
+            incr moved
+        }
+        if {!$moved} break
+    }
 }
 
 # Small clocks may be left without a tree, which sign-off rejects.

@@ -11,6 +11,11 @@ check_constrained 0
 
 # GLOBAL PLACEMENT
 pad_cones
+# Routability-driven placement estimates congestion with the capacity that PLACE_ROUTING_ADJUSTMENT holds back,
+# by layer, or with the placer's own where it is empty.
+foreach {layer adjustment} $::env(PLACE_ROUTING_ADJUSTMENT) {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
 global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY) -random_seed $::env(PLACE_SEED)
 
 save_checkpoint 6_global_place
