@@ -83,6 +83,8 @@ PLACE_SEED := 1
 # wires overflowed global routing at 908 ps (runs/congestion.rst, Release 3.0)
 PADDED_CONES := u_fitter.product_q* u_conv_front.weight_q*
 CONE_PADDING := 1
+# Pitch in um of the grid's horizontal M6 straps
+PDN_M6_PITCH ?= 4.32
 # Core width and height in um once the outline is frozen; empty while it follows the netlist.
 CORE_SIZE ?= 248.4 124.2
 
@@ -92,7 +94,7 @@ SDC_SHIFT := constraints/gigha_pur_shift.sdc
 PIN_FILE ?= constraints/gigha_pur_pins.tcl
 
 export TOP THREADS LIB_FILES MACRO_LIB_FILES SC_LEFS MACRO_LEFS TECH_LEF DONT_USE_CELLS
-export CORE_UTILIZATION CELL_GROWTH MACRO_HALO MACRO_PLACES SOFT_BLOCKAGES CORE_SIZE PLACE_DENSITY PLACE_SEED
+export CORE_UTILIZATION CELL_GROWTH MACRO_HALO MACRO_PLACES SOFT_BLOCKAGES PDN_M6_PITCH CORE_SIZE PLACE_DENSITY PLACE_SEED
 export PADDED_CONES CONE_PADDING PLACE_ROUTING_ADJUSTMENT
 BUILD_DIR := $(BUILD)
 export FLOW_DIR BUILD_DIR PIN_FILE
@@ -112,7 +114,7 @@ $(BUILD)/$(1).md5: FORCE | $(4)
 endef
 
 SETTINGS := $(TOP) $(LIB_FILES) $(MACRO_LIB_FILES) $(DONT_USE_CELLS)
-LAYOUT_SETTINGS := $(SETTINGS) $(CORE_UTILIZATION) $(CELL_GROWTH) $(MACRO_HALO) $(MACRO_PLACES) $(SOFT_BLOCKAGES) $(CORE_SIZE) $(PLACE_DENSITY) $(PLACE_SEED) $(PADDED_CONES) $(CONE_PADDING)
+LAYOUT_SETTINGS := $(SETTINGS) $(CORE_UTILIZATION) $(CELL_GROWTH) $(MACRO_HALO) $(MACRO_PLACES) $(SOFT_BLOCKAGES) $(PDN_M6_PITCH) $(CORE_SIZE) $(PLACE_DENSITY) $(PLACE_SEED) $(PADDED_CONES) $(CONE_PADDING)
 COMMON := $(FLOW_DIR)/common.tcl $(SDC_FUNC) $(TOOLS_DIR)/tools.mk
 
 $(eval $(call stamp,synth,$(RTL_FILES) $(SDC_FUNC) $(TOOLS_DIR)/synth.tcl $(TOOLS_DIR)/tools.mk,$(SETTINGS)))
@@ -371,7 +373,12 @@ $(HANDOFF)/$(TOP)_spares.txt: $(BUILD)/final.def scripts/check_spares.py
 	python3 scripts/check_spares.py --def $< --lef $(SC_LEFS) --list $@.tmp
 	mv $@.tmp $@
 
-handoff: $(HANDOFF_FILES)
+# make handoff writes both parts' views, each in its own build folder.
+handoff-part: $(HANDOFF_FILES)
+
+handoff:
+	$(MAKE) handoff-part
+	$(MAKE) PART=strip handoff-part
 
 # The abstract, the timing models and the spare list are also kept in views/, and the sign-off checks the committed
 # ones against a fresh build. After a layout change, make views copies the new ones.
@@ -517,7 +524,7 @@ shift-figures: $(HANDOFF_FILES)
 	    done; \
 	done; exit $$status
 
-.PHONY: handoff views check-views check-views-fails shift-figures
+.PHONY: handoff handoff-part views check-views check-views-fails shift-figures
 
 # PINS OF RELEASE 1.3
 # The extract of release 1.3's routed DEF (die, rows, pins and SRAMs) that the sign-off's [frozen] table starts
@@ -750,7 +757,7 @@ SIGNOFF_CONFIGS ?= $(TOP)_1100mhz $(TOP)
 SIGNOFF_CHECKS ?= scan-sim four-state targets check-spares equivalence-clone equivalence-clone-fails pins-compare \
     count-wrap-gatesim count-wrap-gatesim-fails check-views check-views-fails scan-enable-depth
 
-signoff-part: gds handoff
+signoff-part: gds handoff-part
 	status=0; checked=0; \
 	for config in $(SIGNOFF_CONFIGS); do \
 	    signoff run signoff/$$config.toml $(SIGNOFF_FLAGS) || status=1; \

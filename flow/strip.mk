@@ -17,16 +17,26 @@ SDC_FUNC := $(BUILD)/gigha_pur_func.sdc
 # 326 rows of core, 2.16 um margins: the die is 92.34 um tall
 CORE_SIZE := 336.42 88.02
 PIN_FILE := constraints/gigha_pur_strip_pins.tcl
-# No vertical cut crosses two SRAMs: the weight banks stand diagonally at the west end with their pin edges facing
-# across a 30 um channel, and the template store stands on the north edge over the fitter's gap between the history
-# banks (doc/plan.rst, Strip derivative, Macros).
+# No vertical cut crosses two SRAMs. The weight banks stand diagonally in the middle of the lane array with their
+# pin edges facing across a 30 um channel, and the template store stands on the north edge over the fitter's 30 um
+# gap between the history banks (doc/plan.rst, Strip derivative, Macros; runs/congestion.rst, Strip derivative).
 MACRO_PLACES = \
-    *u_wbank0* 0.0 0.0 R180 $(WEIGHT_PIN_HALO) $(MACRO_HALO) \
-    *u_wbank1* 63.25 41.124 R0 $(WEIGHT_PIN_HALO) $(MACRO_HALO) \
-    *u_hist_even* 241.0 0.0 MY $(MACRO_HALO) $(MACRO_HALO) \
+    *u_wbank0* 120.0 0.0 R180 $(WEIGHT_PIN_HALO) $(MACRO_HALO) \
+    *u_wbank1* 183.25 41.124 R0 $(WEIGHT_PIN_HALO) $(MACRO_HALO) \
+    *u_hist_even* 237.0 0.0 MY $(MACRO_HALO) $(MACRO_HALO) \
     *u_hist_odd* 283.72 0.0 R0 $(MACRO_HALO) $(MACRO_HALO) \
-    *u_template* 262.36 64.164 R0 $(TEMPLATE_PIN_HALO) $(MACRO_HALO)
+    *u_template* 260.36 64.164 R0 $(TEMPLATE_PIN_HALO) $(MACRO_HALO)
 SOFT_BLOCKAGES :=
+# Every other M6 strap of release 3.0's grid: the strip's horizontal layers carry 35% more wire than release 3.0's,
+# and static IR drop has the margin (doc/plan.rst, Strip derivative, Power grid).
+PDN_M6_PITCH := 8.64
+# Routability-driven placement counts the capacity that global routing holds back (ROUTING_ADJUSTMENT).
+PLACE_ROUTING_ADJUSTMENT := M2 0.35 M3 0.30 M4 0.25 M5 0.15 M6 0.10 M7 0.10
+
+# CLOCK TREE
+# A tree level's delay varies more along the strip, so each SRAM's tap climbs until it leads the registers by at
+# least 65 ps at SS and 32 ps at FF on placement estimates, inside the windows with room for routing.
+SRAM_CLOCK_OFFSET_AIM := 65 32
 
 $(SDC_FUNC): constraints/gigha_pur_func.sdc flow/strip.mk
 	@mkdir -p $(@D)

@@ -113,3 +113,78 @@ declared missed) was therefore not invoked.
 The trial's first global route did overflow at seed 1 (6 tracks), in the fitter's carry-save tree north of the
 template store. That is a routing margin, not a timing, problem, and its fix is recorded in ``runs/congestion.rst``
 (Release 3.0).
+
+Strip derivative at 1,000 ps (release 3.1)
+------------------------------------------
+
+The strip's trial took release 3.0's RTL unchanged through synthesis and placement at 1,000 ps in the plan's outline
+(336.42 x 88.02 um core, doc/plan.rst, Strip derivative), with scan flops, clock gates, OCV derates and uncertainty
+in, from the settings of commit ``0601858`` (``make PART=strip place``, then ``make PART=strip census`` at the
+global placement and placement checkpoints). Synthesis at 1,000 ps gave 66,152 cells against 67,585 at 908 ps.
+
+Before repair 44 endpoints missed at SS, worst -166.9 ps. That is far more than release 3.0's trial at 908 ps
+(16 misses, worst -19.9 ps), because the lane array is now about 145 um long, and the activation broadcast and the
+weight word cross it from the engine's sequencer beside the weight banks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - path class
+     - misses
+     - worst
+     - worst path
+   * - broadcast and weight word
+     - 19
+     - -166.9 ps
+     - ``u_engine.act_broadcast[29]`` to lane 16's product register in group 4
+   * - fitter
+     - 15
+     - -29.1 ps
+     - ``u_fitter.rebuild_shift_q[3]`` to ``u_fitter.operand_a_q[64]``
+   * - MAC and accumulate
+     - 5
+     - -14.5 ps
+     - ``u_conv_front.product_first_q`` to conv1's accumulators
+   * - reduction and requantization
+     - 4
+     - -11.0 ps
+     - ``u_engine.sum_four`` to ``u_engine.group_sum[191]``
+   * - validator
+     - 1
+     - -2.6 ps
+     - ``u_validator.diff_q[227]`` to ``u_validator.group_q[59]``
+
+By unit, 23 of them ended in ``u_engine``, 15 in ``u_fitter``, 5 in ``u_conv_front`` and 1 in ``u_validator``. The
+placement stage's repair closed every one of them by sizing and threshold swaps (8,525 cells resized, 53 pin
+swaps, no buffer added): after repair no endpoint missed, and the worst slack was +30.3 ps at SS (3.0% of the
+period). The SLVT share of the placed standard cells is 13.2% (release 3.0's placement: 14.5%), under the 28% cap.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 3.0 trial, 908 ps
+     - strip trial, 1,000 ps
+   * - cells after synthesis
+     - 67,585
+     - 66,152
+   * - standard cells placed
+     - 71,548
+     - 72,016
+   * - misses before repair, worst
+     - 16, -19.9 ps
+     - 44, -166.9 ps
+   * - worst slack, placed, SS
+     - +27.3 ps
+     - +30.3 ps
+   * - SLVT share, placed
+     - 15.0%
+     - 13.2%
+   * - design area with the macros, placed
+     - 15,882 um2
+     - 15,889 um2
+
+No path needed an RTL change, so the strip is laid out from release 3.0's RTL as the sign-off requires. The
+broadcast is the class to watch: its misses before repair are wire, not logic depth, and the clone stage splits
+the high-fanout registers from the strip's own placed timing (``runs/clone.rst``). The trial's first global route
+overflowed by 6 tracks, which ``runs/congestion.rst`` (Strip derivative) takes up.
