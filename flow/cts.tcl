@@ -172,6 +172,9 @@ foreach pin $sram_gate_pins {
 if {$::env(SRAM_CLOCK_OFFSET_AIM) ne ""} {
     source $::env(FLOW_DIR)/sram_offsets.tcl
     lassign $::env(SRAM_CLOCK_OFFSET_AIM) aim_slow aim_fast
+    # The mean register arrival is taken on the built tree, as the port budgets are below.
+    set ::clock_tree_built 1
+    read_constraints $::env(SDC_FILE)
     set_propagated_clock [all_clocks]
     foreach pass {1 2 3 4} {
         estimate_parasitics -placement
@@ -193,8 +196,10 @@ if {$::env(SRAM_CLOCK_OFFSET_AIM) ne ""} {
                 fail "no tree level above the tap of $macro_name"
             }
             set up [[[$parent getInst] findITerm A] getNet]
+            unset_dont_touch [get_cells $tap_name]
             [$tap findITerm A] disconnect
             [$tap findITerm A] connect $up
+            set_dont_touch [get_cells $tap_name]
             $tap setLocation {*}[[$parent getInst] getLocation]
             puts "$tap_name moves up to [$up getName]"
             incr moved

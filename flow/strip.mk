@@ -19,13 +19,14 @@ CORE_SIZE := 336.42 88.02
 PIN_FILE := constraints/gigha_pur_strip_pins.tcl
 # No vertical cut crosses two SRAMs. The weight banks stand diagonally in the middle of the lane array with their
 # pin edges facing across a 30 um channel, and the template store stands on the north edge over the fitter's 30 um
-# gap between the history banks (doc/plan.rst, Strip derivative, Macros; runs/congestion.rst, Strip derivative).
+# gap between the history banks, which leave 40 um for the east band (doc/plan.rst, Strip derivative, Macros;
+# runs/congestion.rst, Strip derivative).
 MACRO_PLACES = \
     *u_wbank0* 120.0 0.0 R180 $(WEIGHT_PIN_HALO) $(MACRO_HALO) \
     *u_wbank1* 183.25 41.124 R0 $(WEIGHT_PIN_HALO) $(MACRO_HALO) \
-    *u_hist_even* 237.0 0.0 MY $(MACRO_HALO) $(MACRO_HALO) \
-    *u_hist_odd* 283.72 0.0 R0 $(MACRO_HALO) $(MACRO_HALO) \
-    *u_template* 260.36 64.164 R0 $(TEMPLATE_PIN_HALO) $(MACRO_HALO)
+    *u_hist_even* 233.0 0.0 MY $(MACRO_HALO) $(MACRO_HALO) \
+    *u_hist_odd* 279.72 0.0 R0 $(MACRO_HALO) $(MACRO_HALO) \
+    *u_template* 256.36 64.164 R0 $(TEMPLATE_PIN_HALO) $(MACRO_HALO)
 SOFT_BLOCKAGES :=
 # Every other M6 strap of release 3.0's grid: the strip's horizontal layers carry 35% more wire than release 3.0's,
 # and static IR drop has the margin (doc/plan.rst, Strip derivative, Power grid).

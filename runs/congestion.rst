@@ -326,3 +326,98 @@ x 190 um, y 39 um, on the west face of the wall that the even history bank and t
 release 2.0's first runs overflowed too. That residue stays open. Lower density cost timing at some seeds: after the
 clock tree the worst setup slack read +13.6 ps at seed 1 and +20.7 to +23.9 ps at seeds 2 to 4, against +24.0 ps
 for the trial.
+
+Strip derivative (release 3.1)
+------------------------------
+
+The strip's first layout, from the plan's settings (weight banks at the west end, the history banks with a 26 um
+fitter gap and the template store over it, commit ``0601858`` and before), left 6 tracks of horizontal overflow in
+its first global route at seed 1, beside the template store and at the odd history bank's pin edge. Seed 2 was
+clear, and seed 3 stopped earlier, in the clone stage, because repair had put a clock inverter (CKINVDCx20) on a
+scan hop that the chain check did not pass through (fixed in commit ``7080b1b``).
+
+The cause is the strip's shape. Against release 3.0's layout the horizontal layers carry 35% more demand (M2, M4
+and M6 together 657,000 against 485,000 gcell tracks, M4 at 41.8% and M6 at 37.8% of their capacity), while the
+vertical layers carry the same. The nets whose pins span 50 to 100 um along the strip went from 34,000 um of
+horizontal extent in release 3.0 to 115,000 um. Over a macro only M6 is horizontal, so every overflow lay at a
+macro's edge or over it, where the gcells have a third of their tracks::
+
+    violation type: Horizontal congestion
+        comment: capacity:7 usage:8 congestion:1
+        bbox = (285.5700, 40.4700) - (286.1400, 41.0400) on Layer -
+
+The placement of units showed where the length came from: the weight banks at the west end put the register
+file's staging and the weight word's first register 250 um from the fabric pins and 100 um from the middle of the
+lane array, and the fitter stood on both sides of the history banks.
+
+The runs below went from the same netlist through the route stage on 2 to 4 threads. Overflow is given in tracks
+for the first global route, and for the one after repair where the run got there. Runs from V1 on have the tree's
+root at the east ``clk`` port (commit ``0601858``). "Tree" is a run that the tree stage stopped because an SRAM's
+clock offset left its window, which led to ``SRAM_CLOCK_OFFSET_AIM`` (a tap climbs the tree until its SRAM leads the
+registers by 65 ps at SS and 32 ps at FF on placement estimates).
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - change against the plan's layout
+     - seed 1
+   * - plan
+     - as planned
+     - 6
+   * - A
+     - template store on the north edge of the east band
+     - 46
+   * - B
+     - template store on the north edge west of the even bank, facing east
+     - 10
+   * - E
+     - template store over the gap, facing east
+     - 21
+   * - G
+     - both weight banks on the south edge, facing each other
+     - tree (offsets 9 to 32 ps at SS)
+   * - I
+     - fitter gap 30 um, template store centred over it
+     - 3
+   * - V1
+     - I, and the fitter's operand cones padded
+     - 5
+   * - V2
+     - I, core 345.06 um wide (52.5%)
+     - 7
+   * - V3
+     - I, detection band 10 um further east
+     - 12
+   * - V5
+     - I, and placement counts the capacity that the router holds back
+     - 3, with the offset aim 1
+   * - V7
+     - plan, and placement counts the router's capacity
+     - tree, with the offset aim 6
+   * - V8
+     - V5, template store's pin halo 6 um
+     - 4
+   * - V9
+     - V5, every other M6 strap (8.64 um pitch)
+     - 2 (seed 2: 1)
+   * - S2
+     - V9, history banks' pin halos 4 um, template store's 6 um
+     - 3
+   * - S3
+     - V9, with less capacity held back on M2 and M4 (0.30 and 0.20), a probe only
+     - 2
+   * - S4
+     - V9, weight banks at x 100 and 163.25 um, with S2's halos
+     - 1
+   * - S1
+     - V9, weight banks at x 120 and 183.25 um, in the middle of the lane array
+     - 0 / 0
+
+S1 is the fix. With the weight banks in the middle of the lane array, the lanes stand on both sides of them, the
+weight word's longest hop halves, and the register file's staging sits 120 um nearer the fabric pins. The share of
+the die over 100% of what the detailed router can fill went from 4 to 6% to 1.5 to 1.8%, and S1 was clear at seeds
+1 to 4. At a placement density of 0.64 it left 2 tracks at the odd history bank, at its pin edge and at its
+north-east corner beside the east band, where the clock, reset and scan pins' wires pass. Moving the detection band
+4 um west (W2: history banks at 233.0 and 279.72 um, template store at 256.36 um, an east band of 40 um) cleared it,
+while 4 um pin halos on the history banks (W1: 4 tracks, W3 with both: 1) did not.
