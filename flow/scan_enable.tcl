@@ -91,10 +91,40 @@ while {[llength $points] > 1} {
     set master $::env(SCAN_ENABLE_BUFFER)
     incr level
 }
+# The port's buffer stands just inside the port, on the core edge nearest to it.
 set port_box [[$block findBTerm scan_en] getBBox]
+set core_box [$block getCoreArea]
+set buffer_height [[[ord::get_db] findMaster $master] getHeight]
 set x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
-set y [expr {[[$block getCoreArea] yMin] + [[[ord::get_db] findMaster $master] getHeight]}]
-set root [scan_enable_buffer scan_en_buffer_port $master $x $y [lmap point $points {lindex $point 2}]]
+set y [expr {([$port_box yMin] + [$port_box yMax]) / 2}]
+set edges [dict create south [expr {abs($y - [$core_box yMin])}] north [expr {abs($y - [$core_box yMax])}] \
+    west [expr {abs($x - [$core_box xMin])}] east [expr {abs($x - [$core_box xMax])}]]
+switch [lindex [lsort -integer -stride 2 -index 1 $edges] 0] {
+    south {set y [expr {[$core_box yMin] + $buffer_height}]}
+    north {set y [expr {[$core_box yMax] - $buffer_height}]}
+    west {set x [expr {[$core_box xMin] + $buffer_height}]}
+    east {set x [expr {[$core_box xMax] - $buffer_height}]}
+}
+
+# TRUNK
+# With SCAN_ENABLE_TRUNK_STEP, buffers at most that many um apart carry the port's buffer to the root, so that
+# repair finds no slew to mend on the way and every load keeps the same depth.
+set top [lmap point $points {lindex $point 2}]
+if {$::env(SCAN_ENABLE_TRUNK_STEP) ne ""} {
+    lassign [lindex $points 0] root_x root_y
+    set length [expr {abs($root_x - $x) + abs($root_y - $y)}]
+    set count [expr {int(ceil($length / double([ord::microns_to_dbu $::env(SCAN_ENABLE_TRUNK_STEP)]))) - 1}]
+    for {set index $count} {$index >= 1} {incr index -1} {
+        set fraction [expr {double($index) / ($count + 1)}]
+        set name scan_en_buffer_trunk_$index
+        set inst [scan_enable_buffer $name $master [expr {round($x + ($root_x - $x) * $fraction)}] \
+            [expr {round($y + ($root_y - $y) * $fraction)}] $top]
+        set_dont_touch [get_cells $name]
+        set top [list [$inst findITerm A]]
+    }
+    puts "scan_en trunk: $count buffers over [format %.1f [ord::dbu_to_microns $length]] um"
+}
+set root [scan_enable_buffer scan_en_buffer_port $master $x $y $top]
 [$root findITerm A] connect $scan_enable
 # Left free, repair takes the port's buffer down to the smallest size and adds a slew buffer behind it.
 set_dont_touch [get_cells scan_en_buffer_port]

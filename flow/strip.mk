@@ -38,6 +38,8 @@ PLACE_ROUTING_ADJUSTMENT := M2 0.35 M3 0.30 M4 0.25 M5 0.15 M6 0.10 M7 0.10
 # A tree level's delay varies more along the strip, so each SRAM's tap climbs until it leads the registers by at
 # least 65 ps at SS and 32 ps at FF on placement estimates, inside the windows with room for routing.
 SRAM_CLOCK_OFFSET_AIM := 65 32
+# The scan_en port is 170 um from the middle of its loads, so the tree gets a trunk with a buffer at most every 60 um.
+SCAN_ENABLE_TRUNK_STEP := 60
 
 $(SDC_FUNC): constraints/gigha_pur_func.sdc flow/strip.mk
 	@mkdir -p $(@D)

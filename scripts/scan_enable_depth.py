@@ -7,8 +7,9 @@ from collections import Counter
 from check_floorplan import read_lefs, unescape
 
 PORT = "scan_en"
-# Buffers of the tree stage: scan_en_buffer_<level>_<index>, level 0 being the leaves, and the port's buffer
-TREE_BUFFER = re.compile(r"^scan_en_buffer_(port|(\d+)_\d+)$")
+# Buffers of the tree stage: scan_en_buffer_<level>_<index>, level 0 being the leaves, the port's buffer and the
+# trunk from it to the root (scan_en_buffer_trunk_<index>)
+TREE_BUFFER = re.compile(r"^scan_en_buffer_(port|trunk_\d+|(\d+)_\d+)$")
 BUFFERS = ("BUF", "HB")
 INVERTERS = ("INV", "CKINV")
 TIES = ("TIELO",)
@@ -86,7 +87,11 @@ def tree_level(instance):
     match = TREE_BUFFER.match(instance)
     if not match:
         return None
-    return -1 if match.group(1) == "port" else int(match.group(2))
+    if match.group(1) == "port":
+        return -1
+    if match.group(1).startswith("trunk_"):
+        return -2
+    return int(match.group(2))
 
 
 def plural(number, noun):
@@ -158,11 +163,13 @@ def main():
     if not tree.get(0):
         sys.exit(f"scan_enable_depth: no leaf buffer of the tree stage under {PORT}")
     levels = planned_levels(len(ends), arguments.leaf_size, arguments.fanout)
-    planned = levels + 1
+    trunk = tree.get(-2, 0)
+    planned = levels + 1 + trunk
     built = " ".join(str(tree[level]) for level in sorted(tree, reverse=True) if level >= 0)
     print(f"{PORT}: {len(ends)} ends, {sum(1 for end in ends if end[1] == 'SE')} of them SE pins")
     print(f"planned tree: {levels} levels for {len(ends)} ends at {arguments.leaf_size} a leaf and "
-          f"{arguments.fanout} a buffer, and the port's buffer, so {planned} cells from the port to every end")
+          f"{arguments.fanout} a buffer, the port's buffer and {plural(trunk, 'trunk buffer')}, so {planned} cells "
+          f"from the port to every end")
     print(f"built tree: buffers by level from the root {built}, port buffer {tree.get(-1, 0)}")
     if max(tree) + 1 != levels or tree.get(-1, 0) != 1:
         failures.append(f"the tree has {max(tree) + 1} levels and {tree.get(-1, 0)} port buffers, "
