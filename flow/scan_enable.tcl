@@ -4,25 +4,37 @@
 set block [ord::get_db_block]
 set scan_enable [[$block findBTerm scan_en] getNet]
 
-proc scan_enable_loads {net} {
+# With SCAN_ENABLE_INVERTERS set, placement's inverters are taken out as well. Repair shares them with the
+# design's own inverter of scan_en (the SRAM enables take it inverted), so the loads that take scan_en inverted then
+# hang on one new inverter from the port.
+proc scan_enable_loads {net {parity 0}} {
     set loads {}
+    set inverted {}
     set buffers {}
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal] || [$iterm getSigType] in {POWER GROUND}} continue
         set inst [$iterm getInst]
-        if {![string match BUF* [[$inst getMaster] getName]]} {
-            lappend loads $iterm
+        set master [[$inst getMaster] getName]
+        set inverter [expr {$::env(SCAN_ENABLE_INVERTERS) ne "" && [regexp {^(INV|CKINV)} $master]}]
+        if {![string match BUF* $master] && !$inverter} {
+            if {$parity} {
+                lappend inverted $iterm
+            } else {
+                lappend loads $iterm
+            }
             continue
         }
         lappend buffers $inst
-        lassign [scan_enable_loads [[$inst findITerm Y] getNet]] more_loads more_buffers
+        lassign [scan_enable_loads [[$inst findITerm Y] getNet] [expr {$inverter ? 1 - $parity : $parity}]] \
+            more_loads more_inverted more_buffers
         lappend loads {*}$more_loads
+        lappend inverted {*}$more_inverted
         lappend buffers {*}$more_buffers
     }
-    list $loads $buffers
+    list $loads $inverted $buffers
 }
 
-lassign [scan_enable_loads $scan_enable] loads buffers
+lassign [scan_enable_loads $scan_enable] loads inverted buffers
 foreach inst $buffers {
     set net [[$inst findITerm Y] getNet]
     odb::dbInst_destroy $inst
@@ -32,6 +44,21 @@ foreach iterm $loads {
     $iterm connect $scan_enable
 }
 puts "scan_en: [llength $buffers] buffers of placement removed, [llength $loads] loads"
+if {[llength $inverted]} {
+    set xs [lmap iterm $inverted {lindex [[$iterm getInst] getLocation] 0}]
+    set ys [lmap iterm $inverted {lindex [[$iterm getInst] getLocation] 1}]
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster INVx4_ASAP7_75t_L] scan_en_inverter]
+    set net [odb::dbNet_create $block scan_en_inverter_net]
+    [$inst findITerm A] connect $scan_enable
+    [$inst findITerm Y] connect $net
+    foreach iterm $inverted {
+        $iterm connect $net
+    }
+    $inst setLocation [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}] \
+        [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+    $inst setPlacementStatus PLACED
+    puts "scan_en: [llength $inverted] loads take it inverted, from scan_en_inverter"
+}
 
 # BALANCED TREE
 # The loads are halved across the longer side of their box until a group fits a leaf buffer, and the buffers of
@@ -119,13 +146,17 @@ if {$::env(SCAN_ENABLE_TRUNK_STEP) ne ""} {
         set name scan_en_buffer_trunk_$index
         set inst [scan_enable_buffer $name $master [expr {round($x + ($root_x - $x) * $fraction)}] \
             [expr {round($y + ($root_y - $y) * $fraction)}] $top]
-        set_dont_touch [get_cells $name]
         set top [list [$inst findITerm A]]
     }
     puts "scan_en trunk: $count buffers over [format %.1f [ord::dbu_to_microns $length]] um"
 }
 set root [scan_enable_buffer scan_en_buffer_port $master $x $y $top]
 [$root findITerm A] connect $scan_enable
+foreach inst [$block getInsts] {
+    if {[string match scan_en_buffer_trunk_* [$inst getName]]} {
+        set_dont_touch [get_cells [$inst getName]]
+    }
+}
 # Left free, repair takes the port's buffer down to the smallest size and adds a slew buffer behind it.
 set_dont_touch [get_cells scan_en_buffer_port]
 detailed_placement
@@ -186,7 +217,7 @@ proc scan_enable_delay {path} {
 
 set reports $build_dir/reports
 set report [open $reports/10_cts_scan_enable.txt w]
-lassign [scan_enable_loads $scan_enable] loads buffers
+lassign [scan_enable_loads $scan_enable] loads inverted buffers
 set depths [dict create]
 foreach iterm $loads {
     set depth 0

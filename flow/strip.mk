@@ -31,6 +31,10 @@ SOFT_BLOCKAGES :=
 # Every other M6 strap of release 3.0's grid: the strip's horizontal layers carry 35% more wire than release 3.0's,
 # and static IR drop has the margin (doc/plan.rst, Strip derivative, Power grid).
 PDN_M6_PITCH := 8.64
+# The first global route is clear at seeds 1 to 4, and the route after repair at seeds 2 to 4; at seed 1 it left
+# 1 track at the even history bank's back edge (runs/congestion.rst, Strip derivative). The flow takes the lowest
+# seed whose route after repair is clear.
+PLACE_SEED := 2
 # Routability-driven placement counts the capacity that global routing holds back (ROUTING_ADJUSTMENT).
 PLACE_ROUTING_ADJUSTMENT := M2 0.35 M3 0.30 M4 0.25 M5 0.15 M6 0.10 M7 0.10
 
@@ -40,6 +44,8 @@ PLACE_ROUTING_ADJUSTMENT := M2 0.35 M3 0.30 M4 0.25 M5 0.15 M6 0.10 M7 0.10
 SRAM_CLOCK_OFFSET_AIM := 65 32
 # The scan_en port is 170 um from the middle of its loads, so the tree gets a trunk with a buffer at most every 60 um.
 SCAN_ENABLE_TRUNK_STEP := 60
+# Placement's repair buffers scan_en with inverter pairs as well, and those must not stay under the tree's leaves.
+SCAN_ENABLE_INVERTERS := 1
 
 $(SDC_FUNC): constraints/gigha_pur_func.sdc flow/strip.mk
 	@mkdir -p $(@D)
