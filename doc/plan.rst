@@ -1615,7 +1615,8 @@ Macros
 
 No weight bank pair fits as in release 3.0, because two banks of 46.8 um stacked need 93.6 um. We therefore
 place the five SRAMs so that no vertical cut of the strip crosses two of them, and every cut keeps at least 37 um
-of rows for the horizontal flow.
+of rows for the horizontal flow. The table gives the places of release 3.1, which replaced the first plan after the
+trial (below, and ``runs/congestion.rst``, Strip derivative).
 
 .. list-table::
    :header-rows: 1
@@ -1625,50 +1626,52 @@ of rows for the horizontal flow.
      - orientation
      - pin edge faces
    * - ``u_wbank0``
-     - 0, 0 (south-west corner)
+     - 120.0, 0 (south edge)
      - R180
      - east, read window at its top
    * - ``u_wbank1``
-     - 63.25, 41.124 (north edge)
+     - 183.25, 41.124 (north edge)
      - R0
      - west, read window at its bottom
    * - ``u_hist_even``
-     - 241.0, 0 (south edge)
+     - 233.0, 0 (south edge)
      - MY
      - east
    * - ``u_hist_odd``
-     - 283.72, 0 (south edge)
+     - 279.72, 0 (south edge)
      - R0
      - west
    * - ``u_template``
-     - 262.36, 64.164 (2.16 um below the north edge, so that its south edge falls between two M6 straps)
+     - 256.36, 64.164 (2.16 um below the north edge, so that its south edge falls between two M6 straps)
      - R0
      - west
 
-- The weight banks stand diagonally at the west end with a 30 um channel between their pin edges. Their read windows
-  (the lowest 12.3 um of the pin edge in R0) meet across the channel at mid-height, where ``weight_near`` and the
-  bank mux sit, as the two windows met across release 3.0's channel. Each bank's 520 pins have the whole height on
-  their side of the channel, so no soft blockage is needed. The north bank sits one M4 pitch below the core edge,
-  as in release 3.0.
-- The history banks keep release 3.0's pair on the south edge, pin edges facing each other across the fitter's 26 um.
-  The template store leaves its place on the even bank, where the two made a 67.6 um wall with 18 um of rows above
-  it. It stands on the north edge over the fitter's gap instead, facing west, so that the fitter is below its pin
-  edge and the wall is gone.
-- The east band of 35.98 um beyond the odd history bank holds the event output under its pins. The placer is free to
-  put the AHB-Lite slave, the crossing and the register file elsewhere, and in the first strip layout (tree stage of
-  ``build/strip``) half of the slave's and of the crossing's registers stand at x 178 to 196 um and half of the
-  register file's beside the weight banks. Their paths to the fabric pins keep more than 1 ns of setup there.
+- The weight banks stand diagonally in the middle of the lane array, with a 30 um channel between their pin edges.
+  Their read windows (the lowest 12.3 um of the pin edge in R0) meet across the channel at mid-height, where
+  ``weight_near`` and the bank mux sit, as the two windows met across release 3.0's channel. Each bank's 520 pins
+  have the whole height on their side of the channel, so no soft blockage is needed. The north bank sits one M4
+  pitch below the core edge, as in release 3.0.
+- The first plan put the banks at the west end. The lanes then stood east of them only, the weight word's longest
+  hop was about 190 um, and the register file's staging stood 250 um from the fabric pins. Its first global route
+  overflowed at every variant of the east macros that was tried (1 to 46 tracks). With the banks at x 120 and
+  183 um the lanes stand on both sides, and the route is clear.
+- The history banks keep release 3.0's pair on the south edge, pin edges facing each other across the fitter, whose
+  gap is 30 um (26 um in release 3.0). The template store leaves its place on the even bank, where the two made a
+  67.6 um wall with 18 um of rows above it. It stands on the north edge over the fitter's gap instead, facing west,
+  so that the fitter is below its pin edge and the wall is gone.
+- The east band of 40.0 um beyond the odd history bank holds the event output under its pins. The placer is free to
+  put the AHB-Lite slave, the crossing and the register file elsewhere, and they stand beside the weight banks and
+  the lane array, where the register file's loads are. Their paths to the fabric pins keep more than 1 ns of setup.
 - Halos are release 3.0's: 4 um on the weight banks' and the template store's pin edges, 2 um elsewhere. Release
   3.0's wall halo has no wall to serve here.
 
 Lane array and broadcasts
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The 32 lanes stand between the weight banks and the detection band, about 145 um of the strip's length. The weight
-word goes from the banks to ``weight_near`` in the channel, then to ``weight_mid``, whose 256 bits sit one byte
-beside each lane, and the lane takes its byte in the next cycle. The longest hop is ``weight_near`` to the farthest
-lane's byte, about 190 um of wire (150 um along the strip and 40 um across), which takes about 120 ps at SS with
-buffers every 50 to 60 um, against 1,000 ps. The activation broadcast (``act_broadcast``, 7 bits for each group of
+The 32 lanes stand on both sides of the weight banks, between the front and the detection band. The weight word
+goes from the banks to ``weight_near`` in the channel, then to ``weight_mid``, whose 256 bits sit one byte beside
+each lane, and the lane takes its byte in the next cycle. The longest hop from ``weight_near`` to a lane's byte is
+about 100 um of wire, which takes about 60 ps at SS with buffers every 50 to 60 um, against 1,000 ps. The activation broadcast (``act_broadcast``, 7 bits for each group of
 four lanes) and the select words leave the engine's sequencer once a cycle for all eight groups. Over 145 um their
 trees are about 40% longer than release 3.0's, and the clone stage splits the registers with more than 64 loads
 from the strip's own placed timing (``acc_first``, ``sum_four``, ``sum_layer``), as it did at 908 ps.
@@ -1713,31 +1716,43 @@ Clock tree
 ``clk`` enters at mid-height of the east edge, about 175 um from the middle of the registers. The tree therefore has a
 trunk from the pin to its root of about 170 um, three to four BUFx12 stages on M5 to M7, about 60 to 70 ps at SS.
 Below the root the strip's longest branch reaches 212 um (half the length plus half the height) against release 3.0's
-186 um, about 10 ps more. We expect an insertion of about 360 ps at SS (release 3.0: 286 ps). The tree stage does not
-build this trunk yet. It puts the root buffer on the south core edge under the port, which in the strip is the
-south-east corner, 44 um south of the pin. The first strip layout's tree then reads 385.6 to 402.5 ps at SS (port
-register mean 391.6 ps, release 3.0's tree stage 311.7 ps), with its own root at x 237 um (design review, Y2). The
-trunk is common to every sink, so it adds no skew, and the builder's 20 ps bound again leaves routed skew near release
-3.0's 25.5 ps, against the 30 ps bound. Each SRAM's clock gate hangs three levels above its neighbours' leaves, and
-its offset (mean register arrival less its clock pin's arrival) depends on those levels, not on the trunk, so release
-3.0's windows hold unchanged (``SRAM_OFFSET_WINDOWS``): weight banks 35 to 150 ps at SS and 20 to 90 ps at FF,
-template store 40 to 150 and 25 to 90 ps, history banks 40 to 135 and 25 to 80 ps. The port budgets count from the
-mean register arrival, so the longer insertion changes no budget.
+186 um, about 10 ps more. We expect an insertion of about 360 ps at SS (release 3.0: 286 ps). The tree stage puts
+the root buffer just inside the port on the core edge nearest to it, which is the east edge here and the south edge
+in release 3.0. The trunk is common to every sink, so it adds no skew, and the builder's 20 ps bound again leaves
+routed skew near release 3.0's 25.5 ps, against the 30 ps bound. The port budgets count from the mean register
+arrival, so the longer insertion changes no budget.
+
+Each SRAM's clock gate hangs three levels above its neighbours' leaves, and its offset (mean register arrival less
+its clock pin's arrival) depends on those levels, so release 3.0's windows hold unchanged
+(``SRAM_OFFSET_WINDOWS``): weight banks 35 to 150 ps at SS and 20 to 90 ps at FF, template store 40 to 150 and 25 to
+90 ps, history banks 40 to 135 and 25 to 80 ps. In the strip a tree level's delay varies more from branch to branch,
+and two trial builds left every SRAM under its window (9 to 32 ps at SS), so a tap whose SRAM leads the registers by
+less than 65 ps at SS or 32 ps at FF on placement estimates climbs the tree a level at a time
+(``SRAM_CLOCK_OFFSET_AIM``). On release 3.1's route stage the tree's insertion is 346.3 ps at SS and 211.6 ps at FF,
+the odd history bank's tap climbed one level, and the offsets are 56.4 to 86.4 ps at SS and 39.0 to 55.2 ps at FF.
+
+``scan_en`` also enters on the east edge, 188 um from the root of its balanced tree. The tree stage builds a trunk of
+three buffers between the port's buffer and the root (``SCAN_ENABLE_TRUNK_STEP``, 60 um), so that repair finds no
+slew to mend above the tree, and it takes placement's inverters off ``scan_en`` as well as its buffers
+(``SCAN_ENABLE_INVERTERS``), with the six loads that take ``scan_en`` inverted on one inverter from the port. Every SE
+pin is then 8 cells from the port, and the port reaches them in 303 to 476 ps at SS.
 
 Power grid
 ~~~~~~~~~~
 
-The grid is release 3.0's: rails on M1 and M2, M5 and M6 straps at 4.32 um, M7 at 10.8 um and the M8 and M9 mesh at
-21.6 um, with the supply pins on the M9 straps. The chip drops supply onto every M9 strap from above, so no point of a
-rail is more than 2.16 um from an M5 strap nor 10.8 um from an M9 pin, wherever it lies along the strip. The power
-density is release 3.0's within 5% (about 30 mW on 29,610 um2 of core against 30,851 um2), so static IR drop stays
-near release 3.0's 0.63% at 1.0 GHz, against the 2% limit. The grid stays inside the core, 2.16 um from each edge, so
-abutting strips' straps keep 4.32 um apart.
+The grid is release 3.0's, with every other M6 strap: rails on M1 and M2, M5 straps at 4.32 um, M6 straps at 8.64 um
+(``PDN_M6_PITCH``), M7 at 10.8 um and the M8 and M9 mesh at 21.6 um, with the supply pins on the M9 straps. The strip's
+horizontal layers carry 35% more wire than release 3.0's (Routing margin), and the M6 straps took about 13% of M6's
+tracks. The chip drops supply onto every M9 strap from above, so no point of a rail is more than 2.16 um from an M5
+strap nor 10.8 um from an M9 pin, wherever it lies along the strip. The power density is release 3.0's within 5%
+(about 30 mW on 29,610 um2 of core against 30,851 um2), and the M6 straps carry current only between M5 and M7 straps
+4.32 and 10.8 um apart, so static IR drop stays near release 3.0's 0.63% at 1.0 GHz, against the 2% limit. The grid
+stays inside the core, 2.16 um from each edge, so abutting strips' straps keep 4.32 um apart.
 
 The M8 straps keep release 3.0's offset of 5.4 um, so in 88.02 um of core the last pair ends 14.4 um (VDD) and 17.0 um
-(VSS) below the north core edge, against 7.4 and 10.0 um in release 3.0. The upper third of the north weight bank, the
-SRAM that is read in every streaming cycle and held release 1.2's worst drop, is fed through M7 alone there. The
-strip's own IR drop run decides whether the density argument holds (design review, Y9).
+(VSS) below the north core edge, against 7.4 and 10.0 um in release 3.0. The upper part of the north weight bank is
+fed through M7 alone there. The strip's sign-off IR drop run decides whether the density argument holds (design
+review, Y9).
 
 Routing margin
 ~~~~~~~~~~~~~~
@@ -1773,12 +1788,16 @@ stage DEF, which is the least number of tracks that they take.
      - as above, and the fitter's operands (512) between its multiply west of the store and its operand registers
      - up to 1,637
 
-The buses alone take about a third of each cut, but the fitter's own wiring crosses the east macros too, because
-its multiply stands west of the even history bank and about half of its operand registers and the validator stand
-east of it. The cut through the even history bank is therefore at least 70% full, against about 45% for release
-3.0's busiest cut by the same count. The first global route must be clear at seeds 1 to 4 and at a placement
-density of 0.64. On the first layout (seed 1, density 0.58) it left 6 tracks of horizontal overflow beside the
-template store and the odd bank's pin edge, and the route stage stopped (design review, Y1).
+The buses alone take about a third of each cut, but on the first plan the fitter's own wiring crossed the east
+macros too, because its multiply stood west of the even history bank and about half of its operand registers and
+the validator east of it. The cut through the even history bank was therefore at least 70% full, against about 45%
+for release 3.0's busiest cut by the same count, and the first global route overflowed (design review, Y1). Across
+the strip the horizontal layers carried 35% more demand than in release 3.0 while the vertical layers carried the
+same. Release 3.1's places (Macros) move the weight banks into the middle of the lane array, which shortens the
+weight word, the register file's staging and the lanes' wiring, take every other M6 strap, and let routability-driven
+placement count the capacity that the router holds back (``PLACE_ROUTING_ADJUSTMENT``). The first global route is
+then clear at seeds 1 to 4 and at a placement density of 0.64, and the route after repair at the flow's seed, 2
+(``runs/congestion.rst``, Strip derivative).
 
 Trial and sign-off
 ~~~~~~~~~~~~~~~~~~

@@ -421,3 +421,49 @@ the die over 100% of what the detailed router can fill went from 4 to 6% to 1.5 
 north-east corner beside the east band, where the clock, reset and scan pins' wires pass. Moving the detection band
 4 um west (W2: history banks at 233.0 and 279.72 um, template store at 256.36 um, an east band of 40 um) cleared it,
 while 4 um pin halos on the history banks (W1: 4 tracks, W3 with both: 1) did not.
+
+Two changes to the tree stage came after W2, because the strip's ``scan_en`` tree kept placement's repeaters under it
+(``make scan-enable-depth``): a trunk of buffers from the port's buffer on the east edge to the tree's root, and
+placement's inverters taken off ``scan_en`` as well as its buffers (commits ``ed94ae6`` and later). They change the
+tree stage and therefore every route after it, so the margin was measured again on the final settings
+(``flow/strip.mk``), from the same netlist, on 3 threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - first global route
+     - after repair
+     - setup on the route stage's extraction
+     - DRC after detailed routing
+   * - seed 1
+     - 0
+     - 1 (the even history bank's back edge, a gcell with 8 tracks)
+     - (stopped)
+     - 
+   * - seed 2, the flow's seed
+     - 0
+     - 0
+     - +20.7 ps
+     - 0
+   * - seed 3
+     - 0
+     - 0
+     - +23.2 ps
+     - 0
+   * - seed 4
+     - 0
+     - 0
+     - +20.9 ps
+     - 0
+   * - seed 1, placement density 0.64
+     - 0
+     - 0
+     - +21.2 ps
+     - 0
+
+The first global route is clear at seeds 1 to 4 and at a density of 0.64. At seed 1 the route after repair left one
+track in a gcell that the even bank's back edge cuts to 8 tracks. The flow takes the lowest seed whose route after
+repair is clear, seed 2, whose routed layout (DEF md5 ``72c0a2a6``) has no overflow in either global route and no
+DRC violation after detailed routing. Its tightest spot is at the odd bank's pin edge, 121% of what the detailed
+router can fill in one 2.3 um area, with 2.0% of the die over 100%, against 4 to 6% on the plan's first layout.
