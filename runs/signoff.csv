@@ -63,3 +63,19 @@ gigha_pur_eco2,setup_slack_ns,0.028075
 gigha_pur_eco2,synth_cells,66062
 gigha_pur_eco2,timed_endpoints,47856
 gigha_pur_eco2,wire_length_um,556869
+gigha_pur_strip,bench_latency_max_cycles,352
+gigha_pur_strip,bench_latency_min_cycles,352
+gigha_pur_strip,bench_throughput_msps,500
+gigha_pur_strip,cell_area_um2,11070.2
+gigha_pur_strip,core_area_um2,29611.7
+gigha_pur_strip,die_area_um2,31463.9
+gigha_pur_strip,excepted_endpoints,24199
+gigha_pur_strip,exceptions,17
+gigha_pur_strip,hold_slack_ns,0.00975
+gigha_pur_strip,max_delays_ns,11
+gigha_pur_strip,period_ns,1
+gigha_pur_strip,power_mw,30.3068
+gigha_pur_strip,setup_slack_ns,0.027534
+gigha_pur_strip,synth_cells,66147
+gigha_pur_strip,timed_endpoints,60590
+gigha_pur_strip,wire_length_um,600870
