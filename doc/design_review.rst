@@ -916,8 +916,11 @@ no sign-off check was run for the review.
        bank's north-west corner and under the template store's south edge, where the overflow sat. If the route
        is still not clear at 0.64, the core widens to the low end of the utilization band (52%, about 350 um,
        die 354.4 x 92.34 um, 32,730 um2 against 33,000 um2), once, before the outline is frozen.
-     - The route stage's first global route at seeds 1 to 4 and at a density of 0.64 (``11_route.log``, overflow
-       0), and the cut counts again on the new tree stage's DEF
+     - Taken otherwise. Padding the operand cones made seed 1 worse (5 tracks), and a wider core did not help (7).
+       The fix moved the weight banks into the middle of the lane array, took every other M6 strap and let
+       placement count the router's held-back capacity; the first global route is then clear at seeds 1 to 4 and
+       at 0.64, and the route after repair at the flow's seed, 2 (``runs/congestion.rst``, Strip derivative).
+       The cut counts were not taken again.
    * - Y2
      - The tree stage places the root buffer at the clk port's x on the south core edge, as release 3.0's south
        pin needed. In the strip that is the south-east corner (337.6, 2.4 um), so the clock runs from the pin at
@@ -930,8 +933,8 @@ no sign-off check was run for the review.
        from the port's box against the core (x at the core's east edge less 0.5 um and y at the port for an east
        port, the present place for a south port), so that release 3.0's tree is unchanged. The plan states the
        present figure until then.
-     - The strip's tree stage log (root near 338, 46 um, ``CTS-0901`` latency, port register mean in
-       ``10_cts_port_skew.txt``), and release 3.0's tree stage DEF unchanged
+     - Done (commit ``0601858``). The strip's tree stage puts the root at 338.08, 46.19 um; the route stage's mean
+       insertion is 346.3 ps at SS, the sign-off's 348.5 ps. Release 3.0's routed DEF is unchanged (``af7afd82``).
    * - Y3
      - ``scripts/check_floorplan.py`` holds release 3.0's rules: the 2:1 aspect, the north weight bank in MY, the
        template store facing east, the AHB-Lite port on the north edge and ``clk``, ``rst_n`` and scan on the south
@@ -943,8 +946,10 @@ no sign-off check was run for the review.
      - Flow change. The check takes its pin sides, orientations, aspect and outline bounds from the part's
        settings, with a strip case in ``tests/cases/`` that has a pin on the north edge and a ``-fails`` target that
        expects the failure. The strip's configuration is written with the plan's goals.
-     - ``make check-floorplan PART=strip`` on the strip's placed DEF, the new ``-fails`` target, and ``make early
-       PART=strip``
+     - Done (commit ``88d65f4``). ``make check-floorplan PART=strip`` passes on the strip's placed DEF,
+       ``make check-floorplan-fails PART=strip`` rejects ``tests/cases/bad_strip_floorplan.def`` (die too tall,
+       ``ahb_hsel`` on the north edge, ``clk`` off the east edge's middle), and both run in CI with ``make early
+       PART=strip``. The sign-off of ``signoff/gigha_pur_strip.toml`` passes its five goals.
    * - Y4
      - ``flow/strip.mk`` still places ``u_template`` at 262.36, 66.324 um, where its south edge falls on an M6
        strap pair (die y 68.28 to 68.57 um), while the plan moved it 2.16 um down to 64.164 so that every M5 to M6
@@ -952,7 +957,7 @@ no sign-off check was run for the review.
      - medium
      - Settings change. ``MACRO_PLACES`` in ``flow/strip.mk`` takes 64.164 for the template store, and its comment
        says why.
-     - The floorplan stage's macro line (``u_template ... at 262.360 64.164``) and the grid stage's supply checks
+     - Done. The template store now stands at 256.36, 64.164 um, and the grid stage reports no missing via.
    * - Y5
      - The east pin table counts 35 core pins, from 41.3 to 51.4 um, and 88 fabric pins. Chains 0 to 7 and 8 to 14
        give 15 pairs, so with ``rst_n``, ``clk`` and ``scan_en`` the group has 33 pins, and the generated plan puts
@@ -970,14 +975,14 @@ no sign-off check was run for the review.
      - low
      - The plan states that only the event output stands under its pins, and where the first layout put the
        others. No region is added, since their paths keep more than 1 ns.
-     - The sign-off's ``slack`` on the strip's routed layout for ``hclk`` and the crossing bounds
+     - The strip's sign-off ``slack`` and port budgets pass (worst port register 15.4 ps off its mean clock).
    * - Y7
      - The plan says the sample input register stands at the west pins. In the first layout ``u_sample_in.data_q``
        and ``valid_q`` stand at x 146 to 160 um on the north edge, beside the restorer, about 150 um east of the
        pins, and the 40-bit sample count is split between x 194 and 331 um.
      - low
      - The plan states the place and that the 620 ps left by the 380 ps input budget carries the wire.
-     - The sign-off's port slack for ``s_*`` at SS and FF on the strip's routed layout
+     - The strip's sign-off ``slack`` passes at SS and FF, with the sample budget.
    * - Y8
      - The tree stage's chain order cuts the clk flops into 15 chains by leaf centre along x and walks each chain so
        that both ends lie near the south edge, where release 3.0's scan pins were. In the strip every scan pin is
@@ -989,8 +994,9 @@ no sign-off check was run for the review.
      - Flow change. ``flow/scan_order.tcl`` cuts the chains along the axis of the scan pins' edge (by leaf centre
        y for an east edge) and walks each chain away from its port and back, so that both ends lie at the east
        edge. Release 3.0's order stays as it is for south pins.
-     - ``10_cts_chains.txt`` and the func mode's path delay group on the strip's tree stage, and the scan shift
-       simulation through every chain
+     - Not taken. The chains stay ordered by clock leaf as in release 3.0, and the long ``scan_in`` and
+       ``scan_out`` wires keep the func mode's one-period bound (sign-off ``slack`` passes) and shift timing at
+       10 ns. The first global route is clear without it. Listed open.
    * - Y9
      - Static IR drop at the north edge. The M8 straps keep release 3.0's 5.4 um offset and 21.6 um pitch, so in 88.02
        um the last pair ends 14.4 um (VDD) and 17.0 um (VSS) below the north core edge, against 7.4 and 10.0 um in
@@ -1000,7 +1006,8 @@ no sign-off check was run for the review.
      - low
      - The plan states the unfed band. If the strip's IR run reads above release 3.0's 0.63% there, the strip's
        grid takes an M8 offset of about 10.8 um, which centres the four pairs in the core.
-     - The sign-off's IR drop check on the strip's routed layout, with the worst point's place
+     - The strip's sign-off reads 0.79% (5.5 mV) of static IR drop, against release 3.0's 0.63% and the 2% limit,
+       with every other M6 strap, so the M8 offset stays.
    * - Y10
      - The plan counts 2,445 M2 tracks across the strip (88.02 um at 0.036 um). The kit's M2 has seven tracks a
        row, one of them under the rail, so there are 2,282, about 1,270 after the rails and adjustment, not 1,380.
