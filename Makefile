@@ -561,8 +561,10 @@ $(BUILD)/reports/11_route_clock.png: $(BUILD)/final.def $(FLOW_DIR)/route_pictur
 route-pictures: $(BUILD)/reports/10_cts.png $(BUILD)/reports/11_route_clock.png $(BUILD)/reports/final.png
 
 # The README's picture of the routed layout, kept in runs/ at a coarser scale
+README_PICTURE ?= runs/routed.png
+
 readme-picture: $(BUILD)/final.def $(FLOW_DIR)/route_picture.tcl
-	PICTURE_DEF=$< PICTURE=runs/routed.png PICTURE_NETS=signal PICTURE_RESOLUTION=0.32 QT_QPA_PLATFORM=offscreen \
+	PICTURE_DEF=$< PICTURE=$(README_PICTURE) PICTURE_NETS=signal PICTURE_RESOLUTION=0.32 QT_QPA_PLATFORM=offscreen \
 	$(OPENROAD) -no_splash -exit $(FLOW_DIR)/route_picture.tcl > $(BUILD)/logs/readme_picture.log 2>&1
 
 .PHONY: cts route gds route-pictures readme-picture

@@ -68,3 +68,4 @@ SCAN_ENABLE_KNOWN_CHAINS := 0
 SIGNOFF_CONFIGS := gigha_pur_strip
 SIGNOFF_CHECKS := scan-sim four-state targets check-spares equivalence-clone equivalence-clone-fails \
     count-wrap-gatesim count-wrap-gatesim-fails check-views check-views-fails scan-enable-depth
+README_PICTURE := runs/strip_routed.png

@@ -6,8 +6,10 @@ each pulse to 1/32 sample, fits its amplitude against a stored template after th
 fits whose residual is too large, and sends one 64-bit event word per pulse exactly 352 core cycles after the first
 sample of its cell. A 32-bit AHB-Lite port on its own 400 MHz clock loads weights, templates and thresholds, and reads
 back the event count and status. The block is hardened flat in ASAP7 (SS, 0.63 V, 100 C) with five SRAM macros.
-Release 3.0 is one layout signed off in two speed grades: 1.1 GHz (550 MSa/s, built and signed off at a 908 ps
-clock) and 1.0 GHz (500 MSa/s).
+Two parts build from this repository, from the same RTL. Release 3.0 is one 2:1 layout signed off in two speed
+grades: 1.1 GHz (550 MSa/s, built and signed off at a 908 ps clock) and 1.0 GHz (500 MSa/s). Release 3.1 is the
+strip derivative, `gigha_pur_strip`: the same RTL laid out a second time in a 340.74 x 92.34 um strip for a chip that
+stacks its 16 channels in one column along a 1,480 um ADC edge, signed off at 1.0 GHz.
 
 ![routed layout](runs/routed.png)
 
@@ -15,10 +17,17 @@ The picture is the routed layout of release 3.0 (signal wiring; weight banks flu
 sample bus between them, history banks and template store east, events leave on the east edge). Its 432 spare cells
 stand in 36 clusters (`runs/spares.png` shows release 2.0's, placed by the same stage).
 
+![strip routed layout](runs/strip_routed.png)
+
+The second picture is the strip of release 3.1, drawn to the same scale of 0.32 um a pixel (signal wiring; samples
+enter on the west edge, the weight banks stand in the middle of the lane array, the history banks and the template
+store toward the east end, and every other pin is on the east edge).
+
 ## Releases
 
 | release | commit | what it is |
 |---|---|---|
+| 3.1 | see `doc/release.rst`, Release 3.1 | the strip derivative `gigha_pur_strip`: release 3.0's RTL laid out again in a 340.74 x 92.34 um strip (at most 92.5 um tall), samples on the west edge and every other pin on the east edge, built and signed off at 1.0 GHz; 30.31 mW in the streaming window |
 | 3.0 | `92ad444` | the 1.1 GHz speed grade: laid out again from RTL with `STATUS.COUNT_WRAP` folded in, at a 908 ps core clock, and signed off at 1.1 GHz and at 1.0 GHz; `scan_en` timed in the shift mode with a tree of its own, SRAM clock offsets held in windows, the routing margin restored at seeds 1 to 4; 31.75 mW in the streaming window at 1.1 GHz, 29.97 mW at 1.0 GHz |
 | 2.1 | `bb402e8` | release 2.0 with `STATUS.COUNT_WRAP` (bit 5, a sticky flag that `EVENT_COUNT` has wrapped), added by ECO 2 in the metal layers alone from 12 of release 2.0's spare cells: 0 cells added, removed, resized or moved, 30 nets rerouted on M2 to M7 and V1 to V6, 29.85 mW in the streaming window |
 | 2.0 | `0b484c6` | the second revision, laid out again from RTL with `EVENT_COUNT` in the sources, 432 spare cells, and the hold buffers cut at their causes: 1,211 hold buffers and delay cells against 8,524, 29.84 mW in the streaming window, the outline, pins and pin order of release 1.3 |
@@ -27,8 +36,11 @@ stand in 36 clusters (`runs/spares.png` shows release 2.0's, placed by the same 
 | 1.1 | `0d957e3` | release 1.0 with the SRAM clocks and idle registers gated: 22.3 mW over the whole workload run at TT (33.8 mW in its streaming window) |
 | 1.0 | `349073e` | the first signed-off block: 37.7 mW over the whole workload run at TT |
 
-Release 3.0 is the current release, and release 2.1 stays the 1.0 GHz part for chips built before it. `make` builds
-release 3.0 from RTL to GDS (routed DEF md5 `af7afd82`): the same sources and the same layout serve both grades.
+Releases 3.0 and 3.1 are the current parts, and release 2.1 stays the 1.0 GHz part for chips built before them.
+`make` builds release 3.0 from RTL to GDS (routed DEF md5 `af7afd82`): the same sources and the same layout serve
+both grades. `make PART=strip` builds release 3.1 in `build/strip/` from the same RTL, SDC and stage scripts, with the
+settings of `flow/strip.mk` (routed DEF md5 `72c0a2a6`), and `signoff/gigha_pur_strip.toml` judges it on the 1.0 GHz
+limits without the 2:1 die area goal, with goals of its own: die at most 92.5 um tall and 33,000 um2.
 The layout is built at the 1.1 GHz grade's 908 ps (`constraints/gigha_pur_func.sdc`, variable `core_period`), and two
 sign-off configurations judge it: `signoff/gigha_pur_1100mhz.toml` on the 1.1 GHz limits (`design_1100mhz.json`,
 bench at 0.908 ns) and `signoff/gigha_pur.toml` on the 1.0 GHz limits (`design.json`), each with its own goals.
