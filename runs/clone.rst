@@ -470,3 +470,102 @@ were cloned (``build/flow/reports/9_clone_registers.txt``):
 The copies go onto the chains by clock leaf in the tree stage as before. ``make equivalence-clone`` proves the cloned
 netlist equal to the RTL after folding the copies, and ``make equivalence-clone-fails`` rejects both broken copies,
 in CI and in the release run (``runs/signoff.rst``, Release 3.0).
+
+Strip derivative
+----------------
+
+The strip of release 3.1 (``make PART=strip``, built in ``build/strip`` at placement seed 2, routed DEF md5
+``72c0a2a6``) clones from its own placed timing at 1,000 ps, with the same rules. The placed worst slack at SS with
+ideal clocks was +27.0 ps before the stage and +48.9 ps after it, and 10 of the 86 near-critical registers were
+cloned (``build/strip/reports/9_clone_registers.txt`` and ``9_clone_slack.txt``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - register
+     - loads
+     - copies
+     - slack from, before
+     - after
+     - slack to, before
+     - after
+   * - ``u_conv_front.product_first_q``
+     - 297
+     - 2
+     - 33.4 ps
+     - 57.4 ps
+     - 788.2 ps
+     - 764.8 ps
+   * - ``u_engine.sum_four``
+     - 504
+     - 2
+     - 43.3 ps
+     - 55.4 ps
+     - 605.1 ps
+     - 592.2 ps
+   * - ``u_engine.acc_first``
+     - 1,646
+     - 7
+     - 53.8 ps
+     - 62.4 ps
+     - 671.5 ps
+     - 632.4 ps
+   * - ``u_fitter.step_q[6]``
+     - 198
+     - 2
+     - 54.6 ps
+     - 60.3 ps
+     - 565.8 ps
+     - 543.1 ps
+   * - ``u_fitter.rebuild_shift_q[4]``
+     - 578
+     - 3
+     - 59.6 ps
+     - 68.7 ps
+     - 572.8 ps
+     - 502.0 ps
+   * - ``u_fitter.rebuild_shift_q[2]``
+     - 442
+     - 2
+     - 63.0 ps
+     - 62.3 ps
+     - 574.1 ps
+     - 528.4 ps
+   * - ``u_fitter.rebuild_shift_q[1]``
+     - 536
+     - 3
+     - 59.5 ps
+     - 72.2 ps
+     - 571.6 ps
+     - 521.1 ps
+   * - ``u_engine.seed_layer[0]``
+     - 155
+     - 2
+     - 80.3 ps
+     - 92.3 ps
+     - 677.4 ps
+     - 696.3 ps
+   * - ``u_engine.seed_layer[3]``
+     - 135
+     - 2
+     - 90.7 ps
+     - 79.3 ps
+     - 615.4 ps
+     - 613.1 ps
+   * - ``u_engine.sum_layer[4]``
+     - 510
+     - 2
+     - 53.7 ps
+     - 60.2 ps
+     - 619.0 ps
+     - 630.3 ps
+
+The three registers that the specification expects the longer lane array to need split (``acc_first``,
+``sum_four`` and ``sum_layer[4]``, Gigha-PUR channel specification, Lane array and broadcasts) are all among them.
+Against release 3.0 the list takes ``rebuild_shift_q[2]`` and ``seed_layer[3]`` in place of ``rebuild_shift_q[3]``
+and ``seed_layer[4]``, and ``rebuild_shift_q[1]`` gets three copies. Two registers (``rebuild_shift_q[2]`` and
+``seed_layer[3]``) leave the stage with a little less slack of their own than they had, and both keep more than
++60 ps.
+
+The copies go onto the chains by clock leaf in the tree stage, and the strip's sign-off checks run ``make
+equivalence-clone`` and ``make equivalence-clone-fails`` on its build as they do for release 3.0.
