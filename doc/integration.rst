@@ -14,8 +14,10 @@ core cycles, the register map and the function are release 2.1's. The views in `
 (routed DEF md5 ``af7afd82``). What changes for the chip: a functional SDC for each grade, ``scan_en`` timed from its
 port in the shift SDCs with a tree of its own (Scan), the flag's flop on the ordinary chains, and the
 SRAM clock offsets held in windows (Speed grades). Figures that name release 3.0 come from its layout and the
-sign-off of both configurations (``doc/release.rst``, Release 3.0). The notes on releases 1.0 to 2.1 below stand
-for comparison.
+sign-off of both configurations (``doc/release.rst``, Release 3.0). Release 3.1 lays the same RTL out as a strip for
+a chip that stacks its 16 channels in one column, with every pin on the west and east ends. Its outline, abutment,
+pins and figures are in Strip derivative (release 3.1), and the rest of this note describes release 3.0's block. The
+notes on releases 1.0 to 2.1 below stand for comparison.
 
 Speed grades
 ------------
@@ -91,6 +93,382 @@ The mean ``clk`` insertion at the registers is 295.9 ps at SS and 178.1 ps at FF
 25.5 ps of skew, and the port registers lie within 17.3 ps of the mean. The 16 chains hold 11,703 scan flops: 15
 ``clk`` chains of 773 or 774 flops and the ``hclk`` chain of 101. The 432 spare cells stand in 36 clusters, listed
 in ``views/gigha_pur_spares.txt``, all unused.
+
+Strip derivative (release 3.1)
+------------------------------
+
+Release 3.1 is release 3.0's RTL laid out a second time, as a strip, for a chip that stacks 16 channels in one column
+along a 1,480 um ADC edge. The level is ``gigha_pur_strip``, signed off at 1.0 GHz (1,000 ps, 500 MSa/s). The top
+module, ports, clocks, modes, port budgets, latency of 352 core cycles, register map and function are those of
+release 3.0 at 1.0 GHz. What changes for the chip is the outline, every pin position, the abutment, the clock
+insertion and the scan chains. ``make PART=strip`` builds it in ``build/strip``, and its abstract, timing models and
+spare list are committed in ``views/gigha_pur_strip/``. Figures in this section come from the strip's routed layout
+(DEF md5 ``72c0a2a6``, placement seed 2), from its stage reports in ``build/strip/reports/`` and its views in
+``build/strip/handoff/`` as each row names, and from its sign-off (release notes, Release 3.1).
+
+Outline and abutment
+~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - die
+     - 340.74 x 92.34 um (31,464 um2)
+   * - core
+     - 336.42 x 88.02 um (326 rows), 2.16 um inside each die edge
+   * - 16 strips in one column
+     - 340.74 x 1,477.4 um (16 x 92.34 um), of the ADC edge's 1,480 um
+   * - utilization, cell area
+     - 54.2%, 11,070 um2 of standard cells and 4,878 um2 of SRAMs (sign-off)
+
+The strips abut north to south with no gap between them. A strip's north and south edges face its neighbours, so
+they carry no signal pin, and every pin stands on the west or east end (Pins). The abstract obstructs the whole die
+on M1 to M9 and on the threshold-voltage layers, as release 3.0's does. The chip therefore routes nothing across a
+strip and needs no routing channel between two of them.
+
+VDD and VSS are pins on M9 only, 16 vertical straps each, 1.6 um wide and 21.6 um apart, from y = 2.151 to
+90.189 um. The VSS straps start at x = 6.76 um and the VDD straps at x = 9.36 um. The straps end at the core's edge,
+2.151 um inside the north and south die edges, so the straps of two abutting strips end 4.30 um apart. The chip reaches
+the supplies from above, dropping its grid onto every M9 strap, because the strip has no other supply connection
+(``build/strip/handoff/gigha_pur.lef``).
+
+Pins
+~~~~
+
+Every signal pin is on M4 at the die edge, 0.084 um deep and 0.024 um wide. Positions are pin centres from the
+abstract. The pins are six M4 tracks apart (0.288 um), and the fabric port's seven (0.336 um).
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - layer
+     - pins, south to north
+     - count
+     - position
+   * - west
+     - M4
+     - ``s_valid``, ``s_data[0]`` to ``s_data[11]``
+     - 13
+     - y = 68.892 to 72.348 um
+   * - east
+     - M4
+     - ``ev_valid[0]``, ``ev_data[0]`` to ``[63]``, ``ev_valid[1]``, ``ev_data[64]`` to ``[127]``
+     - 130
+     - y = 2.988 to 40.140 um, ``ev_valid[1]`` at 21.708 um
+   * - east
+     - M4
+     - ``scan_in`` and ``scan_out`` of chains 0 to 7, ``rst_n``, ``clk``, ``scan_en``, ``scan_in`` and ``scan_out``
+       of chains 8 to 14
+     - 33
+     - y = 41.292 to 50.508 um, ``clk`` at 46.188 um
+   * - east
+     - M4
+     - ``scan_in[15]``, ``scan_out[15]``, ``hresetn``, ``hclk``, ``ahb_hsel``, ``ahb_hready``, ``ahb_hwrite``,
+       ``ahb_htrans[0]``, ``ahb_htrans[1]``, ``ahb_hsize[0]`` to ``[2]``, ``ahb_haddr[0]`` to ``[11]``,
+       ``ahb_hreadyout``, ``ahb_hresp``
+     - 26
+     - y = 52.524 to 60.924 um
+   * - east
+     - M4
+     - ``ahb_hwdata[0]``, ``ahb_hrdata[0]``, ``ahb_hwdata[1]`` and so on to ``ahb_hrdata[31]``, bit by bit
+     - 64
+     - y = 61.260 to 82.428 um
+
+No pin stands on the north or south edge. The AHB-Lite port, on the north edge in release 3.0, moved to the east
+edge with ``hclk`` and ``hresetn``, because the north and south edges abut the neighbouring strips and the chip
+cannot reach a pin there. ``clk``, ``rst_n``, ``scan_en`` and the scan pairs moved from the south edge to the middle
+of the east edge. The samples still enter on the west edge, near its upper end, and the events leave from the lower
+half of the east edge. ``ahb_htrans[0]`` still drives nothing inside the block and may be connected or tied.
+
+Power
+~~~~~
+
+One strip draws 30.31 mW at TT in the workload's streaming window, against the goal of at most 30.90 mW, from the
+whole sign-off of the layout. The window runs from the edge that captures the first sample to the end of the run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - window
+     - run, from and to
+     - one strip
+     - 16 strips
+     - IR drop VDD / VSS
+   * - streaming (signed off)
+     - ``workload``, 21,384 ns to the end at 32,029.4 ns
+     - 30.31 mW, of which 0.84 mW leakage
+     - 485 mW
+     - 0.76% / 0.79%
+
+In that window the SRAMs draw 16.06 mW (the 11.8 mW of specified SRAM power counted), sequential cells 5.73 mW, the
+clock tree with its gates 2.85 mW and combinational cells 5.66 mW. Release 3.0 draws 29.97 mW at 1.0 GHz. Activity
+came from simulations without cell delays, so glitch power is left out. The SRAMs have typical views only, so the
+SRAM power, the timing through the SRAMs and the IR drop are estimates, as for release 3.0 (What is estimated).
+
+Static IR drop was taken with each net fed at its 16 M9 straps as an ideal supply. The worst drop is 5.29 mV (0.76%)
+on VDD and 5.51 mV (0.79%) on VSS, both at weight bank 1's supply pins at about (202.0, 66.6) um, so the chip may lose
+1.21% of the 2% rail budget up to the strip's straps. That is more than release 3.0's 0.63% at 1.0 GHz.
+
+Clocks
+~~~~~~
+
+``clk`` enters at mid-height of the east edge, and the tree stage places the tree's root buffer just inside the port,
+at (338.08, 46.19) um (``build/strip/logs/10_cts.log``). The tree of ``clk`` has 921 buffers for 11,602 sinks. The
+port budgets count from the mean register arrival, so the longer insertion of the strip changes no budget, and the
+hand-off SDCs carry it as before (Timing the block in the chip).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - SS
+     - FF
+     - from
+   * - ``clk`` insertion (mean register arrival)
+     - 348.5 ps
+     - 214.4 ps
+     - sign-off
+   * - ``clk`` skew (latest minus earliest register arrival)
+     - 29.5 ps
+     - 23.5 ps
+     - sign-off at SS, ``make PART=strip targets`` at FF
+   * - port registers from the ``clk`` mean, functional mode
+     - 8.8 ps (15.4 ps in the shift mode)
+     - 3.3 ps
+     - sign-off
+   * - ``hclk`` insertion
+     - 145.2 ps
+     - 85.6 ps
+     - sign-off
+   * - ``clk`` and ``hclk`` mean arrival on the flow's extraction, taken as ``L`` by the hand-off SDCs
+     - 346.3 ps, 141.9 ps
+     - 211.6 ps, 82.6 ps
+     - ``build/strip/handoff_func_arrival.txt``
+   * - ``clk`` earliest to latest clock pin with the SRAM clock pins, rising edge, route stage
+     - 243.3 to 389.0 ps
+     - 146.4 to 236.8 ps
+     - ``build/strip/reports/11_route_clock.txt``
+   * - clock slew
+     - 35.7 ps at TT
+     - not reported
+     - sign-off
+
+Each SRAM is clocked ahead of the mean ``clk`` arrival at the registers by an offset held inside release 3.0's
+windows. The tree stage lets a gate's tap climb the tree until its SRAM leads by at least 65 ps at SS and
+32 ps at FF on placement estimates. ``make PART=strip targets`` measured these offsets on the sign-off's extraction,
+against a ``clk`` mean of 348.5 ps at SS and 214.4 ps at FF (``build/strip/verif/clock_arrivals.txt`` and
+``clock_arrivals_ff.txt``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - SRAM
+     - offset at SS
+     - window at SS
+     - offset at FF
+     - window at FF
+   * - weight bank 0
+     - 83.0 ps
+     - 35 to 150 ps
+     - 51.3 ps
+     - 20 to 90 ps
+   * - weight bank 1
+     - 81.8 ps
+     - 35 to 150 ps
+     - 50.5 ps
+     - 20 to 90 ps
+   * - template store
+     - 87.5 ps
+     - 40 to 150 ps
+     - 56.7 ps
+     - 25 to 90 ps
+   * - even history bank
+     - 58.4 ps
+     - 40 to 135 ps
+     - 41.1 ps
+     - 25 to 80 ps
+   * - odd history bank
+     - 84.4 ps
+     - 40 to 135 ps
+     - 56.0 ps
+     - 25 to 80 ps
+
+The route stage reads each offset on its own extraction within 2.1 ps of these, the even history bank's lowest at
+56.4 ps (SS) and 39.0 ps (FF) (``build/strip/reports/11_route_sram_offsets.txt``).
+
+Scan
+~~~~
+
+The strip keeps release 3.0's 16 chains and shift mode. Chains 0 to 14 shift on ``clk`` and chain 15 on ``hclk``,
+and every pair of chain pins is on the east edge. The lengths come from the tree stage's chain report
+(``build/strip/reports/10_cts_chains.txt``) and the pin positions from the abstract.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain
+     - clock
+     - flops
+     - ``scan_in``, ``scan_out`` y
+   * - 0
+     - ``clk``
+     - 773
+     - 41.292, 41.580 um
+   * - 1
+     - ``clk``
+     - 773
+     - 41.868, 42.156 um
+   * - 2
+     - ``clk``
+     - 774
+     - 42.444, 42.732 um
+   * - 3
+     - ``clk``
+     - 773
+     - 43.020, 43.308 um
+   * - 4
+     - ``clk``
+     - 774
+     - 43.596, 43.884 um
+   * - 5
+     - ``clk``
+     - 773
+     - 44.172, 44.460 um
+   * - 6
+     - ``clk``
+     - 774
+     - 44.748, 45.036 um
+   * - 7
+     - ``clk``
+     - 773
+     - 45.324, 45.612 um
+   * - 8
+     - ``clk``
+     - 774
+     - 46.764, 47.052 um
+   * - 9
+     - ``clk``
+     - 773
+     - 47.340, 47.628 um
+   * - 10
+     - ``clk``
+     - 774
+     - 47.916, 48.204 um
+   * - 11
+     - ``clk``
+     - 773
+     - 48.492, 48.780 um
+   * - 12
+     - ``clk``
+     - 774
+     - 49.068, 49.356 um
+   * - 13
+     - ``clk``
+     - 773
+     - 49.644, 49.932 um
+   * - 14
+     - ``clk``
+     - 774
+     - 50.220, 50.508 um
+   * - 15
+     - ``hclk``
+     - 101
+     - 52.524, 52.860 um
+
+The chains hold 11,703 flops, and the longest need 774 shift cycles. Since each flop shifts the complement of the
+one before it, the chains of 773 and 101 flops deliver their pattern inverted at ``scan_out``. The chain trace of
+``make PART=strip scan-sim`` on the routed netlist finds the same lengths and polarity, and shift passes through all
+16 chains (``build/strip/verif/scan/chains.txt`` and ``shift.log``). The tree stage
+still cuts the chains by clock leaf along x and turns their ends toward the south edge, so a chain at the west end
+runs its ``scan_in`` and ``scan_out`` wires about 330 um to the east edge (Design review, Y8).
+
+``scan_en`` has 11,788 ends: the SE pins of the 11,703 chained flops and the 75 clock gates, and 10 ends in the SRAM
+wrappers, through which it holds each SRAM's ``ce_in`` and ``we_in`` and its clock gate's ENA off. The tree stage
+removes placement's buffers and inverters from the net and builds a balanced tree of 293 buffers (a root, 4, 32 and
+256 leaves of at most 48 loads). The port's buffer stands just inside the port on the east core edge, and a trunk of
+3 buffers, at most 60 um apart, carries it 188.0 um to the tree's root. Every SE pin is therefore 8 cells from the
+port. The six wrapper ends that take ``scan_en`` inverted hang on one inverter from the port
+(``build/strip/logs/10_cts.log``, ``build/strip/verif/scan_enable_depth.txt``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - tree of ``scan_en``
+     - figure
+   * - cells from the port to every SE pin
+     - 8 (port buffer, 3 trunk buffers, 4 tree levels), at 11,778 SE pins
+   * - trunk
+     - 3 buffers over 188.0 um
+   * - delay from the port to the SE pins, tree stage
+     - 303.4 to 476.1 ps at SS, 188.4 to 342.3 ps at FF
+   * - SE pins tied low off the tree
+     - 52 (the spare flops and clock gates)
+
+Timed under the shift SDC at the tree stage, every end of ``scan_en`` meets setup and hold at both corners (ps,
+worst of each kind, ``build/strip/reports/10_cts_scan_enable.txt``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - ends of ``scan_en``
+     - count
+     - setup, SS
+     - hold, SS
+     - setup, FF
+     - hold, FF
+   * - scan flop SE
+     - 11,703
+     - 6,595.3
+     - 237.5
+     - 6,907.4
+     - 154.6
+   * - clock gate SE
+     - 75
+     - 6,737.1
+     - 317.2
+     - 6,985.8
+     - 196.5
+   * - SRAM clock gate ENA
+     - 5
+     - 6,727.2
+     - 299.3
+     - 7,020.2
+     - 179.3
+   * - SRAM ``ce_in``
+     - 5
+     - 6,800.9
+     - 179.4
+     - 7,038.6
+     - 92.9
+   * - SRAM ``we_in``
+     - 5
+     - 6,818.6
+     - 194.3
+     - 7,056.8
+     - 98.0
+
+The route stage times the shift mode's hold again on its own extraction, at SS and FF, and fails on a miss. On the
+strip the worst shift hold is +25.2 ps at SS and +8.8 ps at FF, both on the scan hop from
+``u_engine.res_transition`` to ``u_validator.group_q[44]``, with no end missing
+(``build/strip/reports/11_route_shift_hold.txt``). The sign-off's worst shift hold, +27.9 ps at SS and +9.8 ps at
+FF, is also on scan hops, and its worst shift setup, +6,633 ps at SS, is on ``scan_en``.
+
+Spare cells
+~~~~~~~~~~~
+
+The strip holds release 3.0's 432 spare cells in 36 clusters, with the same names, masters and ties (84 tie cells):
+``regs1`` to ``regs4``, ``slave1`` and ``slave2``, ``events1`` and ``events2``, ``validator1`` and ``validator2``,
+and ``picker1`` and ``picker2`` beside their units, and ``core01`` to ``core24`` spread over the core by cell
+density. Every spare is fixed, tied, open at its outputs, on no chain and on no clock net, and none is used. The list
+with each cell's place is ``views/gigha_pur_strip/gigha_pur_spares.txt``, written by ``make PART=strip handoff``
+(``build/strip/handoff/gigha_pur_spares.txt``). ``make PART=strip check-spares`` passed on the routed layout with
+432 cells in 36 clusters, and the list it wrote (``build/strip/verif/spares.txt``) equals the hand-off list.
+
+Earlier releases
+----------------
 
 Release 2.1 is release 2.0 with one metal-only change, ECO 2, which adds the sticky flag ``STATUS.COUNT_WRAP``
 (Software). It is made from 12 of release 2.0's spare cells and 30 rerouted nets on M2 to M7 and vias V1 to V6,
