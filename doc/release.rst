@@ -1,3 +1,148 @@
+Release 3.1
+===========
+
+Release 3.1 of ``gigha_pur`` is the strip derivative: release 3.0's RTL laid out a second time in a strip outline of
+340.74 x 92.34 um (an 88.02 um core), for a chip that stacks 16 channels in one column along a 1,480 um ADC edge.
+Its level is ``gigha_pur_strip``, signed off at 1.0 GHz (1,000 ps, 500 MSa/s). The top module, ports, clocks,
+modes, port budgets, latency of 352 core cycles, register map, function, bench and cases are release 3.0's, and
+every pin stands on the west or east end (Gigha-PUR integration, Strip derivative (release 3.1)).
+
+``make PART=strip`` builds its routed layout from the sources in ``build/strip`` (DEF md5 ``72c0a2a6``), from the
+settings in ``flow/strip.mk`` and the same stage scripts as release 3.0, whose settings and layout stay as they are.
+``make PART=strip handoff`` writes its views into ``build/strip/handoff``, and the abstract, timing models and spare
+list are committed in ``views/gigha_pur_strip/``. The sign-off configuration is ``signoff/gigha_pur_strip.toml``,
+with release 3.0's 1.0 GHz limits and goals and the die at most 92.5 um tall and 33,000 um2. ``make signoff``
+signs off both parts, and ``make signoff-strip`` the strip alone.
+
+**The release run from a fresh clone has not been taken yet. Its commit and its figures are added to this section
+after it.**
+
+Changes
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - change
+     - where
+     - cost
+   * - strip outline, 336.42 x 88.02 um core of 326 rows, and every pin on M4 at the west and east ends from a
+       generated pin plan, with AHB-Lite on the east edge
+     - ``flow/strip.mk`` (``CORE_SIZE``, ``PIN_FILE``), ``constraints/gigha_pur_strip_pins.tcl``,
+       ``scripts/strip_pins.py``
+     - none, die 31,464 um2 against 32,480 um2
+   * - SRAM places: the weight banks diagonally in the middle of the lane array (x 120 and 183.25 um) with a 30 um
+       channel between their pin edges, the history banks at x 233.0 and 279.72 um on the south edge with a 30 um
+       fitter gap, and the template store on the north edge over the gap, facing west, with no soft blockage
+     - ``MACRO_PLACES``, ``SOFT_BLOCKAGES`` (empty)
+     - none
+   * - every other M6 strap of release 3.0's grid (8.64 um pitch), for the strip's horizontal wiring
+     - ``PDN_M6_PITCH``
+     - half the M6 straps
+   * - routability-driven placement counts the capacity that global routing holds back (M2 0.35, M3 0.30, M4 0.25,
+       M5 0.15, M6 and M7 0.10), at placement seed 2
+     - ``PLACE_ROUTING_ADJUSTMENT``, ``PLACE_SEED``, ``flow/global_place.tcl``
+     - none
+   * - the tree's root buffer just inside the ``clk`` port on the core edge nearest to it, the east edge here
+     - ``flow/cts.tcl``
+     - none, release 3.0's tree is unchanged
+   * - an SRAM gate's tap climbs the tree until its SRAM leads the registers by at least 65 ps at SS and 32 ps at FF
+       on placement estimates
+     - ``SRAM_CLOCK_OFFSET_AIM``, ``flow/cts.tcl``
+     - none (the odd history bank's tap moved up)
+   * - ``scan_en``'s port buffer just inside the port on the nearest core edge, a trunk with a buffer at most every
+       60 um to the tree's root, and placement's inverters taken off the net as well as its buffers
+     - ``SCAN_ENABLE_TRUNK_STEP``, ``SCAN_ENABLE_INVERTERS``, ``flow/scan_enable.tcl``,
+       ``scripts/scan_enable_depth.py``
+     - 3 trunk buffers
+   * - the route stage times the shift mode's hold again on its own extraction, at SS and FF, and fails on a miss
+     - ``flow/route.tcl``
+     - none
+   * - chain tracing passes the clock inverters that repair puts on a scan hop
+     - ``flow/scan_common.tcl``
+     - none
+   * - the strip's sign-off configuration, a sign-off target for each part, a floorplan check that holds the strip to
+       its outline, pin sides and SRAM orientations with a failing case, and the strip's checks in CI
+     - ``signoff/gigha_pur_strip.toml``, ``signoff/gigha_pur_strip.limits.toml``, ``Makefile``,
+       ``scripts/check_floorplan.py``, ``tests/cases/bad_strip_floorplan.def``
+     - none
+
+Figures
+-------
+
+The figures come from the whole sign-off of ``signoff/gigha_pur_strip.toml`` on the layout of DEF md5 ``72c0a2a6``,
+which ended in SIGNOFF PASS with every goal met and the committed views equal to the built ones, from ``make
+PART=strip targets`` on the sign-off's extraction, and from the route stage's reports in ``build/strip/reports/``. Release 3.0's figures at 1.0 GHz are those of Release 3.0 below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 3.1
+     - release 3.0 at 1.0 GHz
+   * - power in the workload's streaming window at TT (goal at most 30.90 mW)
+     - 30.31 mW
+     - 29.97 mW
+   * - setup slack at SS (goal at least +20 ps), hold slack at FF
+     - +27.5 ps, +9.8 ps
+     - +128.0 ps, +8.8 ps
+   * - throughput, latency
+     - 500.0 MSa/s, 352 cycles
+     - the same
+   * - cell area (goal at most 11,650 um2), cells after synthesis and placed, utilization
+     - 11,070 um2, 66,147 and 73,036, 54.2%
+     - 11,191 um2, 67,580 and 73,980, 52.4%
+   * - die (at most 92.5 um tall and 33,000 um2)
+     - 340.74 x 92.34 um, 31,464 um2
+     - 252.72 x 128.52 um, 32,480 um2
+   * - wire length, vias
+     - 600,870 um, 780,939
+     - not among its figures
+   * - ``clk`` insertion and skew at SS, port register skew
+     - 348.5 ps and 29.5 ps, 15.4 ps
+     - 295.9 ps and 25.5 ps, 17.3 ps
+   * - SRAM clock offsets at SS and FF (release 3.1: ``make targets`` on the sign-off's extraction, release 3.0: route
+       stage)
+     - 58.4 to 87.5 ps and 41.1 to 56.7 ps, all inside their windows
+     - 73.6 to 103.4 ps and 36.4 to 63.5 ps
+   * - scan flops and chains
+     - 11,703 on 16 chains (773 or 774 a ``clk`` chain, 101 on ``hclk``)
+     - the same
+   * - ``scan_en`` cells from the port to every SE pin
+     - 8, with a trunk of 3 buffers
+     - 5
+   * - shift hold at SS and FF on the route stage's extraction
+     - +25.2 ps and +8.8 ps
+     - +26.7 ps and +10.1 ps (route stage at commit ``7080b1b``)
+   * - IR drop
+     - 0.79% (5.51 mV)
+     - 0.63% (4.4 mV)
+   * - global route overflow before and after repair (``build/strip/logs/11_route.log``), router and DRC violations
+     - 0 and 0, 0, 0
+     - not among its figures
+   * - spare cells
+     - 432 in 36 clusters, unused
+     - the same
+   * - mutants, coverage
+     - 28 of 30 and 19 of 20; 99.6% of lines and 98.6% of branches
+     - the same
+
+Known limitations
+-----------------
+
+- Static IR drop is 0.79% (5.51 mV), above release 3.0's 0.63%, near which the specification expected it to stay.
+  The worst point is at weight bank 1's supply pins at about (202.0, 66.6) um, below the band at the north edge that
+  M7 alone feeds (Design review, Y9). It is well inside the 2% limit, and the grid is unchanged.
+- The chains are still cut by clock leaf along x with their ends toward the south edge, so the chains at the west
+  end run their ``scan_in`` and ``scan_out`` wires about 330 um to the east pins (Design review, Y8).
+- At seed 1 the global route after repair leaves one track of overflow at the even history bank's back edge. The
+  first global route is clear at seeds 1 to 4 and at a density of 0.64, and the flow takes seed 2.
+- Release 1.3's pin comparison does not apply to the strip, and no earlier strip exists to freeze against.
+- Carried from release 3.0: typical-only SRAM views, DRC on a sample of windows (70 of 350), LVS without device
+  extraction, three mutant survivors, the cloned netlist's proof resting on the folding script, and release 1.2's
+  26.0 mW streaming goal missed.
+
 Release 3.0
 ===========
 
