@@ -71,29 +71,31 @@ layout (md5 `a74ae560`) and applies ECO 1 to it (ECO DEF md5 `d6179b92`). Releas
 ## Targets and results
 
 Release 3.0's figures come from the whole sign-off with `--record` of each configuration on the routed layout (DEF md5
-`af7afd82`) and from `make targets`; the columns of earlier releases are their own release's.
+`af7afd82`) and from `make targets`; release 3.1's from the whole sign-off with `--record` of
+`signoff/gigha_pur_strip.toml` on the strip's routed layout (DEF md5 `72c0a2a6`) and from `make PART=strip targets`;
+the columns of earlier releases are their own release's.
 
-| target | specification | release 3.0 at 1.1 GHz (908 ps) | release 3.0 at 1.0 GHz | release 2.1 | release 2.0 | from |
-|---|---|---|---|---|---|---|
-| power, streaming | goal at most 32.80 mW at 1.1 GHz and 30.90 mW at 1.0 GHz in the workload's streaming window at TT, 11.8 mW of specified SRAM power counted; release 1.2's 26.0 mW stays open | 31.75 mW in the release run at 908 ps (met; 31.71 mW in the record at 910 ps) | 29.97 mW (met) | 29.85 mW | 29.84 mW | sign-off |
-| core clock | 1.1 GHz (909 ps) and 1.0 GHz at SS, 30 ps setup uncertainty, 5% OCV | setup +36.0 ps at SS (goal at least +10 ps); +262.6 ps at FF | setup +128.0 ps at SS (goal at least +20 ps) | +28.1 ps at 1.0 GHz | +28.1 ps | sign-off |
-| hold | met at FF, 8 ps uncertainty | +8.8 ps at FF | +8.8 ps at FF | +8.2 ps | +8.2 ps | sign-off |
-| fabric clock | 400 MHz | met in func and shift | met | met | met | sign-off |
-| latency | 352 cycles on every event | 352 min and max, RTL and netlists | 352 min and max | the same | the same | sign-off bench and gatesim |
-| throughput | 550 MSa/s (1.1 GHz), 500 MSa/s (1.0 GHz) | 550.72 MSa/s | 500.0 MSa/s | 500 MSa/s | 500 MSa/s | bench |
-| port budgets | 380 ps in, 500 ps out, 1.1 ns AHB-Lite, absolute | met, port registers within 17.3 ps of the mean clock | met | met, 7.8 ps | met, 7.8 ps | sign-off |
-| IR drop | 2% per rail | 0.65% (4.6 mV) | 0.63% (4.4 mV) | 0.63% | 0.63% | sign-off |
-| clock | skew at most 30 ps, insertion reported | 25.5 ps skew, 295.9 ps insertion at SS | the same layout | 17.9 ps, 286.4 ps | the same | sign-off, `make targets` |
-| SRAM clock offsets | inside each macro's window at SS and FF (`doc/plan.rst`) | 69.9 to 103.3 ps at SS, 33.3 to 63.4 ps at FF on the sign-off's extraction, all inside | the same layout | 52 to 107 ps, no window | the same | route stage, `make targets` |
-| hold buffers | at most 4,000 | 1,436 (hold buffers and delay cells) | the same layout | 1,211 | 1,211 | `make targets` |
-| SLVT share | at most 28% of cells | 15.6% (11,557 of 73,892 cells) | the same layout | 10.1% | 10.1% | `make targets` |
-| utilization, outline | 54% band, 2:1, die 32,400 to 32,480 um2 | 52.4%, release 1.3's outline, pins and pin order (sign-off `frozen`) | the same | 51.8% | 51.8% | sign-off |
-| cells | about 50,000 planned (corrected to 67,000), 100,000 ceiling | 67,580 after synthesis, 73,980 placed (432 spares), cell area 11,191 um2 (goal at most 11,650) | the same | 66,062 and 72,058, 11,001 um2 | 66,240 and 72,058 | sign-off |
-| routing | M2 to M7 signal, M8 and M9 power; no global route overflow at seeds 2 to 4 and density 0.64 | first global route clear at seeds 1 to 4 and at 0.64; 0 router and DRC violations | the same | 30 nets rerouted by ECO 2 | seeds 2 to 4 overflowed | flow, sign-off |
-| modes | functional and scan shift, full scan, clock gating | 16 chains, the flag's flop on them; `scan_en` timed in shift, worst SE hold +140.1 ps at SS and +90.8 ps at FF on the tree stage's estimate | the same | 16 chains, flag off them | 16 chains | `make scan-sim`, sign-off |
-| cloning | high-fan-out registers cloned from placed timing, equivalence held | cloned again from this layout's placed timing (`runs/clone.rst`, Release 3.0), proved equal to the RTL after folding | the same | ECO netlist | cloned | `make equivalence-clone` |
-| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | the same | 28 of 30, 19 of 20 | the same | sign-off |
-| coverage | 90% of lines and branches | 99.6% of lines, 98.6% of branches | the same | 99.6%, 98.6% | 99.8%, 98.9% | sign-off |
+| target | specification | release 3.0 at 1.1 GHz (908 ps) | release 3.0 at 1.0 GHz | release 3.1 strip at 1.0 GHz | release 2.1 | release 2.0 | from |
+|---|---|---|---|---|---|---|---|
+| power, streaming | goal at most 32.80 mW at 1.1 GHz and 30.90 mW at 1.0 GHz in the workload's streaming window at TT, 11.8 mW of specified SRAM power counted; release 1.2's 26.0 mW stays open | 31.75 mW at 908 ps (met), in the release run and in the record | 29.97 mW (met) | 30.31 mW against at most 30.90 mW (met) | 29.85 mW | 29.84 mW | sign-off |
+| core clock | 1.1 GHz (909 ps) and 1.0 GHz at SS, 30 ps setup uncertainty, 5% OCV | setup +36.0 ps at SS (goal at least +10 ps); +262.6 ps at FF | setup +128.0 ps at SS (goal at least +20 ps) | setup +27.5 ps at SS (goal at least +20 ps); +306.3 ps at FF | +28.1 ps at 1.0 GHz | +28.1 ps | sign-off |
+| hold | met at FF, 8 ps uncertainty | +8.8 ps at FF | +8.8 ps at FF | +9.8 ps at FF | +8.2 ps | +8.2 ps | sign-off |
+| fabric clock | 400 MHz | met in func and shift | met | met in func and shift | met | met | sign-off |
+| latency | 352 cycles on every event | 352 min and max, RTL and netlists | 352 min and max | 352 min and max | the same | the same | sign-off bench and gatesim |
+| throughput | 550 MSa/s (1.1 GHz), 500 MSa/s (1.0 GHz) | 550.72 MSa/s | 500.0 MSa/s | 500.0 MSa/s | 500 MSa/s | 500 MSa/s | bench |
+| port budgets | 380 ps in, 500 ps out, 1.1 ns AHB-Lite, absolute | met, port registers within 17.3 ps of the mean clock | met | met, port registers within 15.4 ps of the mean clock | met, 7.8 ps | met, 7.8 ps | sign-off |
+| IR drop | 2% per rail | 0.65% (4.6 mV) | 0.63% (4.4 mV) | 0.79% (5.5 mV) | 0.63% | 0.63% | sign-off |
+| clock | skew at most 30 ps, insertion reported | 25.5 ps skew, 295.9 ps insertion at SS | the same layout | 29.5 ps skew, 348.5 ps insertion at SS | 17.9 ps, 286.4 ps | the same | sign-off, `make targets` |
+| SRAM clock offsets | inside each macro's window at SS and FF (`doc/plan.rst`) | 69.9 to 103.3 ps at SS, 33.3 to 63.4 ps at FF on the sign-off's extraction, all inside | the same layout | 58.4 to 87.5 ps at SS, 41.1 to 56.7 ps at FF, all inside | 52 to 107 ps, no window | the same | route stage, `make targets` |
+| hold buffers | at most 4,000 | 1,436 (hold buffers and delay cells) | the same layout | 1,768 | 1,211 | 1,211 | `make targets` |
+| SLVT share | at most 28% of cells | 15.6% (11,557 of 73,892 cells) | the same layout | 14.7% (10,699 of 72,948 cells) | 10.1% | 10.1% | `make targets` |
+| utilization, outline | 54% band, 2:1, die 32,400 to 32,480 um2 | 52.4%, release 1.3's outline, pins and pin order (sign-off `frozen`) | the same | 54.2% (band 52 to 56%); die 340.74 x 92.34 um, 31,464 um2 (goals at most 92.5 um and 33,000 um2); pins on the west and east edges only | 51.8% | 51.8% | sign-off |
+| cells | about 50,000 planned (corrected to 67,000), 100,000 ceiling | 67,580 after synthesis, 73,980 placed (432 spares), cell area 11,191 um2 (goal at most 11,650) | the same | 66,147 after synthesis, 73,036 placed (432 spares), cell area 11,070 um2 (goal at most 11,650) | 66,062 and 72,058, 11,001 um2 | 66,240 and 72,058 | sign-off |
+| routing | M2 to M7 signal, M8 and M9 power; no global route overflow at seeds 2 to 4 and density 0.64 | first global route clear at seeds 1 to 4 and at 0.64; 0 router and DRC violations | the same | first global route clear at seeds 1 to 4 and at 0.64; after repair clear at the flow's seed 2, 1 track at seed 1; 0 router and DRC violations | 30 nets rerouted by ECO 2 | seeds 2 to 4 overflowed | flow, sign-off |
+| modes | functional and scan shift, full scan, clock gating | 16 chains, the flag's flop on them; `scan_en` timed in shift, worst SE hold +140.1 ps at SS and +90.8 ps at FF on the tree stage's estimate | the same | 16 chains (773 or 774 flops on `clk`, 101 on `hclk`); `scan_en` tree with a trunk, every SE pin 8 cells from the port | 16 chains, flag off them | 16 chains | `make scan-sim`, sign-off |
+| cloning | high-fan-out registers cloned from placed timing, equivalence held | cloned again from this layout's placed timing (`runs/clone.rst`, Release 3.0), proved equal to the RTL after folding | the same | 10 registers cloned from the strip's own placed timing (`runs/clone.rst`, Strip derivative), proved equal after folding | ECO netlist | cloned | `make equivalence-clone` |
+| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | the same | 28 of 30, 19 of 20 | 28 of 30, 19 of 20 | the same | sign-off |
+| coverage | 90% of lines and branches | 99.6% of lines, 98.6% of branches | the same | 99.6% of lines, 98.6% of branches | 99.6%, 98.6% | 99.8%, 98.9% | sign-off |
 
 Clock insertion is the mean arrival of the triggering edge over `clk`'s registers at SS, and skew the latest minus
 the earliest of those arrivals, as the sign-off defines them. Figures that touch the SRAM macros (their timing,
@@ -102,8 +104,10 @@ releases 1.0 to 1.3 is in `doc/release.rst`.
 
 ## Hand-off views
 
-`make handoff` writes these into `build/handoff/` (sizes from release 3.0). The abstract, both timing models and the
-spares' list are also committed in `views/` (`make views`).
+`make handoff` writes these into `build/handoff/` for release 3.0 (sizes below) and into `build/strip/handoff/` for
+release 3.1, whose files carry the same names and the 1.0 GHz grade's SDCs alone. The abstract, both timing models
+and the spares' list are also committed in `views/` and `views/gigha_pur_strip/` (`make views`, `make PART=strip
+views`).
 
 | file | bytes | contents |
 |---|---|---|
@@ -122,11 +126,34 @@ offsets, resets, software, scan with `scan_en`'s timing, the spares and what is 
 
 ## What is closed and what is open
 
-The figures below come from the whole sign-off with `--record` of both configurations on release 3.0's routed layout
-(DEF md5 `af7afd82`, rebuilt bit for bit by release commit `92ad444`) and the project's checks of the same build, unless they name another
-run. The release run is recorded in `runs/signoff.rst` (Release 3.0).
+The figures below come from the whole sign-off with `--record` of each configuration on release 3.0's routed layout
+(DEF md5 `af7afd82`, rebuilt bit for bit by release commit `92ad444`) and on release 3.1's (DEF md5 `72c0a2a6`, from
+commit `3d2d043`), and the project's checks of the same builds, unless they name another run. The release runs are
+recorded in `runs/signoff.rst`.
 
 Closed:
+
+- Release 3.1, the strip derivative (`doc/release.rst`, Release 3.1; `doc/plan.rst`, Strip derivative): release
+  3.0's RTL laid out in a 340.74 x 92.34 um strip from settings of the same stage scripts, and signed off at 1.0 GHz
+  (`signoff/gigha_pur_strip.toml`: SIGNOFF PASS, setup +27.5 ps at SS, hold +9.8 ps at FF, 30.31 mW against at most
+  30.90 mW, cell area 11,070 um2 against at most 11,650, die 92.34 um tall and 31,464 um2 against at most 92.5 um and
+  33,000 um2, IR drop 0.79%). Its project checks pass on its own build: scan shift, four-state, `make targets` (21
+  met, utilization 54.2% inside 52 to 56%), spares (432), cloned-netlist equivalence and its failure cases, the
+  gate-level wrap run, the view checks and their failure cases, and the `scan_en` depth check with no chain.
+- The strip's outline and pins: samples on the west edge and every other pin on the east edge, with no pin on the
+  north or south edge, where strips abut; the floorplan check holds the strip to its own sides, height, area and
+  SRAM orientations, with a failing case (`make PART=strip check-floorplan-fails`).
+- The strip's routing margin: the first global route is clear at seeds 1 to 4 and at a placement density of 0.64,
+  and the route after repair at the flow's seed, 2 (`runs/congestion.rst`, Strip derivative). The trial and its
+  census are in `runs/speed_grade.rst` (Strip derivative); no RTL change was needed.
+- The strip's clock: the root buffer stands at the east `clk` port, SRAM taps climb to a least offset, and every
+  offset lies inside its window at SS and FF. Its `scan_en` tree has a trunk from the east port and no repeater
+  chain under it.
+- Shift-mode hold is timed again in the route stage of both parts, on that stage's extraction, and a miss fails the
+  stage (release 3.0: +10.1 ps at FF; release 3.1: +8.8 ps).
+- The 1.1 GHz row of `runs/signoff.csv` is recorded again with the bench at exactly 908 ps (31.75 mW, 550.72 MSa/s).
+- The plan's strip section reviewed by a fresh reader (Design review, Y1 to Y10), each finding with its fix or the
+  reason for none and its covering run.
 
 - Release 3.0 (`doc/release.rst`, Release 3.0): one layout signed off at 1.1 GHz (`signoff/gigha_pur_1100mhz.toml`:
   setup +36.0 ps at SS, hold +8.8 ps at FF, 31.75 mW against a goal of at most 32.80 mW, cell area 11,191 um2
@@ -175,8 +202,8 @@ Open:
   bank and the template store make; the first global route there is clear (`runs/congestion.rst`, Release 3.0).
 - The tree stage checks the SRAM offsets on its estimate, which reads up to 9 ps under the routed offset; the route
   stage's check binds. The odd history bank's write data still take 61 hold buffers.
-- Shift-mode hold on `scan_en` is repaired in the tree stage only, and the route stage repairs the functional mode
-  alone; the routed layout keeps the margin given in the integration notes. With `scan_en` free in the shift mode the
+- Shift-mode hold is repaired in the tree stage only; the route stage times it again and fails on a miss, but does
+  not repair it. With `scan_en` free in the shift mode the
   sign-off no longer searches the chains for crossings, and the functional inputs there are listed as a crossing
   scheme with their reason.
 - The `scan_en` tree is not balanced everywhere: an inverter pair that placement left under leaf
@@ -187,9 +214,12 @@ Open:
 - The locked cases place their bus operations for the 1,002 ps bench clock, so at 908 ps `pileup`'s count reads
   land by chance (Design review, X10). The case generator takes the bench clock, and the swap boundary cases, placed
   for each grade's clock, cover the count reads at 908 ps, but the locked cases stay as they are.
-- The 1.1 GHz row of `runs/signoff.csv` was recorded with a bench clock of 910 ps (31.71 mW, 550.66 MSa/s), before
-  `design_1100mhz.json` gave the bench 0.9079 ns; the release run at exactly 908 ps read 31.75 mW and 550.72 MSa/s,
-  inside the record's 2% (Design review, X9).
+- The strip's margins are thin in three places: clock skew 29.5 ps against the 30 ps bound, setup +27.5 ps against
+  the +20 ps goal, and 30.31 mW against 30.90 mW. At seed 1 its route after repair leaves one track at the even
+  history bank's back edge, so the flow takes seed 2. Its chains stay ordered along x, so the west-end chains run
+  their scan wires about 330 um to the east pins (Design review, Y8). Its static IR drop reads 0.79%, above release
+  3.0's 0.63%, with the worst point at the north weight bank.
+- The strip has no ECO stage of its own: its routed database met every check, so no violation was left for one.
 - Three mutants survive the sign-off's draw, as in releases 1.2 to 2.1: `c1_valid` in a conv1 row write (argued,
   not proved), the reset value of `fetch_read` (caught by `make gating-sim`) and `load_taps` (proved equivalent by
   `make mutant-proof`) (`doc/verification.rst`, Mutants).
@@ -222,15 +252,25 @@ test of the RTL, the `swap_shift` and `lane_one` cases, the swap boundary cases 
 (which fails on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected
 supply), the equivalence checks of the placed and the cloned netlists against the RTL, `signoff --early` on the
 placed DEF, the floorplan and scan check, the spares check on the placed layout, the scan shift simulation and the
-four-state run of the cloned netlist, and the failure cases of the target check and the `scan_en` depth check. Each
-of the project's checks is also run on a bad input and must reject it. The bench, which the lock keeps, reads its
+four-state run of the cloned netlist, and the failure cases of the target check and the `scan_en` depth check.
+Beside them, in a second make of its own, it runs the strip's flow through placement in `build/strip/`, the
+equivalence check of its placed netlist, `signoff --early` of `signoff/gigha_pur_strip.toml` on its placed DEF, and
+its floorplan and scan check with its failure case. Each of the project's checks is also run on a bad input and must
+reject it. The bench, which the lock keeps, reads its
 cases from `tests/cases/`.
 
-`make signoff` builds release 3.0 to the GDS and its hand-off views, runs the whole sign-off of
+`make signoff` runs `make signoff-block` and then `make signoff-strip`, so that one part's miss does not hide the
+other's verdict, and fails if either failed. `make signoff-block` builds release 3.0 to the GDS and its hand-off
+views, runs the whole sign-off of
 `signoff/gigha_pur_1100mhz.toml`, then the project's checks on the same build (scan shift simulation, four-state run,
 targets with the SRAM offset windows, spares check, the cloned netlist's equivalence and its failure cases, pin
 comparison, the gate-level wrap run and its failure case, the view checks and their failure cases), and last the whole
-sign-off of `signoff/gigha_pur.toml` on the same layout (`runs/signoff.rst` gives its time). Every part runs even
+sign-off of `signoff/gigha_pur.toml` on the same layout (`runs/signoff.rst` gives its time). `make signoff-strip`
+builds the strip in `build/strip/` to its GDS and views, runs the whole sign-off of `signoff/gigha_pur_strip.toml`,
+then the same project checks on the strip's build without the pin comparison, which holds release 3.0 to release
+1.3's pins. `make handoff` writes both parts' views (`build/handoff/` and `build/strip/handoff/`), and `make views`
+copies a part's into `views/` or `views/gigha_pur_strip/` (`make PART=strip views`). Every flow and check target
+takes `PART=strip` for the strip. Every part runs even
 when an earlier one fails, and the target fails if any did. Other targets: `make synth`, `make place`, `make clone`,
 `make cts`, `make route`, `make gds`, `make handoff`, `make views`, `make check-views`, `make equivalence`,
 `make equivalence-clone`, `make early`, `make census`, `make scan-sim`, `make four-state`, `make targets`,
@@ -239,7 +279,8 @@ when an earlier one fails, and the target fails if any did. Other targets: `make
 `make eco-equivalence`, `make shift-figures`, `make gating-sim`, `make swap-shift-sim`, `make lane-one-sim`,
 `make count-wrap-gatesim`, `make swap-boundary-sim`, `make sims-908`, `make scan-enable-depth`, `make duty-windows`,
 `make macro-paths`, `make vt-probe`, `make pictures`, `make clean`.
-Every stage writes its checkpoint to `build/flow/` and is redone only when its inputs' content changes. `make eco`
+Every stage writes its checkpoint to `build/flow/` (the strip's to `build/strip/`) and is redone only when its inputs'
+content changes. `make eco`
 applies the patches that a later change puts in `eco/` to a copy of the sources and the metal-only stages to a copy of
 release 3.0's routed database, after it checks that the stages rebuilt that database's DEF (md5 `af7afd82`).
 
@@ -252,10 +293,10 @@ release 3.0's routed database, after it checks that the stages rebuilt that data
 | `tb/` | top-level testbench and the SRAM and clock-gate simulation models |
 | `model/` | reference model, network generator, case generator |
 | `tests/` | model tests, the bench cases, the scan and four-state benches of the netlist, the clock-gating test, the mutant and counter proofs, the project checks' test inputs |
-| `constraints/` | SDC for the func mode (period by grade) and the shift mode, and the pin plan |
-| `flow/` | one layout script per stage, and the hand-off and view-check scripts |
+| `constraints/` | SDC for the func mode (period by grade) and the shift mode, and the pin plans of release 3.0 and of the strip |
+| `flow/` | one layout script per stage, the hand-off and view-check scripts, and the strip's settings (`strip.mk`) |
 | `tools/` | tool command lines, synthesis script, equivalence job |
 | `scripts/` | floorplan, view and target checks, timing census, netlist helpers, hand-off SDC writer, congestion map, ECO scripts |
-| `views/` | the committed abstract, timing models and spares' list of release 3.0, generated by `make handoff` |
-| `signoff/` | sign-off configurations of both grades, the locked limits, power windows and the extract of release 1.3's pins |
+| `views/` | the committed abstract, timing models and spares' list of release 3.0, and of release 3.1 in `views/gigha_pur_strip/`, generated by `make handoff` |
+| `signoff/` | sign-off configurations of both grades and of the strip, the locked limits, power windows and the extract of release 1.3's pins |
 | `runs/` | run table, run records and the layout pictures |
