@@ -90,6 +90,26 @@ Ports
      - clk, hclk
      - chains 0 to 14 on ``clk``, chain 15 on ``hclk``
 
+The edges above are release 3.0's. The strip of release 3.1 (``gigha_pur_strip``) has the same ports with the same
+directions, widths, clocks and timing, on two edges only, because its north and south edges abut the neighbouring
+channels in the column and no pin there could be reached. This departs from the specification's AHB-Lite port on
+the north edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - ports of the strip, south to north
+   * - west
+     - ``s_valid``, ``s_data``
+   * - east
+     - ``ev_valid[0]``, ``ev_data[63:0]``, ``ev_valid[1]``, ``ev_data[127:64]``
+   * - east
+     - ``scan_in`` and ``scan_out`` of chains 0 to 7, ``rst_n``, ``clk``, ``scan_en``, chains 8 to 14
+   * - east
+     - chain 15, ``hresetn``, ``hclk``, ``ahb_hsel``, ``ahb_hready``, ``ahb_hwrite``, ``ahb_htrans``, ``ahb_hsize``,
+       ``ahb_haddr``, ``ahb_hreadyout``, ``ahb_hresp``, then ``ahb_hwdata`` and ``ahb_hrdata`` bit by bit
+
 Sample input
 ------------
 
