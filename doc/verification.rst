@@ -752,3 +752,22 @@ empty list the target fails with ``FAIL: 1 chain under the tree, 0 listed``.
 leaves at 4 loads a leaf and 2 a buffer (4 cells from the port), with an inverter pair under leaf 3 that takes two
 SE pins 8 cells deep, a single inverter to a NOR2 input under leaf 0 and a spare flop tied low. With no chain listed
 the check must fail and print the chain, with two listed it must fail on the count, and with one listed it must pass.
+
+On the strip of release 3.1 (routed DEF md5 ``72c0a2a6``, ``make PART=strip scan-enable-depth``) the check passes
+with no chain listed: the tree stage takes placement's inverters off ``scan_en`` as well as its buffers
+(``SCAN_ENABLE_INVERTERS``), and the six loads that take ``scan_en`` inverted hang on one inverter from the port,
+which the check reports as not a chain. A trunk of three buffers carries the port's buffer on the east edge to the
+root 188 um away, so the plan counts 8 cells from the port, and all 11,778 SE pins lie 8 cells from it.
+
+Strip derivative
+----------------
+
+The strip (``make PART=strip``) is release 3.0's RTL, so the bench, the cases, the proofs and the RTL runs above
+serve it unchanged; ``signoff/gigha_pur_strip.toml`` runs the bench at 1.0 GHz from ``design.json``. The project's
+checks of a layout run on the strip's own build in ``build/strip/`` (``make signoff-strip``): the scan shift
+simulation through all 16 chains, the four-state run, ``make targets`` with the strip's utilization band of 52 to
+56%, the spares check, the cloned netlist's equivalence and its failure cases, the gate-level wrap run and its
+failing netlist, the view checks and their failure cases, and the ``scan_en`` depth check. The floorplan check takes
+``--part strip`` and rejects ``tests/cases/bad_strip_floorplan.def``. CI runs the strip's flow through placement,
+the equivalence check of its placed netlist, ``signoff --early`` on its placed DEF and its floorplan check beside
+release 3.0's checks.
