@@ -460,6 +460,9 @@ check-views: $(HANDOFF_FILES) $(VIEW_CHECKS)/wrapper.v
 # unclocked.
 VIEW_FAILS := $(BUILD)/view_fails
 
+# The SDC of the first grade serves the failure cases.
+VIEW_FAILS_GRADE = $(firstword $(GRADES))
+
 check-views-fails: $(HANDOFF_FILES) $(VIEW_CHECKS)/wrapper.v
 	@mkdir -p $(VIEW_FAILS)
 	sed '/^  PIN ahb_hresp$$/,/^  END ahb_hresp$$/d' $(HANDOFF)/$(TOP).lef > $(VIEW_FAILS)/$(TOP).lef
@@ -470,10 +473,10 @@ check-views-fails: $(HANDOFF_FILES) $(VIEW_CHECKS)/wrapper.v
 	@if python3 scripts/check_views.py layout --lef $(VIEW_FAILS)/$(TOP).lef --gds $(HANDOFF)/$(TOP).gds \
 	    --tech $(PLATFORM)/KLayout/asap7.lyt > $(VIEW_FAILS)/layout.txt; then \
 	    echo "the layout check passed an abstract without ahb_hresp"; exit 1; fi
-	grep "^FAIL: .* M5 label ahb_hresp is no M5 pin" $(VIEW_FAILS)/layout.txt
+	grep -E "^FAIL: .* M[2-7] label ahb_hresp is no M[2-7] pin" $(VIEW_FAILS)/layout.txt
 	sed '0,/related_pin : "hclk";/s//related_pin : "hclock";/' $(HANDOFF)/$(TOP)_ss.lib > $(VIEW_FAILS)/$(TOP)_ss.lib
 	! cmp -s $(HANDOFF)/$(TOP)_ss.lib $(VIEW_FAILS)/$(TOP)_ss.lib
-	-$(call view_session,model,ss,$(HANDOFF)/$(TOP)_func_1100mhz_ss.sdc,$(VIEW_FAILS)/model_lib.log,,$(VIEW_FAILS))
+	-$(call view_session,model,ss,$(HANDOFF)/$(TOP)_func_$(VIEW_FAILS_GRADE)_ss.sdc,$(VIEW_FAILS)/model_lib.log,,$(VIEW_FAILS))
 	@if ! grep -q -i "warning\|error" $(VIEW_FAILS)/model_lib.log; then \
 	    echo "the view check passed a timing model with an arc from a missing pin"; exit 1; fi
 	grep "^Warning .*$(TOP)_ss.lib line [0-9]*, port hclock not found" $(VIEW_FAILS)/model_lib.log
@@ -494,12 +497,12 @@ check-views-fails: $(HANDOFF_FILES) $(VIEW_CHECKS)/wrapper.v
 	    echo "the netlist check passed a netlist with an assign statement"; exit 1; fi
 	grep -x "FAIL: $(VIEW_FAILS)/$(TOP).v:[0-9]*: assign statement 'assign scan_out\[0\] = scan_out_net_0;'" \
 	    $(VIEW_FAILS)/netlist.txt
-	sed 's/{s_valid s_data\[\*\]}/{s_data[*]}/' $(HANDOFF)/$(TOP)_func_1100mhz_ss.sdc \
-	    > $(VIEW_FAILS)/$(TOP)_func_1100mhz_ss.sdc
-	! cmp -s $(HANDOFF)/$(TOP)_func_1100mhz_ss.sdc $(VIEW_FAILS)/$(TOP)_func_1100mhz_ss.sdc
-	@if ($(call view_session,model,ss,$(VIEW_FAILS)/$(TOP)_func_1100mhz_ss.sdc,$(VIEW_FAILS)/model_sdc.log,,$(HANDOFF))); \
+	sed 's/{s_valid s_data\[\*\]}/{s_data[*]}/' $(HANDOFF)/$(TOP)_func_$(VIEW_FAILS_GRADE)_ss.sdc \
+	    > $(VIEW_FAILS)/$(TOP)_func_$(VIEW_FAILS_GRADE)_ss.sdc
+	! cmp -s $(HANDOFF)/$(TOP)_func_$(VIEW_FAILS_GRADE)_ss.sdc $(VIEW_FAILS)/$(TOP)_func_$(VIEW_FAILS_GRADE)_ss.sdc
+	@if ($(call view_session,model,ss,$(VIEW_FAILS)/$(TOP)_func_$(VIEW_FAILS_GRADE)_ss.sdc,$(VIEW_FAILS)/model_sdc.log,,$(HANDOFF))); \
 	then echo "the timer check passed an SDC without the delay of s_valid"; exit 1; fi
-	grep -x "VIEW FAIL: timing setup of $(VIEW_FAILS)/$(TOP)_func_1100mhz_ss.sdc is not clean" $(VIEW_FAILS)/model_sdc.log
+	grep -x "VIEW FAIL: timing setup of $(VIEW_FAILS)/$(TOP)_func_$(VIEW_FAILS_GRADE)_ss.sdc is not clean" $(VIEW_FAILS)/model_sdc.log
 	grep -A3 "^Warning: There is 1 input port missing set_input_delay" $(VIEW_FAILS)/model_sdc.log | grep -x "  *s_valid"
 	{ cat $(HANDOFF)/$(TOP)_shift_ss.sdc; echo 'set_case_analysis 1 [get_ports scan_en]'; } > $(VIEW_FAILS)/$(TOP)_shift_ss.sdc
 	grep -qx 'set_case_analysis 1 \[get_ports scan_en\]' $(VIEW_FAILS)/$(TOP)_shift_ss.sdc
