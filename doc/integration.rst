@@ -234,7 +234,7 @@ hand-off SDCs carry it as before (Timing the block in the chip).
    * - ``clk`` skew (latest minus earliest register arrival)
      - 29.5 ps
      - 23.5 ps
-     - sign-off at SS, ``make PART=strip targets`` at FF
+     - sign-off at SS; at FF from the arrival file that ``make PART=strip targets`` writes
    * - port registers from the ``clk`` mean, functional mode
      - 8.8 ps (15.4 ps in the shift mode)
      - 3.3 ps
