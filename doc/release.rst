@@ -14,8 +14,12 @@ list are committed in ``views/gigha_pur_strip/``. The sign-off configuration is 
 with release 3.0's 1.0 GHz limits and goals and the die at most 92.5 um tall and 33,000 um2. ``make signoff``
 signs off both parts, and ``make signoff-strip`` the strip alone.
 
-**The release run from a fresh clone has not been taken yet. Its commit and its figures are added to this section
-after it.**
+Release 3.1 is commit ``b9ff174``, from which both parts build. Its release run from a fresh clone (``make signoff
+SIGNOFF_FLAGS=--release THREADS=8``, then ``make handoff``) rebuilt both routed layouts bit for bit (release 3.0's
+DEF md5 ``af7afd82`` and the strip's ``72c0a2a6``) and gave SIGNOFF PASS in all three configurations: the strip at
+30.31 mW, +27.5 ps and 11,070 um2, release 3.0 at 1.1 GHz at 31.75 mW and +36.0 ps and at 1.0 GHz at 29.97 mW and
++128.0 ps. Every project check passed on each part's build, the target exited 0 after 5,000 s, and ``make handoff``
+exited 0 with every committed view byte-equal to the fresh one (``runs/signoff.rst``, Releases 3.0 and 3.1).
 
 Changes
 -------

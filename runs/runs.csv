@@ -38,3 +38,6 @@ release_3_0_1000mhz,92ad444,signoff,128.0,0,8.8,0,0,11191,73980,52.4,the same la
 strip_trial,0601858,global_place,-166.9,,,,,,,,strip trial at 1000 ps before repair: 44 endpoints missing (census by unit and path class; 19 in the broadcast and weight word)
 strip_trial,0601858,place,30.3,0,,6,,11012,72016,53.7,strip trial after placement repair: 0 missing; 13.2% SLVT; first global route overflow 6 at seed 1 (plan's SRAM places)
 strip_record,3d2d043,signoff,27.5,0,9.8,0,0,11070,73036,54.2,strip (DEF 72c0a2a6) whole sign-off of gigha_pur_strip with --record: SIGNOFF PASS; 30.31 mW; 1768 hold buffers; seeds 1 to 4 and density 0.64 clear in the first global route
+release_3_1_1100mhz,b9ff174,signoff,36.0,0,8.8,0,0,11191,73980,52.4,release run of releases 3.0 and 3.1 from a fresh clone with --release: release 3.0 at 908 ps SIGNOFF PASS; 31.75 mW; DEF af7afd82 rebuilt
+release_3_1_1000mhz,b9ff174,signoff,128.0,0,8.8,0,0,11191,73980,52.4,the same run: release 3.0 at 1.0 GHz SIGNOFF PASS; 29.97 mW
+release_3_1_strip,b9ff174,signoff,27.5,0,9.8,0,0,11070,73036,54.2,the same run: strip SIGNOFF PASS; 30.31 mW; DEF 72c0a2a6 rebuilt; first global route clear at seeds 1 to 4 and density 0.64

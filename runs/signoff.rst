@@ -1,6 +1,44 @@
 Whole sign-off
 ==============
 
+Releases 3.0 and 3.1, commit ``b9ff174``
+------------------------------------------
+
+``make signoff SIGNOFF_FLAGS=--release THREADS=8`` and then ``make handoff`` ran in a fresh clone of commit
+``b9ff174`` with an empty ``build/``. ``make signoff`` ran ``make signoff-block`` and then ``make signoff-strip``. The
+stages rebuilt both routed layouts bit for bit: release 3.0's DEF md5 ``af7afd82`` and the strip's ``72c0a2a6``, the
+md5s of the working builds. All three whole sign-offs under the release bars ended in SIGNOFF PASS:
+
+::
+
+    SIGNOFF PASS gigha_pur_1100mhz: 30 passed; not applicable: lock, antenna, levels, faults
+    SIGNOFF PASS gigha_pur: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+    SIGNOFF PASS gigha_pur_strip: 29 passed; not applicable: lock, frozen, antenna, levels, faults
+
+Release 3.0's figures are those of its own release run: at 1.1 GHz 31.753 mW, setup +36.0 ps at SS, hold +8.8 ps at
+FF, 11,191 um2 of cells and 550.72 MSa/s, and at 1.0 GHz 29.97 mW and +128.0 ps. ``record`` held 18 of 18 figures in
+each configuration, the 1.1 GHz ones against the row recorded again at 908 ps. For the strip ``goals`` passed 8 of 8:
+power 30.307 mW in the streaming window against at most 30.90, setup +27.5 ps at SS against at least +20, cell area
+11,070 um2 against at most 11,650, the die 92.34 um tall against at most 92.5 and 31,464 um2 against at most 33,000,
+500 MSa/s and the latency of 352 cycles. Its ``rebuilt`` found the four committed views of ``views/gigha_pur_strip/``
+equal to the fresh ones, and ``record`` held 18 of 18. The project's checks all passed on each part's own build:
+scan shift through all 16 chains, the four-state run, the targets (21 met on each part), the spares check, the cloned
+netlist's equivalence and its failure cases, the pin comparison (release 3.0 only), the gate-level wrap run and its
+failure case, the view checks and their failure cases, and the ``scan_en`` depth check (release 3.0 with its one
+listed chain, the strip with none). The target exited 0 after 5,000 s (83 minutes), and ``make handoff`` exited 0 with
+the eight committed views of ``views/`` and ``views/gigha_pur_strip/`` byte-equal to the fresh ones. The clone stood
+outside the working folder, so ``lock`` had nothing to compare; ``signoff lock`` in the working copy gave LOCK PASS.
+
+The strip's verdict lines that bear on its goals::
+
+    PASS  slack        36 of 36 items passed, 284 s
+    PASS  power        4 of 4 items passed, 552 s
+    PASS  drc          3 of 3 items passed, 629 s
+    PASS  clocks       16 of 16 items passed, 651 s
+    PASS  ir           2 of 2 items passed, 699 s
+    PASS  goals        8 of 8 items passed, 0 s
+    PASS  record       18 of 18 items passed, 0 s
+
 Release 3.0, commit ``92ad444``
 --------------------------------
 

@@ -27,7 +27,7 @@ store toward the east end, and every other pin is on the east edge).
 
 | release | commit | what it is |
 |---|---|---|
-| 3.1 | see `doc/release.rst`, Release 3.1 | the strip derivative `gigha_pur_strip`: release 3.0's RTL laid out again in a 340.74 x 92.34 um strip (at most 92.5 um tall), samples on the west edge and every other pin on the east edge, built and signed off at 1.0 GHz; 30.31 mW in the streaming window |
+| 3.1 | `b9ff174` | the strip derivative `gigha_pur_strip`: release 3.0's RTL laid out again in a 340.74 x 92.34 um strip (at most 92.5 um tall), samples on the west edge and every other pin on the east edge, built and signed off at 1.0 GHz; 30.31 mW in the streaming window |
 | 3.0 | `92ad444` | the 1.1 GHz speed grade: laid out again from RTL with `STATUS.COUNT_WRAP` folded in, at a 908 ps core clock, and signed off at 1.1 GHz and at 1.0 GHz; `scan_en` timed in the shift mode with a tree of its own, SRAM clock offsets held in windows, the routing margin restored at seeds 1 to 4; 31.75 mW in the streaming window at 1.1 GHz, 29.97 mW at 1.0 GHz |
 | 2.1 | `bb402e8` | release 2.0 with `STATUS.COUNT_WRAP` (bit 5, a sticky flag that `EVENT_COUNT` has wrapped), added by ECO 2 in the metal layers alone from 12 of release 2.0's spare cells: 0 cells added, removed, resized or moved, 30 nets rerouted on M2 to M7 and V1 to V6, 29.85 mW in the streaming window |
 | 2.0 | `0b484c6` | the second revision, laid out again from RTL with `EVENT_COUNT` in the sources, 432 spare cells, and the hold buffers cut at their causes: 1,211 hold buffers and delay cells against 8,524, 29.84 mW in the streaming window, the outline, pins and pin order of release 1.3 |
@@ -40,7 +40,8 @@ Releases 3.0 and 3.1 are the current parts, and release 2.1 stays the 1.0 GHz pa
 `make` builds release 3.0 from RTL to GDS (routed DEF md5 `af7afd82`): the same sources and the same layout serve
 both grades. `make PART=strip` builds release 3.1 in `build/strip/` from the same RTL, SDC and stage scripts, with the
 settings of `flow/strip.mk` (routed DEF md5 `72c0a2a6`), and `signoff/gigha_pur_strip.toml` judges it on the 1.0 GHz
-limits without the 2:1 die area goal, with goals of its own: die at most 92.5 um tall and 33,000 um2.
+limits without the 2:1 die area goal, with goals of its own: die at most 92.5 um tall and 33,000 um2. Release 3.1's
+commit is `b9ff174`; the commits after it add only the release run's record and notes.
 The layout is built at the 1.1 GHz grade's 908 ps (`constraints/gigha_pur_func.sdc`, variable `core_period`), and two
 sign-off configurations judge it: `signoff/gigha_pur_1100mhz.toml` on the 1.1 GHz limits (`design_1100mhz.json`,
 bench at 0.908 ns) and `signoff/gigha_pur.toml` on the 1.0 GHz limits (`design.json`), each with its own goals.
@@ -129,7 +130,9 @@ offsets, resets, software, scan with `scan_en`'s timing, the spares and what is 
 The figures below come from the whole sign-off with `--record` of each configuration on release 3.0's routed layout
 (DEF md5 `af7afd82`, rebuilt bit for bit by release commit `92ad444`) and on release 3.1's (DEF md5 `72c0a2a6`, from
 commit `3d2d043`), and the project's checks of the same builds, unless they name another run. The release runs are
-recorded in `runs/signoff.rst`.
+recorded in `runs/signoff.rst`. The release run of commit `b9ff174` from a fresh clone rebuilt both layouts bit for
+bit and gave SIGNOFF PASS in all three configurations, with every project check passing on each part's build
+(`runs/signoff.rst`, Releases 3.0 and 3.1).
 
 Closed:
 
