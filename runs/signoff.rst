@@ -64,7 +64,6 @@ SDCs and their failure cases. The target exited 0 after 4,619 s (77 minutes), an
 
 The verdict lines of the 1.1 GHz grade::
 
-    N/A   lock         there is no ../shared/lock, so nothing was compared
     PASS  rebuilt      4 of 4 items passed, 1 s
     PASS  crossings    9 of 9 items passed, 458 s
     PASS  equiv        6 of 6 items passed, 484 s
@@ -114,7 +113,6 @@ committed views equal to the fresh ones, and ``record`` held 18 of 18 committed 
 the project's working folder, so ``lock`` had nothing to compare (N/A); ``signoff lock`` in the working copy gave
 LOCK PASS. The verdict lines::
 
-    N/A   lock         there is no ../shared/lock, so nothing was compared
     PASS  rebuilt      4 of 4 items passed, 1 s
     N/A   antenna      the kit has no antenna rules
     PASS  size         2 of 2 items passed, 48 s
@@ -214,7 +212,6 @@ netlist EQUIVALENT to the patched RTL, and the patched bench's failure cases. Th
 and exited 2, from the frozen design's verdict alone. ``make handoff`` exited 0, and its abstract and both timing
 models equal those in ``views/`` byte for byte. The ECO's verdict lines::
 
-    N/A   lock         there is no ../shared/lock, so nothing was compared
     PASS  rebuilt      3 of 3 items passed, 0 s
     N/A   antenna      the kit has no antenna rules
     PASS  size         2 of 2 items passed, 47 s
@@ -283,7 +280,6 @@ their failure cases. The target took 1,793 s (29.9 minutes) and exited 2, from t
 ``make handoff`` found every view current and exited 0 in 5 s. The verdict lines::
 
     N/A   frozen       the configuration freezes nothing
-    N/A   lock         there is no ../shared/lock, so nothing was compared
     PASS  rebuilt      3 of 3 items passed, 0 s
     PASS  size         2 of 2 items passed, 27 s
     PASS  structure    7 of 7 items passed, 31 s
