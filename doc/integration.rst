@@ -750,7 +750,10 @@ Clocks
 
 ``clk`` (1.0 GHz) and ``hclk`` (400 MHz) are asynchronous to each other. Setup uncertainty is 30 ps and hold
 uncertainty 8 ps on both. Every crossing between them is inside the block (the bus bridge and the reset
-synchronizer), so the chip times the two clocks of an instance as asynchronous.
+synchronizer), so the chip times the two clocks of an instance as asynchronous. ``hclk`` may stop while no transfer
+is in its address or data phase. The channel runs on, the AHB-Lite outputs hold, and the next transfers are answered
+normally, also after a core reset whose internal reset ended during the stop; one still in progress when ``hclk``
+starts again is answered as in Resets and start.
 
 Release 2.0's tree holds 75 clock gates (the counter's among them) and is balanced by the tree builder to a 20 ps
 bound with BUFx4 to BUFx12 sized by load, about 820 leaves. Each SRAM's clock gate hangs two or three levels above
@@ -1154,7 +1157,7 @@ rows S1 to S5 in Design review.
    * - ``hresetn`` alone
      - the channel runs on and its events keep their timing. Staging and registers are kept.
      - accepted in the first ``hclk`` cycle after ``hresetn`` rises, with ``ahb_hreadyout`` low for at least four
-       ``hclk`` edges (S4)
+       ``hclk`` edges on a transfer that crosses to the core (S4)
 
 After a core reset the active bank is bank 0, so software swaps again if bank 1 holds its network, and sets
 ``RUN``. A swap before the first sample is taken at once (S2). The first ``s_valid`` must then come at least 8 core
@@ -1193,10 +1196,11 @@ sequence is:
    until ``SWAP_BUSY`` is 0 and ``ACTIVE_BANK`` shows the loaded bank.
 #. Set ``BL_THRESH``, ``GAIN``, ``CONF_THRESH``, ``SEP_MIN``, ``SHIFTS`` and ``RES_THRESH`` where the reset values
    do not serve.
-#. Write ``CTRL`` = 0x1 to set ``RUN``. The picker opens 512 core cycles later (``STATUS.PICKER_OPEN``).
+#. Write ``CTRL`` = 0x1 to set ``RUN``. The picker opens about eight periods later, when ``STATUS.PICKER_OPEN`` reads
+   1 (the cycles are in Gigha-PUR interface, Registers).
 
 Every ``CTRL`` write also writes ``RUN`` from bit 0. A swap while events run is therefore written as 0x3. A write
-of 0x2 clears ``RUN``, which closes the picker at once, and it opens again only 512 cycles after ``RUN`` is set.
+of 0x2 clears ``RUN``, which closes the picker, and it opens again only about eight periods after ``RUN`` is set.
 
 While running, software loads the new network into the shadow bank and swaps as above. A weight commit or read
 during a swap waits with ``ahb_hreadyout`` low until the swap has ended, and a second request waits until the first
@@ -1217,10 +1221,14 @@ measures a channel's rate from two reads and checks that the aggregator lost no 
 A read counts the words that left before the core cycle in which the core takes it (Gigha-PUR interface, Counting and
 reading), which is 3 to 4 hclk cycles after its address phase on an idle bus.
 
-At the peak rate the count wraps every 137 s. From release 2.1, ``STATUS.COUNT_WRAP`` (bit 5) is set when it wraps
-and stays set until a write of 0x20 to ``STATUS`` or a core reset, a fabric reset alone keeping it. Software that
-polls less often reads ``STATUS``, then ``EVENT_COUNT``, and adds 2^32 for a set flag before it clears it. A wrap in
-the cycle of the clearing write keeps the flag set, so no wrap is lost. Release 2.0 reads 0 at bit 5.
+At the peak rate the count wraps every 137 s (124.8 s at 1.1 GHz). From release 2.1, ``STATUS.COUNT_WRAP`` (bit 5)
+is set when it wraps and stays set until a write of 0x20 to ``STATUS`` or a core reset, a fabric reset alone keeping
+it. To keep the count past 2^32, software reads ``STATUS``, then ``EVENT_COUNT``, and adds 2^32 for a set flag
+before it clears it. The flag records that the count has wrapped at least once since it was last cleared, not how
+many times, and a clear also erases a wrap that came after the ``STATUS`` read, so the recipe loses no wrap only when
+software reads at least once per wrap period (137 s at 1.0 GHz and 124.8 s at 1.1 GHz at the peak rate, longer at
+lower rates). A wrap that falls between the two reads is credited one poll late, when the flag is next read; read in
+the other order, ``EVENT_COUNT`` first, it would be credited one poll early. Release 2.0 reads 0 at bit 5.
 
 Scan
 ----

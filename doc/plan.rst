@@ -274,21 +274,27 @@ Weight bank swap
 
 Two banks hold two networks. One is active, the other is the shadow that AHB-Lite loads.
 
-- ``CTRL.SWAP`` sets a pending request. The engine samples a pending request in cycle 51 of a period, unless a swap
-  is still in progress. If it is sampled in period ``s-2``, the first cell of the new network is ``n = s``: conv1
-  changes from cell ``n``'s first sample, conv2 in period ``s``, conv3 in ``s+1``, conv4 and conv5 in ``s+2``, and
-  conv6 with its requantization in ``s+3``. Every layer of cell ``c`` therefore uses the old network for ``c < n``
-  and the new one for ``c >= n``.
+- ``CTRL.SWAP`` sets a pending request. The engine samples a pending request in cycle 51 of a period, unless a swap is
+  still in progress. From the first sample on, requests are sampled as in any period. The first period is period -1,
+  which starts at ``t0(0) + 6``: a request that reaches the engine from ``t0(0)`` to its cycle 51, ``t0(0) + 57``,
+  exclusive, gives ``n = 1``, and one from ``t0(0) + 57`` to ``t0(0) + 120`` gives ``n = 2``. If it is sampled in
+  period ``s-2``, the first cell of the new network is ``n = s``: conv1 changes from cell ``n``'s first sample, conv2
+  in period ``s``, conv3 in ``s+1``, conv4 and conv5 in ``s+2``, and conv6 with its requantization in ``s+3``. Every
+  layer of cell ``c`` therefore uses the old network for ``c < n`` and the new one for ``c >= n``.
 - Parameters follow their layer: the bias and shift that requantize a layer's result come from the same network as
   its weights.
-- The swap is in progress from the sampling cycle until the end of period ``s+3``, when conv6 has changed and every
-  parameter word has been read from the new bank. ``STATUS.SWAP_BUSY`` is high while a request is pending or in
-  progress. A request written during that time stays pending and is sampled at the first cycle 51 after it, so a
-  second swap never overlaps the first. A request written while one is pending changes nothing.
+- The swap is in progress from the sampling cycle through the last cycle of period ``s+3``, when conv6 has changed
+  and every parameter word has been read from the new bank. ``STATUS.SWAP_BUSY`` is high while a request is pending
+  or in progress. A request that reaches the engine from the sampling cycle on stays pending and is sampled at the
+  first cycle 51 after the swap, so a second swap never overlaps the first. A request that reaches the engine while
+  one is pending, before its sampling cycle, changes nothing.
 - Cells ``n-3`` to ``n+2`` carry the transition flag in their event words, because their receptive field holds
   activations of both networks: cells ``n`` to ``n+2`` read older cells' activations, and cells ``n-3`` to ``n-1``
   read activations of cells from ``n`` on through the look-ahead.
-- ``NEW_NET_CELL`` records ``n`` (low 32 bits), and ``STATUS.ACTIVE_BANK`` changes when conv6 changes.
+- ``NEW_NET_CELL`` takes ``n`` (low 32 bits) in the cycle after the sampling cycle, ``STATUS.ACTIVE_BANK`` changes
+  in the first cycle of period ``s+3``, when conv6 changes, and ``STATUS.SWAP_BUSY`` is high through the last cycle
+  of period ``s+3`` and low from the next unless another request is pending. A read taken in cycle ``T`` returns
+  each as it stands in ``T`` (Gigha-PUR interface, Counting and reading).
 - A request that reaches the engine in cycle 51 itself is sampled one period later.
 - Before the timeline has started, no layer computes. A request is then taken at once: every layer moves to the
   other bank in the cycle after the request, ``STATUS.SWAP_BUSY`` falls, no cell is flagged and ``NEW_NET_CELL``
@@ -305,10 +311,10 @@ The picker, the fitter and the validator capture ``RUN``'s state and their regis
 ``SEP_MIN``, ``FIT_SHIFT``, ``REBUILD_SHIFT``, ``RES_THRESH``) at the cell's decision cycle ``t0 + 332`` and hold
 them for that cell.
 
-The picker accepts a candidate only while ``CTRL.RUN`` has been set for at least 512 consecutive core cycles (eight
-periods) at the cell's decision cycle ``t0 + 332``. Clearing ``RUN`` closes the picker at once. Software sets
-``RUN`` after ``STATUS.ACTIVE_BANK`` shows the loaded network, so that no event rests on a bank that was never
-loaded.
+The picker accepts a candidate only when it is open at the cell's decision cycle ``t0 + 332``. It opens about eight
+periods after ``RUN`` is set and closes in the cycle after ``RUN`` is cleared, in the cycles given in Gigha-PUR
+interface, Registers (``CTRL``). Software sets ``RUN`` after ``STATUS.ACTIVE_BANK`` shows the loaded network, so that
+no event rests on a bank that was never loaded.
 
 Peak picker
 -----------
@@ -338,7 +344,8 @@ For candidate ``j`` of cell ``c``:
 - The window starts at sample ``s0_j = 32c + (off_j >> 5)`` and holds the history samples ``x[i] = d(s0_j + i)``,
   ``i`` 0 to 15. The phase is ``off_j mod 32``.
 - A known pulse ``p`` with window start ``s0_p`` and rebuilt taps ``rb_p[i]`` contributes ``rb_p[m - s0_p]`` to
-  sample ``m`` when ``0 <= m - s0_p <= 15``, and nothing otherwise.
+  sample ``m`` when ``0 <= m - s0_p <= 15``, and nothing otherwise. ``rb_p`` is kept from ``p``'s own fit, with its
+  cell's ``REBUILD_SHIFT`` and the template as it was read then.
 - The fitted window is ``xf[i] = sat16(x[i] - sum of the contributions to sample s0_j + i)``. For candidate 0 the sum
   covers the accepted pulses of cell ``c-1``. For candidate 1 it also covers candidate 0 if that was accepted.
   Accepted means emitted as an event: a candidate dropped by the threshold, the separation rule or a closed picker
@@ -1399,8 +1406,8 @@ The 1.1 GHz grade's limit is a 909 ps period. We build and sign off at 908 ps, o
 sets its half period to ``round(500 * period_ns + 0.5)`` picoseconds, which rounds a whole half period up by one: it
 runs 1,000 ps at 1,002 ps, and 0.908 ns or 0.909 ns at 910 ps, which is beyond the grade's limit and streams only
 549.5 MSa/s. ``design_1100mhz.json`` therefore gives the bench 0.9079 ns, for which the rounding yields a 454 ps half
-period, so the bench runs exactly the SDC's 908 ps and streams 550.7 MSa/s (its throughput figure, counted at the
-nominal period, reads 550.72). The functional SDC takes the period from ``core_period`` (908 by default, 1000 for
+period, so the bench runs exactly the SDC's 908 ps and streams 550.66 MSa/s (its throughput figure, counted at the
+nominal 0.9079 ns, reads 550.72). The functional SDC takes the period from ``core_period`` (908 by default, 1000 for
 the 1.0 GHz sign-off), and its clock-crossing, reset and scan-port bounds of one core period follow it. The
 streaming window of the 1.1 GHz sign-off starts at the bench's edge 21,341, at 19,378.1 ns.
 

@@ -215,7 +215,7 @@ routed layout (DEF md5 ``af7afd82``).
      - +128.0 ps, +8.8 ps
      - +28.1 ps, +8.2 ps
    * - throughput, latency
-     - 550.72 MSa/s, 352 cycles
+     - 550.66 MSa/s at 908 ps (550.72 counted at the bench's nominal 0.9079 ns), 352 cycles
      - 500.0 MSa/s, 352 cycles
      - 500 MSa/s, 352 cycles
    * - cell area (goal at most 11,650 um2), cells after synthesis and placed, utilization

@@ -16,7 +16,8 @@ md5s of the working builds. All three whole sign-offs under the release bars end
     SIGNOFF PASS gigha_pur_strip: 29 passed; not applicable: lock, frozen, antenna, levels, faults
 
 Release 3.0's figures are those of its own release run: at 1.1 GHz 31.753 mW, setup +36.0 ps at SS, hold +8.8 ps at
-FF, 11,191 um2 of cells and 550.72 MSa/s, and at 1.0 GHz 29.97 mW and +128.0 ps. ``record`` held 18 of 18 figures in
+FF, 11,191 um2 of cells and 550.72 MSa/s (the bench's figure, counted at its nominal 0.9079 ns; 550.66 MSa/s at
+the 908 ps it ran), and at 1.0 GHz 29.97 mW and +128.0 ps. ``record`` held 18 of 18 figures in
 each configuration, the 1.1 GHz ones against the row recorded again at 908 ps. For the strip ``goals`` passed 8 of 8:
 power 30.307 mW in the streaming window against at most 30.90, setup +27.5 ps at SS against at least +20, cell area
 11,070 um2 against at most 11,650, the die 92.34 um tall against at most 92.5 and 31,464 um2 against at most 33,000,
@@ -52,8 +53,9 @@ that ``make eco`` checks), and both whole sign-offs under the release bars ended
     SIGNOFF PASS gigha_pur: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
 
 At 1.1 GHz (908 ps) ``goals`` passed 8 of 8: power 31.753 mW in the streaming window against at most 32.80, setup
-+36.0 ps at SS against at least +10, cell area 11,191 um2 against at most 11,650, throughput 550.72 MSa/s and the
-latency of 352 cycles. ``frozen`` held release 1.3's pins, pin order and outline, ``crossings`` passed 9 of 9 with
++36.0 ps at SS against at least +10, cell area 11,191 um2 against at most 11,650, throughput 550.72 MSa/s (counted
+at the bench's nominal 0.9079 ns; 550.66 MSa/s at 908 ps) and the latency of 352 cycles. ``frozen`` held release
+1.3's pins, pin order and outline, ``crossings`` passed 9 of 9 with
 the shift mode's entries, ``rebuilt`` found the four committed views equal to the fresh ones, and ``record`` held 18
 of 18 committed figures. At 1.0 GHz ``goals`` passed 8 of 8 (29.97 mW against at most 30.90, setup +128.0 ps against at least +20, the same area, 500 MSa/s), and ``record`` held 18 of 18; that configuration names no committed views, so ``rebuilt`` had nothing to compare. The project's checks all passed between the two sign-offs: scan shift through
 all 16 chains, the four-state run, the targets (21 met, the SRAM offsets inside their windows at SS and FF, 1,436 hold

@@ -83,7 +83,7 @@ the columns of earlier releases are their own release's.
 | hold | met at FF, 8 ps uncertainty | +8.8 ps at FF | +8.8 ps at FF | +9.8 ps at FF | +8.2 ps | +8.2 ps | sign-off |
 | fabric clock | 400 MHz | met in func and shift | met | met in func and shift | met | met | sign-off |
 | latency | 352 cycles on every event | 352 min and max, RTL and netlists | 352 min and max | 352 min and max | the same | the same | sign-off bench and gatesim |
-| throughput | 550 MSa/s (1.1 GHz), 500 MSa/s (1.0 GHz) | 550.72 MSa/s | 500.0 MSa/s | 500.0 MSa/s | 500 MSa/s | 500 MSa/s | bench |
+| throughput | 550 MSa/s (1.1 GHz), 500 MSa/s (1.0 GHz) | 550.66 MSa/s at 908 ps (the bench's figure, counted at its nominal 0.9079 ns, reads 550.72) | 500.0 MSa/s | 500.0 MSa/s | 500 MSa/s | 500 MSa/s | bench |
 | port budgets | 380 ps in, 500 ps out, 1.1 ns AHB-Lite, absolute | met, port registers within 17.3 ps of the mean clock | met | met, port registers within 15.4 ps of the mean clock | met, 7.8 ps | met, 7.8 ps | sign-off |
 | IR drop | 2% per rail | 0.65% (4.6 mV) | 0.63% (4.4 mV) | 0.79% (5.5 mV) | 0.63% | 0.63% | sign-off |
 | clock | skew at most 30 ps, insertion reported | 25.5 ps skew, 295.9 ps insertion at SS | the same layout | 29.5 ps skew, 348.5 ps insertion at SS | 17.9 ps, 286.4 ps | the same | sign-off, `make targets` |
@@ -136,6 +136,13 @@ bit and gave SIGNOFF PASS in all three configurations, with every project check 
 
 Closed:
 
+- The interface and integration notes settle the outcomes at the ports that they had left open: the cycle from
+  which a write is seen, the picker's opening and closing cycles, slice positions and staging, a read after a
+  committing write, the fitter's template reads, the first swap period and the cycles of the swap's status, a
+  second swap request in the sampling cycle, a word due as the core reset begins, the hold after a fabric reset,
+  stopping `hclk`, and a gap against a clear of `SAMPLE_GAP` (`doc/interface.rst`, `doc/integration.rst`,
+  `doc/plan.rst`). The `COUNT_WRAP` recipe now states its limit, one read per wrap period, and `ahb_hrdata` the edge
+  at which it changes. The documents changed alone; the RTL, the layouts and their figures did not.
 - Release 3.1, the strip derivative (`doc/release.rst`, Release 3.1; `doc/plan.rst`, Strip derivative): release
   3.0's RTL laid out in a 340.74 x 92.34 um strip from settings of the same stage scripts, and signed off at 1.0 GHz
   (`signoff/gigha_pur_strip.toml`: SIGNOFF PASS, setup +27.5 ps at SS, hold +9.8 ps at FF, 30.31 mW against at most
@@ -154,13 +161,14 @@ Closed:
   chain under it.
 - Shift-mode hold is timed again in the route stage of both parts, on that stage's extraction, and a miss fails the
   stage (release 3.0: +10.1 ps at FF; release 3.1: +8.8 ps).
-- The 1.1 GHz row of `runs/signoff.csv` is recorded again with the bench at exactly 908 ps (31.75 mW, 550.72 MSa/s).
+- The 1.1 GHz row of `runs/signoff.csv` is recorded again with the bench at exactly 908 ps (31.75 mW, 550.66 MSa/s;
+  the bench's throughput figure, counted at its nominal 0.9079 ns, reads 550.72).
 - The plan's strip section reviewed by a fresh reader (Design review, Y1 to Y10), each finding with its fix or the
   reason for none and its covering run.
 
 - Release 3.0 (`doc/release.rst`, Release 3.0): one layout signed off at 1.1 GHz (`signoff/gigha_pur_1100mhz.toml`:
   setup +36.0 ps at SS, hold +8.8 ps at FF, 31.75 mW against a goal of at most 32.80 mW, cell area 11,191 um2
-  against at most 11,650, 550.72 MSa/s) and at 1.0 GHz (`signoff/gigha_pur.toml`: setup +128.0 ps against at least
+  against at most 11,650, 550.66 MSa/s at 908 ps) and at 1.0 GHz (`signoff/gigha_pur.toml`: setup +128.0 ps against at least
   +20 ps, 29.97 mW against at most 30.90 mW, the same area).
 - The period: 908 ps, inside the grade's 909 ps limit, with the bench's rounding derived in the plan (Speed grade
   1.1 GHz, Period). The bench runs the grade at exactly 908 ps (`period_ns` 0.9079), and the streaming window of the
